@@ -1,0 +1,342 @@
+===========
+Constraints
+===========
+
+Both levels of Portrush-RAU are timed in four modes, ``func``, ``shift``, ``capture`` and
+``bist``, each from its own SDC file under ``constraints/rau_part`` and ``constraints/rau_top``.
+The files are arranged by clock and then by interface. The parts that two modes share are sourced
+from files beside them: ``functional_ports.sdc`` (func and bist), ``test_ports.sdc`` (shift and
+capture), the top's ``scan_clocks.sdc``, and ``constraints/environment.sdc`` with the margins,
+drivers and loads of both levels. Port budgets count from the mean clock arrival at the
+registers (``at_mean_arrival`` of the sign-off tool's ``sdc.tcl``), so that the clock tree's
+latency does not eat into them.
+
+Clocks
+======
+
+In ``func`` and ``bist`` the clock muxes pass the functional clocks. In ``shift`` and ``capture``
+they pass the scan phases, and the functional clock ports drive nothing that is timed, so
+``clk`` and ``hclk`` are not defined there.
+
+.. list-table:: Clocks of the top
+   :header-rows: 1
+
+   * - Clock
+     - Defined on
+     - Period
+     - Waveform
+     - Modes
+   * - ``clk``
+     - port ``clk``
+     - 8.5333 ns
+     - 0, 4.267
+     - func, bist
+   * - ``hclk``
+     - port ``hclk``
+     - 10 ns
+     - 0, 5
+     - func, bist
+   * - ``tck``
+     - port ``tck``
+     - 10 ns
+     - 0, 5
+     - all
+   * - ``scan_clkK`` (K = 0 to 4)
+     - output of the ``rau_clkbuf`` after ring flop K, generated from ``tck`` with edges
+       2K+1, 2K+3 and 2K+11
+     - 50 ns
+     - 10K, 10K+10
+     - shift, capture
+   * - ``scan_clk_outK``
+     - port ``scan_clk_out[K]``, generated from ``scan_clkK`` (divide by 1)
+     - 50 ns
+     - 10K, 10K+10
+     - shift, capture
+
+The clock buffer of each phase is found as the one wrapper buffer (``*.u_cell``,
+``sg13g2_buf_4``) in the fan-in of ``scan_clk_out[K]``. This query does not depend on the
+hierarchy names of the scan ring and still holds after port buffers and tree buffers are added.
+
+.. list-table:: Clocks of the partition
+   :header-rows: 1
+
+   * - Clock
+     - Defined on
+     - Period
+     - Waveform
+     - Modes
+   * - ``clk``
+     - port ``clk``
+     - 8.5333 ns
+     - 0, 4.267
+     - func, bist
+   * - ``scan_clk``
+     - port ``clk``
+     - 50 ns
+     - 0, 10
+     - shift, capture
+
+A partition does not know its phase, so its scan clock starts at 0. Paths to and from the top
+are shifted by the phase difference, which the port budgets below take into account.
+
+Every clock has 0.25 ns of setup and 0.05 ns of hold uncertainty. Cells and nets are derated by
+5% early and late (``set_timing_derate -early 0.95 -late 1.05``). The SRAM macros have slow, typical
+and fast views, so they need no larger derate. Every input, clocks included, is driven by an
+``sg13g2_buf_2`` and every output drives 20 fF, at both levels.
+
+Mode settings
+=============
+
+.. list-table:: Case analysis
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clock muxes pass
+   * - func
+     - 0
+     - 0
+     - ``clk``, ``hclk``
+   * - shift
+     - 1
+     - 1
+     - scan phases
+   * - capture
+     - 1
+     - 0
+     - scan phases
+   * - bist
+     - 0
+     - 0
+     - ``clk``, ``hclk``
+
+``test_mode`` is static for a whole test session and is never timed. ``bist`` is timed like
+``func``, because the collars and the central controller run the macros at speed on ``clk``
+through their BIST ports and the functional paths stay live.
+
+Top port budgets
+================
+
+A budget is the share of the clock period that is taken outside the block. The ``-min`` delays
+are 0, so every port keeps its hold check against the mean clock arrival.
+
+.. list-table:: Top ports in func and bist
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay (max)
+     - Output delay (max)
+   * - ``rxP_*``
+     - ``clk``
+     - 40%, 3.413 ns
+     - 40%, 3.413 ns
+   * - ``eg_*``
+     - ``clk``
+     - 50%, 4.267 ns
+     - 50%, 4.267 ns
+   * - ``ahb_*``
+     - ``hclk``
+     - 55%, 5.5 ns
+     - 55%, 5.5 ns
+   * - ``tms``, ``tdi``
+     - ``tck`` falling edge
+     - 2.5 ns
+     -
+   * - ``tdo``, ``tdo_en``
+     - ``tck``
+     -
+     - 2.5 ns
+   * - ``scan_in``, ``scan_out``
+     - ``clk``
+     - 40%, 3.413 ns
+     - 40%, 3.413 ns
+   * - ``scan_clk_out``
+     - ``tck``
+     -
+     - 4.0 ns
+
+A JTAG probe drives ``tms`` and ``tdi`` on the falling edge of ``tck`` and samples ``tdo`` on the
+rising edge. The TAP launches ``tdo`` on the falling edge, so each direction has half a period,
+and we give the board 2.5 ns of it and the block the other 2.5 ns. The TAP sits under the JTAG
+pins in the north-east corner, so 2.5 ns covers the pin buffer and the short wire.
+
+In ``func`` and ``bist`` nothing outside samples the scan ports. The chain ends are core flops,
+so we hold them to the stream budget of ``clk``, and the forwarded phases, which come from the
+ring flops on ``tck``, to 4 ns of ``tck``.
+
+.. list-table:: Top ports in shift and capture
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay (max)
+     - Output delay (max)
+   * - ``rxP_*``, ``scan_in[4P+k]``, ``scan_out[4P+k]``
+     - ``scan_clk_outP``
+     - 40%, 20 ns
+     - 40%, 20 ns
+   * - ``eg_*``, ``ahb_*``, ``scan_in[16+j]``, ``scan_out[16+j]``
+     - ``scan_clk_out4``
+     - 40%, 20 ns
+     - 40%, 20 ns
+   * - ``scan_en``
+     - ``scan_clk_out4``
+     - 2 ns (min 0)
+     -
+   * - ``tms``, ``tdi``, ``tdo``, ``tdo_en``
+     - ``tck``
+     - as in func
+     - as in func
+
+Each port of a scan domain is timed against the forwarded phase of that domain, as a tester sees
+it at the boundary, and its data counts from the ``scan_clk_out`` pin.
+
+Partition port budgets
+======================
+
+The partition's budgets are derived from the top's. Three rules fix them.
+
+* The stream crosses the top in one buffer. The top's 40% outside budget grows by 10% of the
+  period for that buffer and the short wire from the west margin to the partition pin, so the
+  partition sees 50% outside and keeps 50% for its input buffer and pin register.
+* A partition output flop and a top input flop share one cycle of top wire, and so do a top
+  output flop and a partition input flop. The longest such wire is the drain bus of about 4.5 mm,
+  which takes about 2.6 ns buffered. The top takes 70% of the period (5.97 ns) for its
+  clock-to-output or setup, its wire and its uncertainty, and the partition keeps 30% (2.56 ns)
+  between its pin and its flop. The scan ports are held to the same split in func, because they
+  run to the north pins just as far.
+* The core reset leaves the top's synchronizer on ``clk`` and is timed as recovery and removal
+  inside the partition. The top's reset tree to the four partitions takes 50%, and the partition's
+  own tree to every flop the other 50%.
+
+.. list-table:: Partition ports in func and bist (``clk``, 8.5333 ns)
+   :header-rows: 1
+
+   * - Ports
+     - Top's budget
+     - Added by the top
+     - Partition's budget (max)
+     - Kept inside
+   * - ``in_*`` in, ``in_ready`` out
+     - 40%
+     - 10% (one buffer)
+     - 50%, 4.267 ns
+     - 4.267 ns
+   * - ``dr_*``, ``cq_*``, ``ev_*``, ``tmo_*``, ``cfg_*``, ``bist_*``
+     - one shared cycle
+     - 70% (up to 4.5 mm)
+     - 70%, 5.973 ns
+     - 2.560 ns
+   * - ``scan_in``, ``scan_out``
+     - 40% at the top pin
+     - 30% (north pins)
+     - 70%, 5.973 ns
+     - 2.560 ns
+   * - ``rst_n``
+     - synchronizer output
+     - 50% (reset tree)
+     - 50%, 4.267 ns
+     - 4.267 ns
+
+In scan test the partition's clock is phase P of the top's stagger and the top's flops are on
+phase 40. A top flop launches 40 ns after partition 0's edge, and partition 0 captures 10 ns
+later, so the partition's window on the east ports is the last 10 ns of its own cycle. Partition 3
+launches 10 ns before the top captures, which gives the same 10 ns window for its outputs. Of each
+window the top keeps 7 ns, as in func, and the partition 3 ns, which gives 47 ns measured from
+the partition's own edge.
+
+.. list-table:: Partition ports in shift and capture (``scan_clk``, 50 ns)
+   :header-rows: 1
+
+   * - Ports
+     - Derivation
+     - Partition's budget (max)
+   * - ``scan_in``, ``scan_out``
+     - 40% for the tester and 20% for the top's wire to the north pins
+     - 60%, 30 ns
+   * - ``in_*`` in, ``in_ready`` out
+     - 40% for the tester and 10% for the top's buffer
+     - 50%, 25 ns
+   * - ``dr_*``, ``cq_*``, ``ev_*``, ``tmo_*``, ``cfg_*``, ``bist_*``
+     - 40 ns of stagger and 7 ns for the top
+     - 47 ns
+   * - ``scan_en``
+     - 40 ns of stagger, 2 ns for the tester and 4 ns for the top (min 10 ns, from partition 3)
+     - 46 ns
+   * - ``rst_n``
+     - asynchronous, see below
+     - ``set_max_delay`` 10 ns
+
+These budgets also stand in ``signoff/rau_part.toml`` as ``[[timing.port]]`` entries, so that the
+partition's sign-off holds its SDC to them.
+
+Scan timing
+===========
+
+The ring counter on ``tck`` holds one bit high for one ``tck`` period in five. Phase K rises on
+rising edge K of ``tck`` and falls on the next one, so ``scan_clkK`` rises at 10K ns and falls
+at 10K + 10 ns of every 50 ns cycle. Each partition shifts on its own phase (partition P on
+phase 10P), and the top's core and AHB flops on phase 40. A path between two scan domains gets
+at least 10 ns for setup and is at least 10 ns clear for hold.
+
+``scan_en`` may change only between the phase-40 edge and the next phase-0 edge, so that all five
+domains see one value of ``scan_en`` in each 50 ns cycle. It is timed from ``scan_clk_out4``:
+the tester changes it within 2 ns after the forwarded phase 40, and the remaining 8 ns carry it
+to the flops of partition 0, which are clocked first. The shift and capture modes hold
+``scan_en`` at 1 and 0 by case analysis, so the window itself is shown by the ``shift`` run of
+the testbench rather than by the timer.
+
+Every clock in shift and capture derives from ``tck``. Paths between the TAP and the top's core
+flops (the BIST start level and the status) are therefore timed as ordinary paths between
+related clocks, with no exception, and need hold buffers for the scan phase's extra latency
+through the ring flop, its buffer and the clock mux.
+
+Exceptions
+==========
+
+Each exception in the SDC has its reason in a comment right above it. No false path lies inside
+one clock and there is no multicycle path.
+
+.. list-table:: Exceptions
+   :header-rows: 1
+
+   * - Exception
+     - Modes
+     - Reason
+   * - ``set_case_analysis`` on ``test_mode`` and ``scan_en``
+     - all
+     - Selects the mode, see the table of case analysis.
+   * - ``set_max_delay 8.5333`` from ``rst_n``, ``10`` from ``hresetn`` and ``trst_n``, with
+       ``set_false_path -hold``
+     - func, bist (top)
+     - Each reset pin is asynchronous and released through the two-flop synchronizer of its own
+       domain. The bound is one period of that domain.
+   * - ``set_max_delay 20`` from ``rst_n`` and ``hresetn``, with ``set_false_path -hold``
+     - shift, capture (top)
+     - In test mode the core and AHB synchronizers are bypassed and the pin reaches every core
+       and AHB flop, the partitions' flops too. The tester holds the reset steady around the scan
+       edges. 20 ns is 40% of the scan period, of which the partition takes 10 ns.
+   * - ``set_max_delay 10`` from ``trst_n``, with ``set_false_path -hold``
+     - shift, capture (top)
+     - The TAP reset keeps its synchronizer in test mode.
+   * - ``set_max_delay 10`` from ``rst_n``, with ``set_false_path -hold``
+     - shift, capture (partition)
+     - The partition's share of the bypassed reset.
+   * - ``set_max_delay 8.5333`` from ``hclk`` to ``clk`` and ``10`` from ``clk`` to ``hclk``,
+       with ``set_false_path -hold``
+     - func, bist (top)
+     - The AHB request and the core's acknowledge cross through two-flop synchronizers, and the
+       address, write data and read data that they qualify are held until the other side has
+       seen them. The core reset reaches the AHB side through a synchronizer too. Each direction
+       is bounded by the receiving period.
+   * - ``set_max_delay 8.5333`` from ``tck`` to ``clk`` and ``10`` from ``clk`` to ``tck``,
+       with ``set_false_path -hold``
+     - func, bist (top)
+     - The BIST start level crosses into the core through a synchronizer, and the BIST status
+       returns to the TAP qualified by a synchronized done flag. Each direction is bounded by the
+       receiving period.
+
+The sign-off configuration lists the same crossings under ``[[crossing]]`` with their scheme, so
+that the crossing check verifies the synchronizers behind each bound.

@@ -1,0 +1,690 @@
+======================
+Portrush-RAU interface
+======================
+
+The block takes four fragment streams on its west edge, one per port, and gives one packet stream
+of reassembled datagrams on its east edge, one packet per datagram. It is configured and observed
+over AHB-Lite, and tested over JTAG and scan. The streams, the egress and the partition pins are
+in the ``clk`` domain, the AHB-Lite port in ``hclk`` and the TAP in ``tck``. Clock periods,
+resets, the modes and the scan pin map are in the plan, and so are the fragment rules behind the
+outcomes given here.
+
+Top ports
+=========
+
+``P`` is the port number, 0 to 3. ``SCAN_CHAINS`` is 16 plus the top's own chain count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - east
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - east
+     - core reset, active low
+   * - ``hclk``
+     - in
+     - 1
+     -
+     - north
+     - AHB clock
+   * - ``hresetn``
+     - in
+     - 1
+     - async
+     - north
+     - AHB reset, active low
+   * - ``tck``, ``tms``, ``tdi``
+     - in
+     - 1
+     - ``tck``
+     - north
+     - JTAG
+   * - ``trst_n``
+     - in
+     - 1
+     - async
+     - north
+     - TAP reset, active low
+   * - ``tdo``, ``tdo_en``
+     - out
+     - 1
+     - ``tck`` falling
+     - north
+     - JTAG data out and its enable
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - north
+     - 1 in shift and capture
+   * - ``scan_en``
+     - in
+     - 1
+     - ``scan_clk4``
+     - north
+     - 1 in shift
+   * - ``scan_in``
+     - in
+     - ``SCAN_CHAINS``
+     - chain's scan clock
+     - north
+     - chain inputs
+   * - ``scan_out``
+     - out
+     - ``SCAN_CHAINS``
+     - chain's scan clock
+     - north
+     - chain outputs (low in RTL)
+   * - ``scan_clk_out``
+     - out
+     - 5
+     -
+     - north
+     - forwarded scan clocks
+   * - ``rxP_valid``, ``rxP_last``, ``rxP_mf``
+     - in
+     - 1
+     - ``clk``
+     - west
+     - stream valid, last beat of a fragment, more-fragments flag
+   * - ``rxP_ready``
+     - out
+     - 1
+     - ``clk``
+     - west
+     - stream ready
+   * - ``rxP_data``
+     - in
+     - 32
+     - ``clk``
+     - west
+     - payload beat
+   * - ``rxP_keep``
+     - in
+     - 4
+     - ``clk``
+     - west
+     - byte enables
+   * - ``rxP_key``
+     - in
+     - 88
+     - ``clk``
+     - west
+     - datagram key (first beat)
+   * - ``rxP_offset``
+     - in
+     - 13
+     - ``clk``
+     - west
+     - offset in 8-byte units (first beat)
+   * - ``rxP_length``
+     - in
+     - 16
+     - ``clk``
+     - west
+     - payload bytes of the fragment (first beat)
+   * - ``eg_tvalid``, ``eg_tlast``
+     - out
+     - 1
+     - ``clk``
+     - east
+     - AXI4-Stream valid and last
+   * - ``eg_tready``
+     - in
+     - 1
+     - ``clk``
+     - east
+     - AXI4-Stream ready
+   * - ``eg_tdata``
+     - out
+     - 128
+     - ``clk``
+     - east
+     - packet data
+   * - ``eg_tkeep``
+     - out
+     - 16
+     - ``clk``
+     - east
+     - byte enables
+   * - ``eg_tuser``
+     - out
+     - 32
+     - ``clk``
+     - east
+     - completion record on the last beat
+   * - ``ahb_hsel``, ``ahb_hwrite``, ``ahb_hready``
+     - in
+     - 1
+     - ``hclk``
+     - north
+     - AHB-Lite
+   * - ``ahb_haddr``
+     - in
+     - 12
+     - ``hclk``
+     - north
+     - AHB-Lite
+   * - ``ahb_htrans``
+     - in
+     - 2
+     - ``hclk``
+     - north
+     - AHB-Lite
+   * - ``ahb_hsize``, ``ahb_hburst``
+     - in
+     - 3
+     - ``hclk``
+     - north
+     - AHB-Lite
+   * - ``ahb_hprot``
+     - in
+     - 4
+     - ``hclk``
+     - north
+     - AHB-Lite (ignored)
+   * - ``ahb_hwdata``
+     - in
+     - 32
+     - ``hclk``
+     - north
+     - AHB-Lite
+   * - ``ahb_hreadyout``, ``ahb_hresp``
+     - out
+     - 1
+     - ``hclk``
+     - north
+     - AHB-Lite
+   * - ``ahb_hrdata``
+     - out
+     - 32
+     - ``hclk``
+     - north
+     - AHB-Lite
+
+Each ``rxP_*`` signal goes through one buffer to the matching ``in_*`` pin of partition ``P``,
+which registers it, so the stream's latency and rules are the partition's.
+
+Partition ports
+===============
+
+The hardened ``rau_part`` has these pins. Every functional output leaves a flop and every
+functional input goes into a flop first. ``clk``, ``rst_n``, ``test_mode``, ``scan_en`` and the
+scan pins are exempt, because a scan flop on ``scan_en`` or ``rst_n`` would load chain data in
+shift. The stream pins are on the west edge and all others on the east edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     - core clock, or ``scan_clkP`` in test mode
+   * - ``rst_n``
+     - in
+     - 1
+     - core reset, already synchronized at the top
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1
+     - test controls
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4
+     - scan chains (unused and low in RTL)
+   * - ``in_valid``, ``in_last``, ``in_mf``
+     - in
+     - 1
+     - stream
+   * - ``in_ready``
+     - out
+     - 1
+     - stream
+   * - ``in_data``, ``in_keep``
+     - in
+     - 32, 4
+     - stream
+   * - ``in_key``, ``in_offset``, ``in_length``
+     - in
+     - 88, 13, 16
+     - stream header fields
+   * - ``dr_start``
+     - in
+     - 1
+     - one-cycle pulse, send the oldest complete datagram
+   * - ``dr_ready``
+     - in
+     - 1
+     - drain stall
+   * - ``dr_valid``
+     - out
+     - 1
+     - a word is transferred in every cycle with ``dr_valid`` high
+   * - ``dr_data``, ``dr_keep``, ``dr_last``
+     - out
+     - 64, 8, 1
+     - drain word, its valid lanes, last word of the datagram
+   * - ``cq_valid``
+     - out
+     - 1
+     - one-cycle pulse per completed datagram
+   * - ``cq_ctx``, ``cq_len``, ``cq_csum``
+     - out
+     - 3, 12, 16
+     - context, payload bytes (1 to 2,048), checksum
+   * - ``ev_alloc``
+     - out
+     - 1
+     - pulse, a context was allocated
+   * - ``ev_alloc_ctx``, ``ev_alloc_gen``
+     - out
+     - 3, 1
+     - that context and its new generation bit
+   * - ``ev_free``
+     - out
+     - 8
+     - one pulse per context freed (drain end or retire)
+   * - ``ev_count``
+     - out
+     - 9
+     - one pulse per counted event, bit K as in the counter table
+   * - ``tmo_valid``, ``tmo_ctx``, ``tmo_gen``
+     - in
+     - 1, 3, 1
+     - expiry of a context with the generation of its allocation
+   * - ``cfg_enable``
+     - in
+     - 1
+     - unit enable
+   * - ``cfg_tick``
+     - in
+     - 1
+     - one-cycle pulse per timeout tick
+   * - ``cfg_timeout``
+     - in
+     - 8
+     - timeout in ticks, for the reject table
+   * - ``bist_mode``
+     - in
+     - 1
+     - level, BIST owns the window macros
+   * - ``bist_start``
+     - in
+     - 1
+     - pulse, start the collar
+   * - ``bist_idle``
+     - out
+     - 1
+     - ingress, delay line and all contexts free, no drain in progress
+   * - ``bist_done``
+     - out
+     - 1
+     - level, set at the end of a collar run, cleared by ``bist_start``
+   * - ``bist_fail``
+     - out
+     - 4
+     - sticky fail bit per window macro, cleared by ``bist_start``
+
+At most one ``ev_count`` pulse of a kind is raised per cycle. A second event of the same kind is
+delayed, never lost. ``cq_valid`` follows the closing fragment's last accepted beat within the
+bound of the plan's completion schedule.
+
+Drain protocol
+--------------
+
+A ``dr_start`` pulse makes the partition send its oldest complete datagram as word 0, word 1 and
+the payload words, with ``dr_last`` on the final word. The word format is in the plan. The
+partition sends no word in a cycle whose registered ``dr_ready`` is 0, so it may still send up to
+four words after the first cycle in which ``dr_ready`` is low at its pin. The context is freed
+after the last word (``ev_free``). The top must send ``dr_start`` only when that partition's
+record is at the head of its drain order, so never without a complete datagram waiting, and never
+again before ``dr_last`` of the current datagram.
+
+Port streams
+============
+
+A beat is transferred when ``rxP_valid`` and ``rxP_ready`` are both high at a rising edge of
+``clk``. A fragment is the beats up to and including the one with ``rxP_last``. The key, offset,
+length and MF are read on its first beat only. ``rxP_keep`` must be 4'b1111 on every beat but the
+last, and 4'b0001, 4'b0011, 4'b0111 or 4'b1111 on the last. The source may hold ``rxP_valid`` low
+between beats.
+
+In traffic that needs no drop and no back-pressure from a full partition, ``rxP_ready`` is low for
+at most four cycles per fragment, and 8-byte fragments (two beats) back to back, in any order, are
+taken at that rate. While the unit is disabled ``rxP_ready`` is low once the fragment in progress
+has been taken.
+
+Every fragment has one of the outcomes below, decided by the rules in the plan. The counters are
+those of the fragment's port.
+
+.. list-table:: Fragment outcomes
+   :header-rows: 1
+
+   * - Outcome
+     - Counted
+     - Effect on contexts
+     - Record
+   * - accepted
+     - ``accepted``
+     - allocates or updates a context
+     - one when the datagram completes, counted ``completed``
+   * - malformed header
+     - ``malformed``
+     - an active context with its key is retired
+     - none
+   * - oversize, or its key is in the reject table
+     - ``oversize``
+     - an active context with its key is retired, the key enters the reject table
+     - none
+   * - duplicate of a complete datagram
+     - ``duplicate``
+     - none
+     - the earlier record stands
+   * - no free context
+     - ``no_context``
+     - none
+     - none
+   * - overlap
+     - ``overlap``
+     - the context is retired
+     - none
+   * - descriptor overflow
+     - ``desc_overflow``
+     - the context is retired
+     - none
+   * - failed length check at the last beat
+     - ``malformed`` (also ``accepted`` if it had passed the hole update)
+     - the context is retired
+     - none
+
+A context that expires while active is retired and counted ``timeout``, with no record.
+
+Egress stream
+=============
+
+Each complete datagram leaves as one AXI4-Stream packet of ``1 + ceil(L / 16)`` beats, where
+``L`` is its payload length in bytes. Packets are never interleaved. The outputs follow AXI4-Stream
+rules, so a beat with ``eg_tvalid`` high holds its data until ``eg_tready`` is high.
+
+.. list-table:: Egress packet
+   :header-rows: 1
+
+   * - Beat
+     - ``eg_tdata[63:0]``
+     - ``eg_tdata[127:64]``
+     - ``eg_tkeep``
+     - ``eg_tlast``
+     - ``eg_tuser``
+   * - 0
+     - drain word 0 (addresses)
+     - drain word 1 (protocol, identification, length)
+     - all ones
+     - 0
+     - 0
+   * - k = 1 onwards
+     - payload word 2k - 2
+     - payload word 2k - 1
+     - all ones, except on the last beat
+     - 1 on the last beat
+     - record on the last beat, else 0
+
+On the last beat ``eg_tkeep`` marks the valid bytes contiguously from lane 0. Payload byte ``b``
+is in beat ``1 + b / 16``, lane ``b % 16``. For example, a 24-byte datagram has three beats. Beat
+1 carries bytes 0 to 15 with ``eg_tkeep`` = 16'hFFFF, and beat 2 carries bytes 16 to 23 in
+``eg_tdata[63:0]`` with ``eg_tkeep`` = 16'h00FF, ``eg_tlast`` high and the record on
+``eg_tuser``. An 8-byte datagram has two beats, the second with ``eg_tkeep`` = 16'h00FF, and a
+16-byte one two beats, the second with ``eg_tkeep`` = 16'hFFFF.
+
+Packets leave in the order in which their records were written into the completion queue. For
+one port this is the order in which its datagrams completed. Between ports the order is free.
+
+Registers
+=========
+
+The registers are 32-bit words at ``ahb_haddr[11:0]``, with ``ahb_haddr[1:0]`` ignored. Bits not
+listed read 0 and ignore writes. All registers are in the core domain and are reset by
+``rst_n`` only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x5241_0100
+     - [31:0] identification
+   * - 0x004
+     - CTRL
+     - RW
+     - 0
+     - [0] enable
+   * - 0x008
+     - STATUS
+     - RO
+     -
+     - [3:0] partition P idle in bit P, [4] datapath idle, [5] enable in effect, [6] BIST running
+   * - 0x00C
+     - TICK
+     - RW
+     - 117,188 (1 ms)
+     - [23:0] core cycles per timeout tick, 0 for no ticks
+   * - 0x010
+     - TIMEOUT
+     - RW
+     - 30
+     - [7:0] ticks until a context times out, 0 for never
+   * - 0x014
+     - BIST
+     - RO
+     - 0
+     - [18:0] fail bits, [24] done, [25] refused, [26] running
+   * - 0x100 + 0x40 P + 4 K
+     - COUNT_P_K
+     - RO
+     - 0
+     - [31:0] counter K of port P (table below)
+
+.. list-table:: Counters
+   :header-rows: 1
+
+   * - K
+     - Counter
+     - Counts
+   * - 0
+     - ``accepted``
+     - fragments that passed the hole update
+   * - 1
+     - ``completed``
+     - datagrams completed (records sent)
+   * - 2
+     - ``overlap``
+     - contexts retired by an overlap
+   * - 3
+     - ``desc_overflow``
+     - contexts retired by a descriptor overflow
+   * - 4
+     - ``timeout``
+     - contexts retired by a timeout
+   * - 5
+     - ``no_context``
+     - fragments dropped for lack of a free context
+   * - 6
+     - ``duplicate``
+     - fragments dropped as duplicates of a complete datagram
+   * - 7
+     - ``malformed``
+     - malformed headers and failed length checks
+   * - 8
+     - ``oversize``
+     - oversize fragments and fragments matching the reject table
+
+The counters are 32 bits and wrap. The enable in effect (STATUS[5]) is CTRL[0] except during a
+BIST run, when it is 0. A TICK or TIMEOUT write applies at once, to running age counters too, so a
+context whose age is already at the new TIMEOUT expires. The BIST fail bits are in the order given
+in the plan.
+
+AHB-Lite behaviour
+==================
+
+A transfer is taken when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` (NONSEQ or SEQ) are
+high in its address phase. IDLE and BUSY transfers get OKAY with no wait state. ``ahb_hburst``
+and ``ahb_hprot`` are ignored, so each beat of a burst is served as a single transfer.
+
+.. list-table:: Responses
+   :header-rows: 1
+
+   * - Transfer
+     - Response
+   * - word read or write to a mapped register, core out of reset
+     - OKAY after wait states
+   * - read of an unmapped address
+     - OKAY after wait states, data 0
+   * - write to a read-only or unmapped address
+     - OKAY after wait states, no effect
+   * - ``ahb_hsize`` other than 2 (word)
+     - two-cycle ERROR, no effect
+   * - any transfer while the core is in reset
+     - two-cycle ERROR, no effect
+
+Every word transfer to the slave takes wait states (``ahb_hreadyout`` low) while the request is
+carried to the core domain and acknowledged. Their number is not fixed. It depends on the phase
+between ``hclk`` and ``clk`` and, for a transfer right after another, on the previous handshake
+returning to idle. A write has taken effect in the core domain when its data phase ends. A two-cycle
+ERROR drives ``ahb_hresp`` high with ``ahb_hreadyout`` low in the first cycle and high in the
+second.
+
+A counter read returns the counter's value in the core domain when the request arrived there.
+Counter events reach the counters a few cycles after the stream pins, so a read is exact only
+when the traffic of interest has settled.
+
+JTAG
+====
+
+The TAP follows the IEEE 1149.1 state machine with a 4-bit instruction register. The instruction
+register captures 4'b0001 and resets to IDCODE, in Test-Logic-Reset reached by ``trst_n`` or by
+five cycles of ``tms`` high. ``tdo`` changes on the falling edge of ``tck``, and ``tdo_en`` is high
+in Shift-DR and Shift-IR only.
+
+.. list-table:: Instructions
+   :header-rows: 1
+
+   * - Code
+     - Instruction
+     - Data register
+   * - 4'b0001
+     - IDCODE
+     - 32 bits, 0x1524_1001
+   * - 4'b1111
+     - BYPASS
+     - 1 bit, captures 0
+   * - 4'b0100
+     - BIST_CTRL
+     - 1 bit, the BIST start level (captures the current level)
+   * - 4'b0101
+     - BIST_STATUS
+     - 22 bits, read only
+   * - others
+     - act as BYPASS
+     - 1 bit
+
+.. list-table:: BIST_STATUS data register
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [0]
+     - running
+   * - [1]
+     - done
+   * - [2]
+     - refused
+   * - [21:3]
+     - fail bits [18:0], 0 unless done reads 1
+
+BIST status
+===========
+
+A run is requested by scanning 0 and then 1 into BIST_CTRL. The core sees the start level through
+a synchronizer and acts on its rising edge only. A start request clears done. If the block is not
+idle the request is refused, refused is set and the fail bits of the last run stay. Otherwise
+running is set, the fail bits are cleared and the march runs. At the end running falls, done is set and each fail bit shows whether its macro failed. The same
+status is read over AHB-Lite in the BIST register, and STATUS[6] shows running. The fail bits in
+BIST_STATUS are sampled only while the synchronized done flag is set, because only then are they
+stable.
+
+To be idle, the block must have had CTRL[0] at 0 in effect for at least 16 ``clk`` cycles, every
+partition idle and the datapath idle (STATUS[4:0] all ones). During a run ``rxP_ready`` and
+``eg_tvalid`` stay low. The start level is 0 after ``trst_n``, and neither a TAP reset nor a core
+reset starts a run.
+
+Resets at the ports
+===================
+
+During a core reset ``rxP_ready`` and ``eg_tvalid`` are low and every AHB transfer gets ERROR. A
+transfer that starts within six ``hclk`` cycles after ``rst_n`` rises may still get ERROR, and a
+later one is served. During an AHB reset ``ahb_hreadyout`` is high with OKAY, and the first
+transfer after it is served once any request taken by the core before the reset has finished.
+After ``trst_n`` the instruction is IDCODE, so a first data scan returns 0x1524_1001. The minimum
+reset lengths are in the plan.
+
+Requests that meet
+==================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - A datagram completes in the cycle in which its context expires
+     - Completion wins. The record is sent and no timeout is counted.
+   * - An expiry for a context whose record is already on its way to the top
+     - Ignored, because the context is complete. The record's arrival also stops the age counter.
+       The datagram leaves normally.
+   * - An expiry for a context that was freed and allocated again
+     - Ignored, because the generation differs.
+   * - A payload write and a drain read on one window macro in one cycle
+     - The write goes first and the drain stalls for that cycle.
+   * - Four partitions complete in the same cycle
+     - The record FIFOs absorb the records and a round-robin writer moves them into the
+       completion queue. Their order across ports is free. Within a port it is completion order.
+   * - A fragment with the key of a complete datagram that waits for drain
+     - Dropped and counted ``duplicate``. The complete datagram leaves unchanged.
+   * - A fragment with the key of a datagram that has already been drained
+     - Treated as the first fragment of a new datagram.
+   * - An AHB transfer while the core is in reset
+     - ERROR.
+   * - A CTRL write during a BIST run
+     - CTRL takes and reads back the value at once. It takes effect after the run has ended and
+       the top's pointers are cleared.
+   * - A counter read while the counter increments
+     - Returns the value when the request arrived in the core domain. The increment shows in the
+       next read.
+   * - A BIST start while the unit is enabled or traffic is in the block
+     - Refused.
+   * - A core reset while an AHB transfer waits for the core
+     - ERROR, or OKAY if the core had already acknowledged it.
+   * - An AHB reset while the core carries out a write
+     - The write completes whole with the address and data it had.
