@@ -225,7 +225,7 @@ The partition's budgets are derived from the top's. Three rules fix them.
      - 50%, 4.267 ns
      - 4.267 ns
    * - ``dr_*``, ``cq_*``, ``ev_*``, ``tmo_*``, ``cfg_*``, ``bist_*``
-     - one shared cycle
+     - one common cycle
      - 70% (up to 4.5 mm)
      - 70%, 5.973 ns
      - 2.560 ns
@@ -340,3 +340,20 @@ one clock and there is no multicycle path.
 
 The sign-off configuration lists the same crossings under ``[[crossing]]`` with their scheme, so
 that the crossing check verifies the synchronizers behind each bound.
+
+Sign-off configuration
+======================
+
+``signoff/rau_part.toml`` and ``signoff/rau_top.toml`` include the locked limits of their level
+and list the four modes with ``func`` first. The partition's port budgets above stand there as
+``[[timing.port]]`` entries, and the top adds entries for the bist mode, the JTAG ports and the
+ports in scan test. Every crossing of the tables above is listed under ``[[crossing]]``. The
+reset synchronizers are checked as ``reset`` in func and bist. In shift and capture the bypassed
+core and AHB resets are listed as ``other``, because they reach every flop straight from the pin
+by design.
+
+Scan is compared with the RTL in functional mode only, with ``scan_en`` and ``test_mode`` held
+at 0 (``[[inserted]]``, stage ``layout``). The top's ``[power]`` sources are exactly five taps per
+rail on TopMetal2 at the plan's positions. Functional drop is judged at 1.25 times the workload's
+power, which is the same as 0.8% at the workload's own power. A configuration can't set the
+limit again once the locked file has set it, so the 0.8% stands as a goal on ``ir_drop_pct``.

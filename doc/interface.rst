@@ -645,8 +645,11 @@ Resets at the ports
 
 During a core reset ``rxP_ready`` and ``eg_tvalid`` are low and every AHB transfer gets ERROR. A
 transfer that starts within six ``hclk`` cycles after ``rst_n`` rises may still get ERROR, and a
-later one is served. During an AHB reset ``ahb_hreadyout`` is high with OKAY, and the first
-transfer after it is served once any request taken by the core before the reset has finished.
+later one is served. During an AHB reset ``ahb_hreadyout`` is high with OKAY. The slave
+leaves reset through its own two-flop synchronizer, so the first address phase may fall on the
+third rising ``hclk`` edge after ``hresetn`` rises, and not earlier. A transfer on the first two
+edges is not seen by the slave. The first transfer that is allowed is served, with wait states,
+once any request taken by the core before the reset has finished.
 After ``trst_n`` the instruction is IDCODE, so a first data scan returns 0x1524_1001. The minimum
 reset lengths are in the plan.
 

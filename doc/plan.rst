@@ -169,44 +169,75 @@ BIST collar
 Completion schedule
 -------------------
 
-The record of a completed datagram reaches the ``cq_*`` output flop within 7 cycles of the
-closing fragment's last accepted beat, so that the top's first register holds it within 8. We
-count cycle 0 as the clock edge at which the beat is accepted at the pins and taken into the pin
-register. The slowest case is a closing fragment of one beat, in which the key match, the hole
-decision and the length check all depend on the same beat. The stages are in this order:
+The record of a completed datagram must reach the ``cq_*`` output flop within 7 cycles of the
+closing fragment's last accepted beat, so that the top's first register holds it within 8. The
+partition does it in 4. Cycle 0 is the cycle in which the closing fragment's last beat is on the
+pins with ``in_valid`` and ``in_ready`` high, and each row names the registers loaded at the end
+of its cycle.
 
-.. list-table:: Planned schedule of a one-beat closing fragment
+.. list-table:: Schedule of a one-beat closing fragment
    :header-rows: 1
 
-   * - Edge
-     - Register loaded
-     - Work in the cycle before it
+   * - Cycle
+     - Work in the cycle
+     - Registers loaded at its end
    * - 0
-     - pin register
-     - beat accepted (``in_valid`` and ``in_ready`` high)
+     - beat accepted at the pins
+     - pin registers
    * - 1
-     - match, bounds, beat sum and byte count registers
-     - key compare with eight contexts and the reject table, allocation on a miss, ``first``
-       and ``last``, header checks, 32-bit beat added into a 17-bit partial sum, keep rule
+     - bounds, header checks, key compare with the eight contexts, the key copy and the two
+       reject entries, lowest-free allocation, length check of the beat, sum of its two
+       big-endian words, the realigner forms the word
+     - hole-stage fragment registers, working register and fresh flag, verdict registers, beat
+       sum, realigner staging register
    * - 2
-     - working register, fragment sum, length check
-     - classification by priority, 8:1 descriptor mux with bypass, fold of the fragment sum
+     - hole update on the working register, verdict from the hole result and the registered
+       length check, fragment sum, staging register meets the hole decision
+     - context state, commit registers, write-back register, fragment sum, write register
    * - 3
-     - hole decision
-     - tail cut, close, shrink or split, overlap and overflow, completion condition
+     - commit adder (context sum plus fragment sum) and datagram length, macro write
+     - ``cq_*`` output flops, context sum, completion-order FIFO entry
    * - 4
-     - context state and sum, descriptor write-back
-     - commit adder (context sum plus fragment sum), datagram length, completion against a
-       same-cycle timeout
-   * - 5
-     - ``cq_*`` output flops
-     - record from the commit adder
+     - record on the ``cq_*`` pins
+     - the top's first record register
 
-Edges 6 and 7 are margin within the limit. When the closing fragment has several beats, its hole
-decision is taken at its first beat and only the byte count, the sum and the length check wait
-for the last beat, which takes the same path from edge 1. The testbench reports the figure
-``completion_latency_max`` from the ``workload`` run, whose probes close datagrams with one-beat
-fragments.
+A closing fragment of several beats has its hole update two cycles after its first beat and keeps
+the result in a fragment result register. Its last beat then takes the same rows from cycle 1,
+where the length check completes (beat count against ``ceil(length/4)``, the last keep against
+``length`` modulo 4, and full keeps on every earlier beat). So the record is on the pins in cycle
+4 in both cases, and the top's first register holds it in cycle 5.
+
+When the verdict of the older fragment, a timeout and the key match of the newer fragment meet in
+one cycle, they take effect in that order. A context completed by the older fragment makes the
+newer one a duplicate and ignores the timeout. A context retired by the older fragment or by the
+timeout no longer matches, and it counts as free for the newer fragment's allocation. When
+``ev_free`` and ``ev_alloc`` name the same context in one cycle, it was freed first and allocated
+again.
+
+.. list-table:: Other partition latencies
+   :header-rows: 1
+
+   * - From
+     - To
+     - Cycles
+   * - beat accepted at the pins
+     - its word written in the window macro
+     - 3
+   * - first beat accepted
+     - ``ev_alloc`` on the pins
+     - 2
+   * - ``tmo_valid`` at the pins
+     - ``ev_free`` and ``ev_count`` on the pins
+     - 2
+   * - ``dr_start`` at the pins
+     - first key word on ``dr_data``
+     - 3 with ``dr_ready`` high
+   * - ``dr_ready`` low at the pins
+     - last word sent
+     - 1 (one word after the low cycle)
+   * - ``cfg_enable`` low at the pins
+     - ``in_ready`` low between fragments
+     - 2
 
 Context states
 --------------
@@ -526,7 +557,10 @@ start level to follow it to 0 (three ``clk`` cycles).
 
 No port accepts a transfer while the logic behind it is in reset. During a core reset
 ``rxP_ready`` and ``eg_tvalid`` are low and AHB transfers get ERROR. During an AHB reset
-``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY, as AHB-Lite asks. During a TAP reset the
+``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY, as AHB-Lite asks. The slave's own
+reset ends two ``hclk`` edges after ``hresetn`` rises, so the bus master must place the first
+address phase on the third edge or later. In the same way the TAP leaves reset two ``tck`` edges
+after ``trst_n`` rises, and the first TMS step that counts is on the third edge. During a TAP reset the
 TAP is in Test-Logic-Reset and ``tdo_en`` is low. The resets may be applied together and in any
 order.
 

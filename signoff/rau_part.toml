@@ -1,0 +1,92 @@
+include = "signoff/rau_part.limits.toml"
+design = "designs/rau_part.json"
+
+[files]
+synth = "build/rau_part/synth.v"
+odb = "build/rau_part/final.odb"
+gds = "build/rau_part/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rau_part/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rau_part/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/rau_part/capture.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/rau_part/bist.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# The completion queue macro is simulated in the partition's bench, which is the top's
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# Port budgets, derived from the top's in doc/constraints.rst
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = ["in_*"]
+modes = ["func", "bist"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+[[timing.port]]
+name = ["dr_*", "cq_*", "ev_*", "tmo_*", "cfg_*", "bist_*", "scan_in*", "scan_out*"]
+modes = ["func", "bist"]
+input_pct = [0, 70]
+output_pct = [0, 70]
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func", "bist"]
+input_pct = [0, 50]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift", "capture"]
+input_pct = [0, 60]
+output_pct = [0, 60]
+
+[[timing.port]]
+name = ["in_*"]
+modes = ["shift", "capture"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+[[timing.port]]
+name = ["dr_*", "cq_*", "ev_*", "tmo_*", "cfg_*", "bist_*"]
+modes = ["shift", "capture"]
+input_ns = [0, 47]
+output_ns = [0, 47]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added by the flow after synthesis, and the chains are compared in functional mode only"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift", "capture"]
+reason = "in test mode the top bypasses its reset synchronizer and the tester drives the reset pin, which it holds steady around the scan clock edges"
+
+# Power of partition 0 in the top's workload run; the partition is fed over its TopMetal1 pins
+[power]
+workload = "test=workload"
+
+# Functional drop is judged at 1.25 times the workload's power, which is 0.8% at the workload itself
+[[goal]]
+figure = "ir_drop_pct"
+max = 0.8

@@ -1,0 +1,150 @@
+include = "signoff/rau_top.limits.toml"
+design = "design.json"
+
+# About 24,000 cells of its own beside four hardened partitions and three macros
+patience = 2
+
+[files]
+synth = "build/rau_top/synth.v"
+odb = "build/rau_top/final.odb"
+gds = "build/rau_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rau_top/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rau_top/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/rau_top/capture.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/rau_top/bist.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "rau_part"
+lef = "build/rau_part/views/rau_part.lef"
+gds = "build/rau_part/views/rau_part.gds"
+lib = { slow = "build/rau_part/views/rau_part_slow.lib", typical = "build/rau_part/views/rau_part_typ.lib", fast = "build/rau_part/views/rau_part_fast.lib" }
+
+# Budgets of the BIST mode and of the JTAG and scan ports, in doc/constraints.rst
+[[timing.port]]
+name = ["rx*"]
+modes = ["bist"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = ["eg_*"]
+modes = ["bist"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+[[timing.port]]
+name = ["ahb_*"]
+modes = ["bist"]
+input_pct = [0, 55]
+output_pct = [0, 55]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func", "bist"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = ["scan_clk_out*"]
+modes = ["func", "bist"]
+output_ns = [0, 4]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*", "rx*", "eg_*", "ahb_*"]
+modes = ["shift", "capture"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = ["tms", "tdi", "tdo", "tdo_en"]
+input_ns = [0, 2.5]
+output_ns = [0, 2.5]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added by the flow after synthesis, and the chains are compared in functional mode only"
+
+# Resets
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "hresetn"]
+modes = ["shift", "capture"]
+reason = "in test mode the core and AHB reset synchronizers are bypassed, so the tester drives every core and AHB flop's reset from the pin and holds it steady around the scan edges"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "hresetn"]
+modes = ["func", "bist"]
+reason = "outside pins, asserted asynchronously and released through the two-flop synchronizer of their own domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["trst_n"]
+reason = "outside pin, released through the TAP's two-flop synchronizer, which stays in use in test mode"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_control.u_core_reset.stage2"]
+modes = ["func", "bist"]
+reason = "the synchronized core reset is observed on the AHB side through its own two-flop synchronizer, so that transfers during a core reset get ERROR"
+
+# AHB-Lite and core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.u_ahb.request", "u_control.u_regs.acknowledge"]
+reason = "request and acknowledge of the AHB-to-register handshake, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_ahb.request_addr", "u_control.u_ahb.request_write", "u_control.u_ahb.request_wdata"]
+reason = "address and write data are held from the request until the synchronized acknowledge is seen low, and the core takes them on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_regs.read_data"]
+reason = "read data is held from the acknowledge until the next request, and the slave takes it on the synchronized acknowledge"
+
+# TAP and BIST
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.u_tap.start_level", "u_control.u_bist.bist_done", "u_control.u_bist.bist_hold", "u_control.u_bist.bist_refused"]
+reason = "BIST start level into the core and BIST running, done and refused back to the TAP, each a level through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_bist.u_engine.fail"]
+reason = "the fail bits are sticky once a run has ended and the TAP captures them only while the synchronized done flag is high"
+
+# Five taps per rail on TopMetal2, VDD three north and two south, VSS two north and three south.
+# Each point lies on the nearest strap of its rail at the plan's x positions.
+[power]
+workload = "test=workload"
+sources.VDD = [["TopMetal2", 278.0, 4515.0], ["TopMetal2", 835.0, 4515.0], ["TopMetal2", 1392.0, 4515.0],
+               ["TopMetal2", 418.0, 5.0], ["TopMetal2", 1252.0, 5.0]]
+sources.VSS = [["TopMetal2", 418.0, 4515.0], ["TopMetal2", 1252.0, 4515.0],
+               ["TopMetal2", 278.0, 5.0], ["TopMetal2", 835.0, 5.0], ["TopMetal2", 1392.0, 5.0]]
+
+# Functional drop is judged at 1.25 times the workload's power, which is 0.8% at the workload itself
+[[goal]]
+figure = "ir_drop_pct"
+max = 0.8
