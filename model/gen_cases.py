@@ -334,7 +334,7 @@ def mixed_traffic(case, phase, datagrams, gap, max_length=512, orders=(1, 2, 4, 
 def workload():
     case = Case("workload", 11)
 
-    # Latency probes, one datagram at a time, each closed by a one-beat fragment
+    # Latency probes on an idle block, closed by a one-beat MF-clear or a two-beat MF-set fragment
     phase = 1
     for port in range(rm.NUM_PORTS):
         key = case.new_key()
@@ -542,23 +542,26 @@ def errors():
                 case.send(port, piece, phase=phase, gap=gap)
         case.send_datagram(port, 64, 1, "reverse", phase=phase, gap=gap)
 
-    # Timeouts: partial datagrams and an aging reject entry
+    # Timeouts: partial datagrams in every context and an aging reject entry
+    case.drain_all()
     phase = 3
-    victims = []
+    victims = [[] for _ in range(rm.NUM_PORTS)]
     for port in range(rm.NUM_PORTS):
-        key = case.new_key()
-        case.send(port, case.fragment(key, 1, case.payload(8), 1), phase=phase, expect="accepted")
-        victims.append(key)
+        for count in range(rm.NUM_CTX):
+            key = case.new_key()
+            case.send(port, case.fragment(key, 1 + count, case.payload(8), 1), phase=phase,
+                      expect="accepted")
+            victims[port].append(key)
         rejected = case.new_key()
         case.send(port, case.fragment(rejected, 300, case.payload(8), 0), phase=phase,
                   expect="oversize")
-        victims.append(rejected)
+        victims[port].append(rejected)
     case.expire()
 
     # After the wait the same keys start new datagrams
     phase = 4
     for port in range(rm.NUM_PORTS):
-        for key in victims[2 * port:2 * port + 2]:
+        for key in victims[port]:
             case.send(port, case.fragment(key, 0, case.payload(8 + port), 0), phase=phase,
                       expect="completed")
     return case
@@ -616,6 +619,14 @@ def dr13():
             case.send_datagram(port, length, 2, "forward")
         for length in range(1, 49):
             case.send_datagram(port, length, case.rng.choice((1, 2)), case.rng.choice(("forward", "reverse")))
+
+    # The same shapes on every port in lockstep, so that records arrive in the same cycle
+    case.drain_all()
+    shapes = [(case.rng.choice((8, 16, 24, 40, 64)), case.rng.choice(("forward", "reverse")))
+              for _ in range(40)]
+    for port in range(rm.NUM_PORTS):
+        for length, order in shapes:
+            case.send_datagram(port, length, 1, order, phase=1)
     return case
 
 
