@@ -17,6 +17,10 @@ EG_DEPTH = 8192
 SEGMENTS = 8
 MAX_WAIT = 4095
 
+# Drain order positions of the datagram that stops the drain in dr1, one in each of two laps of
+# the order FIFO, so that the records held behind it fill different slots
+ORDER_LAP_STARTS = (31, 79)
+
 
 class PortState:
     def __init__(self):
@@ -24,6 +28,8 @@ class PortState:
         self.completions = []
         self.drained = 0
         self.wait = 0
+        self.last_key = None
+        self.last_outcome = None
 
 
 class Case:
@@ -48,6 +54,8 @@ class Case:
             state.completions = []
             state.drained = 0
             state.wait = 0
+            state.last_key = None
+            state.last_outcome = None
 
     def new_key(self):
         while True:
@@ -81,6 +89,17 @@ class Case:
             if state.completions:
                 self.drain_through(port, len(state.completions) - 1)
 
+    # A held egress buffer still takes the packets that fit in its free space, which frees
+    # their contexts although no packet leaves
+    def drain_buffered(self):
+        for port, state in enumerate(self.ports):
+            for datagram in state.completions[state.drained:]:
+                self.parts[port].drained(datagram)
+            state.drained = len(state.completions)
+
+    def records(self):
+        return sum(len(state.completions) for state in self.ports)
+
     def drain_through(self, port, index):
         state = self.ports[port]
         for datagram in state.completions[state.drained:index + 1]:
@@ -88,9 +107,16 @@ class Case:
         state.drained = max(state.drained, index + 1)
         state.wait = max(state.wait, index + 1)
 
-    def send(self, port, fragment, phase=0, gap=0.0, expect=None, probe=False, held=False):
+    def send(self, port, fragment, phase=0, gap=0.0, expect=None, probe=False, held=False,
+             follows=False):
         part = self.parts[port]
         state = self.ports[port]
+
+        # A fragment sent right behind the closing fragment of its datagram meets it before
+        # any drain can have freed the context
+        if follows and (gap or state.last_key != fragment.key
+                        or state.last_outcome != "completed"):
+            raise RuntimeError(f"{self.name}: port {port} fragment does not follow its closing one")
 
         # A key that matches a datagram still waiting for drain waits for its packet
         if expect != "duplicate":
@@ -115,7 +141,7 @@ class Case:
             raise RuntimeError(f"{self.name}: port {port} got {outcome}, expected {expect}")
         if outcome == "no_context" and any(c.state == "complete" for c in part.contexts):
             raise RuntimeError(f"{self.name}: no_context depends on drain timing")
-        if outcome == "duplicate" and not held:
+        if outcome == "duplicate" and not held and not follows:
             raise RuntimeError(f"{self.name}: duplicate depends on drain timing")
         if outcome == "completed":
             datagram = part.completed[-1]
@@ -123,6 +149,8 @@ class Case:
             self.packets[port].append((self.seg, phase, rm.egress_packet(datagram)))
         if state.wait > MAX_WAIT:
             raise RuntimeError("wait count too large")
+        state.last_key = fragment.key
+        state.last_outcome = outcome
 
         header = (1 | self.seg << 2 | phase << 6 | state.wait << 10 | int(probe) << 22
                   | fragment.offset << 24 | fragment.length << 37 | fragment.mf << 53
@@ -534,12 +562,14 @@ def errors():
         lost = case.fragment(case.new_key(), 0, case.payload(8), 0)
         case.send(port, lost, phase=phase, held=True, expect="no_context")
 
-    # Egress released: the open datagrams finish
+    # Egress released: the open datagrams finish, each closing fragment followed at once by a
+    # copy of one of its fragments, in every context
     phase = 2
     for port in range(rm.NUM_PORTS):
         for key, pieces in open_keys[port]:
             for piece in pieces[1:]:
                 case.send(port, piece, phase=phase, gap=gap)
+            case.send(port, case.rng.choice(pieces), phase=phase, expect="duplicate", follows=True)
         case.send_datagram(port, 64, 1, "reverse", phase=phase, gap=gap)
 
     # Timeouts: partial datagrams in every context and an aging reject entry
@@ -548,6 +578,11 @@ def errors():
     victims = [[] for _ in range(rm.NUM_PORTS)]
     for port in range(rm.NUM_PORTS):
         for count in range(rm.NUM_CTX):
+            # The context of the port's last record is taken again by a victim
+            if count == 2 + port:
+                case.send(port, case.fragment(case.new_key(), 0, case.payload(12 + port), 0),
+                          phase=phase, expect="completed")
+                case.drain_through(port, len(case.ports[port].completions) - 1)
             key = case.new_key()
             case.send(port, case.fragment(key, 1 + count, case.payload(8), 1), phase=phase,
                       expect="accepted")
@@ -567,7 +602,8 @@ def errors():
     return case
 
 
-# Completed datagrams wait behind a full egress buffer past the timeout
+# Completed datagrams wait behind a full egress buffer past the timeout, then the drain order
+# laps while the queue is backlogged
 def dr1():
     case = Case("dr1", 16)
 
@@ -596,6 +632,30 @@ def dr1():
     for port, key in victims:
         case.send(port, case.fragment(key, 0, case.payload(24), 0), phase=2, held=True,
                   expect="completed")
+
+    # Twice: records with egress flowing up to a drain order position, then a held egress buffer
+    # takes 452 beats of fill and a 2048-byte datagram stops the drain inside it
+    fill = [(1, 2048), (2, 2048), (3, 2048), (1, 1024)]
+    for lap, position in enumerate(ORDER_LAP_STARTS):
+        phase = 3 + 4 * lap
+        case.drain_all()
+        while case.records() < position - len(fill):
+            port = case.records() % rm.NUM_PORTS
+            case.send_datagram(port, case.rng.randint(1, 64), 1, "forward", phase=phase)
+        case.drain_all()
+        for port, length in fill:
+            case.send_datagram(port, length, 32, "forward", phase=phase + 1, held=True)
+        case.drain_buffered()
+        case.send_datagram(0, 2048, 32, "forward", phase=phase + 2, held=True)
+
+        # The 32-entry order FIFO laps with 31 records waiting, those of port 0 first
+        for _ in range(rm.NUM_CTX - 1):
+            case.send_datagram(0, case.rng.randint(1, 40), 1, "reverse", phase=phase + 2,
+                               held=True)
+        for port in (1, 2, 3):
+            for _ in range(rm.NUM_CTX):
+                case.send_datagram(port, case.rng.randint(1, 40), 1, "reverse", phase=phase + 3,
+                                   held=True)
     return case
 
 

@@ -13,9 +13,10 @@ module rau_tb;
 
   // Cycles from the record in the top's first register to the key beat on eg_tvalid, with the
   // block idle and eg_tready high. We can only see the key beat at the ports, so the completion
-  // latency is that beat's cycle less this fixed part of the top's schedule. Until the schedule
-  // gives the number (0 here), only the figure at the ports is printed.
-  localparam int RECORD_TO_EGRESS = 0;
+  // latency is that beat's cycle less this fixed part of the top's schedule. The part was read
+  // once with a probe on the record register (runs/completion_latency.rst); a slower top only
+  // makes the printed figure larger, never smaller.
+  localparam int RECORD_TO_EGRESS = 12;
 
   // Clocks
   real clk_period;
@@ -1092,7 +1093,8 @@ module rau_tb;
     check_counters(0);
   endtask
 
-  // Completed datagrams behind a full egress buffer outlive the timeout
+  // Completed datagrams behind a full egress buffer outlive the timeout, then the drain order
+  // laps while the queue is backlogged
   task automatic test_dr1();
     power_on();
     enable_unit();
@@ -1111,6 +1113,24 @@ module rau_tb;
     ahb_write(12'h00C, 32'd0);
     stall_mode = 1;
     wait_packets(2, 100000);
+
+    // Twice: the held buffer takes the fill, then the drain stops inside a datagram
+    for (int phase = 3; phase < 11; phase += 4) begin
+      current_phase = phase;
+      wait_packets(phase, 50000);
+      stall_mode = 2;
+      current_phase = phase + 1;
+      wait_sent(phase + 1, 20000);
+      clk_cycles(2000);
+      current_phase = phase + 2;
+      wait_sent(phase + 2, 20000);
+      clk_cycles(20);
+      current_phase = phase + 3;
+      wait_sent(phase + 3, 20000);
+      clk_cycles(200);
+      stall_mode = 1;
+      wait_packets(phase + 3, 100000);
+    end
     settle(0);
     check_counters(0);
   endtask
