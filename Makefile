@@ -1,0 +1,127 @@
+# Implementation flow of the reassembly unit, one level at a time
+
+include flow/config.mk
+
+LEVEL ?= rau_part
+B := build/$(LEVEL)
+export FLOW_DIR := $(CURDIR)/flow
+export LEVEL
+
+# A trial HOLES value builds from a copy of the package in its own folder
+PKG := rtl/rau_pkg.sv
+ifneq ($(HOLES),)
+B := build/$(LEVEL)/holes_$(HOLES)
+PKG := $(B)/rau_pkg.sv
+$(PKG): rtl/rau_pkg.sv
+	@mkdir -p $(@D)
+	sed -E 's/(localparam int HOLES = )[0-9]+;/\1$(HOLES);/' $< > $@
+	grep -q "HOLES = $(HOLES);" $@
+endif
+
+.PHONY: synth floorplan scan pdn place abstract holes-sizing flow-checks clean-level ci FORCE
+synth: $(B)/synth.v
+floorplan: $(B)/floorplan.odb
+scan: $(B)/scan.odb
+pdn: $(B)/pdn.odb
+place: $(B)/place.odb
+abstract: build/rau_part/abstract/rau_part.lef build/rau_part/abstract/rau_part_slow.lib
+
+# Sources of each level, as the design files list them; the top reads the partition as a black box
+design_files = $(shell python3 -c "import json; print(' '.join(f for f in json.load(open('$(1)'))['files'] if f != 'rtl/rau_pkg.sv'))")
+RTL_rau_part := $(call design_files,designs/rau_part.json)
+RTL_rau_top := $(filter-out rtl/part/rau_part.sv,$(call design_files,design.json))
+BLACKBOX_rau_part :=
+BLACKBOX_rau_top := $(RTL_rau_part)
+
+# Stages rerun when the content of an input changes, not its time stamp
+STAMP = flow/stamp.sh $@
+settings = -- $(foreach name,$(1),"$(name)=$($(name))")
+SYNTH_SETTINGS := SLOW_LIB MACRO_SLOW_LIBS DONT_USE_CELLS ABC_DRIVER_CELL ABC_LOAD_FF
+FLOORPLAN_SETTINGS := TECH_LEF SC_LEF MACRO_LEFS SITE TARGET_UTIL GROWTH PART_ASPECT MACRO_CHANNEL MACRO_HALO \
+  PIN_HOR_LAYER PIN_VER_LAYER TOP_WEST_MARGIN TOP_CHANNEL TOP_SOUTH_MARGIN TOP_NORTH_MARGIN \
+  TOP_SHARED_CHANNEL TOP_EAST_STRIP WINDOW_MACRO QUEUE_MACRO SCAN_FLOPS SCAN_EXCLUDE_CLOCKS
+SCAN_SETTINGS := SCAN_FLOPS SCAN_EXCLUDE_CLOCKS
+PDN_SETTINGS := PART_STRAP_WIDTH PART_STRAP_PITCH PART_STRAP_OFFSET WINDOW_MACRO QUEUE_MACRO \
+  TOP_STRAP_WIDTH TOP_MESH_WIDTH TOP_MESH_SPACING TOP_WEST_MARGIN
+PLACE_SETTINGS := TIMING_DRIVEN PLACE_DENSITY DERATE ROUTING_LAYERS DONT_USE_CELLS PART_CHAINS
+OPENROAD = openroad -exit -no_init -threads $(THREADS)
+define run_stage
+	@mkdir -p $(@D)/logs $(@D)/reports
+	@echo "[$(LEVEL)] $(1)"
+	@BUILD_DIR=$(@D) $(2) > $(@D)/logs/$(1).log 2>&1 \
+	  || (tail -30 $(@D)/logs/$(1).log; echo "[$(LEVEL)] $(1) failed, log $(@D)/logs/$(1).log"; exit 1)
+endef
+
+# Synthesis
+$(B)/synth.stamp: $(PKG) FORCE
+	@$(STAMP) $(PKG) $(RTL_$(LEVEL)) $(BLACKBOX_$(LEVEL)) flow/synth.tcl flow/abc.script flow/unbuffer.v \
+	  $(call settings,$(SYNTH_SETTINGS))
+$(B)/synth.v: $(B)/synth.stamp
+	$(call run_stage,synth,DESIGN=$(LEVEL) PKG_FILE=$(PKG) RTL_FILES="$(RTL_$(LEVEL))" \
+	  BLACKBOX_FILES="$(BLACKBOX_$(LEVEL))" yosys -c flow/synth.tcl)
+	@cat $(@D)/reports/synth_cells.txt
+
+# Floorplan; the top also needs the partition's abstract
+FLOORPLAN_NEEDS_rau_top := build/rau_part/abstract/rau_part.lef
+$(B)/floorplan.stamp: $(B)/synth.v $(FLOORPLAN_NEEDS_$(LEVEL)) FORCE
+	@$(STAMP) $(B)/synth.v $(FLOORPLAN_NEEDS_$(LEVEL)) flow/floorplan.tcl flow/common.tcl flow/checks.tcl \
+	  $(call settings,$(FLOORPLAN_SETTINGS))
+$(B)/floorplan.odb: $(B)/floorplan.stamp
+	$(call run_stage,floorplan,$(OPENROAD) flow/floorplan.tcl)
+
+# Scan flop replacement, ahead of the grid
+$(B)/scan.stamp: $(B)/floorplan.odb FORCE
+	@$(STAMP) $(B)/floorplan.odb flow/scan.tcl flow/common.tcl flow/checks.tcl \
+	  $(call settings,$(SCAN_SETTINGS))
+$(B)/scan.odb: $(B)/scan.stamp
+	$(call run_stage,scan,$(OPENROAD) flow/scan.tcl)
+
+# Power grid
+$(B)/pdn.stamp: $(B)/scan.odb FORCE
+	@$(STAMP) $(B)/scan.odb flow/pdn.tcl flow/common.tcl flow/checks.tcl \
+	  $(call settings,$(PDN_SETTINGS))
+$(B)/pdn.odb: $(B)/pdn.stamp
+	$(call run_stage,pdn,$(OPENROAD) flow/pdn.tcl)
+
+# Placement with scan stitching, timed with the functional constraints
+SDC := constraints/$(LEVEL)/func.sdc
+PLACE_NEEDS_rau_top := build/rau_part/abstract/rau_part_slow.lib
+$(B)/place.stamp: $(B)/pdn.odb $(SDC) $(PLACE_NEEDS_$(LEVEL)) FORCE
+	@$(STAMP) $(B)/pdn.odb $(SDC) $(PLACE_NEEDS_$(LEVEL)) flow/place.tcl flow/stitch.tcl flow/common.tcl flow/checks.tcl \
+	  $(call settings,$(PLACE_SETTINGS))
+$(B)/place.odb: $(B)/place.stamp
+	$(call run_stage,place,SDC_FILE=$(SDC) $(OPENROAD) flow/place.tcl)
+	@cat $(@D)/reports/place_summary.txt
+	@EXTRA_LEFS="$(PICTURE_LEFS_$(LEVEL))" $(PICTURE_SIZE_$(LEVEL)) python3 flow/picture.py $(@D)/place.def runs/$(LEVEL)_place.png
+	@echo "picture runs/$(LEVEL)_place.png"
+PICTURE_LEFS_rau_top := build/rau_part/abstract/rau_part.lef
+PICTURE_SIZE_rau_part := PICTURE_WIDTH=800 PICTURE_HEIGHT=580
+PICTURE_SIZE_rau_top := PICTURE_WIDTH=380 PICTURE_HEIGHT=1000
+
+# Partition abstract for the top, from the placed database
+build/rau_part/abstract/rau_part.lef build/rau_part/abstract/rau_part_slow.lib &: build/rau_part/place.odb flow/abstract.tcl \
+  constraints/rau_part/func.sdc
+	@mkdir -p build/rau_part/abstract build/rau_part/logs
+	@echo "[rau_part] abstract"
+	@BUILD_DIR=build/rau_part LEVEL=rau_part SDC_FILE=constraints/rau_part/func.sdc \
+	  $(OPENROAD) flow/abstract.tcl > build/rau_part/logs/abstract.log 2>&1 \
+	  || (tail -30 build/rau_part/logs/abstract.log; exit 1)
+
+# Trial synthesis of the partition over the allowed HOLES values
+HOLES_VALUES := 6 8 10 12
+holes-sizing:
+	@for value in $(HOLES_VALUES); do $(MAKE) --no-print-directory synth LEVEL=rau_part HOLES=$$value || exit 1; done
+	@for value in $(HOLES_VALUES); do echo "HOLES=$$value $$(grep logic_cells build/rau_part/holes_$$value/reports/synth_cells.txt)"; done
+
+# Each check of the flow, shown failing on a bad input
+flow-checks: $(B)/pdn.odb
+	@flow/flow_checks.sh $(LEVEL)
+
+clean-level:
+	rm -rf $(B)/*.odb $(B)/*.stamp $(B)/synth.v
+
+# Landing checks
+ci:
+	scripts/ci.sh
+
+FORCE:

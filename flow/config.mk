@@ -1,0 +1,58 @@
+# Settings of the flow, by stage
+
+# Kit
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+export SC_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+export SLOW_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+export MACRO_NAMES := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+export MACRO_LEFS := $(foreach m,$(MACRO_NAMES),$(SRAM_DIR)/lef/$(m).lef)
+export MACRO_SLOW_LIBS := $(foreach m,$(MACRO_NAMES),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export THREADS := 4
+export TMPDIR := /tmp
+
+# Synthesis
+export DONT_USE_CELLS := sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 \
+  sg13g2_ebufn_2 sg13g2_ebufn_4 sg13g2_ebufn_8 sg13g2_einvn_2 sg13g2_einvn_4 sg13g2_einvn_8 \
+  sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1 sg13g2_antennanp
+export ABC_DRIVER_CELL := sg13g2_buf_4
+export ABC_LOAD_FF := 6
+
+# Floorplan
+export SITE := CoreSite
+export TARGET_UTIL := 0.56
+export GROWTH := 0.18
+export PART_ASPECT := 1.4
+export WINDOW_MACRO := RM_IHPSG13_1P_512x64_c2_bm_bist
+export QUEUE_MACRO := RM_IHPSG13_1P_256x32_c2_bm_bist
+export MACRO_CHANNEL := 40
+export MACRO_HALO := 2.4
+export PIN_HOR_LAYER := Metal3
+export PIN_VER_LAYER := Metal4
+export TOP_WEST_MARGIN := 30
+export TOP_SOUTH_MARGIN := 40
+export TOP_NORTH_MARGIN := 20
+export TOP_CHANNEL := 40
+export TOP_SHARED_CHANNEL := 40
+export TOP_EAST_STRIP := 200
+
+# Scan
+export PART_CHAINS := 4
+export SCAN_EXCLUDE_CLOCKS := tck
+export SCAN_FLOPS := sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2:sg13g2_sdfrbpq_2 \
+  sg13g2_dfrbp_1:sg13g2_sdfrbp_1 sg13g2_dfrbp_2:sg13g2_sdfrbp_2
+
+# Power grid
+export PART_STRAP_WIDTH := 4.0
+export PART_STRAP_PITCH := 75.6
+export PART_STRAP_OFFSET := 18.9
+export TOP_STRAP_WIDTH := 10.0
+export TOP_MESH_WIDTH := 10.0
+export TOP_MESH_SPACING := 5.0
+
+# Placement
+export PLACE_DENSITY := 0.65
+export TIMING_DRIVEN := 1
+export DERATE := 0.05
+export ROUTING_LAYERS := Metal2-Metal5

@@ -1,0 +1,166 @@
+# Power grid
+source $::env(FLOW_DIR)/common.tcl
+read_db $build/scan.odb
+set block [ord::get_db_block]
+
+# Supplies of cells and macros
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+if { $level eq "rau_part" } {
+  # Cell rails up to TopMetal1 straps, which are the partition's supply pins
+  define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
+  add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+  add_pdn_stripe -grid core -layer TopMetal1 -width $::env(PART_STRAP_WIDTH) \
+    -pitch $::env(PART_STRAP_PITCH) -offset $::env(PART_STRAP_OFFSET)
+  add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+
+  # SRAM supply pins run upright on Metal4, so Metal5 stripes cross them
+  define_pdn_grid -name window -macro -cells $::env(WINDOW_MACRO) -voltage_domains CORE \
+    -halo {0 0 0 0}
+  add_pdn_stripe -grid window -layer Metal5 -width 2.0 -pitch 20.0 -offset 4.0
+  add_pdn_connect -grid window -layers {Metal4 Metal5}
+  add_pdn_connect -grid window -layers {Metal5 TopMetal1}
+}
+
+if { $level eq "rau_top" } {
+  # TopMetal2 straps run over the partitions' TopMetal1 supply pins, so they share their pitch and phase
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] eq "rau_part" } {
+      set part $inst
+    }
+  }
+  set ground_x {}
+  foreach mpin [[[$part getMaster] findMTerm VSS] getMPins] {
+    foreach box [$mpin getGeometry] {
+      if { [[$box getTechLayer] getName] eq "TopMetal1" } {
+        lappend ground_x [expr { ([$box xMin] + [$box xMax]) / 2 + [lindex [$part getLocation] 0] }]
+      }
+    }
+  }
+  set pitch $::env(PART_STRAP_PITCH)
+  set core [$block getCoreArea]
+  set first [um [tcl::mathfunc::min {*}$ground_x]]
+  set offset [expr { fmod($first - [um [$core xMin]], $pitch) }]
+  puts [format "TopMetal2 straps: pitch %.2f, offset %.2f from the core edge" $pitch $offset]
+
+  # pdngen lays straps along a layer's preferred direction. Here TopMetal2 runs north-south
+  # and TopMetal1 east-west, so both turn for the grid and turn back after it.
+  set tech [ord::get_db_tech]
+  [$tech findLayer TopMetal1] setDirection HORIZONTAL
+  [$tech findLayer TopMetal2] setDirection VERTICAL
+
+  # Cell rails reach TopMetal2 through Metal4 straps under it, since a rail is too narrow for TopVia2
+  define_pdn_grid -name top -voltage_domains CORE
+  add_pdn_stripe -grid top -layer Metal1 -width 0.44 -followpins
+  add_pdn_stripe -grid top -layer Metal4 -width 2.0 -pitch $pitch -offset $offset
+  add_pdn_stripe -grid top -layer TopMetal2 -width $::env(TOP_STRAP_WIDTH) -pitch $pitch \
+    -offset $offset -extend_to_boundary
+
+  # TopMetal1 mesh in every channel across the die, clear of the partitions' own TopMetal1
+  set spans {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if { [[$inst getMaster] isBlock] && [$box xMin] < [dbu $::env(TOP_WEST_MARGIN)] + [dbu 1] } {
+      lappend spans [list [$box yMin] [$box yMax]]
+    }
+  }
+  set mesh_height [expr { 2 * $::env(TOP_MESH_WIDTH) + $::env(TOP_MESH_SPACING) }]
+  set bottom [$core yMin]
+  foreach span [lsort -integer -index 0 $spans] {
+    lassign $span low high
+    if { [um [expr { $low - $bottom }]] > $mesh_height + 10.0 } {
+      set center [um [expr { ($bottom + $low) / 2 - [$core yMin] }]]
+      add_pdn_stripe -grid top -layer TopMetal1 -width $::env(TOP_MESH_WIDTH) \
+        -spacing $::env(TOP_MESH_SPACING) -pitch [expr { 2 * $mesh_height }] \
+        -offset [expr { $center - $mesh_height / 2 + $::env(TOP_MESH_WIDTH) / 2 }] \
+        -number_of_straps 1 -extend_to_boundary
+    }
+    set bottom $high
+  }
+  add_pdn_connect -grid top -layers {Metal1 Metal4}
+  add_pdn_connect -grid top -layers {Metal4 TopMetal1}
+  add_pdn_connect -grid top -layers {Metal4 TopMetal2}
+  add_pdn_connect -grid top -layers {TopMetal1 TopMetal2}
+
+  # Partitions join through their TopMetal1 pins alone
+  define_pdn_grid -name partition -macro -cells rau_part -voltage_domains CORE -halo {0 0 0 0}
+  add_pdn_connect -grid partition -layers {TopMetal1 TopMetal2}
+
+  # SRAM pins upright on Metal4, crossed by Metal5 and joined up to TopMetal2
+  define_pdn_grid -name sram -macro -cells [list $::env(WINDOW_MACRO) $::env(QUEUE_MACRO)] \
+    -voltage_domains CORE -halo {0 0 0 0}
+  add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -pitch 20.0 -offset 4.0
+  add_pdn_connect -grid sram -layers {Metal4 Metal5}
+  add_pdn_connect -grid sram -layers {Metal5 TopMetal2}
+}
+
+pdngen
+
+if { $level eq "rau_top" } {
+  [$tech findLayer TopMetal1] setDirection VERTICAL
+  [$tech findLayer TopMetal2] setDirection HORIZONTAL
+
+  # Five taps per rail on TopMetal2 at the die edges: VDD three north and two south, VSS the reverse
+  set die [$block getDieArea]
+  set width [um [$die dx]]
+  set taps {VDD {north {0.17 0.5 0.83} south {0.25 0.75}} VSS {north {0.25 0.75} south {0.17 0.5 0.83}}}
+  set tap_length 10.0
+  foreach {net_name sides} $taps {
+    set net [$block findNet $net_name]
+    set bterm [$block findBTerm $net_name]
+    if { $bterm eq "NULL" } {
+      set bterm [odb::dbBTerm_create $net $net_name]
+    }
+    $bterm setSigType [$net getSigType]
+    $bterm setIoType INOUT
+    $bterm setSpecial
+    set straps {}
+    foreach swire [$net getSWires] {
+      foreach wire [$swire getWires] {
+        if { ![$wire isVia] && [[$wire getTechLayer] getName] eq "TopMetal2" && [$wire getDY] > [$wire getDX] } {
+          lappend straps [list [$wire xMin] [$wire xMax] [$wire yMin] [$wire yMax]]
+        }
+      }
+    }
+    dict for {side fractions} $sides {
+      foreach fraction $fractions {
+        set target [dbu [expr { $fraction * $width }]]
+        set best ""
+        foreach strap $straps {
+          lassign $strap x0 x1 y0 y1
+          set distance [expr { abs(($x0 + $x1) / 2 - $target) }]
+          if { $best eq "" || $distance < $best_distance } {
+            set best $strap
+            set best_distance $distance
+          }
+        }
+        lassign $best x0 x1 y0 y1
+        if { $side eq "north" } {
+          set y1 [$die yMax]
+          set y0 [expr { $y1 - [dbu $tap_length] }]
+        } else {
+          set y0 [$die yMin]
+          set y1 [expr { $y0 + [dbu $tap_length] }]
+        }
+        set pin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $pin [[ord::get_db_tech] findLayer TopMetal2] $x0 $y0 $x1 $y1
+        $pin setPlacementStatus FIRM
+        puts [format "tap %s %s at x %.1f" $net_name $side [um [expr { ($x0 + $x1) / 2 }]]]
+      }
+    }
+  }
+  check_topmetal2_spacing
+}
+
+check_supply_connections
+foreach net {VDD VSS} {
+  check_power_grid -net $net -error_file $build/reports/pdn_$net.rpt
+}
+
+write_db $build/pdn.odb

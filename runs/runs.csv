@@ -1,0 +1,20 @@
+run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
+holes_6,2026-12-24,ec167d1+,rau_part,synth,,,,,,264438,14054,HOLES=6 trial from a package copy; cells are logic cells (buffers and ties aside)
+holes_8,2026-12-24,ec167d1+,rau_part,synth,,,,,,289990,15319,HOLES=8 (committed value)
+holes_10,2026-12-24,ec167d1+,rau_part,synth,,,,,,314139,16580,HOLES=10 trial; nearest 16000
+holes_12,2026-12-24,ec167d1+,rau_part,synth,,,,,,339579,17787,HOLES=12 trial
+part_synth_modules,2026-12-24,84acaf9+,rau_part,synth,,,,,,298428,16331,ABC per module then flatten; deepest cone 56 levels
+part_synth_flat,2026-12-24,d030659+,rau_part,synth,,,,,,292930,15866,flatten before ABC; deepest cone 41 levels; kept
+part_place_1,2026-12-24,84acaf9+,rau_part,place,-2.545,-441.959,-0.515,,,404631,22972,outline 1312.8 x 937.4 from 18% growth; no repair_timing; 64.2% at placement
+part_place_2,2026-12-24,84acaf9+,rau_part,place,-0.908,-74.673,-0.459,,,407746,23083,scan area counted (outline 1376.2 x 982.8); repair_timing before legalization
+part_place_3,2026-12-24,d030659+,rau_part,place,-0.901,-90.770,-0.438,,,406560,23077,flat synthesis; 23 rebuffer cells in a row on the worst path
+part_repair_skipbuf,2026-12-24,d030659+,rau_part,place,-1.150,-135.230,,,,,,repair_timing -skip_buffering on the part_place_3 database (experiment)
+part_repair_unchain,2026-12-24,d030659+,rau_part,place,-0.850,-99.080,,,,,,24 chained rebuffers removed and repaired again (experiment)
+part_place_4,2026-12-24,d030659+,rau_part,place,0.250,0.000,-0.425,,,396238,21689,new hole-loop RTL; legalize then repair; scan_en net unbuffered (99 ns slew)
+part_place_5,2026-12-24,ec167d1+,rau_part,place,0.081,0.000,-0.358,,,400180,22211,scan_en freed for repair; slew and cap margins 10%
+part_order_trial,2026-12-24,ec167d1+,rau_part,place,-0.068,-0.243,-0.358,,,400175,22211,same inputs as part_place_5 with repair before legalization (experiment)
+part_place_6,2026-12-24,ec167d1+,rau_part,place,0.089,0.000,-0.461,,,400422,22306,scan_en and test_mode freed only for repair_design; no electrical violation
+top_place_1,2026-12-24,ec167d1+,rau_top,place,-9.327,-4619.564,-9.811,,,485069,28798,partition view from the bare clock net (14.4 ns tree delay)
+top_place_2,2026-12-24,ec167d1+,rau_top,place,0.105,0.000,-0.674,,,480783,28688,partition view with a quick tree (2.3 to 2.7 ns); test_mode net unbuffered
+top_place_3,2026-12-24,ec167d1+,rau_top,place,0.105,0.000,-0.674,,,480838,28691,test_mode freed for repair; no electrical violation; east strip 250 um
+top_place_4,2026-12-24,ec167d1+,rau_top,place,0.189,0.000,-0.659,,,482594,28704,east strip 200 um as planned; die 1610.4 x 4585.1
