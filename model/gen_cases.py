@@ -486,18 +486,19 @@ def errors():
 
         # Descriptor overflow: units 1, 3, 5 and so on
         key = case.new_key()
-        for unit in range(1, 15, 2):
+        for unit in range(1, 2 * rm.HOLES - 1, 2):
             send(frag(key, unit, pay(8), 1), "accepted")
-        send(frag(key, 15, pay(8), 1), "desc_overflow")
+        send(frag(key, 2 * rm.HOLES - 1, pay(8), 1), "desc_overflow")
 
-        # Eight descriptors in use and the last fragment inside the tail hole
+        # Every descriptor in use and the last fragment inside the tail hole
         key = case.new_key()
-        for unit in range(1, 14, 2):
+        tail_start = 2 * rm.HOLES - 2
+        for unit in range(1, tail_start, 2):
             send(frag(key, unit, pay(8), 1), "accepted")
         send(frag(key, 20, pay(6), 0), "accepted")
-        for unit in list(range(0, 14, 2)) + [14]:
+        for unit in list(range(0, tail_start, 2)) + [tail_start]:
             send(frag(key, unit, pay(8), 1), "accepted")
-        send(frag(key, 15, pay(40), 1), "completed")
+        send(frag(key, tail_start + 1, pay(8 * (19 - tail_start)), 1), "completed")
 
         # Malformed headers; the second one retires an open context
         send(frag(case.new_key(), 0, b"", 0, length=0), "malformed")

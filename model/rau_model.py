@@ -1,8 +1,13 @@
 """Transaction-level reference model of rau_top: fragments in, packets, counters and registers out."""
 
+import os
+import re
+
 NUM_PORTS = 4
 NUM_CTX = 8
-HOLES = 8
+# Descriptors per context follow the RTL's package
+with open(os.path.join(os.path.dirname(__file__), "..", "rtl", "rau_pkg.sv")) as package:
+    HOLES = int(re.search(r"localparam int HOLES = (\d+);", package.read()).group(1))
 UNITS = 256
 UNIT_BYTES = 8
 

@@ -4,7 +4,7 @@ package rau_pkg;
   localparam int NUM_PORTS = 4;
   localparam int NUM_CTX = 8;
   localparam int CTX_BITS = 3;
-  localparam int HOLES = 8;
+  localparam int HOLES = 9;
   localparam int UNITS = 256;
   localparam int UNIT_BITS = 8;
 
