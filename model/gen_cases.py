@@ -600,6 +600,28 @@ def errors():
         for key in victims[port]:
             case.send(port, case.fragment(key, 0, case.payload(8 + port), 0), phase=phase,
                       expect="completed")
+
+    # Every descriptor of context 0 in use, each hole ending on a unit with bit 2 set. A second
+    # datagram sends a fragment after each of its fragments, so that every update of context 0
+    # starts from the stored copy of its holes and not from the one just written back.
+    case.drain_all()
+    for port in range(rm.NUM_PORTS):
+        key = case.new_key()
+        other = case.new_key()
+        tail_start = 8 * (rm.HOLES - 1)
+        pieces = [case.fragment(key, 8 * hole + 5, case.payload(24), 1)
+                  for hole in range(rm.HOLES - 1)]
+        pieces.append(case.fragment(key, tail_start, case.payload(17 + port), 0))
+        pieces += [case.fragment(key, 8 * hole, case.payload(40), 1)
+                   for hole in reversed(range(rm.HOLES - 1))]
+        others = case.split(other, case.payload(8 * len(pieces)), 1)
+        for index, (piece, between) in enumerate(zip(pieces, others)):
+            case.send(port, piece, phase=phase, gap=gap,
+                      expect="completed" if index == len(pieces) - 1 else "accepted")
+            if index == 0 and case.parts[port].find(key, ("active",)) != 0:
+                raise RuntimeError(f"{case.name}: port {port} datagram not in context 0")
+            case.send(port, between, phase=phase, gap=gap,
+                      expect="completed" if index == len(pieces) - 1 else "accepted")
     return case
 
 
