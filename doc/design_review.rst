@@ -2,12 +2,12 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and had only the
-requirements and the plan. They worked concrete cases through it, recomputed its budgets and
-reported only faults they could show with a failing case. The first review found DR-1 to DR-13.
+The plan was reviewed before design work from the requirements and the plan alone. Concrete
+cases were worked through it, its budgets were recomputed, and only faults that could be shown
+with a failing case were kept. The first review found DR-1 to DR-13.
 A second review of the fragment rules, BIST start, resets and scan clocking found R2-1 to R2-6.
 Every finding was fixed in the plan. The last column says whether the covering test or run has
-passed yet, and "planned" means that it has not run.
+passed yet, with the commit of that run, and "planned" means that it has not run.
 
 Bench runs are named by their ``+test`` argument (``workload``, ``shift``, ``bist``, ``resets``,
 ``errors``, ``dr1``, ``dr2``, ``dr13``, ``random1``, ``random2``).
@@ -33,17 +33,18 @@ Bench runs are named by their ``+test`` argument (``workload``, ``shift``, ``bis
        completion wins a same-cycle tie.
      - Bench run ``dr1``: egress held past the timeout, duplicates of closing fragments, every
        record checked against its packet.
-     - planned
+     - passed (bench, commit e48fdc0)
    * - DR-2
      - high
      - With a level ``dr_ready`` and flops at both ends, a partition saw ready for two cycles
        after the merge dropped it and sent the next datagram's first words into another
        partition's packet.
      - The merge grants one datagram with ``dr_start``, the partition stops after ``dr_last``,
-       ``dr_ready`` is a stall only, and the merge has a skid FIFO of at least four words.
+       ``dr_ready`` is a stall only, and the merge keeps room for the words in flight (the
+       egress buffer's last eight entries serve as the skid space).
      - Bench run ``dr2``: drain order alternating between partitions under random egress stalls,
        every packet's bytes checked.
-     - planned
+     - passed (bench, commit e48fdc0)
    * - DR-3
      - medium
      - The stages put the record in the top's first register 9 or 10 cycles after the closing
@@ -53,7 +54,7 @@ Bench runs are named by their ``+test`` argument (``workload``, ``shift``, ``bis
        the plan.
      - Figure ``completion_latency_max`` (goal 8 at most) from bench run ``workload``, whose
        probes close datagrams with one-beat fragments.
-     - planned
+     - passed: figure 5 (bench ``workload``, commit e48fdc0, see the completion latency probe record)
    * - DR-4
      - high
      - A partition's west edge on the die's edge left no area or layer for the port buffer
@@ -61,7 +62,7 @@ Bench runs are named by their ``+test`` argument (``workload``, ``shift``, ``bis
      - A 30 um top margin on the west for the 628 port buffers.
      - Floorplan check in CI (pin sides, margin), and routing of the top with no open on
        ``rx*``.
-     - planned
+     - partly: placed with the 30 um margin and pin sides held by the floorplan check; the top is not routed yet
    * - DR-5
      - medium
      - The grid assumed ten taps per rail. With five, the mid-die point is fed mainly from one
@@ -81,7 +82,7 @@ Bench runs are named by their ``+test`` argument (``workload``, ``shift``, ``bis
        synchronized copy, with the edge register reset to 1.
      - Bench run ``bist``: a core reset alone with the start level high and a TAP reset alone
        after a run, then traffic with no run started.
-     - planned
+     - passed (bench, commit e48fdc0)
    * - DR-7
      - medium
      - Disabled with all contexts free, the block still held packets in the egress buffer and
@@ -91,7 +92,7 @@ Bench runs are named by their ``+test`` argument (``workload``, ``shift``, ``bis
        the egress output is held during the run, and the run's end clears the FIFO pointers.
      - Bench run ``bist``: a start refused while packets are held by ``eg_tready`` low, then a
        run after draining.
-     - planned
+     - passed (bench, commit e48fdc0)
    * - DR-8
      - medium
      - An oversize datagram sent last fragment first had its fragments beyond 2 KB dropped before
@@ -101,15 +102,15 @@ Bench runs are named by their ``+test`` argument (``workload``, ``shift``, ``bis
        in key match.
      - Bench run ``errors``: a 4,000-byte datagram in reverse, the counters, then datagrams that
        need a context.
-     - planned
+     - passed (bench, commit e48fdc0)
    * - DR-9
      - low
      - With eight descriptors in use, the last fragment [20, 20] inside the tail hole [14, 255]
        needed a ninth descriptor for a split and retired a valid datagram.
      - The hole's upper bound is cut to the MF-clear fragment's last unit first, so the case is a
        shrink.
-     - Bench run ``errors``: eight descriptors in use and the last fragment inside the tail hole.
-     - planned
+     - Bench run ``errors``: every descriptor in use and the last fragment inside the tail hole.
+     - passed (bench, commit e48fdc0)
    * - DR-10
      - low
      - A datagram of 8-byte fragments at units 1, 3, 5 and so on needed more gaps than
@@ -117,7 +118,7 @@ Bench runs are named by their ``+test`` argument (``workload``, ``shift``, ``bis
      - A per-port descriptor-overflow counter, and the workload's fragment orders stated in the
        plan.
      - Bench run ``errors``: an overflowing datagram and its counter read over AHB-Lite.
-     - planned
+     - passed (bench, commit e48fdc0)
    * - DR-11
      - medium
      - The pin-register rule made scan flops of ``scan_en`` and ``rst_n``, and a registered
@@ -134,7 +135,7 @@ Bench runs are named by their ``+test`` argument (``workload``, ``shift``, ``bis
        ``scan_clk_out[4:0]``, against which the scan ports are timed.
      - Shift-mode timing at the top, bench run ``shift``, and the scan shift simulation driven
        from the forwarded phases.
-     - planned
+     - partly: ``shift`` run passed; shift timing and the scan shift simulation not run yet
    * - DR-13
      - medium
      - The 88-bit key did not fit one 64-bit drain word, and the packing paired the key with the
@@ -142,7 +143,7 @@ Bench runs are named by their ``+test`` argument (``workload``, ``shift``, ``bis
      - Two key words, packed alone into the first 128-bit beat, and payload pairs from the next
        beat.
      - Bench run ``dr13``: key beat and payload alignment for datagrams of 8, 16 and 24 bytes.
-     - planned
+     - passed (bench, commit e48fdc0)
    * - R2-1
      - high
      - After [0, 3] and [10, 10] with MF set, the holes were [4, 9] and [11, 255]. An MF-clear
@@ -152,7 +153,7 @@ Bench runs are named by their ``+test`` argument (``workload``, ``shift``, ``bis
        unit 255. Otherwise, and for a second MF-clear fragment, it is an overlap.
      - Bench run ``errors``: an MF-clear fragment below received data, and one that drops a tail
        never filled before the gap is filled.
-     - planned
+     - passed (bench, commit e48fdc0)
    * - R2-2
      - high
      - A closing fragment whose header closed the last hole completed the datagram at its first
@@ -162,7 +163,7 @@ Bench runs are named by their ``+test`` argument (``workload``, ``shift``, ``bis
        failure retires the context as malformed and sends no record.
      - Bench run ``errors``: length check failures on closing and other fragments, with no record
        and the counters checked.
-     - planned
+     - passed (bench, commit e48fdc0)
    * - R2-3
      - medium
      - A CTRL write that enabled the unit during a BIST run reached the partitions, which took
@@ -170,7 +171,7 @@ Bench runs are named by their ``+test`` argument (``workload``, ``shift``, ``bis
      - The partitions' enable is held off in hardware from the idle check until the run has ended
        and the top's pointers are cleared. The CTRL write takes effect after that.
      - Bench run ``bist``: a run during which the unit is enabled while traffic waits.
-     - planned
+     - passed (bench, commit e48fdc0)
    * - R2-4
      - medium
      - With the ``trst_n`` synchronizer bypassed in test mode, a release close to a ``tck`` edge
@@ -179,7 +180,7 @@ Bench runs are named by their ``+test`` argument (``workload``, ``shift``, ``bis
      - The ``trst_n`` synchronizer stays in use in test mode, and bit 0 of the ring loads the NOR
        of bits 0 to 3, so the ring reloads phase 0 from any state.
      - Bench runs ``shift`` and ``resets``: the forwarded scan clocks checked after TAP resets.
-     - planned
+     - partly: ``shift`` and ``resets`` runs passed; the reload from an empty ring is not reachable from the ports and was not tested by the bench
    * - R2-5
      - medium
      - An AHB reset during a register write cleared the slave's request address and data while
@@ -190,7 +191,7 @@ Bench runs are named by their ``+test`` argument (``workload``, ``shift``, ``bis
        no new transfer before the acknowledge is low.
      - Bench run ``resets``: an AHB reset and a core reset in each cycle of a register write
        between the clocks.
-     - planned
+     - passed (bench, commit e48fdc0)
    * - R2-6
      - medium
      - ``scan_en`` changing between two phase edges made the domains clocked before the change
@@ -200,7 +201,7 @@ Bench runs are named by their ``+test`` argument (``workload``, ``shift``, ``bis
        times it from ``scan_clk4``.
      - Shift and capture timing at the top, and bench run ``shift`` with ``scan_en`` moved only
        after the phase-40 edge.
-     - planned
+     - partly: ``shift`` run passed with the window; shift-mode timing not run yet
 
 The first review also checked these and found them sound: the completion queue threshold (223
 records plus 32 at most), the record and drain-order FIFO depths, the generation check on late

@@ -133,8 +133,9 @@ Key match and reject table
    checked in the same cycle.
 
 Hole table
-   Holds ``HOLES`` descriptors per context (first, last and valid, 17 bits each). The selected
-   context's descriptors are loaded one cycle early into a working register, and the hole update
+   Holds ``HOLES`` descriptors per context, each with first, last and valid (17 bits). ``HOLES``
+   is 9, the value nearest 16,000 cells per partition in trial synthesis (run record "HOLES
+   sizing"). The selected context's descriptors are loaded one cycle early into a working register, and the hole update
    runs on that register in one cycle, because the next fragment reads what it writes. The result
    is written back the next cycle, with a bypass when the next fragment hits the same context.
    Descriptor and key registers of each context sit behind their own clock gate, whose enable is
@@ -333,9 +334,9 @@ hole update is counted ``accepted`` and its payload is written.
 
 For example, a datagram of 24 bytes sent in reverse order as [2, 2] with MF clear, then [1, 1]
 and [0, 0], cuts [0, 255] to [0, 2], shrinks it to [0, 1] and [0, 0] and then closes it, using
-one descriptor throughout. With eight descriptors in use, an MF-clear fragment [20, 20] inside the
-tail hole [14, 255] first cuts it to [14, 20] and then shrinks it to [14, 19], so it needs no
-ninth descriptor. After [0, 3] and [10, 20] with MF set, the holes are [4, 9] and [21, 255], and an
+one descriptor throughout. With all nine descriptors in use, an MF-clear fragment [20, 20] inside
+the tail hole [16, 255] first cuts it to [16, 20] and then shrinks it to [16, 19], so it needs no
+tenth descriptor. After [0, 3] and [10, 20] with MF set, the holes are [4, 9] and [21, 255], and an
 MF-clear fragment [4, 5] is an overlap because the hole that holds it ends at unit 9.
 
 Length check and completion
@@ -369,22 +370,28 @@ and never a second one before ``dr_last``. The partition then sends word 0, word
 payload words of its oldest complete datagram, one word in every cycle with ``dr_valid``.
 ``dr_ready`` is a stall only. It is taken into the pin register, and no word is sent in a cycle
 whose registered ``dr_ready`` is 0, so at most four words follow the first cycle in which
-``dr_ready`` is low at the pin. The merge has a skid FIFO for them.
+``dr_ready`` is low at the pin. The merge absorbs them in the egress buffer, which it keeps
+from filling (see Merge below).
 
 Top
 ===
 
 Completion collector
    One 8-entry record FIFO per partition takes the ``cq_*`` records. A partition can't have more
-   than eight completions outstanding, so the FIFO never fills. A round-robin writer moves the
-   records into the completion queue macro and the partition numbers into a 32-entry drain order
-   FIFO. The arrival of a record stops that context's age counter.
+   than eight completions outstanding, so the FIFO never fills. The partition number of every
+   record is written into a 32-entry drain order FIFO in the cycle the record arrives, several in
+   one cycle in port order, and the writer moves records into the completion queue macro in that
+   same order. Output order is then exactly completion order, which a round-robin writer would not
+   keep under backlog. The arrival of a record stops that context's age counter.
 
 Merge
    Takes the partition at the head of the drain order, sends it ``dr_start``, packs the two key
    words alone into one 128-bit word and pairs the payload words after them, and writes the egress
    buffer. It starts no drain while the completion queue holds 224 or more records, which leaves
-   room for the 32 contexts that can complete meanwhile.
+   room for the 32 contexts that can complete meanwhile. The packer never stalls. Instead of a
+   separate skid FIFO, ``dr_ready`` falls when the egress buffer holds 504 of its 512 entries,
+   and the remaining room takes the at most seven words still on their way (four from the
+   partition plus the flops at both ends of the bus).
 
 Egress buffer and output slice
    The two egress macros side by side form one 512 x 128 FIFO. Each single-port macro splits its
