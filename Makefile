@@ -99,6 +99,10 @@ PICTURE_SIZE_rau_part := PICTURE_WIDTH=800 PICTURE_HEIGHT=580
 PICTURE_SIZE_rau_top := PICTURE_WIDTH=380 PICTURE_HEIGHT=1000
 
 # Partition abstract for the top, from the placed database
+ifneq ($(LEVEL),rau_part)
+build/rau_part/place.odb: FORCE
+	@$(MAKE) --no-print-directory place LEVEL=rau_part
+endif
 build/rau_part/abstract/rau_part.lef build/rau_part/abstract/rau_part_slow.lib &: build/rau_part/place.odb flow/abstract.tcl \
   constraints/rau_part/func.sdc
 	@mkdir -p build/rau_part/abstract build/rau_part/logs
@@ -108,7 +112,7 @@ build/rau_part/abstract/rau_part.lef build/rau_part/abstract/rau_part_slow.lib &
 	  || (tail -30 build/rau_part/logs/abstract.log; exit 1)
 
 # Trial synthesis of the partition over the allowed HOLES values
-HOLES_VALUES := 6 8 10 12
+HOLES_VALUES := 6 8 9 10 12
 holes-sizing:
 	@for value in $(HOLES_VALUES); do $(MAKE) --no-print-directory synth LEVEL=rau_part HOLES=$$value || exit 1; done
 	@for value in $(HOLES_VALUES); do echo "HOLES=$$value $$(grep logic_cells build/rau_part/holes_$$value/reports/synth_cells.txt)"; done

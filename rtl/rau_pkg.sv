@@ -25,7 +25,7 @@ package rau_pkg;
   localparam int EV_OVERSIZE = 8;
 
   localparam int PART_CHAINS = 4;
-  localparam int TOP_CHAINS = 6;
+  localparam int TOP_CHAINS = 4;
   localparam int SCAN_CHAINS = NUM_PORTS * PART_CHAINS + TOP_CHAINS;
 
   localparam int NUM_MACROS = 19;

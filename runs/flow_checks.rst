@@ -23,10 +23,10 @@ constrained endpoints      place      clocks and environment only, no port delay
 
 The run on the partition (``make flow-checks LEVEL=rau_part``) printed::
 
-    ok   macro_overlap: Error: floorplan.tcl, 215 illegal macro placement: 10 found
+    ok   macro_overlap: Error: floorplan.tcl, 213 illegal macro placement: 10 found
     ok   stray_cell: [WARNING PSM-0039] Unconnected instance stray_buffer/VDD at location (1.930um, 4.612um).
     ok   unmatched_sdc: Error: place.tcl, 9 SDC objects that match nothing in build/rau_part/flow_checks/unmatched.sdc: 1 found
-    ok   unconstrained_sdc: Error: place.tcl, 24 unconstrained timing: 11 found
+    ok   unconstrained_sdc: Error: place.tcl, 23 unconstrained timing: 11 found
     every flow check stopped its stage on a bad input
 
 The macro check also covers the manufacturing grid and the site and row grid,

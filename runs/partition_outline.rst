@@ -25,14 +25,19 @@ core outline at 1.4:1         1365.6 x 975.2 um
 
 The height that the area asks for (973.9 um) is just above what the macro
 column needs (935.5 um: four macros and four channels of 41.6 um, rounded up
-to 11 rows). The plan's first outline of about 1,360 x 970 um is met.
+to 11 rows). The outline lies close to the plan's first one of about 1,360 x 970 um.
 
 =================  ===============  =============  ==============
 run                core (um)        placed cells   utilization
 =================  ===============  =============  ==============
 ``part_place_1``   1312.8 x 937.4   404,631 um2    64.2%
 ``part_place_6``   1365.6 x 975.2   400,422 um2    54.7%
+``part_place_7``   1381.4 x 986.6   417,180 um2    54.7%
 =================  ===============  =============  ==============
+
+The derivation table above is for HOLES = 8. At HOLES = 9 (``part_place_7``) it
+gives 302,343 um2 synthesized, 57,306 um2 for scan and a core of
+1381.4 x 986.6 um.
 
 The placed figure includes scan, port buffers, tie cells and repair, but no
 clock tree and no hold buffers, which the later stages add. Whether the routed

@@ -11,10 +11,13 @@ part_place_3,2026-12-24,d030659+,rau_part,place,-0.901,-90.770,-0.438,,,406560,2
 part_repair_skipbuf,2026-12-24,d030659+,rau_part,place,-1.150,-135.230,,,,,,repair_timing -skip_buffering on the part_place_3 database (experiment)
 part_repair_unchain,2026-12-24,d030659+,rau_part,place,-0.850,-99.080,,,,,,24 chained rebuffers removed and repaired again (experiment)
 part_place_4,2026-12-24,d030659+,rau_part,place,0.250,0.000,-0.425,,,396238,21689,new hole-loop RTL; legalize then repair; scan_en net unbuffered (99 ns slew)
-part_place_5,2026-12-24,ec167d1+,rau_part,place,0.081,0.000,-0.358,,,400180,22211,scan_en freed for repair; slew and cap margins 10%
+part_place_5,2026-12-24,ec167d1+,rau_part,place,0.081,0.000,-0.358,,,400180,22211,scan_en freed for the whole stage with an input delay; slew and cap margins 10%
 part_order_trial,2026-12-24,ec167d1+,rau_part,place,-0.068,-0.243,-0.358,,,400175,22211,same inputs as part_place_5 with repair before legalization (experiment)
 part_place_6,2026-12-24,ec167d1+,rau_part,place,0.089,0.000,-0.461,,,400422,22306,scan_en and test_mode freed only for repair_design; no electrical violation
 top_place_1,2026-12-24,ec167d1+,rau_top,place,-9.327,-4619.564,-9.811,,,485069,28798,partition view from the bare clock net (14.4 ns tree delay)
 top_place_2,2026-12-24,ec167d1+,rau_top,place,0.105,0.000,-0.674,,,480783,28688,partition view with a quick tree (2.3 to 2.7 ns); test_mode net unbuffered
 top_place_3,2026-12-24,ec167d1+,rau_top,place,0.105,0.000,-0.674,,,480838,28691,test_mode freed for repair; no electrical violation; east strip 250 um
 top_place_4,2026-12-24,ec167d1+,rau_top,place,0.189,0.000,-0.659,,,482594,28704,east strip 200 um as planned; die 1610.4 x 4585.1
+part_place_7,2026-12-24,d0cefbf+,rau_part,place,0.103,0.000,-0.532,,,417180,23144,HOLES=9; outline 1381.4 x 986.6; chains 987 each
+top_place_5,2026-12-24,d0cefbf+,rau_top,place,0.155,0.000,-0.704,,,481103,28570,on the HOLES=9 partition view; die 1626.2 x 4630.5
+top_place_6,2026-12-24,aaa6c07+,rau_top,place,0.343,0.000,-0.600,,,481495,28628,TOP_CHAINS=4: top chains 4 x 1059 against the partition's 987 (within 10%)

@@ -13,13 +13,15 @@ first stage away from a chain's end. The lists are in ``chains.txt``.
 =========  ======  =====  ====================
 level      chains  flops  lengths
 =========  ======  =====  ====================
-rau_part   4       3,778  944, 945, 944, 945
+rau_part   4       3,948  987 each (HOLES = 9)
 rau_top    6       4,236  706 each
 =========  ======  =====  ====================
 
-The top's chains miss the rule that every chain of the block lies within 10% of
-the longest, which is a partition chain of 945 flops: its chains would need
-851 to 945 flops each. No chain count meets it with 4,236 top flops. Five
-chains give 847 or 848 flops, 4 short of the bound, and four chains give 1,059.
-Five is the nearest value for ``TOP_CHAINS``. It meets the rule once the top
-has 19 more scan flops (851 a chain), or the partition 14 fewer (941 a chain).
+The top's six chains miss the rule that every chain of the block lies within
+10% of the longest, which is a partition chain of 987 flops: a top chain would
+need 889 to 987 flops. Four chains give 1,059 flops each, and then every chain
+of the block lies between 987 and 1,059, within 7% of the longest. Five chains
+(847) would be too short. ``TOP_CHAINS`` = 4 meets the rule at HOLES = 9.
+
+At HOLES = 8 (945 flops a partition chain) no top chain count met it: five
+chains gave 847, 4 short of the bound, and four gave 1,059.

@@ -13,10 +13,10 @@ clock gates from the port buffer alone (``part_place_4``)::
 At the top the same happened to ``test_mode`` on the reset bypass and clock
 mux selects (3.5 ns against 2.51 ns).
 
-A first fix freed ``scan_en`` for the whole stage with an input delay on the
-core clock. That also timed the top's scan paths at 8.53 ns, which put the top
-at -9.3 ns on ``scan_in`` into the partitions, a path that only shift mode
-times, at 50 ns.
+A first fix freed ``scan_en`` for the whole stage, with an input delay on the
+core clock (``part_place_5``). That also changed what the placed report times:
+the shift paths into SCD then counted as functional paths at 8.53 ns, while
+only shift mode times them, at 50 ns.
 
 The stage now frees both controls only around ``repair_design``, before and
 after setup repair, and holds them at 0 again for timing. The partition and the

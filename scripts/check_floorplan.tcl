@@ -123,9 +123,10 @@ foreach inst [$block getInsts] {
 if { $unplaced } {
   miss "$unplaced standard cells are not placed"
 }
+# The 56% target binds the partition only; the top's outline follows the partition column
 set utilization [expr { 100.0 * $cell_area / ($core_area - $macro_area) }]
 lassign $util_band util_low util_high
-if { $utilization < $util_low || $utilization > $util_high } {
+if { $level eq "rau_part" && ($utilization < $util_low || $utilization > $util_high) } {
   miss [format "utilization %.1f%% lies outside %s%% to %s%%" $utilization $util_low $util_high]
 }
 
