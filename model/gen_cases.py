@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Writes the testbench stimulus and expected results into tests/cases/ (python3 model/gen_cases.py)."""
 
+import itertools
 import os
 import random
 import sys
@@ -108,7 +109,7 @@ class Case:
         state.wait = max(state.wait, index + 1)
 
     def send(self, port, fragment, phase=0, gap=0.0, expect=None, probe=False, held=False,
-             follows=False):
+             follows=False, hold_beat=None):
         part = self.parts[port]
         state = self.ports[port]
 
@@ -161,7 +162,8 @@ class Case:
             if gap and self.rng.random() < gap:
                 idle = self.rng.randint(1, 3)
             last = int(index == len(fragment.beats) - 1)
-            state.entries.append(2 | keep << 2 | last << 6 | idle << 7 | word << 11)
+            hold = int(index == hold_beat)
+            state.entries.append(2 | keep << 2 | last << 6 | idle << 7 | word << 11 | hold << 43)
         return outcome
 
     # Sends a whole datagram in the given fragment order, fragments of unit_count units
@@ -264,6 +266,31 @@ def write_hex(file_name, regions):
                 out.write(f"@{address:x}\n")
             for entry in entries:
                 out.write(f"{entry:x}\n")
+
+
+# Descriptor slots as the partition fills them, the lowest free slot taking a split's upper part.
+# Each check is (slot, bound, bit, value) with bound 0 for first and 1 for last.
+def check_slots(fragments, checks):
+    slots = [[True, 0, rm.UNITS - 1]] + [[False, 0, 0] for _ in range(rm.HOLES - 1)]
+    for fragment in fragments:
+        first, last = fragment.first_unit, fragment.last_unit
+        hole = next(h for h in slots if h[0] and h[1] <= first
+                    and (last <= h[2] if fragment.mf else h[2] == rm.UNITS - 1))
+        if not fragment.mf:
+            hole[2] = last
+        if hole[1:] == [first, last]:
+            hole[0] = False
+        elif hole[1] == first:
+            hole[1] = last + 1
+        elif hole[2] == last:
+            hole[2] = first - 1
+        else:
+            free = next(h for h in slots if not h[0])
+            free[:] = [True, last + 1, hole[2]]
+            hole[2] = first - 1
+    for slot, bound, bit, value in checks:
+        if not slots[slot][0] or (slots[slot][1 + bound] >> bit) & 1 != value:
+            raise RuntimeError(f"descriptor {slot} is {slots[slot]}")
 
 
 def hole_peak(fragments):
@@ -416,6 +443,15 @@ def bist():
     for port in range(rm.NUM_PORTS):
         for _ in range(3):
             case.send_datagram(port, case.rng.randint(1, 300), 2, "reverse", phase=2, held=True)
+
+    # A fragment left in progress on port 0 keeps its partition from idle, so the start is
+    # refused. It is malformed and takes no context, which would keep the partition busy anyway.
+    case.drain_all()
+    rng = random.Random(19)
+    key = rng.getrandbits(88)
+    case.keys.add(key)
+    beats = [(rng.getrandbits(32), 0xF) for _ in range(5)]
+    case.send(0, rm.Fragment(key, 0, 20, 1, beats), phase=3, expect="malformed", hold_beat=2)
 
     # After a core reset alone, and after a TAP reset alone
     case.new_segment()
@@ -622,7 +658,43 @@ def errors():
                 raise RuntimeError(f"{case.name}: port {port} datagram not in context 0")
             case.send(port, between, phase=phase, gap=gap,
                       expect="completed" if index == len(pieces) - 1 else "accepted")
+
+    # The same in contexts 0 and 4 with other bounds. Descriptor 6 ends on unit 64 with bit 5
+    # clear and descriptor 5 starts on unit 47 with bit 1 set.
+    for context in (0, 4):
+        case.drain_all()
+        for port in range(rm.NUM_PORTS):
+            stored_holes(case, port, context, phase, gap)
     return case
+
+
+# A datagram in the given context whose every update starts from its stored hole list, with
+# fragments of filler datagrams in the contexts below it sent in between
+def stored_holes(case, port, context, phase, gap):
+    key = case.new_key()
+    tail_start = 10 * (rm.HOLES - 2) + 7
+    pieces = [case.fragment(key, 10 * hole + 5, case.payload(16), 1)
+              for hole in range(rm.HOLES - 1)]
+    pieces.append(case.fragment(key, tail_start, case.payload(17 + port), 0))
+    pieces += [case.fragment(key, 10 * hole - 3, case.payload(64), 1)
+               for hole in reversed(range(1, rm.HOLES - 1))]
+    pieces.append(case.fragment(key, 0, case.payload(40), 1))
+    check_slots(pieces[:rm.HOLES], ((6, 1, 5, 0), (5, 0, 1, 1)))
+
+    count = max(context, 1)
+    units = len(pieces) - 1 + context
+    sizes = [units // count + (n < units % count) for n in range(count)]
+    fillers = [case.split(case.new_key(), case.payload(8 * size), 1) for size in sizes]
+    for filler in fillers[:context]:
+        case.send(port, filler.pop(0), phase=phase, gap=gap, expect="accepted")
+    between = [piece for group in itertools.zip_longest(*fillers) for piece in group if piece]
+    for index, piece in enumerate(pieces):
+        case.send(port, piece, phase=phase, gap=gap,
+                  expect="completed" if index == len(pieces) - 1 else "accepted")
+        if index == 0 and case.parts[port].find(key, ("active",)) != context:
+            raise RuntimeError(f"{case.name}: port {port} datagram not in context {context}")
+        if index < len(between):
+            case.send(port, between[index], phase=phase, gap=gap)
 
 
 # Completed datagrams wait behind a full egress buffer past the timeout, then the drain order

@@ -734,8 +734,9 @@ module rau_tb;
     $display("FIGURE shift_cycles 400");
   endtask
 
-  // Memory BIST: a clean run, a run with an enable write and traffic, a refused start,
-  // then one-sided resets that must not start a run
+  // Memory BIST: a clean run, a run with an enable write and traffic, starts refused for
+  // packets in the top and for a fragment in progress, then one-sided resets that must not
+  // start a run
   task automatic test_bist();
     logic [21:0] status;
     logic [63:0] value;
@@ -825,6 +826,28 @@ module rau_tb;
     end
     stall_mode = 1;
     wait_packets(2, 50000);
+    clk_cycles(100);
+    bist_level(1'b0);
+    clk_cycles(40);
+    bist_level(1'b1);
+    bist_wait_done(1000);
+
+    // Start refused while port 0 holds a fragment half sent, then a clean run once it ended
+    enable_unit();
+    current_phase = 3;
+    clk_cycles(100);
+    disable_unit();
+    clk_cycles(40);
+    bist_level(1'b0);
+    clk_cycles(40);
+    bist_level(1'b1);
+    clk_cycles(40);
+    ahb_read(12'h014, register);
+    if (!register[25] || register[26]) begin
+      fail($sformatf("BIST register 0x%08h with a fragment in progress", register));
+    end
+    current_phase = 4;
+    wait_sent(3, 2000);
     clk_cycles(100);
     bist_level(1'b0);
     clk_cycles(40);

@@ -129,6 +129,15 @@ module rau_tb_port #(
           rx_valid = 1'b0;
           @(negedge clk);
         end
+
+        // A held beat waits for the next phase, with the fragment left in progress
+        while (entry[43] && current_phase <= next_phase && current_segment == next_segment) begin
+          rx_valid = 1'b0;
+          @(negedge clk);
+        end
+        if (current_segment != next_segment) begin
+          break;
+        end
         rx_valid = 1'b1;
         rx_data = entry[42:11];
         rx_keep = entry[5:2];
