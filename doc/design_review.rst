@@ -90,8 +90,9 @@ Bench runs are named by their ``+test`` argument (``workload``, ``shift``, ``bis
        The disable also took cycles to reach the partitions.
      - BIST starts only when every partition and every top FIFO and the output slice are idle,
        the egress output is held during the run, and the run's end clears the FIFO pointers.
-     - Bench run ``bist``: a start refused while packets are held by ``eg_tready`` low, then a
-       run after draining.
+     - Bench run ``bist``: a start refused while packets are held by ``eg_tready`` low, and one
+       refused while a fragment is half received with the unit disabled, then a run after
+       draining.
      - passed (bench, commit e48fdc0)
    * - DR-8
      - medium

@@ -29,8 +29,8 @@ commit `0612d82` (RTL, bench and flow inputs) unless the row says otherwise.
 | Placed WNS, slow corner, partition | -0.43 ns or better | +0.103 ns | `part_place_7` |
 | Placed WNS, slow corner, top | -0.43 ns or better | +0.343 ns (partition from an estimated view) | `top_place_6` |
 | Scan chains within 10% of the longest | 10% | partition 4 x 987, top 4 x 1,059 | runs/scan_chains.rst |
-| Mutants caught (all / control) | 26 of 30 / 14 of 20 | 26 / 16 | `signoff run ... --only mutants` |
-| RTL line and branch coverage | 90% | 97.5% of lines, 96.4% of branches | `signoff run ... --only coverage` |
+| Mutants caught (all / control) | 26 of 30 / 14 of 20 | top 26 / 16, partition 27 / 19 | `signoff run ... --only mutants`, commit `a054c35` |
+| RTL line and branch coverage | 90% | 97.5% of lines, 96.4% of branches (commit `a054c35`) | `signoff run ... --only coverage` |
 | Channels between partitions | at most 50 um | 40 to 41.6 um | runs/top_floorplan.rst |
 
 Closed: specification and interface documents, reference model, RTL of both levels at full size,
@@ -51,9 +51,11 @@ Open:
   `[[goal]]` on the same figure.
 - The scan shift simulation through the chains, the BIST simulation on final netlists, flat
   timing and the own checks of the sign-off stage are not written yet.
-- Four mutants in the control draw and four in the full draw survive (a partition's BIST done
-  flag that the other partitions mask, a test-mode clock mux pin, a synchronizer reset hidden by
-  running clocks, a BIST read enable on write cycles).
+- Surviving mutants that no test at the ports can reach: in the top's draw a partition's BIST
+  done flag that the other partitions mask, a test-mode clock mux pin, a synchronizer reset
+  hidden by running clocks and a BIST read enable on write cycles; in the partition's draw a
+  byte mask of bytes past the datagram's end (zeroed at egress), an unused bound of an invalid
+  descriptor and the address order of two march elements.
 
 ## Using it
 
