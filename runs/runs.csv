@@ -21,3 +21,4 @@ top_place_4,2026-12-24,ec167d1+,rau_top,place,0.189,0.000,-0.659,,,482594,28704,
 part_place_7,2026-12-24,d0cefbf+,rau_part,place,0.103,0.000,-0.532,,,417180,23144,HOLES=9; outline 1381.4 x 986.6; chains 987 each
 top_place_5,2026-12-24,d0cefbf+,rau_top,place,0.155,0.000,-0.704,,,481103,28570,on the HOLES=9 partition view; die 1626.2 x 4630.5
 top_place_6,2026-12-24,aaa6c07+,rau_top,place,0.343,0.000,-0.600,,,481495,28628,TOP_CHAINS=4: top chains 4 x 1059 against the partition's 987 (within 10%)
+part_groute_trial,2026-12-24,0612d82,rau_part,groute,,,,359,,,,global route by hand on part_place_7; overflow at the macro column's west edge and channel mouths (runs/part_groute_trial.rst)
