@@ -40,7 +40,10 @@ flow from synthesis through detailed placement at both levels, and the placed ti
 Open:
 
 - Clock tree, routing, GDS, views and every layout, timing, power and deck check of `signoff`.
-  Hold is not repaired before the clock tree (about -0.5 ns at placement).
+  Hold is not repaired before the clock tree (about -0.5 ns at placement). A first global route
+  of the partition by hand left 359 overflowed edges at the west edge of the macro column, where
+  the four macros' read data meet the drain mux (runs/part_groute_trial.rst).
+- RTL freeze is not declared.
 - The top's own logic is 21,569 cells against the planned 12,000; the 36 per-port counters and
   the record FIFOs are fixed by the architecture.
 - The top's view of the partition is an estimate made from the placed partition with a trial
@@ -65,10 +68,11 @@ OpenROAD, Verilator, Icarus Verilog, KLayout and the IHP SG13G2 kit in `$PDK_ROO
 | Command | What it does |
 |---|---|
 | `.ci/run` | the landing checks (the test command): `make ci` after installing what it needs |
-| `make ci` | lock, bench, coverage and mutants, the X check, the partition's flow through placement, early sign-off of both levels and the floorplan check; ends with `ci: N passed, N failed` |
+| `make ci` | lock, bench, coverage and mutants, the X check, the partition's flow through placement, early sign-off of both levels and the floorplan check; ends with `ci: N passed, N failed` (about 16 minutes on 15 cores) |
 | `make place LEVEL=rau_part` | synthesis, floorplan, scan, power grid and placement of the partition |
 | `make place LEVEL=rau_top` | the same for the top, on the partition's abstract |
 | `make holes-sizing` | partition cell counts for HOLES 6, 8, 10 and 12 |
+| `make flow-checks` | runs the flow's stage checks on bad inputs (overlapping macro, cell off the rows, unmatched SDC object, unconstrained endpoints), each of which must stop its stage |
 | `signoff run signoff/rau_top.toml --only design,bench` | the bench through `signoff` |
 | `python3 model/gen_cases.py` | regenerates tests/cases from the reference model |
 
