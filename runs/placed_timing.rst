@@ -24,7 +24,10 @@ and verdict into the context sum, 28 logic cells and 15 buffers deep:
                                         7.809   data arrival time
                                         0.103   slack (MET)
 
-This is the path to watch after the clock tree and routing, since the target of -0.43 ns was met
+The top's worst path runs from the merge's active-port register into the egress buffer's low
+word (``u_datapath.u_merge.active_port[1]`` to ``u_datapath.u_egress.low_word[37]``, +0.343 ns).
+
+The partition's path is the one to watch after the clock tree and routing, since the target of -0.43 ns was met
 with only 0.1 ns to spare. The reset recovery paths from ``rst_n`` close with 0.86 ns.
 
 Hold is not repaired before the clock tree, so the negative hold figures are expected here and
