@@ -1,0 +1,80 @@
+Strict antenna check
+====================
+
+The kit's antenna deck gives a gate the diode limit as soon as any diffusion is on its net with
+all metals joined. Where a partition input meets the top, the driver in the top often reaches
+the partition's wire only through a higher metal, so the gate is unprotected while the lower
+metals are etched, yet the kit's deck judges the whole net at the diode limit of 20,000. Our
+check ``scripts/antenna_strict.sh`` runs a stricter copy of the deck on a GDS, by default
+``build/rau_top/final.gds``, and prints one line such as
+``antenna_strict: FAIL markers=6 worst_ratio=312.7 gates_above_200=1 gates_above_220=1 other_markers=0``.
+
+The strict deck
+---------------
+
+The script writes the copy at run time into ``build/h_gds/antenna/<level>_<name>/strict.drc``
+with one ``sed`` call, and it is never kept in the repository. Three edits change the deck.
+
+* The diode flag of every net is 0, so every gate is judged against the limit without a diode
+  (Ant.b 200 for metal, Ant.d 20 for vias).
+* Each metal and via ratio is computed with the diffusion as a second input, at the point in the
+  deck where that layer has just been joined to the net.
+* A layer's area counts only while no diffusion of more than 0.16 um2 is on the net through the
+  layers up to it. The layers below the one that reaches the driver count in full, and the
+  layers from there up count nothing.
+
+A fourth edit points the deck's ``script_dir`` at the kit, so that it finds its rule values. A
+kit update could make any edit miss without an error, so the script counts each edited line in
+the copy and the changed lines against the kit's deck (four). It fails when any count differs.
+
+The deck runs in deep mode with ``-rd threads=4`` (the deck reads the ``threads`` variable)
+under a time limit of 90 minutes, which ``ANTENNA_TIME_LIMIT`` can change. The script then
+parses the report. A gate may stand with a cumulative metal ratio up to 220 against the limit of
+200. Any marker of another rule (Ant.a, Ant.c, Ant.d, Ant.g to Ant.i) fails the check without an
+allowance. A gate over the limit appears once for each metal from the one where it crosses up to
+TopMetal2, so ``markers`` counts report items and the ``gates_above`` figures count gates, each
+at its worst ratio. The check also fails when the report is missing or unreadable, lacks the
+deck's last rule Ant.i, or holds a marker without its ratio.
+
+Results
+-------
+
+``scripts/antenna_strict.sh --samples`` writes three nets into ``build/h_gds/`` and checks each
+one. Each has a gate of 0.13 um2 with a Metal2 wire and one driver diffusion of 1 um2.
+
+======================  ==============================  ==========  =======================
+sample                  net                             kit deck    strict check
+======================  ==============================  ==========  =======================
+``antenna_m3_driver``   200 um of Metal2, driver        no marker   FAIL, worst ratio 312.7
+                        joined through Metal3 only
+``antenna_m1_driver``   200 um of Metal2, driver on     no marker   PASS, no marker
+                        the gate's Metal1
+``antenna_marginal``    135 um of Metal2, driver        no marker   PASS, worst ratio 212.7
+                        joined through Metal3 only
+======================  ==============================  ==========  =======================
+
+On the bad sample the script printed::
+
+    312.7 Ant.b_Metal2 antenna_sample polygon: (0.935,0;0.935,1;1.065,1;1.065,0)
+    antenna_strict: FAIL markers=6 worst_ratio=312.7 gates_above_200=1 gates_above_220=1 other_markers=0
+
+The kit's deck, run unchanged on the same three files, reported no marker on any of them.
+
+The check also failed as it should on a missing GDS, on an unreadable GDS (KLayout exited with
+1), on a missing kit, on a time limit of 2 s, and on a copy of the kit's deck whose diode line
+had been changed, where the edit found nothing (``strict deck: 'put('has_diode', 0)' found 0
+times``). The report parser failed on a report cut short, on a report without Ant.i and on a
+ratio that is not a number.
+
+To size the run time we converted the placed partition (``build/rau_part/place.def``) to GDS
+with the kit's cell and SRAM layouts. It has no signal wires, so it only shows the cost. The
+check passed with no marker in 111 s with a peak of 0.69 GB.
+
+Not done
+--------
+
+The check has not run on ``build/rau_top/final.gds``, which does not exist yet, so its run
+time and memory on the routed top are not known. The allowance of 220 applies to metal ratios
+only. The strict reading may flag nets inside the partition too, wherever a wire reaches its
+driver only through a higher metal, and each such marker has to be judged when the first report
+exists.
