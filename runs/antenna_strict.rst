@@ -12,7 +12,7 @@ check ``scripts/antenna_strict.sh`` runs a stricter copy of the deck on a GDS, b
 The strict deck
 ---------------
 
-The script writes the copy at run time into ``build/h_gds/antenna/<level>_<name>/strict.drc``
+The script writes the copy at run time into ``build/checks/gds/antenna/<level>_<name>/strict.drc``
 with one ``sed`` call, and it is never kept in the repository. Three edits change the deck.
 
 * The diode flag of every net is 0, so every gate is judged against the limit without a diode
@@ -39,7 +39,7 @@ deck's last rule Ant.i, or holds a marker without its ratio.
 Results
 -------
 
-``scripts/antenna_strict.sh --samples`` writes three nets into ``build/h_gds/`` and checks each
+``scripts/antenna_strict.sh --samples`` writes three nets into ``build/checks/gds/`` and checks each
 one. Each has a gate of 0.13 um2 with a Metal2 wire and one driver diffusion of 1 um2.
 
 ======================  ==============================  ==========  =======================

@@ -28,7 +28,7 @@ Results
 -------
 
 ``scripts/tm2_spacing.sh --samples`` writes three sample files of two 10 um lines into
-``build/h_gds/`` and checks each one.
+``build/checks/gds/`` and checks each one.
 
 =================  ==================================  =================================================
 sample             lines                               printed

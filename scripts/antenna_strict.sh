@@ -17,7 +17,7 @@ give_up() {
 
 # Sample nets, each a 0.13 um2 gate with a long Metal2 wire and one driver diffusion
 if [ "${1:-}" = "--samples" ]; then
-  folder=build/h_gds
+  folder=build/checks/gds
   mkdir -p "$folder"
   "$python" - "$folder" <<'EOF' || give_up "sample GDS files not written"
 import sys
@@ -92,7 +92,7 @@ command -v "$python" >/dev/null || give_up "no $python"
 [ -f "$gds" ] || give_up "$gds: no such file"
 
 level=$(basename "$(dirname "$(realpath "$gds")")")
-out=$(realpath -m "build/h_gds/antenna/${level}_$(basename "$gds" .gds)")
+out=$(realpath -m "build/checks/gds/antenna/${level}_$(basename "$gds" .gds)")
 mkdir -p "$out"
 rm -f "$out/strict.drc" "$out/antenna.lyrdb" "$out/antenna.log"
 

@@ -13,7 +13,7 @@ fi
 
 # Sample pairs of 10 um lines: 4 um apart over 60 um must fail, 6 um apart and a 40 um run pass
 if [ "${1:-}" = "--samples" ]; then
-  folder=build/h_gds
+  folder=build/checks/gds
   "$python" scripts/tm2_spacing.py --samples "$folder" || exit 1
   status=0
   for sample in tm2_close:1 tm2_apart:0 tm2_short:0; do
