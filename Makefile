@@ -18,12 +18,24 @@ $(PKG): rtl/rau_pkg.sv
 	grep -q "HOLES = $(HOLES);" $@
 endif
 
-.PHONY: synth floorplan scan pdn place abstract holes-sizing flow-checks clean-level ci FORCE
+# A trial of other settings builds in a folder of its own, from a copy of the level's netlist
+ifneq ($(TRIAL),)
+B := build/$(LEVEL)/trial_$(TRIAL)
+endif
+
+.PHONY: synth floorplan scan pdn place cts groute droute final gds views abstract holes-sizing flow-checks \
+  clean-level signoff ci FORCE
 synth: $(B)/synth.v
 floorplan: $(B)/floorplan.odb
 scan: $(B)/scan.odb
 pdn: $(B)/pdn.odb
 place: $(B)/place.odb
+cts: $(B)/cts.odb
+groute: $(B)/groute.odb
+droute: $(B)/droute.odb
+final: $(B)/final.odb
+gds: $(B)/final.gds
+views: build/rau_part/views/rau_part.lef build/rau_part/views/rau_part_slow.lib
 abstract: build/rau_part/abstract/rau_part.lef build/rau_part/abstract/rau_part_slow.lib
 
 # Sources of each level, as the design files list them; the top reads the partition as a black box
@@ -41,9 +53,21 @@ FLOORPLAN_SETTINGS := TECH_LEF SC_LEF MACRO_LEFS SITE TARGET_UTIL GROWTH PART_AS
   PIN_HOR_LAYER PIN_VER_LAYER TOP_WEST_MARGIN TOP_CHANNEL TOP_SOUTH_MARGIN TOP_NORTH_MARGIN \
   TOP_SHARED_CHANNEL TOP_EAST_STRIP WINDOW_MACRO QUEUE_MACRO SCAN_FLOPS SCAN_EXCLUDE_CLOCKS
 SCAN_SETTINGS := SCAN_FLOPS SCAN_EXCLUDE_CLOCKS
-PDN_SETTINGS := PART_STRAP_WIDTH PART_STRAP_PITCH PART_STRAP_OFFSET WINDOW_MACRO QUEUE_MACRO \
+PDN_SETTINGS := PART_STRAP_WIDTH PART_STRAP_PITCH PART_STRAP_OFFSET WINDOW_STRAP_PITCH WINDOW_MACRO QUEUE_MACRO \
   TOP_STRAP_WIDTH TOP_MESH_WIDTH TOP_MESH_SPACING TOP_WEST_MARGIN
 PLACE_SETTINGS := TIMING_DRIVEN PLACE_DENSITY DERATE ROUTING_LAYERS DONT_USE_CELLS PART_CHAINS
+SIGNAL_LAYERS_rau_part := Metal2-TopMetal1
+SIGNAL_LAYERS_rau_top := Metal2-TopMetal2
+export SIGNAL_LAYERS := $(SIGNAL_LAYERS_$(LEVEL))
+# The top's tree does not chain delay buffers to meet the partitions' insertion delay (runs/top_clock_tree.rst)
+CTS_DELAY_BUFFER_DERATE_rau_part := 1.0
+CTS_DELAY_BUFFER_DERATE_rau_top := 0.0
+export CTS_DELAY_BUFFER_DERATE ?= $(CTS_DELAY_BUFFER_DERATE_$(LEVEL))
+export PART_VIEWS ?= build/rau_part/views
+CTS_SETTINGS := CTS_ROOT_BUF CTS_BUFFERS CTS_DELAY_BUFFER_DERATE CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE SETUP_MARGIN \
+  HOLD_MARGIN HOLD_BUFFER_PERCENT DERATE DONT_USE_CELLS ROUTING_LAYERS
+GROUTE_SETTINGS := SIGNAL_LAYERS GRT_ADJUSTMENTS FILL_CELLS SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT
+DROUTE_SETTINGS := SIGNAL_LAYERS DRT_END_ITERATION
 OPENROAD = openroad -exit -no_init -threads $(THREADS)
 define run_stage
 	@mkdir -p $(@D)/logs $(@D)/reports
@@ -62,7 +86,7 @@ $(B)/synth.v: $(B)/synth.stamp
 	@cat $(@D)/reports/synth_cells.txt
 
 # Floorplan; the top also needs the partition's abstract
-FLOORPLAN_NEEDS_rau_top := build/rau_part/abstract/rau_part.lef
+FLOORPLAN_NEEDS_rau_top := $(PART_VIEWS)/rau_part.lef
 $(B)/floorplan.stamp: $(B)/synth.v $(FLOORPLAN_NEEDS_$(LEVEL)) FORCE
 	@$(STAMP) $(B)/synth.v $(FLOORPLAN_NEEDS_$(LEVEL)) flow/floorplan.tcl flow/common.tcl flow/checks.tcl \
 	  $(call settings,$(FLOORPLAN_SETTINGS))
@@ -85,7 +109,7 @@ $(B)/pdn.odb: $(B)/pdn.stamp
 
 # Placement with scan stitching, timed with the functional constraints
 SDC := constraints/$(LEVEL)/func.sdc
-PLACE_NEEDS_rau_top := build/rau_part/abstract/rau_part_slow.lib
+PLACE_NEEDS_rau_top := $(PART_VIEWS)/rau_part_slow.lib
 $(B)/place.stamp: $(B)/pdn.odb $(SDC) $(PLACE_NEEDS_$(LEVEL)) FORCE
 	@$(STAMP) $(B)/pdn.odb $(SDC) $(PLACE_NEEDS_$(LEVEL)) flow/place.tcl flow/stitch.tcl flow/common.tcl flow/checks.tcl \
 	  $(call settings,$(PLACE_SETTINGS))
@@ -94,22 +118,76 @@ $(B)/place.odb: $(B)/place.stamp
 	@cat $(@D)/reports/place_summary.txt
 	@EXTRA_LEFS="$(PICTURE_LEFS_$(LEVEL))" $(PICTURE_SIZE_$(LEVEL)) python3 flow/picture.py $(@D)/place.def runs/$(LEVEL)_place.png
 	@echo "picture runs/$(LEVEL)_place.png"
-PICTURE_LEFS_rau_top := build/rau_part/abstract/rau_part.lef
+PICTURE_LEFS_rau_top := $(PART_VIEWS)/rau_part.lef
 PICTURE_SIZE_rau_part := PICTURE_WIDTH=800 PICTURE_HEIGHT=580
 PICTURE_SIZE_rau_top := PICTURE_WIDTH=380 PICTURE_HEIGHT=1000
+
+# Clock tree and repair at both corners
+$(B)/cts.stamp: $(B)/place.odb $(SDC) FORCE
+	@$(STAMP) $(B)/place.odb $(SDC) constraints/environment.sdc flow/cts.tcl flow/common.tcl flow/checks.tcl \
+	  $(call settings,$(CTS_SETTINGS))
+$(B)/cts.odb: $(B)/cts.stamp
+	$(call run_stage,cts,SDC_FILE=$(SDC) CORNERS="slow fast" $(OPENROAD) flow/cts.tcl)
+	@cat $(@D)/reports/cts_summary.txt
+
+# Global route with antenna and timing repair, then fill
+$(B)/groute.stamp: $(B)/cts.odb FORCE
+	@$(STAMP) $(B)/cts.odb $(SDC) constraints/environment.sdc flow/groute.tcl flow/common.tcl \
+	  $(call settings,$(GROUTE_SETTINGS))
+$(B)/groute.odb: $(B)/groute.stamp
+	$(call run_stage,groute,SDC_FILE=$(SDC) CORNERS="slow fast" $(OPENROAD) flow/groute.tcl)
+	@grep -A12 "Layer  *Resource" $(@D)/logs/groute.log | tail -13
+	@cat $(@D)/reports/groute_summary.txt
+
+# Detailed route
+$(B)/droute.stamp: $(B)/groute.odb FORCE
+	@$(STAMP) $(B)/groute.odb flow/droute.tcl $(call settings,$(DROUTE_SETTINGS))
+$(B)/droute.odb: $(B)/droute.stamp
+	$(call run_stage,droute,THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/droute.tcl)
+	@grep "droute:" $(@D)/logs/droute.log
+
+# Metal fill, netlist, DEF, parasitics and timing on them
+$(B)/final.stamp: $(B)/droute.odb FORCE
+	@$(STAMP) $(B)/droute.odb $(SDC) flow/final.tcl flow/common.tcl
+$(B)/final.odb: $(B)/final.stamp
+	$(call run_stage,final,SDC_FILE=$(SDC) $(OPENROAD) flow/final.tcl)
+	@cat $(@D)/reports/final_summary.txt
+
+# GDS, with the macros' and the partition's layouts
+GDS_IN = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach m,$(MACRO_NAMES),$(SRAM_DIR)/gds/$(m).gds)
+GDS_IN_rau_top := build/rau_part/final.gds
+$(B)/final.gds: $(B)/final.odb $(GDS_IN_$(LEVEL)) flow/gds.sh
+	$(call run_stage,gds,EXTRA_LEFS="$(PICTURE_LEFS_$(LEVEL))" flow/gds.sh $(@D) $(LEVEL) $(GDS_IN) $(GDS_IN_$(LEVEL)))
+	@EXTRA_LEFS="$(PICTURE_LEFS_$(LEVEL))" $(PICTURE_SIZE_$(LEVEL)) python3 flow/picture.py $(@D)/final.def runs/$(LEVEL)_final.png
+	@echo "picture runs/$(LEVEL)_final.png"
+
+# Partition views for the top from the routed partition, one corner a session
+build/rau_part/views/rau_part.lef build/rau_part/views/rau_part_slow.lib &: build/rau_part/final.odb flow/views.tcl \
+  constraints/rau_part/func.sdc constraints/environment.sdc
+	@mkdir -p build/rau_part/views build/rau_part/logs
+	@for corner in fast typ slow; do \
+	  echo "[rau_part] view $$corner"; \
+	  BUILD_DIR=build/rau_part LEVEL=rau_part CORNERS=$$corner SDC_FILE=constraints/rau_part/func.sdc \
+	    $(OPENROAD) flow/views.tcl > build/rau_part/logs/views_$$corner.log 2>&1 \
+	    || { tail -30 build/rau_part/logs/views_$$corner.log; exit 1; }; \
+	done
 
 # Partition abstract for the top, from the placed database
 ifneq ($(LEVEL),rau_part)
 build/rau_part/place.odb: FORCE
-	@$(MAKE) --no-print-directory place LEVEL=rau_part
+	@$(MAKE) --no-print-directory place LEVEL=rau_part TRIAL= HOLES=
+build/rau_part/final.odb build/rau_part/final.gds: FORCE
+	@$(MAKE) --no-print-directory gds LEVEL=rau_part TRIAL= HOLES=
 endif
 build/rau_part/abstract/rau_part.lef build/rau_part/abstract/rau_part_slow.lib &: build/rau_part/place.odb flow/abstract.tcl \
   constraints/rau_part/func.sdc
 	@mkdir -p build/rau_part/abstract build/rau_part/logs
-	@echo "[rau_part] abstract"
-	@BUILD_DIR=build/rau_part LEVEL=rau_part SDC_FILE=constraints/rau_part/func.sdc \
-	  $(OPENROAD) flow/abstract.tcl > build/rau_part/logs/abstract.log 2>&1 \
-	  || (tail -30 build/rau_part/logs/abstract.log; exit 1)
+	@for corner in fast slow; do \
+	  echo "[rau_part] abstract $$corner"; \
+	  BUILD_DIR=build/rau_part LEVEL=rau_part CORNERS=$$corner SDC_FILE=constraints/rau_part/func.sdc \
+	    $(OPENROAD) flow/abstract.tcl > build/rau_part/logs/abstract_$$corner.log 2>&1 \
+	    || { tail -30 build/rau_part/logs/abstract_$$corner.log; exit 1; }; \
+	done
 
 # Trial synthesis of the partition over the allowed HOLES values
 HOLES_VALUES := 6 8 9 10 12
@@ -123,6 +201,10 @@ flow-checks: $(B)/pdn.odb
 
 clean-level:
 	rm -rf $(B)/*.odb $(B)/*.stamp $(B)/synth.v
+
+# Both levels from the committed sources to sign-off, with the checks of our own
+signoff:
+	scripts/signoff.sh
 
 # Landing checks
 ci:

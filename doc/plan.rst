@@ -614,6 +614,15 @@ edge (everything else, in the channels). Routing and supplies stay on Metal1 to 
      - 165 pins on 4 x 40 um channels and 44.64 um at the north end
      - 1.24 um pitch
 
+The first routed outline departs from these figures in two ways. The clock tree and repair
+grew the cell area by 29% over the synthesized and scan area (part of ``part_cts_1``), against the
+18% assumed, so the outline is sized with 32% and becomes 1,428.96 x 1,020.60 um. The channels
+under the macros are 60.48 um (16 rows) instead of 40 um. At 40 um and 50 um, global routing
+overflowed at the column's west edge and the middle channel, where the four macros' write and
+read data, the drain mux and the east pins meet (389 and 201 overflowed edges). The wider
+channels fit in the taller outline, so the column still ends below the core's north edge
+(1,011.1 of 1,020.6 um).
+
 Top
 ---
 

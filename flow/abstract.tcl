@@ -16,4 +16,4 @@ clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_8 sg13g2_buf_
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew
-write_timing_model -library_name rau_part_slow -cell_name rau_part $build/abstract/rau_part_slow.lib
+write_timing_model -library_name rau_part_$corners -cell_name rau_part $build/abstract/rau_part_$corners.lib

@@ -3,13 +3,21 @@ set level $::env(LEVEL)
 set build $::env(BUILD_DIR)
 set_thread_count $::env(THREADS)
 
-# Slow corner views
-read_liberty $::env(SLOW_LIB)
-foreach lib $::env(MACRO_SLOW_LIBS) {
-  read_liberty $lib
+# Corner views; repair stages load slow and fast, the others slow alone
+set corners [expr { [info exists ::env(CORNERS)] ? $::env(CORNERS) : "slow" }]
+if { [llength $corners] > 1 } {
+  define_corners {*}$corners
 }
-if { $level eq "rau_top" } {
-  read_liberty build/rau_part/abstract/rau_part_slow.lib
+foreach corner $corners {
+  set corner_args [expr { [llength $corners] > 1 ? [list -corner $corner] : {} }]
+  set upper [string toupper $corner]
+  read_liberty {*}$corner_args $::env(${upper}_LIB)
+  foreach lib $::env(MACRO_${upper}_LIBS) {
+    read_liberty {*}$corner_args $lib
+  }
+  if { $level eq "rau_top" } {
+    read_liberty {*}$corner_args $::env(PART_VIEWS)/rau_part_$corner.lib
+  }
 }
 
 source $::env(FLOW_DIR)/checks.tcl
@@ -129,4 +137,58 @@ proc shift_clock_source { iterm } {
     }
   }
   return ""
+}
+
+# Timing and area of a stage, as reports and a summary of figures
+proc write_stage_report { stage } {
+  global build corners
+  set block [ord::get_db_block]
+  foreach corner $corners {
+    set corner_args [expr { [llength $corners] > 1 ? [list -corner $corner] : {} }]
+    report_checks -path_delay max -group_path_count 10 -format full_clock_expanded {*}$corner_args \
+      -fields {slew cap fanout} -digits 3 > $build/reports/${stage}_setup_$corner.rpt
+    report_checks -path_delay min -group_path_count 10 -format full_clock_expanded {*}$corner_args \
+      -digits 3 > $build/reports/${stage}_hold_$corner.rpt
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/${stage}_electrical.rpt
+
+  set cell_count 0
+  set cell_area 0.0
+  set macro_area 0.0
+  set hold_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr { [um [$master getWidth]] * [um [$master getHeight]] }]
+    if { [$master isBlock] } {
+      set macro_area [expr { $macro_area + $area }]
+    } elseif { ![$master isFiller] && ![string match sg13g2_fill* [$master getName]] && \
+               ![string match sg13g2_decap* [$master getName]] } {
+      incr cell_count
+      set cell_area [expr { $cell_area + $area }]
+      if { [string match hold* [$inst getName]] } {
+        set hold_area [expr { $hold_area + $area }]
+      }
+    }
+  }
+  set core [$block getCoreArea]
+  set core_area [expr { [um [$core dx]] * [um [$core dy]] }]
+  set summary [open $build/reports/${stage}_summary.txt w]
+  puts $summary [format "wns_ns %.3f" [expr { [sta::worst_slack_cmd max] * 1e9 }]]
+  puts $summary [format "tns_ns %.3f" [expr { [sta::total_negative_slack_cmd max] * 1e9 }]]
+  puts $summary [format "hold_ns %.3f" [expr { [sta::worst_slack_cmd min] * 1e9 }]]
+  puts $summary "cells $cell_count"
+  puts $summary [format "cell_area_um2 %.0f" $cell_area]
+  puts $summary [format "hold_buffer_area_pct %.2f" [expr { 100 * $hold_area / $cell_area }]]
+  puts $summary [format "core_area_um2 %.0f" $core_area]
+  puts $summary [format "utilization_pct %.1f" [expr { 100 * $cell_area / ($core_area - $macro_area) }]]
+  close $summary
+}
+
+# The clock buffers of the wrappers carry the scan clocks' definitions, so repair may not remove them
+proc keep_clock_cells { } {
+  set cells [get_cells -quiet -filter "ref_name =~ sg13g2_buf_*" *u_cell]
+  if { [llength $cells] } {
+    set_dont_touch $cells
+  }
+  puts "clock wrapper cells kept: [llength $cells]"
 }

@@ -9,6 +9,10 @@ export SLOW_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 export MACRO_NAMES := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 export MACRO_LEFS := $(foreach m,$(MACRO_NAMES),$(SRAM_DIR)/lef/$(m).lef)
 export MACRO_SLOW_LIBS := $(foreach m,$(MACRO_NAMES),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export FAST_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+export MACRO_FAST_LIBS := $(foreach m,$(MACRO_NAMES),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export TYP_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+export MACRO_TYP_LIBS := $(foreach m,$(MACRO_NAMES),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
 export THREADS := 4
 export TMPDIR := /tmp
 
@@ -22,11 +26,11 @@ export ABC_LOAD_FF := 6
 # Floorplan
 export SITE := CoreSite
 export TARGET_UTIL := 0.56
-export GROWTH := 0.18
+export GROWTH := 0.32
 export PART_ASPECT := 1.4
 export WINDOW_MACRO := RM_IHPSG13_1P_512x64_c2_bm_bist
 export QUEUE_MACRO := RM_IHPSG13_1P_256x32_c2_bm_bist
-export MACRO_CHANNEL := 40
+export MACRO_CHANNEL := 60
 export MACRO_HALO := 2.4
 export PIN_HOR_LAYER := Metal3
 export PIN_VER_LAYER := Metal4
@@ -47,6 +51,7 @@ export SCAN_FLOPS := sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2:sg13g2_sdf
 export PART_STRAP_WIDTH := 4.0
 export PART_STRAP_PITCH := 75.6
 export PART_STRAP_OFFSET := 18.9
+export WINDOW_STRAP_PITCH := 40.0
 export TOP_STRAP_WIDTH := 10.0
 export TOP_MESH_WIDTH := 10.0
 export TOP_MESH_SPACING := 5.0
@@ -56,3 +61,19 @@ export PLACE_DENSITY := 0.65
 export TIMING_DRIVEN := 1
 export DERATE := 0.05
 export ROUTING_LAYERS := Metal2-Metal5
+
+# Clock tree and repair
+export CTS_ROOT_BUF := sg13g2_buf_16
+export CTS_BUFFERS := sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2
+export CTS_CLUSTER_SIZE := 8
+export CTS_CLUSTER_DIAMETER := 50
+export CTS_BUF_DISTANCE := 100
+export SETUP_MARGIN := 0.05
+export HOLD_MARGIN := 0.05
+export HOLD_BUFFER_PERCENT := 10
+
+# Routing
+export FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+export GRT_ADJUSTMENTS := Metal2 0.4 Metal3 0.2 Metal4 0.0 Metal5 0.0 TopMetal1 0.0 TopMetal2 0.0
+export DRT_END_ITERATION := 64
+export ROUTE_THREADS := 8

@@ -7,7 +7,7 @@ foreach lef $::env(MACRO_LEFS) {
   read_lef $lef
 }
 if { $level eq "rau_top" } {
-  read_lef build/rau_part/abstract/rau_part.lef
+  read_lef $::env(PART_VIEWS)/rau_part.lef
 }
 read_verilog $build/synth.v
 link_design $level

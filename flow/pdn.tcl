@@ -23,7 +23,7 @@ if { $level eq "rau_part" } {
   # SRAM supply pins run upright on Metal4, so Metal5 stripes cross them
   define_pdn_grid -name window -macro -cells $::env(WINDOW_MACRO) -voltage_domains CORE \
     -halo {0 0 0 0}
-  add_pdn_stripe -grid window -layer Metal5 -width 2.0 -pitch 20.0 -offset 4.0
+  add_pdn_stripe -grid window -layer Metal5 -width 2.0 -pitch $::env(WINDOW_STRAP_PITCH) -offset 4.0
   add_pdn_connect -grid window -layers {Metal4 Metal5}
   add_pdn_connect -grid window -layers {Metal5 TopMetal1}
 }

@@ -12,6 +12,7 @@ set_timing_derate -late [expr { 1.0 + $::env(DERATE) }]
 
 set_routing_layers -signal $::env(ROUTING_LAYERS)
 set_dont_use $::env(DONT_USE_CELLS)
+keep_clock_cells
 
 set density $::env(PLACE_DENSITY)
 global_placement -skip_io -density $density
@@ -28,6 +29,24 @@ if { $::env(TIMING_DRIVEN) } {
   lappend placement_args -timing_driven
 }
 global_placement -density $density {*}$placement_args
+
+# Each partition's clock mux drives one long wire that the tree builder leaves unbuffered, so
+# the mux sits at the partition's clock pin and the tree carries the distance instead
+if { $level eq "rau_top" } {
+  foreach part [$block getInsts] {
+    if { [[$part getMaster] getName] ne "rau_part" } {
+      continue
+    }
+    set index [instance_index $part]
+    set mux [$block findInst "g_part_clock\\\[$index\\\].u_mux.u_cell"]
+    if { $mux eq "NULL" } {
+      error "no clock mux for [$part getName]"
+    }
+    set pin [[$part findITerm clk] getBBox]
+    $mux setLocation [expr { [$pin xMax] + [dbu 4] }] [expr { ([$pin yMin] + [$pin yMax]) / 2 }]
+    $mux setPlacementStatus PLACED
+  }
+}
 
 # One tie per load, next to it; flops without a reset tie their RESET_B high
 foreach tie {sg13g2_tielo/L_LO sg13g2_tiehi/L_HI} {

@@ -22,3 +22,13 @@ part_place_7,2026-12-24,d0cefbf+,rau_part,place,0.103,0.000,-0.532,,,417180,2314
 top_place_5,2026-12-24,d0cefbf+,rau_top,place,0.155,0.000,-0.704,,,481103,28570,on the HOLES=9 partition view; die 1626.2 x 4630.5
 top_place_6,2026-12-24,aaa6c07+,rau_top,place,0.343,0.000,-0.600,,,481495,28628,TOP_CHAINS=4: top chains 4 x 1059 against the partition's 987 (within 10%)
 part_groute_trial,2026-12-24,0612d82,rau_part,groute,,,,359,,,,global route by hand on part_place_7; overflow at the macro column's west edge and channel mouths (runs/part_groute_trial.rst)
+part_groute_1,2026-12-25,e83ad3b+,rau_part,groute,,,,389,,,,first flow global route after the tree; 40 um channels; window straps every 20 um; adjustments 0.65/0.5/0.15
+part_groute_2,2026-12-25,e83ad3b+,rau_part,groute,,,,201,,,,50 um channels and window straps every 40 um (trial)
+part_cts_1,2026-12-25,e83ad3b+,rau_part,cts,0.075,0.000,0.044,,,464214,25065,outline 1428.96 x 1020.60 from 32% growth; 60.48 um channels; 54.1%
+part_groute_3,2026-12-25,e83ad3b+,rau_part,groute,,,,259,,,,on part_cts_1 with adjustments 0.65/0.5/0.15
+part_groute_4,2026-12-25,e83ad3b+,rau_part,groute,,,,151,,,,adjustments 0.5/0.35/0.1 (trial)
+part_groute_5,2026-12-25,e83ad3b+,rau_part,groute,,,,219,,,,adjustments 0.5/0.35/0.1 with placement density 0.55 (trial)
+part_groute_6,2026-12-25,e83ad3b+,rau_part,groute,,,,3,,,,adjustments 0.45/0.25/0 (trial)
+part_groute_7,2026-12-25,e83ad3b+,rau_part,groute,,,,0,,,,adjustments 0.4/0.2/0 and 100 congestion iterations
+top_cts_1,2026-12-25,e83ad3b+,rau_top,cts,,,-2.380,,,,,partition clock muxes placed by the placer; 5.5 ns unbuffered wire to u_part3/clk; hold repair ran out of buffers
+top_cts_2,2026-12-25,e83ad3b+,rau_top,cts,0.076,0.000,-0.248,,,528549,30850,partition clock muxes moved to the partitions' clock pins; latency 2.5 to 7.9 ns (trial on the placed partition's views)

@@ -1,5 +1,14 @@
 include = "signoff/rau_part.limits.toml"
 design = "designs/rau_part.json"
+name = "rau_part$suffix"
+
+# The shift variant (-D suffix=-shift -D power_mode=shift -D workload=shift -D power_scale=1.0)
+# judges the drop at the shift run's own power
+[vars]
+suffix = ""
+power_mode = "func"
+workload = "workload"
+power_scale = "1.25"
 
 [files]
 synth = "build/rau_part/synth.v"
@@ -84,9 +93,11 @@ reason = "in test mode the top bypasses its reset synchronizer and the tester dr
 
 # Power of partition 0 in the top's workload run; the partition is fed over its TopMetal1 pins
 [power]
-workload = "test=workload"
+mode = "$power_mode"
+workload = "test=$workload"
 
-# Functional drop is judged at 1.25 times the workload's power, which is 0.8% at the workload itself
+# Functional drop is judged at 1.25 times the workload's power, the shift drop at the shift run's
 [[goal]]
-figure = "ir_drop_pct"
-max = 0.8
+figure = "ir_drop_judged_pct"
+value = "ir_drop_pct * $power_scale"
+max = 1.0

@@ -1,5 +1,14 @@
 include = "signoff/rau_top.limits.toml"
 design = "design.json"
+name = "rau_top$suffix"
+
+# The shift variant (-D suffix=-shift -D power_mode=shift -D workload=shift -D power_scale=1.0)
+# judges the drop at the shift run's own power
+[vars]
+suffix = ""
+power_mode = "func"
+workload = "workload"
+power_scale = "1.25"
 
 # About 24,000 cells of its own beside four hardened partitions and three macros
 patience = 2
@@ -138,13 +147,15 @@ reason = "the fail bits are sticky once a run has ended and the TAP captures the
 # Five taps per rail on TopMetal2, VDD three north and two south, VSS two north and three south.
 # Each point lies on the nearest strap of its rail at the plan's x positions.
 [power]
-workload = "test=workload"
-sources.VDD = [["TopMetal2", 278.0, 4515.0], ["TopMetal2", 835.0, 4515.0], ["TopMetal2", 1392.0, 4515.0],
-               ["TopMetal2", 418.0, 5.0], ["TopMetal2", 1252.0, 5.0]]
-sources.VSS = [["TopMetal2", 418.0, 4515.0], ["TopMetal2", 1252.0, 4515.0],
-               ["TopMetal2", 278.0, 5.0], ["TopMetal2", 835.0, 5.0], ["TopMetal2", 1392.0, 5.0]]
+mode = "$power_mode"
+workload = "test=$workload"
+sources.VDD = [["TopMetal2", 242.94, 4761.5], ["TopMetal2", 847.74, 4761.5], ["TopMetal2", 1376.94, 4761.5],
+               ["TopMetal2", 545.34, 5.0], ["TopMetal2", 1150.14, 5.0]]
+sources.VSS = [["TopMetal2", 583.14, 4761.5], ["TopMetal2", 1112.34, 4761.5],
+               ["TopMetal2", 280.74, 5.0], ["TopMetal2", 809.94, 5.0], ["TopMetal2", 1414.74, 5.0]]
 
-# Functional drop is judged at 1.25 times the workload's power, which is 0.8% at the workload itself
+# Functional drop is judged at 1.25 times the workload's power, the shift drop at the shift run's
 [[goal]]
-figure = "ir_drop_pct"
-max = 0.8
+figure = "ir_drop_judged_pct"
+value = "ir_drop_pct * $power_scale"
+max = 1.0

@@ -1,0 +1,27 @@
+# Metal fill, hand-off files and the final timing on extracted parasitics
+source $::env(FLOW_DIR)/common.tcl
+read_db $build/droute.odb
+set block [ord::get_db_block]
+
+density_fill -rules $::env(PLATFORM_DIR)/fill.json
+global_connect
+check_supply_connections
+
+# The database and DEF are written ahead of extraction, which drops the router's patches
+write_db $build/final.odb
+write_def $build/final.def
+set fill_masters [lmap name $::env(FILL_CELLS) { [ord::get_db] findMaster $name }]
+write_verilog -remove_cells $fill_masters $build/final.v
+write_verilog -include_pwr_gnd $build/final_pg.v
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $build/final.spef
+read_spef $build/final.spef
+
+set ::clock_tree_built 1
+read_sdc_strict $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+check_constrained
+write_stage_report final
+report_clock_skew > $build/reports/final_skew.rpt

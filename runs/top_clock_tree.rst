@@ -1,0 +1,25 @@
+Top clock tree
+==============
+
+The first clock trees of the top were built on the placed partition's views (trial runs on
+the views from the placed partition, before the partition was routed). Each is a row of the runs
+table.
+
+``top_cts_1``: the tree builder left the net from each partition's clock mux to the partition's
+``clk`` pin unbuffered, since it has a single sink. The placer had put the four muxes near the
+clock port, so the net to ``u_part3/clk`` ran about 2 mm: 2.8 ns in the mux and 5.5 ns of wire.
+The latency balancing then chained 137 delay buffers (``sg13g2_buf_16``) onto every other
+branch to match, and the core registers' latency spread from 4.9 to 13.6 ns. Hold repair ran
+out of buffers at 2,982 (RSZ-0060) with -2.38 ns left on ``u_part3/tmo_ctx[0]``.
+
+``top_cts_2``: the placement stage now moves each partition's clock mux to its partition's
+clock pin before legalization, so the tree carries the distance. Latency fell to 2.5 to 7.9 ns,
+setup was met (+0.076 ns) and hold stood at -0.248 ns with 3.4% of the cell area in hold
+buffers. The balancing still inserted delay-buffer chains, and their nets were the most
+frequent in the global route's overflow over partition 0 (154 overflowed edges on Metal2).
+
+The top's tree is therefore built without delay-buffer chains (``-delay_buffer_derate 0``),
+and with ``-repair_clock_nets`` for long single-sink clock nets. The partitions' insertion delay
+is then met by the data paths at the partition boundary: hold repair delays the top's
+launches into the partitions, and the partition's output budget leaves room for its later
+launch.
