@@ -659,6 +659,14 @@ the east edge near the egress buffer, the AHB, JTAG and scan pins on the north e
 The die is therefore about 1,670 x 4,520 um. The drain bus from partition 3 to the egress buffer
 is the longest top wire, about 4.5 mm.
 
+The first routed top follows the partition's routed outline (1,438.56 x 1,025.01 um with its
+margins) and is 1,673.76 x 4,785.48 um. The egress macros' shared channel is 60 um, since at
+40 um the two macros' data, address and mask pins overflowed it in global routing. The channels
+between the partitions and the one between the column and the macro strip take no cells: the
+clock tree builder places branch buffers on the straight line between sinks, and a buffer
+legalized into such a channel drives a net that can only cross a partition
+(runs/top_clock_tree.rst). Each partition's clock mux stands at the partition's clock pin.
+
 Power plan
 ==========
 

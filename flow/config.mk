@@ -38,7 +38,7 @@ export TOP_WEST_MARGIN := 30
 export TOP_SOUTH_MARGIN := 40
 export TOP_NORTH_MARGIN := 20
 export TOP_CHANNEL := 40
-export TOP_SHARED_CHANNEL := 40
+export TOP_SHARED_CHANNEL := 60
 export TOP_EAST_STRIP := 200
 
 # Scan

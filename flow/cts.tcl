@@ -12,10 +12,12 @@ unset_dont_use [get_lib_cells */sg13g2_dlygate4sd*]
 
 # Liberty allows a fanout of 8, so leaf clusters stay at 8 and the root is buffered by distance
 set test_controls [get_ports {scan_en test_mode}]
+# The command's wrapper drops -delay_buffer_derate, so the setting goes to the tree builder directly
+cts::set_delay_buffer_derate $::env(CTS_DELAY_BUFFER_DERATE)
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUF) -buf_list $::env(CTS_BUFFERS) \
   -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
-  -distance_between_buffers $::env(CTS_BUF_DISTANCE) -delay_buffer_derate $::env(CTS_DELAY_BUFFER_DERATE) \
+  -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
   -repair_clock_nets -apply_ndr none
 detailed_placement
 

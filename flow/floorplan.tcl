@@ -202,12 +202,29 @@ if { $level eq "rau_top" } {
     set y [expr { $y - $part_height - $top_channel }]
   }
 
+  # No cells between the partitions or between the column and the macro strip. The tree builder
+  # puts branch points on the straight line between sinks, and a buffer legalized into a
+  # channel then drives a net that can only cross a partition.
+  set ordered [lsort -real -index 1 [lmap inst $parts { list $inst [um [[$inst getBBox] yMin]] }]]
+  set gaps {}
+  for { set i 0 } { $i < [llength $ordered] - 1 } { incr i } {
+    set lower [[lindex $ordered $i 0] getBBox]
+    set upper [[lindex $ordered [expr { $i + 1 }] 0] getBBox]
+    lappend gaps [list [um [$lower xMin]] [um [$lower yMax]] [um [$lower xMax]] [um [$upper yMin]]]
+  }
+
   # Egress macros face one shared channel, the lower one mirrored; the queue to their east
   place_block [lindex $egress 0] $part_x $upper_y R0
   place_block [lindex $egress 1] $part_x $lower_y MX
   place_block $queue $queue_x $upper_y R0
   set pin_excludes {}
   set channel_boxes {}
+  set column_top [[lindex $ordered end 0] getBBox]
+  lappend gaps [list [um [$column_top xMin]] [um [$column_top yMax]] [um [$column_top xMax]] \
+    [um [[[lindex $egress 1] getBBox] yMin]]]
+  foreach gap $gaps {
+    create_blockage -region $gap
+  }
 }
 
 check_macro_placement

@@ -61,9 +61,11 @@ unset_case_analysis $test_controls
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 $test_controls
 
-# The channel blockages only thin out global placement; the legalizer takes them as hard
+# The partial channel blockages only thin out global placement; the legalizer takes them as hard
 foreach blockage [$block getBlockages] {
-  odb::dbBlockage_destroy $blockage
+  if { [$blockage getMaxDensity] > 0 } {
+    odb::dbBlockage_destroy $blockage
+  }
 }
 detailed_placement
 

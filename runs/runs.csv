@@ -32,3 +32,7 @@ part_groute_6,2026-12-25,e83ad3b+,rau_part,groute,,,,3,,,,adjustments 0.45/0.25/
 part_groute_7,2026-12-25,e83ad3b+,rau_part,groute,,,,0,,,,adjustments 0.4/0.2/0 and 100 congestion iterations
 top_cts_1,2026-12-25,e83ad3b+,rau_top,cts,,,-2.380,,,,,partition clock muxes placed by the placer; 5.5 ns unbuffered wire to u_part3/clk; hold repair ran out of buffers
 top_cts_2,2026-12-25,e83ad3b+,rau_top,cts,0.076,0.000,-0.248,,,528549,30850,partition clock muxes moved to the partitions' clock pins; latency 2.5 to 7.9 ns (trial on the placed partition's views)
+top_cts_3,2026-12-25,335dce9+,rau_top,cts,-0.225,-0.496,-0.006,,,532421,31122,delay-buffer derate 0; 54 delay buffers still inserted; latency 2.6 to 7.8 ns
+top_groute_0,2026-12-25,335dce9+,rau_top,groute,,,,198,,,,on top_cts_3; core clock branch nets across partition 0 (trial on the placed partition's views)
+top_cts_4,2026-12-25,335dce9+,rau_top,cts,-0.207,-0.243,0.037,,,542440,31802,hard blockages in the column's channels; 60 um shared egress channel (trial on the placed partition's views)
+top_groute_1,2026-12-25,335dce9+,rau_top,groute,0.159,0.000,0.045,0,,548497,32220,no overflow; hold buffers 6.8% (trial on the placed partition's views)

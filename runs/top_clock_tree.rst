@@ -23,3 +23,13 @@ and with ``-repair_clock_nets`` for long single-sink clock nets. The partitions'
 is then met by the data paths at the partition boundary: hold repair delays the top's
 launches into the partitions, and the partition's output budget leaves room for its later
 launch.
+
+``top_cts_3``: even with the derate at zero the builder inserted 54 delay buffers, so the
+setting does not reach this balancing. The global route of that tree still overflowed: 198 edges in the
+router's total, 1,009 vertical entries of its congestion report over partition 0. Its nets were the core clock's branch nets: a level-7
+buffer had been legalized into the channel under partition 0, 1,300 um south of its sinks in the
+macro strip, so its net could only run straight across the partition. The channels between the
+partitions and under the macro strip are now hard placement blockages at the top, and the
+egress macros' shared channel is 60 um. With that, ``top_groute_1`` ended without overflow:
++0.159 ns setup, +0.045 ns hold, 6.8% of the cell area in hold buffers, the core registers'
+latency about 2.1 ns and the partitions' clock pins at about 1.65 ns.
