@@ -23,7 +23,7 @@ ifneq ($(TRIAL),)
 B := build/$(LEVEL)/trial_$(TRIAL)
 endif
 
-.PHONY: synth floorplan scan pdn place cts groute droute final gds views abstract holes-sizing flow-checks \
+.PHONY: synth floorplan scan pdn place cts groute droute antenna final gds views abstract holes-sizing flow-checks \
   clean-level signoff ci FORCE
 synth: $(B)/synth.v
 floorplan: $(B)/floorplan.odb
@@ -33,6 +33,7 @@ place: $(B)/place.odb
 cts: $(B)/cts.odb
 groute: $(B)/groute.odb
 droute: $(B)/droute.odb
+antenna: $(B)/antenna.odb
 final: $(B)/final.odb
 gds: $(B)/final.gds
 views: build/rau_part/views/rau_part.lef build/rau_part/views/rau_part_slow.lib
@@ -146,9 +147,16 @@ $(B)/droute.odb: $(B)/droute.stamp
 	$(call run_stage,droute,THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/droute.tcl)
 	@grep "droute:" $(@D)/logs/droute.log
 
+# Antenna repair on the routed level
+$(B)/antenna.stamp: $(B)/droute.odb FORCE
+	@$(STAMP) $(B)/droute.odb flow/antenna.tcl -- "ANTENNA_ROUNDS=$(ANTENNA_ROUNDS)" "SIGNAL_LAYERS=$(SIGNAL_LAYERS)"
+$(B)/antenna.odb: $(B)/antenna.stamp
+	$(call run_stage,antenna,THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/antenna.tcl)
+	@grep "antenna:" $(@D)/logs/antenna.log
+
 # Metal fill, netlist, DEF, parasitics and timing on them
-$(B)/final.stamp: $(B)/droute.odb FORCE
-	@$(STAMP) $(B)/droute.odb $(SDC) flow/final.tcl flow/common.tcl
+$(B)/final.stamp: $(B)/antenna.odb FORCE
+	@$(STAMP) $(B)/antenna.odb $(SDC) flow/final.tcl flow/common.tcl
 $(B)/final.odb: $(B)/final.stamp
 	$(call run_stage,final,SDC_FILE=$(SDC) $(OPENROAD) flow/final.tcl)
 	@cat $(@D)/reports/final_summary.txt

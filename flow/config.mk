@@ -77,3 +77,4 @@ export FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export GRT_ADJUSTMENTS := Metal2 0.4 Metal3 0.2 Metal4 0.0 Metal5 0.0 TopMetal1 0.0 TopMetal2 0.0
 export DRT_END_ITERATION := 64
 export ROUTE_THREADS := 8
+export ANTENNA_ROUNDS := 3

@@ -1,6 +1,6 @@
 # Metal fill, hand-off files and the final timing on extracted parasitics
 source $::env(FLOW_DIR)/common.tcl
-read_db $build/droute.odb
+read_db $build/antenna.odb
 set block [ord::get_db_block]
 
 density_fill -rules $::env(PLATFORM_DIR)/fill.json
@@ -10,8 +10,7 @@ check_supply_connections
 # The database and DEF are written ahead of extraction, which drops the router's patches
 write_db $build/final.odb
 write_def $build/final.def
-set fill_masters [lmap name $::env(FILL_CELLS) { [ord::get_db] findMaster $name }]
-write_verilog -remove_cells $fill_masters $build/final.v
+write_verilog -remove_cells $::env(FILL_CELLS) $build/final.v
 write_verilog -include_pwr_gnd $build/final_pg.v
 
 define_process_corner -ext_model_index 0 X

@@ -36,3 +36,6 @@ top_cts_3,2026-12-25,335dce9+,rau_top,cts,-0.225,-0.496,-0.006,,,532421,31122,de
 top_groute_0,2026-12-25,335dce9+,rau_top,groute,,,,198,,,,on top_cts_3; core clock branch nets across partition 0 (trial on the placed partition's views)
 top_cts_4,2026-12-25,335dce9+,rau_top,cts,-0.207,-0.243,0.037,,,542440,31802,hard blockages in the column's channels; 60 um shared egress channel (trial on the placed partition's views)
 top_groute_1,2026-12-25,335dce9+,rau_top,groute,0.159,0.000,0.045,0,,548497,32220,no overflow; hold buffers 6.8% (trial on the placed partition's views)
+part_droute_1,2026-12-25,f16b369,rau_part,droute,,,,,389,,,stopped after 15 of at most 64 iterations; Metal5 shorts over the macro column (runs/part_droute.rst)
+top_droute_1,2026-12-25,f16b369,rau_top,droute,,,,,0,,,six threads; 231 antenna nets after routing (placed partition's views)
+top_antenna_1,2026-12-25,f16b369+,rau_top,antenna,,,,,0,,,three rounds of diodes and detailed route: 231 then 14 then 3 then 0 nets over the ratio (placed partition's views)

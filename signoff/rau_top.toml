@@ -43,7 +43,7 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 [[macro]]
 name = "rau_part"
 lef = "build/rau_part/views/rau_part.lef"
-gds = "build/rau_part/views/rau_part.gds"
+gds = "build/rau_part/final.gds"
 lib = { slow = "build/rau_part/views/rau_part_slow.lib", typical = "build/rau_part/views/rau_part_typ.lib", fast = "build/rau_part/views/rau_part_fast.lib" }
 
 # Budgets of the BIST mode and of the JTAG and scan ports, in doc/constraints.rst

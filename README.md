@@ -15,50 +15,69 @@ macros in a column on the east edge with their pin edges on the channels.*
 
 ## Status
 
-The design is at the trial-netlist stage: RTL is complete at full size, the bench passes, and
-both levels are placed. Nothing is routed and nothing is signed off. Figures below come from
-commit `0612d82` (RTL, bench and flow inputs) unless the row says otherwise.
+The first full pass (scan, clock tree, routing, GDS and sign-off at both levels) is under way.
+Both levels run through the clock tree and global routing, the top is detail-routed on the
+placed partition's views, and the partition's detailed route has not converged yet, so there
+is no partition GDS, no partition view from the routed database and no `signoff` run on a
+layout. RTL is frozen at commit `a054c35` (see below). Figures come from the commit named in
+each row; runs are rows of runs/runs.csv.
 
-| Target | Goal | Measured | Run |
+| Target | Goal | Measured | Run (commit) |
 |---|---|---|---|
-| Dead cycles on `rxP_ready` per fragment | at most 4 | 0 | bench `workload` (`bench_dead_cycles_max`) |
-| Closing beat to record in the top's first register | at most 8 cycles | 5 (ports give 17, less a probed 12-cycle top part) | bench `workload`, runs/completion_latency.rst |
+| Dead cycles on `rxP_ready` per fragment | at most 4 | 0 | bench `workload` (`a054c35`) |
+| Closing beat to record in the top's first register | at most 8 cycles | 5 | bench `workload`, runs/completion_latency.rst (`a054c35`) |
 | Partition size | about 16,000 cells | 15,941 logic cells (HOLES = 9) | runs/holes_sizing.rst |
 | Top's own logic | about 12,000 cells | 21,569 logic cells (over the plan) | `make synth LEVEL=rau_top` |
-| Partition utilization | 56% after routing | 54.7% at placement | `part_place_7` in runs/runs.csv |
-| Placed WNS, slow corner, partition | -0.43 ns or better | +0.103 ns | `part_place_7` |
-| Placed WNS, slow corner, top | -0.43 ns or better | +0.343 ns (partition from an estimated view) | `top_place_6` |
-| Scan chains within 10% of the longest | 10% | partition 4 x 987, top 4 x 1,059 | runs/scan_chains.rst |
-| Mutants caught (all / control) | 26 of 30 / 14 of 20 | top 26 / 16, partition 27 / 19 | `signoff run ... --only mutants`, commit `a054c35` |
-| RTL line and branch coverage | 90% | 97.5% of lines, 96.4% of branches (commit `a054c35`) | `signoff run ... --only coverage` |
-| Channels between partitions | at most 50 um | 40 to 41.6 um | runs/top_floorplan.rst |
+| Partition utilization | 56% after routing | 55.0% after global routing (48.6% placed) | `part_groute_7` (`335dce9`) |
+| Partition global route | no overflow | 0 overflowed edges | `part_groute_7`, runs/part_groute.rst |
+| Partition timing at global route, slow corner | met | setup -0.258 ns (TNS -0.83 ns), hold -0.113 ns | `part_groute_7` |
+| Partition detailed route | no violation | not converged: 402 markers after 14 iterations | runs/part_droute.rst (`f16b369`) |
+| Top global route | no overflow | 0 overflowed edges, setup +0.159 ns, hold +0.045 ns | `top_groute_1` (placed partition's views) |
+| Top detailed route | no violation | 0 markers | `top_droute_1` (placed partition's views) |
+| Hold buffers | under 10% of cell area | partition 2.7%, top 6.8% | `part_groute_7`, `top_groute_1` |
+| Scan chains within 10% of the longest | 10% | 987 to 1,059 flops (7%) on placed and tree netlists | runs/scan_shift.rst |
+| Mutants caught (all / control) | 26 of 30 / 14 of 20 | top 26 / 16, partition 27 / 19 | `signoff run ... --only mutants` (`a054c35`) |
+| RTL line and branch coverage | 90% | 97.5% of lines, 96.4% of branches | `signoff run ... --only coverage` in CI (`a054c35`) |
+| Channels between partitions | at most 50 um | 41.58 um | runs/layout_measures.rst |
 
-Closed: specification and interface documents, reference model, RTL of both levels at full size,
-the self-checking bench with its mutants, constraints for the four modes at both levels, the
-flow from synthesis through detailed placement at both levels, and the placed timing target.
+Closed: specification and interface documents, reference model, RTL of both levels at full
+size and frozen, the self-checking bench with its mutants and coverage in CI, constraints for
+the four modes at both levels, the flow from synthesis through detailed routing, antenna
+repair, fill, extraction and GDS streaming, the partition's global route without overflow, the
+top's route on the placed partition's views, and the own checks of the sign-off stage (scan
+shift through all 20 chains, BIST of all 19 macros with a planted bad read, flat timing,
+layout measures, TopMetal2 spacing, strict antennas), each seen failing on a bad input.
 
 Open:
 
-- Clock tree, routing, GDS, views and every layout, timing, power and deck check of `signoff`.
-  Hold is not repaired before the clock tree (about -0.5 ns at placement). A first global route
-  of the partition by hand left 359 overflowed edges at the west edge of the macro column, where
-  the four macros' read data meet the drain mux (runs/part_groute_trial.rst).
-- RTL freeze is not declared.
+- The partition's detailed route leaves Metal5 shorts over the west end of the macro column,
+  where every horizontal wire that crosses a macro must use Metal5; the global route fits there
+  only with no track reserve (runs/part_droute.rst). Until it converges there is no partition
+  GDS, no routed view for the top, no `signoff` run of either level on a layout, no IR analysis
+  and no `make signoff` record. signoff/pending is empty because nothing has been judged on a
+  layout yet.
+- The top's layout rests on the views of the placed partition, not the routed one; it must be
+  built again once the partition's views exist.
+- The top's clock tree builder inserts delay-buffer chains that `-delay_buffer_derate 0` does
+  not stop (54 buffers, runs/top_clock_tree.rst).
 - The top's own logic is 21,569 cells against the planned 12,000; the 36 per-port counters and
   the record FIFOs are fixed by the architecture.
-- The top's view of the partition is an estimate made from the placed partition with a trial
-  clock tree.
-- The top's utilization is 30% at placement, because the die follows the partition column.
-- IR drop and the strap width of the top grid are not analysed yet. `signoff` does not let the
-  project's `[limits]` tighten the locked `ir_drop_pct`, so the 0.8% functional bar stands as a
-  `[[goal]]` on the same figure.
-- The scan shift simulation through the chains, the BIST simulation on final netlists, flat
-  timing and the own checks of the sign-off stage are not written yet.
+- The top's utilization is about 32%, because the die follows the partition column.
+- `signoff` does not let the project's `[limits]` tighten the locked `ir_drop_pct` (it reports
+  the key as already set by an included file), so the functional bar stands as a `[[goal]]`:
+  `ir_drop_pct` times 1.25 at most 1%, and the shift variant (`-D power_scale=1.0`) holds the
+  shift drop to 1%.
+- No clock-path slew check is needed, since no SDC sets `set_max_transition -clock_path`.
 - Surviving mutants that no test at the ports can reach: in the top's draw a partition's BIST
   done flag that the other partitions mask, a test-mode clock mux pin, a synchronizer reset
   hidden by running clocks and a BIST read enable on write cycles; in the partition's draw a
   byte mask of bytes past the datagram's end (zeroed at egress), an unused bound of an invalid
   descriptor and the address order of two march elements.
+- The scan-enable switching window of the second review's case 6 is not timed.
+
+RTL freeze: the RTL, package and bench inputs are frozen at commit `a054c35`. The layout and
+timing of this pass called for no RTL change. Later RTL changes need a reason from a report, a
+review or a failing test.
 
 ## Using it
 
@@ -70,7 +89,10 @@ OpenROAD, Verilator, Icarus Verilog, KLayout and the IHP SG13G2 kit in `$PDK_ROO
 | `.ci/run` | the landing checks (the test command): `make ci` after installing what it needs |
 | `make ci` | lock, bench, coverage and mutants, the X check, the partition's flow through placement, early sign-off of both levels and the floorplan check; ends with `ci: N passed, N failed` (about 16 minutes on 15 cores) |
 | `make place LEVEL=rau_part` | synthesis, floorplan, scan, power grid and placement of the partition |
-| `make place LEVEL=rau_top` | the same for the top, on the partition's abstract |
+| `make place LEVEL=rau_top` | the same for the top, on the partition's views |
+| `make gds LEVEL=rau_part` | on through clock tree, global route, detailed route, antenna repair, fill and extraction to `build/rau_part/final.gds` |
+| `make views` | the routed partition's LEF and one Liberty view a corner, each corner in a session of its own |
+| `make signoff` | both layouts, `signoff` on both levels (and the shift power variant), then the own checks; ends with `signoff: N passed, N failed` |
 | `make holes-sizing` | partition cell counts for HOLES 6, 8, 10 and 12 |
 | `make flow-checks` | runs the flow's stage checks on bad inputs (overlapping macro, cell off the rows, unmatched SDC object, unconstrained endpoints), each of which must stop its stage |
 | `signoff run signoff/rau_top.toml --only design,bench` | the bench through `signoff` |
