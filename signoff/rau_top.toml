@@ -117,32 +117,37 @@ from = ["u_control.u_core_reset.stage2"]
 modes = ["func", "bist"]
 reason = "the synchronized core reset is observed on the AHB side through its own two-flop synchronizer, so that transfers during a core reset get ERROR"
 
-# AHB-Lite and core
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]", "ahb_hburst[*]", "ahb_hprot[*]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "the slave takes word transfers only, so the byte address bits, the burst and protection signals and the first bit of HTRANS carry nothing it uses, and no register has writable bits 31 to 24"
+
+# AHB-Lite and core, by the register names of the flat netlist
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_control.u_ahb.request", "u_control.u_regs.acknowledge"]
+from = ["u_control.request", "u_control.acknowledge"]
 reason = "request and acknowledge of the AHB-to-register handshake, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_control.u_ahb.request_addr", "u_control.u_ahb.request_write", "u_control.u_ahb.request_wdata"]
+from = ["u_control.request_addr", "u_control.request_write", "u_control.request_wdata"]
 reason = "address and write data are held from the request until the synchronized acknowledge is seen low, and the core takes them on the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_control.u_regs.read_data"]
+from = ["u_control.read_data"]
 reason = "read data is held from the acknowledge until the next request, and the slave takes it on the synchronized acknowledge"
 
 # TAP and BIST
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_control.u_tap.start_level", "u_control.u_bist.bist_done", "u_control.u_bist.bist_hold", "u_control.u_bist.bist_refused"]
+from = ["u_control.start_level", "u_control.bist_done", "bist_hold", "u_control.bist_refused"]
 reason = "BIST start level into the core and BIST running, done and refused back to the TAP, each a level through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_control.u_bist.u_engine.fail"]
-reason = "the fail bits are sticky once a run has ended and the TAP captures them only while the synchronized done flag is high"
+from = ["u_control.bist_fail", "u_part*.bist_fail"]
+reason = "the fail bits of the top's and the partitions' engines are sticky once a run has ended, and the TAP captures them only while the synchronized done flag is high"
 
 # Five taps per rail on TopMetal2, VDD three north and two south, VSS two north and three south.
 # Each point lies on the nearest strap of its rail at the plan's x positions.

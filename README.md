@@ -31,9 +31,10 @@ each row; runs are rows of runs/runs.csv.
 | Partition utilization | 56% after routing | 55.0% after global routing (48.6% placed) | `part_groute_7` (`335dce9`) |
 | Partition global route | no overflow | 0 overflowed edges | `part_groute_7`, runs/part_groute.rst |
 | Partition timing at global route, slow corner | met | setup -0.258 ns (TNS -0.83 ns), hold -0.113 ns | `part_groute_7` |
-| Partition detailed route | no violation | not converged: 402 markers after 14 iterations | runs/part_droute.rst (`f16b369`) |
+| Partition detailed route | no violation | not converged: 389 markers after 15 iterations; rerun capped at 10 | runs/part_droute.rst (`f16b369`) |
 | Top global route | no overflow | 0 overflowed edges, setup +0.159 ns, hold +0.045 ns | `top_groute_1` (placed partition's views) |
-| Top detailed route | no violation | 0 markers | `top_droute_1` (placed partition's views) |
+| Top detailed route | no violation | 0 markers, no antenna after three repair rounds | `top_droute_1`, `top_antenna_1` (placed partition's views) |
+| Top timing on extracted parasitics | met in every mode | func setup -0.657 ns; shift and capture hold -3.65 ns (1,077 endpoints) | runs/top_signoff_trial.rst (placed partition's views, estimate) |
 | Hold buffers | under 10% of cell area | partition 2.7%, top 6.8% | `part_groute_7`, `top_groute_1` |
 | Scan chains within 10% of the longest | 10% | 987 to 1,059 flops (7%) on placed and tree netlists | runs/scan_shift.rst |
 | Mutants caught (all / control) | 26 of 30 / 14 of 20 | top 26 / 16, partition 27 / 19 | `signoff run ... --only mutants` (`a054c35`) |
@@ -52,10 +53,15 @@ Open:
 
 - The partition's detailed route leaves Metal5 shorts over the west end of the macro column,
   where every horizontal wire that crosses a macro must use Metal5; the global route fits there
-  only with no track reserve (runs/part_droute.rst). Until it converges there is no partition
-  GDS, no routed view for the top, no `signoff` run of either level on a layout, no IR analysis
-  and no `make signoff` record. signoff/pending is empty because nothing has been judged on a
-  layout yet.
+  only with no track reserve (runs/part_droute.rst). A rerun capped at 10 iterations is to give
+  a first, dirty partition GDS; until it is done there is no partition GDS, no routed view for
+  the top, no full `signoff` run of either level, no IR analysis and no `make signoff` record.
+- signoff/pending lists the misses known so far: the partition's routing, DRC and LVS, and the
+  top's slack, electrical and levels from a trial run on the placed partition's views
+  (runs/top_signoff_trial.rst). The flow repairs hold with the functional constraints only, so
+  the test modes' hold (-3.65 ns at the top) is not repaired yet.
+- The `[[crossing]]` entries of the top named RTL hierarchy; they now name the flat netlist's
+  registers, which the trial found, and have not been run again.
 - The top's layout rests on the views of the placed partition, not the routed one; it must be
   built again once the partition's views exist.
 - The top's clock tree builder inserts delay-buffer chains that `-delay_buffer_derate 0` does
