@@ -9,8 +9,11 @@ whose partition views point at those estimates (the typical view is the slow one
 The figures are estimates for every path that touches a partition, and the run decides nothing
 about sign-off. It was made to find the misses that do not depend on the partition.
 
-What passed: placement, grid, routing (no marker, no open or short), antenna, parasitics and
-corners.
+What passed: placement, grid, routing (no marker, no open or short), antenna, parasitics,
+corners, constrained and exceptions. The verdict was SIGNOFF FAIL, with structure, crossings,
+slack, clocks, electrical and sdc failing; the sdc failure (the partitions derated by 5% with a
+typical view only) comes from the scratch configuration, which gave the slow view as the
+typical one.
 
 What failed, and the action taken or open:
 
@@ -43,3 +46,9 @@ What failed, and the action taken or open:
      - slew 0.713 ns at ``u_buffer1``'s ``A_DIN[28]`` (limit 0.595 ns), 20 pins over 300 fF
        (worst 377 fF), ``bist_hold`` fanout 9 of 8
      - open, listed in signoff/pending
+   * - clocks
+     - shift and capture: port registers on ``scan_clk4`` spread 2.94 ns from their mean
+       (limit 1.5 ns, 72 of 396, worst ``ahb_hrdata[27]``); clock slew 171 ps at one register
+       at the typical corner (limit 150 ps)
+     - open, listed in signoff/pending; the top's scan clock branches are not balanced against
+       the core tree
