@@ -11,7 +11,13 @@ staggered scan clocks. The partition is hardened once and placed four times.
 ![placed partition](runs/rau_part_place.png)
 
 *The placed partition (`make place LEVEL=rau_part`): logic in the west band, the four window
-macros in a column on the east edge with their pin edges on the channels.*
+macros in a column on the east edge with their pin edges on the channels (60 um).*
+
+![routed top](runs/rau_top_routed.png)
+
+*The detail-routed top on the placed partition's views (`top_antenna_1`, a trial build): the
+four partitions in the west column, the egress buffer and completion queue in the north strip,
+the top's logic and the drain buses in the east strip.*
 
 ## Status
 
