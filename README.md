@@ -50,7 +50,8 @@ each row; runs are rows of runs/runs.csv.
 Closed: specification and interface documents, reference model, RTL of both levels at full
 size and frozen, the self-checking bench with its mutants and coverage in CI, constraints for
 the four modes at both levels, the flow from synthesis through detailed routing, antenna
-repair, fill, extraction and GDS streaming, the partition's global route without overflow, the
+repair, fill and extraction (the GDS and view stages are written but have not run, since they
+need the routed partition), the partition's global route without overflow, the
 top's route on the placed partition's views, and the own checks of the sign-off stage (scan
 shift through all 20 chains, BIST of all 19 macros with a planted bad read, flat timing,
 layout measures, TopMetal2 spacing, strict antennas), each seen failing on a bad input.
