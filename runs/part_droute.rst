@@ -31,3 +31,7 @@ What follows: take horizontal demand off Metal5 over the macros before routing a
 candidates are east pins spread over all four channel bands by their source macro, Metal5 straps
 over the macros only where the macros' supply pins are (the bottom 39 um of each), and a region
 adjustment that keeps Metal5's reserve over the column only.
+
+``part_droute_2`` ended after its 10 iterations with 836 markers, and the antenna stage (no
+repair rounds for this pass) found 38 nets over the ratio. The final, GDS and view stages
+followed from that database.

@@ -37,7 +37,7 @@ each row; runs are rows of runs/runs.csv.
 | Partition utilization | 56% after routing | 55.0% after global routing (48.6% placed) | `part_groute_7` (`335dce9`) |
 | Partition global route | no overflow | 0 overflowed edges | `part_groute_7`, runs/part_groute.rst |
 | Partition timing at global route, slow corner | met | setup -0.258 ns (TNS -0.83 ns), hold -0.113 ns | `part_groute_7` |
-| Partition detailed route | no violation | not converged: 389 markers after 15 iterations; rerun capped at 10 | runs/part_droute.rst (`f16b369`) |
+| Partition detailed route | no violation | not converged: 389 markers after 15 iterations; 836 in the rerun capped at 10 | runs/part_droute.rst (`f16b369`) |
 | Top global route | no overflow | 0 overflowed edges, setup +0.159 ns, hold +0.045 ns | `top_groute_1` (placed partition's views) |
 | Top detailed route | no violation | 0 markers, no antenna after three repair rounds | `top_droute_1`, `top_antenna_1` (placed partition's views) |
 | Top timing on extracted parasitics | met in every mode | func setup -0.657 ns; shift and capture hold -3.65 ns (1,077 endpoints) | runs/top_signoff_trial.rst (placed partition's views, estimate) |
