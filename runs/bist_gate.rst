@@ -39,9 +39,10 @@ Results
 ============================================  =============  =================  =========  ==========  ======
 netlists                                      planted macro  planted result     BIST time  simulation  result
 ============================================  =============  =================  =========  ==========  ======
-both levels from ``place.odb`` (``--place``)  9              fail bits 0x00200  351 us     69 s        PASS
+both levels from ``place.odb`` (``--place``)  9              fail bits 0x00200  351 us     76 s        PASS
 both levels from ``place.odb`` (``--place``)  18 (queue)     fail bits 0x40000  351 us     91 s        PASS
 partition from ``cts.odb``, top placed        9              fail bits 0x00200  351 us     100 s       PASS
+partition from ``groute.odb``, top placed     9              fail bits 0x00200  351 us     82 s        PASS
 ============================================  =============  =================  =========  ==========  ======
 
 The 512x64 macros made 5,120 writes and 5,120 reads each and the completion
@@ -49,7 +50,7 @@ queue 2,560 of each. The run takes 351 us from the start request to done, as
 the plan's 41,000 partition cycles give. The printed line for the placed
 netlists was::
 
-    bist_gate: PASS macros=19 planted=detected planted_macro=9 bist_us=351 sim_seconds=69
+    bist_gate: PASS macros=19 planted=detected planted_macro=9 bist_us=351 sim_seconds=76
 
 The second row planted the fault in the completion queue with
 ``--plant u_collector.u_queue 200 5``. The final netlists were not available

@@ -41,15 +41,17 @@ Results
 ============================================  ======  =======  ========  ======  ==========  ======
 netlists                                      chains  longest  shortest  shifts  simulation  result
 ============================================  ======  =======  ========  ======  ==========  ======
-both levels from ``place.odb`` (``--place``)  20      1,059    987       2,154   32 s        PASS
+both levels from ``place.odb`` (``--place``)  20      1,059    987       2,154   25 s        PASS
 partition from ``cts.odb``, top placed        20      1,059    987       2,154   29 s        PASS
+partition from ``groute.odb``, top placed     20      1,059    987       2,154   24 s        PASS
 ============================================  ======  =======  ========  ======  ==========  ======
 
-The partition netlist of the clock tree stage carries its buffer tree and
-380 hold buffers, and the shift was the same. The final netlists were not
-available for these runs. The printed line for the placed netlists was::
+The partition netlists of the clock tree and global route stages carry the
+buffer tree and 380 and 751 hold buffers, and the shift was the same. The
+final netlists were not available for these runs. The printed line for the
+placed netlists was::
 
-    scan_shift: PASS chains=20 longest=1059 shortest=987 shifts=2154 sim_seconds=32
+    scan_shift: PASS chains=20 longest=1059 shortest=987 shifts=2154 sim_seconds=25
 
 Every chain is within 7% of the longest (987 against 1,059 flops).
 
