@@ -43,6 +43,7 @@ both levels from ``place.odb`` (``--place``)  9              fail bits 0x00200  
 both levels from ``place.odb`` (``--place``)  18 (queue)     fail bits 0x40000  351 us     91 s        PASS
 partition from ``cts.odb``, top placed        9              fail bits 0x00200  351 us     100 s       PASS
 partition from ``groute.odb``, top placed     9              fail bits 0x00200  351 us     82 s        PASS
+partition ``final.v``, top placed             9              fail bits 0x00200  351 us     87 s        PASS
 ============================================  =============  =================  =========  ==========  ======
 
 The 512x64 macros made 5,120 writes and 5,120 reads each and the completion
@@ -53,9 +54,9 @@ netlists was::
     bist_gate: PASS macros=19 planted=detected planted_macro=9 bist_us=351 sim_seconds=76
 
 The second row planted the fault in the completion queue with
-``--plant u_collector.u_queue 200 5``. The final netlists were not available
-for these runs. Each model takes about 3.5 minutes to build, and the two runs
-take 70 to 100 seconds together.
+``--plant u_collector.u_queue 200 5``. The top's final netlist was not
+available for these runs. Each model takes about 3.5 minutes to build, and
+the two runs take 70 to 100 seconds together.
 
 Bad input
 ---------

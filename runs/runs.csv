@@ -41,3 +41,4 @@ top_droute_1,2026-12-25,f16b369,rau_top,droute,,,,,0,,,six threads; 231 antenna 
 top_antenna_1,2026-12-25,f16b369+,rau_top,antenna,,,,,0,,,three rounds of diodes and detailed route: 231 then 14 then 3 then 0 nets over the ratio (placed partition's views)
 top_signoff_trial,2026-12-25,fadbe96+,rau_top,signoff,-0.657,,-3.649,,0,,,signoff --only timing and layout groups on the placed partition's views; shift hold unrepaired (runs/top_signoff_trial.rst)
 part_droute_2,2026-12-25,fadbe96,rau_part,droute,,,,,836,,,capped at 10 iterations for a first dirty layout; 38 antenna nets left (no repair rounds)
+part_final_1,2026-12-25,fadbe96,rau_part,final,-1.716,-18.046,-0.182,,836,471739,25681,on part_droute_2 (dirty); OpenRCX slow corner; GDS and three views written

@@ -44,11 +44,13 @@ netlists                                      chains  longest  shortest  shifts 
 both levels from ``place.odb`` (``--place``)  20      1,059    987       2,154   25 s        PASS
 partition from ``cts.odb``, top placed        20      1,059    987       2,154   29 s        PASS
 partition from ``groute.odb``, top placed     20      1,059    987       2,154   24 s        PASS
+partition ``final.v``, top placed             20      1,059    987       2,154   21 s        PASS
 ============================================  ======  =======  ========  ======  ==========  ======
 
 The partition netlists of the clock tree and global route stages carry the
-buffer tree and 380 and 751 hold buffers, and the shift was the same. The
-final netlists were not available for these runs. The printed line for the
+buffer tree and 380 and 751 hold buffers, and the partition's final netlist
+also has 228 antenna diodes. The shift was the same on all of them. The top's
+final netlist was not available for these runs. The printed line for the
 placed netlists was::
 
     scan_shift: PASS chains=20 longest=1059 shortest=987 shifts=2154 sim_seconds=25
@@ -59,9 +61,12 @@ Bad inputs
 ----------
 
 ``--bad netlist`` copies the partition netlist and swaps the scan inputs of
-flops 500 and 501 of chain 2, which takes flop 500 out of the chain into a loop
-of its own. ``--bad chains`` lists top chain 17 with its last flop missing.
-Both runs failed as they should.
+flops 500 and 501 of chain 2 (counted from 0 at the scan input), which takes
+flop 500 out of the chain into a loop of its own. ``--bad chains`` lists top
+chain 17 with its last flop missing. Both runs failed as they should, and the
+swapped netlist failed on the partition's final netlist too (flops
+``read_data[176]`` and ``read_data[177]`` of the chain list made after the
+clock tree stage).
 
 ::
 

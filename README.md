@@ -37,6 +37,7 @@ each row; runs are rows of runs/runs.csv.
 | Partition utilization | 56% after routing | 55.0% after global routing (48.6% placed) | `part_groute_7` (`335dce9`) |
 | Partition global route | no overflow | 0 overflowed edges | `part_groute_7`, runs/part_groute.rst |
 | Partition timing at global route, slow corner | met | setup -0.258 ns (TNS -0.83 ns), hold -0.113 ns | `part_groute_7` |
+| Partition final timing, extracted, slow corner | met | setup -1.716 ns (TNS -18.0 ns), hold -0.182 ns on the dirty route | `part_final_1` |
 | Partition detailed route | no violation | not converged: 389 markers after 15 iterations; 836 in the rerun capped at 10 | runs/part_droute.rst (`f16b369`) |
 | Top global route | no overflow | 0 overflowed edges, setup +0.159 ns, hold +0.045 ns | `top_groute_1` (placed partition's views) |
 | Top detailed route | no violation | 0 markers, no antenna after three repair rounds | `top_droute_1`, `top_antenna_1` (placed partition's views) |
@@ -60,9 +61,10 @@ Open:
 
 - The partition's detailed route leaves Metal5 shorts over the west end of the macro column,
   where every horizontal wire that crosses a macro must use Metal5; the global route fits there
-  only with no track reserve (runs/part_droute.rst). A rerun capped at 10 iterations is to give
-  a first, dirty partition GDS; until it is done there is no partition GDS, no routed view for
-  the top, no full `signoff` run of either level, no IR analysis and no `make signoff` record.
+  only with no track reserve (runs/part_droute.rst). A rerun capped at 10 iterations gave a first,
+  dirty partition GDS and its three views (`part_final_1`, runs/rau_part_final.png); no full
+  `signoff` run of either level, no IR analysis and no `make signoff` record exist yet, and
+  the top has not been rebuilt on the routed views.
 - signoff/pending lists the misses known so far: the partition's routing, DRC and LVS, and the
   top's slack, electrical and levels from a trial run on the placed partition's views
   (runs/top_signoff_trial.rst). The flow repairs hold with the functional constraints only, so
