@@ -52,11 +52,11 @@ settings = -- $(foreach name,$(1),"$(name)=$($(name))")
 SYNTH_SETTINGS := SLOW_LIB MACRO_SLOW_LIBS DONT_USE_CELLS ABC_DRIVER_CELL ABC_LOAD_FF
 FLOORPLAN_SETTINGS := TECH_LEF SC_LEF MACRO_LEFS SITE TARGET_UTIL GROWTH PART_ASPECT MACRO_CHANNEL MACRO_HALO \
   PIN_HOR_LAYER PIN_VER_LAYER TOP_WEST_MARGIN TOP_CHANNEL TOP_SOUTH_MARGIN TOP_NORTH_MARGIN \
-  TOP_SHARED_CHANNEL TOP_EAST_STRIP WINDOW_MACRO QUEUE_MACRO SCAN_FLOPS SCAN_EXCLUDE_CLOCKS
+  TOP_SHARED_CHANNEL TOP_EAST_STRIP PART_EAST_STRIP WINDOW_MACRO QUEUE_MACRO SCAN_FLOPS SCAN_EXCLUDE_CLOCKS
 SCAN_SETTINGS := SCAN_FLOPS SCAN_EXCLUDE_CLOCKS
 PDN_SETTINGS := PART_STRAP_WIDTH PART_STRAP_PITCH PART_STRAP_OFFSET WINDOW_STRAP_PITCH WINDOW_MACRO QUEUE_MACRO \
   TOP_STRAP_WIDTH TOP_MESH_WIDTH TOP_MESH_SPACING TOP_WEST_MARGIN
-PLACE_SETTINGS := TIMING_DRIVEN PLACE_DENSITY DERATE ROUTING_LAYERS DONT_USE_CELLS PART_CHAINS
+PLACE_SETTINGS := TIMING_DRIVEN PLACE_DENSITY DERATE ROUTING_LAYERS DONT_USE_CELLS PART_CHAINS CTS_ROOT_BUF
 SIGNAL_LAYERS_rau_part := Metal2-TopMetal1
 SIGNAL_LAYERS_rau_top := Metal2-TopMetal2
 export SIGNAL_LAYERS := $(SIGNAL_LAYERS_$(LEVEL))
@@ -67,14 +67,16 @@ export CTS_DELAY_BUFFER_DERATE ?= $(CTS_DELAY_BUFFER_DERATE_$(LEVEL))
 export PART_VIEWS ?= build/rau_part/views
 CTS_SETTINGS := CTS_ROOT_BUF CTS_BUFFERS CTS_DELAY_BUFFER_DERATE CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE SETUP_MARGIN \
   HOLD_MARGIN HOLD_BUFFER_PERCENT DERATE DONT_USE_CELLS ROUTING_LAYERS
-GROUTE_SETTINGS := SIGNAL_LAYERS GRT_ADJUSTMENTS FILL_CELLS SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT
+CTS_SETTINGS_rau_top := TEST_CLOCK_DELAY_CELL TEST_CLOCK_CELL_DELAY TEST_CLOCK_HOLD_TARGET TEST_CLOCK_WIRE_LENGTH
+GROUTE_SETTINGS := SIGNAL_LAYERS GRT_ADJUSTMENTS GRT_MACRO_ADJUSTMENTS FILL_CELLS SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT
 DROUTE_SETTINGS := SIGNAL_LAYERS DRT_END_ITERATION
 OPENROAD = openroad -exit -no_init -threads $(THREADS)
 define run_stage
 	@mkdir -p $(@D)/logs $(@D)/reports
 	@echo "[$(LEVEL)] $(1)"
-	@BUILD_DIR=$(@D) $(2) > $(@D)/logs/$(1).log 2>&1 \
-	  || (tail -30 $(@D)/logs/$(1).log; echo "[$(LEVEL)] $(1) failed, log $(@D)/logs/$(1).log"; exit 1)
+	@start=$$(date +%s); BUILD_DIR=$(@D) $(2) > $(@D)/logs/$(1).log 2>&1 \
+	  || { tail -30 $(@D)/logs/$(1).log; echo "[$(LEVEL)] $(1) failed, log $(@D)/logs/$(1).log"; exit 1; }; \
+	  echo "[$(LEVEL)] $(1) took $$(( $$(date +%s) - start )) s" | tee -a $(@D)/logs/$(1).log
 endef
 
 # Synthesis
@@ -126,9 +128,11 @@ PICTURE_SIZE_rau_top := PICTURE_WIDTH=380 PICTURE_HEIGHT=1000
 # Clock tree and repair at both corners
 $(B)/cts.stamp: $(B)/place.odb $(SDC) FORCE
 	@$(STAMP) $(B)/place.odb $(SDC) constraints/environment.sdc flow/cts.tcl flow/common.tcl flow/checks.tcl \
-	  $(call settings,$(CTS_SETTINGS))
+	  $(if $(filter rau_top,$(LEVEL)),flow/test_clocks.tcl constraints/rau_top/shift.sdc constraints/rau_top/scan_clocks.sdc \
+	  constraints/rau_top/test_ports.sdc) $(call settings,$(CTS_SETTINGS) $(CTS_SETTINGS_$(LEVEL)))
 $(B)/cts.odb: $(B)/cts.stamp
 	$(call run_stage,cts,SDC_FILE=$(SDC) CORNERS="slow fast" $(OPENROAD) flow/cts.tcl)
+	$(if $(filter rau_top,$(LEVEL)),$(call run_stage,test_clocks,CORNERS=slow $(OPENROAD) flow/test_clocks.tcl))
 	@cat $(@D)/reports/cts_summary.txt
 
 # Global route with antenna and timing repair, then fill

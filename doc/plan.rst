@@ -579,7 +579,7 @@ Partition
 
 The partition is a 1.4:1 rectangle. Its first outline is 1,360 x 970 um, and it is resized after
 the first synthesis so that standard cells fill 56% of the core area outside the macros in the
-routed design. The four window macros (784.48 x 191.34 um each, R0) stand in one column against
+routed design. The four window macros (784.48 x 191.34 um each, R0) stand in one column at
 the east edge, each with its pin edge facing south onto a 40 um channel. The ingress, key match
 and hole table sit in the west band next to the stream pins, which keeps the hole loop compact
 and away from the macro strip. Write data runs east into the channels, and each macro's read
@@ -622,6 +622,15 @@ overflowed at the column's west edge and the middle channel, where the four macr
 read data, the drain mux and the east pins meet (389 and 201 overflowed edges). The wider
 channels fit in the taller outline, so the column still ends below the core's north edge
 (1,011.1 of 1,020.6 um).
+
+The column also stands 60 um in from the east edge, on a strip of rows of its own, within the
+same outline. The write data, the BIST controls and the read data fan out to or gather from all
+four macros, and over a macro only TopMetal1 runs north-south, since Metal4 holds the macro's
+supply pins and Metal1 to Metal3 are blocked. Against the edge, the detailed route stalled with
+Metal4 and Metal5 shorts over the macros where those buses crossed them (``part_droute_1``). The
+strip gives them Metal2 and Metal4 tracks beside the column, and the east pins spread over the
+whole edge instead of the channel bands only. The west band is 60 um narrower, so the
+utilization is unchanged.
 
 Top
 ---

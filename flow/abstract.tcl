@@ -1,7 +1,7 @@
 # Partition views for the top, from the placed database
 source $::env(FLOW_DIR)/common.tcl
 read_db $build/place.odb
-source $::env(PLATFORM_DIR)/setRC.tcl
+set_corner_rc
 read_sdc_strict $::env(SDC_FILE)
 estimate_parasitics -placement
 

@@ -22,6 +22,30 @@ foreach corner $corners {
 
 source $::env(FLOW_DIR)/checks.tcl
 
+# Wire estimates per corner from the platform's figures, with the capacitance scaled as
+# sign-off scales the extraction rules for its max and min RC corners
+set rc_scale {slow 1.12 typ 1.0 fast 0.88}
+proc set_corner_rc { } {
+  global corners rc_scale
+  set lines [split [read [open $::env(PLATFORM_DIR)/setRC.tcl]] "\n"]
+  foreach corner $corners {
+    foreach line $lines {
+      if { ![regexp {^\s*(set_layer_rc|set_wire_rc)\s} $line] } {
+        continue
+      }
+      set command [string trim $line]
+      set index [lsearch -exact $command -capacitance]
+      if { $index >= 0 } {
+        lset command [expr { $index + 1 }] [expr { [lindex $command [expr { $index + 1 }]] * [dict get $rc_scale $corner] }]
+      }
+      if { [llength $corners] > 1 } {
+        lappend command -corner $corner
+      }
+      {*}$command
+    }
+  }
+}
+
 proc um { dbu } {
   return [expr { double($dbu) / [[ord::get_db_block] getDefUnits] }]
 }
@@ -71,8 +95,11 @@ proc pin_constraints { } {
     dict lappend groups $group $name
   }
   if { $level eq "rau_part" } {
+    set die [$block getDieArea]
+    set middle [expr { [um [$die yMax]] / 2 }]
     set_io_pin_constraint -pin_names [dict get $groups west] -region left:*
-    set_io_pin_constraint -pin_names [dict get $groups east] -region right:*
+    set_io_pin_constraint -pin_names clk -region [format "right:%.2f-%.2f" [expr { $middle - 30 }] [expr { $middle + 30 }]]
+    set_io_pin_constraint -pin_names [lsearch -all -inline -not -exact [dict get $groups east] clk] -region right:*
     return
   }
   set die [$block getDieArea]

@@ -32,6 +32,7 @@ export WINDOW_MACRO := RM_IHPSG13_1P_512x64_c2_bm_bist
 export QUEUE_MACRO := RM_IHPSG13_1P_256x32_c2_bm_bist
 export MACRO_CHANNEL := 60
 export MACRO_HALO := 2.4
+export PART_EAST_STRIP := 60
 export PIN_HOR_LAYER := Metal3
 export PIN_VER_LAYER := Metal4
 export TOP_WEST_MARGIN := 30
@@ -72,9 +73,16 @@ export SETUP_MARGIN := 0.05
 export HOLD_MARGIN := 0.05
 export HOLD_BUFFER_PERCENT := 10
 
+# Scan clocks of the top in shift mode, balanced by delay chains (flow/test_clocks.tcl)
+export TEST_CLOCK_DELAY_CELL := sg13g2_dlygate4sd3_1
+export TEST_CLOCK_CELL_DELAY := 0.5
+export TEST_CLOCK_HOLD_TARGET := 0.3
+export TEST_CLOCK_WIRE_LENGTH := 400
+
 # Routing
 export FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export GRT_ADJUSTMENTS := Metal2 0.4 Metal3 0.2 Metal4 0.0 Metal5 0.0 TopMetal1 0.0 TopMetal2 0.0
+export GRT_MACRO_ADJUSTMENTS := Metal4 0.9 Metal5 0.3
 export DRT_END_ITERATION := 64
 export ROUTE_THREADS := 8
 export ANTENNA_ROUNDS := 3

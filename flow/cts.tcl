@@ -2,7 +2,7 @@
 source $::env(FLOW_DIR)/common.tcl
 read_db $build/place.odb
 set block [ord::get_db_block]
-source $::env(PLATFORM_DIR)/setRC.tcl
+set_corner_rc
 read_sdc_strict $::env(SDC_FILE)
 set_routing_layers -signal $::env(ROUTING_LAYERS)
 set_dont_use $::env(DONT_USE_CELLS)
@@ -19,6 +19,14 @@ clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUF) -buf_list $::env(CTS_BUFFERS
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
   -repair_clock_nets -apply_ndr none
+
+# The partition's clock pin drives one strong buffer beside it, so that the top's clock mux
+# sees a small load. It goes in after the tree, which skips a net that has a buffer already.
+if { $level eq "rau_part" } {
+  set pin [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+  insert_buffer -buffer_cell $::env(CTS_ROOT_BUF) -net clk -buffer_name clk_pin_buffer \
+    -location [list [expr { [um [$pin xMin]] - 10.0 }] [um [$pin yMin]]]
+}
 detailed_placement
 
 # Port budgets follow the built tree, so the constraints are read again
@@ -34,7 +42,11 @@ unset_case_analysis $test_controls
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 $test_controls
 repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN)
+
+# Hold is repaired with scan_en free, so the chains' shift paths get it too
+unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN)
 detailed_placement
 optimize_mirroring

@@ -177,19 +177,25 @@ make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 
 if { $level eq "rau_part" } {
-  # Window column against the east edge, pin edges facing south onto the channels
-  set macro_x [expr { $core_ux - floor($window_width / $site_width) * $site_width }]
-  if { $macro_x + $window_width > $core_ux } {
+  # Window column at the east, pin edges facing south onto the channels. A strip of rows
+  # east of the column carries the buses that fan out to or gather from all four macros,
+  # since over the macros only TopMetal1 runs north-south.
+  set strip [expr { ceil($::env(PART_EAST_STRIP) / $site_width) * $site_width }]
+  set macro_x [expr { $core_ux - $strip - floor($window_width / $site_width) * $site_width }]
+  if { $macro_x + $window_width > $core_ux - $strip } {
     set macro_x [expr { $macro_x - $site_width }]
   }
+  set macro_ux [expr { $macro_x + $window_width }]
   set macro_y [expr { $core_ly + $channel }]
   set pin_excludes {}
   set channel_boxes {}
   foreach inst $windows {
     place_block $inst $macro_x $macro_y R0
-    lappend channel_boxes [list $macro_x [expr { $macro_y - $channel }] $core_ux $macro_y]
+    lappend channel_boxes [list $macro_x [expr { $macro_y - $channel }] $macro_ux $macro_y]
     set top [expr { $macro_y + $window_height }]
-    lappend pin_excludes -exclude [format "right:%.2f-%.2f" $macro_y $top]
+    if { $strip == 0 } {
+      lappend pin_excludes -exclude [format "right:%.2f-%.2f" $macro_y $top]
+    }
     set macro_y [expr { ceil(($top + $channel - $core_ly) / $row_height) * $row_height + $core_ly }]
   }
 }

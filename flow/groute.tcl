@@ -2,7 +2,7 @@
 source $::env(FLOW_DIR)/common.tcl
 read_db $build/cts.odb
 set block [ord::get_db_block]
-source $::env(PLATFORM_DIR)/setRC.tcl
+set_corner_rc
 set ::clock_tree_built 1
 read_sdc_strict $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
@@ -16,20 +16,43 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS)
 foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+
+# Over a macro, Metal4 holds its supply pins and Metal5 the straps and vias that join them, so
+# the router may count on fewer tracks there than the obstructions leave. The pin edge stays open.
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] && [[$inst getMaster] getName] ne "rau_part" } {
+    set box [$inst getBBox]
+    set region [list [um [$box xMin]] [expr { [um [$box yMin]] + 10.0 }] [um [$box xMax]] [um [$box yMax]]]
+    if { [$inst getOrient] eq "MX" } {
+      set region [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [expr { [um [$box yMax]] - 10.0 }]]
+    }
+    foreach {layer adjustment} $::env(GRT_MACRO_ADJUSTMENTS) {
+      set_global_routing_region_adjustment $region -layer $layer -adjustment $adjustment
+    }
+  }
+}
 global_route -congestion_iterations 100 -congestion_report_file $build/reports/groute_congestion.rpt \
   -verbose
 
-# Antennas, then timing on the routed estimate
+# Antennas, then timing on the routed estimate. Incremental routing around the repairs stopped
+# with a negative edge usage (GRT-0229), so the level is routed again in full after them.
 repair_antennas -iterations 5 -ratio_margin 10
-check_antennas -report_file $build/reports/groute_antenna.rpt
 estimate_parasitics -global_routing
-global_route -start_incremental
+unset_case_analysis $test_controls
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 $test_controls
 repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN)
+
+# Hold is repaired with scan_en free, so the chains' shift paths get it too
+unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN)
 detailed_placement
 global_connect
-global_route -end_incremental -congestion_report_file $build/reports/groute_congestion_eco.rpt
+global_route -congestion_iterations 100 -congestion_report_file $build/reports/groute_congestion_eco.rpt
+repair_antennas -iterations 5 -ratio_margin 10
+check_antennas -report_file $build/reports/groute_antenna.rpt
 
 estimate_parasitics -global_routing
 check_constrained

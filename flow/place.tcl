@@ -5,7 +5,7 @@ read_db $build/pdn.odb
 set block [ord::get_db_block]
 
 # Slow corner with 5% OCV
-source $::env(PLATFORM_DIR)/setRC.tcl
+set_corner_rc
 read_sdc_strict $::env(SDC_FILE)
 set_timing_derate -early [expr { 1.0 - $::env(DERATE) }]
 set_timing_derate -late [expr { 1.0 + $::env(DERATE) }]

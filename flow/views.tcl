@@ -1,7 +1,7 @@
 # Partition views for the top: abstract LEF and one corner's timing model
 source $::env(FLOW_DIR)/common.tcl
 read_db $build/final.odb
-read_spef $build/final.spef
+read_spef $build/final_$::env(CORNERS).spef
 
 # The view is written from a bare clock pin, since a driver there would add its delay to every arc
 set ::clock_tree_built 1

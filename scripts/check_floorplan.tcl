@@ -250,8 +250,10 @@ if { $level eq "rau_part" } {
     if { [$macro getPlacementStatus] ni {FIRM LOCKED COVER} } {
       miss "window macro [$macro getName] is not fixed ([$macro getPlacementStatus])"
     }
-    if { [um [expr { [$core xMax] - [[$macro getBBox] xMax] }]] > 1.0 } {
-      miss [format "window macro %s ends %.2f um short of the core's east edge" [$macro getName] [um [expr { [$core xMax] - [[$macro getBBox] xMax] }]]]
+    set gap [um [expr { [$core xMax] - [[$macro getBBox] xMax] }]]
+    if { abs($gap - [setting PART_EAST_STRIP]) > 1.0 } {
+      miss [format "window macro %s ends %.2f um short of the core's east edge, not the %s um strip" \
+        [$macro getName] $gap [setting PART_EAST_STRIP]]
     }
   }
   if { [llength $column] != 4 } {
