@@ -23,7 +23,7 @@ ifneq ($(TRIAL),)
 B := build/$(LEVEL)/trial_$(TRIAL)
 endif
 
-.PHONY: synth floorplan scan pdn place cts groute droute antenna final gds views abstract holes-sizing flow-checks \
+.PHONY: synth floorplan scan pdn place cts groute droute antenna eco final gds views abstract holes-sizing flow-checks \
   clean-level signoff ci FORCE
 synth: $(B)/synth.v
 floorplan: $(B)/floorplan.odb
@@ -34,6 +34,7 @@ cts: $(B)/cts.odb
 groute: $(B)/groute.odb
 droute: $(B)/droute.odb
 antenna: $(B)/antenna.odb
+eco: $(B)/eco.odb
 final: $(B)/final.odb
 gds: $(B)/final.gds
 views: build/rau_part/views/rau_part.lef build/rau_part/views/rau_part_slow.lib
@@ -63,11 +64,11 @@ export SIGNAL_LAYERS := $(SIGNAL_LAYERS_$(LEVEL))
 # The top's tree does not chain delay buffers to meet the partitions' insertion delay (runs/top_clock_tree.rst)
 CTS_DELAY_BUFFER_DERATE_rau_part := 1.0
 CTS_DELAY_BUFFER_DERATE_rau_top := 0.0
-export CTS_DELAY_BUFFER_DERATE ?= $(CTS_DELAY_BUFFER_DERATE_$(LEVEL))
-export PART_VIEWS ?= build/rau_part/views
+export CTS_DELAY_BUFFER_DERATE := $(CTS_DELAY_BUFFER_DERATE_$(LEVEL))
+export PART_VIEWS ?= build/rau_part/abstract
 CTS_SETTINGS := CTS_ROOT_BUF CTS_BUFFERS CTS_DELAY_BUFFER_DERATE CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE SETUP_MARGIN \
   HOLD_MARGIN HOLD_BUFFER_PERCENT DERATE DONT_USE_CELLS ROUTING_LAYERS
-CTS_SETTINGS_rau_top := TEST_CLOCK_DELAY_CELL TEST_CLOCK_CELL_DELAY TEST_CLOCK_HOLD_TARGET TEST_CLOCK_WIRE_LENGTH
+CTS_SETTINGS_rau_top := TEST_CLOCK_DELAY_CELL TEST_CLOCK_CELL_DELAY TEST_CLOCK_HOLD_TARGET TEST_CLOCK_WIRE_LENGTH TEST_CLOCK_MAX_CELLS
 GROUTE_SETTINGS := SIGNAL_LAYERS GRT_ADJUSTMENTS GRT_MACRO_ADJUSTMENTS FILL_CELLS SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT
 DROUTE_SETTINGS := SIGNAL_LAYERS DRT_END_ITERATION
 OPENROAD = openroad -exit -no_init -threads $(THREADS)
@@ -158,9 +159,19 @@ $(B)/antenna.odb: $(B)/antenna.stamp
 	$(call run_stage,antenna,THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/antenna.tcl)
 	@grep "antenna:" $(@D)/logs/antenna.log
 
+# Timing ECO on the routed level, from parasitics extracted in a session of their own
+ECO_SETTINGS := SIGNAL_LAYERS DONT_USE_CELLS SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT DRT_END_ITERATION FILL_CELLS
+$(B)/eco.stamp: $(B)/antenna.odb FORCE
+	@$(STAMP) $(B)/antenna.odb $(SDC) constraints/environment.sdc flow/extract.tcl flow/eco.tcl flow/common.tcl \
+	  $(call settings,$(ECO_SETTINGS))
+$(B)/eco.odb: $(B)/eco.stamp
+	$(call run_stage,extract,EXTRACT_FROM=antenna $(OPENROAD) flow/extract.tcl)
+	$(call run_stage,eco,SDC_FILE=$(SDC) CORNERS="slow fast" THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/eco.tcl)
+	@grep "eco:" $(@D)/logs/eco.log
+
 # Metal fill, netlist, DEF, parasitics and timing on them
-$(B)/final.stamp: $(B)/antenna.odb FORCE
-	@$(STAMP) $(B)/antenna.odb $(SDC) flow/final.tcl flow/common.tcl
+$(B)/final.stamp: $(B)/eco.odb FORCE
+	@$(STAMP) $(B)/eco.odb $(SDC) flow/final.tcl flow/common.tcl
 $(B)/final.odb: $(B)/final.stamp
 	$(call run_stage,final,SDC_FILE=$(SDC) $(OPENROAD) flow/final.tcl)
 	@cat $(@D)/reports/final_summary.txt
@@ -184,15 +195,16 @@ build/rau_part/views/rau_part.lef build/rau_part/views/rau_part_slow.lib &: buil
 	    || { tail -30 build/rau_part/logs/views_$$corner.log; exit 1; }; \
 	done
 
-# Partition abstract for the top, from the placed database
+# Partition abstract for the top, from the database with the clock tree, so that the top can be
+# built while the partition routes; sign-off times the top with the routed partition's views
 ifneq ($(LEVEL),rau_part)
-build/rau_part/place.odb: FORCE
-	@$(MAKE) --no-print-directory place LEVEL=rau_part TRIAL= HOLES=
+build/rau_part/cts.odb: FORCE
+	@$(MAKE) --no-print-directory cts LEVEL=rau_part TRIAL= HOLES=
 build/rau_part/final.odb build/rau_part/final.gds: FORCE
 	@$(MAKE) --no-print-directory gds LEVEL=rau_part TRIAL= HOLES=
 endif
-build/rau_part/abstract/rau_part.lef build/rau_part/abstract/rau_part_slow.lib &: build/rau_part/place.odb flow/abstract.tcl \
-  constraints/rau_part/func.sdc
+build/rau_part/abstract/rau_part.lef build/rau_part/abstract/rau_part_slow.lib &: build/rau_part/cts.odb flow/abstract.tcl \
+  constraints/rau_part/func.sdc constraints/environment.sdc
 	@mkdir -p build/rau_part/abstract build/rau_part/logs
 	@for corner in fast slow; do \
 	  echo "[rau_part] abstract $$corner"; \

@@ -623,14 +623,15 @@ read data, the drain mux and the east pins meet (389 and 201 overflowed edges). 
 channels fit in the taller outline, so the column still ends below the core's north edge
 (1,011.1 of 1,020.6 um).
 
-The column also stands 60 um in from the east edge, on a strip of rows of its own, within the
-same outline. The write data, the BIST controls and the read data fan out to or gather from all
+The column also stands 60 um in from the east edge, on a strip of rows of its own, which widens
+the outline to 1,488.96 x 1,020.60 um and brings the utilization after routing down to about 52%. The write data, the BIST controls and the read data fan out to or gather from all
 four macros, and over a macro only TopMetal1 runs north-south, since Metal4 holds the macro's
 supply pins and Metal1 to Metal3 are blocked. Against the edge, the detailed route stalled with
 Metal4 and Metal5 shorts over the macros where those buses crossed them (``part_droute_1``). The
 strip gives them Metal2 and Metal4 tracks beside the column, and the east pins spread over the
-whole edge instead of the channel bands only. The west band is 60 um narrower, so the
-utilization is unchanged.
+whole edge instead of the channel bands only. Taking the strip out of the west band instead, in
+the same outline, crowded Metal2 and Metal3 in the logic and the detailed route stalled there at
+about 1,900 markers (runs/part_route_strip.rst).
 
 Top
 ---
@@ -774,6 +775,14 @@ clock of its domain.
    * - ``scan_clk_out[4:0]``
      - forwarded scan clocks
      - generated from ``tck``
+
+The tester launches each domain's port data on the forwarded clock, which leaves the ring ahead
+of the clock mux, the partition pin and the partition's tree. So that those inputs keep their hold
+time, the layout delays each forwarded clock by a chain of delay cells on the way to its port, and
+the AHB tree by a chain at its root until its registers' mean clock arrival meets the core tree's
+(both trees take ``scan_clk4`` in test). In functional mode a forwarded clock is a ``tck`` output
+with 6 ns of its 10 ns, which bounds its chain to six cells. The chains are sized by the layout at
+the slow corner (``flow/test_clocks.tcl``).
 
 A tester runs ``tck`` at 100 MHz, resets the TAP with ``trst_n``, sets ``test_mode`` and then
 shifts at 20 MHz. One shift takes as many 50 ns cycles as the longest chain has flops.

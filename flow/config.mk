@@ -78,11 +78,16 @@ export TEST_CLOCK_DELAY_CELL := sg13g2_dlygate4sd3_1
 export TEST_CLOCK_CELL_DELAY := 0.5
 export TEST_CLOCK_HOLD_TARGET := 0.3
 export TEST_CLOCK_WIRE_LENGTH := 400
+export TEST_CLOCK_MAX_CELLS := 6
 
 # Routing
 export FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export GRT_ADJUSTMENTS := Metal2 0.4 Metal3 0.2 Metal4 0.0 Metal5 0.0 TopMetal1 0.0 TopMetal2 0.0
-export GRT_MACRO_ADJUSTMENTS := Metal4 0.9 Metal5 0.3
-export DRT_END_ITERATION := 64
+# Over a partition's window macros, a Metal4 reduction wrapped the capacity of cells that the
+# macro obstructs already (a negative reduction, GRT-0053), so only Metal5 is reserved there
+GRT_MACRO_ADJUSTMENTS_rau_part := Metal5 0.3
+GRT_MACRO_ADJUSTMENTS_rau_top := Metal4 0.9 Metal5 0.3
+export GRT_MACRO_ADJUSTMENTS = $(GRT_MACRO_ADJUSTMENTS_$(LEVEL))
+export DRT_END_ITERATION := 30
 export ROUTE_THREADS := 8
 export ANTENNA_ROUNDS := 3

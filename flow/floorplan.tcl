@@ -81,7 +81,10 @@ if { $level eq "rau_part" } {
     set core_height $column_height
   }
   set core_height [expr { ceil($core_height / $row_height) * $row_height }]
-  set core_width [expr { ceil($aspect * $core_height / $site_width) * $site_width }]
+  # The strip east of the column comes on top of the width that the area gives, so that the
+  # west band keeps its density
+  set strip [expr { ceil($::env(PART_EAST_STRIP) / $site_width) * $site_width }]
+  set core_width [expr { ceil($aspect * $core_height / $site_width) * $site_width + $strip }]
   set utilization [expr { $grown_area / ($core_width * $core_height - $macro_area) }]
 
   set derivation [open $build/reports/floorplan_area.txt w]
@@ -180,7 +183,6 @@ if { $level eq "rau_part" } {
   # Window column at the east, pin edges facing south onto the channels. A strip of rows
   # east of the column carries the buses that fan out to or gather from all four macros,
   # since over the macros only TopMetal1 runs north-south.
-  set strip [expr { ceil($::env(PART_EAST_STRIP) / $site_width) * $site_width }]
   set macro_x [expr { $core_ux - $strip - floor($window_width / $site_width) * $site_width }]
   if { $macro_x + $window_width > $core_ux - $strip } {
     set macro_x [expr { $macro_x - $site_width }]

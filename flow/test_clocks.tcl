@@ -105,7 +105,9 @@ for { set phase 0 } { $phase < 5 } { incr phase } {
     error "no hold path from the forwarded phase $phase"
   }
   set slack [expr { [get_property [lindex $paths 0] slack] }]
+  # In func mode the forwarded phase is a tck output with 6 ns of its 10, which bounds the chain
   set count [expr { max(0, int(ceil(($hold_target - $slack) / $::env(TEST_CLOCK_CELL_DELAY)))) }]
+  set count [expr { min($count, $::env(TEST_CLOCK_MAX_CELLS)) }]
   puts [format "test clocks: phase %d inputs hold %.3f ns, %d delay cells on the forwarded clock" $phase $slack $count]
   if { $count == 0 } {
     continue

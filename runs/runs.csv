@@ -42,3 +42,13 @@ top_antenna_1,2026-12-25,f16b369+,rau_top,antenna,,,,,0,,,three rounds of diodes
 top_signoff_trial,2026-12-25,fadbe96+,rau_top,signoff,-0.657,,-3.649,,0,,,signoff --only timing and layout groups on the placed partition's views; shift hold unrepaired (runs/top_signoff_trial.rst)
 part_droute_2,2026-12-25,fadbe96,rau_part,droute,,,,,836,,,capped at 10 iterations for a first dirty layout; 38 antenna nets left (no repair rounds)
 part_final_1,2026-12-25,fadbe96,rau_part,final,-1.716,-18.046,-0.182,,836,471739,25681,on part_droute_2 (dirty); OpenRCX slow corner; GDS and three views written
+part_groute_8,2026-12-25,c03bb9d+,rau_part,groute,,,,,,,,hand-run on part_cts_1 with Metal4 0.9 and Metal5 0.3 reserved over the macros; still in extra congestion iterations at 46 of 100; stopped (runs/part_route_strip.rst)
+part_groute_9,2026-12-25,c03bb9d+,rau_part,groute,-0.293,-13.439,0.008,0,,479887,26137,trial strip60: column 60 um in from the east edge; first route 0 overflow after 4 extra iterations; capacitance x1.12 at slow
+part_cts_2,2026-12-25,fafe457,rau_part,cts,0.054,0.000,0.048,,,468585,25420,strip; clock pin buffer after the tree; hold with scan_en free; 0.75% hold buffers
+part_groute_9b,2026-12-25,fafe457+,rau_part,groute,,,,,,,,adjustments 0.65/0.5 on Metal2/Metal3 and 0.15 above: still in extra congestion iterations at 68 of 100; stopped
+part_groute_10,2026-12-25,fafe457+,rau_part,groute,,,,92,,,,Metal4 Metal5 TopMetal1 kept 15% in reserve: 92 overflowed edges at the column's west end; stopped
+part_groute_11,2026-12-25,fafe457,rau_part,groute,-0.077,-1.171,-0.042,0,,472345,25675,no reserve above Metal3 (as part_groute_9); 55.1% utilization
+part_droute_3,2026-12-25,fafe457,rau_part,droute,,,,,1938,,,on part_groute_11 (strip inside the old outline); 17043 8249 8773 2869 2402 2256 2077 1993 1938 markers after iterations 0 to 8; stopped
+part_groute_12,2026-12-25,fafe457+,rau_part,groute,-0.430,-23.378,0.006,0,,,25230,outline widened by the 60 um strip (1488.96 x 1020.60); Metal4 capacity over the macros wrapped negative (GRT-0053 -14672%)
+part_droute_4,2026-12-25,fafe457+,rau_part,droute,,,,,8287,,,on part_groute_12; 17812 11747 14170 8287 after iterations 0 to 3; stopped for the wrapped Metal4 capacity
+part_groute_13,2026-12-25,fafe457+,rau_part,groute,-0.373,-23.712,0.041,0,,466831,25276,widened outline; Metal5 alone reserved over the macros; 50.8% utilization

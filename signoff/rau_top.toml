@@ -154,10 +154,10 @@ reason = "the fail bits of the top's and the partitions' engines are sticky once
 [power]
 mode = "$power_mode"
 workload = "test=$workload"
-sources.VDD = [["TopMetal2", 242.94, 4780.5], ["TopMetal2", 847.74, 4780.5], ["TopMetal2", 1376.94, 4780.5],
-               ["TopMetal2", 545.34, 5.0], ["TopMetal2", 1150.14, 5.0]]
-sources.VSS = [["TopMetal2", 583.14, 4780.5], ["TopMetal2", 1112.34, 4780.5],
-               ["TopMetal2", 280.74, 5.0], ["TopMetal2", 809.94, 5.0], ["TopMetal2", 1414.74, 5.0]]
+sources.VDD = [["TopMetal2", 318.54, 4780.5], ["TopMetal2", 847.74, 4780.5], ["TopMetal2", 1452.54, 4780.5],
+               ["TopMetal2", 469.74, 5.0], ["TopMetal2", 1301.34, 5.0]]
+sources.VSS = [["TopMetal2", 431.94, 4780.5], ["TopMetal2", 1263.54, 4780.5],
+               ["TopMetal2", 280.74, 5.0], ["TopMetal2", 885.54, 5.0], ["TopMetal2", 1414.74, 5.0]]
 
 # Functional drop is judged at 1.25 times the workload's power, the shift drop at the shift run's
 [[goal]]

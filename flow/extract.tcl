@@ -1,0 +1,13 @@
+# Parasitics of a routed database, one SPEF a corner, for the ECO that follows
+source $::env(FLOW_DIR)/common.tcl
+read_db $build/$::env(EXTRACT_FROM).odb
+
+# The rules are nominal; sign-off takes 1.12 and 0.88 of their capacitance for max and min RC.
+# The database is not written here, since extraction drops the router's patches.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+adjust_rc -cc_factor [dict get $rc_scale slow] -gndc_factor [dict get $rc_scale slow]
+write_spef $build/$::env(EXTRACT_FROM)_slow.spef
+set fast_factor [expr { [dict get $rc_scale fast] / [dict get $rc_scale slow] }]
+adjust_rc -cc_factor $fast_factor -gndc_factor $fast_factor
+write_spef $build/$::env(EXTRACT_FROM)_fast.spef
