@@ -38,9 +38,9 @@ step top_layout make LEVEL=rau_top gds
 step part_signoff signoff_run signoff/rau_part.toml
 step top_signoff signoff_run signoff/rau_top.toml
 step part_shift_power signoff_run signoff/rau_part.toml -D suffix=-shift -D power_mode=shift \
-  -D workload=shift -D power_scale=1.0 --only power,ir
+  -D workload=shift -D power_scale=1.0 --only power,ir --out build/signoff/rau_part-shift
 step top_shift_power signoff_run signoff/rau_top.toml -D suffix=-shift -D power_mode=shift \
-  -D workload=shift -D power_scale=1.0 --only power,ir
+  -D workload=shift -D power_scale=1.0 --only power,ir --out build/signoff/rau_top-shift
 
 # Checks of our own on the final layouts
 step scan_shift scripts/scan_shift.sh

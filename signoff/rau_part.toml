@@ -85,6 +85,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the flow after synthesis, and the chains are compared in functional mode only"
 
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the top switches the partition's clock and reset for test, so no partition logic reads test_mode; the port keeps the test interface of the plan's port list"
+
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]

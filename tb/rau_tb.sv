@@ -215,7 +215,7 @@ module rau_tb;
     .cycle           (cycle),
     .current_segment (current_segment),
     .stall_mode      (stall_mode),
-    .core_reset      (!rst_n),
+    .core_reset      (!rst_n || test_mode),
     .eg_tvalid       (eg_tvalid),
     .eg_tready       (eg_tready),
     .eg_tdata        (eg_tdata),
@@ -730,7 +730,18 @@ module rau_tb;
     scan_en = 1'b0;
     scan_in = '0;
     @(negedge tck);
+
+    // The chains leave every flop at random, so functional mode starts from a reset, and
+    // nothing may leave the egress port afterwards
+    rst_n = 1'b0;
+    hresetn = 1'b0;
     test_mode = 1'b0;
+    clk_cycles(16);
+    @(negedge hclk);
+    hresetn = 1'b1;
+    @(negedge clk);
+    rst_n = 1'b1;
+    clk_cycles(200);
     $display("FIGURE shift_cycles 400");
   endtask
 
