@@ -88,6 +88,16 @@ export GRT_ADJUSTMENTS := Metal2 0.4 Metal3 0.2 Metal4 0.0 Metal5 0.0 TopMetal1 
 GRT_MACRO_ADJUSTMENTS_rau_part := Metal5 0.3
 GRT_MACRO_ADJUSTMENTS_rau_top := Metal4 0.9 Metal5 0.3
 export GRT_MACRO_ADJUSTMENTS = $(GRT_MACRO_ADJUSTMENTS_$(LEVEL))
-export DRT_END_ITERATION := 30
+# The partition's detailed route does not converge yet (runs/part_route_strip.rst), so it is
+# capped at 10 iterations, and its antenna rounds and timing ECO, each a further detailed route
+# to the cap, wait for a route that converges
+DRT_END_ITERATION_rau_part := 10
+DRT_END_ITERATION_rau_top := 30
+export DRT_END_ITERATION = $(DRT_END_ITERATION_$(LEVEL))
 export ROUTE_THREADS := 8
-export ANTENNA_ROUNDS := 3
+ANTENNA_ROUNDS_rau_part := 0
+ANTENNA_ROUNDS_rau_top := 3
+export ANTENNA_ROUNDS = $(ANTENNA_ROUNDS_$(LEVEL))
+ECO_REPAIR_rau_part := 0
+ECO_REPAIR_rau_top := 1
+export ECO_REPAIR = $(ECO_REPAIR_$(LEVEL))

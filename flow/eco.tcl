@@ -14,6 +14,11 @@ set_dont_use $::env(DONT_USE_CELLS)
 keep_clock_cells
 unset_dont_use [get_lib_cells */sg13g2_dlygate4sd*]
 write_stage_report eco_before
+if { !$::env(ECO_REPAIR) } {
+  puts "eco: no repair at this level (ECO_REPAIR 0); the routed database passes unchanged"
+  write_db $build/eco.odb
+  exit
+}
 
 # Where each cell stands, to find what the repair touched
 proc cell_states { } {
