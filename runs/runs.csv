@@ -52,3 +52,11 @@ part_droute_3,2026-12-25,fafe457,rau_part,droute,,,,,1938,,,on part_groute_11 (s
 part_groute_12,2026-12-25,fafe457+,rau_part,groute,-0.430,-23.378,0.006,0,,,25230,outline widened by the 60 um strip (1488.96 x 1020.60); Metal4 capacity over the macros wrapped negative (GRT-0053 -14672%)
 part_droute_4,2026-12-25,fafe457+,rau_part,droute,,,,,8287,,,on part_groute_12; 17812 11747 14170 8287 after iterations 0 to 3; stopped for the wrapped Metal4 capacity
 part_groute_13,2026-12-25,fafe457+,rau_part,groute,-0.373,-23.712,0.041,0,,466831,25276,widened outline; Metal5 alone reserved over the macros; 50.8% utilization
+part_droute_5,2026-12-25,cab4377,rau_part,droute,,,,,10671,,,on part_groute_13; 16897 10671 after iterations 0 and 1; stopped to cap the route at 10 iterations in time
+part_droute_6,2026-12-25,cab4377,rau_part,droute,,,,,4143,,,on part_groute_13; capped at 10 iterations: 16897 10671 11797 5665 5161 4883 4713 4456 4374 4238 then 4143; nearly all over the window macros
+part_final_2,2026-12-25,f405ed0,rau_part,final,-0.296,-6.152,0.201,,4143,466831,25276,on part_droute_6 with no antenna round and no ECO; extracted with capacitance x1.12; outline 1488.96 x 1020.60 um; 50.8%
+top_cts_5,2026-12-25,cab4377,rau_top,cts,0.055,0.000,0.043,,,535872,31394,on the partition's early abstract; test clocks: AHB tree +7 delay cells; forwarded phases 4 4 5 6 6 cells; phase 4 input hold -0.706 ns left
+top_groute_2,2026-12-25,cab4377,rau_top,groute,-0.190,-1.977,-0.143,0,,542255,31727,die 1733.76 x 4785.48 um
+top_droute_2,2026-12-25,cab4377,rau_top,droute,,,,,0,,,22432 9824 9585 371 4 1 1 0 markers; antenna 0 nets after 2 rounds
+top_final_1,2026-12-25,cab4377,rau_top,final,-0.302,-0.631,0.045,,0,545674,32181,after the ECO (84 cells added, 586 nets routed again, 0 markers); 31.6%
+part_signoff_1,2026-12-25,cab4377,rau_part,signoff,-0.296,,-0.011,,,466830,,signoff FAIL: gatesim (bench), structure (unread test_mode), slack, electrical, record; open routing, antenna, drc, lvs; power 19.76 mW; IR judged 0.156%

@@ -8,25 +8,27 @@ the payload in four 512x64 SRAMs. The top, `rau_top`, merges the four partitions
 per-port counters, an AHB-Lite register port, a JTAG TAP, memory BIST for all 19 macros and the
 staggered scan clocks. The partition is hardened once and placed four times.
 
-![placed partition](runs/rau_part_place.png)
+![routed partition](runs/rau_part_final.png)
 
-*The placed partition (`make place LEVEL=rau_part`): logic in the west band, the four window
-macros in a column on the east edge with their pin edges on the channels (60 um).*
+*The routed partition (`make gds LEVEL=rau_part`, `part_final_2`): logic in the west band, the
+four window macros in a column with their pin edges on the 60 um channels, and the 60 um strip of
+rows east of the column. TopMetal1 straps cover the picture.*
 
-![routed top](runs/rau_top_routed.png)
+![routed top](runs/rau_top_final.png)
 
-*The detail-routed top on the placed partition's views (`top_antenna_1`, a trial build): the
-four partitions in the west column, the egress buffer and completion queue in the north strip,
-the top's logic and the drain buses in the east strip.*
+*The routed top (`make gds LEVEL=rau_top`, `top_final_1`): the four partitions in the west
+column, the egress buffer and completion queue in the north strip, the top's logic and the drain
+buses in the east strip.*
 
 ## Status
 
-The first full pass (scan, clock tree, routing, GDS and sign-off at both levels) is under way.
-Both levels run through the clock tree and global routing, the top is detail-routed on the
-placed partition's views, and the partition's detailed route has not converged yet, so there
-is no partition GDS, no partition view from the routed database and no `signoff` run on a
-layout. RTL is frozen at commit `a054c35` (see below). Figures come from the commit named in
-each row; runs are rows of runs/runs.csv.
+The first full pass has run at both levels: scan, clock trees, routing, GDS and `signoff` in all
+four modes at the slow and fast corners, with the own checks on the final netlists and layouts.
+Both levels have a routed GDS. The partition's is dirty: its detailed route does not converge and
+was capped at 10 iterations, so its DRC, LVS and antenna checks fail and stand in signoff/pending
+with the top's misses. RTL is frozen at commit `a054c35` (see below). Figures come from the commit
+named in each row; runs are rows of runs/runs.csv, and the sign-off runs are described in
+runs/first_signoff.rst.
 
 | Target | Goal | Measured | Run (commit) |
 |---|---|---|---|
@@ -34,47 +36,42 @@ each row; runs are rows of runs/runs.csv.
 | Closing beat to record in the top's first register | at most 8 cycles | 5 | bench `workload`, runs/completion_latency.rst (`a054c35`) |
 | Partition size | about 16,000 cells | 15,941 logic cells (HOLES = 9) | runs/holes_sizing.rst |
 | Top's own logic | about 12,000 cells | 21,569 logic cells (over the plan) | `make synth LEVEL=rau_top` |
-| Partition utilization | 56% after routing | 55.0% after global routing (48.6% placed) | `part_groute_7` (`335dce9`) |
-| Partition global route | no overflow | 0 overflowed edges | `part_groute_7`, runs/part_groute.rst |
-| Partition timing at global route, slow corner | met | setup -0.258 ns (TNS -0.83 ns), hold -0.113 ns | `part_groute_7` |
-| Partition final timing, extracted, slow corner | met | setup -1.716 ns (TNS -18.0 ns), hold -0.182 ns on the dirty route | `part_final_1` |
-| Partition detailed route | no violation | not converged: 389 markers after 15 iterations; 836 in the rerun capped at 10 | runs/part_droute.rst (`f16b369`) |
-| Top global route | no overflow | 0 overflowed edges, setup +0.159 ns, hold +0.045 ns | `top_groute_1` (placed partition's views) |
-| Top detailed route | no violation | 0 markers, no antenna after three repair rounds | `top_droute_1`, `top_antenna_1` (placed partition's views) |
-| Top timing on extracted parasitics | met in every mode | func setup -0.657 ns; shift and capture hold -3.65 ns (1,077 endpoints) | runs/top_signoff_trial.rst (placed partition's views, estimate) |
-| Hold buffers | under 10% of cell area | partition 2.7%, top 6.8% | `part_groute_7`, `top_groute_1` |
-| Scan chains within 10% of the longest | 10% | 987 to 1,059 flops (7%) on placed and tree netlists | runs/scan_shift.rst |
+| Partition outline | 1.4:1, 56% | 1,488.96 x 1,020.60 um core (die 1,498.56 x 1,028.16 um), 50.8% after routing | `part_final_2` (`f405ed0`) |
+| Top die | about 1,670 x 4,520 um | 1,733.76 x 4,785.48 um, 31.6% of the free core | `top_final_1` (`cab4377`) |
+| Partition detailed route | no violation | 4,143 markers, capped at 10 iterations, nearly all over the macros | `part_droute_6`, runs/part_route_strip.rst (`cab4377`) |
+| Top detailed route | no violation | 0 markers; 0 antenna nets in the flow, 17 after the timing ECO | `top_droute_2`, `top_final_1` |
+| Partition timing, extracted, slow / fast | met in every mode | setup -0.296 ns (66 endpoints), hold -0.011 ns (4 endpoints) | `part_signoff_1` (`cab4377`) |
+| Top timing, extracted | met in every mode | func setup -0.302 ns (5 endpoints); shift and capture hold -4.17 ns (158 endpoints) | `top_signoff_1` (`cab4377`) |
+| Hold buffers | under 10% of cell area | partition 1.07%, top 4.45% | layout_measures on the final layouts |
+| Static IR drop, functional x 1.25 | 1% per level | partition 0.156%; top 3.90% VDD and 2.78% VSS before the factor | `part_signoff_1`, `top_signoff_1` |
+| Scan chains within 10% of the longest | 10% | 987 to 1,059 flops (7%); all 20 chains shift on the final netlists | scan_shift on `part_final_2` and `top_final_1` |
+| BIST of the 19 macros on the final netlists | all pass, planted bad read found | pass; the planted read reported as macro 9's fail bit | bist_gate on the final netlists |
 | Mutants caught (all / control) | 26 of 30 / 14 of 20 | top 26 / 16, partition 27 / 19 | `signoff run ... --only mutants` (`a054c35`) |
 | RTL line and branch coverage | 90% | 97.5% of lines, 96.4% of branches | `signoff run ... --only coverage` in CI (`a054c35`) |
-| Channels between partitions | at most 50 um | 41.58 um | runs/layout_measures.rst |
+| Channels between partitions | at most 50 um | 41.58 um | layout_measures on `top_final_1` |
 
-Closed: specification and interface documents, reference model, RTL of both levels at full
-size and frozen, the self-checking bench with its mutants and coverage in CI, constraints for
-the four modes at both levels, the flow from synthesis through detailed routing, antenna
-repair, fill and extraction (the GDS and view stages are written but have not run, since they
-need the routed partition), the partition's global route without overflow, the
-top's route on the placed partition's views, and the own checks of the sign-off stage (scan
-shift through all 20 chains, BIST of all 19 macros with a planted bad read, flat timing,
+Closed: specification and interface documents, reference model, RTL of both levels at full size
+and frozen, the self-checking bench with its mutants and coverage in CI, constraints for the four
+modes at both levels, the flow from synthesis to GDS and views with an ECO stage, a routed GDS of
+both levels, `signoff` at both levels in every mode, and the own checks (scan shift through all
+20 chains and BIST of all 19 macros with a planted bad read on the final netlists, flat timing,
 layout measures, TopMetal2 spacing, strict antennas), each seen failing on a bad input.
 
 Open:
 
-- The partition's detailed route leaves Metal5 shorts over the west end of the macro column,
-  where every horizontal wire that crosses a macro must use Metal5; the global route fits there
-  only with no track reserve (runs/part_droute.rst). A rerun capped at 10 iterations gave a first,
-  dirty partition GDS and its three views (`part_final_1`, runs/rau_part_final.png); no full
-  `signoff` run of either level, no IR analysis and no `make signoff` record exist yet, and
-  the top has not been rebuilt on the routed views.
-- signoff/pending lists the misses known so far: the partition's routing, DRC and LVS, and the
-  top's slack, electrical and levels from a trial run on the placed partition's views
-  (runs/top_signoff_trial.rst). The flow repairs hold with the functional constraints only, so
-  the test modes' hold (-3.65 ns at the top) is not repaired yet.
-- The `[[crossing]]` entries of the top named RTL hierarchy; they now name the flat netlist's
-  registers, which the trial found, and have not been run again.
-- The top's layout rests on the views of the placed partition, not the routed one; it must be
-  built again once the partition's views exist.
+- The partition's detailed route does not converge. Nearly all of its markers lie over the
+  window macros: Metal4 wires against the macros' supply rails and Metal5 shorts between signals
+  (runs/part_route_strip.rst). Its antenna rounds and timing ECO are off until it converges.
+- signoff/pending lists every miss with its figure: the partition's routing, DRC, LVS, antenna,
+  slack and electrical; the top's slack, electrical, clocks, antenna (after the ECO), IR drop,
+  the partition LEF that the top was built with, and levels.
+- The top's static IR drop is 3.9% on VDD at the slow corner against 1% (runs/first_signoff.rst).
+- The strict antenna deck on the top's GDS was started and stopped, for memory, while the sign-off
+  runs went on beside it; it has no result on this layout.
+- The top's scan-clock balancing leaves phase 4's inputs 0.7 ns short of hold, since the forwarded
+  clock's chain is bounded by its functional output budget.
 - The top's clock tree builder inserts delay-buffer chains that `-delay_buffer_derate 0` does
-  not stop (54 buffers, runs/top_clock_tree.rst).
+  not stop, and the top's clk latency is 5.0 to 7.3 ns at the slow corner.
 - The top's own logic is 21,569 cells against the planned 12,000; the 36 per-port counters and
   the record FIFOs are fixed by the architecture.
 - The top's utilization is about 32%, because the die follows the partition column.
@@ -91,8 +88,9 @@ Open:
 - The scan-enable switching window of the second review's case 6 is not timed.
 
 RTL freeze: the RTL, package and bench inputs are frozen at commit `a054c35`. The layout and
-timing of this pass called for no RTL change. Later RTL changes need a reason from a report, a
-review or a failing test.
+timing of this pass called for no RTL change. The bench's shift run gained a functional reset
+after the scan test (commit `aed4442`), since on the final netlists the chains leave every flop
+at random.
 
 ## Using it
 
@@ -104,8 +102,8 @@ OpenROAD, Verilator, Icarus Verilog, KLayout and the IHP SG13G2 kit in `$PDK_ROO
 | `.ci/run` | the landing checks (the test command): `make ci` after installing what it needs |
 | `make ci` | lock, bench, coverage and mutants, the X check, the partition's flow through placement, early sign-off of both levels and the floorplan check; ends with `ci: N passed, N failed` (about 16 minutes on 15 cores) |
 | `make place LEVEL=rau_part` | synthesis, floorplan, scan, power grid and placement of the partition |
-| `make place LEVEL=rau_top` | the same for the top, on the partition's views |
-| `make gds LEVEL=rau_part` | on through clock tree, global route, detailed route, antenna repair, fill and extraction to `build/rau_part/final.gds` |
+| `make place LEVEL=rau_top` | the same for the top, on the partition's early abstract from its clock-tree database |
+| `make gds LEVEL=rau_part` | on through clock tree, global route, detailed route, antenna repair, timing ECO, fill and extraction to `build/rau_part/final.gds` |
 | `make views` | the routed partition's LEF and one Liberty view a corner, each corner in a session of its own |
 | `make signoff` | both layouts, `signoff` on both levels (and the shift power variant), then the own checks; ends with `signoff: N passed, N failed` |
 | `make holes-sizing` | partition cell counts for HOLES 6, 8, 10 and 12 |
