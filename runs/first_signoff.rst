@@ -43,7 +43,11 @@ placement, clocks, constrained, exceptions, sdc, power (19.76 mW) and IR drop (0
      - runs/signoff.csv had no row
      - a full run with ``--record`` followed
 
-Top: passed lock, design, size, structure, placement, grid, bench, crossings (the renamed
+Top: the run did not end. During its DRC the kernel's out-of-memory killer stopped it: the
+flat top's rule groups needed about 20 GB each, and they ran beside the partition's record run,
+the shift-power variants and CI. The checks that it had finished are below; DRC, LVS and levels
+ran again alone (``--only drc,lvs,levels``, a folder of their own, one job), and the figures of
+the top's record row are still missing. The run passed lock, design, size, structure, placement, grid, bench, crossings (the renamed
 ``[[crossing]]`` entries match), equiv, parasitics, coverage, corners, routing, constrained,
 exceptions, power and sdc. Failed or open:
 
