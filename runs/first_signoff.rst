@@ -41,7 +41,9 @@ placement, clocks, constrained, exceptions, sdc, power (19.76 mW) and IR drop (0
      - open
    * - record
      - runs/signoff.csv had no row
-     - a full run with ``--record`` followed
+     - a full run with ``--record`` followed (``part_signoff_2``, after the bench change): SIGNOFF
+       OPEN, 23 checks passed, and every failing check stands in signoff/pending; its 20
+       figures are the partition's rows of runs/signoff.csv
 
 Top: the run did not end. During its DRC the kernel's out-of-memory killer stopped it: the
 flat top's rule groups needed about 20 GB each, and they ran beside the partition's record run,

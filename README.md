@@ -41,6 +41,7 @@ runs/first_signoff.rst.
 | Partition detailed route | no violation | 4,143 markers, capped at 10 iterations, nearly all over the macros | `part_droute_6`, runs/part_route_strip.rst (`cab4377`) |
 | Top detailed route | no violation | 0 markers; 0 antenna nets in the flow, 17 after the timing ECO | `top_droute_2`, `top_final_1` |
 | Partition timing, extracted, slow / fast | met in every mode | setup -0.296 ns (66 endpoints), hold -0.011 ns (4 endpoints) | `part_signoff_1` (`cab4377`) |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF OPEN: 23 checks pass, every miss in signoff/pending; figures in runs/signoff.csv | `part_signoff_2` (`aed4442`) |
 | Top timing, extracted | met in every mode | func setup -0.302 ns (5 endpoints); shift and capture hold -4.17 ns (158 endpoints) | `top_signoff_1` (`cab4377`) |
 | Hold buffers | under 10% of cell area | partition 1.07%, top 4.45% | layout_measures on the final layouts |
 | Static IR drop, functional x 1.25 | 1% per level | partition 0.156%; top 3.90% VDD and 2.78% VSS before the factor | `part_signoff_1`, `top_signoff_1` |
