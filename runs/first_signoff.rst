@@ -49,7 +49,9 @@ Top: the run did not end. During its DRC the kernel's out-of-memory killer stopp
 flat top's rule groups needed about 20 GB each, and they ran beside the partition's record run,
 the shift-power variants and CI. The checks that it had finished are below; DRC, LVS and levels
 ran again alone (``--only drc,lvs,levels``, a folder of their own, one job), and the figures of
-the top's record row are still missing. The run passed lock, design, size, structure, placement, grid, bench, crossings (the renamed
+the top's record row are still missing. That rerun was still in the DRC deck's well rules after
+an hour, with the rest of the machine idle, and was stopped at the session's end, so the top has
+no DRC, LVS or levels result on this layout. The full run had passed lock, design, size, structure, placement, grid, bench, crossings (the renamed
 ``[[crossing]]`` entries match), equiv, parasitics, coverage, corners, routing, constrained,
 exceptions, power and sdc. Failed or open:
 

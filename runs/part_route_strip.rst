@@ -77,3 +77,16 @@ gives: the outline becomes 1,488.96 x 1,020.60 um, with the expected utilization
 at 51.6%, and the top's die grows by the same 60 um. The iteration limit of the detailed route
 is set to 30, so that a route that does not converge ends with its markers on record rather
 than running for hours.
+
+With the strip added to the width and only Metal5 reserved over the macros (``part_groute_13``),
+the route still does not converge. Capped at 10 iterations (``part_droute_6``) it ends with 4,143
+markers, and the report puts nearly all of them over the window macros: 1,542 Metal4 wires
+against the macros' supply rails and 1,409 Metal5 shorts between signals, against 11 in the
+channels and none in the west band or the strip. The Metal4 wires are jogs of the Metal5 and
+TopMetal1 routes over the macros, which the guides did not ask for. A trial with a hard Metal4
+obstruction over each macro (``part_droute_m4obs``, hand-run from the same tree database) fell
+about 10% faster and stalled the same way (4,430 markers after iteration 7, against 4,456), so
+the Metal5 demand over the macros has to come down as well. Candidates for the next pass are
+the drain mux and its registers in the strip beside the east pins, so that the read data
+gathers there rather than over the macros, and the write and BIST buses fanned out in the west
+band and run east in the channels.

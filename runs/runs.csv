@@ -61,5 +61,5 @@ top_droute_2,2026-12-25,cab4377,rau_top,droute,,,,,0,,,22432 9824 9585 371 4 1 1
 top_final_1,2026-12-25,cab4377,rau_top,final,-0.302,-0.631,0.045,,0,545674,32181,after the ECO (84 cells added, 586 nets routed again, 0 markers); 31.6%
 part_signoff_1,2026-12-25,cab4377,rau_part,signoff,-0.296,,-0.011,,,466830,,signoff FAIL: gatesim (bench), structure (unread test_mode), slack, electrical, record; open routing, antenna, drc, lvs; power 19.76 mW; IR judged 0.156%
 top_signoff_1,2026-12-25,cab4377,rau_top,signoff,-0.302,,-4.172,,,545674,,stopped by the out-of-memory killer in DRC; slack, clocks, electrical, antenna (17 ECO nets), ir (3.90% VDD), macros (abstract LEF) failed or open; power, routing, crossings, equiv passed
-part_droute_m4obs,2026-12-25,cab4377+,rau_part,droute,,,,,15977,,,trial: Metal4 obstruction over the window macros; 15977 markers after iteration 0 (16897 without); stopped for memory
+part_droute_m4obs,2026-12-25,cab4377+,rau_part,droute,,,,,4430,,,trial: Metal4 obstruction over the window macros; 15977 8931 10510 4922 4630 4573 4501 4430 after iterations 0 to 7 (part_droute_6: 16897 10671 11797 5665 5161 4883 4713 4456); stopped at the session's end
 part_signoff_2,2026-12-25,aed4442,rau_part,signoff,-0.296,,-0.011,,,466831,,signoff run --record: SIGNOFF OPEN, 23 passed, open routing antenna drc lvs slack electrical (all in signoff/pending); runs/signoff.csv written

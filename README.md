@@ -23,7 +23,8 @@ buses in the east strip.*
 ## Status
 
 The first full pass has run at both levels: scan, clock trees, routing, GDS and `signoff` in all
-four modes at the slow and fast corners, with the own checks on the final netlists and layouts.
+four modes at the slow and fast corners (the top's DRC, LVS and levels did not complete, see
+below), with the own checks on the final netlists and layouts.
 Both levels have a routed GDS. The partition's is dirty: its detailed route does not converge and
 was capped at 10 iterations, so its DRC, LVS and antenna checks fail and stand in signoff/pending
 with the top's misses. RTL is frozen at commit `a054c35` (see below). Figures come from the commit
@@ -54,7 +55,7 @@ runs/first_signoff.rst.
 Closed: specification and interface documents, reference model, RTL of both levels at full size
 and frozen, the self-checking bench with its mutants and coverage in CI, constraints for the four
 modes at both levels, the flow from synthesis to GDS and views with an ECO stage, a routed GDS of
-both levels, `signoff` at both levels in every mode (the top's DRC and LVS in a run of their own), and the own checks (scan shift through all
+both levels, `signoff` at both levels in every mode (the top without DRC, LVS and levels), and the own checks (scan shift through all
 20 chains and BIST of all 19 macros with a planted bad read on the final netlists, flat timing,
 layout measures, TopMetal2 spacing, strict antennas), each seen failing on a bad input.
 
@@ -66,8 +67,10 @@ Open:
 - signoff/pending lists every miss with its figure: the partition's routing, DRC, LVS, antenna,
   slack and electrical; the top's slack, electrical, clocks, antenna (after the ECO), IR drop,
   the partition LEF that the top was built with, and levels.
-- The top's full `signoff` run was stopped by the out-of-memory killer during its DRC, so the
-  top's DRC, LVS and levels ran again alone and the top has no row in runs/signoff.csv yet.
+- The top's full `signoff` run was stopped by the out-of-memory killer during its DRC. Its DRC,
+  LVS and levels, run again alone, were still in the DRC deck's well rules after an hour and
+  were stopped at the session's end, so the top has no DRC, LVS or levels result on this
+  layout and no row in runs/signoff.csv.
 - The top's static IR drop is 3.9% on VDD at the slow corner against 1% (runs/first_signoff.rst).
 - The strict antenna deck on the top's GDS was started and stopped, for memory, while the sign-off
   runs went on beside it; it has no result on this layout.
