@@ -56,8 +56,8 @@ FLOORPLAN_SETTINGS := TECH_LEF SC_LEF MACRO_LEFS SITE TARGET_UTIL GROWTH PART_AS
   TOP_SHARED_CHANNEL TOP_EAST_STRIP PART_EAST_STRIP WINDOW_MACRO QUEUE_MACRO SCAN_FLOPS SCAN_EXCLUDE_CLOCKS
 SCAN_SETTINGS := SCAN_FLOPS SCAN_EXCLUDE_CLOCKS
 PDN_SETTINGS := PART_STRAP_WIDTH PART_STRAP_PITCH PART_STRAP_OFFSET WINDOW_STRAP_PITCH WINDOW_MACRO QUEUE_MACRO \
-  TOP_STRAP_WIDTH TOP_MESH_WIDTH TOP_MESH_SPACING TOP_WEST_MARGIN
-PLACE_SETTINGS := TIMING_DRIVEN PLACE_DENSITY DERATE ROUTING_LAYERS DONT_USE_CELLS PART_CHAINS CTS_ROOT_BUF
+  TOP_STRAP_WIDTH TOP_MESH_WIDTH TOP_MESH_SPACING TOP_JOIN_PITCH TOP_JOIN_CLEARANCE TOP_WEST_MARGIN
+PLACE_SETTINGS := SETUP_MARGIN TIMING_DRIVEN PLACE_DENSITY DERATE ROUTING_LAYERS DONT_USE_CELLS PART_CHAINS CTS_ROOT_BUF
 SIGNAL_LAYERS_rau_part := Metal2-TopMetal1
 SIGNAL_LAYERS_rau_top := Metal2-TopMetal2
 export SIGNAL_LAYERS := $(SIGNAL_LAYERS_$(LEVEL))
@@ -68,8 +68,8 @@ export CTS_DELAY_BUFFER_DERATE := $(CTS_DELAY_BUFFER_DERATE_$(LEVEL))
 export PART_VIEWS ?= build/rau_part/abstract
 CTS_SETTINGS := CTS_ROOT_BUF CTS_BUFFERS CTS_DELAY_BUFFER_DERATE CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE SETUP_MARGIN \
   HOLD_MARGIN HOLD_BUFFER_PERCENT DERATE DONT_USE_CELLS ROUTING_LAYERS
-CTS_SETTINGS_rau_top := TEST_CLOCK_DELAY_CELL TEST_CLOCK_CELL_DELAY TEST_CLOCK_HOLD_TARGET TEST_CLOCK_WIRE_LENGTH TEST_CLOCK_MAX_CELLS
-GROUTE_SETTINGS := SIGNAL_LAYERS GRT_ADJUSTMENTS GRT_MACRO_ADJUSTMENTS FILL_CELLS SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT
+CTS_SETTINGS_rau_top := MACRO_CLOCK_REACH TEST_CLOCK_DELAY_CELL TEST_CLOCK_CELL_DELAY TEST_CLOCK_HOLD_TARGET TEST_CLOCK_WIRE_LENGTH TEST_CLOCK_MAX_CELLS
+GROUTE_SETTINGS := SIGNAL_LAYERS GRT_ADJUSTMENTS GRT_MACRO_ADJUSTMENTS MACRO_OBSTRUCTIONS FILL_CELLS SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT
 DROUTE_SETTINGS := SIGNAL_LAYERS DRT_END_ITERATION
 OPENROAD = openroad -exit -no_init -threads $(THREADS)
 define run_stage
@@ -115,7 +115,7 @@ $(B)/pdn.odb: $(B)/pdn.stamp
 SDC := constraints/$(LEVEL)/func.sdc
 PLACE_NEEDS_rau_top := $(PART_VIEWS)/rau_part_slow.lib
 $(B)/place.stamp: $(B)/pdn.odb $(SDC) $(PLACE_NEEDS_$(LEVEL)) FORCE
-	@$(STAMP) $(B)/pdn.odb $(SDC) $(PLACE_NEEDS_$(LEVEL)) flow/place.tcl flow/stitch.tcl flow/common.tcl flow/checks.tcl \
+	@$(STAMP) $(B)/pdn.odb $(SDC) $(PLACE_NEEDS_$(LEVEL)) flow/place.tcl flow/stitch.tcl flow/repair.tcl flow/common.tcl flow/checks.tcl \
 	  $(call settings,$(PLACE_SETTINGS))
 $(B)/place.odb: $(B)/place.stamp
 	$(call run_stage,place,SDC_FILE=$(SDC) $(OPENROAD) flow/place.tcl)
@@ -128,17 +128,18 @@ PICTURE_SIZE_rau_top := PICTURE_WIDTH=380 PICTURE_HEIGHT=1000
 
 # Clock tree and repair at both corners
 $(B)/cts.stamp: $(B)/place.odb $(SDC) FORCE
-	@$(STAMP) $(B)/place.odb $(SDC) constraints/environment.sdc flow/cts.tcl flow/common.tcl flow/checks.tcl \
-	  $(if $(filter rau_top,$(LEVEL)),flow/test_clocks.tcl constraints/rau_top/shift.sdc constraints/rau_top/scan_clocks.sdc \
+	@$(STAMP) $(B)/place.odb $(SDC) constraints/environment.sdc flow/cts.tcl flow/repair.tcl flow/common.tcl flow/checks.tcl \
+	  $(if $(filter rau_top,$(LEVEL)),flow/test_clocks.tcl flow/macro_clocks.tcl constraints/rau_top/shift.sdc constraints/rau_top/scan_clocks.sdc \
 	  constraints/rau_top/test_ports.sdc) $(call settings,$(CTS_SETTINGS) $(CTS_SETTINGS_$(LEVEL)))
 $(B)/cts.odb: $(B)/cts.stamp
 	$(call run_stage,cts,SDC_FILE=$(SDC) CORNERS="slow fast" $(OPENROAD) flow/cts.tcl)
 	$(if $(filter rau_top,$(LEVEL)),$(call run_stage,test_clocks,CORNERS=slow $(OPENROAD) flow/test_clocks.tcl))
+	$(if $(filter rau_top,$(LEVEL)),$(call run_stage,macro_clocks,SDC_FILE=$(SDC) CORNERS=slow $(OPENROAD) flow/macro_clocks.tcl))
 	@cat $(@D)/reports/cts_summary.txt
 
 # Global route with antenna and timing repair, then fill
 $(B)/groute.stamp: $(B)/cts.odb FORCE
-	@$(STAMP) $(B)/cts.odb $(SDC) constraints/environment.sdc flow/groute.tcl flow/common.tcl \
+	@$(STAMP) $(B)/cts.odb $(SDC) constraints/environment.sdc flow/groute.tcl flow/repair.tcl flow/common.tcl \
 	  $(call settings,$(GROUTE_SETTINGS))
 $(B)/groute.odb: $(B)/groute.stamp
 	$(call run_stage,groute,SDC_FILE=$(SDC) CORNERS="slow fast" $(OPENROAD) flow/groute.tcl)
@@ -160,9 +161,9 @@ $(B)/antenna.odb: $(B)/antenna.stamp
 	@grep "antenna:" $(@D)/logs/antenna.log
 
 # Timing ECO on the routed level, from parasitics extracted in a session of their own
-ECO_SETTINGS := ECO_REPAIR SIGNAL_LAYERS DONT_USE_CELLS SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT DRT_END_ITERATION FILL_CELLS
+ECO_SETTINGS := ECO_REPAIR ANTENNA_ROUNDS SIGNAL_LAYERS DONT_USE_CELLS SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT DRT_END_ITERATION FILL_CELLS
 $(B)/eco.stamp: $(B)/antenna.odb FORCE
-	@$(STAMP) $(B)/antenna.odb $(SDC) constraints/environment.sdc flow/extract.tcl flow/eco.tcl flow/common.tcl \
+	@$(STAMP) $(B)/antenna.odb $(SDC) constraints/environment.sdc flow/extract.tcl flow/eco.tcl flow/repair.tcl flow/common.tcl \
 	  $(call settings,$(ECO_SETTINGS))
 $(B)/eco.odb: $(B)/eco.stamp
 	$(call run_stage,extract,EXTRACT_FROM=antenna $(OPENROAD) flow/extract.tcl)

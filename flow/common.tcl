@@ -97,9 +97,12 @@ proc pin_constraints { } {
   if { $level eq "rau_part" } {
     set die [$block getDieArea]
     set middle [expr { [um [$die yMax]] / 2 }]
-    set_io_pin_constraint -pin_names [dict get $groups west] -region left:*
+    # Pins keep 10 um from the corners, so that no wire to them runs outside the supply grid's
+    # extent, and the routed partition's obstructions equal the early abstract's
+    set span [format "%.2f-%.2f" 10.0 [expr { [um [$die yMax]] - 10.0 }]]
+    set_io_pin_constraint -pin_names [dict get $groups west] -region left:$span
     set_io_pin_constraint -pin_names clk -region [format "right:%.2f-%.2f" [expr { $middle - 30 }] [expr { $middle + 30 }]]
-    set_io_pin_constraint -pin_names [lsearch -all -inline -not -exact [dict get $groups east] clk] -region right:*
+    set_io_pin_constraint -pin_names [lsearch -all -inline -not -exact [dict get $groups east] clk] -region right:$span
     return
   }
   set die [$block getDieArea]

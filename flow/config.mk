@@ -56,6 +56,8 @@ export WINDOW_STRAP_PITCH := 40.0
 export TOP_STRAP_WIDTH := 10.0
 export TOP_MESH_WIDTH := 10.0
 export TOP_MESH_SPACING := 5.0
+export TOP_JOIN_PITCH := 42.0
+export TOP_JOIN_CLEARANCE := 20.0
 
 # Placement
 export PLACE_DENSITY := 0.65
@@ -79,6 +81,8 @@ export TEST_CLOCK_CELL_DELAY := 0.5
 export TEST_CLOCK_HOLD_TARGET := 0.3
 export TEST_CLOCK_WIRE_LENGTH := 400
 export TEST_CLOCK_MAX_CELLS := 6
+# The top's SRAM clocks move to a register-tree leaf within this distance (flow/macro_clocks.tcl)
+export MACRO_CLOCK_REACH := 500
 
 # Routing
 export FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
@@ -88,16 +92,19 @@ export GRT_ADJUSTMENTS := Metal2 0.4 Metal3 0.2 Metal4 0.0 Metal5 0.0 TopMetal1 
 GRT_MACRO_ADJUSTMENTS_rau_part := Metal5 0.3
 GRT_MACRO_ADJUSTMENTS_rau_top := Metal4 0.9 Metal5 0.3
 export GRT_MACRO_ADJUSTMENTS = $(GRT_MACRO_ADJUSTMENTS_$(LEVEL))
-# The partition's detailed route does not converge yet (runs/part_route_strip.rst), so it is
-# capped at 10 iterations, and its antenna rounds and timing ECO, each a further detailed route
-# to the cap, wait for a route that converges
-DRT_END_ITERATION_rau_part := 10
+# A window macro's Metal4 supply rails leave gaps that both routers took for tracks, and the
+# detailed router shorted wires to the rails there (runs/part_route_fence.rst): obstructed
+MACRO_OBSTRUCTIONS_rau_part := Metal4
+MACRO_OBSTRUCTIONS_rau_top :=
+export MACRO_OBSTRUCTIONS = $(MACRO_OBSTRUCTIONS_$(LEVEL))
+# A route that does not converge ends after 30 iterations with its markers on record
+DRT_END_ITERATION_rau_part := 30
 DRT_END_ITERATION_rau_top := 30
 export DRT_END_ITERATION = $(DRT_END_ITERATION_$(LEVEL))
 export ROUTE_THREADS := 8
-ANTENNA_ROUNDS_rau_part := 0
+ANTENNA_ROUNDS_rau_part := 3
 ANTENNA_ROUNDS_rau_top := 3
 export ANTENNA_ROUNDS = $(ANTENNA_ROUNDS_$(LEVEL))
-ECO_REPAIR_rau_part := 0
+ECO_REPAIR_rau_part := 1
 ECO_REPAIR_rau_top := 1
 export ECO_REPAIR = $(ECO_REPAIR_$(LEVEL))

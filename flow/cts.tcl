@@ -1,5 +1,6 @@
 # Clock tree, then setup and hold repair at the slow and fast corners
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/repair.tcl
 read_db $build/place.odb
 set block [ord::get_db_block]
 set_corner_rc
@@ -41,13 +42,13 @@ report_clock_latency > $build/reports/cts_latency.rpt
 unset_case_analysis $test_controls
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 $test_controls
-repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN)
+repair_setup
 
 # Hold is repaired with scan_en free, so the chains' shift paths get it too
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN)
+repair_setup
 detailed_placement
 optimize_mirroring
 check_placement -verbose

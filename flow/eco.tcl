@@ -1,5 +1,6 @@
 # Timing ECO on the routed level, from its extracted parasitics at the slow and fast corners
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/repair.tcl
 read_db $build/antenna.odb
 set block [ord::get_db_block]
 set_corner_rc
@@ -36,12 +37,19 @@ remove_fillers
 set before [cell_states]
 global_route -start_incremental
 
+# Slew and capacitance first, on the extracted wires, with the test controls free so that their
+# trees are buffered too
+set test_controls [get_ports {scan_en test_mode}]
+unset_case_analysis $test_controls
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 $test_controls
+
 # Hold with scan_en free, as in the earlier stages; buffers are not removed, so no net merges
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) \
   -skip_buffer_removal
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN) -skip_buffer_removal
+repair_setup -skip_buffer_removal
 detailed_placement
 
 # The wires of every net on a new, moved or resized cell are routed again
@@ -71,7 +79,21 @@ set report [open $build/reports/eco_drc.rpt]
 set markers [regexp -all -line {^violation type} [read $report]]
 close $report
 puts "eco: $markers violations"
-check_antennas -report_file $build/reports/eco_antenna.rpt
+
+# The rerouted nets can break the antenna rule again, so the antenna stage's rounds repeat here
+set round 0
+while { [check_antennas -report_file $build/reports/eco_antenna_$round.rpt] && $round < $::env(ANTENNA_ROUNDS) } {
+  incr round
+  repair_antennas -ratio_margin 10
+  detailed_placement
+  global_connect
+  detailed_route -output_drc $build/reports/eco_antenna_drc_$round.rpt -droute_end_iter $::env(DRT_END_ITERATION) \
+    -verbose 1
+}
+set report [open $build/reports/eco_antenna_$round.rpt]
+set nets [regexp -all -line {^Net:} [read $report]]
+close $report
+puts "eco: $nets nets over the antenna ratio after $round rounds"
 filler_placement $::env(FILL_CELLS)
 global_connect
 write_db $build/eco.odb

@@ -1,5 +1,6 @@
 # Global route, antenna repair and repair on routed parasitics
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/repair.tcl
 read_db $build/cts.odb
 set block [ord::get_db_block]
 set_corner_rc
@@ -31,6 +32,46 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# Where the gaps between a macro's supply rails are no usable tracks, the layer is obstructed
+# over the whole macro, so that neither router counts on them (runs/part_route_fence.rst)
+set tech [ord::get_db_tech]
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] && [[$inst getMaster] getName] ne "rau_part" } {
+    set box [$inst getBBox]
+    foreach layer $::env(MACRO_OBSTRUCTIONS) {
+      odb::dbObstruction_create $block [$tech findLayer $layer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+  }
+}
+# The partition's routing stays within the supply grid's extent from south to north, so that the
+# abstract written from the routed partition has the same obstructions as the early one that the
+# top is built with
+if { $level eq "rau_part" } {
+  set grid_low {}
+  set grid_high {}
+  foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach shape [$swire getWires] {
+        lappend grid_low [$shape yMin]
+        lappend grid_high [$shape yMax]
+      }
+    }
+  }
+  set die [$block getDieArea]
+  set grid_low [tcl::mathfunc::min {*}$grid_low]
+  set grid_high [tcl::mathfunc::max {*}$grid_high]
+  foreach layer [$tech getLayers] {
+    if { [$layer getType] eq "ROUTING" && [$layer getRoutingLevel] <= [[$tech findLayer TopMetal1] getRoutingLevel] } {
+      if { $grid_low > [$die yMin] } {
+        odb::dbObstruction_create $block $layer [$die xMin] [$die yMin] [$die xMax] $grid_low
+      }
+      if { $grid_high < [$die yMax] } {
+        odb::dbObstruction_create $block $layer [$die xMin] $grid_high [$die xMax] [$die yMax]
+      }
+    }
+  }
+  puts [format "routing kept within y %.3f to %.3f um" [um $grid_low] [um $grid_high]]
+}
 global_route -congestion_iterations 100 -congestion_report_file $build/reports/groute_congestion.rpt \
   -verbose
 
@@ -41,13 +82,13 @@ estimate_parasitics -global_routing
 unset_case_analysis $test_controls
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 $test_controls
-repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN)
+repair_setup
 
 # Hold is repaired with scan_en free, so the chains' shift paths get it too
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN)
+repair_setup
 detailed_placement
 global_connect
 global_route -congestion_iterations 100 -congestion_report_file $build/reports/groute_congestion_eco.rpt

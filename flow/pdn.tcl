@@ -156,6 +156,77 @@ if { $level eq "rau_top" } {
     }
   }
   check_topmetal2_spacing
+
+  # Metal4 and TopMetal2 straps both run north-south, one over the other, and pdngen joins them only
+  # where a TopMetal1 bar crosses, in the channels about 1,070 um apart: the east strip's rails
+  # dropped 3.9% (runs/top_grid.rst). East-west Metal5 straps to join them made pdngen stop on the
+  # channels between the partitions (PDN-0179), so the stacks that pdngen built at the bars
+  # (Metal4 to Metal5, Metal5 to TopMetal1, TopMetal1 to TopMetal2) are repeated along each strap
+  # every TOP_JOIN_PITCH, clear of the bars.
+  set pitch [dbu $::env(TOP_JOIN_PITCH)]
+  set clearance [dbu $::env(TOP_JOIN_CLEARANCE)]
+  foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    set stacks [dict create]
+    set bars {}
+    set straps {}
+    foreach swire [$net getSWires] {
+      foreach wire [$swire getWires] {
+        if { [$wire isVia] } {
+          set via [$wire getBlockVia]
+          if { $via eq "NULL" } {
+            continue
+          }
+          set kind [lindex [split [$via getName] _] 0]
+          if { $kind in {via4 via5 via6} } {
+            lassign [$wire getViaXY] x y
+            if { ![dict exists $stacks $x $kind] } {
+              dict set stacks $x $kind [list $swire $via]
+            }
+          }
+          continue
+        }
+        set layer [[$wire getTechLayer] getName]
+        if { $layer eq "TopMetal1" } {
+          lappend bars [list [$wire yMin] [$wire yMax]]
+        } elseif { $layer eq "Metal4" && [$wire getDY] > [$wire getDX] } {
+          lappend straps [list [expr { ([$wire xMin] + [$wire xMax]) / 2 }] [$wire yMin] [$wire yMax]]
+        }
+      }
+    }
+    set added 0
+    dict for {x kinds} $stacks {
+      if { [dict size $kinds] != 3 } {
+        continue
+      }
+      foreach strap $straps {
+        lassign $strap strap_x low high
+        if { $strap_x != $x } {
+          continue
+        }
+        for { set y [expr { $low + $clearance }] } { $y <= $high - $clearance } { incr y $pitch } {
+          set clear 1
+          foreach bar $bars {
+            if { $y > [lindex $bar 0] - $clearance && $y < [lindex $bar 1] + $clearance } {
+              set clear 0
+            }
+          }
+          if { !$clear } {
+            continue
+          }
+          foreach kind {via4 via5 via6} {
+            lassign [dict get $kinds $kind] swire via
+            odb::dbSBox_create $swire $via $x $y STRIPE
+          }
+          incr added
+        }
+      }
+    }
+    puts "$net_name: $added Metal4 to TopMetal2 stacks added along the straps"
+    if { $added == 0 } {
+      error "no Metal4 to TopMetal2 stack added on $net_name"
+    }
+  }
 }
 
 check_supply_connections

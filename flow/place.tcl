@@ -1,5 +1,6 @@
 # Placement of one level
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/repair.tcl
 source $::env(FLOW_DIR)/stitch.tcl
 read_db $build/pdn.odb
 set block [ord::get_db_block]
@@ -14,8 +15,95 @@ set_routing_layers -signal $::env(ROUTING_LAYERS)
 set_dont_use $::env(DONT_USE_CELLS)
 keep_clock_cells
 
+# Channels of the partition. Each window macro's own cells, those on a net of at most 12 pins
+# that reaches that macro's pins and no other macro's, stand in the channel that its pins face,
+# and no other cell does during global placement. Without that the placer spread shared logic
+# such as the drain mux over the channels, and its nets crossed the macros, where only TopMetal1
+# runs north-south (runs/part_route_fence.rst). Fences (regions with groups) made the placer
+# diverge (GPL-0305), so the channels are blocked for global placement instead, and each own cell
+# is set beside the pin it serves and held there until the blockages go.
+proc own_cells { } {
+  set block [ord::get_db_block]
+  set owner [dict create]
+  set pin_x [dict create]
+  foreach macro [$block getInsts] {
+    if { [[$macro getMaster] getName] ne $::env(WINDOW_MACRO) } {
+      continue
+    }
+    foreach iterm [$macro getITerms] {
+      set net [$iterm getNet]
+      if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 12 } {
+        continue
+      }
+      set shared 0
+      foreach other [$net getITerms] {
+        if { [[[$other getInst] getMaster] isBlock] && [$other getInst] ne $macro } {
+          set shared 1
+        }
+      }
+      foreach other [$net getITerms] {
+        set inst [$other getInst]
+        if { [[$inst getMaster] isBlock] } {
+          continue
+        }
+        set name [$inst getName]
+        if { $shared || ([dict exists $owner $name] && [dict get $owner $name] ne $macro) } {
+          dict set owner $name shared
+        } else {
+          dict set owner $name $macro
+          set box [$iterm getBBox]
+          dict set pin_x $name [expr { ([$box xMin] + [$box xMax]) / 2 }]
+        }
+      }
+    }
+  }
+  set cells {}
+  dict for {name macro} $owner {
+    if { $macro ne "shared" } {
+      lappend cells [list [$block findInst $name] $macro [dict get $pin_x $name]]
+    }
+  }
+  return $cells
+}
+
+proc block_channels { } {
+  set block [ord::get_db_block]
+  set blockages {}
+  foreach blockage [$block getBlockages] {
+    if { [$blockage getMaxDensity] > 0 } {
+      set box [$blockage getBBox]
+      lappend blockages [odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $blockages
+}
+
+proc seat_own_cells { cells } {
+  set block [ord::get_db_block]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set counts [dict create]
+  foreach entry $cells {
+    lassign $entry inst macro x
+    set y [expr { [[$macro getBBox] yMin] - 3 * $row_height }]
+    $inst setLocation [expr { $x - [[$inst getMaster] getWidth] / 2 }] $y
+    $inst setPlacementStatus FIRM
+    dict incr counts [$macro getName]
+  }
+  dict for {macro count} $counts {
+    puts "own cells beside $macro: $count"
+  }
+}
+
+set channel_blockages {}
+set own {}
+if { $level eq "rau_part" } {
+  set own [own_cells]
+  set channel_blockages [block_channels]
+}
+
 set density $::env(PLACE_DENSITY)
 global_placement -skip_io -density $density
+seat_own_cells $own
 
 set lengths [stitch_scan_chains $build/chains.txt]
 if { $level eq "rau_part" && [llength $lengths] != $::env(PART_CHAINS) } {
@@ -29,6 +117,12 @@ if { $::env(TIMING_DRIVEN) } {
   lappend placement_args -timing_driven
 }
 global_placement -density $density {*}$placement_args
+foreach blockage $channel_blockages {
+  odb::dbBlockage_destroy $blockage
+}
+foreach entry $own {
+  [lindex $entry 0] setPlacementStatus PLACED
+}
 
 # Each partition's clock mux drives one long wire that the tree builder leaves unbuffered, so
 # the mux sits at the partition's clock pin and the tree carries the distance instead
@@ -71,7 +165,7 @@ detailed_placement
 
 # Setup repair on legal positions, then legalize what it changed; hold waits for the clock tree
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 100 -setup_margin 0.05
+repair_setup
 unset_case_analysis $test_controls
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 $test_controls

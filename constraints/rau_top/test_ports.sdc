@@ -56,3 +56,16 @@ set_false_path -hold -from [get_ports {rst_n hresetn}]
 # The TAP reset keeps its synchronizer in scan test and is bounded by one tck period.
 set_max_delay 10.0 -ignore_clock_latency -from [get_ports trst_n]
 set_false_path -hold -from [get_ports trst_n]
+
+# TAP and core
+# In scan test the TAP runs on tck and the core and the partitions on scan phases, but the BIST start
+# level still reaches the core only through its two-flop synchronizer, and the engines' done and fail
+# bits return to the TAP through the done flag's synchronizer, which qualifies the fail bits, as in
+# function. We bound both directions by one tck period and drop their hold checks, as the functional
+# constraints do between tck and clk.
+set_max_delay 10.0 -ignore_clock_latency -from [get_cells u_control.start_level*] \
+  -to [get_cells u_control.u_bist.u_start_sync.stage1*]
+set_false_path -hold -from [get_cells u_control.start_level*] -to [get_cells u_control.u_bist.u_start_sync.stage1*]
+set_max_delay 10.0 -ignore_clock_latency -through [get_pins {u_part*/bist_fail* u_part*/bist_done*}] \
+  -to [get_clocks tck]
+set_false_path -hold -through [get_pins {u_part*/bist_fail* u_part*/bist_done*}] -to [get_clocks tck]
