@@ -39,7 +39,9 @@ export TOP_WEST_MARGIN := 30
 export TOP_SOUTH_MARGIN := 40
 export TOP_NORTH_MARGIN := 20
 export TOP_CHANNEL := 40
-export TOP_SHARED_CHANNEL := 60
+# The egress macros' shared channel carries both buffers' read and write data and their BIST
+# capture: at 60 um its global route overflowed at the supply strap columns (runs/top_grid.rst)
+export TOP_SHARED_CHANNEL := 80
 export TOP_EAST_STRIP := 200
 
 # Scan
@@ -56,8 +58,9 @@ export WINDOW_STRAP_PITCH := 40.0
 export TOP_STRAP_WIDTH := 10.0
 export TOP_MESH_WIDTH := 10.0
 export TOP_MESH_SPACING := 5.0
-export TOP_JOIN_PITCH := 42.0
+export TOP_JOIN_PITCH := 84.0
 export TOP_JOIN_CLEARANCE := 20.0
+export TOP_JOIN_MIN_LENGTH := 500.0
 
 # Placement
 export PLACE_DENSITY := 0.65
@@ -88,13 +91,18 @@ export MACRO_CLOCK_REACH := 500
 export FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export GRT_ADJUSTMENTS := Metal2 0.4 Metal3 0.2 Metal4 0.0 Metal5 0.0 TopMetal1 0.0 TopMetal2 0.0
 # Over a partition's window macros, a Metal4 reduction wrapped the capacity of cells that the
-# macro obstructs already (a negative reduction, GRT-0053), so only Metal5 is reserved there
+# macro obstructs already (a negative reduction, GRT-0053), so only Metal5 is reserved there.
+# Over the top's SRAMs Metal5 is not reserved: with it the global route overflowed by 72 over the
+# egress macros at the TopMetal2 strap columns (runs/top_grid.rst)
 GRT_MACRO_ADJUSTMENTS_rau_part := Metal5 0.3
-GRT_MACRO_ADJUSTMENTS_rau_top := Metal4 0.9 Metal5 0.3
+GRT_MACRO_ADJUSTMENTS_rau_top := Metal4 0.9
 export GRT_MACRO_ADJUSTMENTS = $(GRT_MACRO_ADJUSTMENTS_$(LEVEL))
 # A window macro's Metal4 supply rails leave gaps that both routers took for tracks, and the
-# detailed router shorted wires to the rails there (runs/part_route_fence.rst): obstructed
-MACRO_OBSTRUCTIONS_rau_part := Metal4
+# detailed router shorted wires to the rails there: obstructed. With Metal4 alone obstructed the
+# detailed route still stalled over the macros (1,071 markers after 10 iterations), and with
+# TopMetal1 obstructed too no net runs north-south over a macro, while the global route stays
+# without overflow (runs/part_route_fence.rst)
+MACRO_OBSTRUCTIONS_rau_part := Metal4 TopMetal1
 MACRO_OBSTRUCTIONS_rau_top :=
 export MACRO_OBSTRUCTIONS = $(MACRO_OBSTRUCTIONS_$(LEVEL))
 # A route that does not converge ends after 30 iterations with its markers on record

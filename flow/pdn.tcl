@@ -161,10 +161,13 @@ if { $level eq "rau_top" } {
   # where a TopMetal1 bar crosses, in the channels about 1,070 um apart: the east strip's rails
   # dropped 3.9% (runs/top_grid.rst). East-west Metal5 straps to join them made pdngen stop on the
   # channels between the partitions (PDN-0179), so the stacks that pdngen built at the bars
-  # (Metal4 to Metal5, Metal5 to TopMetal1, TopMetal1 to TopMetal2) are repeated along each strap
-  # every TOP_JOIN_PITCH, clear of the bars.
+  # (Metal4 to Metal5, Metal5 to TopMetal1, TopMetal1 to TopMetal2) are repeated every
+  # TOP_JOIN_PITCH along each strap longer than TOP_JOIN_MIN_LENGTH, clear of the bars. Their pads
+  # block Metal5 and TopMetal1 tracks, so short straps, such as those beside the egress macros'
+  # shared channel, stay as they were: stacks there overflowed the global route.
   set pitch [dbu $::env(TOP_JOIN_PITCH)]
   set clearance [dbu $::env(TOP_JOIN_CLEARANCE)]
+  set min_length [dbu $::env(TOP_JOIN_MIN_LENGTH)]
   foreach net_name {VDD VSS} {
     set net [$block findNet $net_name]
     set stacks [dict create]
@@ -201,7 +204,7 @@ if { $level eq "rau_top" } {
       }
       foreach strap $straps {
         lassign $strap strap_x low high
-        if { $strap_x != $x } {
+        if { $strap_x != $x || $high - $low < $min_length } {
           continue
         }
         for { set y [expr { $low + $clearance }] } { $y <= $high - $clearance } { incr y $pitch } {
