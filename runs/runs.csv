@@ -63,3 +63,15 @@ part_signoff_1,2026-12-25,cab4377,rau_part,signoff,-0.296,,-0.011,,,466830,,sign
 top_signoff_1,2026-12-25,cab4377,rau_top,signoff,-0.302,,-4.172,,,545674,,stopped by the out-of-memory killer in DRC; slack, clocks, electrical, antenna (17 ECO nets), ir (3.90% VDD), macros (abstract LEF) failed or open; power, routing, crossings, equiv passed
 part_droute_m4obs,2026-12-25,cab4377+,rau_part,droute,,,,,4430,,,trial: Metal4 obstruction over the window macros; 15977 8931 10510 4922 4630 4573 4501 4430 after iterations 0 to 7 (part_droute_6: 16897 10671 11797 5665 5161 4883 4713 4456); stopped at the session's end
 part_signoff_2,2026-12-25,aed4442,rau_part,signoff,-0.296,,-0.011,,,466831,,signoff run --record: SIGNOFF OPEN, 23 passed, open routing antenna drc lvs slack electrical (all in signoff/pending); runs/signoff.csv written
+part_cts_6,2026-12-25,f8c2b36+,rau_part,cts,-0.761,-7.205,0.048,,,466361,25229,channels hold only the macros' own cells; a chain of 36 rebuffer cells on u_holes.fresh -> load_last added 3.8 ns
+part_cts_7,2026-12-25,8f331a2,rau_part,cts,0.053,0.000,0.048,,,466056,25187,setup repair removes its rebuffer chains (42 cells) and repairs again; 50.7%
+part_groute_14,2026-12-25,8f331a2,rau_part,groute,-0.473,-37.755,-0.126,0,,469057,25380,Metal4 obstructed over the window macros; in-column macro crossings 63 / 86 / 85 over macros 0 to 2 (93 / 179 / 142 before)
+part_droute_7,2026-12-25,8f331a2,rau_part,droute,,,,,1071,,,on part_groute_14; 15541 6913 7239 1736 1401 1345 1326 1298 1246 1201 1071 after iterations 0 to 10; stopped
+part_groute_15,2026-12-25,12c3431,rau_part,groute,-0.539,-38.926,-0.116,0,,473722,25695,Metal4 and TopMetal1 obstructed over the window macros; TopMetal1 demand 1404 (10076); 51.5%
+top_groute_3,2026-12-25,8f331a2,rau_top,groute,,,,54,,,,Metal4-to-TopMetal2 stacks every 42 um on every strap; overflow beside the egress macros at the strap columns; stopped
+top_groute_4,2026-12-25,8f331a2+,rau_top,groute,,,,72,,,,stacks on straps over 500 um only; overflow in the egress macros' shared channel (60 um)
+top_groute_5,2026-12-25,8f331a2+,rau_top,groute,,,,28,,,,no Metal5 reserve over the SRAMs; still in the shared channel
+top_cts_6,2026-12-25,12c3431,rau_top,cts,-0.258,-0.258,0.045,,,533818,31179,80 um shared channel; SRAM clocks then moved to the register tree (egress read path -0.087 ns after the move)
+top_groute_6,2026-12-25,12c3431,rau_top,groute,0.106,0.000,0.009,0,,539799,31479,die 1733.76 x 4804.38 um; 30.7%
+part_droute_8,2026-12-25,12c3431,rau_part,droute,,,,,0,,,on part_groute_15; converged in 13 iterations (16733 6592 6835 507 140 81 28 19 17 17 15 15 0 ) in 3262 s on 7 threads
+top_droute_3,2026-12-25,12c3431,rau_top,droute,,,,,0,,,on top_groute_6; converged in 9 iterations (22366 9364 9001 505 15 4 2 2 0 ) in 2522 s on 7 threads

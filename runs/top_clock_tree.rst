@@ -33,3 +33,28 @@ partitions and under the macro strip are now hard placement blockages at the top
 egress macros' shared channel is 60 um. With that, ``top_groute_1`` ended without overflow:
 +0.159 ns setup, +0.045 ns hold, 6.8% of the cell area in hold buffers, the core registers'
 latency about 2.1 ns and the partitions' clock pins at about 1.65 ns.
+
+SRAM clocks
+-----------
+
+After the tree, the worst path was the egress buffer's read: its clock came through the macro
+tree that the builder shares with the partitions and delays to their insertion delay. On the
+60 um channel floorplan that tree had 22 delay buffers, the macro's clock came 1.6 ns after the
+clock of the flop that captures its read data, and with the macro's 6.9 ns clock-to-output at
+the slow corner the path missed by 0.606 ns; on the 80 um floorplan (``top_cts_6``) by
+0.258 ns. ``flow/macro_clocks.tcl`` now
+runs after the test clocks: each SRAM's A_CLK and A_BIST_CLK move to the register tree's net,
+within 500 um (``MACRO_CLOCK_REACH``) and with room under the fanout limit of 8, whose arrival is
+nearest to the earliest arrival at the registers behind its read data. On the 80 um channel
+floorplan:
+
+.. code-block:: text
+
+   completion queue  A_CLK 5.311 -> 4.633 ns, read registers from 4.600 ns, 286 um away
+   egress buffer 0   A_CLK 5.418 -> 5.295 ns, read registers from 5.045 ns, 483 um away
+   egress buffer 1   A_CLK 5.411 -> 5.426 ns, read registers from 4.798 ns, 358 um away
+
+The egress read path went from -0.258 ns to -0.087 ns at the tree stage; the global route's
+repair met it (``top_groute_6``, +0.106 ns). The register tree itself still spreads from about
+4.6 to 6 ns near the egress buffers, and no net of it within 500 um arrives as early as the
+capture flops of buffer 1.

@@ -37,5 +37,30 @@ width: VDD three north and two south, VSS two north and three south.
 ``check_power_grid`` finds every shape of both nets connected, and every
 partition, SRAM and cell pin on its net.
 
-Not done: the strap width is not yet derived from the mid-die drop, and no IR
-analysis was run.
+Not done at that pass: the strap width is not derived from the mid-die drop.
+
+Joining the straps along their length
+-------------------------------------
+
+The first sign-off of the top (``top_signoff_1``) read 3.90% of static drop on VDD and 2.78%
+on VSS, all of it in the east strip: 47 mV at (1537, 3773) um, against at most 6.6 mV anywhere
+else. The drop rose between the channels and fell at each of them. The database showed why: in
+the strip the Metal4 straps lie right under the TopMetal2 straps, both north-south, and pdngen
+joins two layers only where their straps cross, so a Metal4 strap met TopMetal2 only at the six
+TopMetal1 bars in the channels, about 1,070 um apart (632 rail vias on the strap at x 1,603.7 um,
+and six Metal4-to-TopMetal2 stacks). The overlap that the note above counted on is not a
+connection.
+
+- East-west Metal5 straps to cross both made pdngen stop: it found each channel between the
+  partitions short of Metal5 and could not repair it (PDN-0179).
+- The grid script now repeats the stacks that pdngen built at the bars (Metal4 to Metal5, Metal5
+  to TopMetal1, TopMetal1 to TopMetal2) along each strap, clear of the bars by 20 um.
+  Every 42 um on every strap, their pads overflowed the global route by 54 beside the egress
+  macros (``top_groute_3``), so only straps longer than 500 um get them, every 84 um: 104 on VDD
+  and 162 on VSS, all in the east strip (``TOP_JOIN_PITCH``, ``TOP_JOIN_MIN_LENGTH``).
+
+The global route then still overflowed in the egress macros' shared channel at the two strap
+columns (72 edges, ``top_groute_4``; 28 without the 30% Metal5 reserve over the SRAMs,
+``top_groute_5``). The channel carries both buffers' read and write data and their BIST
+capture; at 80 um instead of 60 the top routes with no overflow (``top_groute_6``), on a die of
+1,733.76 x 4,804.38 um.
