@@ -161,7 +161,7 @@ $(B)/antenna.odb: $(B)/antenna.stamp
 	@grep "antenna:" $(@D)/logs/antenna.log
 
 # Timing ECO on the routed level, from parasitics extracted in a session of their own
-ECO_SETTINGS := ECO_REPAIR ANTENNA_ROUNDS SIGNAL_LAYERS DONT_USE_CELLS SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT DRT_END_ITERATION FILL_CELLS
+ECO_SETTINGS := ECO_REPAIR ECO_SETUP_ARGS ANTENNA_ROUNDS SIGNAL_LAYERS DONT_USE_CELLS SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT DRT_END_ITERATION FILL_CELLS
 $(B)/eco.stamp: $(B)/antenna.odb FORCE
 	@$(STAMP) $(B)/antenna.odb $(SDC) constraints/environment.sdc flow/extract.tcl flow/eco.tcl flow/repair.tcl flow/common.tcl \
 	  $(call settings,$(ECO_SETTINGS))

@@ -115,4 +115,7 @@ ANTENNA_ROUNDS_rau_top := 3
 export ANTENNA_ROUNDS = $(ANTENNA_ROUNDS_$(LEVEL))
 ECO_REPAIR_rau_part := 1
 ECO_REPAIR_rau_top := 1
+ECO_SETUP_ARGS_rau_part := -skip_buffering
+ECO_SETUP_ARGS_rau_top :=
+export ECO_SETUP_ARGS = $(ECO_SETUP_ARGS_$(LEVEL))
 export ECO_REPAIR = $(ECO_REPAIR_$(LEVEL))

@@ -37,19 +37,17 @@ remove_fillers
 set before [cell_states]
 global_route -start_incremental
 
-# Slew and capacitance first, on the extracted wires, with the test controls free so that their
-# trees are buffered too
-set test_controls [get_ports {scan_en test_mode}]
-unset_case_analysis $test_controls
-repair_design -slew_margin 10 -cap_margin 10
-set_case_analysis 0 $test_controls
+# No repair_design here: on the top's extracted wires it split fanout nets with sg13g2_buf_1
+# cells that then drove up to 392 fF, and setup fell from -0.259 to -3.790 ns (runs/eco.rst)
 
 # Hold with scan_en free, as in the earlier stages; buffers are not removed, so no net merges
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) \
   -skip_buffer_removal
 set_case_analysis 0 [get_ports scan_en]
-repair_setup -skip_buffer_removal
+# The partition's global routes no longer match its nets after the antenna rounds, and setup
+# repair stopped building a buffer tree from them (RSZ-0074), so there it sizes and swaps only
+repair_setup -skip_buffer_removal {*}$::env(ECO_SETUP_ARGS)
 detailed_placement
 
 # The wires of every net on a new, moved or resized cell are routed again

@@ -94,5 +94,5 @@ Detailed route
 
 On part_groute_15 the detailed route converged (part_droute_8, 7 threads, 3,262 s): after
 iterations 0 to 12 the router counted 16733, 6592, 6835, 507, 140, 81, 28, 19, 17, 17, 15, 15, 0 markers. The
-last ten markers stood until the router's first stubborn-tiles pass (iteration 12), which cleared
+last 15 markers stood until the router's first stubborn-tiles pass (iteration 12), which cleared
 them.

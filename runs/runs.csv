@@ -75,3 +75,4 @@ top_cts_6,2026-12-25,12c3431,rau_top,cts,-0.258,-0.258,0.045,,,533818,31179,80 u
 top_groute_6,2026-12-25,12c3431,rau_top,groute,0.106,0.000,0.009,0,,539799,31479,die 1733.76 x 4804.38 um; 30.7%
 part_droute_8,2026-12-25,12c3431,rau_part,droute,,,,,0,,,on part_groute_15; converged in 13 iterations (16733 6592 6835 507 140 81 28 19 17 17 15 15 0 ) in 3262 s on 7 threads
 top_droute_3,2026-12-25,12c3431,rau_top,droute,,,,,0,,,on top_groute_6; converged in 9 iterations (22366 9364 9001 505 15 4 2 2 0 ) in 2522 s on 7 threads
+top_eco_3,2026-12-25,46154e3+,rau_top,final,-3.790,-1322.280,0.181,,0,542304,31896,ECO with repair_design on the extracted wires: buf_1 fanout cells driving up to 392 fF; before the ECO -0.259 ns; repair_design taken out
