@@ -113,7 +113,9 @@ export ROUTE_THREADS := 8
 ANTENNA_ROUNDS_rau_part := 3
 ANTENNA_ROUNDS_rau_top := 3
 export ANTENNA_ROUNDS = $(ANTENNA_ROUNDS_$(LEVEL))
-ECO_REPAIR_rau_part := 1
+# The partition's ECO ran, but its route ended with 4 markers and its antenna rounds were still
+# routing after 40 minutes (runs/eco.rst), so the partition passes its antenna stage's database on
+ECO_REPAIR_rau_part := 0
 ECO_REPAIR_rau_top := 1
 ECO_SETUP_ARGS_rau_part := -skip_buffering
 ECO_SETUP_ARGS_rau_top :=

@@ -20,3 +20,9 @@ On the partition, whose ECO ran for the first time in this pass, setup repair st
 RSZ-0074 (no buffer tree could be built from the global routes of a net that the antenna rounds
 had changed). There the ECO's setup repair sizes and swaps cells only (``ECO_SETUP_ARGS``
 ``-skip_buffering``); the top's keeps buffering.
+
+The partition's ECO then ran (``part_eco_1``): 17 hold cells, 376 nets routed again, and its route
+ended with 4 markers that 20 further iterations did not clear; its antenna rounds were still
+routing after 40 minutes when they were stopped. The partition is therefore built with
+``ECO_REPAIR`` 0 again: its final database is the antenna stage's, with setup -0.443 ns and hold
+-0.059 ns extracted (sign-off figures in runs/runs.csv).

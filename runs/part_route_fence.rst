@@ -96,3 +96,17 @@ On part_groute_15 the detailed route converged (part_droute_8, 7 threads, 3,262 
 iterations 0 to 12 the router counted 16733, 6592, 6835, 507, 140, 81, 28, 19, 17, 17, 15, 15, 0 markers. The
 last 15 markers stood until the router's first stubborn-tiles pass (iteration 12), which cleared
 them.
+
+After the route
+---------------
+
+- Antenna stage (``part_antenna_1``): three rounds repaired 43 and then 6 nets; 3 nets stay over
+  the ratio, and the rounds' routes left 8 markers, all on one net (``net8156``), whose Metal4
+  wire at the south edge of macro 1 (x 868.2 um, y 317.5 to 323.1 um) touches the macro's VDD
+  rail and the Metal4 obstruction.
+- The abstract written from the routed partition does not equal the early one: its obstructions
+  cover the whole die (y 0 to 1,028.16 um) instead of 3.15 to 1,025.01 um, since the routing
+  obstructions that keep the wires within the grid's extent count as occupied metal themselves.
+  The top was built on the early abstract, so sign-off's macros check compares two different
+  LEFs. Either the obstructions are removed before the views are written, or the top is built
+  again on the routed views.

@@ -76,3 +76,7 @@ top_groute_6,2026-12-25,12c3431,rau_top,groute,0.106,0.000,0.009,0,,539799,31479
 part_droute_8,2026-12-25,12c3431,rau_part,droute,,,,,0,,,on part_groute_15; converged in 13 iterations (16733 6592 6835 507 140 81 28 19 17 17 15 15 0 ) in 3262 s on 7 threads
 top_droute_3,2026-12-25,12c3431,rau_top,droute,,,,,0,,,on top_groute_6; converged in 9 iterations (22366 9364 9001 505 15 4 2 2 0 ) in 2522 s on 7 threads
 top_eco_3,2026-12-25,46154e3+,rau_top,final,-3.790,-1322.280,0.181,,0,542304,31896,ECO with repair_design on the extracted wires: buf_1 fanout cells driving up to 392 fF; before the ECO -0.259 ns; repair_design taken out
+part_antenna_1,2026-12-25,12c3431,rau_part,antenna,,,,,8,,,three rounds: 43 then 6 nets repaired; 3 nets over the ratio left; 8 markers left all on net8156 (Metal4 at the south edge of macro 1 against its VDD rail and the obstruction)
+part_eco_1,2026-12-25,fadd414,rau_part,eco,,,,,4,,,extracted before the ECO -0.443 / -21.267 ns setup and -0.059 ns hold; 17 hold cells; route ended with 4 markers; its antenna rounds still routing after 40 min and stopped; ECO_REPAIR 0 for the partition
+part_final_3,2026-12-25,fadd414+,rau_part,final,-0.443,-21.267,0.063,,8,474375,25815,antenna stage's database (no ECO); 51.6%; the routed LEF's obstructions cover the whole die (0 to 1028.16 um) against the early abstract's 3.15 to 1025.01 um
+top_final_2,2026-12-25,fadd414,rau_top,final,-0.189,-0.432,0.181,,0,542188,31882,after the ECO (17 cells, 170 nets routed again, 0 markers, 0 antenna nets after its rounds); 30.8%; built on the partition's early abstract
