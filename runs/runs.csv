@@ -80,3 +80,4 @@ part_antenna_1,2026-12-25,12c3431,rau_part,antenna,,,,,8,,,three rounds: 43 then
 part_eco_1,2026-12-25,fadd414,rau_part,eco,,,,,4,,,extracted before the ECO -0.443 / -21.267 ns setup and -0.059 ns hold; 17 hold cells; route ended with 4 markers; its antenna rounds still routing after 40 min and stopped; ECO_REPAIR 0 for the partition
 part_final_3,2026-12-25,fadd414+,rau_part,final,-0.443,-21.267,0.063,,8,474375,25815,antenna stage's database (no ECO); 51.6%; the routed LEF's obstructions cover the whole die (0 to 1028.16 um) against the early abstract's 3.15 to 1025.01 um
 top_final_2,2026-12-25,fadd414,rau_top,final,-0.189,-0.432,0.181,,0,542188,31882,after the ECO (17 cells, 170 nets routed again, 0 markers, 0 antenna nets after its rounds); 30.8%; built on the partition's early abstract
+top_signoff_2,2026-12-25,4cb6c4f,rau_top,signoff,-0.189,,-0.382,,,542190,,signoff run --only (all but lock design bench coverage mutants drc lvs levels goals faults record rebuilt frozen): SIGNOFF FAIL; passed structure crossings equiv grid power (53.75 mW) ir (VDD 0.75% VSS 0.67% at the worst node) antenna sdc constrained exceptions gatesim rtl; routing (one VDD-VSS short on TopMetal1) slack clocks (port skew 1.083 ns) electrical macros open

@@ -10,26 +10,24 @@ staggered scan clocks. The partition is hardened once and placed four times.
 
 ![routed partition](runs/rau_part_final.png)
 
-*The routed partition (`make gds LEVEL=rau_part`, `part_final_2`): logic in the west band, the
-four window macros in a column with their pin edges on the 60 um channels, and the 60 um strip of
-rows east of the column. TopMetal1 straps cover the picture.*
+*The routed partition (`make gds LEVEL=rau_part`, `part_final_3`): logic in the west band and
+the east strip, the four window macros in a column with their pin edges on the 60 um channels,
+which hold only each macro's own capture flops. TopMetal1 straps cover the picture.*
 
 ![routed top](runs/rau_top_final.png)
 
-*The routed top (`make gds LEVEL=rau_top`, `top_final_1`): the four partitions in the west
+*The routed top (`make gds LEVEL=rau_top`, `top_final_2`): the four partitions in the west
 column, the egress buffer and completion queue in the north strip, the top's logic and the drain
 buses in the east strip.*
 
 ## Status
 
-The first full pass has run at both levels: scan, clock trees, routing, GDS and `signoff` in all
-four modes at the slow and fast corners (the top's DRC, LVS and levels did not complete, see
-below), with the own checks on the final netlists and layouts.
-Both levels have a routed GDS. The partition's is dirty: its detailed route does not converge and
-was capped at 10 iterations, so its DRC, LVS and antenna checks fail and stand in signoff/pending
-with the top's misses. RTL is frozen at commit `a054c35` (see below). Figures come from the commit
-named in each row; runs are rows of runs/runs.csv, and the sign-off runs are described in
-runs/first_signoff.rst.
+Third session of the first full pass (issue 3). Both levels have been taken to GDS again on the
+flow of this session: the partition's detailed route now converges, since each window macro's
+own cells stand in its channel and nothing runs north-south over a macro (runs/part_route_fence.rst);
+the top's supply straps are joined along the east strip (runs/top_grid.rst) and its SRAM clocks
+hang on the register tree (runs/top_clock_tree.rst). RTL is frozen at commit `a054c35`. Figures
+name their run, a row of runs/runs.csv, and the commit it ran on.
 
 | Target | Goal | Measured | Run (commit) |
 |---|---|---|---|
@@ -37,55 +35,63 @@ runs/first_signoff.rst.
 | Closing beat to record in the top's first register | at most 8 cycles | 5 | bench `workload`, runs/completion_latency.rst (`a054c35`) |
 | Partition size | about 16,000 cells | 15,941 logic cells (HOLES = 9) | runs/holes_sizing.rst |
 | Top's own logic | about 12,000 cells | 21,569 logic cells (over the plan) | `make synth LEVEL=rau_top` |
-| Partition outline | 1.4:1, 56% | 1,488.96 x 1,020.60 um core (die 1,498.56 x 1,028.16 um), 50.8% after routing | `part_final_2` (`f405ed0`) |
-| Top die | about 1,670 x 4,520 um | 1,733.76 x 4,785.48 um, 31.6% of the free core | `top_final_1` (`cab4377`) |
-| Partition detailed route | no violation | 4,143 markers, capped at 10 iterations, nearly all over the macros | `part_droute_6`, runs/part_route_strip.rst (`cab4377`) |
-| Top detailed route | no violation | 0 markers; 0 antenna nets in the flow, 17 after the timing ECO | `top_droute_2`, `top_final_1` |
-| Partition timing, extracted, slow / fast | met in every mode | setup -0.296 ns (66 endpoints), hold -0.011 ns (4 endpoints) | `part_signoff_1` (`cab4377`) |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF OPEN: 23 checks pass, every miss in signoff/pending; figures in runs/signoff.csv | `part_signoff_2` (`aed4442`) |
-| Top timing, extracted | met in every mode | func setup -0.302 ns (5 endpoints); shift and capture hold -4.17 ns (158 endpoints) | `top_signoff_1` (`cab4377`) |
-| Hold buffers | under 10% of cell area | partition 1.07%, top 4.45% | layout_measures on the final layouts |
-| Static IR drop, functional x 1.25 | 1% per level | partition 0.156%; top 3.90% VDD and 2.78% VSS before the factor | `part_signoff_1`, `top_signoff_1` |
-| Scan chains within 10% of the longest | 10% | 987 to 1,059 flops (7%); all 20 chains shift on the final netlists | scan_shift on `part_final_2` and `top_final_1` |
-| BIST of the 19 macros on the final netlists | all pass, planted bad read found | pass; the planted read reported as macro 9's fail bit | bist_gate on the final netlists |
+| Partition outline | 1.4:1, 56% | 1,488.96 x 1,020.60 um core (die 1,498.56 x 1,028.16 um), 51.6% after routing | `part_final_3` (`fadd414`) |
+| Top die | about 1,670 x 4,520 um | 1,733.76 x 4,804.38 um (80 um egress channel), 30.8% of the free core | `top_final_2` (`fadd414`) |
+| Partition detailed route | no violation | 0 markers in 13 iterations; 8 markers (one net) after the antenna rounds | `part_droute_8`, `part_antenna_1`, runs/part_route_fence.rst (`12c3431`) |
+| Top detailed route | no violation | 0 markers; 0 antenna nets after the ECO's rounds | `top_droute_3`, `top_final_2` (`fadd414`) |
+| Partition timing, extracted, slow / fast | met in every mode | setup -0.443 ns (183 endpoints), hold -0.056 ns (5 endpoints); no ECO | `part_signoff_3` (`4cb6c4f`) |
+| Top timing, extracted | met in every mode | func setup -0.189 ns (4 endpoints); shift and capture hold -0.382 ns (48 endpoints) | `top_signoff_2` (`4cb6c4f`) |
+| Top port registers on clk | within 0.5 ns of the mean | 1.083 ns at the slow corner (71 of 324) | `top_signoff_2` |
+| Hold buffers | under 10% of cell area | partition 1.37%, top 3.43% | final summaries of `part_final_3`, `top_final_2` |
+| Static IR drop, functional x 1.25 | 1% per level | partition passes; top 0.75% VDD and 0.67% VSS at the worst node before the factor (was 3.90%), passes | `part_signoff_3`, `top_signoff_2` |
+| Scan chains within 10% of the longest | 10% | 987 to 1,059 flops (7%) | chains of `part_final_3`, `top_final_2`; scan_shift last run on `part_final_2`, `top_final_1` |
 | Mutants caught (all / control) | 26 of 30 / 14 of 20 | top 26 / 16, partition 27 / 19 | `signoff run ... --only mutants` (`a054c35`) |
 | RTL line and branch coverage | 90% | 97.5% of lines, 96.4% of branches | `signoff run ... --only coverage` in CI (`a054c35`) |
-| Channels between partitions | at most 50 um | 41.58 um | layout_measures on `top_final_1` |
+| CI | passes | 9 passed, 0 failed, 15.4 min on a clean clone | `.ci/run` (`fadd414`) |
 
 Closed: specification and interface documents, reference model, RTL of both levels at full size
 and frozen, the self-checking bench with its mutants and coverage in CI, constraints for the four
-modes at both levels, the flow from synthesis to GDS and views with an ECO stage, a routed GDS of
-both levels, `signoff` at both levels in every mode (the top without DRC, LVS and levels), and the own checks (scan shift through all
-20 chains and BIST of all 19 macros with a planted bad read on the final netlists, flat timing,
-layout measures, TopMetal2 spacing, strict antennas), each seen failing on a bad input.
+modes at both levels, the flow from synthesis to GDS and views with antenna rounds and a timing
+ECO, a routed GDS of both levels with a converged detailed route, and the own checks of issue 3
+(scan shift through all 20 chains and BIST of all 19 macros with a planted bad read on the final
+netlists, flat timing, layout measures, TopMetal2 spacing, strict antennas), each seen failing on
+a bad input.
 
-Open:
+Open (every miss of `signoff` stands in signoff/pending with its figure):
 
-- The partition's detailed route does not converge. Nearly all of its markers lie over the
-  window macros: Metal4 wires against the macros' supply rails and Metal5 shorts between signals
-  (runs/part_route_strip.rst). Its antenna rounds and timing ECO are off until it converges.
-- signoff/pending lists every miss with its figure: the partition's routing, DRC, LVS, antenna,
-  slack and electrical; the top's slack, electrical, clocks, antenna (after the ECO), IR drop,
-  the partition LEF that the top was built with, and levels.
-- The top's full `signoff` run was stopped by the out-of-memory killer during its DRC. Its DRC,
-  LVS and levels, run again alone, were still in the DRC deck's well rules after an hour and
-  were stopped at the session's end, so the top has no DRC, LVS or levels result on this
-  layout and no row in runs/signoff.csv.
-- The top's static IR drop is 3.9% on VDD at the slow corner against 1% (runs/first_signoff.rst).
-- The strict antenna deck on the top's GDS was started and stopped, for memory, while the sign-off
-  runs went on beside it; it has no result on this layout.
-- The top's scan-clock balancing leaves phase 4's inputs 0.7 ns short of hold, since the forwarded
-  clock's chain is bounded by its functional output budget.
-- The top's clock tree builder inserts delay-buffer chains that `-delay_buffer_derate 0` does
-  not stop, and the top's clk latency is 5.0 to 7.3 ns at the slow corner.
+- The partition: one short (net8156, a window macro's `A_DIN[20]`, against macro 1's Metal4 VDD
+  rail at the macro's south edge) left by the antenna rounds' routes, which fails routing, DRC
+  and LVS; 3 nets over the antenna ratio; setup -0.443 ns and hold -0.056 ns extracted with no
+  ECO, since the partition's ECO route kept 4 markers and its antenna rounds outran the session
+  (runs/eco.rst); slew and capacitance misses into the macros' inputs; clock-pin slew of 234 ps
+  on 4 pins at the typical corner.
+- The top: one VDD-to-VSS short on TopMetal1 at (847.74, 4288.47) um, where the grid's bar in
+  the channel above partition 0 meets a strap stack; its cause is not yet found (the grid
+  script's joining stacks keep clear only of their own net's bars, but the short lies on a VDD
+  column); func setup -0.189 ns; shift and capture hold -0.382 ns on the AHB inputs timed on
+  phase 4; port registers on clk 1.083 ns from their mean; 10 capacitance misses on the egress
+  macros' read data.
+- The top was built on the partition's early abstract (from its clock-tree database). The
+  routed partition's abstract has different obstructions (the whole die, since the routing
+  obstructions that keep the partition's wires inside its grid count as occupied metal), so
+  sign-off's macros check fails until the views are written without them or the top is built
+  again on the routed views.
+- The top's DRC and LVS have not completed on any layout (each flat DRC rule group needs about
+  20 GB), so the top has no full run with `--record` and no row in runs/signoff.csv; its
+  `levels` check waits for the partition to pass. This session's top run (`top_signoff_2`) ran
+  every layout and timing check but drc, lvs and levels.
+- The own checks of `make signoff` (scan shift, BIST with the planted bad read, flat timing,
+  layout measures, TopMetal2 spacing, strict antennas) last ran on the layouts of the session
+  before (`part_final_2`, `top_final_1`); they were not run again on this session's layouts.
+  `make signoff` has not been run as one command with its record.
 - The top's own logic is 21,569 cells against the planned 12,000; the 36 per-port counters and
-  the record FIFOs are fixed by the architecture.
-- The top's utilization is about 32%, because the die follows the partition column.
-- `signoff` does not let the project's `[limits]` tighten the locked `ir_drop_pct` (it reports
-  the key as already set by an included file), so the functional bar stands as a `[[goal]]`:
-  `ir_drop_pct` times 1.25 at most 1%, and the shift variant (`-D power_scale=1.0`) holds the
-  shift drop to 1%.
-- No clock-path slew check is needed, since no SDC sets `set_max_transition -clock_path`.
+  the record FIFOs are fixed by the architecture. The top's utilization is about 31%, because
+  the die follows the partition column.
+- `signoff` does not let the project's `[limits]` tighten the locked `ir_drop_pct`, so the
+  functional bar stands as a `[[goal]]`: `ir_drop_pct` times 1.25 at most 1%, and the shift
+  variant (`-D power_scale=1.0`) holds the shift drop to 1%. The shift-power variants were not
+  run on this session's layouts.
+- No clock-path slew check of our own is needed, since no SDC sets `set_max_transition -clock_path`.
 - Surviving mutants that no test at the ports can reach: in the top's draw a partition's BIST
   done flag that the other partitions mask, a test-mode clock mux pin, a synchronizer reset
   hidden by running clocks and a BIST read enable on write cycles; in the partition's draw a
