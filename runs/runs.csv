@@ -81,3 +81,4 @@ part_eco_1,2026-12-25,fadd414,rau_part,eco,,,,,4,,,extracted before the ECO -0.4
 part_final_3,2026-12-25,fadd414+,rau_part,final,-0.443,-21.267,0.063,,8,474375,25815,antenna stage's database (no ECO); 51.6%; the routed LEF's obstructions cover the whole die (0 to 1028.16 um) against the early abstract's 3.15 to 1025.01 um
 top_final_2,2026-12-25,fadd414,rau_top,final,-0.189,-0.432,0.181,,0,542188,31882,after the ECO (17 cells, 170 nets routed again, 0 markers, 0 antenna nets after its rounds); 30.8%; built on the partition's early abstract
 top_signoff_2,2026-12-25,4cb6c4f,rau_top,signoff,-0.189,,-0.382,,,542190,,signoff run --only (all but lock design bench coverage mutants drc lvs levels goals faults record rebuilt frozen): SIGNOFF FAIL; passed structure crossings equiv grid power (53.75 mW) ir (VDD 0.75% VSS 0.67% at the worst node) antenna sdc constrained exceptions gatesim rtl; routing (one VDD-VSS short on TopMetal1) slack clocks (port skew 1.083 ns) electrical macros open
+part_signoff_3,2026-12-25,4cb6c4f,rau_part,signoff,-0.443,,-0.056,,0,474370,,signoff run --record: SIGNOFF FAIL with the pending list of its start; 22 passed incl. drc (the kit's deck finds nothing), ir (judged 0.096%), power 19.65 mW, mutants, bench, coverage; open routing and lvs (one short of net8156 with VDD), antenna (3 nets), slack, electrical; clocks failed (clock-pin slew 234 ps at typ on 4 pins, now in signoff/pending); runs/signoff.csv rewritten

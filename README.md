@@ -40,6 +40,7 @@ name their run, a row of runs/runs.csv, and the commit it ran on.
 | Partition detailed route | no violation | 0 markers in 13 iterations; 8 markers (one net) after the antenna rounds | `part_droute_8`, `part_antenna_1`, runs/part_route_fence.rst (`12c3431`) |
 | Top detailed route | no violation | 0 markers; 0 antenna nets after the ECO's rounds | `top_droute_3`, `top_final_2` (`fadd414`) |
 | Partition timing, extracted, slow / fast | met in every mode | setup -0.443 ns (183 endpoints), hold -0.056 ns (5 endpoints); no ECO | `part_signoff_3` (`4cb6c4f`) |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass, DRC among them; open routing, LVS (one short), antenna, slack, electrical; clocks (clock-pin slew) now in signoff/pending; figures in runs/signoff.csv | `part_signoff_3` (`4cb6c4f`) |
 | Top timing, extracted | met in every mode | func setup -0.189 ns (4 endpoints); shift and capture hold -0.382 ns (48 endpoints) | `top_signoff_2` (`4cb6c4f`) |
 | Top port registers on clk | within 0.5 ns of the mean | 1.083 ns at the slow corner (71 of 324) | `top_signoff_2` |
 | Hold buffers | under 10% of cell area | partition 1.37%, top 3.43% | final summaries of `part_final_3`, `top_final_2` |
@@ -60,8 +61,8 @@ a bad input.
 Open (every miss of `signoff` stands in signoff/pending with its figure):
 
 - The partition: one short (net8156, a window macro's `A_DIN[20]`, against macro 1's Metal4 VDD
-  rail at the macro's south edge) left by the antenna rounds' routes, which fails routing, DRC
-  and LVS; 3 nets over the antenna ratio; setup -0.443 ns and hold -0.056 ns extracted with no
+  rail at the macro's south edge) left by the antenna rounds' routes, which fails routing and
+  LVS (the kit's DRC deck finds nothing on this GDS); 3 nets over the antenna ratio; setup -0.443 ns and hold -0.056 ns extracted with no
   ECO, since the partition's ECO route kept 4 markers and its antenna rounds outran the session
   (runs/eco.rst); slew and capacitance misses into the macros' inputs; clock-pin slew of 234 ps
   on 4 pins at the typical corner.
