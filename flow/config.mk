@@ -61,6 +61,8 @@ export TOP_MESH_SPACING := 5.0
 export TOP_JOIN_PITCH := 84.0
 export TOP_JOIN_CLEARANCE := 20.0
 export TOP_JOIN_MIN_LENGTH := 500.0
+# Room kept between a copied stack and the other supply net (TopMetal1 and TopMetal2 space 1.64 and 2 um)
+export TOP_JOIN_SPACING := 3.0
 
 # Placement
 export PLACE_DENSITY := 0.65
@@ -86,6 +88,10 @@ export TEST_CLOCK_WIRE_LENGTH := 400
 export TEST_CLOCK_MAX_CELLS := 6
 # The top's SRAM clocks move to a register-tree leaf within this distance (flow/macro_clocks.tcl)
 export MACRO_CLOCK_REACH := 500
+# Port registers of the top are kept within PORT_CLOCK_BAND of their mean arrival at the tree stage,
+# by tree nets within PORT_CLOCK_REACH (flow/macro_clocks.tcl)
+export PORT_CLOCK_BAND := 0.25
+export PORT_CLOCK_REACH := 600
 
 # Routing
 export FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
@@ -113,11 +119,22 @@ export ROUTE_THREADS := 8
 ANTENNA_ROUNDS_rau_part := 3
 ANTENNA_ROUNDS_rau_top := 3
 export ANTENNA_ROUNDS = $(ANTENNA_ROUNDS_$(LEVEL))
-# The partition's ECO ran, but its route ended with 4 markers and its antenna rounds were still
-# routing after 40 minutes (runs/eco.rst), so the partition passes its antenna stage's database on
-ECO_REPAIR_rau_part := 0
+# Both levels repair timing and limits on their routed database (runs/eco.rst)
+ECO_REPAIR_rau_part := 1
 ECO_REPAIR_rau_top := 1
 ECO_SETUP_ARGS_rau_part := -skip_buffering
 ECO_SETUP_ARGS_rau_top :=
 export ECO_SETUP_ARGS = $(ECO_SETUP_ARGS_$(LEVEL))
+# The database that the ECO starts from: the top's has its scan-test hold repaired (flow/test_hold.tcl)
+ECO_FROM_rau_part := antenna
+ECO_FROM_rau_top := test_hold
+export ECO_FROM = $(ECO_FROM_$(LEVEL))
+# Clock pins slower than this at the slow corner get a stronger tree buffer in the ECO, so that they
+# stay under the 150 ps that sign-off allows at the typical corner (234 ps on part_signoff_3)
+export ECO_CLOCK_PIN_SLEW := 0.19
+# A macro output over its capacitance limit gets this buffer beside the pin in the ECO
+export ECO_MACRO_OUTPUT_BUFFER := sg13g2_buf_4
+# Metal5 is obstructed over this much of a macro beside a short that the antenna stage's route left
+# against the macro's obstructions, before the ECO routes the net again (flow/eco.tcl)
+export ECO_SHORT_REACH := 25
 export ECO_REPAIR = $(ECO_REPAIR_$(LEVEL))

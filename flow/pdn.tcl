@@ -165,11 +165,38 @@ if { $level eq "rau_top" } {
   # TOP_JOIN_PITCH along each strap longer than TOP_JOIN_MIN_LENGTH, clear of the bars. Their pads
   # block Metal5 and TopMetal1 tracks, so short straps, such as those beside the egress macros'
   # shared channel, stay as they were: stacks there overflowed the global route.
+  #
+  # The stack copied is the one at a bar: of the vias of each kind at a strap's x, the smallest.
+  # The partitions' macro grid joins their TopMetal1 pins to the TopMetal2 straps with via6 arrays
+  # up to 1,021 um long at the same x; copying one of those made the VDD-VSS short on TopMetal1 at
+  # (847.74, 4288.47) um of top_signoff_2. Each new stack also keeps TOP_JOIN_SPACING from every
+  # shape of the other supply net on Metal4 to TopMetal2.
   set pitch [dbu $::env(TOP_JOIN_PITCH)]
   set clearance [dbu $::env(TOP_JOIN_CLEARANCE)]
   set min_length [dbu $::env(TOP_JOIN_MIN_LENGTH)]
+  set spacing [dbu $::env(TOP_JOIN_SPACING)]
+  set upper_layers {Metal4 Metal5 TopMetal1 TopMetal2}
+  set upper_vias {via4 via5 via6}
+  # Shapes of each supply net on the upper layers, as boxes
+  set shapes [dict create VDD {} VSS {}]
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach wire [$swire getWires] {
+        if { [$wire isVia] } {
+          set via [$wire getBlockVia]
+          if { $via eq "NULL" || [lindex [split [$via getName] _] 0] ni $upper_vias } {
+            continue
+          }
+        } elseif { [[$wire getTechLayer] getName] ni $upper_layers } {
+          continue
+        }
+        dict lappend shapes $net_name [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
+      }
+    }
+  }
   foreach net_name {VDD VSS} {
     set net [$block findNet $net_name]
+    set other [expr { $net_name eq "VDD" ? "VSS" : "VDD" }]
     set stacks [dict create]
     set bars {}
     set straps {}
@@ -181,10 +208,11 @@ if { $level eq "rau_top" } {
             continue
           }
           set kind [lindex [split [$via getName] _] 0]
-          if { $kind in {via4 via5 via6} } {
+          if { $kind in $upper_vias } {
             lassign [$wire getViaXY] x y
-            if { ![dict exists $stacks $x $kind] } {
-              dict set stacks $x $kind [list $swire $via]
+            set area [expr { double([$wire getDX]) * [$wire getDY] }]
+            if { ![dict exists $stacks $x $kind] || $area < [lindex [dict get $stacks $x $kind] 2] } {
+              dict set stacks $x $kind [list $swire $via $area [$wire getDX] [$wire getDY]]
             }
           }
           continue
@@ -198,6 +226,7 @@ if { $level eq "rau_top" } {
       }
     }
     set added 0
+    set skipped 0
     dict for {x kinds} $stacks {
       if { [dict size $kinds] != 3 } {
         continue
@@ -217,15 +246,36 @@ if { $level eq "rau_top" } {
           if { !$clear } {
             continue
           }
-          foreach kind {via4 via5 via6} {
+          # The stack's extent, grown by the spacing, against the other net's shapes
+          set half_x 0
+          set half_y 0
+          foreach kind $upper_vias {
+            lassign [dict get $kinds $kind] swire via area dx dy
+            set half_x [expr { max($half_x, $dx / 2 + $spacing) }]
+            set half_y [expr { max($half_y, $dy / 2 + $spacing) }]
+          }
+          foreach box [dict get $shapes $other] {
+            lassign $box x0 y0 x1 y1
+            if { $x0 < $x + $half_x && $x1 > $x - $half_x && $y0 < $y + $half_y && $y1 > $y - $half_y } {
+              set clear 0
+              break
+            }
+          }
+          if { !$clear } {
+            incr skipped
+            continue
+          }
+          foreach kind $upper_vias {
             lassign [dict get $kinds $kind] swire via
             odb::dbSBox_create $swire $via $x $y STRIPE
           }
+          dict lappend shapes $net_name [list [expr { $x - $half_x }] [expr { $y - $half_y }] \
+            [expr { $x + $half_x }] [expr { $y + $half_y }]]
           incr added
         }
       }
     }
-    puts "$net_name: $added Metal4 to TopMetal2 stacks added along the straps"
+    puts "$net_name: $added Metal4 to TopMetal2 stacks added along the straps, $skipped kept off near $other"
     if { $added == 0 } {
       error "no Metal4 to TopMetal2 stack added on $net_name"
     }

@@ -82,3 +82,6 @@ part_final_3,2026-12-25,fadd414+,rau_part,final,-0.443,-21.267,0.063,,8,474375,2
 top_final_2,2026-12-25,fadd414,rau_top,final,-0.189,-0.432,0.181,,0,542188,31882,after the ECO (17 cells, 170 nets routed again, 0 markers, 0 antenna nets after its rounds); 30.8%; built on the partition's early abstract
 top_signoff_2,2026-12-25,4cb6c4f,rau_top,signoff,-0.189,,-0.382,,,542190,,signoff run --only (all but lock design bench coverage mutants drc lvs levels goals faults record rebuilt frozen): SIGNOFF FAIL; passed structure crossings equiv grid power (53.75 mW) ir (VDD 0.75% VSS 0.67% at the worst node) antenna sdc constrained exceptions gatesim rtl; routing (one VDD-VSS short on TopMetal1) slack clocks (port skew 1.083 ns) electrical macros open
 part_signoff_3,2026-12-25,4cb6c4f,rau_part,signoff,-0.443,,-0.056,,0,474370,,signoff run --record: SIGNOFF FAIL with the pending list of its start; 22 passed incl. drc (the kit's deck finds nothing), ir (judged 0.096%), power 19.65 mW, mutants, bench, coverage; open routing and lvs (one short of net8156 with VDD), antenna (3 nets), slack, electrical; clocks failed (clock-pin slew 234 ps at typ on 4 pins, now in signoff/pending); runs/signoff.csv rewritten
+top_pdn_5,2026-12-25,46a53b1+,rau_top,pdn,,,,,,,,grid stacks copy the smallest via of each kind at a strap and keep 3 um from the other net: 124 on VDD and 171 on VSS; no VDD shape overlaps a VSS shape on Metal4 to TopMetal2
+top_groute_7,2026-12-25,46a53b1+,rau_top,groute,-1.510,-7.243,-0.284,0,,542315,31668,first port-clock balancing took nets of the AHB clock's tree too and moved an egress register to hclk (eg_tready to record_out_ptr then a bus crossing); stopped at detailed route
+top_groute_8,2026-12-25,46a53b1+,rau_top,groute,0.025,0.000,-0.393,0,,541285,31616,port clocks balanced on the register tree alone (66 leaves moved; 0.220 ns from the mean at the placement estimate); hold -0.393 ns at the fast corner on a scan path between two egress registers; 30.8%

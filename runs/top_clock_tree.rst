@@ -58,3 +58,25 @@ The egress read path went from -0.258 ns to -0.087 ns at the tree stage; the glo
 repair met it (``top_groute_6``, +0.106 ns). The register tree itself still spreads from about
 4.6 to 6 ns near the egress buffers, and no net of it within 500 um arrives as early as the
 capture flops of buffer 1.
+
+Port registers
+--------------
+
+Sign-off's port skew (``top_signoff_2``) found the func and bist port registers on ``clk`` up to
+1.083 ns from their mean at the slow corner (71 of 324, limit 0.5 ns). At the placement estimate
+of the tree stage the 317 port registers that ``flow/macro_clocks.tcl`` finds (the first register
+behind each data input and the last ahead of each output, scan and test ports aside) spread from
+4.56 to 5.80 ns, mean 4.96 ns. The late ones lie in the north margin beside the egress buffers:
+the builder fed their leaves from level-7 buffers that legalization had put in the east strip,
+up to 1.5 mm to the south (``clkbuf_7_87_0_core_clk_regs`` at (1534, 3026) um for the leaf at
+(772, 4545) um), through chains of six wire buffers.
+
+The script now moves, after the SRAM clocks, each leaf whose port registers lie further than
+``PORT_CLOCK_BAND`` (0.25 ns) from the mean: the leaf, or a buffer of the chain that drives it
+alone, goes over to the register tree's net within ``PORT_CLOCK_REACH`` (600 um), with room under
+the fanout limit of 8, that brings the leaf nearest the mean. Only nets of the register tree
+below ``core_clk_regs`` are candidates, and the script stops if the tree's sink count changes: a
+first version also took the AHB clock's tree nets, moved an egress register to ``hclk``, and the
+global route then read -1.51 ns on a bus crossing (``top_groute_7``, stopped at detailed route). On
+the tree of ``top_cts_8`` four passes moved 66 leaves and left the port registers within
+0.220 ns of their mean (5.134 ns) at the placement estimate.

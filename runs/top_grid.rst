@@ -64,3 +64,23 @@ columns (72 edges, ``top_groute_4``; 28 without the 30% Metal5 reserve over the 
 ``top_groute_5``). The channel carries both buffers' read and write data and their BIST
 capture; at 80 um instead of 60 the top routes with no overflow (``top_groute_6``), on a die of
 1,733.76 x 4,804.38 um.
+
+The short on TopMetal1
+----------------------
+
+``top_signoff_2`` found one VDD-to-VSS short on TopMetal1 at (847.74, 4288.47) um. The grid
+database of that pass showed its cause: at x 847.74 um the grid has two kinds of via6 on VDD, the
+small ones of the stacks at the bars and the arrays, 4 um wide and up to 1,021 um long, that the
+partitions' macro grid draws where a partition's TopMetal1 supply pin runs under a TopMetal2
+strap. The script copied the first via of each kind that it met at a strap's x, which there was
+such an array, so each "stack" along the Metal4 strap in the north margin carried a 1,021 um
+TopMetal1 pad across the VSS bar at y 4,283.47 to 4,293.47 um. The bar check only looked at the
+strap's own net.
+
+The script now copies, for each kind, the smallest via at the strap's x (the one at a bar), and
+keeps each new stack ``TOP_JOIN_SPACING`` (3 um) clear of every shape of the other net on Metal4
+to TopMetal2, counting the stacks already added. On this session's grid (``top_pdn_5``) it adds
+124 stacks on VDD and 171 on VSS; none came near the other net, and a scan of the grid's shapes
+on Metal4, Metal5, TopMetal1 and TopMetal2, via pads included, found no VDD shape that overlaps
+a VSS shape. That scan was not run on the grid before the change; there a query of the shapes
+within 6 um of the marker listed the VSS bar and four VDD via6 arrays of 1,021 um.
