@@ -161,8 +161,10 @@ $(B)/antenna.odb: $(B)/antenna.stamp
 	@grep "antenna:" $(@D)/logs/antenna.log
 
 # Timing ECO on the routed level, from parasitics extracted in a session of their own
-# The top repairs the hold of its scan-test modes first, in a session of its own (flow/test_hold.tcl)
-ECO_SETTINGS := ECO_REPAIR ECO_SETUP_ARGS ECO_FROM ECO_CLOCK_PIN_SLEW ECO_MACRO_OUTPUT_BUFFER ECO_SHORT_REACH ANTENNA_ROUNDS SIGNAL_LAYERS \
+# The top repairs the hold of its scan-test modes first, in a session of its own (flow/test_hold.tcl);
+# then two rounds of repair and routing, each on the parasitics extracted from the database before it
+ECO_SETTINGS := ECO_REPAIR ECO_SETUP_ARGS ECO_FROM ECO_CLOCK_PIN_SLEW ECO_CLOCK_PIN_REACH ECO_LOAD_BUFFER \
+  ECO_SHORT_REACH ANTENNA_ROUNDS SIGNAL_LAYERS \
   DONT_USE_CELLS SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT DRT_END_ITERATION FILL_CELLS
 TEST_SDC_rau_top := constraints/rau_top/shift.sdc
 ECO_NEEDS_rau_top := flow/test_hold.tcl constraints/rau_top/shift.sdc constraints/rau_top/scan_clocks.sdc \
@@ -173,8 +175,16 @@ $(B)/eco.stamp: $(B)/antenna.odb FORCE
 $(B)/eco.odb: $(B)/eco.stamp
 	$(call run_stage,extract,EXTRACT_FROM=antenna $(OPENROAD) flow/extract.tcl)
 	@rm -f $(@D)/eco_test_cells.txt
-	$(if $(TEST_SDC_$(LEVEL)),$(call run_stage,test_hold,TEST_SDC_FILE=$(TEST_SDC_$(LEVEL)) CORNERS="slow fast" $(OPENROAD) flow/test_hold.tcl))
-	$(call run_stage,eco,SDC_FILE=$(SDC) CORNERS="slow fast" THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/eco.tcl)
+	$(if $(TEST_SDC_$(LEVEL)),$(call run_stage,test_hold_slow,TEST_SDC_FILE=$(TEST_SDC_$(LEVEL)) CORNERS=slow \
+	  TEST_HOLD_FROM=antenna $(OPENROAD) flow/test_hold.tcl))
+	$(if $(TEST_SDC_$(LEVEL)),$(call run_stage,test_hold_fast,TEST_SDC_FILE=$(TEST_SDC_$(LEVEL)) CORNERS=fast \
+	  TEST_HOLD_FROM=test_hold $(OPENROAD) flow/test_hold.tcl))
+	$(call run_stage,eco_first,SDC_FILE=$(SDC) CORNERS="slow fast" THREADS=$(ROUTE_THREADS) ECO_SPEF=antenna \
+	  ECO_TO=eco_first $(OPENROAD) flow/eco.tcl)
+	@grep "eco:" $(@D)/logs/eco_first.log
+	$(call run_stage,extract_second,EXTRACT_FROM=eco_first $(OPENROAD) flow/extract.tcl)
+	$(call run_stage,eco,SDC_FILE=$(SDC) CORNERS="slow fast" THREADS=$(ROUTE_THREADS) ECO_FROM=eco_first \
+	  ECO_SPEF=eco_first ECO_TO=eco $(OPENROAD) flow/eco.tcl)
 	@grep "eco:" $(@D)/logs/eco.log
 
 # Metal fill, netlist, DEF, parasitics and timing on them

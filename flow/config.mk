@@ -132,8 +132,11 @@ export ECO_FROM = $(ECO_FROM_$(LEVEL))
 # Clock pins slower than this at the slow corner get a stronger tree buffer in the ECO, so that they
 # stay under the 150 ps that sign-off allows at the typical corner (234 ps on part_signoff_3)
 export ECO_CLOCK_PIN_SLEW := 0.19
-# A macro output over its capacitance limit gets this buffer beside the pin in the ECO
-export ECO_MACRO_OUTPUT_BUFFER := sg13g2_buf_4
+# A macro input over its slew limit, or an output over its capacitance limit with no stronger
+# cell, gets this buffer beside the pin in the ECO
+export ECO_LOAD_BUFFER := sg13g2_buf_4
+# A slow register clock pin whose tree buffer is the strongest already moves to a leaf this near
+export ECO_CLOCK_PIN_REACH := 200
 # Metal5 is obstructed over this much of a macro beside a short that the antenna stage's route left
 # against the macro's obstructions, before the ECO routes the net again (flow/eco.tcl)
 export ECO_SHORT_REACH := 25

@@ -1,4 +1,8 @@
 # Timing ECO on the routed level, from its extracted parasitics at the slow and fast corners
+#
+# A round reads ECO_FROM.odb with the parasitics ECO_SPEF_CORNER.spef, and writes ECO_TO.odb and
+# its reports under the name ECO_TO. The second round starts from the first's database, whose rerouted
+# nets and antenna diodes had cost the partition 0.215 ns of setup (runs/eco.rst).
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/repair.tcl
 read_db $build/$::env(ECO_FROM).odb
@@ -8,16 +12,18 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS)
 set ::clock_tree_built 1
 read_sdc_strict $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
+set from $::env(ECO_FROM)
+set eco_name $::env(ECO_TO)
 foreach corner $corners {
-  read_spef -corner $corner $build/antenna_$corner.spef
+  read_spef -corner $corner $build/$::env(ECO_SPEF)_$corner.spef
 }
 set_dont_use $::env(DONT_USE_CELLS)
 keep_clock_cells
 unset_dont_use [get_lib_cells */sg13g2_dlygate4sd*]
-write_stage_report eco_before
+write_stage_report ${eco_name}_before
 if { !$::env(ECO_REPAIR) } {
   puts "eco: no repair at this level (ECO_REPAIR 0); the routed database passes unchanged"
-  write_db $build/eco.odb
+  write_db $build/$eco_name.odb
   exit
 }
 
@@ -35,6 +41,30 @@ proc cell_states { } {
 
 proc center_of { box } {
   return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+
+# The timing pin of a name that a report prints: the instance's brackets are escaped, the bus
+# bit's are not
+proc sta_pin { name } {
+  set slash [string last / $name]
+  set inst [string range $name 0 [expr { $slash - 1 }]]
+  return [get_pins -quiet "[string map {[ \\[ ] \\]} $inst]/[string range $name [expr { $slash + 1 }] end]"]
+}
+
+# The pins over a limit in report_check_types, once each
+proc violating_pins { args } {
+  tee -quiet -variable report [list report_check_types {*}$args -violators]
+  set pins [dict create]
+  foreach line [split $report "\n"] {
+    if { [regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name] } {
+      set pin [sta_pin $name]
+      if { $pin eq "" } {
+        error "no pin $name of the report"
+      }
+      dict set pins $name $pin
+    }
+  }
+  return [dict values $pins]
 }
 
 # The next stronger cell of the same function, or nothing
@@ -85,17 +115,10 @@ proc size_drivers { } {
   set resized {}
   for { set round 1 } { $round <= 3 } { incr round } {
     set drivers [dict create]
-    tee -quiet -variable report {report_check_types -max_slew -max_capacitance -violators}
-    foreach line [split $report "\n"] {
-      if { [regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name] } {
-        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
-        if { $pin eq "" } {
-          continue
-        }
-        set cell [pin_driver $pin]
-        if { $cell ne "" } {
-          dict set drivers [get_full_name $cell] $cell
-        }
+    foreach pin [violating_pins -max_slew -max_capacitance] {
+      set cell [pin_driver $pin]
+      if { $cell ne "" } {
+        dict set drivers [get_full_name $cell] $cell
       }
     }
     foreach pin [all_registers -clock_pins] {
@@ -149,7 +172,15 @@ proc last_report { kind } {
 set left {}
 set tech [ord::get_db_tech]
 set reach [dbu $::env(ECO_SHORT_REACH)]
-set file [last_report antenna_drc]
+# The first round reads the antenna stage's last reports, a later one the round's before it
+if { $from in {antenna test_hold} } {
+  set drc_file [last_report antenna_drc]
+  set antenna_file [last_report antenna]
+} else {
+  set drc_file $build/reports/${from}_left_drc.rpt
+  set antenna_file $build/reports/${from}_left_antenna.rpt
+}
+set file $drc_file
 if { $file ne "" } {
   set text [read [open $file]]
   set number {([0-9.]+)}
@@ -182,7 +213,7 @@ if { $file ne "" } {
     }
   }
 }
-set file [last_report antenna]
+set file $antenna_file
 if { $file ne "" } {
   foreach {match name} [regexp -all -inline {(?n)^Net: (\S+)} [read [open $file]]] {
     set net [$block findNet $name]
@@ -193,10 +224,125 @@ if { $file ne "" } {
 }
 puts "eco: [dict size $left] nets of the antenna stage's markers and antenna misses routed again"
 
+# A macro input over its slew limit gets a buffer beside the pin that drives it alone: the
+# partition's write data reach window macro 1 from drivers south of macro 0 around that macro,
+# with up to 484 fF of wire (0.807 ns at A_DIN[32] after the first ECO, limit 0.595 ns)
+proc buffer_macro_inputs { } {
+  set block [ord::get_db_block]
+  set count 0
+  foreach pin [violating_pins -max_slew] {
+    if { [get_property $pin direction] ne "input"
+         || [string match sg13g2_* [get_property [get_cells -of_objects $pin] ref_name]] } {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set macro [[$iterm getInst] getBBox]
+    lassign [center_of [$iterm getBBox]] x y
+    # Beside the pin, outside the macro, on the side of the edge that the pin lies on
+    if { $y - [$macro yMin] < [$macro yMax] - $y } {
+      set y [expr { [$macro yMin] - [dbu 4.0] }]
+    } else {
+      set y [expr { [$macro yMax] + [dbu 4.0] }]
+    }
+    insert_buffer -buffer_cell $::env(ECO_LOAD_BUFFER) -load_pins $pin -location [list [um $x] [um $y]] \
+      -buffer_name eco_macro_input
+    incr count
+  }
+  puts "eco: $count macro inputs over their slew limit buffered"
+}
+
+# A register clock pin slower than ECO_CLOCK_PIN_SLEW whose tree buffer is the strongest already
+# moves to a leaf net within ECO_CLOCK_PIN_REACH that has room under the fanout limit, a fast
+# driver and an arrival within 0.25 ns of the pin's: the partition's level-6 buffer in the west
+# channel fed u_realign.write_data[33] 750 um away, 202 ps at the typical corner after the first ECO
+proc move_slow_clock_pins { } {
+  set block [ord::get_db_block]
+  set moved 0
+  set nets {}
+  foreach pin [all_registers -clock_pins] {
+    if { [get_property $pin slew_max] <= $::env(ECO_CLOCK_PIN_SLEW)
+         || ![string match sg13g2_* [get_property [get_cells -of_objects $pin] ref_name]] } {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set old [$iterm getNet]
+    set arrival [get_property $pin arrival_max_rise]
+    lassign [center_of [$iterm getBBox]] px py
+    set best ""
+    foreach inst [$block getInsts] {
+      if { ![string match clkbuf_leaf_* [$inst getName]] } {
+        continue
+      }
+      set out ""
+      foreach candidate [$inst getITerms] {
+        if { [$candidate isOutputSignal] } {
+          set out $candidate
+        }
+      }
+      if { $out eq "" || [$out getNet] eq "NULL" || [$out getNet] eq $old } {
+        continue
+      }
+      set loads 0
+      foreach load [[$out getNet] getITerms] {
+        if { [$load isInputSignal] } {
+          incr loads
+        }
+      }
+      lassign [center_of [$inst getBBox]] x y
+      set distance [expr { abs($x - $px) + abs($y - $py) }]
+      if { $loads >= 8 || $distance > [dbu $::env(ECO_CLOCK_PIN_REACH)] } {
+        continue
+      }
+      set driver_pin [get_pins [$inst getName]/[[$out getMTerm] getName]]
+      set offset [expr { abs([get_property $driver_pin arrival_max_rise] - $arrival) }]
+      if { $offset > 0.25 || [get_property $driver_pin slew_max] > $::env(ECO_CLOCK_PIN_SLEW) / 2 } {
+        continue
+      }
+      if { $best eq "" || $distance < $best_distance } {
+        set best [$out getNet]
+        set best_distance $distance
+      }
+    }
+    if { $best eq "" } {
+      puts "eco: no leaf net near [get_full_name $pin] to take it"
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $best
+    lappend nets $old $best
+    incr moved
+    puts [format "eco: %s from %s to %s, %.0f um away" [get_full_name $pin] [$old getName] [$best getName] [um $best_distance]]
+  }
+  puts "eco: $moved slow clock pins moved"
+  return $nets
+}
+
+# An output over its capacitance limit whose cell has no stronger twin (a macro's, or a delay
+# cell's) gets a buffer beside the pin that takes over the net: the egress macros' read data at
+# the top (83.6 fF against 64 on top_signoff_2), a partition hold cell (313 fF against 300)
+proc buffer_heavy_loads { } {
+  set count 0
+  foreach pin [violating_pins -max_capacitance] {
+    if { [get_property $pin direction] ne "output" } {
+      continue
+    }
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if { [string match sg13g2_* $master] && [stronger_cell $master] ne "" } {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [center_of [$iterm getBBox]] x y
+    insert_buffer -buffer_cell $::env(ECO_LOAD_BUFFER) -net [get_full_name [get_nets -of_objects $pin]] \
+      -location [list [um $x] [um $y]] -buffer_name eco_load
+    incr count
+  }
+  puts "eco: $count outputs over their capacitance limit with no stronger cell buffered"
+}
+
 remove_fillers
 set before [cell_states]
 # Cells that the level's test-mode hold session added before this one count as new
-if { [file exists $build/eco_test_cells.txt] } {
+if { $from eq "test_hold" } {
   set added [read [open $build/eco_test_cells.txt]]
   foreach name $added {
     dict unset before $name
@@ -205,28 +351,11 @@ if { [file exists $build/eco_test_cells.txt] } {
 }
 global_route -start_incremental
 
-# A macro output over its capacitance limit gets a buffer beside the pin, which then drives the net
-set macro_buffers 0
-tee -quiet -variable report {report_check_types -max_capacitance -violators}
-foreach line [split $report "\n"] {
-  if { ![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name] } {
-    continue
-  }
-  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
-  if { $pin eq "" || [get_property $pin direction] ne "output"
-       || [string match sg13g2_* [get_property [get_cells -of_objects $pin] ref_name]] } {
-    continue
-  }
-  set iterm [sta::sta_to_db_pin $pin]
-  lassign [center_of [$iterm getBBox]] x y
-  insert_buffer -buffer_cell $::env(ECO_MACRO_OUTPUT_BUFFER) -net [get_full_name [get_nets -of_objects $pin]] \
-    -location [list [um $x] [um $y]] -buffer_name eco_macro_output
-  incr macro_buffers
-}
-puts "eco: $macro_buffers macro outputs over their capacitance limit buffered"
-
+buffer_macro_inputs
 set resized [size_drivers]
-set report [open $build/reports/eco_resized.txt w]
+buffer_heavy_loads
+set clock_nets [move_slow_clock_pins]
+set report [open $build/reports/${eco_name}_resized.txt w]
 puts $report [join $resized "\n"]
 close $report
 
@@ -272,6 +401,10 @@ dict for {name state} $after {
 dict for {name net} $left {
   dict set touched $name $net
 }
+# and the clock nets that a slow clock pin left or joined
+foreach net $clock_nets {
+  dict set touched [$net getName] $net
+}
 dict for {name net} $touched {
   if { [$net getWire] ne "NULL" } {
     odb::dbWire_destroy [$net getWire]
@@ -281,26 +414,31 @@ puts "eco: [expr { [dict size $after] - [dict size $before] }] cells added, [dic
 global_route -end_incremental
 global_connect
 
-detailed_route -output_drc $build/reports/eco_drc.rpt -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1
-set report [open $build/reports/eco_drc.rpt]
+set drc_report $build/reports/${eco_name}_drc.rpt
+detailed_route -output_drc $drc_report -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1
+set report [open $drc_report]
 set markers [regexp -all -line {^violation type} [read $report]]
 close $report
 puts "eco: $markers violations"
 
 # The rerouted nets can break the antenna rule again, so the antenna stage's rounds repeat here
 set round 0
-while { [check_antennas -report_file $build/reports/eco_antenna_$round.rpt] && $round < $::env(ANTENNA_ROUNDS) } {
+while { [check_antennas -report_file $build/reports/${eco_name}_antenna_$round.rpt] && $round < $::env(ANTENNA_ROUNDS) } {
   incr round
   repair_antennas -ratio_margin 10
   detailed_placement
   global_connect
-  detailed_route -output_drc $build/reports/eco_antenna_drc_$round.rpt -droute_end_iter $::env(DRT_END_ITERATION) \
+  set drc_report $build/reports/${eco_name}_antenna_drc_$round.rpt
+  detailed_route -output_drc $drc_report -droute_end_iter $::env(DRT_END_ITERATION) \
     -verbose 1
 }
-set report [open $build/reports/eco_antenna_$round.rpt]
+set antenna_report $build/reports/${eco_name}_antenna_$round.rpt
+set report [open $antenna_report]
 set nets [regexp -all -line {^Net:} [read $report]]
 close $report
 puts "eco: $nets nets over the antenna ratio after $round rounds"
+file copy -force $drc_report $build/reports/${eco_name}_left_drc.rpt
+file copy -force $antenna_report $build/reports/${eco_name}_left_antenna.rpt
 filler_placement $::env(FILL_CELLS)
 global_connect
-write_db $build/eco.odb
+write_db $build/$eco_name.odb

@@ -3,39 +3,38 @@
 # The flow repairs hold with the functional constraints, in which the AHB inputs are timed against
 # the bus clock. In shift and capture they are timed against the forwarded scan phase 4 with a
 # minimum input delay of zero, and sign-off found hold misses of up to -0.382 ns at the slow
-# corner there (48 endpoints, top_signoff_2). This session reads the shift constraints with
-# scan_en free, so that one repair serves shift and capture, at the slow and fast corners, and
-# lists the cells it adds, which the functional ECO then legalizes and routes as its own.
+# corner there (48 endpoints, top_signoff_2), the same in shift and capture, whose constraints
+# differ only in scan_en. This session reads the shift constraints as they are (scan_en free made
+# every flop's scan enable a hold path from the port), repairs hold, and lists the cells it adds,
+# which the functional ECO then legalizes and routes as its own.
+#
+# The scan phases are generated clocks, and with two corners loaded their latencies mix: such a
+# session read -3.414 ns of hold at request_wdata[9], where sign-off, one corner a run, read
+# -0.382 ns. So the session runs once a corner, slow first, each from the database before it.
 source $::env(FLOW_DIR)/common.tcl
-read_db $build/antenna.odb
+if { [llength $corners] != 1 } {
+  error "test hold: one corner a session, not $corners"
+}
+read_db $build/$::env(TEST_HOLD_FROM).odb
 set block [ord::get_db_block]
 set_corner_rc
 set_routing_layers -signal $::env(SIGNAL_LAYERS)
 set ::clock_tree_built 1
 read_sdc_strict $::env(TEST_SDC_FILE)
 set_propagated_clock [all_clocks]
-foreach corner $corners {
-  read_spef -corner $corner $build/antenna_$corner.spef
-}
+read_spef $build/antenna_$corners.spef
 set_dont_use $::env(DONT_USE_CELLS)
 keep_clock_cells
 unset_dont_use [get_lib_cells */sg13g2_dlygate4sd*]
-unset_case_analysis [get_ports scan_en]
 
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
 }
-foreach corner $corners {
-  report_checks -path_delay min -group_path_count 10 -corner $corner -digits 3 \
-    > $build/reports/test_hold_before_$corner.rpt
-}
+report_checks -path_delay min -group_path_count 10 -digits 3 > $build/reports/test_hold_before_$corners.rpt
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) \
   -skip_buffer_removal
-foreach corner $corners {
-  report_checks -path_delay min -group_path_count 10 -corner $corner -digits 3 \
-    > $build/reports/test_hold_after_$corner.rpt
-}
+report_checks -path_delay min -group_path_count 10 -digits 3 > $build/reports/test_hold_after_$corners.rpt
 
 set added {}
 foreach inst [$block getInsts] {
@@ -43,8 +42,8 @@ foreach inst [$block getInsts] {
     lappend added [$inst getName]
   }
 }
-set list [open $build/eco_test_cells.txt w]
+set list [open $build/eco_test_cells.txt a]
 puts $list [join $added "\n"]
 close $list
-puts "test hold: [llength $added] cells added"
+puts "test hold: [llength $added] cells added at the $corners corner"
 write_db $build/test_hold.odb

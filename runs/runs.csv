@@ -85,3 +85,6 @@ part_signoff_3,2026-12-25,4cb6c4f,rau_part,signoff,-0.443,,-0.056,,0,474370,,sig
 top_pdn_5,2026-12-25,46a53b1+,rau_top,pdn,,,,,,,,grid stacks copy the smallest via of each kind at a strap and keep 3 um from the other net: 124 on VDD and 171 on VSS; no VDD shape overlaps a VSS shape on Metal4 to TopMetal2
 top_groute_7,2026-12-25,46a53b1+,rau_top,groute,-1.510,-7.243,-0.284,0,,542315,31668,first port-clock balancing took nets of the AHB clock's tree too and moved an egress register to hclk (eg_tready to record_out_ptr then a bus crossing); stopped at detailed route
 top_groute_8,2026-12-25,46a53b1+,rau_top,groute,0.025,0.000,-0.393,0,,541285,31616,port clocks balanced on the register tree alone (66 leaves moved; 0.220 ns from the mean at the placement estimate); hold -0.393 ns at the fast corner on a scan path between two egress registers; 30.8%
+top_droute_4,2026-12-25,cc48539,rau_top,droute,,,,,0,,,on top_groute_8; converged in 8 iterations (22932 9917 9104 511 14 3 3 0) in 2677 s on 8 threads
+part_eco_2,2026-12-25,cc48539,rau_part,eco,-0.163,-2.812,0.047,,0,474974,25836,first ECO of this pass (one round): 12 drivers stronger; setup repair by sizing -0.443 -> +0.052 on the antenna stage's parasitics; 13 hold cells; net8156 and the 3 antenna nets routed again with Metal5 held off macro 1 beside the short: 0 markers; 0 antenna nets after one round; signoff --only (part_s5_check): setup -0.163 ns (56 endpoints) after the route; hold met; 11 slew misses at macro inputs (0.807 ns); 1 clock pin 202 ps at typ; one hold cell at 313 fF
+top_antenna_2,2026-12-25,cc48539,rau_top,antenna,,,,,0,,,three rounds on top_droute_4: 216 then 4 then 1 nets over the ratio; 0 left; 1378 s
