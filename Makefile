@@ -161,24 +161,27 @@ $(B)/antenna.odb: $(B)/antenna.stamp
 	@grep "antenna:" $(@D)/logs/antenna.log
 
 # Timing ECO on the routed level, from parasitics extracted in a session of their own
-# The top repairs the hold of its scan-test modes first, in a session of its own (flow/test_hold.tcl);
+# The top repairs the hold of its scan-test modes first, in a session of its own (flow/test_hold.tcl),
+# and moves the leaves of its port registers towards the clock's mean arrival (flow/port_clocks.tcl);
 # then two rounds of repair and routing, each on the parasitics extracted from the database before it
 ECO_SETTINGS := ECO_REPAIR ECO_SETUP_ARGS ECO_FROM ECO_CLOCK_PIN_SLEW ECO_CLOCK_PIN_REACH ECO_LOAD_BUFFER \
-  ECO_SHORT_REACH ANTENNA_ROUNDS SIGNAL_LAYERS \
+  ECO_SHORT_REACH ANTENNA_ROUNDS SIGNAL_LAYERS PORT_CLOCK_BAND PORT_CLOCK_REACH PORT_CLOCK_LEAD \
   DONT_USE_CELLS SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT DRT_END_ITERATION FILL_CELLS
 TEST_SDC_rau_top := constraints/rau_top/shift.sdc
-ECO_NEEDS_rau_top := flow/test_hold.tcl constraints/rau_top/shift.sdc constraints/rau_top/scan_clocks.sdc \
-  constraints/rau_top/test_ports.sdc
+ECO_NEEDS_rau_top := flow/test_hold.tcl flow/port_clocks.tcl constraints/rau_top/shift.sdc \
+  constraints/rau_top/scan_clocks.sdc constraints/rau_top/test_ports.sdc
 $(B)/eco.stamp: $(B)/antenna.odb FORCE
 	@$(STAMP) $(B)/antenna.odb $(SDC) constraints/environment.sdc flow/extract.tcl flow/eco.tcl flow/repair.tcl flow/common.tcl \
 	  $(ECO_NEEDS_$(LEVEL)) $(call settings,$(ECO_SETTINGS))
 $(B)/eco.odb: $(B)/eco.stamp
 	$(call run_stage,extract,EXTRACT_FROM=antenna $(OPENROAD) flow/extract.tcl)
 	@rm -f $(@D)/eco_test_cells.txt
+	$(if $(filter rau_top,$(LEVEL)),$(call run_stage,port_clocks,SDC_FILE=$(SDC) CORNERS=slow THREADS=$(ROUTE_THREADS) \
+	  $(OPENROAD) flow/port_clocks.tcl))
 	$(if $(TEST_SDC_$(LEVEL)),$(call run_stage,test_hold_slow,TEST_SDC_FILE=$(TEST_SDC_$(LEVEL)) CORNERS=slow \
-	  TEST_HOLD_FROM=antenna $(OPENROAD) flow/test_hold.tcl))
+	  TEST_HOLD_FROM=port_clocks THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/test_hold.tcl))
 	$(if $(TEST_SDC_$(LEVEL)),$(call run_stage,test_hold_fast,TEST_SDC_FILE=$(TEST_SDC_$(LEVEL)) CORNERS=fast \
-	  TEST_HOLD_FROM=test_hold $(OPENROAD) flow/test_hold.tcl))
+	  TEST_HOLD_FROM=test_hold THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/test_hold.tcl))
 	$(call run_stage,eco_first,SDC_FILE=$(SDC) CORNERS="slow fast" THREADS=$(ROUTE_THREADS) ECO_SPEF=antenna \
 	  ECO_TO=eco_first $(OPENROAD) flow/eco.tcl)
 	@grep "eco:" $(@D)/logs/eco_first.log

@@ -92,6 +92,9 @@ export MACRO_CLOCK_REACH := 500
 # by tree nets within PORT_CLOCK_REACH (flow/macro_clocks.tcl)
 export PORT_CLOCK_BAND := 0.25
 export PORT_CLOCK_REACH := 600
+# On the routed top, the port registers' leaves aim this far ahead of the clock's mean arrival, since
+# the new branches' wires are not in the parasitics yet (flow/port_clocks.tcl)
+export PORT_CLOCK_LEAD := 0.1
 
 # Routing
 export FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
@@ -125,7 +128,8 @@ ECO_REPAIR_rau_top := 1
 ECO_SETUP_ARGS_rau_part := -skip_buffering
 ECO_SETUP_ARGS_rau_top :=
 export ECO_SETUP_ARGS = $(ECO_SETUP_ARGS_$(LEVEL))
-# The database that the ECO starts from: the top's has its scan-test hold repaired (flow/test_hold.tcl)
+# The database that the ECO starts from: the top's has its port registers' leaves moved and its
+# scan-test hold repaired (flow/port_clocks.tcl, then flow/test_hold.tcl)
 ECO_FROM_rau_part := antenna
 ECO_FROM_rau_top := test_hold
 export ECO_FROM = $(ECO_FROM_$(LEVEL))

@@ -5,8 +5,8 @@
 # minimum input delay of zero, and sign-off found hold misses of up to -0.382 ns at the slow
 # corner there (48 endpoints, top_signoff_2), the same in shift and capture, whose constraints
 # differ only in scan_en. This session reads the shift constraints as they are (scan_en free made
-# every flop's scan enable a hold path from the port), repairs hold, and lists the cells it adds,
-# which the functional ECO then legalizes and routes as its own.
+# every flop's scan enable a hold path from the port), repairs hold, and places and routes the
+# cells it adds.
 #
 # The scan phases are generated clocks, and with two corners loaded their latencies mix: such a
 # session read -3.414 ns of hold at request_wdata[9], where sign-off, one corner a run, read
@@ -32,18 +32,55 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
 }
 report_checks -path_delay min -group_path_count 10 -digits 3 > $build/reports/test_hold_before_$corners.rpt
+
+# The session places and routes its own cells: nets that arrive unrouted at the ECO's
+# incremental global route get no guide there, and 31 such nets of these cells stayed open
+# (top_final_3). Only the new cells move in legalization.
+remove_fillers
+global_route -start_incremental
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) \
   -skip_buffer_removal
 report_checks -path_delay min -group_path_count 10 -digits 3 > $build/reports/test_hold_after_$corners.rpt
 
 set added {}
+set locked {}
 foreach inst [$block getInsts] {
   if { ![dict exists $before [$inst getName]] } {
-    lappend added [$inst getName]
+    lappend added $inst
+  } elseif { [$inst getPlacementStatus] eq "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
 }
-set list [open $build/eco_test_cells.txt a]
-puts $list [join $added "\n"]
-close $list
-puts "test hold: [llength $added] cells added at the $corners corner"
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+set touched [dict create]
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} } {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  if { [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+global_connect
+detailed_route -output_drc $build/reports/test_hold_drc_$corners.rpt -droute_end_iter $::env(DRT_END_ITERATION) \
+  -verbose 1
+set report [open $build/reports/test_hold_drc_$corners.rpt]
+set markers [regexp -all -line {^violation type} [read $report]]
+close $report
+filler_placement $::env(FILL_CELLS)
+global_connect
+puts "test hold: [llength $added] cells added at the $corners corner, [dict size $touched] nets routed, $markers markers"
+
+# The cells are placed and routed here, so the list that the ECO reads of them stays empty
+close [open $build/eco_test_cells.txt a]
 write_db $build/test_hold.odb

@@ -1,28 +1,100 @@
 Timing ECO on the routed levels
 ===============================
 
-The stage ``eco`` (``flow/extract.tcl``, then ``flow/eco.tcl``) reads the routed database after
-the antenna rounds, annotates the parasitics that ``extract.tcl`` wrote at the slow and fast
-corners, repairs hold (with ``scan_en`` free) and setup without removing buffers, legalizes,
-destroys the wires of every net on a new, moved or resized cell, and routes them again
-incrementally. Since this pass it then repeats the antenna rounds of the antenna stage, since a
-rerouted net can break the rule again (the top's first ECO left 17 such nets).
+The stage ``eco`` (``flow/extract.tcl``, then ``flow/eco.tcl``) repairs timing and the
+electrical limits on the routed database after the antenna rounds, at the slow and fast corners,
+from parasitics extracted in a session of their own. It runs two rounds: the first from the
+antenna stage's database, the second from the first round's, on the parasitics extracted from
+it. At the top a session of its own (``flow/test_hold.tcl``) first repairs the hold of the scan
+test modes.
 
-A ``repair_design`` on the extracted wires, ahead of the timing repair, was tried for the slew
-and capacitance misses of the first sign-off. On the top (``top_eco_3``) it split fanout nets
-with ``sg13g2_buf_1`` cells that then drove up to 392 fF with a 2.5 ns slew, on the path from
-``cfg_timeout[6]`` into ``u_datapath.u_timeouts.age``; the setup repair after it could not undo
-them (RSZ-0062, buffers are kept in this stage), and the final slow-corner setup fell from
--0.259 ns (extracted, before the ECO) to -3.790 ns. The call was taken out again; the slew and
-capacitance misses stay listed in signoff/pending.
+A round
+-------
 
-On the partition, whose ECO ran for the first time in this pass, setup repair stopped with
-RSZ-0074 (no buffer tree could be built from the global routes of a net that the antenna rounds
-had changed). There the ECO's setup repair sizes and swaps cells only (``ECO_SETUP_ARGS``
-``-skip_buffering``); the top's keeps buffering.
+1. Nets that the antenna stage's last route left with markers, and its nets over the antenna
+   ratio, lose their wires and are routed again. Where a marker touches a macro's routing
+   obstruction, Metal5 is obstructed over the first 25 um of that macro beside it
+   (``ECO_SHORT_REACH``).
+2. A macro input over its slew limit gets a ``sg13g2_buf_4`` beside its pin, outside the macro,
+   that drives it alone.
+3. The driver of each pin over its slew or capacitance limit, and the tree buffer of each register
+   clock pin slower than ``ECO_CLOCK_PIN_SLEW`` (0.19 ns at the slow corner), takes the next
+   stronger cell of its function, up to three steps.
+4. An output over its capacitance limit whose cell has no stronger twin (a macro's output, a delay
+   cell) gets a ``sg13g2_buf_4`` beside it that takes over the net.
+5. A register clock pin still slower than the bar moves to a leaf net within 200 um that has room
+   under the fanout limit, a fast driver and an arrival within 0.25 ns of the pin's.
+6. Hold repair with ``scan_en`` free, then setup repair; no buffer is removed, and at the
+   partition setup repair sizes and swaps only (``ECO_SETUP_ARGS``).
+7. Legalization moves only new and resized cells: every other cell is locked meanwhile.
+8. Every net on a new, moved or resized cell loses its wires; with the nets of steps 1 and 5 it
+   is routed again incrementally, and the antenna rounds of the antenna stage follow.
 
-The partition's ECO then ran (``part_eco_1``): 17 hold cells, 376 nets routed again, and its route
-ended with 4 markers that 20 further iterations did not clear; its antenna rounds were still
-routing after 40 minutes when they were stopped. The partition is therefore built with
-``ECO_REPAIR`` 0 again: its final database is the antenna stage's, with setup -0.443 ns and hold
--0.059 ns extracted (sign-off figures in runs/runs.csv).
+What the earlier ECO taught
+---------------------------
+
+A ``repair_design`` on the extracted wires was tried for the slew and capacitance misses of the
+first sign-off. On the top (``top_eco_3``) it split fanout nets with ``sg13g2_buf_1`` cells that
+then drove up to 392 fF with a 2.5 ns slew; the setup repair after it could not undo them
+(RSZ-0062, buffers are kept in this stage), and the final slow-corner setup fell from -0.259 ns
+to -3.790 ns. Steps 2 to 5 take its place.
+
+The partition's first ECO (``part_eco_1``, previous pass) kept 4 markers through 20 further
+iterations: the short of net8156 (window macro 0's and 1's ``A_DIN[20]``) on Metal4 at the
+south edge of macro 1. The database showed the cause: the net leaves macro 1's pin north, and
+with Metal4 and TopMetal1 obstructed over the macro the router took Metal5, which stays open
+there, and dropped to Metal4 inside the macro onto its VDD rail. Routing the net again alone
+(``part_eco_2``, a trial of this pass) made the same short; with Metal5 held off the first
+25 um of the macro beside it the route ended with 0 markers. Its antenna rounds, which had run
+30 iterations each against that short, then took one round with 0 nets left.
+
+After ``part_eco_2`` (one round) sign-off still found setup -0.163 ns, where the ECO's own
+estimate had been +0.052 ns: the rerouted nets and the antenna diodes moved the path. Sign-off
+also found 11 slew misses at macro inputs (0.807 ns at macro 1's ``A_DIN[32]``: its driver lies
+south of macro 0 and the net runs round it, 484 fF of wire), one clock pin at 202 ps at the
+typical corner (``u_realign.write_data[33]``, 750 um from its level-6 tree buffer in the west
+channel) and one hold cell driving 313 fF. Steps 2, 4 and 5 and the second round were added
+for them.
+
+This pass: the partition
+------------------------
+
+``part_eco_3`` is the make run of the two rounds on the partition's antenna-stage database
+(``part_antenna_1``), ``part_final_4`` its final database.
+
+- First round: the four nets of the antenna stage's markers and antenna misses routed again with
+  Metal5 held off macro 1 beside the old short; 18 macro inputs buffered; 12 drivers made
+  stronger (among them five clock tree buffers, ``sg13g2_buf_8`` to ``sg13g2_buf_16``); one hold
+  cell's load buffered; ``u_realign.write_data[33]``'s clock pin moved to a leaf 125 um away;
+  16 hold cells; setup repair by sizing -0.443 -> +0.052 ns on the antenna stage's parasitics;
+  35 cells added, 234 nets routed again. The route ended with 0 markers, but its three antenna
+  rounds moved net8156 and net13805 along macro 1's south edge into new shorts of the same kind
+  (x 812 and 777 um): 8, 12 and 18 markers after the rounds, and 3 nets over the ratio.
+- Second round, on the first round's extracted parasitics: those five nets routed again with
+  Metal5 held off macro 1 beside each marker; 1 macro input buffered; 5 hold cells; setup repair
+  +0.055 ns on its parasitics; 6 cells added, 40 nets routed again. Route 0 markers; one antenna
+  round, 0 nets left.
+- Sign-off on ``part_final_4`` (``part_s5_check2``, ``--only slack,clocks,electrical,routing,antenna``):
+  routing, antenna and clocks pass (clock-pin slew was 234 ps); setup -0.274 ns (120
+  endpoints) from ``u_holes.fresh`` into ``ev_alloc_gen``, where the ECO's own figure had been
+  +0.055 ns (a ``sg13g2_nand3_1`` in ``u_context`` drives 79 fF with a 1.09 ns slew on the
+  extracted wires); hold met; 2 slew misses at macro inputs (0.602 ns against 0.595 ns) and one
+  flop at 316 fF (limit 300 fF).
+
+Open: the ECO's setup figure does not hold after its own route at the partition (+0.055 ->
+-0.274 ns); the partition's setup repair sizes only (buffering there stopped with RSZ-0074 in
+the previous pass and was not tried again). The shorts at macro 1's pin edge move with each
+antenna round; obstructing Metal5 over a whole pin-edge band of each window macro, rather than
+beside each marker, is the next step and has not been tried.
+
+This pass: the top
+------------------
+
+At the top the routed database first goes through ``flow/port_clocks.tcl`` (the port registers'
+leaves, runs/top_clock_tree.rst) and the two scan-test hold sessions: 63 cells at the slow corner
+(-0.405 -> +0.051 ns) and 125 at the fast (-0.089 -> +0.051 ns). A first version of those
+sessions loaded both corners and read -3.414 ns (the scan phases are generated clocks, whose
+latencies mix across corners); it was stopped. A second version left the cells it added for the
+ECO to legalize and route, and 31 of their nets stayed open on ``top_final_3``, since nets that
+arrive unrouted at the incremental global route get no guide there; the sessions now place and
+route their own cells.

@@ -88,3 +88,10 @@ top_groute_8,2026-12-25,46a53b1+,rau_top,groute,0.025,0.000,-0.393,0,,541285,316
 top_droute_4,2026-12-25,cc48539,rau_top,droute,,,,,0,,,on top_groute_8; converged in 8 iterations (22932 9917 9104 511 14 3 3 0) in 2677 s on 8 threads
 part_eco_2,2026-12-25,cc48539,rau_part,eco,-0.163,-2.812,0.047,,0,474974,25836,first ECO of this pass (one round): 12 drivers stronger; setup repair by sizing -0.443 -> +0.052 on the antenna stage's parasitics; 13 hold cells; net8156 and the 3 antenna nets routed again with Metal5 held off macro 1 beside the short: 0 markers; 0 antenna nets after one round; signoff --only (part_s5_check): setup -0.163 ns (56 endpoints) after the route; hold met; 11 slew misses at macro inputs (0.807 ns); 1 clock pin 202 ps at typ; one hold cell at 313 fF
 top_antenna_2,2026-12-25,cc48539,rau_top,antenna,,,,,0,,,three rounds on top_droute_4: 216 then 4 then 1 nets over the ratio; 0 left; 1378 s
+top_final_3,2026-12-25,6fdaed4,rau_top,final,0.069,0.000,0.170,,0,546798,32218,after the shift-mode hold sessions (63 cells at slow from -0.405 ns, 125 at fast from -0.089 ns) and two ECO rounds (first: 9 loads buffered incl. the egress macros' read data, 3 drivers stronger, 423 nets routed again, 0 markers, 0 antenna nets; second: 2 nets); 31.1%
+part_eco_3,2026-12-25,6fdaed4+,rau_part,eco,,,,,0,,,two ECO rounds on part_antenna_1: first 18 macro inputs buffered 12 drivers stronger 1 clock pin moved 16 hold cells setup repair +0.052 on its parasitics 234 nets routed; its antenna rounds left 18 markers (shorts at macro 1's south edge) and 3 antenna nets; second round 5 nets routed with Metal5 held off beside each marker 40 nets 0 markers 0 antenna nets
+part_final_4,2026-12-25,6fdaed4+,rau_part,final,-0.274,-12.342,0.212,,0,475625,25905,after part_eco_3; 51.7%; signoff --only (part_s5_check2): routing antenna clocks pass; setup -0.274 ns (120 endpoints); hold +0.045 ns; 2 slew misses (0.602 ns at A_DIN[20]) and 1 capacitance miss (316 fF)
+top_port_clocks_1,2026-12-25,6fdaed4+,rau_top,eco,,,,,0,,,routed top after top_antenna_2: mean clk arrival 4.953 ns at the slow corner; target 4.853; 84 leaves moved in one pass; 8 tree buffers removed; 48 nets routed; 0 markers
+top_eco_4,2026-12-25,6fdaed4+,rau_top,eco,,,,,0,,,after top_port_clocks_1 and the shift-mode hold sessions (placed and routed in their own sessions); first round: 9 loads buffered 3 drivers stronger 4 hold cells setup -0.548 -> -0.243 ns 102 nets routed 0 markers 0 antenna nets; second round: 68 hold cells setup -0.942 ns left (egress buffer 1 read into its BIST capture flops) 180 nets routed 0 markers 0 antenna nets
+top_final_4,2026-12-25,6fdaed4+,rau_top,final,-0.935,-9.199,0.064,,0,550122,32404,after top_eco_4; worst path egress buffer 1 A_DOUT[7] into mbist_egress1_q[7]: the SRAM's clock stays on a late leaf (6.33 ns) while the capture flops' leaf moved with the port registers to 4.33 ns; 31.3%
+part_signoff_4,2026-12-26,6fdaed4+,rau_part,signoff,-0.274,,0.045,,0,475625,,signoff run --record on part_final_4: SIGNOFF OPEN; 27 passed incl. drc lvs routing antenna clocks ir (judged 0.094%) power (19.72 mW) bench coverage mutants gatesim; open slack (setup -0.274 ns, 120 endpoints) and electrical (2 slew misses 0.602 ns at macro inputs, 1 capacitance miss 316 fF); runs/signoff.csv rewritten

@@ -5,17 +5,17 @@ rau_part,bench_dead_cycles_max,0
 rau_part,bench_shift_cycles,400
 rau_part,bench_sustained_from_ns,3763
 rau_part,bench_sustained_to_ns,109679
-rau_part,cell_area_um2,474375
+rau_part,cell_area_um2,475625
 rau_part,core_area_um2,1.51963e+06
 rau_part,die_area_um2,1.54076e+06
-rau_part,excepted_endpoints,2812
+rau_part,excepted_endpoints,2816
 rau_part,exceptions,10
-rau_part,hold_slack_ns,-0.056359
-rau_part,ir_drop_judged_pct,0.095625
+rau_part,hold_slack_ns,0.045118
+rau_part,ir_drop_judged_pct,0.094375
 rau_part,max_delays_ns,10
 rau_part,period_ns,8.5333
-rau_part,power_mw,19.6511
-rau_part,setup_slack_ns,-0.443225
+rau_part,power_mw,19.7246
+rau_part,setup_slack_ns,-0.274166
 rau_part,synth_cells,15945
-rau_part,timed_endpoints,38512
-rau_part,wire_length_um,2.05924e+06
+rau_part,timed_endpoints,38514
+rau_part,wire_length_um,2.06053e+06
