@@ -10,24 +10,27 @@ staggered scan clocks. The partition is hardened once and placed four times.
 
 ![routed partition](runs/rau_part_final.png)
 
-*The routed partition (`make gds LEVEL=rau_part`, `part_final_3`): logic in the west band and
+*The routed partition (`make gds LEVEL=rau_part`, `part_final_4`): logic in the west band and
 the east strip, the four window macros in a column with their pin edges on the 60 um channels,
 which hold only each macro's own capture flops. TopMetal1 straps cover the picture.*
 
 ![routed top](runs/rau_top_final.png)
 
-*The routed top (`make gds LEVEL=rau_top`, `top_final_2`): the four partitions in the west
+*The routed top (`make gds LEVEL=rau_top`, `top_final_4`): the four partitions in the west
 column, the egress buffer and completion queue in the north strip, the top's logic and the drain
 buses in the east strip.*
 
 ## Status
 
-Third session of the first full pass (issue 3). Both levels have been taken to GDS again on the
-flow of this session: the partition's detailed route now converges, since each window macro's
-own cells stand in its channel and nothing runs north-south over a macro (runs/part_route_fence.rst);
-the top's supply straps are joined along the east strip (runs/top_grid.rst) and its SRAM clocks
-hang on the register tree (runs/top_clock_tree.rst). RTL is frozen at commit `a054c35`. Figures
-name their run, a row of runs/runs.csv, and the commit it ran on.
+Fourth session of the first full pass (issue 3). Both levels were taken to GDS again with a
+timing ECO of two rounds on each (runs/eco.rst). The partition's sign-off run with `--record`
+(`part_signoff_4`) is OPEN with 27 checks passing, DRC, LVS, routing, antenna and clocks among
+them; its setup and two electrical limits stay open. The top's grid short is gone
+(runs/top_grid.rst) and its routed partition views now equal the early abstract it is built
+with; its ECO fixed the scan-test hold and the egress macros' loads, but the routed port-clock
+step (runs/top_clock_tree.rst) cost setup on the egress buffer's BIST read and did not bring the
+port registers within 0.5 ns. RTL is frozen at commit `a054c35`. Figures name their run, a row of
+runs/runs.csv, and the commit it ran on; `fddf0ec` is the commit of this session's layouts.
 
 | Target | Goal | Measured | Run (commit) |
 |---|---|---|---|
@@ -35,63 +38,55 @@ name their run, a row of runs/runs.csv, and the commit it ran on.
 | Closing beat to record in the top's first register | at most 8 cycles | 5 | bench `workload`, runs/completion_latency.rst (`a054c35`) |
 | Partition size | about 16,000 cells | 15,941 logic cells (HOLES = 9) | runs/holes_sizing.rst |
 | Top's own logic | about 12,000 cells | 21,569 logic cells (over the plan) | `make synth LEVEL=rau_top` |
-| Partition outline | 1.4:1, 56% | 1,488.96 x 1,020.60 um core (die 1,498.56 x 1,028.16 um), 51.6% after routing | `part_final_3` (`fadd414`) |
-| Top die | about 1,670 x 4,520 um | 1,733.76 x 4,804.38 um (80 um egress channel), 30.8% of the free core | `top_final_2` (`fadd414`) |
-| Partition detailed route | no violation | 0 markers in 13 iterations; 8 markers (one net) after the antenna rounds | `part_droute_8`, `part_antenna_1`, runs/part_route_fence.rst (`12c3431`) |
-| Top detailed route | no violation | 0 markers; 0 antenna nets after the ECO's rounds | `top_droute_3`, `top_final_2` (`fadd414`) |
-| Partition timing, extracted, slow / fast | met in every mode | setup -0.443 ns (183 endpoints), hold -0.056 ns (5 endpoints); no ECO | `part_signoff_3` (`4cb6c4f`) |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass, DRC among them; open routing, LVS (one short), antenna, slack, electrical; clocks (clock-pin slew) now in signoff/pending; figures in runs/signoff.csv | `part_signoff_3` (`4cb6c4f`) |
-| Top timing, extracted | met in every mode | func setup -0.189 ns (4 endpoints); shift and capture hold -0.382 ns (48 endpoints) | `top_signoff_2` (`4cb6c4f`) |
-| Top port registers on clk | within 0.5 ns of the mean | 1.083 ns at the slow corner (71 of 324) | `top_signoff_2` |
-| Hold buffers | under 10% of cell area | partition 1.37%, top 3.43% | final summaries of `part_final_3`, `top_final_2` |
-| Static IR drop, functional x 1.25 | 1% per level | partition passes; top 0.75% VDD and 0.67% VSS at the worst node before the factor (was 3.90%), passes | `part_signoff_3`, `top_signoff_2` |
-| Scan chains within 10% of the longest | 10% | 987 to 1,059 flops (7%) | chains of `part_final_3`, `top_final_2`; scan_shift last run on `part_final_2`, `top_final_1` |
-| Mutants caught (all / control) | 26 of 30 / 14 of 20 | top 26 / 16, partition 27 / 19 | `signoff run ... --only mutants` (`a054c35`) |
-| RTL line and branch coverage | 90% | 97.5% of lines, 96.4% of branches | `signoff run ... --only coverage` in CI (`a054c35`) |
-| CI | passes | 9 passed, 0 failed, 15.4 min on a clean clone | `.ci/run` (`fadd414`) |
+| Partition outline | 1.4:1, 56% | 1,488.96 x 1,020.60 um core (die 1,498.56 x 1,028.16 um), 51.7% after routing | `part_final_4` (`6fdaed4`) |
+| Top die | about 1,670 x 4,520 um | 1,733.76 x 4,804.38 um (80 um egress channel), 31.3% of the free core | `top_final_4` (`fddf0ec`) |
+| Partition route | no violation | 0 markers and 0 antenna nets after the ECO's second round | `part_eco_3` (`6fdaed4`) |
+| Top route | no violation | 0 markers, 0 antenna nets, 0 opens, no short | `top_final_4`, `top_s5_check2` (`fddf0ec`) |
+| Partition timing, extracted | met in every mode | setup -0.274 ns (120 endpoints); hold met at every corner | `part_signoff_4` (`6fdaed4`) |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass; open slack and electrical (2 slew misses of 0.602 ns at macro inputs, limit 0.595; one flop at 316 fF, limit 300); figures in runs/signoff.csv | `part_signoff_4` (`6fdaed4`) |
+| Top timing, extracted | met in every mode | setup -0.935 ns (23 endpoints, egress buffer 1's BIST read); func hold -0.121 ns (5 endpoints, partition 0's drain into the merge); shift and capture hold -0.176 ns (3 endpoints) | `top_s5_check2` on `top_final_4` (`fddf0ec`) |
+| Top port registers on clk | within 0.5 ns of the mean | 1.078 ns at the slow corner (35 of 324), 0.648 ns at the typical (7) | `top_s5_check2` |
+| Top electrical | no miss | 1 capacitance miss, 65.75 fF at an egress macro output (limit 64) | `top_s5_check2` |
+| Hold buffers | under 10% of cell area | partition 1.44%, top 4.73% | final summaries of `part_final_4`, `top_final_4` |
+| Static IR drop, functional x 1.25 | 1% per level | partition 0.094% judged; shift variant 0.020%; top see below | `part_signoff_4`, partition shift variant (`6fdaed4`) |
+| Scan chains within 10% of the longest | 10% | 987 to 1,059 flops (7%) | chains of `part_final_3`, `top_final_2`; see below for this session's run |
+| Mutants caught (all / control) | 26 of 30 / 14 of 20 | partition 27 / 19 | `part_signoff_4` |
+| RTL line and branch coverage | 90% | partition 99.4% of lines, 98.7% of branches; whole design 97.5% / 96.4% | `part_signoff_4`; CI (`a054c35`) |
+| CI | passes | see the closing note of the session | `.ci/run` |
 
 Closed: specification and interface documents, reference model, RTL of both levels at full size
 and frozen, the self-checking bench with its mutants and coverage in CI, constraints for the four
 modes at both levels, the flow from synthesis to GDS and views with antenna rounds and a timing
-ECO, a routed GDS of both levels with a converged detailed route, and the own checks of issue 3
-(scan shift through all 20 chains and BIST of all 19 macros with a planted bad read on the final
-netlists, flat timing, layout measures, TopMetal2 spacing, strict antennas), each seen failing on
-a bad input.
+ECO of two rounds, a routed GDS of both levels with no route marker, and the partition's DRC,
+LVS, routing, antenna and clock checks. The own checks of issue 3 (scan shift through all 20
+chains and BIST of all 19 macros with a planted bad read on the final netlists, flat timing,
+layout measures, TopMetal2 spacing, strict antennas) are each seen failing on a bad input.
 
 Open (every miss of `signoff` stands in signoff/pending with its figure):
 
-- The partition: one short (net8156, a window macro's `A_DIN[20]`, against macro 1's Metal4 VDD
-  rail at the macro's south edge) left by the antenna rounds' routes, which fails routing and
-  LVS (the kit's DRC deck finds nothing on this GDS); 3 nets over the antenna ratio; setup -0.443 ns and hold -0.056 ns extracted with no
-  ECO, since the partition's ECO route kept 4 markers and its antenna rounds outran the session
-  (runs/eco.rst); slew and capacitance misses into the macros' inputs; clock-pin slew of 234 ps
-  on 4 pins at the typical corner.
-- The top: one VDD-to-VSS short on TopMetal1 at (847.74, 4288.47) um, where the grid's bar in
-  the channel above partition 0 meets a strap stack; its cause is not yet found (the grid
-  script's joining stacks keep clear only of their own net's bars, but the short lies on a VDD
-  column); func setup -0.189 ns; shift and capture hold -0.382 ns on the AHB inputs timed on
-  phase 4; port registers on clk 1.083 ns from their mean; 10 capacitance misses on the egress
-  macros' read data.
-- The top was built on the partition's early abstract (from its clock-tree database). The
-  routed partition's abstract has different obstructions (the whole die, since the routing
-  obstructions that keep the partition's wires inside its grid count as occupied metal), so
-  sign-off's macros check fails until the views are written without them or the top is built
-  again on the routed views.
-- The top's DRC and LVS have not completed on any layout (each flat DRC rule group needs about
-  20 GB), so the top has no full run with `--record` and no row in runs/signoff.csv; its
-  `levels` check waits for the partition to pass. This session's top run (`top_signoff_2`) ran
-  every layout and timing check but drc, lvs and levels.
-- The own checks of `make signoff` (scan shift, BIST with the planted bad read, flat timing,
-  layout measures, TopMetal2 spacing, strict antennas) last ran on the layouts of the session
-  before (`part_final_2`, `top_final_1`); they were not run again on this session's layouts.
-  `make signoff` has not been run as one command with its record.
+- The partition: setup -0.274 ns after the ECO, whose own figure before its route had been
+  +0.055 ns; its setup repair sizes only. Two slew misses at macro inputs and one capacitance
+  miss. The antenna rounds of the ECO move shorts along macro 1's pin edge, which the second
+  round mends marker by marker (runs/eco.rst).
+- The top: setup -0.935 ns on egress buffer 1's read into its BIST capture flops, whose leaf the
+  routed port-clock step moved 2 ns ahead of the SRAM's clock; a few hold misses; the port
+  registers 1.078 ns from the mean; one capacitance miss at an egress macro output. The
+  routed port-clock step predicts the new wires at 0.3 ns a mm, and it and the tree stage's
+  balancing (which aims at the port registers' own mean) are two copies of the same procedures.
+- The top's full sign-off run with `--record` (`top_signoff_3`) was started on `top_final_4`;
+  its result is in the closing note of the session and in runs/runs.csv when it ended.
+- `make signoff` now runs the two levels' sign-off and the own checks in three lanes; it has not
+  been run as one command. This session ran its steps one by one: the partition's record run and
+  shift variant, the top's record run, and the own checks listed in runs/runs.csv.
 - The top's own logic is 21,569 cells against the planned 12,000; the 36 per-port counters and
   the record FIFOs are fixed by the architecture. The top's utilization is about 31%, because
   the die follows the partition column.
-- `signoff` does not let the project's `[limits]` tighten the locked `ir_drop_pct`, so the
-  functional bar stands as a `[[goal]]`: `ir_drop_pct` times 1.25 at most 1%, and the shift
-  variant (`-D power_scale=1.0`) holds the shift drop to 1%. The shift-power variants were not
-  run on this session's layouts.
+- `signoff` does not let the project's `[limits]` tighten the locked `ir_drop_pct` ('already set,
+  to another value, by an included file', tried again with 1.6d), so the functional bar stands as
+  a `[[goal]]`: `ir_drop_pct` times 1.25 at most 1%, and the shift variant
+  (`-D power_scale=1.0`) holds the shift drop to 1%.
+- `signoff`'s antenna check does not see the partitions' inputs at the top (no
+  `ANTENNAGATEAREA` in the abstract); the strict antenna check of our own stands in.
 - No clock-path slew check of our own is needed, since no SDC sets `set_max_transition -clock_path`.
 - Surviving mutants that no test at the ports can reach: in the top's draw a partition's BIST
   done flag that the other partitions mask, a test-mode clock mux pin, a synchronizer reset
