@@ -110,3 +110,14 @@ After the route
   The top was built on the early abstract, so sign-off's macros check compares two different
   LEFs. Either the obstructions are removed before the views are written, or the top is built
   again on the routed views.
+
+Routed views and the early abstract
+-----------------------------------
+
+``write_abstract_lef -bloat_occupied_layers`` counted the partition's routing obstructions (the
+Metal4 and TopMetal1 ones over the window macros and the bands outside the supply grid) as
+occupied metal, so the routed LEF's obstructions covered the whole die while the early abstract's,
+written before those obstructions exist, end at y 3.15 and 1,025.01 um. ``flow/views.tcl`` now
+destroys the obstructions in its session (the database is not written back) before it writes the
+LEF: on ``part_final_4`` the routed LEF is byte for byte the early abstract, and the top's
+``macros`` check passes (``top_s5_check``).

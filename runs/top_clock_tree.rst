@@ -80,3 +80,27 @@ first version also took the AHB clock's tree nets, moved an egress register to `
 global route then read -1.51 ns on a bus crossing (``top_groute_7``, stopped at detailed route). On
 the tree of ``top_cts_8`` four passes moved 66 leaves and left the port registers within
 0.220 ns of their mean (5.134 ns) at the placement estimate.
+
+On the routed database
+----------------------
+
+Sign-off's port registers are held to the mean clock arrival at all of the clock's registers
+(``signoff help timing``: 'registers on port paths within ... of the mean'), not to their own
+mean. On ``top_final_3`` the tree-stage balancing had left them at 5.5 to 5.8 ns against that
+mean of 4.953 ns: 0.675 ns at the slow corner, 188 of 324 over (``top_s5_check``).
+
+``flow/port_clocks.tcl`` runs on the routed top before the scan-test hold sessions: with the
+extracted parasitics at the slow corner it aims each port register's leaf at
+``mean_clock_arrival clk`` less ``PORT_CLOCK_LEAD`` (0.1 ns), moves it as the tree stage does, in
+one pass, and routes the nets it changed. A moved leaf's new wire is not in the parasitics: in a
+trial on ``top_final_3`` the arrival read after a move was up to 0.6 ns earlier than predicted,
+and three further passes moved 105 more leaves on such readings. ``top_port_clocks_1``: 84 leaves
+moved, 8 buffers removed, 48 nets routed, 0 markers.
+
+Sign-off on ``top_final_4`` (``top_s5_check2``): 1.078 ns at the slow corner, 35 of 324 over,
+worst ``eg_tdata[19]`` at 6.013 ns; 0.648 ns at the typical corner, 7 over. Fewer registers miss,
+but the worst is no better: the new wires were longer than 0.3 ns a mm predicted. The moves also
+put the BIST capture flops of egress buffer 1 on a leaf at 4.33 ns while that SRAM's clock stays
+at 6.33 ns, and its read into them misses setup by 0.935 ns. Next: keep the leaves that capture
+an SRAM's read data where they are, or move the SRAM's clock with them, and measure the moved
+leaves after routing before a second pass.
