@@ -49,7 +49,11 @@ runs/runs.csv, and the commit it ran on; `fddf0ec` is the commit of this session
 | Top electrical | no miss | 1 capacitance miss, 65.75 fF at an egress macro output (limit 64) | `top_s5_check2` |
 | Hold buffers | under 10% of cell area | partition 1.44%, top 4.73% | final summaries of `part_final_4`, `top_final_4` |
 | Static IR drop, functional x 1.25 | 1% per level | partition 0.094% judged; shift variant 0.020%; top see below | `part_signoff_4`, partition shift variant (`6fdaed4`) |
-| Scan chains within 10% of the longest | 10% | 987 to 1,059 flops (7%) | chains of `part_final_3`, `top_final_2`; see below for this session's run |
+| Scan chains within 10% of the longest | 10% | 987 to 1,059 flops (7%); all 20 chains shift on the final netlists | `own_checks_5` (`16051e2`) |
+| BIST of all 19 macros on the final netlists | passes, planted bad read reported | passes; the bad read planted in macro 9 is reported | `own_checks_5` (`16051e2`) |
+| Flat timing, both levels in one session | met in every mode | setup -0.935 ns (func, bist); hold -0.129 ns (func, bist), -0.176 ns (shift, capture): the top's misses above | `flat_timing_5` (`16051e2`) |
+| Partition utilization, channels, hold area | 56%, 50 um, 10% | 51.55%, 41.58 um, partition 1.45% and top 4.85% | `own_checks_5` |
+| TopMetal2 spacing | 5 um beside wide lines | 0 violations among the top's 45 wide lines | `own_checks_5` |
 | Mutants caught (all / control) | 26 of 30 / 14 of 20 | partition 27 / 19 | `part_signoff_4` |
 | RTL line and branch coverage | 90% | partition 99.4% of lines, 98.7% of branches; whole design 97.5% / 96.4% | `part_signoff_4`; CI (`a054c35`) |
 | CI | passes | see the closing note of the session | `.ci/run` |
