@@ -98,3 +98,4 @@ part_signoff_4,2026-12-26,6fdaed4+,rau_part,signoff,-0.274,,0.045,,0,475625,,sig
 own_checks_5,2026-12-26,16051e2,both,checks,,,,,,,,on part_final_4 and top_final_4: scan_shift PASS (20 chains 987 to 1059 flops 2154 shifts); bist_gate PASS (19 macros; planted bad read in macro 9 detected); layout_measures PASS (partition utilization 51.55% channel max 41.58 um hold cells 1.448% partition skew 0.447 ns slow; top hold 4.852% top skew 1.787 ns slow latency 4.683 to 6.471 ns); tm2_spacing PASS (partition none; top 45 wide lines 0 violations)
 ci_5,2026-12-26,a66cb6c,both,ci,,,,,,,,.ci/run on a clean clone with an empty HOME: ci: 9 passed 0 failed in 15.9 min
 flat_timing_5,2026-12-26,16051e2,both,checks,-0.935,,-0.176,,,,,flat_timing FAIL on part_final_4 inside top_final_4 (8 sessions, every net annotated): setup -0.935 ns func and bist slow (egress buffer 1 A_DOUT[7] into mbist_egress1_q[7]); hold -0.129 ns func and bist slow and -0.053 ns fast (u_part0/dr_data into u_merge.in_data); hold -0.176 ns shift and capture slow and -0.107 ns fast (eg_tready into u_egress.beat_valid); the same misses as the top's sign-off views
+antenna_strict_5,2026-12-26,16051e2,rau_top,checks,,,,,244,,,scripts/antenna_strict.sh on top_final_4's GDS: FAIL markers=244 worst_ratio=4474.5 gates_above_200=56 gates_above_220=48 other_markers=0; worst on Metal4 and Metal5 at x 1520.3 um (the partitions' input pins on their east edge); 1535 s

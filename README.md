@@ -48,7 +48,8 @@ runs/runs.csv, and the commit it ran on; `fddf0ec` is the commit of this session
 | Top port registers on clk | within 0.5 ns of the mean | 1.078 ns at the slow corner (35 of 324), 0.648 ns at the typical (7) | `top_s5_check2` |
 | Top electrical | no miss | 1 capacitance miss, 65.75 fF at an egress macro output (limit 64) | `top_s5_check2` |
 | Hold buffers | under 10% of cell area | partition 1.44%, top 4.73% | final summaries of `part_final_4`, `top_final_4` |
-| Static IR drop, functional x 1.25 | 1% per level | partition 0.094% judged; shift variant 0.020%; top see below | `part_signoff_4`, partition shift variant (`6fdaed4`) |
+| Static IR drop, functional x 1.25 | 1% per level | partition 0.094% judged, shift variant 0.020%; top 1.129% on VDD before the factor at `delaybuf_4_clk` (1549.2, 2758.89) um in the east strip, over the limit (0.75% on `top_final_2`, whose bogus 1,021 um via arrays joined TopMetal1 to TopMetal2 along the straps) | `part_signoff_4`, partition shift variant (`6fdaed4`); `top_signoff_3` on `top_final_4` (`fddf0ec`) |
+| Strict antenna check of the top's GDS | ratio at most 220 | FAIL: 244 markers, 56 gates over 200, worst 4,474.5 on Metal4 at a partition input on the partitions' east edge (x 1520.3 um), whose gates the top's flow cannot see | `antenna_strict` on `top_final_4` (`16051e2`) |
 | Scan chains within 10% of the longest | 10% | 987 to 1,059 flops (7%); all 20 chains shift on the final netlists | `own_checks_5` (`16051e2`) |
 | BIST of all 19 macros on the final netlists | passes, planted bad read reported | passes; the bad read planted in macro 9 is reported | `own_checks_5` (`16051e2`) |
 | Flat timing, both levels in one session | met in every mode | setup -0.935 ns (func, bist); hold -0.129 ns (func, bist), -0.176 ns (shift, capture): the top's misses above | `flat_timing_5` (`16051e2`) |
@@ -77,8 +78,19 @@ Open (every miss of `signoff` stands in signoff/pending with its figure):
   registers 1.078 ns from the mean; one capacitance miss at an egress macro output. The
   routed port-clock step predicts the new wires at 0.3 ns a mm, and it and the tree stage's
   balancing (which aims at the port registers' own mean) are two copies of the same procedures.
-- The top's full sign-off run with `--record` (`top_signoff_3`) was started on `top_final_4`;
-  its result is in the closing note of the session and in runs/runs.csv when it ended.
+- The top's static drop: 1.129% on VDD (limit 1%, and 0.8% before the factor of 1.25) in the
+  east strip. The grid fix of this session copies only the small via6 of each bar stack; the
+  earlier figure (0.75%) leaned on the 1,021 um via6 arrays that it had copied by mistake
+  (runs/top_grid.rst). The east strip needs TopMetal1 to TopMetal2 joins of its own.
+- Antennas at the partitions' inputs: the top's flow sees no gate behind a partition pin, so the
+  top's wires into those pins break the rule in the GDS (strict check: 56 gates over 200, worst
+  4,474.5). A diode beside each partition input before the global route, as the kit's notes
+  advise, is not yet in the flow.
+- The top's full sign-off run with `--record` (`top_signoff_3`) was started on `top_final_4`
+  with three jobs; by the end of the session it had passed lock, design, size, structure, grid,
+  antenna, placement, equiv, crossings, bench, power, macros, routing, parasitics, corners and
+  coverage, with slack and electrical open as listed and ir failed; its DRC and LVS were still running
+  (see the closing note of the session and runs/runs.csv for where it ended).
 - `make signoff` now runs the two levels' sign-off and the own checks in three lanes; it has not
   been run as one command. This session ran its steps one by one: the partition's record run and
   shift variant, the top's record run, and the own checks listed in runs/runs.csv.
