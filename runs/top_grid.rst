@@ -84,3 +84,9 @@ to TopMetal2, counting the stacks already added. On this session's grid (``top_p
 on Metal4, Metal5, TopMetal1 and TopMetal2, via pads included, found no VDD shape that overlaps
 a VSS shape. That scan was not run on the grid before the change; there a query of the shapes
 within 6 um of the marker listed the VSS bar and four VDD via6 arrays of 1,021 um.
+
+The drop without the long arrays: the copied 1,021 um via6 arrays had also joined TopMetal1 to
+TopMetal2 along the east strip's straps, and the 0.75% of ``top_signoff_2`` leaned on them. With
+only the bars' own stacks copied, the record run on ``top_final_4`` (``top_signoff_3``) reads
+1.129% on VDD at ``delaybuf_4_clk`` (1549.2, 2758.89) um in the east strip, over the 1% limit. The
+east strip needs joins from its Metal4 straps to TopMetal2 of its own size, not borrowed ones.
