@@ -45,6 +45,7 @@ runs/runs.csv, and the commit it ran on; `fddf0ec` is the commit of this session
 | Partition timing, extracted | met in every mode | setup -0.274 ns (120 endpoints); hold met at every corner | `part_signoff_4` (`6fdaed4`) |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass; open slack and electrical (2 slew misses of 0.602 ns at macro inputs, limit 0.595; one flop at 316 fF, limit 300); figures in runs/signoff.csv | `part_signoff_4` (`6fdaed4`) |
 | Top timing, extracted | met in every mode | setup -0.935 ns (23 endpoints, egress buffer 1's BIST read); func hold -0.121 ns (5 endpoints, partition 0's drain into the merge); shift and capture hold -0.176 ns (3 endpoints) | `top_s5_check2` on `top_final_4` (`fddf0ec`) |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass, DRC and LVS among them; open slack, clocks, electrical, levels; failed ir and goals (now in signoff/pending) | `top_signoff_3` (`fddf0ec`) |
 | Top port registers on clk | within 0.5 ns of the mean | 1.078 ns at the slow corner (35 of 324), 0.648 ns at the typical (7) | `top_s5_check2` |
 | Top electrical | no miss | 1 capacitance miss, 65.75 fF at an egress macro output (limit 64) | `top_s5_check2` |
 | Hold buffers | under 10% of cell area | partition 1.44%, top 4.73% | final summaries of `part_final_4`, `top_final_4` |
@@ -55,15 +56,15 @@ runs/runs.csv, and the commit it ran on; `fddf0ec` is the commit of this session
 | Flat timing, both levels in one session | met in every mode | setup -0.935 ns (func, bist); hold -0.129 ns (func, bist), -0.176 ns (shift, capture): the top's misses above | `flat_timing_5` (`16051e2`) |
 | Partition utilization, channels, hold area | 56%, 50 um, 10% | 51.55%, 41.58 um, partition 1.45% and top 4.85% | `own_checks_5` |
 | TopMetal2 spacing | 5 um beside wide lines | 0 violations among the top's 45 wide lines | `own_checks_5` |
-| Mutants caught (all / control) | 26 of 30 / 14 of 20 | partition 27 / 19 | `part_signoff_4` |
-| RTL line and branch coverage | 90% | partition 99.4% of lines, 98.7% of branches; whole design 97.5% / 96.4% | `part_signoff_4`; CI (`a054c35`) |
+| Mutants caught (all / control) | 26 of 30 / 14 of 20 | top 26 / 16, partition 27 / 19 | `top_signoff_3`, `part_signoff_4` |
+| RTL line and branch coverage | 90% | whole design 97.5% of lines, 96.4% of branches; partition 99.4% / 98.7% | `top_signoff_3`, `part_signoff_4`; also in CI |
 | CI | passes | see the closing note of the session | `.ci/run` |
 
 Closed: specification and interface documents, reference model, RTL of both levels at full size
 and frozen, the self-checking bench with its mutants and coverage in CI, constraints for the four
 modes at both levels, the flow from synthesis to GDS and views with antenna rounds and a timing
-ECO of two rounds, a routed GDS of both levels with no route marker, and the partition's DRC,
-LVS, routing, antenna and clock checks. The own checks of issue 3 (scan shift through all 20
+ECO of two rounds, a routed GDS of both levels with no route marker, DRC, LVS, routing and
+antenna at both levels, and the partition's clock checks. The own checks of issue 3 (scan shift through all 20
 chains and BIST of all 19 macros with a planted bad read on the final netlists, flat timing,
 layout measures, TopMetal2 spacing, strict antennas) are each seen failing on a bad input.
 
@@ -86,11 +87,13 @@ Open (every miss of `signoff` stands in signoff/pending with its figure):
   top's wires into those pins break the rule in the GDS (strict check: 56 gates over 200, worst
   4,474.5). A diode beside each partition input before the global route, as the kit's notes
   advise, is not yet in the flow.
-- The top's full sign-off run with `--record` (`top_signoff_3`) was started on `top_final_4`
-  with three jobs; by the end of the session it had passed lock, design, size, structure, grid,
-  antenna, placement, equiv, crossings, bench, power, macros, routing, parasitics, corners and
-  coverage, with slack and electrical open as listed and ir failed; its DRC and LVS were still running
-  (see the closing note of the session and runs/runs.csv for where it ended).
+- The top's full sign-off run with `--record` (`top_signoff_3`, three jobs, 92 minutes) is the
+  first to finish DRC and LVS at the top: SIGNOFF FAIL with 24 checks passing, DRC (the kit's
+  main and extra rules), LVS, routing, antenna, macros, grid, power (132.55 mW with the four
+  partitions), bench, coverage, mutants, gatesim, equiv and rtl among them; open slack, clocks,
+  electrical and levels (the partition's run is OPEN, not PASS); failed ir and goals (the drop
+  above), which now stand in signoff/pending too. Its figures are the top's rows of
+  runs/signoff.csv.
 - `make signoff` now runs the two levels' sign-off and the own checks in three lanes; it has not
   been run as one command. This session ran its steps one by one: the partition's record run and
   shift variant, the top's record run, and the own checks listed in runs/runs.csv.
