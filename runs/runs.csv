@@ -100,3 +100,6 @@ ci_5,2026-12-26,a66cb6c,both,ci,,,,,,,,.ci/run on a clean clone with an empty HO
 flat_timing_5,2026-12-26,16051e2,both,checks,-0.935,,-0.176,,,,,flat_timing FAIL on part_final_4 inside top_final_4 (8 sessions, every net annotated): setup -0.935 ns func and bist slow (egress buffer 1 A_DOUT[7] into mbist_egress1_q[7]); hold -0.129 ns func and bist slow and -0.053 ns fast (u_part0/dr_data into u_merge.in_data); hold -0.176 ns shift and capture slow and -0.107 ns fast (eg_tready into u_egress.beat_valid); the same misses as the top's sign-off views
 antenna_strict_5,2026-12-26,16051e2,rau_top,checks,,,,,244,,,scripts/antenna_strict.sh on top_final_4's GDS: FAIL markers=244 worst_ratio=4474.5 gates_above_200=56 gates_above_220=48 other_markers=0; worst on Metal4 and Metal5 at x 1520.3 um (the partitions' input pins on their east edge); 1535 s
 top_signoff_3,2026-12-26,fddf0ec,rau_top,signoff,-0.935,,-0.176,,0,550122,,signoff run --record -j 3 on top_final_4 (first top run with DRC and LVS to completion; 5,507 s): SIGNOFF FAIL; 24 passed incl. drc (the kit's main and extra rules) lvs routing antenna macros grid power (132.55 mW with the four partitions) bench coverage mutants gatesim equiv rtl sdc; open slack clocks (port skew 1.078 ns) electrical levels (the partition's run is OPEN); failed ir (VDD 1.129%) and goals (ir_drop_judged 1.41), now in signoff/pending; runs/signoff.csv rows for rau_top written
+top_shift_power_3,2026-12-26,daa561d,rau_top,signoff,,,,,,,,shift variant --only power ir on top_final_4: 92.55 mW on the shift run; drop 0.608% VDD and 0.533% VSS (passes 1%); the run ends FAIL only because the pending row rau_top:ir of the functional run does not fail here
+part_shift_power_4,2026-12-26,6fdaed4+,rau_part,signoff,,,,,,,,shift variant --only power ir on part_final_4: 9.95 mW; drop 0.020% VDD and 0.019% VSS; SIGNOFF PARTIAL
+ci_6,2026-12-26,daa561d,both,ci,,,,,,,,.ci/run on a clean clone with an empty HOME: ci: 9 passed 0 failed in 14.2 min

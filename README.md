@@ -49,7 +49,7 @@ runs/runs.csv, and the commit it ran on; `fddf0ec` is the commit of this session
 | Top port registers on clk | within 0.5 ns of the mean | 1.078 ns at the slow corner (35 of 324), 0.648 ns at the typical (7) | `top_s5_check2` |
 | Top electrical | no miss | 1 capacitance miss, 65.75 fF at an egress macro output (limit 64) | `top_s5_check2` |
 | Hold buffers | under 10% of cell area | partition 1.44%, top 4.73% | final summaries of `part_final_4`, `top_final_4` |
-| Static IR drop, functional x 1.25 | 1% per level | partition 0.094% judged, shift variant 0.020%; top 1.129% on VDD before the factor at `delaybuf_4_clk` (1549.2, 2758.89) um in the east strip, over the limit (0.75% on `top_final_2`, whose bogus 1,021 um via arrays joined TopMetal1 to TopMetal2 along the straps) | `part_signoff_4`, partition shift variant (`6fdaed4`); `top_signoff_3` on `top_final_4` (`fddf0ec`) |
+| Static IR drop, functional x 1.25 | 1% per level | partition 0.094% judged, shift variant 0.020%; top shift variant 0.608% (92.55 mW); top 1.129% on VDD before the factor at `delaybuf_4_clk` (1549.2, 2758.89) um in the east strip, over the limit (0.75% on `top_final_2`, whose bogus 1,021 um via arrays joined TopMetal1 to TopMetal2 along the straps) | `part_signoff_4`, partition shift variant (`6fdaed4`); `top_signoff_3` on `top_final_4` (`fddf0ec`) |
 | Strict antenna check of the top's GDS | ratio at most 220 | FAIL: 244 markers, 56 gates over 200, worst 4,474.5 on Metal4 at a partition input on the partitions' east edge (x 1520.3 um), whose gates the top's flow cannot see | `antenna_strict` on `top_final_4` (`16051e2`) |
 | Scan chains within 10% of the longest | 10% | 987 to 1,059 flops (7%); all 20 chains shift on the final netlists | `own_checks_5` (`16051e2`) |
 | BIST of all 19 macros on the final netlists | passes, planted bad read reported | passes; the bad read planted in macro 9 is reported | `own_checks_5` (`16051e2`) |
@@ -58,7 +58,7 @@ runs/runs.csv, and the commit it ran on; `fddf0ec` is the commit of this session
 | TopMetal2 spacing | 5 um beside wide lines | 0 violations among the top's 45 wide lines | `own_checks_5` |
 | Mutants caught (all / control) | 26 of 30 / 14 of 20 | top 26 / 16, partition 27 / 19 | `top_signoff_3`, `part_signoff_4` |
 | RTL line and branch coverage | 90% | whole design 97.5% of lines, 96.4% of branches; partition 99.4% / 98.7% | `top_signoff_3`, `part_signoff_4`; also in CI |
-| CI | passes | see the closing note of the session | `.ci/run` |
+| CI | passes | 9 passed, 0 failed, 14.2 min on a clean clone | `.ci/run` (`daa561d`) |
 
 Closed: specification and interface documents, reference model, RTL of both levels at full size
 and frozen, the self-checking bench with its mutants and coverage in CI, constraints for the four
@@ -94,6 +94,8 @@ Open (every miss of `signoff` stands in signoff/pending with its figure):
   electrical and levels (the partition's run is OPEN, not PASS); failed ir and goals (the drop
   above), which now stand in signoff/pending too. Its figures are the top's rows of
   runs/signoff.csv.
+- The shift-power variant shares the functional run's pending rows: on the top it reads 0.608%
+  and passes, but ends FAIL because the row `rau_top:ir` does not fail there.
 - `make signoff` now runs the two levels' sign-off and the own checks in three lanes; it has not
   been run as one command. This session ran its steps one by one: the partition's record run and
   shift variant, the top's record run, and the own checks listed in runs/runs.csv.
