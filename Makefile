@@ -161,40 +161,52 @@ $(B)/antenna.odb: $(B)/antenna.stamp
 	@grep "antenna:" $(@D)/logs/antenna.log
 
 # Timing ECO on the routed level, from parasitics extracted in a session of their own
-# The top repairs the hold of its scan-test modes first, in a session of its own (flow/test_hold.tcl),
-# and moves the leaves of its port registers towards the clock's mean arrival (flow/port_clocks.tcl);
-# then two rounds of repair and routing, each on the parasitics extracted from the database before it
-ECO_SETTINGS := ECO_REPAIR ECO_SETUP_ARGS ECO_FROM ECO_CLOCK_PIN_SLEW ECO_CLOCK_PIN_REACH ECO_LOAD_BUFFER \
-  ECO_SHORT_REACH ANTENNA_ROUNDS SIGNAL_LAYERS PORT_CLOCK_BAND PORT_CLOCK_REACH PORT_CLOCK_LEAD \
-  DONT_USE_CELLS SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT DRT_END_ITERATION FILL_CELLS
+# The top first moves the leaves of its port registers towards the clock's mean arrival
+# (flow/port_clocks.tcl); then two rounds of repair and routing, each on the parasitics extracted
+# from the database before it; then it repairs the hold of its scan-test modes, in a session a
+# corner (flow/test_hold.tcl), after the rounds, whose resizing had left shift hold misses
+# (top_final_4). From the routed database on, the top is timed with the routed partition's views,
+# since the early abstract's clock-to-output hid a hold miss at the partitions' drain (top_final_4).
+ECO_SETTINGS := ECO_REPAIR ECO_SETUP_ARGS ECO_SETUP_MARGIN ECO_MACRO_INPUT_SLEW ECO_FROM ECO_CLOCK_PIN_SLEW \
+  ECO_CLOCK_PIN_REACH ECO_LOAD_BUFFER ECO_SHORT_REACH ANTENNA_ROUNDS SIGNAL_LAYERS PORT_CLOCK_BAND PORT_CLOCK_REACH \
+  PORT_CLOCK_LEAD DONT_USE_CELLS SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT DRT_END_ITERATION FILL_CELLS
 TEST_SDC_rau_top := constraints/rau_top/shift.sdc
+ROUTED_VIEWS_rau_top := PART_VIEWS=build/rau_part/views
+ROUTED_VIEWS := $(ROUTED_VIEWS_$(LEVEL))
 ECO_NEEDS_rau_top := flow/test_hold.tcl flow/port_clocks.tcl constraints/rau_top/shift.sdc \
-  constraints/rau_top/scan_clocks.sdc constraints/rau_top/test_ports.sdc
-$(B)/eco.stamp: $(B)/antenna.odb FORCE
+  constraints/rau_top/scan_clocks.sdc constraints/rau_top/test_ports.sdc \
+  build/rau_part/views/rau_part_fast.lib build/rau_part/views/rau_part_typ.lib build/rau_part/views/rau_part_slow.lib
+# The last ECO round's database: the top's goes on to the test-mode hold sessions
+ECO_LAST_rau_part := eco
+ECO_LAST_rau_top := eco_second
+ECO_LAST := $(ECO_LAST_$(LEVEL))
+$(B)/eco.stamp: $(B)/antenna.odb $(ECO_NEEDS_$(LEVEL)) FORCE
 	@$(STAMP) $(B)/antenna.odb $(SDC) constraints/environment.sdc flow/extract.tcl flow/eco.tcl flow/repair.tcl flow/common.tcl \
 	  $(ECO_NEEDS_$(LEVEL)) $(call settings,$(ECO_SETTINGS))
 $(B)/eco.odb: $(B)/eco.stamp
 	$(call run_stage,extract,EXTRACT_FROM=antenna $(OPENROAD) flow/extract.tcl)
-	@rm -f $(@D)/eco_test_cells.txt
 	$(if $(filter rau_top,$(LEVEL)),$(call run_stage,port_clocks,SDC_FILE=$(SDC) CORNERS=slow THREADS=$(ROUTE_THREADS) \
-	  $(OPENROAD) flow/port_clocks.tcl))
-	$(if $(TEST_SDC_$(LEVEL)),$(call run_stage,test_hold_slow,TEST_SDC_FILE=$(TEST_SDC_$(LEVEL)) CORNERS=slow \
-	  TEST_HOLD_FROM=port_clocks THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/test_hold.tcl))
-	$(if $(TEST_SDC_$(LEVEL)),$(call run_stage,test_hold_fast,TEST_SDC_FILE=$(TEST_SDC_$(LEVEL)) CORNERS=fast \
-	  TEST_HOLD_FROM=test_hold THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/test_hold.tcl))
+	  $(ROUTED_VIEWS) $(OPENROAD) flow/port_clocks.tcl))
 	$(call run_stage,eco_first,SDC_FILE=$(SDC) CORNERS="slow fast" THREADS=$(ROUTE_THREADS) ECO_SPEF=antenna \
-	  ECO_TO=eco_first $(OPENROAD) flow/eco.tcl)
+	  ECO_TO=eco_first $(ROUTED_VIEWS) $(OPENROAD) flow/eco.tcl)
 	@grep "eco:" $(@D)/logs/eco_first.log
 	$(call run_stage,extract_second,EXTRACT_FROM=eco_first $(OPENROAD) flow/extract.tcl)
 	$(call run_stage,eco,SDC_FILE=$(SDC) CORNERS="slow fast" THREADS=$(ROUTE_THREADS) ECO_FROM=eco_first \
-	  ECO_SPEF=eco_first ECO_TO=eco $(OPENROAD) flow/eco.tcl)
+	  ECO_SPEF=eco_first ECO_TO=$(ECO_LAST) $(ROUTED_VIEWS) $(OPENROAD) flow/eco.tcl)
 	@grep "eco:" $(@D)/logs/eco.log
+	$(if $(TEST_SDC_$(LEVEL)),$(call run_stage,extract_third,EXTRACT_FROM=$(ECO_LAST) $(OPENROAD) flow/extract.tcl))
+	$(if $(TEST_SDC_$(LEVEL)),$(call run_stage,test_hold_slow,TEST_SDC_FILE=$(TEST_SDC_$(LEVEL)) CORNERS=slow \
+	  TEST_HOLD_FROM=$(ECO_LAST) TEST_HOLD_SPEF=$(ECO_LAST) TEST_HOLD_TO=test_hold THREADS=$(ROUTE_THREADS) \
+	  $(ROUTED_VIEWS) $(OPENROAD) flow/test_hold.tcl))
+	$(if $(TEST_SDC_$(LEVEL)),$(call run_stage,test_hold_fast,TEST_SDC_FILE=$(TEST_SDC_$(LEVEL)) CORNERS=fast \
+	  TEST_HOLD_FROM=test_hold TEST_HOLD_SPEF=$(ECO_LAST) TEST_HOLD_TO=eco THREADS=$(ROUTE_THREADS) \
+	  $(ROUTED_VIEWS) $(OPENROAD) flow/test_hold.tcl))
 
 # Metal fill, netlist, DEF, parasitics and timing on them
 $(B)/final.stamp: $(B)/eco.odb FORCE
 	@$(STAMP) $(B)/eco.odb $(SDC) flow/final.tcl flow/common.tcl
 $(B)/final.odb: $(B)/final.stamp
-	$(call run_stage,final,SDC_FILE=$(SDC) $(OPENROAD) flow/final.tcl)
+	$(call run_stage,final,SDC_FILE=$(SDC) $(ROUTED_VIEWS) $(OPENROAD) flow/final.tcl)
 	@cat $(@D)/reports/final_summary.txt
 
 # GDS, with the macros' and the partition's layouts

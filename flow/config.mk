@@ -128,10 +128,19 @@ ECO_REPAIR_rau_top := 1
 ECO_SETUP_ARGS_rau_part := -skip_buffering
 ECO_SETUP_ARGS_rau_top :=
 export ECO_SETUP_ARGS = $(ECO_SETUP_ARGS_$(LEVEL))
-# The database that the ECO starts from: the top's has its port registers' leaves moved and its
-# scan-test hold repaired (flow/port_clocks.tcl, then flow/test_hold.tcl)
+# Setup margin of the ECO's repair: the partition's last round read +0.055 ns before its route and
+# sign-off -0.274 ns after it (part_final_4, runs/eco.rst), where one rerouted net grew from 60 to
+# 74 fF on a sg13g2_nand3_1
+ECO_SETUP_MARGIN_rau_part := 0.35
+ECO_SETUP_MARGIN_rau_top := 0.05
+export ECO_SETUP_MARGIN = $(ECO_SETUP_MARGIN_$(LEVEL))
+# Macro inputs slower than this at the slow corner get a buffer in the ECO; the SRAM views allow
+# 0.595 ns, and the route after the repair added up to 7 ps (part_final_4)
+export ECO_MACRO_INPUT_SLEW := 0.55
+# The database that the ECO starts from: the top's has its port registers' leaves moved
+# (flow/port_clocks.tcl)
 ECO_FROM_rau_part := antenna
-ECO_FROM_rau_top := test_hold
+ECO_FROM_rau_top := port_clocks
 export ECO_FROM = $(ECO_FROM_$(LEVEL))
 # Clock pins slower than this at the slow corner get a stronger tree buffer in the ECO, so that they
 # stay under the 150 ps that sign-off allows at the typical corner (234 ps on part_signoff_3)

@@ -173,7 +173,7 @@ set left {}
 set tech [ord::get_db_tech]
 set reach [dbu $::env(ECO_SHORT_REACH)]
 # The first round reads the antenna stage's last reports, a later one the round's before it
-if { $from in {antenna test_hold} } {
+if { $from eq "antenna" } {
   set drc_file [last_report antenna_drc]
   set antenna_file [last_report antenna]
 } else {
@@ -227,14 +227,31 @@ puts "eco: [dict size $left] nets of the antenna stage's markers and antenna mis
 # A macro input over its slew limit gets a buffer beside the pin that drives it alone: the
 # partition's write data reach window macro 1 from drivers south of macro 0 around that macro,
 # with up to 484 fF of wire (0.807 ns at A_DIN[32] after the first ECO, limit 0.595 ns)
+#
+# The threshold is ECO_MACRO_INPUT_SLEW, under the SRAM views' limit: the route after the repair
+# lengthened two such nets of part_final_4 to 0.602 and 0.600 ns against 0.595. A pin that an
+# earlier round's buffer drives already is left to size_drivers.
 proc buffer_macro_inputs { } {
   set block [ord::get_db_block]
   set count 0
-  foreach pin [violating_pins -max_slew] {
-    if { [get_property $pin direction] ne "input"
-         || [string match sg13g2_* [get_property [get_cells -of_objects $pin] ref_name]] } {
-      continue
+  set pins {}
+  foreach cell [get_cells -quiet -filter "ref_name =~ RM_IHPSG13_*"] {
+    foreach pin [get_pins -quiet -of_objects $cell -filter "direction == input"] {
+      set iterm [sta::sta_to_db_pin $pin]
+      set net [$iterm getNet]
+      if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
+        continue
+      }
+      set driver [$net getFirstDriverInst]
+      if { $driver ne "NULL" && [string match eco_macro_input* [$driver getName]] } {
+        continue
+      }
+      if { [get_property $pin slew_max] > $::env(ECO_MACRO_INPUT_SLEW) } {
+        lappend pins $pin
+      }
     }
+  }
+  foreach pin $pins {
     set iterm [sta::sta_to_db_pin $pin]
     set macro [[$iterm getInst] getBBox]
     lassign [center_of [$iterm getBBox]] x y
@@ -248,7 +265,7 @@ proc buffer_macro_inputs { } {
       -buffer_name eco_macro_input
     incr count
   }
-  puts "eco: $count macro inputs over their slew limit buffered"
+  puts "eco: $count macro inputs over $::env(ECO_MACRO_INPUT_SLEW) ns of slew buffered"
 }
 
 # A register clock pin slower than ECO_CLOCK_PIN_SLEW whose tree buffer is the strongest already
@@ -341,14 +358,6 @@ proc buffer_heavy_loads { } {
 
 remove_fillers
 set before [cell_states]
-# Cells that the level's test-mode hold session added before this one count as new
-if { $from eq "test_hold" } {
-  set added [read [open $build/eco_test_cells.txt]]
-  foreach name $added {
-    dict unset before $name
-  }
-  puts "eco: [llength $added] cells from the test-mode hold repair"
-}
 global_route -start_incremental
 
 buffer_macro_inputs
@@ -366,6 +375,8 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(
 set_case_analysis 0 [get_ports scan_en]
 # The partition's global routes no longer match its nets after the antenna rounds, and setup
 # repair stopped building a buffer tree from them (RSZ-0074), so there it sizes and swaps only
+# with the level's ECO_SETUP_MARGIN, which allows for what the route after it costs
+set ::env(SETUP_MARGIN) $::env(ECO_SETUP_MARGIN)
 repair_setup -skip_buffer_removal {*}$::env(ECO_SETUP_ARGS)
 
 # Only new and resized cells move in legalization; the others are locked meanwhile

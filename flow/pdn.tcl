@@ -280,6 +280,73 @@ if { $level eq "rau_top" } {
       error "no Metal4 to TopMetal2 stack added on $net_name"
     }
   }
+
+  # Over the partitions each TopMetal2 strap has a TopMetal1 strap under it, the partition's own
+  # supply pin, joined along its length by the via6 array of the partition grid. In the east strip
+  # the TopMetal2 strap stood alone above the Metal4 one, and its drop was 1.129% on VDD at
+  # (1549.2, 2758.89) um (top_signoff_3, runs/top_grid.rst). Each strap there that lies clear of
+  # every block gets the same array, at each of the partitions' arrays' spans between the channels:
+  # its TopMetal1 enclosure is the TopMetal1 strap, and the stacks above join the Metal4 strap to it.
+  set blocks {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      set box [$inst getBBox]
+      lappend blocks [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    set other [expr { $net_name eq "VDD" ? "VSS" : "VDD" }]
+    set arrays [dict create]
+    set straps {}
+    foreach swire [$net getSWires] {
+      foreach wire [$swire getWires] {
+        if { [$wire isVia] } {
+          set via [$wire getBlockVia]
+          if { $via ne "NULL" && [string match via6_* [$via getName]] && [$wire getDY] >= $min_length } {
+            lassign [$wire getViaXY] x y
+            dict set arrays $y [list $swire $via [$wire getDX] [$wire getDY]]
+          }
+        } elseif { [[$wire getTechLayer] getName] eq "TopMetal2" && [$wire getDY] > [$wire getDX] } {
+          lappend straps [list [expr { ([$wire xMin] + [$wire xMax]) / 2 }] [$wire yMin] [$wire yMax]]
+        }
+      }
+    }
+    set added 0
+    foreach strap $straps {
+      lassign $strap x low high
+      dict for {y array} $arrays {
+        lassign $array swire via dx dy
+        set x0 [expr { $x - $dx / 2 - $spacing }]
+        set x1 [expr { $x + $dx / 2 + $spacing }]
+        set y0 [expr { $y - $dy / 2 - $spacing }]
+        set y1 [expr { $y + $dy / 2 + $spacing }]
+        if { $y0 < $low || $y1 > $high } {
+          continue
+        }
+        set clear 1
+        foreach box [concat $blocks [dict get $shapes $other]] {
+          lassign $box bx0 by0 bx1 by1
+          if { $bx0 < $x1 && $bx1 > $x0 && $by0 < $y1 && $by1 > $y0 } {
+            set clear 0
+            break
+          }
+        }
+        if { !$clear } {
+          continue
+        }
+        odb::dbSBox_create $swire $via $x $y STRIPE
+        dict lappend shapes $net_name [list $x0 $y0 $x1 $y1]
+        puts [format "%s: TopMetal1 strap and via6 array under the TopMetal2 strap at x %.2f, y %.2f to %.2f um" \
+          $net_name [um $x] [um [expr { $y - $dy / 2 }]] [um [expr { $y + $dy / 2 }]]]
+        incr added
+      }
+    }
+    puts "$net_name: $added TopMetal1 straps with via6 arrays added outside the blocks"
+    if { $added == 0 } {
+      error "no TopMetal1 strap added under the TopMetal2 straps outside the blocks on $net_name"
+    }
+  }
 }
 
 check_supply_connections

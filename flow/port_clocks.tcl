@@ -221,6 +221,35 @@ proc balance_port_clocks { block root_name target passes } {
         lappend chain $parent
         set node $parent
       }
+      # Setup slack of the leaf's registers on each side: moving the leaf earlier takes from the
+      # paths that they capture, later from those that they launch. top_final_4 moved a leaf
+      # that also clocked egress buffer 1's read capture 2 ns ahead of that SRAM's clock, and
+      # its setup fell to -0.935 ns.
+      set capture_slack 1e9
+      set launch_slack 1e9
+      foreach iterm [[[driver_output $leaf] getNet] getITerms] {
+        if { ![$iterm isInputSignal] } {
+          continue
+        }
+        foreach other [[$iterm getInst] getITerms] {
+          if { $other eq $iterm || [$other getNet] eq "NULL" || [[$other getNet] getSigType] ne "SIGNAL" } {
+            continue
+          }
+          set pin [get_pins -quiet [get_full_name [get_cells [[$other getInst] getName]]]/[[$other getMTerm] getName]]
+          if { $pin eq "" } {
+            continue
+          }
+          set slack [get_property $pin slack_max]
+          if { $slack eq "" || $slack eq "INF" } {
+            continue
+          }
+          if { [$other isInputSignal] } {
+            set capture_slack [expr { min($capture_slack, $slack) }]
+          } elseif { [$other isOutputSignal] } {
+            set launch_slack [expr { min($launch_slack, $slack) }]
+          }
+        }
+      }
       set best ""
       foreach node $chain {
         set input [input_iterm $node]
@@ -245,6 +274,11 @@ proc balance_port_clocks { block root_name target passes } {
             continue
           }
           set predicted [expr { $leaf_arrival - $node_in + $arrival + $wire_delay_per_dbu * $distance }]
+          set shift [expr { $predicted - $leaf_arrival }]
+          if { ($shift < 0 && $capture_slack + $shift < $::env(SETUP_MARGIN))
+               || ($shift > 0 && $launch_slack - $shift < $::env(SETUP_MARGIN)) } {
+            continue
+          }
           set miss [expr { abs($predicted - $mean) }]
           if { $miss < $off - 0.1 && ($best eq "" || $miss < $best_miss) } {
             set best [list $node $input $net]
@@ -254,6 +288,8 @@ proc balance_port_clocks { block root_name target passes } {
         }
       }
       if { $best eq "" } {
+        puts [format "port clocks: %s stays, %.3f ns off (setup slack %.3f captured, %.3f launched)" \
+          $leaf_name $late $capture_slack $launch_slack]
         continue
       }
       lassign $best node input net

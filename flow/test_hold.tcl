@@ -1,4 +1,4 @@
-# Hold of the top's scan-test modes on the routed level, ahead of the functional ECO
+# Hold of the top's scan-test modes on the routed level, after the functional ECO's rounds
 #
 # The flow repairs hold with the functional constraints, in which the AHB inputs are timed against
 # the bus clock. In shift and capture they are timed against the forwarded scan phase 4 with a
@@ -6,7 +6,9 @@
 # corner there (48 endpoints, top_signoff_2), the same in shift and capture, whose constraints
 # differ only in scan_en. This session reads the shift constraints as they are (scan_en free made
 # every flop's scan enable a hold path from the port), repairs hold, and places and routes the
-# cells it adds.
+# cells it adds. It runs after the ECO's rounds, since their resizing for the functional
+# constraints left shift and capture hold misses of -0.176 ns from eg_tready when it ran before
+# them (top_final_4).
 #
 # The scan phases are generated clocks, and with two corners loaded their latencies mix: such a
 # session read -3.414 ns of hold at request_wdata[9], where sign-off, one corner a run, read
@@ -22,7 +24,7 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS)
 set ::clock_tree_built 1
 read_sdc_strict $::env(TEST_SDC_FILE)
 set_propagated_clock [all_clocks]
-read_spef $build/antenna_$corners.spef
+read_spef $build/$::env(TEST_HOLD_SPEF)_$corners.spef
 set_dont_use $::env(DONT_USE_CELLS)
 keep_clock_cells
 unset_dont_use [get_lib_cells */sg13g2_dlygate4sd*]
@@ -81,6 +83,4 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 puts "test hold: [llength $added] cells added at the $corners corner, [dict size $touched] nets routed, $markers markers"
 
-# The cells are placed and routed here, so the list that the ECO reads of them stays empty
-close [open $build/eco_test_cells.txt a]
-write_db $build/test_hold.odb
+write_db $build/$::env(TEST_HOLD_TO).odb
