@@ -187,7 +187,8 @@ $(B)/eco.odb: $(B)/eco.stamp
 	$(call run_stage,extract,EXTRACT_FROM=antenna $(OPENROAD) flow/extract.tcl)
 	$(if $(filter rau_top,$(LEVEL)),$(call run_stage,port_clocks,SDC_FILE=$(SDC) CORNERS=slow THREADS=$(ROUTE_THREADS) \
 	  $(ROUTED_VIEWS) $(OPENROAD) flow/port_clocks.tcl))
-	$(call run_stage,eco_first,SDC_FILE=$(SDC) CORNERS="slow fast" THREADS=$(ROUTE_THREADS) ECO_SPEF=antenna \
+	$(if $(filter rau_top,$(LEVEL)),$(call run_stage,extract_port_clocks,EXTRACT_FROM=port_clocks $(OPENROAD) flow/extract.tcl))
+	$(call run_stage,eco_first,SDC_FILE=$(SDC) CORNERS="slow fast" THREADS=$(ROUTE_THREADS) ECO_SPEF=$(ECO_FROM) \
 	  ECO_TO=eco_first $(ROUTED_VIEWS) $(OPENROAD) flow/eco.tcl)
 	@grep "eco:" $(@D)/logs/eco_first.log
 	$(call run_stage,extract_second,EXTRACT_FROM=eco_first $(OPENROAD) flow/extract.tcl)
