@@ -78,3 +78,18 @@ time and memory on the routed top are not known. The allowance of 220 applies to
 only. The strict reading may flag nets inside the partition too, wherever a wire reaches its
 driver only through a higher metal, and each such marker has to be judged when the first report
 exists.
+
+On the routed top
+-----------------
+
+``antenna_strict_5`` (``top_final_4``): FAIL, 244 markers, 56 gates over 200 and 48 over 220,
+worst ratio 4,474.5 on Metal4 and Metal5, all at x 1,520.3 um: the input gates of the partitions
+just inside their east edge, whose gate area the partition's abstract does not carry, so that the
+top's flow and ``signoff``'s antenna check see no gate there. 1,535 s, 2.96 GB.
+
+The top's global-route stage now puts an ``sg13g2_antennanp`` beside each partition input pin,
+just outside the partition, before the first global route, and legalizes (``flow/groute.tcl``,
+as the kit's notes advise): 732 diodes, 183 inputs of each of the four partitions, at most
+14.8 um from where they were put. The gates that the partitions drive are the top's own, whose
+area the top's antenna repair sees; the strict check found no marker there (other_markers=0), so
+they get no diode of this kind.

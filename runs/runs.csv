@@ -103,3 +103,5 @@ top_signoff_3,2026-12-26,fddf0ec,rau_top,signoff,-0.935,,-0.176,,0,550122,,signo
 top_shift_power_3,2026-12-26,daa561d,rau_top,signoff,,,,,,,,shift variant --only power ir on top_final_4: 92.55 mW on the shift run; drop 0.608% VDD and 0.533% VSS (passes 1%); the run ends FAIL only because the pending row rau_top:ir of the functional run does not fail here
 part_shift_power_4,2026-12-26,6fdaed4+,rau_part,signoff,,,,,,,,shift variant --only power ir on part_final_4: 9.95 mW; drop 0.020% VDD and 0.019% VSS; SIGNOFF PARTIAL
 ci_6,2026-12-26,daa561d,both,ci,,,,,,,,.ci/run on a clean clone with an empty HOME: ci: 9 passed 0 failed in 14.2 min
+top_port_clocks_trial_6,2026-12-26,81bc248+,rau_top,eco,,,,,0,,,two-pass port-clock trial on top_final_4's antenna database (each pass on the extraction of the one before; a net takes one moved leaf a pass; leaves that stay move their port registers one by one): after pass 1 (62 leaves) 228 of 317 port registers over 0.5 ns (4.387 to 6.461 ns; mean 5.025); after pass 2 (45 leaves 16 registers) 181 over (4.520 to 6.363; mean 5.008); the one-pass database of top_final_4 measured the same way: 124 over (4.761 to 6.341; mean 4.950). The moved leaves load the upper branch (clkbuf_3_4_0 to clkbuf_7_66_0 at 0.19 to 0.21 ns a level), which slowed; not taken
+ci_7,2026-12-26,c4208fe,both,ci,,,,,,,,.ci/run on a clean clone with an empty HOME: ci: 9 passed 0 failed in 15.7 min

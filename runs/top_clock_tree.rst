@@ -104,3 +104,34 @@ put the BIST capture flops of egress buffer 1 on a leaf at 4.33 ns while that SR
 at 6.33 ns, and its read into them misses setup by 0.935 ns. Next: keep the leaves that capture
 an SRAM's read data where they are, or move the SRAM's clock with them, and measure the moved
 leaves after routing before a second pass.
+
+This session
+------------
+
+A move now keeps every register and macro on the moved leaf at ``SETUP_MARGIN`` of setup slack
+or more on the side that it costs: moving a leaf earlier takes from the paths that its registers
+capture, later from those that they launch. On ``top_final_4``'s antenna database
+(``top_port_clocks_trial_6``) the leaf of egress buffer 1's read capture
+(``clkbuf_leaf_20_core_clk_regs``, with ``mbist_egress1_q[17]``, ``[47]`` and ``[61]`` and egress
+registers) now stays: its captured paths had 0.450 ns, against a move of 0.8 ns.
+
+A two-pass version was tried on the same database: each pass read the arrivals on the extraction
+of the database before it, a net took one moved leaf a pass, and the port registers of leaves
+that stayed moved one by one. Measured the same way (port registers of ``core_clk_regs`` against
+``mean_clock_arrival clk`` at the slow corner, on each pass's extraction):
+
+=========================================  ===========  ====================  =========
+Database                                   Mean (ns)    Port registers (ns)   Over 0.5
+=========================================  ===========  ====================  =========
+antenna stage, before any move             4.953        5.503 to 5.910        317
+one pass, as in ``top_final_4``            4.950        4.761 to 6.341        124
+two-pass version, after pass 1 (62 leaves) 5.025        4.387 to 6.461        228
+two-pass version, after pass 2             5.008        4.520 to 6.363        181
+=========================================  ===========  ====================  =========
+
+The clock path of a moved leaf on the first pass's extraction (``clkbuf_leaf_50_core_clk_regs``,
+moved onto ``clknet_7_66_0_core_clk_regs``) showed why: the moves hang long wires on the upper
+nets of one branch (``clkbuf_3_4_0`` to ``clkbuf_7_66_0``), each of which then drives 0.13 to
+0.19 pF and takes 0.16 to 0.21 ns, so the whole branch, and every leaf below it, moves later. A prediction that counts only the moved
+leaf's own wire cannot see that; the one-pass version, which reads arrivals on the placement
+estimate after each move, came out better and stays.

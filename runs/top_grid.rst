@@ -90,3 +90,22 @@ TopMetal2 along the east strip's straps, and the 0.75% of ``top_signoff_2`` lean
 only the bars' own stacks copied, the record run on ``top_final_4`` (``top_signoff_3``) reads
 1.129% on VDD at ``delaybuf_4_clk`` (1549.2, 2758.89) um in the east strip, over the 1% limit. The
 east strip needs joins from its Metal4 straps to TopMetal2 of its own size, not borrowed ones.
+
+TopMetal1 straps in the east strip
+----------------------------------
+
+Over the partitions each TopMetal2 strap has a TopMetal1 strap under it, the partition's own
+4 um supply pin, joined to it along its whole length by the partition grid's via6 array
+(``via6_7_4000_1021040_520_2_1960_1960`` on VDD, 1,021 um). In the east strip the TopMetal2
+strap stood alone over the 2 um Metal4 strap, joined to it only by the stacks every 84 um, which
+is why the drop peaked there once the borrowed arrays were gone.
+
+The grid script now gives each TopMetal2 strap of the east strip that lies clear of every block
+the same via6 array, at each span of the partitions' own arrays between the channels: its
+TopMetal1 enclosure is a TopMetal1 strap of 4 um under the TopMetal2 strap, and the stacks along
+the strap join the Metal4 strap to it. Each array keeps ``TOP_JOIN_SPACING`` from every block
+and every shape of the other net. On this session's grid (``top_pdn_6``) that is 8 arrays on VDD
+(x 1,603.74 and 1,679.34 um) and 12 on VSS (x 1,565.94, 1,641.54 and 1,717.14 um), each from
+y 45.14 to 1,066.18, 1,114.88 to 2,135.92, 2,184.62 to 3,205.66 or 3,250.58 to 4,271.62 um
+(VSS 0.41 um longer at each end); the strap at x 1,528.14 um is left out, since its array would
+reach into the partitions. The north margin between the channels' bars keeps the stacks alone.
