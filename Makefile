@@ -23,7 +23,7 @@ ifneq ($(TRIAL),)
 B := build/$(LEVEL)/trial_$(TRIAL)
 endif
 
-.PHONY: synth floorplan scan pdn place cts groute droute antenna eco final gds views abstract holes-sizing flow-checks \
+.PHONY: synth floorplan scan pdn place cts groute droute antenna eco route_clean final gds views abstract holes-sizing flow-checks \
   clean-level signoff ci FORCE
 synth: $(B)/synth.v
 floorplan: $(B)/floorplan.odb
@@ -35,6 +35,7 @@ groute: $(B)/groute.odb
 droute: $(B)/droute.odb
 antenna: $(B)/antenna.odb
 eco: $(B)/eco.odb
+route_clean: $(B)/route_clean.odb
 final: $(B)/final.odb
 gds: $(B)/final.gds
 views: build/rau_part/views/rau_part.lef build/rau_part/views/rau_part_slow.lib
@@ -202,10 +203,19 @@ $(B)/eco.odb: $(B)/eco.stamp
 	$(if $(TEST_SDC_$(LEVEL)),$(call run_stage,test_hold_fast,TEST_SDC_FILE=$(TEST_SDC_$(LEVEL)) CORNERS=fast \
 	  TEST_HOLD_FROM=test_hold TEST_HOLD_SPEF=$(ECO_LAST) TEST_HOLD_TO=eco THREADS=$(ROUTE_THREADS) \
 	  $(ROUTED_VIEWS) $(OPENROAD) flow/test_hold.tcl))
+	$(if $(TEST_SDC_$(LEVEL)),@cp $(@D)/reports/test_hold_drc_fast.rpt $(@D)/reports/eco_left_drc.rpt)
+
+# The nets of the markers that the ECO's last route left, routed again (flow/route_clean.tcl)
+$(B)/route_clean.stamp: $(B)/eco.odb FORCE
+	@$(STAMP) $(B)/eco.odb flow/route_clean.tcl flow/common.tcl -- "SIGNAL_LAYERS=$(SIGNAL_LAYERS)" \
+	  "DRT_END_ITERATION=$(DRT_END_ITERATION)" "ANTENNA_ROUNDS=$(ANTENNA_ROUNDS)" "FILL_CELLS=$(FILL_CELLS)"
+$(B)/route_clean.odb: $(B)/route_clean.stamp
+	$(call run_stage,route_clean,THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/route_clean.tcl)
+	@grep "route clean-up:" $(@D)/logs/route_clean.log
 
 # Metal fill, netlist, DEF, parasitics and timing on them
-$(B)/final.stamp: $(B)/eco.odb FORCE
-	@$(STAMP) $(B)/eco.odb $(SDC) flow/final.tcl flow/common.tcl
+$(B)/final.stamp: $(B)/route_clean.odb FORCE
+	@$(STAMP) $(B)/route_clean.odb $(SDC) flow/final.tcl flow/common.tcl
 $(B)/final.odb: $(B)/final.stamp
 	$(call run_stage,final,SDC_FILE=$(SDC) $(ROUTED_VIEWS) $(OPENROAD) flow/final.tcl)
 	@cat $(@D)/reports/final_summary.txt

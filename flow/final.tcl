@@ -1,6 +1,6 @@
 # Metal fill, hand-off files and the final timing on extracted parasitics
 source $::env(FLOW_DIR)/common.tcl
-read_db $build/eco.odb
+read_db $build/route_clean.odb
 set block [ord::get_db_block]
 
 density_fill -rules $::env(PLATFORM_DIR)/fill.json

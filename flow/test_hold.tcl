@@ -74,11 +74,28 @@ dict for {name net} $touched {
 }
 global_route -end_incremental
 global_connect
-detailed_route -output_drc $build/reports/test_hold_drc_$corners.rpt -droute_end_iter $::env(DRT_END_ITERATION) \
-  -verbose 1
-set report [open $build/reports/test_hold_drc_$corners.rpt]
+set drc_report $build/reports/test_hold_route_$corners.rpt
+detailed_route -output_drc $drc_report -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1
+# This is the level's last route before fill, so the antenna rounds of the ECO follow it here
+unset_dont_use [get_lib_cells */sg13g2_antennanp]
+set round 0
+while { [check_antennas -report_file $build/reports/test_hold_antenna_${corners}_$round.rpt] && $round < $::env(ANTENNA_ROUNDS) } {
+  incr round
+  repair_antennas -ratio_margin 10
+  detailed_placement
+  global_connect
+  set drc_report $build/reports/test_hold_antenna_drc_${corners}_$round.rpt
+  detailed_route -output_drc $drc_report -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1
+}
+set report [open $build/reports/test_hold_antenna_${corners}_$round.rpt]
+set antenna_nets [regexp -all -line {^Net:} [read $report]]
+close $report
+# The markers of the last route, which the routing clean-up after the ECO reads
+file copy -force $drc_report $build/reports/test_hold_drc_$corners.rpt
+set report [open $drc_report]
 set markers [regexp -all -line {^violation type} [read $report]]
 close $report
+puts "test hold: $antenna_nets nets over the antenna ratio after $round rounds"
 filler_placement $::env(FILL_CELLS)
 global_connect
 puts "test hold: [llength $added] cells added at the $corners corner, [dict size $touched] nets routed, $markers markers"
