@@ -98,3 +98,46 @@ latencies mix across corners); it was stopped. A second version left the cells i
 ECO to legalize and route, and 31 of their nets stayed open on ``top_final_3``, since nets that
 arrive unrouted at the incremental global route get no guide there; the sessions now place and
 route their own cells.
+
+Sixth session: the partition
+----------------------------
+
+Changes: the ECO's setup repair aims at ``ECO_SETUP_MARGIN`` (0.35 ns at the partition, for the
+0.33 ns that the route after it had cost); a macro input is buffered from 0.55 ns of slew
+(``ECO_MACRO_INPUT_SLEW``, under the SRAM views' 0.595 ns), unless an earlier round's buffer
+drives it already; and a routing clean-up stage (``flow/route_clean.tcl``) follows the ECO.
+
+``part_eco_4`` (make run of the two rounds on the antenna database of ``part_antenna_1``):
+
+- First round: 44 macro inputs buffered, 12 drivers made stronger, one load buffered, one clock
+  pin moved, 16 hold cells; setup repair on 377 endpoints (136 cells sized up, pins swapped on
+  113) to +0.176 ns on its parasitics; 61 cells added, 497 nets routed again; 0 markers, and
+  2 nets over the antenna ratio after three antenna rounds. (Its log was overwritten by a restart
+  that was stopped; these lines are from the run's output.)
+- Second round: the two antenna nets and the shorts of the first round routed again with Metal5
+  held off macro 1 beside each marker (x 722 and 834 um); 3 macro inputs buffered, 7 hold cells;
+  setup repair on 240 endpoints (22 sized up, pins swapped on 80) to +0.210 ns; 10 cells added,
+  80 nets routed again. The route kept 14 markers through its 30 iterations, each between an
+  obstruction that this round had just added (x 697 to 747 um, at macro 1's south edge) and the
+  Metal5 wire of one of five nets that the round had not touched.
+- Routing clean-up (``route_clean_2``): routing those five nets again (``route_clean_1``) ended
+  with 12 markers after 30 iterations, net7484 now dropping from Metal5 onto the macro's VSS rail
+  on Metal4 as net8156 had; the stage now removes the ECO obstructions under such markers
+  instead (two, once net8156 has been routed again round them): 0 markers, 0 antenna nets.
+- ``part_final_5``: 25,921 cells, 476,456 um2, 51.8% of the core; the final report reads setup
+  -0.297 ns (TNS -10.01 ns), hold +0.215 ns.
+- Sign-off (``part_s6_check``, ``--only slack,electrical,clocks,routing,antenna,ir,goals``):
+  electrical, clocks, routing, antenna, ir (0.094% judged) and goals pass; setup -0.297 ns from
+  ``u_holes.fresh`` into ``ev_alloc_gen`` (117 endpoints, 10.01 ns in all).
+
+Why the ECO's setup figure does not hold: in a session on ``eco_first.odb`` with its extracted
+parasitics (``eco_annotation_1``), ``report_parasitic_annotation`` found 0 partially
+unannotated drivers before the ECO's setup repair and 157 after it. The repair swapped pins on 83
+instances, and each swap leaves the extracted networks of the nets on those pins only partly
+annotated, so their wires count for less: the repair read -0.40 -> +0.145 ns. With
+``-skip_pin_swap`` the annotation stayed whole and sizing alone reached -0.366 ns, since the
+path's ``sg13g2_nand3_1`` in ``u_context`` (81 fF of wire) has no stronger cell in the library.
+With buffering allowed, repair stopped at once with RSZ-0074 (no tree from the global routes for
+a net in ``u_holes``), as in the earlier pass. Not yet done: an ECO without pin swaps whose
+setup buffering does not depend on the global routes, such as a buffer inserted at the driver of
+such a net as ``buffer_heavy_loads`` does for capacitance.

@@ -105,3 +105,9 @@ part_shift_power_4,2026-12-26,6fdaed4+,rau_part,signoff,,,,,,,,shift variant --o
 ci_6,2026-12-26,daa561d,both,ci,,,,,,,,.ci/run on a clean clone with an empty HOME: ci: 9 passed 0 failed in 14.2 min
 top_port_clocks_trial_6,2026-12-26,81bc248+,rau_top,eco,,,,,0,,,two-pass port-clock trial on top_final_4's antenna database (each pass on the extraction of the one before; a net takes one moved leaf a pass; leaves that stay move their port registers one by one): after pass 1 (62 leaves) 228 of 317 port registers over 0.5 ns (4.387 to 6.461 ns; mean 5.025); after pass 2 (45 leaves 16 registers) 181 over (4.520 to 6.363; mean 5.008); the one-pass database of top_final_4 measured the same way: 124 over (4.761 to 6.341; mean 4.950). The moved leaves load the upper branch (clkbuf_3_4_0 to clkbuf_7_66_0 at 0.19 to 0.21 ns a level), which slowed; not taken
 ci_7,2026-12-26,c4208fe,both,ci,,,,,,,,.ci/run on a clean clone with an empty HOME: ci: 9 passed 0 failed in 15.7 min
+part_eco_4,2026-12-26,81bc248,rau_part,eco,,,,,14,,,two ECO rounds with ECO_SETUP_MARGIN 0.35 and ECO_MACRO_INPUT_SLEW 0.55 on part_antenna_1: round 1 44 macro inputs buffered 12 drivers stronger 16 hold cells setup +0.176 ns on its parasitics (136 sized 113 pin swaps) 61 cells 497 nets 0 markers 2 antenna nets; round 2 3 macro inputs 7 hold cells setup +0.210 (22 sized 80 swaps) 10 cells 80 nets 14 markers (Metal5 wires of 5 untouched nets under the round's new obstructions at macro 1's south edge)
+route_clean_1,2026-12-26,ff985df,rau_part,eco,,,,,12,,,routing clean-up by routing the 5 nets of part_eco_4's markers again: 12 markers after 30 iterations (net7484 onto macro 1's VSS rail on Metal4); stopped
+route_clean_2,2026-12-26,ff985df+,rau_part,eco,,,,,0,,,routing clean-up removing the 2 ECO obstructions under part_eco_4's markers: 0 markers 0 antenna nets; 249 s
+part_final_5,2026-12-26,ff985df+,rau_part,final,-0.297,-10.010,0.215,,0,476456,25921,after route_clean_2; 51.8%; worst path u_holes.fresh into ev_alloc_gen through a sg13g2_nand3_1 driving 81 fF
+part_s6_check,2026-12-26,ff985df+,rau_part,signoff,-0.297,,0.051,,0,,,signoff --only slack electrical clocks routing antenna ir goals on part_final_5: electrical clocks routing antenna ir (0.094% judged) goals pass; setup -0.297 ns (117 endpoints 10.01 ns in all); the pending row rau_part:electrical no longer fails and is removed
+eco_annotation_1,2026-12-26,ff985df+,rau_part,eco,,,,,,,,setup repair as the ECO's on eco_first.odb with its extraction: 0 partially unannotated drivers before and 157 after (83 pin swaps), repair reads -0.40 -> +0.145 ns; with -skip_pin_swap annotation whole and -0.366 ns (116 sized; the path's sg13g2_nand3_1 has no stronger cell); with buffering RSZ-0074 at once
