@@ -1,9 +1,10 @@
 #!/usr/bin/env bash
 # Sign-off of both levels in every mode, and the checks of our own beside it
 #
-# The layouts are built first, one after the other. Then three lanes run side by side: the
-# partition's sign-off with its shift-power variant, the top's with its variant, and the checks
-# of our own. The top's sign-off runs with three jobs, since each flat rule group of its DRC deck
+# The layouts are built first, one after the other. Then lanes run side by side: the partition's
+# sign-off with its shift-power variant, the top's with its variant, the checks of our own that
+# read the layouts, and, once both main runs are done, flat timing and the layout measures, which
+# read their parasitics. The top's sign-off runs with three jobs, since each flat rule group of its DRC deck
 # needs about 20 GB (runs/first_signoff.rst). Both full runs write their figures to
 # runs/signoff.csv (--record).
 set -uo pipefail
@@ -41,14 +42,19 @@ if grep -q '^FAILED: ' "$summary"; then
   exit 1
 fi
 
-# Sign-off, functional power and IR, then the shift variant for the shift drop
+# Sign-off, functional power and IR, then the shift variant for the shift drop. Flat timing and the
+# layout measures read the parasitics and netlists that the two main runs write, so they wait for
+# both (a run empties its folder first).
+rm -f build/signoff_logs/*.done
 (
   step part_signoff signoff_run signoff/rau_part.toml --record -j 6
+  touch build/signoff_logs/part_signoff.done
   step part_shift_power signoff_run signoff/rau_part.toml -D suffix=-shift -D power_mode=shift \
     -D workload=shift -D power_scale=1.0 --only power,ir --out build/signoff/rau_part-shift -j 4
 ) &
 (
   step top_signoff signoff_run signoff/rau_top.toml --record -j 3
+  touch build/signoff_logs/top_signoff.done
   step top_shift_power signoff_run signoff/rau_top.toml -D suffix=-shift -D power_mode=shift \
     -D workload=shift -D power_scale=1.0 --only power,ir --out build/signoff/rau_top-shift -j 3
 ) &
@@ -57,11 +63,16 @@ fi
 (
   step scan_shift scripts/scan_shift.sh
   step bist_gate scripts/bist_gate.sh
-  step flat_timing scripts/flat_timing.sh --jobs 2
-  step layout_measures scripts/layout_measures.sh
   step tm2_spacing_part scripts/tm2_spacing.sh build/rau_part/final.gds
   step tm2_spacing_top scripts/tm2_spacing.sh build/rau_top/final.gds
   step antenna_strict scripts/antenna_strict.sh build/rau_top/final.gds
+) &
+(
+  while [ ! -f build/signoff_logs/part_signoff.done ] || [ ! -f build/signoff_logs/top_signoff.done ]; do
+    sleep 30
+  done
+  step flat_timing scripts/flat_timing.sh --jobs 2
+  step layout_measures scripts/layout_measures.sh
 ) &
 wait
 
