@@ -141,3 +141,32 @@ With buffering allowed, repair stopped at once with RSZ-0074 (no tree from the g
 a net in ``u_holes``), as in the earlier pass. Not yet done: an ECO without pin swaps whose
 setup buffering does not depend on the global routes, such as a buffer inserted at the driver of
 such a net as ``buffer_heavy_loads`` does for capacitance.
+
+Sixth session: the top
+----------------------
+
+The top's ECO now reads the routed partition's views (``build/rau_part/views``) in every session,
+since the early abstract's clock-to-output hid the hold miss at the partitions' drain
+(``u_part0/dr_data`` into ``u_merge.in_data``, -0.121 ns on ``top_final_4``). Its first round reads
+the extraction of the port-clock database. The scan-test hold sessions follow the two rounds,
+since the rounds' resizing had left shift and capture hold misses of -0.176 ns from
+``eg_tready``, and, as the level's last route, they run the antenna rounds.
+
+- ``top_port_clocks_2``: 82 leaves moved, two kept by the new setup-slack guard.
+- ``top_eco_5`` round 1: 122 hold cells; setup -0.605 -> -0.339 ns, worst at egress buffer 1's
+  read capture again: that SRAM's clock arrives at 6.04 ns and ``mbist_egress1_q[7]``'s leaf
+  (``clkbuf_leaf_34``) at 4.81 ns. The port-clock step had moved that leaf with a predicted shift
+  of +0.01 ns, read on the placement estimate that it takes after its first move, so the guard,
+  which compares that prediction with the setup slack, let it through. Round 2: setup -0.591 ->
+  -0.171 ns. Both routes 0 markers, 0 antenna nets.
+- ``top_test_hold_2``: 36 cells at the slow corner, 84 at the fast; 0 markers, 0 antenna nets.
+- ``top_final_5``: setup -0.342 ns, hold +0.065 ns in the final report; 32,986 cells, 31.4%.
+- Sign-off (``top_s6_check``): hold met in every mode at every corner; setup -0.342 ns from
+  ``cfg_timeout[7]`` into ``u_timeouts.age[4]`` (87 endpoints); the egress read captures no longer
+  lead the list. The gap from the round's -0.171 ns is the partition's story again: pin swaps
+  leave the extracted networks partly unannotated.
+
+Open at the top: setup (the timeouts' age counters and the egress read captures), the port-clock
+guard's reading (it has to predict from the extracted arrivals it starts with, or move an SRAM's
+read capture with the SRAM's clock), and one capacitance miss at an egress macro output (67.03 fF
+against 64) that the ECO's check, made before its route, did not see.
