@@ -122,3 +122,11 @@ top_eco_5,2026-12-26,c4208fe,rau_top,eco,,,,,0,,,two rounds on top_port_clocks_2
 top_test_hold_2,2026-12-26,ff985df,rau_top,eco,,,,,0,,,scan-test hold after the ECO rounds, one corner a session: slow 36 cells 72 nets; fast 84 cells 168 nets; 0 markers; 0 antenna nets; 679 s and 609 s
 top_final_5,2026-12-26,ff985df,rau_top,final,-0.342,-12.060,0.065,,0,551434,32986,after top_test_hold_2 and route_clean (no marker); 31.4%; hold buffers 4.24% of cell area
 top_s6_check,2026-12-26,fcff0bd,rau_top,signoff,-0.342,,0.009,,0,,,signoff --only slack clocks electrical ir goals routing antenna on top_final_5: routing antenna pass; ir passes (VDD 0.758% at wire15859 (1537.2 3779.49) um; VSS 0.601%); goal ir_drop_judged 0.947; hold met everywhere; setup -0.342 ns (87 endpoints; cfg_timeout[7] into u_timeouts.age[4]); port skew 0.884 ns slow (53 of 324) and 0.521 typ (1); 1 capacitance miss 67.03 fF at egress buffer 1 A_DOUT[59]; the rows rau_top:ir and rau_top:goals no longer fail and are removed
+make_signoff_6,2026-12-26,2cd464d,both,signoff,,,,,,,,make signoff as one command in the working build (every stage current): signoff: 12 passed 2 failed; part_signoff OPEN (28 passed; open slack) top_signoff killed when its DRC (KLayout 25 GB) ran the 47 GB out beside the partition's run and the strict antenna check; flat_timing FAIL; runs/make_signoff.rst
+part_signoff_5,2026-12-26,2cd464d,rau_part,signoff,-0.297,,0.051,,0,476456,,signoff run --record -j 6 on part_final_5 inside make_signoff_6 (2091 s): SIGNOFF OPEN; 28 passed incl. drc lvs routing antenna clocks electrical ir (0.075% 0.094% judged) power (19.73 mW) bench coverage (99.39% lines 98.74% branches) mutants (27/30 19/20) gatesim equiv rtl; open slack (setup -0.297 ns 117 endpoints); runs/signoff.csv rewritten for rau_part
+part_shift_power_5,2026-12-26,2cd464d,rau_part,signoff,,,,,,,,shift variant --only power ir on part_final_5: 9.95 mW; drop 0.020% VDD 0.018% VSS; PARTIAL
+top_signoff_4,2026-12-26,2cd464d,rau_top,signoff,-0.342,,,,,,,signoff run --record -j 3 on top_final_5 inside make_signoff_6: killed after 2426 s (out of memory in DRC); passed before that: lock design size structure crossings placement equiv grid antenna bench parasitics power corners coverage routing; electrical and slack open as in top_s6_check; drc lvs ir clocks macros mutants gatesim rtl sdc constrained exceptions levels goals record not finished; runs/signoff.csv keeps top_signoff_3's top rows
+top_shift_power_4,2026-12-26,2cd464d,rau_top,signoff,,,,,,,,shift variant --only power ir on top_final_5: 92.59 mW; drop 0.592% VDD 0.520% VSS; PARTIAL (no pending row rau_top:ir now)
+own_checks_6,2026-12-26,2cd464d,both,checks,,,,,,,,inside make_signoff_6 on part_final_5 and top_final_5: scan_shift PASS (20 chains 987 to 1059 2154 shifts); bist_gate PASS (19 macros; planted bad read in macro 9 detected); tm2_spacing PASS (top 45 wide lines 0 violations); layout_measures PASS (partition 51.65% channel max 41.58 um hold 1.448% and top 4.396% skew partition 0.443 ns top 1.800 ns slow)
+antenna_strict_6,2026-12-26,2cd464d,rau_top,checks,,,,,34,,,scripts/antenna_strict.sh on top_final_5's GDS with the partition-input diodes: PASS markers=34 worst_ratio=202.5 gates_above_200=8 gates_above_220=0 other_markers=0; 1565 s
+flat_timing_6,2026-12-26,2cd464d,both,checks,-0.342,,-0.065,,,,,flat_timing FAIL on part_final_5 inside top_final_5 (8 sessions; every net annotated): setup -0.342 ns func and bist slow (cfg_timeout[7] into u_timeouts.age[4]); hold -0.065 ns shift and capture fast (port rx3_key[66] into u_part3/key[66]); func and bist hold met (0.056 slow 0.033 fast)

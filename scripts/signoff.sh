@@ -1,11 +1,11 @@
 #!/usr/bin/env bash
 # Sign-off of both levels in every mode, and the checks of our own beside it
 #
-# The layouts are built first, one after the other. Then lanes run side by side: the partition's
-# sign-off with its shift-power variant, the top's with its variant, the checks of our own that
-# read the layouts, and, once both main runs are done, flat timing and the layout measures, which
-# read their parasitics. The top's sign-off runs with three jobs, since each flat rule group of its DRC deck
-# needs about 20 GB (runs/first_signoff.rst). Both full runs write their figures to
+# The layouts are built first, one after the other. Then the partition's sign-off with its
+# shift-power variant runs beside the checks of our own that read the layouts; then the top's
+# sign-off alone, with three jobs, since a flat rule group of its DRC deck needs 20 to 25 GB
+# (runs/first_signoff.rst, make_signoff_6); then its shift-power variant beside flat timing and the
+# layout measures, which read both main runs' parasitics. Both full runs write their figures to
 # runs/signoff.csv (--record).
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -42,23 +42,16 @@ if grep -q '^FAILED: ' "$summary"; then
   exit 1
 fi
 
-# Sign-off, functional power and IR, then the shift variant for the shift drop. Flat timing and the
-# layout measures read the parasitics and netlists that the two main runs write, so they wait for
-# both (a run empties its folder first).
-rm -f build/signoff_logs/*.done
+# Sign-off, functional power and IR, then the shift variant for the shift drop. The top's run
+# goes alone: beside the partition's run and the strict antenna check, its DRC (a KLayout process
+# of 25 GB) ran the machine's 47 GB out and was killed (make_signoff_6). Flat timing and the
+# layout measures read the parasitics and netlists that the two main runs write, so they come last
+# (a run empties its folder first).
 (
   step part_signoff signoff_run signoff/rau_part.toml --record -j 6
-  touch build/signoff_logs/part_signoff.done
   step part_shift_power signoff_run signoff/rau_part.toml -D suffix=-shift -D power_mode=shift \
     -D workload=shift -D power_scale=1.0 --only power,ir --out build/signoff/rau_part-shift -j 4
 ) &
-(
-  step top_signoff signoff_run signoff/rau_top.toml --record -j 3
-  touch build/signoff_logs/top_signoff.done
-  step top_shift_power signoff_run signoff/rau_top.toml -D suffix=-shift -D power_mode=shift \
-    -D workload=shift -D power_scale=1.0 --only power,ir --out build/signoff/rau_top-shift -j 3
-) &
-
 # Checks of our own on the final layouts
 (
   step scan_shift scripts/scan_shift.sh
@@ -67,13 +60,13 @@ rm -f build/signoff_logs/*.done
   step tm2_spacing_top scripts/tm2_spacing.sh build/rau_top/final.gds
   step antenna_strict scripts/antenna_strict.sh build/rau_top/final.gds
 ) &
-(
-  while [ ! -f build/signoff_logs/part_signoff.done ] || [ ! -f build/signoff_logs/top_signoff.done ]; do
-    sleep 30
-  done
-  step flat_timing scripts/flat_timing.sh --jobs 2
-  step layout_measures scripts/layout_measures.sh
-) &
+wait
+
+step top_signoff signoff_run signoff/rau_top.toml --record -j 3
+step top_shift_power signoff_run signoff/rau_top.toml -D suffix=-shift -D power_mode=shift \
+  -D workload=shift -D power_scale=1.0 --only power,ir --out build/signoff/rau_top-shift -j 3 &
+step flat_timing scripts/flat_timing.sh --jobs 2
+step layout_measures scripts/layout_measures.sh
 wait
 
 passed=$(grep -c '^ok: ' "$summary")
