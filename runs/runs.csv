@@ -107,20 +107,20 @@ top_port_clocks_trial_6,2026-12-26,81bc248+,rau_top,eco,,,,,0,,,two-pass port-cl
 ci_7,2026-12-26,c4208fe,both,ci,,,,,,,,.ci/run on a clean clone with an empty HOME: ci: 9 passed 0 failed in 15.7 min
 part_eco_4,2026-12-26,81bc248,rau_part,eco,,,,,14,,,two ECO rounds with ECO_SETUP_MARGIN 0.35 and ECO_MACRO_INPUT_SLEW 0.55 on part_antenna_1: round 1 44 macro inputs buffered 12 drivers stronger 16 hold cells setup +0.176 ns on its parasitics (136 sized 113 pin swaps) 61 cells 497 nets 0 markers 2 antenna nets; round 2 3 macro inputs 7 hold cells setup +0.210 (22 sized 80 swaps) 10 cells 80 nets 14 markers (Metal5 wires of 5 untouched nets under the round's new obstructions at macro 1's south edge)
 route_clean_1,2026-12-26,ff985df,rau_part,eco,,,,,12,,,routing clean-up by routing the 5 nets of part_eco_4's markers again: 12 markers after 30 iterations (net7484 onto macro 1's VSS rail on Metal4); stopped
-route_clean_2,2026-12-26,ff985df+,rau_part,eco,,,,,0,,,routing clean-up removing the 2 ECO obstructions under part_eco_4's markers: 0 markers 0 antenna nets; 249 s
-part_final_5,2026-12-26,ff985df+,rau_part,final,-0.297,-10.010,0.215,,0,476456,25921,after route_clean_2; 51.8%; worst path u_holes.fresh into ev_alloc_gen through a sg13g2_nand3_1 driving 81 fF
-part_s6_check,2026-12-26,ff985df+,rau_part,signoff,-0.297,,0.051,,0,,,signoff --only slack electrical clocks routing antenna ir goals on part_final_5: electrical clocks routing antenna ir (0.094% judged) goals pass; setup -0.297 ns (117 endpoints 10.01 ns in all); the pending row rau_part:electrical no longer fails and is removed
-eco_annotation_1,2026-12-26,ff985df+,rau_part,eco,,,,,,,,setup repair as the ECO's on eco_first.odb with its extraction: 0 partially unannotated drivers before and 157 after (83 pin swaps), repair reads -0.40 -> +0.145 ns; with -skip_pin_swap annotation whole and -0.366 ns (116 sized; the path's sg13g2_nand3_1 has no stronger cell); with buffering RSZ-0074 at once
+route_clean_2,2026-12-26,fcff0bd,rau_part,eco,,,,,0,,,routing clean-up removing the 2 ECO obstructions under part_eco_4's markers: 0 markers 0 antenna nets; 249 s
+part_final_5,2026-12-26,fcff0bd,rau_part,final,-0.297,-10.010,0.215,,0,476456,25921,after route_clean_2; 51.8%; worst path u_holes.fresh into ev_alloc_gen through a sg13g2_nand3_1 driving 81 fF
+part_s6_check,2026-12-26,fcff0bd,rau_part,signoff,-0.297,,0.051,,0,,,signoff --only slack electrical clocks routing antenna ir goals on part_final_5: electrical clocks routing antenna ir (0.094% judged) goals pass; setup -0.297 ns (117 endpoints 10.01 ns in all); the pending row rau_part:electrical no longer fails and is removed
+eco_annotation_1,2026-12-26,fcff0bd,rau_part,eco,,,,,,,,setup repair as the ECO's on eco_first.odb with its extraction: 0 partially unannotated drivers before and 157 after (83 pin swaps), repair reads -0.40 -> +0.145 ns; with -skip_pin_swap annotation whole and -0.366 ns (116 sized; the path's sg13g2_nand3_1 has no stronger cell); with buffering RSZ-0074 at once
 top_pdn_6,2026-12-26,81bc248,rau_top,pdn,,,,,,,,grid with TopMetal1 straps under the east strip's TopMetal2 straps: 124 VDD and 171 VSS Metal4-to-TopMetal2 stacks; 8 VDD and 12 VSS via6 arrays of the partition grid's kind (1021 um) at the partitions' spans outside every block
 top_place_7,2026-12-26,81bc248,rau_top,place,0.131,0.000,-0.677,,,490296,29081,on top_pdn_6; 27.9%
 top_cts_7,2026-12-26,81bc248,rau_top,cts,-0.258,-0.258,0.045,,,533818,31179,tree test clocks and macro clocks as before; 30.4%
 top_groute_9,2026-12-26,81bc248,rau_top,groute,-0.034,-0.034,-0.008,0,,544937,32332,732 diodes beside the partitions' inputs before the first global route (max displacement 14.8 um); no overflow; 31.0%
 top_droute_5,2026-12-26,81bc248,rau_top,droute,,,,,0,,,on top_groute_9; 16438 9576 9586 516 30 0 violations at the end of each iteration; 2542 s on 8 threads
 top_antenna_3,2026-12-26,81bc248,rau_top,antenna,,,,,0,,,three rounds on top_droute_5: 234 then 9 then 2 antenna violations; 0 nets left; 1685 s
-top_port_clocks_2,2026-12-26,c4208fe,rau_top,eco,,,,,0,,,on top_antenna_3 with the routed partition views: mean clk 4.883 ns; target 4.783; 82 leaves moved and 2 kept by the setup-slack guard (leaf_35 and leaf_13); 9 tree buffers removed; 48 nets routed; 0 markers; 769 s
-top_eco_5,2026-12-26,c4208fe,rau_top,eco,,,,,0,,,two rounds on top_port_clocks_2 with the routed partition views: round 1 1 macro input buffered 1 driver stronger 6 loads buffered 122 hold cells setup -0.605 -> -0.339 ns (mbist_egress1_q[7]: egress buffer 1's clock at 6.04 ns and the capture leaf moved to 4.81) 129 cells 324 nets 0 markers 0 antenna nets; round 2 5 hold cells setup -0.591 -> -0.171 ns 5 cells 35 nets 0 markers 0 antenna nets
-top_test_hold_2,2026-12-26,ff985df,rau_top,eco,,,,,0,,,scan-test hold after the ECO rounds, one corner a session: slow 36 cells 72 nets; fast 84 cells 168 nets; 0 markers; 0 antenna nets; 679 s and 609 s
-top_final_5,2026-12-26,ff985df,rau_top,final,-0.342,-12.060,0.065,,0,551434,32986,after top_test_hold_2 and route_clean (no marker); 31.4%; hold buffers 4.24% of cell area
+top_port_clocks_2,2026-12-26,fcff0bd,rau_top,eco,,,,,0,,,on top_antenna_3 with the routed partition views: mean clk 4.883 ns; target 4.783; 82 leaves moved and 2 kept by the setup-slack guard (leaf_35 and leaf_13); 9 tree buffers removed; 48 nets routed; 0 markers; 769 s
+top_eco_5,2026-12-26,fcff0bd,rau_top,eco,,,,,0,,,two rounds on top_port_clocks_2 with the routed partition views: round 1 1 macro input buffered 1 driver stronger 6 loads buffered 122 hold cells setup -0.605 -> -0.339 ns (mbist_egress1_q[7]: egress buffer 1's clock at 6.04 ns and the capture leaf moved to 4.81) 129 cells 324 nets 0 markers 0 antenna nets; round 2 5 hold cells setup -0.591 -> -0.171 ns 5 cells 35 nets 0 markers 0 antenna nets
+top_test_hold_2,2026-12-26,fcff0bd,rau_top,eco,,,,,0,,,scan-test hold after the ECO rounds, one corner a session: slow 36 cells 72 nets; fast 84 cells 168 nets; 0 markers; 0 antenna nets; 679 s and 609 s
+top_final_5,2026-12-26,fcff0bd,rau_top,final,-0.342,-12.060,0.065,,0,551434,32986,after top_test_hold_2 and route_clean (no marker); 31.4%; hold buffers 4.24% of cell area
 top_s6_check,2026-12-26,fcff0bd,rau_top,signoff,-0.342,,0.009,,0,,,signoff --only slack clocks electrical ir goals routing antenna on top_final_5: routing antenna pass; ir passes (VDD 0.758% at wire15859 (1537.2 3779.49) um; VSS 0.601%); goal ir_drop_judged 0.947; hold met everywhere; setup -0.342 ns (87 endpoints; cfg_timeout[7] into u_timeouts.age[4]); port skew 0.884 ns slow (53 of 324) and 0.521 typ (1); 1 capacitance miss 67.03 fF at egress buffer 1 A_DOUT[59]; the rows rau_top:ir and rau_top:goals no longer fail and are removed
 make_signoff_6,2026-12-26,2cd464d,both,signoff,,,,,,,,make signoff as one command in the working build (every stage current): signoff: 12 passed 2 failed; part_signoff OPEN (28 passed; open slack) top_signoff killed when its DRC (KLayout 25 GB) ran the 47 GB out beside the partition's run and the strict antenna check; flat_timing FAIL; runs/make_signoff.rst
 part_signoff_5,2026-12-26,2cd464d,rau_part,signoff,-0.297,,0.051,,0,476456,,signoff run --record -j 6 on part_final_5 inside make_signoff_6 (2091 s): SIGNOFF OPEN; 28 passed incl. drc lvs routing antenna clocks electrical ir (0.075% 0.094% judged) power (19.73 mW) bench coverage (99.39% lines 98.74% branches) mutants (27/30 19/20) gatesim equiv rtl; open slack (setup -0.297 ns 117 endpoints); runs/signoff.csv rewritten for rau_part

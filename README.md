@@ -47,7 +47,7 @@ threshold at the partition (its electrical limits met); a routing clean-up stage
 | Partition size | about 16,000 cells | 15,941 logic cells (HOLES = 9) | runs/holes_sizing.rst |
 | Top's own logic | about 12,000 cells | 21,569 logic cells (over the plan) | `make synth LEVEL=rau_top` |
 | Partition outline | 1.4:1, 56% | 1,488.96 x 1,020.60 um core (die 1,498.56 x 1,028.16 um), 51.8% after routing | `part_final_5` (`fcff0bd`) |
-| Top die | about 1,670 x 4,520 um | 1,733.76 x 4,804.38 um (80 um egress channel), 31.4% of the free core | `top_final_5` (`ff985df`) |
+| Top die | about 1,670 x 4,520 um | 1,733.76 x 4,804.38 um (80 um egress channel), 31.4% of the free core | `top_final_5` (`fcff0bd`) |
 | Partition route | no violation | 0 markers, 0 antenna nets after the routing clean-up | `route_clean_2`, `part_signoff_5` (`2cd464d`) |
 | Top route | no violation | 0 markers, 0 antenna nets | `top_final_5`, `top_s6_check` (`fcff0bd`) |
 | Partition timing, extracted | met in every mode | setup -0.297 ns (117 endpoints, `u_holes.fresh` into `ev_alloc_gen`); hold met at every corner | `part_signoff_5` (`2cd464d`) |
