@@ -130,3 +130,4 @@ top_shift_power_4,2026-12-26,2cd464d,rau_top,signoff,,,,,,,,shift variant --only
 own_checks_6,2026-12-26,2cd464d,both,checks,,,,,,,,inside make_signoff_6 on part_final_5 and top_final_5: scan_shift PASS (20 chains 987 to 1059 2154 shifts); bist_gate PASS (19 macros; planted bad read in macro 9 detected); tm2_spacing PASS (top 45 wide lines 0 violations); layout_measures PASS (partition 51.65% channel max 41.58 um hold 1.448% and top 4.396% skew partition 0.443 ns top 1.800 ns slow)
 antenna_strict_6,2026-12-26,2cd464d,rau_top,checks,,,,,34,,,scripts/antenna_strict.sh on top_final_5's GDS with the partition-input diodes: PASS markers=34 worst_ratio=202.5 gates_above_200=8 gates_above_220=0 other_markers=0; 1565 s
 flat_timing_6,2026-12-26,2cd464d,both,checks,-0.342,,-0.065,,,,,flat_timing FAIL on part_final_5 inside top_final_5 (8 sessions; every net annotated): setup -0.342 ns func and bist slow (cfg_timeout[7] into u_timeouts.age[4]); hold -0.065 ns shift and capture fast (port rx3_key[66] into u_part3/key[66]); func and bist hold met (0.056 slow 0.033 fast)
+ci_8,2026-12-26,01d4f60,both,ci,,,,,,,,.ci/run on a clean clone with an empty HOME: ci: 9 passed 0 failed in 15.8 min

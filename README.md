@@ -67,7 +67,7 @@ threshold at the partition (its electrical limits met); a routing clean-up stage
 | TopMetal2 spacing | 5 um beside wide lines | 0 violations among the top's 45 wide lines | `own_checks_6` |
 | Mutants caught (all / control) | 26 of 30 / 14 of 20 | partition 27 / 19; top 26 / 16 | `part_signoff_5`; `top_signoff_3` |
 | RTL line and branch coverage | 90% | partition 99.4% / 98.7%; whole design 97.5% / 96.4% | `part_signoff_5`; `top_signoff_3`; also in CI |
-| CI | passes | 9 passed, 0 failed, 15.7 min on a clean clone | `.ci/run` (`c4208fe`) |
+| CI | passes | 9 passed, 0 failed, 15.8 min on a clean clone | `.ci/run` (`01d4f60`) |
 
 Closed: specification and interface documents, reference model, RTL of both levels at full size
 and frozen, the self-checking bench with its mutants and coverage in CI, constraints for the four
