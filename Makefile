@@ -23,7 +23,7 @@ ifneq ($(TRIAL),)
 B := build/$(LEVEL)/trial_$(TRIAL)
 endif
 
-.PHONY: synth floorplan scan pdn place cts groute droute antenna eco route_clean final gds views abstract holes-sizing flow-checks \
+.PHONY: synth floorplan scan pdn place cts groute droute antenna eco route_clean eco_last final gds views abstract holes-sizing flow-checks \
   clean-level signoff ci FORCE
 synth: $(B)/synth.v
 floorplan: $(B)/floorplan.odb
@@ -36,6 +36,7 @@ droute: $(B)/droute.odb
 antenna: $(B)/antenna.odb
 eco: $(B)/eco.odb
 route_clean: $(B)/route_clean.odb
+eco_last: $(B)/eco_last.odb
 final: $(B)/final.odb
 gds: $(B)/final.gds
 views: build/rau_part/views/rau_part.lef build/rau_part/views/rau_part_slow.lib
@@ -213,9 +214,37 @@ $(B)/route_clean.odb: $(B)/route_clean.stamp
 	$(call run_stage,route_clean,THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/route_clean.tcl)
 	@grep "route clean-up:" $(@D)/logs/route_clean.log
 
+# The last ECO on the cleaned routed level (flow/eco_last.tcl): the cells of the paths that its
+# extraction still misses in func, and at the top the partitions' input hold in the scan test,
+# one corner a session
+ECO_LAST_SETTINGS := ECO_LAST_SETUP_TARGET ECO_LAST_STAGE_DELAY ECO_LAST_ROUNDS ECO_LAST_BUFFER \
+  ECO_LAST_PART_HOLD ECO_LAST_DELAY_CELL ECO_LAST_CAPTURE_REACH ECO_LOAD_BUFFER ECO_CLOCK_PIN_SLEW ECO_CLOCK_PIN_REACH \
+  HOLD_MARGIN HOLD_BUFFER_PERCENT SIGNAL_LAYERS DRT_END_ITERATION ANTENNA_ROUNDS FILL_CELLS DONT_USE_CELLS
+ECO_LAST_NEEDS_rau_top := constraints/rau_top/shift.sdc constraints/rau_top/scan_clocks.sdc \
+  constraints/rau_top/test_ports.sdc \
+  build/rau_part/views/rau_part_fast.lib build/rau_part/views/rau_part_typ.lib build/rau_part/views/rau_part_slow.lib
+ECO_LAST_FUNC_TO_rau_part := eco_last
+ECO_LAST_FUNC_TO_rau_top := eco_last_func
+ECO_LAST_FUNC_TO := $(ECO_LAST_FUNC_TO_$(LEVEL))
+$(B)/eco_last.stamp: $(B)/route_clean.odb $(ECO_LAST_NEEDS_$(LEVEL)) FORCE
+	@$(STAMP) $(B)/route_clean.odb $(SDC) constraints/environment.sdc flow/extract.tcl flow/eco_last.tcl \
+	  flow/eco_route.tcl flow/common.tcl $(ECO_LAST_NEEDS_$(LEVEL)) $(call settings,$(ECO_LAST_SETTINGS))
+$(B)/eco_last.odb: $(B)/eco_last.stamp
+	$(call run_stage,extract_clean,EXTRACT_FROM=route_clean $(OPENROAD) flow/extract.tcl)
+	$(call run_stage,eco_last_func,SDC_FILE=$(SDC) CORNERS="slow fast" THREADS=$(ROUTE_THREADS) ECO_LAST_MODE=func \
+	  ECO_LAST_FROM=route_clean ECO_LAST_SPEF=route_clean ECO_LAST_TO=$(ECO_LAST_FUNC_TO) \
+	  ECO_LAST_ROUTE=$(if $(TEST_SDC_$(LEVEL)),0,1) $(ROUTED_VIEWS) $(OPENROAD) flow/eco_last.tcl)
+	@grep "eco last:" $(@D)/logs/eco_last_func.log
+	$(if $(TEST_SDC_$(LEVEL)),$(call run_stage,eco_last_test_slow,SDC_FILE=$(TEST_SDC_$(LEVEL)) CORNERS=slow \
+	  THREADS=$(ROUTE_THREADS) ECO_LAST_MODE=test ECO_LAST_FROM=eco_last_func ECO_LAST_SPEF=route_clean \
+	  ECO_LAST_TO=eco_last_hold ECO_LAST_ROUTE=0 $(ROUTED_VIEWS) $(OPENROAD) flow/eco_last.tcl))
+	$(if $(TEST_SDC_$(LEVEL)),$(call run_stage,eco_last_test_fast,SDC_FILE=$(TEST_SDC_$(LEVEL)) CORNERS=fast \
+	  THREADS=$(ROUTE_THREADS) ECO_LAST_MODE=test ECO_LAST_FROM=eco_last_hold ECO_LAST_SPEF=route_clean \
+	  ECO_LAST_TO=eco_last ECO_LAST_ROUTE=1 $(ROUTED_VIEWS) $(OPENROAD) flow/eco_last.tcl))
+
 # Metal fill, netlist, DEF, parasitics and timing on them
-$(B)/final.stamp: $(B)/route_clean.odb FORCE
-	@$(STAMP) $(B)/route_clean.odb $(SDC) flow/final.tcl flow/common.tcl
+$(B)/final.stamp: $(B)/eco_last.odb FORCE
+	@$(STAMP) $(B)/eco_last.odb $(SDC) flow/final.tcl flow/common.tcl -- "TOP_JOIN_MIN_LENGTH=$(TOP_JOIN_MIN_LENGTH)"
 $(B)/final.odb: $(B)/final.stamp
 	$(call run_stage,final,SDC_FILE=$(SDC) $(ROUTED_VIEWS) $(OPENROAD) flow/final.tcl)
 	@cat $(@D)/reports/final_summary.txt

@@ -154,3 +154,17 @@ export ECO_CLOCK_PIN_REACH := 200
 # against the macro's obstructions, before the ECO routes the net again (flow/eco.tcl)
 export ECO_SHORT_REACH := 25
 export ECO_REPAIR = $(ECO_REPAIR_$(LEVEL))
+# The last ECO after the routing clean-up (flow/eco_last.tcl): a cell on a path under the setup
+# target whose stage takes longer than the stage delay gets its next stronger twin, or without
+# one a buffer beside it, for at most this many rounds; the top's partition inputs under the
+# hold figure get a delay cell beside them, since flat timing read up to 0.118 ns less hold
+# slack there than the partition's views (own_checks_6)
+export ECO_LAST_SETUP_TARGET := 0.1
+export ECO_LAST_STAGE_DELAY := 0.3
+export ECO_LAST_ROUNDS := 4
+export ECO_LAST_BUFFER := sg13g2_buf_8
+export ECO_LAST_PART_HOLD := 0.15
+export ECO_LAST_DELAY_CELL := sg13g2_dlygate4sd1_1
+# A register that captures from a macro moves its clock pin to a later leaf this near: at 200 um,
+# mbist_egress1_q[24] found none and ended at -0.026 ns (top_final_6)
+export ECO_LAST_CAPTURE_REACH := 400

@@ -1,7 +1,47 @@
 # Metal fill, hand-off files and the final timing on extracted parasitics
 source $::env(FLOW_DIR)/common.tcl
-read_db $build/route_clean.odb
+read_db $build/eco_last.odb
 set block [ord::get_db_block]
+
+# The grid stage's long via6 arrays under the east strip's TopMetal2 straps overlap the via6 of
+# the Metal4-to-TopMetal2 stacks along the same straps, and their cuts, on other offsets, broke
+# TV2.b (TopVia2 spacing 1.06 um) 14,964 times (top_signoff_7). The array joins TopMetal1 to
+# TopMetal2 there already, and each stack's TopVia1 lands on the array's TopMetal1 strap, so a
+# via6 that overlaps a long array of its net goes. The grid stage will leave these stacks' via6
+# out itself at the top's next rebuild from the grid.
+proc remove_via6_under_arrays { min_length } {
+  set block [ord::get_db_block]
+  set removed 0
+  foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    set arrays {}
+    set others {}
+    foreach swire [$net getSWires] {
+      foreach wire [$swire getWires] {
+        if { ![$wire isVia] || [$wire getBlockVia] eq "NULL" || ![string match via6_* [[$wire getBlockVia] getName]] } {
+          continue
+        }
+        if { [$wire getDY] >= $min_length } {
+          lappend arrays [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
+        } else {
+          lappend others $wire
+        }
+      }
+    }
+    foreach wire $others {
+      foreach box $arrays {
+        lassign $box x0 y0 x1 y1
+        if { [$wire xMin] < $x1 && [$wire xMax] > $x0 && [$wire yMin] < $y1 && [$wire yMax] > $y0 } {
+          odb::dbSBox_destroy $wire
+          incr removed
+          break
+        }
+      }
+    }
+  }
+  puts "final: $removed via6 under a long via6 array removed"
+}
+remove_via6_under_arrays [dbu $::env(TOP_JOIN_MIN_LENGTH)]
 
 density_fill -rules $::env(PLATFORM_DIR)/fill.json
 global_connect

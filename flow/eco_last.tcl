@@ -1,0 +1,490 @@
+# The last ECO: the misses that the extraction of the routed, cleaned level still shows
+#
+# A session reads ECO_LAST_FROM.odb with the parasitics ECO_LAST_SPEF_CORNER.spef and the
+# constraints SDC_FILE, changes the few cells on the paths that miss, legalizes them, and writes
+# ECO_LAST_TO.odb; the last session (ECO_LAST_ROUTE 1) routes the nets of all of them. It changes
+# no cell off those paths, and only in ways that keep the extracted wires of the nets that stay
+# (a pin swap would not, runs/eco.rst):
+#
+# ECO_LAST_MODE func, at the slow and fast corners:
+# - A cell on a path under ECO_LAST_SETUP_TARGET of setup slack whose stage takes more than
+#   ECO_LAST_STAGE_DELAY gets its next stronger twin, a round at a time. Without one (a flop
+#   at its strongest, sg13g2_nand3_1; a macro's output is left alone) a buffer ECO_LAST_BUFFER
+#   beside it takes over its net: the partition's u_context nand3_1 drove 77.5 fF of wire to
+#   one load, 0.89 ns of its -0.297 ns path (part_signoff_5).
+# - A delay cell on such a path that serves scan-data pins below it (through buffers) moves to
+#   them: each gets a delay cell of its kind beside it, and the one on the path goes. The top's
+#   scan-test hold session put a delay cell of 0.65 ns on cfg_timeout[7] for the scan input of
+#   the next flop in its chain, ahead of the fanout tree of the age counters' compare, and func
+#   setup fell to -0.342 ns (top_final_5).
+# - A register that captures from a macro on such a path moves its clock pin to a later leaf
+#   within ECO_LAST_CAPTURE_REACH, or to the macro's clock net: the top's routed port-clock step left egress buffer
+#   1's read capture clocked 1.47 ns ahead of that SRAM (runs/top_clock_tree.rst).
+# - First, an output over its capacitance limit whose cell has no stronger twin gets a buffer
+#   ECO_LOAD_BUFFER beside the pin, as in the ECO rounds.
+# - Hold is repaired after, with scan_en free and the level's HOLD_MARGIN, as in the ECO rounds.
+#
+# ECO_LAST_MODE test, one corner a session, with the shift constraints (top only):
+# - A partition input pin under ECO_LAST_PART_HOLD of hold slack gets a delay cell
+#   ECO_LAST_DELAY_CELL beside it. The partition's views carry no on-chip derate of its own
+#   clock tree, and flat timing read 0.118 ns less hold slack than the views at u_part3
+#   in_key[66] at the fast corner (-0.065 against +0.053 ns, own_checks_6).
+# - Then hold is repaired with the level's HOLD_MARGIN, as in the scan-test hold sessions
+#   (the shift constraints as they are), since the func changes make some paths faster.
+source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/eco_route.tcl
+set name $::env(ECO_LAST_TO)
+set mode $::env(ECO_LAST_MODE)
+if { $mode eq "test" && [llength $corners] != 1 } {
+  error "eco last: one corner a test session, not $corners"
+}
+read_db $build/$::env(ECO_LAST_FROM).odb
+set block [ord::get_db_block]
+set_corner_rc
+set_routing_layers -signal $::env(SIGNAL_LAYERS)
+set ::clock_tree_built 1
+read_sdc_strict $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+foreach corner $corners {
+  set corner_args [expr { [llength $corners] > 1 ? [list -corner $corner] : {} }]
+  read_spef {*}$corner_args $build/$::env(ECO_LAST_SPEF)_$corner.spef
+}
+set_dont_use $::env(DONT_USE_CELLS)
+keep_clock_cells
+unset_dont_use [get_lib_cells */sg13g2_dlygate4sd*]
+write_stage_report ${name}_before
+
+# The timing pin of a name that a report prints: the instance's brackets are escaped, the bus
+# bit's are not
+proc report_pin { text } {
+  set slash [string last / $text]
+  set inst [string range $text 0 [expr { $slash - 1 }]]
+  set pin [get_pins -quiet "[string map {[ \\[ ] \\]} $inst]/[string range $text [expr { $slash + 1 }] end]"]
+  if { $pin eq "" } {
+    error "eco last: no pin $text of the report"
+  }
+  return $pin
+}
+
+# The timing pin of a database pin: database names carry the escapes that patterns need
+proc db_pin { iterm } {
+  set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  if { $pin eq "" } {
+    error "eco last: no timing pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return $pin
+}
+
+# The next stronger cell of the same function, or nothing
+proc stronger_cell { master } {
+  if { ![regexp {^(sg13g2_.*)_([0-9]+)$} $master -> base drive] } {
+    return ""
+  }
+  set best ""
+  foreach cell [get_lib_cells */${base}_*] {
+    set cell_name [get_name $cell]
+    if { ![regexp "^${base}_(\\d+)\$" $cell_name -> strength] || $strength <= $drive } {
+      continue
+    }
+    set barred 0
+    foreach pattern $::env(DONT_USE_CELLS) {
+      if { [string match $pattern $cell_name] } {
+        set barred 1
+      }
+    }
+    if { !$barred && ($best eq "" || $strength < $best_strength) } {
+      set best $cell_name
+      set best_strength $strength
+    }
+  }
+  return $best
+}
+
+# The paths under the target: their slow stages (output pins whose stage takes more than
+# ECO_LAST_STAGE_DELAY, with the longest delay seen) and the endpoints of those that a macro
+# launches (with the worst slack seen and the macro)
+proc violating_paths { } {
+  set stages [dict create]
+  set macro_ends [dict create]
+  foreach corner $::corners {
+    set corner_args [expr { [llength $::corners] > 1 ? [list -corner $corner] : {} }]
+    tee -quiet -variable report [list report_checks -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+      -slack_max $::env(ECO_LAST_SETUP_TARGET) -fields {fanout cap} -digits 4 {*}$corner_args]
+    set in_data 0
+    set from_macro 0
+    set endpoint ""
+    foreach line [split $report "\n"] {
+      if { [regexp {^Startpoint: (\S+)} $line -> startpoint] } {
+        set in_data 0
+        set cell [get_cells -quiet [string map {[ \\[ ] \\]} $startpoint]]
+        set from_macro [expr { $cell ne "" && [[[sta::sta_to_db_inst $cell] getMaster] isBlock] }]
+        continue
+      }
+      if { [regexp {^Endpoint: (\S+)} $line -> endpoint] } {
+        continue
+      }
+      if { [regexp {^\s*([-0-9.]+)\s+slack} $line -> slack] } {
+        if { $from_macro && (![dict exists $macro_ends $endpoint] || [lindex [dict get $macro_ends $endpoint] 0] > $slack) } {
+          dict set macro_ends $endpoint [list $slack $startpoint]
+        }
+        continue
+      }
+      if { [string match "*clock network delay*" $line] || [string match "*input external delay*" $line] } {
+        set in_data 1
+        continue
+      }
+      if { [string match "*data arrival time*" $line] } {
+        set in_data 0
+        continue
+      }
+      if { !$in_data } {
+        continue
+      }
+      # fanout cap delay time edge pin (cell)
+      if { [regexp {^\s+(\d+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+[\^v]\s+(\S+)\s+\((\S+)\)} $line \
+              -> fanout cap delay time pin_name cell] } {
+        if { $delay > $::env(ECO_LAST_STAGE_DELAY) && [string match sg13g2_* $cell] } {
+          if { ![dict exists $stages $pin_name] || [dict get $stages $pin_name] < $delay } {
+            dict set stages $pin_name $delay
+          }
+        }
+      }
+    }
+  }
+  return [list $stages $macro_ends]
+}
+
+# The scan-data pins that a net reaches through buffers
+proc scan_loads_below { net depth } {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if { [[$iterm getMTerm] getName] eq "SCD" } {
+      lappend found $iterm
+    } elseif { $depth > 0 && [string match sg13g2_buf_* [$master getName]] } {
+      foreach out [[$iterm getInst] getITerms] {
+        if { [$out isOutputSignal] && [$out getNet] ne "NULL" } {
+          lappend found {*}[scan_loads_below [$out getNet] [expr { $depth - 1 }]]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# A delay cell on a slow path that serves scan-data pins below it moves to those pins: each gets
+# a delay cell of the same kind beside it, and the cell on the path goes, its loads back on its
+# input net. Returns the nets to route again.
+proc move_delay_to_scan { inst } {
+  set block [ord::get_db_block]
+  set in ""
+  set out ""
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set out [$iterm getNet]
+    } elseif { [$iterm isInputSignal] } {
+      set in [$iterm getNet]
+    }
+  }
+  if { $in in {"" NULL} || $out in {"" NULL} } {
+    return {}
+  }
+  set scan [scan_loads_below $out 6]
+  if { [llength $scan] == 0 } {
+    return {}
+  }
+  set master [[$inst getMaster] getName]
+  set nets [list $in]
+  foreach iterm $scan {
+    set box [$iterm getBBox]
+    set pin [db_pin $iterm]
+    insert_buffer -buffer_cell $master -load_pins $pin \
+      -location [list [um [$box xMin]] [um [$box yMin]]] -buffer_name hold_eco_last
+    lappend nets [$iterm getNet]
+  }
+  set loads {}
+  foreach iterm [$out getITerms] {
+    if { [$iterm getInst] ne $inst } {
+      lappend loads $iterm
+    }
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $in
+  }
+  set inst_name [$inst getName]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out
+  puts "eco last: delay cell $inst_name ($master) moved to [llength $scan] scan-data pins; [llength $loads] loads back on [$in getName]"
+  return $nets
+}
+
+# The clock nets that register clock pins hang on, by their driver's output pin
+proc leaf_drivers { } {
+  set drivers [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if { $net eq "NULL" || [dict exists $drivers [$net getName]] } {
+      continue
+    }
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+      } elseif { [$iterm isInputSignal] } {
+        incr loads
+      }
+    }
+    if { $driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]] } {
+      continue
+    }
+    set driver_pin [db_pin $driver]
+    dict set drivers [$net getName] [list $net $driver $driver_pin $loads]
+  }
+  return $drivers
+}
+
+# A register that captures from a macro on a path under the target moves its clock pin to a leaf
+# within ECO_LAST_CAPTURE_REACH whose arrival is later by what the path needs, up to 0.6 ns more, with
+# room under the fanout limit and a fast edge, or else to the macro's own clock net if that has
+# room: the top's routed port-clock step left egress buffer 1's read capture clocked 1.47 ns ahead
+# of that SRAM (top_final_5, runs/top_clock_tree.rst)
+proc move_capture_clocks { macro_ends } {
+  set moved {}
+  if { [dict size $macro_ends] == 0 } {
+    return $moved
+  }
+  set drivers [leaf_drivers]
+  set block [ord::get_db_block]
+  dict for {endpoint entry} $macro_ends {
+    lassign $entry slack startpoint
+    set cell [get_cells -quiet [string map {[ \\[ ] \\]} $endpoint]]
+    if { $cell eq "" } {
+      continue
+    }
+    set inst [sta::sta_to_db_inst $cell]
+    set clock_iterm ""
+    foreach iterm [$inst getITerms] {
+      if { [[$iterm getMTerm] getName] eq "CLK" } {
+        set clock_iterm $iterm
+      }
+    }
+    if { $clock_iterm eq "" || [$clock_iterm getNet] eq "NULL" } {
+      continue
+    }
+    set old [$clock_iterm getNet]
+    set pin [db_pin $clock_iterm]
+    set arrival [get_property $pin arrival_max_rise]
+    set low [expr { $arrival + $::env(ECO_LAST_SETUP_TARGET) - $slack }]
+    set high [expr { $low + 0.6 }]
+    set px [[$clock_iterm getBBox] xMin]
+    set py [[$clock_iterm getBBox] yMin]
+    set best ""
+    dict for {net_name entry} $drivers {
+      lassign $entry net driver driver_pin loads
+      if { $net eq $old || $loads >= 8 } {
+        continue
+      }
+      set driver_arrival [get_property $driver_pin arrival_max_rise]
+      if { $driver_arrival < $low || $driver_arrival > $high
+           || [get_property $driver_pin slew_max] > $::env(ECO_CLOCK_PIN_SLEW) / 2 } {
+        continue
+      }
+      set box [[$driver getInst] getBBox]
+      set distance [expr { abs([$box xMin] - $px) + abs([$box yMin] - $py) }]
+      if { $distance > [dbu $::env(ECO_LAST_CAPTURE_REACH)] } {
+        continue
+      }
+      if { $best eq "" || $distance < $best_distance } {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    if { $best eq "" } {
+      # The launching macro's clock net
+      set macro [$block findInst $startpoint]
+      if { $macro ne "NULL" } {
+        foreach iterm [$macro getITerms] {
+          set net [$iterm getNet]
+          if { $net eq "NULL" || [$net getSigType] ne "CLOCK" && ![string match *CLK [[$iterm getMTerm] getName]] } {
+            continue
+          }
+          set loads 0
+          foreach load [$net getITerms] {
+            if { [$load isInputSignal] } {
+              incr loads
+            }
+          }
+          if { $loads < 8 && $net ne $old } {
+            set best $net
+            set box [$macro getBBox]
+            set best_distance [expr { abs([$box xMin] - $px) + abs([$box yMin] - $py) }]
+          }
+        }
+      }
+    }
+    if { $best eq "" } {
+      puts "eco last: no later leaf near $endpoint's clock pin"
+      continue
+    }
+    $clock_iterm disconnect
+    $clock_iterm connect $best
+    if { [dict exists $drivers [$best getName]] } {
+      dict set drivers [$best getName] [lreplace [dict get $drivers [$best getName]] 3 3 \
+        [expr { [lindex [dict get $drivers [$best getName]] 3] + 1 }]]
+    }
+    lappend moved $old $best
+    puts [format "eco last: clock of %s (%.3f ns) from %s to %s, %.0f um away" $endpoint $slack \
+      [$old getName] [$best getName] [um $best_distance]]
+  }
+  return $moved
+}
+
+set before [cell_states]
+set extra [dict create]
+set changes {}
+remove_fillers
+if { $::env(ECO_LAST_ROUTE) } {
+  global_route -start_incremental
+}
+
+if { $mode eq "func" } {
+  # Outputs over their capacitance limit that no stronger twin can serve, first, since their
+  # buffers slow the paths after them
+  tee -quiet -variable report {report_check_types -max_capacitance -violators}
+  foreach line [split $report "\n"] {
+    if { ![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name] } {
+      continue
+    }
+    set pin [report_pin $pin_name]
+    if { [get_property $pin direction] ne "output" } {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
+    set stronger [expr { [string match sg13g2_* $master] ? [stronger_cell $master] : "" }]
+    if { $stronger ne "" } {
+      replace_cell $cell $stronger
+      lappend changes "size $pin_name $master $stronger capacitance"
+    } else {
+      set box [[sta::sta_to_db_pin $pin] getBBox]
+      insert_buffer -buffer_cell $::env(ECO_LOAD_BUFFER) -net [get_full_name [get_nets -of_objects $pin]] \
+        -location [list [um [$box xMin]] [um [$box yMin]]] -buffer_name eco_last_load
+      lappend changes "buffer $pin_name $master capacitance"
+    }
+  }
+  set buffered {}
+  for { set round 1 } { $round <= $::env(ECO_LAST_ROUNDS) } { incr round } {
+    lassign [violating_paths] stages macro_ends
+    set count 0
+    dict for {pin_name delay} $stages {
+      set pin [report_pin $pin_name]
+      set cell [get_cells -of_objects $pin]
+      set inst [sta::sta_to_db_inst $cell]
+      set inst_name [$inst getName]
+      set master [[$inst getMaster] getName]
+      if { [string match sg13g2_dlygate* $master] } {
+        set nets [move_delay_to_scan $inst]
+        if { [llength $nets] } {
+          foreach net $nets {
+            dict set extra [$net getName] $net
+          }
+          lappend changes "move $inst_name $master [format %.3f $delay]"
+          incr count
+        }
+        continue
+      }
+      set stronger [stronger_cell $master]
+      if { $stronger ne "" } {
+        replace_cell $cell $stronger
+        lappend changes "size $inst_name $master $stronger [format %.3f $delay]"
+        incr count
+      } elseif { $inst_name ni $buffered } {
+        set box [$inst getBBox]
+        insert_buffer -buffer_cell $::env(ECO_LAST_BUFFER) -net [get_full_name [get_nets -of_objects $pin]] \
+          -location [list [um [$box xMax]] [um [$box yMin]]] -buffer_name eco_last_buffer
+        lappend buffered $inst_name
+        lappend changes "buffer $inst_name $master [format %.3f $delay]"
+        incr count
+      }
+    }
+    foreach net [move_capture_clocks $macro_ends] {
+      dict set extra [$net getName] $net
+      incr count
+    }
+    puts [format "eco last: setup round %d, %d slow stages, %d paths from macros, %d changes, worst slack %.3f ns" \
+      $round [dict size $stages] [dict size $macro_ends] $count [expr { [sta::worst_slack_cmd max] * 1e9 }]]
+    if { $count == 0 } {
+      break
+    }
+  }
+  # Faster paths can miss hold: repaired with scan_en free, as in the ECO rounds
+  unset_case_analysis [get_ports scan_en]
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) \
+    -skip_buffer_removal
+  set_case_analysis 0 [get_ports scan_en]
+} else {
+  # Partition inputs under ECO_LAST_PART_HOLD of hold slack, a delay cell a round
+  for { set round 1 } { $round <= 2 } { incr round } {
+    set count 0
+    foreach pin [get_pins -of_objects [get_cells -filter "ref_name == rau_part"] -filter "direction == input"] {
+      set slack [get_property $pin slack_min]
+      if { $slack eq "INF" || $slack eq "" || $slack >= $::env(ECO_LAST_PART_HOLD) } {
+        continue
+      }
+      set box [[sta::sta_to_db_pin $pin] getBBox]
+      insert_buffer -buffer_cell $::env(ECO_LAST_DELAY_CELL) -load_pins $pin \
+        -location [list [um [$box xMin]] [um [$box yMin]]] -buffer_name hold_eco_last
+      lappend changes "delay [get_full_name $pin] [format %.3f $slack]"
+      incr count
+    }
+    puts "eco last: partition input hold round $round, $count delay cells"
+    if { $count == 0 } {
+      break
+    }
+  }
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) \
+    -skip_buffer_removal
+}
+set report [open $build/reports/${name}_changes.txt w]
+puts $report [join $changes "\n"]
+close $report
+puts "eco last: [llength $changes] changes"
+write_stage_report ${name}_estimate
+
+# The nets of the sessions before this one, which legalized their changes and left the route to
+# the last session (ECO_LAST_ROUTE 0): one route instead of one a session, since at the top each
+# route with its antenna rounds took about half an hour
+set touched [legalize_changes $name $before $extra]
+set list_file $build/reports/eco_last_nets.txt
+if { $::env(ECO_LAST_FROM) eq "route_clean" } {
+  file delete -force $list_file
+}
+if { !$::env(ECO_LAST_ROUTE) } {
+  set channel [open $list_file a]
+  dict for {net_name net} $touched {
+    puts $channel $net_name
+  }
+  close $channel
+  write_db $build/$name.odb
+  exit
+}
+if { [file exists $list_file] } {
+  set channel [open $list_file]
+  foreach net_name [split [read $channel] "\n"] {
+    set net [$block findNet $net_name]
+    if { $net_name ne "" && $net ne "NULL" } {
+      dict set touched $net_name $net
+    }
+  }
+  close $channel
+}
+lassign [route_nets $name $touched] markers antenna_nets
+if { $markers > 0 || $antenna_nets > 0 } {
+  error "eco last: $markers markers and $antenna_nets antenna nets left"
+}
+write_db $build/$name.odb

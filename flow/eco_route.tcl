@@ -1,0 +1,93 @@
+# Placement and routing of an ECO's changes on a routed database
+#
+# cell_states before the change, legalize_changes after it: only new and resized cells move
+# (the others are locked meanwhile); then route_nets routes the wires of every net on a new, moved
+# or resized cell and of the extra nets again, with the antenna rounds, and fills. A caller that
+# routes opened the change with remove_fillers and global_route -start_incremental.
+# The ECO, test-hold and routing clean-up scripts hold their own copies of these steps, since
+# their stages' stamps would restart the routed levels; they move here at their next rebuild.
+
+# Where each cell stands, to find what a change touched
+proc cell_states { } {
+  set states {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [[$inst getMaster] isFiller] || [string match sg13g2_fill* [[$inst getMaster] getName]] } {
+      continue
+    }
+    dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $states
+}
+
+# Legalizes the changes since the states 'before', and returns the nets to route again (name to
+# net): those on a new, moved or resized cell, and the extra ones
+proc legalize_changes { name before extra } {
+  set block [ord::get_db_block]
+  set changed [cell_states]
+  set locked {}
+  dict for {inst_name state} $changed {
+    if { [dict exists $before $inst_name] && [lindex [dict get $before $inst_name] 0] eq [lindex $state 0] } {
+      set inst [$block findInst $inst_name]
+      if { [$inst getPlacementStatus] eq "PLACED" } {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set after [cell_states]
+  set touched $extra
+  dict for {inst_name state} $after {
+    if { ![dict exists $before $inst_name] || [dict get $before $inst_name] ne $state } {
+      foreach iterm [[$block findInst $inst_name] getITerms] {
+        set net [$iterm getNet]
+        if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} } {
+          dict set touched [$net getName] $net
+        }
+      }
+    }
+  }
+  puts "$name: [expr { [dict size $after] - [dict size $before] }] cells added, [dict size $touched] nets to route again"
+  return $touched
+}
+
+# Routes the given nets again inside the incremental global route that the caller opened, with
+# the antenna rounds after, then fills. Returns the markers and antenna nets left.
+proc route_nets { name touched } {
+  global build
+  dict for {net_name net} $touched {
+    if { [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  global_connect
+
+  set drc_report $build/reports/${name}_drc.rpt
+  detailed_route -output_drc $drc_report -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1
+  # Rerouted nets can break the antenna rule again, so the antenna stage's rounds repeat here
+  unset_dont_use [get_lib_cells */sg13g2_antennanp]
+  set round 0
+  while { [check_antennas -report_file $build/reports/${name}_antenna_$round.rpt] && $round < $::env(ANTENNA_ROUNDS) } {
+    incr round
+    repair_antennas -ratio_margin 10
+    detailed_placement
+    global_connect
+    set drc_report $build/reports/${name}_antenna_drc_$round.rpt
+    detailed_route -output_drc $drc_report -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1
+  }
+  set report [open $drc_report]
+  set markers [regexp -all -line {^violation type} [read $report]]
+  close $report
+  set report [open $build/reports/${name}_antenna_$round.rpt]
+  set antenna_nets [regexp -all -line {^Net:} [read $report]]
+  close $report
+  file copy -force $drc_report $build/reports/${name}_left_drc.rpt
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  puts "$name: [dict size $touched] nets routed, $markers markers and $antenna_nets nets over the antenna ratio after $round antenna rounds"
+  return [list $markers $antenna_nets]
+}
