@@ -170,3 +170,48 @@ Open at the top: setup (the timeouts' age counters and the egress read captures)
 guard's reading (it has to predict from the extracted arrivals it starts with, or move an SRAM's
 read capture with the SRAM's clock), and one capacitance miss at an egress macro output (67.03 fF
 against 64) that the ECO's check, made before its route, did not see.
+
+Seventh session: the last ECO
+-----------------------------
+
+Both levels' misses after the routing clean-up came from a few cells, read on the extraction of
+``route_clean.odb`` (our extraction with the session's SDC gave the partition -0.297 ns, as sign-off
+had):
+
+- the partition's worst path ran through ``u_context._5738_``, a ``sg13g2_nand3_1`` driving
+  77.5 fF of wire to one load (0.89 ns of the stage), which no stronger twin serves;
+- the top's through ``hold16303``, a ``sg13g2_dlygate4sd3_1`` of 0.65 ns that the fast scan-test
+  hold session had put on ``cfg_timeout[7]`` for the scan input of the next flop in its chain
+  (``u_control.request_wdata[7]/SCD``), ahead of the fanout tree of the age counters' compare,
+  whose buffers were ``sg13g2_buf_1`` to ``_4`` at 0.43 to 0.91 ns a stage; then through egress
+  buffer 1's read captures (``mbist_egress1_q``), clocked up to 1.47 ns ahead of that SRAM since
+  the routed port-clock step moved their leaves.
+
+The stage ``eco_last`` (``flow/eco_last.tcl``, with the placement and routing steps in
+``flow/eco_route.tcl``) changes only cells on the paths under 0.1 ns of setup, in ways that keep
+the extracted wires of the nets that stay (no pin swap), a round at a time on the same
+extraction: outputs over their capacitance limit first; then a stage over 0.3 ns takes its next
+stronger twin, or without one a ``sg13g2_buf_8`` beside it; a delay cell moves to the scan-data
+pins below it; a register that captures from a macro moves its clock pin to a leaf within 400 um
+that arrives later by what the path needs (up to 0.6 ns more), or to the macro's own clock net;
+hold is repaired after with ``scan_en`` free. At the top two scan-test sessions follow with the
+shift constraints, one corner each: a partition input under 0.15 ns of hold slack gets a
+``sg13g2_dlygate4sd1_1`` beside it, since the partition's views carry no on-chip derate of its
+clock tree and flat timing read 0.118 ns less slack there (-0.065 against +0.053 ns at
+``u_part3/in_key[66]``), then hold repair. The last session routes the nets of all three.
+
+- ``part_eco_last_1``: four rounds, 21 changes (12 buffers, 9 sizings); estimate -0.042 ns;
+  45 nets routed, 0 markers, 0 antenna nets. ``part_final_6``: setup +0.076 ns, hold +0.215 ns
+  (slow) and +0.055 ns (fast), no slew or capacitance miss; 25,933 cells.
+- ``top_eco_last_1`` (capture reach 200 um): func 51 changes, among them the delay cell moved
+  to its one scan pin, the tree's buffers one step stronger, 20 read captures on later leaves;
+  scan test: 25 delay cells at partition inputs (22, then 3) at the fast corner, none at the
+  slow; 183 nets routed, 0 markers, 0 antenna nets after one antenna round (1,067 s).
+  ``top_final_6``: setup -0.026 ns (1 endpoint, ``mbist_egress1_q[24]``, which found no later
+  leaf within 200 um), hold +0.074 ns; 33,028 cells.
+
+The stage's first version routed in each session: at the top each route with its antenna rounds
+took about 30 minutes on 4 threads, so the sessions before the last now only legalize and list
+their nets. ``flow/eco.tcl``, ``flow/test_hold.tcl`` and ``flow/route_clean.tcl`` keep their own
+copies of these placement and routing steps (``duplicates`` D1, D2), since editing them restarts
+both levels' ECO stages; they move to ``flow/eco_route.tcl`` at the next rebuild of those stages.

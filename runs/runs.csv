@@ -131,3 +131,11 @@ own_checks_6,2026-12-26,2cd464d,both,checks,,,,,,,,inside make_signoff_6 on part
 antenna_strict_6,2026-12-26,2cd464d,rau_top,checks,,,,,34,,,scripts/antenna_strict.sh on top_final_5's GDS with the partition-input diodes: PASS markers=34 worst_ratio=202.5 gates_above_200=8 gates_above_220=0 other_markers=0; 1565 s
 flat_timing_6,2026-12-26,2cd464d,both,checks,-0.342,,-0.065,,,,,flat_timing FAIL on part_final_5 inside top_final_5 (8 sessions; every net annotated): setup -0.342 ns func and bist slow (cfg_timeout[7] into u_timeouts.age[4]); hold -0.065 ns shift and capture fast (port rx3_key[66] into u_part3/key[66]); func and bist hold met (0.056 slow 0.033 fast)
 ci_8,2026-12-26,01d4f60,both,ci,,,,,,,,.ci/run on a clean clone with an empty HOME: ci: 9 passed 0 failed in 15.8 min
+top_signoff_7,2026-12-26,2b21b6e,rau_top,signoff,-0.342,,,,14964,,,signoff run --record -j 3 on top_final_5 alone (stopped after drc at 5336 s once the layout was superseded; no record written): passed lock design size structure antenna placement grid crossings equiv bench parasitics corners coverage routing gatesim power (133 mW with the workload) macros lvs constrained exceptions sdc rtl; open electrical slack clocks as pending; FAIL ir (VDD 1.0897% at delaybuf_3_clk (1537.2 2758.89) um in the east strip; the quick checks without the power check read 0.758% on 53.6 mW without the workload's activity); FAIL drc (14964 TV2.b TopVia2 space 1.06 um: stack via6 under the long via6 arrays of the east strip)
+part_s7_check,2026-12-26,2b21b6e+,rau_part,signoff,0.076,,0.051,,,,,signoff --only slack clocks electrical on part_final_6: electrical clocks pass; slack fails only on the stale pending row rau_part:slack (setup +0.076 ns); the row is removed
+part_eco_last_1,2026-12-26,5799b52,rau_part,eco_last,-0.042,,,,0,,,last ECO on route_clean.odb and its extraction: 4 rounds 21 changes (12 sg13g2_buf_8 beside drivers with no stronger twin; 9 sizings); estimate -0.042 ns; 45 nets routed 0 markers 0 antenna nets; 462 s
+part_final_6,2026-12-26,5799b52,rau_part,final,0.076,0.000,0.215,,0,476799,25933,after part_eco_last_1; fast corner hold +0.055 ns; no slew or capacitance miss; 51.9%
+top_eco_last_1,2026-12-26,5799b52,rau_top,eco_last,0.008,,,,0,,,last ECO with a capture reach of 200 um: func 51 changes (hold16303 moved to its scan pin; fanout tree one step stronger; 20 read captures to later leaves); scan test fast 25 delay cells at partition inputs slow none; one route of 183 nets 0 markers 0 antenna nets (1067 s)
+top_final_6,2026-12-26,5799b52,rau_top,final,-0.026,-0.026,0.074,,0,552372,33028,after top_eco_last_1; 1 endpoint (mbist_egress1_q[24] found no later leaf within 200 um); final removed 243 stack via6 under the long via6 arrays
+part_signoff_7,2026-12-26,5799b52,rau_part,signoff,0.076,,0.051,,0,476799,,signoff run --record -j 6 on part_final_6 (1828 s): SIGNOFF PASS rau_part; 29 passed (drc lvs routing antenna clocks electrical slack ir 0.075% judged 0.094% power 19.73 mW bench coverage 99.39% lines 98.74% branches mutants 27/30 19/20 gatesim equiv rtl sdc); not applicable frozen rebuilt levels faults record; runs/signoff.csv rewritten for rau_part
+part_shift_power_7,2026-12-26,5799b52,rau_part,signoff,,,,,,,,shift variant --only power ir on part_final_6: 9.95 mW; drop 0.020%; PARTIAL (two checks run)
