@@ -232,15 +232,16 @@ $(B)/eco_last.stamp: $(B)/route_clean.odb $(ECO_LAST_NEEDS_$(LEVEL)) FORCE
 $(B)/eco_last.odb: $(B)/eco_last.stamp
 	$(call run_stage,extract_clean,EXTRACT_FROM=route_clean $(OPENROAD) flow/extract.tcl)
 	$(call run_stage,eco_last_func,SDC_FILE=$(SDC) CORNERS="slow fast" THREADS=$(ROUTE_THREADS) ECO_LAST_MODE=func \
-	  ECO_LAST_FROM=route_clean ECO_LAST_SPEF=route_clean ECO_LAST_TO=$(ECO_LAST_FUNC_TO) \
-	  ECO_LAST_ROUTE=$(if $(TEST_SDC_$(LEVEL)),0,1) $(ROUTED_VIEWS) $(OPENROAD) flow/eco_last.tcl)
+	  ECO_LAST_FROM=route_clean ECO_LAST_SPEF=route_clean ECO_LAST_TO=$(ECO_LAST_FUNC_TO) $(ROUTED_VIEWS) \
+	  $(OPENROAD) flow/eco_last.tcl)
 	@grep "eco last:" $(@D)/logs/eco_last_func.log
+	$(if $(TEST_SDC_$(LEVEL)),$(call run_stage,extract_last,EXTRACT_FROM=eco_last_func $(OPENROAD) flow/extract.tcl))
 	$(if $(TEST_SDC_$(LEVEL)),$(call run_stage,eco_last_test_slow,SDC_FILE=$(TEST_SDC_$(LEVEL)) CORNERS=slow \
-	  THREADS=$(ROUTE_THREADS) ECO_LAST_MODE=test ECO_LAST_FROM=eco_last_func ECO_LAST_SPEF=route_clean \
-	  ECO_LAST_TO=eco_last_hold ECO_LAST_ROUTE=0 $(ROUTED_VIEWS) $(OPENROAD) flow/eco_last.tcl))
+	  THREADS=$(ROUTE_THREADS) ECO_LAST_MODE=test ECO_LAST_FROM=eco_last_func ECO_LAST_SPEF=eco_last_func \
+	  ECO_LAST_TO=eco_last_hold $(ROUTED_VIEWS) $(OPENROAD) flow/eco_last.tcl))
 	$(if $(TEST_SDC_$(LEVEL)),$(call run_stage,eco_last_test_fast,SDC_FILE=$(TEST_SDC_$(LEVEL)) CORNERS=fast \
-	  THREADS=$(ROUTE_THREADS) ECO_LAST_MODE=test ECO_LAST_FROM=eco_last_hold ECO_LAST_SPEF=route_clean \
-	  ECO_LAST_TO=eco_last ECO_LAST_ROUTE=1 $(ROUTED_VIEWS) $(OPENROAD) flow/eco_last.tcl))
+	  THREADS=$(ROUTE_THREADS) ECO_LAST_MODE=test ECO_LAST_FROM=eco_last_hold ECO_LAST_SPEF=eco_last_func \
+	  ECO_LAST_TO=eco_last $(ROUTED_VIEWS) $(OPENROAD) flow/eco_last.tcl))
 
 # Metal fill, netlist, DEF, parasitics and timing on them
 $(B)/final.stamp: $(B)/eco_last.odb FORCE

@@ -1,10 +1,9 @@
 # The last ECO: the misses that the extraction of the routed, cleaned level still shows
 #
 # A session reads ECO_LAST_FROM.odb with the parasitics ECO_LAST_SPEF_CORNER.spef and the
-# constraints SDC_FILE, changes the few cells on the paths that miss, legalizes them, and writes
-# ECO_LAST_TO.odb; the last session (ECO_LAST_ROUTE 1) routes the nets of all of them. It changes
-# no cell off those paths, and only in ways that keep the extracted wires of the nets that stay
-# (a pin swap would not, runs/eco.rst):
+# constraints SDC_FILE, changes the few cells on the paths that miss, places and routes them, and
+# writes ECO_LAST_TO.odb. It changes no cell off those paths, and only in ways that keep the
+# extracted wires of the nets that stay (a pin swap would not, runs/eco.rst):
 #
 # ECO_LAST_MODE func, at the slow and fast corners:
 # - A cell on a path under ECO_LAST_SETUP_TARGET of setup slack whose stage takes more than
@@ -348,9 +347,7 @@ set before [cell_states]
 set extra [dict create]
 set changes {}
 remove_fillers
-if { $::env(ECO_LAST_ROUTE) } {
-  global_route -start_incremental
-}
+global_route -start_incremental
 
 if { $mode eq "func" } {
   # Outputs over their capacitance limit that no stronger twin can serve, first, since their
@@ -456,32 +453,15 @@ close $report
 puts "eco last: [llength $changes] changes"
 write_stage_report ${name}_estimate
 
-# The nets of the sessions before this one, which legalized their changes and left the route to
-# the last session (ECO_LAST_ROUTE 0): one route instead of one a session, since at the top each
-# route with its antenna rounds took about half an hour
+# Each session routes its own changes: nets that a session before had left unrouted arrive at
+# the incremental global route with no guide, and 17 such nets stayed open (top_signoff_8). A
+# session without a change only puts the fillers back.
 set touched [legalize_changes $name $before $extra]
-set list_file $build/reports/eco_last_nets.txt
-if { $::env(ECO_LAST_FROM) eq "route_clean" } {
-  file delete -force $list_file
-}
-if { !$::env(ECO_LAST_ROUTE) } {
-  set channel [open $list_file a]
-  dict for {net_name net} $touched {
-    puts $channel $net_name
-  }
-  close $channel
+if { [dict size $touched] == 0 } {
+  filler_placement $::env(FILL_CELLS)
+  global_connect
   write_db $build/$name.odb
   exit
-}
-if { [file exists $list_file] } {
-  set channel [open $list_file]
-  foreach net_name [split [read $channel] "\n"] {
-    set net [$block findNet $net_name]
-    if { $net_name ne "" && $net ne "NULL" } {
-      dict set touched $net_name $net
-    }
-  }
-  close $channel
 }
 lassign [route_nets $name $touched] markers antenna_nets
 if { $markers > 0 || $antenna_nets > 0 } {

@@ -2,8 +2,9 @@
 #
 # cell_states before the change, legalize_changes after it: only new and resized cells move
 # (the others are locked meanwhile); then route_nets routes the wires of every net on a new, moved
-# or resized cell and of the extra nets again, with the antenna rounds, and fills. A caller that
-# routes opened the change with remove_fillers and global_route -start_incremental.
+# or resized cell and of the extra nets again, with the antenna rounds, checks that each has
+# wires, and fills. The caller opened the change with remove_fillers and global_route
+# -start_incremental.
 # The ECO, test-hold and routing clean-up scripts hold their own copies of these steps, since
 # their stages' stamps would restart the routed levels; they move here at their next rebuild.
 
@@ -82,6 +83,16 @@ proc route_nets { name touched } {
   set report [open $drc_report]
   set markers [regexp -all -line {^violation type} [read $report]]
   close $report
+  # A net left without wires is an open that no marker shows
+  set unrouted {}
+  dict for {net_name net} $touched {
+    if { [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
+      lappend unrouted $net_name
+    }
+  }
+  if { [llength $unrouted] } {
+    error "$name: [llength $unrouted] nets left without wires: [lrange $unrouted 0 9]"
+  }
   set report [open $build/reports/${name}_antenna_$round.rpt]
   set antenna_nets [regexp -all -line {^Net:} [read $report]]
   close $report
