@@ -6,9 +6,9 @@ set block [ord::get_db_block]
 # The grid stage's long via6 arrays under the east strip's TopMetal2 straps overlap the via6 of
 # the Metal4-to-TopMetal2 stacks along the same straps, and their cuts, on other offsets, broke
 # TV2.b (TopVia2 spacing 1.06 um) 14,964 times (top_signoff_7). The array joins TopMetal1 to
-# TopMetal2 there already, and each stack's TopVia1 lands on the array's TopMetal1 strap, so a
-# via6 that overlaps a long array of its net goes. The grid stage will leave these stacks' via6
-# out itself at the top's next rebuild from the grid.
+# TopMetal2 there already, and each stack's TopVia1 lands on the array's TopMetal1 strap, so the
+# cuts of a via6 that overlaps a long array of its net go, and its metal stays. The grid stage
+# will leave these stacks' via6 out itself at the top's next rebuild from the grid.
 proc remove_via6_under_arrays { min_length } {
   set block [ord::get_db_block]
   set removed 0
@@ -32,6 +32,17 @@ proc remove_via6_under_arrays { min_length } {
       foreach box $arrays {
         lassign $box x0 y0 x1 y1
         if { [$wire xMin] < $x1 && [$wire xMax] > $x0 && [$wire yMin] < $y1 && [$wire yMax] > $y0 } {
+          # Its TopMetal1 and TopMetal2 stay as plain shapes: without its TopMetal1 a channel
+          # bar and an array's end left a neck under 1.64 um (TM1.a, 3 markers in top_signoff_8)
+          set swire [$wire getSWire]
+          lassign [$wire getViaXY] vx vy
+          foreach via_box [[$wire getBlockVia] getBoxes] {
+            set layer [$via_box getTechLayer]
+            if { $layer ne "NULL" && [$layer getType] eq "ROUTING" } {
+              odb::dbSBox_create $swire $layer [expr { $vx + [$via_box xMin] }] [expr { $vy + [$via_box yMin] }] \
+                [expr { $vx + [$via_box xMax] }] [expr { $vy + [$via_box yMax] }] STRIPE
+            }
+          }
           odb::dbSBox_destroy $wire
           incr removed
           break
@@ -39,7 +50,7 @@ proc remove_via6_under_arrays { min_length } {
       }
     }
   }
-  puts "final: $removed via6 under a long via6 array removed"
+  puts "final: $removed via6 under a long via6 array replaced by their metal"
 }
 remove_via6_under_arrays [dbu $::env(TOP_JOIN_MIN_LENGTH)]
 
