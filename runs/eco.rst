@@ -204,14 +204,39 @@ clock tree and flat timing read 0.118 ns less slack there (-0.065 against +0.053
   45 nets routed, 0 markers, 0 antenna nets. ``part_final_6``: setup +0.076 ns, hold +0.215 ns
   (slow) and +0.055 ns (fast), no slew or capacitance miss; 25,933 cells.
 - ``top_eco_last_1`` (capture reach 200 um): func 51 changes, among them the delay cell moved
-  to its one scan pin, the tree's buffers one step stronger, 20 read captures on later leaves;
-  scan test: 25 delay cells at partition inputs (22, then 3) at the fast corner, none at the
-  slow; 183 nets routed, 0 markers, 0 antenna nets after one antenna round (1,067 s).
+  to its one scan pin and the tree's buffers one step stronger, and 20 read captures on later
+  leaves; scan test: 25 delay cells at partition inputs (22, then 3) at the fast corner, none at
+  the slow; 183 nets routed, 0 markers, 0 antenna nets after one antenna round (1,067 s).
   ``top_final_6``: setup -0.026 ns (1 endpoint, ``mbist_egress1_q[24]``, which found no later
   leaf within 200 um), hold +0.074 ns; 33,028 cells.
+- ``top_eco_last_2`` (capture reach 400 um, ``ECO_LAST_CAPTURE_REACH``): func 51 cell changes and
+  19 read captures moved (3 of them to their SRAM's own clock net), estimate +0.099 ns; three
+  captures (``mbist_egress1_q[6]``, ``[41]``, ``[62]``) found no later leaf but were over the
+  target's zero; scan test as before (25 delay cells at the fast corner); 192 nets routed,
+  0 markers, 0 antenna nets. The partition's stage ran again first, since its script changed,
+  and gave the same database (its final DEF, netlist and parasitics byte for byte).
+  ``top_final_7``: setup +0.045 ns, hold +0.075 ns (final report, slow corner); 33,030 cells,
+  31.4%.
+- Sign-off (``top_s7_check``, on ``top_final_7``): setup and hold met in every mode at every
+  corner (the rows ``rau_top:slack`` and ``rau_top:levels`` no longer fail and are removed);
+  port registers 0.915 ns from the mean (53 of 324; 0.884 before, since the moved captures load
+  the leaves near them); one capacitance miss, 64.76 fF at egress buffer 1 ``A_DOUT[16]``: the
+  stage buffered ``A_DOUT[59]`` on the extraction of its start, where ``A_DOUT[16]`` was under
+  the limit, and its route moved the neighbours.
 
-The stage's first version routed in each session: at the top each route with its antenna rounds
-took about 30 minutes on 4 threads, so the sessions before the last now only legalize and list
-their nets. ``flow/eco.tcl``, ``flow/test_hold.tcl`` and ``flow/route_clean.tcl`` keep their own
-copies of these placement and routing steps (``duplicates`` D1, D2), since editing them restarts
-both levels' ECO stages; they move to ``flow/eco_route.tcl`` at the next rebuild of those stages.
+- ``top_signoff_8`` on ``top_final_7``: 17 nets open (routing, LVS and parasitics failed), all
+  made by the func session. That version left the route to the stage's last session to save the
+  func session's half hour, and those nets, created without wires in a session before, reached
+  the last session's incremental global route with no guide, as the scan-test hold cells had in
+  ``top_final_3``. The final report and the ECO's own markers did not show them.
+- ``top_eco_last_3``: each session routes its own changes again, and ``route_nets`` stops the
+  stage if a net it touched has no wires. Func as before, 141 nets routed, 0 markers, 0 antenna
+  nets after 3 antenna rounds (1,624 s); scan test slow no change; fast 25 delay cells and 3 hold
+  cells, 53 nets routed (365 s). The partition's stage ran again and gave the same database.
+  ``top_final_8``: setup +0.040 ns, hold +0.084 ns; 33,043 cells. ``top_s8_check``: slack
+  passes in every mode at every corner; the capacitance miss at ``A_DOUT[16]`` (64.76 fF) stays.
+
+``flow/eco.tcl``, ``flow/test_hold.tcl`` and ``flow/route_clean.tcl`` keep their own copies of the
+placement and routing steps that ``flow/eco_route.tcl`` holds, and ``flow/eco.tcl`` its own
+``stronger_cell`` (``duplicates`` D1, D2), since editing them restarts both levels' ECO stages;
+they move to the shared file at the next rebuild of those stages.

@@ -59,3 +59,29 @@ What it showed
   by hand this session without rerunning the stage, each after an edit that cannot change that
   stage's result at the partition (a top-only block in ``flow/groute.tcl``, and a top-only setting
   in the ECO's settings list); both are named in the session's closing note.
+
+Seventh session: the steps one by one
+-------------------------------------
+
+This session ran the steps of ``make signoff`` one by one in the working build, since the
+layouts changed between them (the last ECO stage, ``flow/eco_last.tcl``): the partition's record
+run and its shift variant once the partition was final, the top's quick checks to set
+signoff/pending, the top's record run alone, and the own checks beside it or after it. Memory
+stayed under 27 GB with the top's record run, a scratch ECO session and the partition's quick
+checks side by side (a sample every 30 s).
+
+- ``top_signoff_7`` (``top_final_5``, the last session's layout): stopped after its DRC, once the
+  layout was superseded; the first record run of the top that read its drop with the workload
+  (133 mW): 1.090% on VDD, over the limit, and DRC found 14,964 TV2.b markers under the east
+  strip's long via6 arrays (runs/top_grid.rst). LVS, routing, antenna, macros, gatesim pass.
+- ``part_signoff_7`` (``part_final_6``): SIGNOFF PASS, 29 checks, 1,828 s; shift variant 9.95 mW,
+  0.020%.
+- ``own_checks_7`` (on ``part_final_6`` and ``top_final_7``): scan_shift PASS (20 chains, 987 to
+  1,059 flops, 188 s), bist_gate PASS (19 macros, the bad read planted in macro 9 reported,
+  267 s), tm2_spacing PASS at both levels (45 wide lines at the top, 0 violations),
+  antenna_strict PASS (34 markers, worst ratio 202.5, none over 220, 1,366 s), beside the top's
+  record run.
+- ``top_signoff_8`` (``top_final_7``): routing, LVS and parasitics failed on 17 open nets, all
+  made by the last ECO's func session, whose route was left to the stage's last session: those
+  nets reached its incremental global route without wires or guides. The stage now routes in each
+  session and checks that every net it touched has wires; the top was rebuilt from it.

@@ -133,9 +133,19 @@ flat_timing_6,2026-12-26,2cd464d,both,checks,-0.342,,-0.065,,,,,flat_timing FAIL
 ci_8,2026-12-26,01d4f60,both,ci,,,,,,,,.ci/run on a clean clone with an empty HOME: ci: 9 passed 0 failed in 15.8 min
 top_signoff_7,2026-12-26,2b21b6e,rau_top,signoff,-0.342,,,,14964,,,signoff run --record -j 3 on top_final_5 alone (stopped after drc at 5336 s once the layout was superseded; no record written): passed lock design size structure antenna placement grid crossings equiv bench parasitics corners coverage routing gatesim power (133 mW with the workload) macros lvs constrained exceptions sdc rtl; open electrical slack clocks as pending; FAIL ir (VDD 1.0897% at delaybuf_3_clk (1537.2 2758.89) um in the east strip; the quick checks without the power check read 0.758% on 53.6 mW without the workload's activity); FAIL drc (14964 TV2.b TopVia2 space 1.06 um: stack via6 under the long via6 arrays of the east strip)
 part_s7_check,2026-12-26,2b21b6e+,rau_part,signoff,0.076,,0.051,,,,,signoff --only slack clocks electrical on part_final_6: electrical clocks pass; slack fails only on the stale pending row rau_part:slack (setup +0.076 ns); the row is removed
-part_eco_last_1,2026-12-26,5799b52,rau_part,eco_last,-0.042,,,,0,,,last ECO on route_clean.odb and its extraction: 4 rounds 21 changes (12 sg13g2_buf_8 beside drivers with no stronger twin; 9 sizings); estimate -0.042 ns; 45 nets routed 0 markers 0 antenna nets; 462 s
-part_final_6,2026-12-26,5799b52,rau_part,final,0.076,0.000,0.215,,0,476799,25933,after part_eco_last_1; fast corner hold +0.055 ns; no slew or capacitance miss; 51.9%
-top_eco_last_1,2026-12-26,5799b52,rau_top,eco_last,0.008,,,,0,,,last ECO with a capture reach of 200 um: func 51 changes (hold16303 moved to its scan pin; fanout tree one step stronger; 20 read captures to later leaves); scan test fast 25 delay cells at partition inputs slow none; one route of 183 nets 0 markers 0 antenna nets (1067 s)
-top_final_6,2026-12-26,5799b52,rau_top,final,-0.026,-0.026,0.074,,0,552372,33028,after top_eco_last_1; 1 endpoint (mbist_egress1_q[24] found no later leaf within 200 um); final removed 243 stack via6 under the long via6 arrays
+part_eco_last_1,2026-12-26,5799b52,rau_part,eco_last,-0.042,,,,0,,,last ECO on route_clean.odb and its extraction: 4 rounds 21 changes (12 sg13g2_buf_8 beside drivers with no stronger twin; 9 sizings); estimate -0.042 ns; 45 nets routed 0 markers 0 antenna nets; 462 s; run again at 5799b52 inside the top make with the same database
+part_final_6,2026-12-26,5799b52,rau_part,final,0.076,0.000,0.215,,0,476799,25933,after part_eco_last_1; fast corner hold +0.055 ns; no slew or capacitance miss; 51.9%; built again at 23ec81e with the same DEF netlist and parasitics (the SPEF's date aside)
+top_eco_last_1,2026-12-26,2b21b6e+,rau_top,eco_last,0.008,,,,0,,,last ECO with a capture reach of 200 um: func 51 changes (hold16303 moved to its scan pin; fanout tree one step stronger; 20 read captures to later leaves); scan test fast 25 delay cells at partition inputs slow none; one route of 183 nets 0 markers 0 antenna nets (1067 s) (the working version before 5799b52: capture reach ECO_CLOCK_PIN_REACH)
+top_final_6,2026-12-26,2b21b6e+,rau_top,final,-0.026,-0.026,0.074,,0,552372,33028,after top_eco_last_1; 1 endpoint (mbist_egress1_q[24] found no later leaf within 200 um); final removed 243 stack via6 under the long via6 arrays
 part_signoff_7,2026-12-26,5799b52,rau_part,signoff,0.076,,0.051,,0,476799,,signoff run --record -j 6 on part_final_6 (1828 s): SIGNOFF PASS rau_part; 29 passed (drc lvs routing antenna clocks electrical slack ir 0.075% judged 0.094% power 19.73 mW bench coverage 99.39% lines 98.74% branches mutants 27/30 19/20 gatesim equiv rtl sdc); not applicable frozen rebuilt levels faults record; runs/signoff.csv rewritten for rau_part
 part_shift_power_7,2026-12-26,5799b52,rau_part,signoff,,,,,,,,shift variant --only power ir on part_final_6: 9.95 mW; drop 0.020%; PARTIAL (two checks run)
+top_eco_last_2,2026-12-26,5799b52,rau_top,eco_last,0.099,,,,0,,,last ECO with a capture reach of 400 um: func 51 cell changes and 19 read captures moved (3 to their SRAM's own clock net); estimate +0.099 ns; scan test fast 25 delay cells at partition inputs and slow none; one route of 192 nets 0 markers 0 antenna nets
+top_final_7,2026-12-26,5799b52,rau_top,final,0.045,0.000,0.075,,0,552405,33030,after top_eco_last_2; final removed 243 stack via6 under the long via6 arrays; 31.4%; hold buffers 4.33% of cell area
+top_s7_check,2026-12-26,5799b52,rau_top,signoff,,,,,,,,signoff --only slack clocks electrical levels on top_final_7: setup and hold met in every mode (rows rau_top:slack and rau_top:levels stale and removed); port skew 0.915 ns slow (53 of 324) 0.538 typ (1); 1 capacitance miss 64.76 fF at egress buffer 1 A_DOUT[16]
+ci_9,2026-12-26,5c1c3a5,both,ci,,,,,,,,.ci/run on a clean clone with an empty HOME beside the top's last ECO route: ci: 9 passed 0 failed in 18.5 min
+own_checks_7,2026-12-26,5799b52,both,checks,,,,,,,,on part_final_6 and top_final_7 beside top_signoff_8: scan_shift PASS (20 chains 987 to 1059 2154 shifts 188 s); bist_gate PASS (19 macros; planted bad read in macro 9 detected; 267 s); tm2_spacing PASS (partition no TopMetal2; top 45 wide lines 0 violations); antenna_strict PASS (markers 34 worst 202.5 8 over 200 none over 220; 1366 s)
+top_signoff_8,2026-12-26,5799b52,rau_top,signoff,,,,,3,,,signoff run --record -j 3 on top_final_7 (stopped after drc at 4233 s; no record written): FAIL routing lvs parasitics on 17 open nets made by the last ECO's func session (routed only in its last session; no guide); FAIL drc 3 TM1.a (TopMetal1 width 1.64 um) at y 1112.51 um on the VSS straps x 1565.94 1641.54 1717.14 where the removed stack via6 left a neck (TV2.b gone); ir open VDD 1.0876% at delaybuf_4_clk (1549.2 2758.89); passed lock design size placement grid antenna structure crossings equiv bench power corners slack coverage macros constrained exceptions sdc gatesim rtl; electrical and clocks open as pending
+ci_10,2026-12-26,23ec81e,both,ci,,,,,,,,.ci/run on a clean clone with an empty HOME beside the top's last ECO route: ci: 9 passed 0 failed in 15.4 min
+top_eco_last_3,2026-12-26,23ec81e,rau_top,eco_last,0.099,,,,0,,,last ECO routing in each session: func as top_eco_last_2 (51 cell changes; 19 read captures moved; estimate +0.099 ns) 141 nets routed 0 markers 0 antenna nets after 3 antenna rounds (1624 s); scan test slow no change; fast 25 delay cells at partition inputs and 3 hold cells 53 nets routed 0 markers (365 s); every touched net has wires
+top_final_8,2026-12-26,23ec81e,rau_top,final,0.040,0.000,0.084,,0,552487,33043,after top_eco_last_3; final replaced 243 stack via6 under the long via6 arrays by their TopMetal1 and TopMetal2; 31.4%; hold buffers 4.33%
+top_s8_check,2026-12-26,23ec81e,rau_top,signoff,,,,,,,,signoff --only electrical slack on top_final_8: slack passes in every mode at every corner; 1 capacitance miss 64.76 fF at egress buffer 1 A_DOUT[16] (pending row holds)

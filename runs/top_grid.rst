@@ -109,3 +109,28 @@ and every shape of the other net. On this session's grid (``top_pdn_6``) that is
 y 45.14 to 1,066.18, 1,114.88 to 2,135.92, 2,184.62 to 3,205.66 or 3,250.58 to 4,271.62 um
 (VSS 0.41 um longer at each end); the strap at x 1,528.14 um is left out, since its array would
 reach into the partitions. The north margin between the channels' bars keeps the stacks alone.
+
+The record run on that grid (seventh session)
+---------------------------------------------
+
+The quick check that read 0.758% on VDD (``top_s6_check``) ran without signoff's ``power`` check,
+so the drop used 53.6 mW instead of the workload's activity. The record run ``top_signoff_7`` on
+the same layout, with the workload, reads 133 mW and 1.090% on VDD at ``delaybuf_3_clk``
+(1537.2, 2758.89) um, over the 1% limit (judged 1.362% at 1.25 times the power). The drop is
+broad: the worst node of every 100 x 200 um bin of the east strip from y 2,400 to 3,800 um lies
+between 12.4 and 13.1 mV, since the supply reaches the strip's middle only along its TopMetal2
+straps from the taps at the north and south edges. More TopMetal1 or TopMetal2 there is a grid
+change, and the top rebuilds from its grid stage; it stays open (``rau_top:ir`` and
+``rau_top:goals`` in signoff/pending).
+
+The same run's DRC found 14,964 TV2.b markers (TopVia2 space 1.06 um), the first at
+(1564.47, 3716.81) um: each long array under an east-strip strap overlaps the 5 x 5 via6 of the
+Metal4-to-TopMetal2 stacks along the same strap (``via6_7_10000_10000_5_5``), whose cuts sit on
+other offsets. The array already joins TopMetal1 to TopMetal2 there and each stack's TopVia1
+lands on the array's TopMetal1 strap, so the final stage (``flow/final.tcl``) removes every via6
+that overlaps a long via6 array of its net: 243 on ``top_final_7``. ``top_signoff_8`` found the
+TV2.b markers gone, but 3 TM1.a markers (TopMetal1 width 1.64 um) at y 1,112.51 um on the VSS
+straps at x 1,565.94, 1,641.54 and 1,717.14 um, where a channel bar and an array's end met
+without the removed via's TopMetal1. The final stage now keeps each such via's TopMetal1 and
+TopMetal2 as plain shapes and removes only its cuts (486 shapes on ``top_final_8``). The grid
+stage is to leave those cuts out itself at the top's next rebuild from its grid.

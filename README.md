@@ -10,35 +10,30 @@ staggered scan clocks. The partition is hardened once and placed four times.
 
 ![routed partition](runs/rau_part_final.png)
 
-*The routed partition (`make gds LEVEL=rau_part`, `part_final_5`): logic in the west band and
+*The routed partition (`make gds LEVEL=rau_part`, `part_final_6`): logic in the west band and
 the east strip, the four window macros in a column with their pin edges on the 60 um channels,
 which hold only each macro's own capture flops. TopMetal1 straps cover the picture.*
 
 ![routed top](runs/rau_top_final.png)
 
-*The routed top (`make gds LEVEL=rau_top`, `top_final_5`): the four partitions in the west
+*The routed top (`make gds LEVEL=rau_top`, `top_final_8`): the four partitions in the west
 column, the egress buffer and completion queue in the north strip, the top's logic and the drain
 buses in the east strip.*
 
 ## Status
 
-Sixth session of the first full pass (issue 3). Both levels were built again from their changed
-stages, and `make signoff` ran as one command (`make_signoff_6`, commit `2cd464d`,
-runs/make_signoff.rst): `signoff: 12 passed, 2 failed`. The partition's record run is OPEN with
-28 checks passing and only its setup open. The top's record run was killed for memory in its DRC
-beside the partition's run (`make signoff` now runs it alone, not yet run that way), so the
-top's DRC and LVS on this session's layout are not known; its slack, clocks, electrical limits,
-drop, routing and antennas come from `top_s6_check`. Figures name their run, a row of
-runs/runs.csv, and the commit it ran on.
-
-This session's changes: TopMetal1 straps under the east strip's TopMetal2 straps (the top's drop
-from 1.129% to 0.758%, runs/top_grid.rst); a diode beside each partition input before the top's
-global route (strict antennas from 244 markers to a pass, runs/antenna_strict.rst); a setup-slack
-guard on the routed port-clock moves and a two-pass trial that was not taken
-(runs/top_clock_tree.rst); the top's ECO on the routed partition views, with the scan-test hold
-after its rounds (every hold miss of the top gone); an ECO setup margin and a macro-input slew
-threshold at the partition (its electrical limits met); a routing clean-up stage after the ECO
-(runs/eco.rst).
+Seventh session of the first full pass (issue 3). A last ECO stage after the routing clean-up
+(`flow/eco_last.tcl`, runs/eco.rst) changes only the cells of the paths that the extraction still
+misses, without pin swaps: at the partition setup went from -0.297 to +0.076 ns, and the
+partition's record run is SIGNOFF PASS (`part_signoff_7`, 29 checks). At the top setup went
+from -0.342 to +0.040 ns (`top_final_8`), and sign-off's slack check passes in every mode at
+every corner (`top_s8_check`). The record run before it (`top_signoff_8`, on `top_final_7`)
+found 17 nets of the stage open, since its sessions had left the route to the last one, and 3
+TopMetal1 width markers where the final stage had removed stack vias; both are mended, and the
+record run on `top_final_8` (`top_signoff_9`) was running when this was written. The top's drop, read
+with the workload's power for the first time in `top_signoff_7`, is 1.09% on VDD, over the 1%
+limit: the quick checks of the last session had read 0.758% without the workload's activity
+(runs/top_grid.rst). Figures name their run, a row of runs/runs.csv, and the commit it ran on.
 
 | Target | Goal | Measured | Run (commit) |
 |---|---|---|---|
@@ -46,59 +41,54 @@ threshold at the partition (its electrical limits met); a routing clean-up stage
 | Closing beat to record in the top's first register | at most 8 cycles | 5 | bench `workload`, runs/completion_latency.rst (`a054c35`) |
 | Partition size | about 16,000 cells | 15,941 logic cells (HOLES = 9) | runs/holes_sizing.rst |
 | Top's own logic | about 12,000 cells | 21,569 logic cells (over the plan) | `make synth LEVEL=rau_top` |
-| Partition outline | 1.4:1, 56% | 1,488.96 x 1,020.60 um core (die 1,498.56 x 1,028.16 um), 51.8% after routing | `part_final_5` (`fcff0bd`) |
-| Top die | about 1,670 x 4,520 um | 1,733.76 x 4,804.38 um (80 um egress channel), 31.4% of the free core | `top_final_5` (`fcff0bd`) |
-| Partition route | no violation | 0 markers, 0 antenna nets after the routing clean-up | `route_clean_2`, `part_signoff_5` (`2cd464d`) |
-| Top route | no violation | 0 markers, 0 antenna nets | `top_final_5`, `top_s6_check` (`fcff0bd`) |
-| Partition timing, extracted | met in every mode | setup -0.297 ns (117 endpoints, `u_holes.fresh` into `ev_alloc_gen`); hold met at every corner | `part_signoff_5` (`2cd464d`) |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, DRC, LVS, routing, antenna, clocks, electrical, ir and power (19.73 mW) among them; open slack; figures in runs/signoff.csv | `part_signoff_5` (`2cd464d`) |
-| Top timing, extracted | met in every mode | setup -0.342 ns (87 endpoints, `cfg_timeout[7]` into the timeouts' age counters); hold met in every mode at every corner | `top_s6_check` on `top_final_5` (`fcff0bd`) |
-| Top sign-off | SIGNOFF PASS | not decided this session: the record run was killed for memory in DRC after 15 checks had passed (routing, antenna, grid, power, bench, coverage, equiv among them); DRC and LVS of `top_final_5` not run to the end; runs/signoff.csv keeps the top's rows of `top_signoff_3` | `top_signoff_4` (`2cd464d`) |
-| Top port registers on clk | within 0.5 ns of the mean | 0.884 ns at the slow corner (53 of 324), 0.521 ns at the typical (1) | `top_s6_check` |
-| Top electrical | no miss | 1 capacitance miss, 67.03 fF at egress buffer 1's `A_DOUT[59]` (limit 64) | `top_s6_check` |
-| Hold buffers | under 10% of cell area | partition 1.448%, top 4.396% | `own_checks_6` |
-| Static IR drop, functional x 1.25 | 1% per level | partition 0.075% (0.094% judged); top 0.758% on VDD and 0.601% on VSS (0.947% judged) | `part_signoff_5`, `top_s6_check` |
-| Static IR drop, shift | 1% per level | partition 0.020% (9.95 mW); top 0.592% (92.59 mW) | `part_shift_power_5`, `top_shift_power_4` |
-| Strict antenna check of the top's GDS | ratio at most 220 | PASS: 34 markers, worst 202.5, 8 gates over 200 and none over 220 (244 markers, worst 4,474.5, before the diodes) | `antenna_strict_6` (`2cd464d`) |
-| Scan chains within 10% of the longest | 10% | 987 to 1,059 flops (7%); all 20 chains shift on the final netlists | `own_checks_6` (`2cd464d`) |
-| BIST of all 19 macros on the final netlists | passes, planted bad read reported | passes; the bad read planted in macro 9 is reported | `own_checks_6` |
-| Flat timing, both levels in one session | met in every mode | FAIL: setup -0.342 ns (func, bist; the top's miss); hold -0.065 ns in shift and capture at the fast corner from the port `rx3_key[66]` into `u_part3/key[66]`, which neither level's sign-off times that way | `flat_timing_6` (`2cd464d`) |
+| Partition outline | 1.4:1, 56% | 1,488.96 x 1,020.60 um core (die 1,498.56 x 1,028.16 um), 51.9% after routing | `part_final_6` (`5799b52`) |
+| Top die | about 1,670 x 4,520 um | 1,733.76 x 4,804.38 um (80 um egress channel), 31.4% of the free core | `top_final_8` (`23ec81e`) |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks, among them DRC, LVS, routing, antenna, clocks, electrical, slack (setup +0.076 ns, hold +0.051 ns), ir (0.075%, 0.094% judged), power 19.73 mW, bench, coverage, mutants, gatesim, equiv; figures in runs/signoff.csv | `part_signoff_7` (`5799b52`) |
+| Top timing, extracted | met in every mode | setup and hold met in every mode at every corner (final report +0.040 / +0.084 ns) | `top_s8_check` on `top_final_8` (`23ec81e`) |
+| Top sign-off | SIGNOFF PASS | on `top_final_8` running (`top_signoff_9`); on `top_final_7` (`top_signoff_8`, stopped after DRC): routing, LVS and parasitics failed on the 17 open nets, DRC on 3 TM1.a markers (TV2.b gone), 21 checks passed; the drop and the clocks are open | `top_signoff_8` (`5799b52`) |
+| Top port registers on clk | within 0.5 ns of the mean | 0.915 ns at the slow corner (53 of 324), 0.538 ns at the typical (1) | `top_s7_check` on `top_final_7` |
+| Top electrical | no miss | 1 capacitance miss, 64.76 fF at egress buffer 1's `A_DOUT[16]` (limit 64) | `top_s8_check` |
+| Static IR drop, functional x 1.25 | 1% per level | partition 0.075% (0.094% judged); top 1.088% on VDD (1.36% judged), over the limit | `part_signoff_7`; `top_signoff_8` on `top_final_7` |
+| Static IR drop, shift | 1% per level | partition 0.020% (9.95 mW); top 0.592% (92.59 mW, `top_final_5`) | `part_shift_power_7`; `top_shift_power_4` |
+| Strict antenna check of the top's GDS | ratio at most 220 | PASS: 34 markers, worst 202.5, 8 gates over 200 and none over 220 | `own_checks_7` on `top_final_7` (`5799b52`) |
+| Scan chains within 10% of the longest | 10% | 987 to 1,059 flops (7%); all 20 chains shift on the final netlists | `own_checks_7` |
+| BIST of all 19 macros on the final netlists | passes, planted bad read reported | passes; the bad read planted in macro 9 is reported | `own_checks_7` |
+| Flat timing, both levels in one session | met in every mode | not run yet on this session's layouts (it reads the top's record run's parasitics); on the last session's: FAIL, setup -0.342 ns and hold -0.065 ns at `u_part3/in_key[66]` | `flat_timing_6` (`2cd464d`) |
 | Partition utilization, channels, clock skew | 56%, 50 um | 51.65%, 41.58 um; skew 0.443 ns (partition) and 1.800 ns (top) at the slow corner | `own_checks_6` |
-| TopMetal2 spacing | 5 um beside wide lines | 0 violations among the top's 45 wide lines | `own_checks_6` |
-| Mutants caught (all / control) | 26 of 30 / 14 of 20 | partition 27 / 19; top 26 / 16 | `part_signoff_5`; `top_signoff_3` |
-| RTL line and branch coverage | 90% | partition 99.4% / 98.7%; whole design 97.5% / 96.4% | `part_signoff_5`; `top_signoff_3`; also in CI |
-| CI | passes | 9 passed, 0 failed, 15.8 min on a clean clone | `.ci/run` (`01d4f60`) |
+| Hold buffers | under 10% of cell area | partition 1.44%, top 4.33% (final reports) | `part_final_6`, `top_final_8` |
+| TopMetal2 spacing | 5 um beside wide lines | 0 violations among the top's 45 wide lines | `own_checks_7` |
+| Mutants caught (all / control) | 26 of 30 / 14 of 20 | partition 27 / 19; top 26 / 16 | `part_signoff_7`; `top_signoff_3` |
+| RTL line and branch coverage | 90% | partition 99.4% / 98.7%; whole design 97.5% / 96.4% | `part_signoff_7`; `top_signoff_3`; also in CI |
+| CI | passes | 9 passed, 0 failed, 15.4 min on a clean clone | `.ci/run` (`23ec81e`) |
 
 Closed: specification and interface documents, reference model, RTL of both levels at full size
 and frozen, the self-checking bench with its mutants and coverage in CI, constraints for the four
 modes at both levels, the flow from synthesis to GDS and views with antenna rounds, a timing ECO
-of two rounds and a routing clean-up, a routed GDS of both levels with no route marker, the
-partition's sign-off except setup, the top's drop and hold, the strict antenna check at the top,
-and the own checks of issue 3 (scan shift through all 20 chains and BIST of all 19 macros with a
-planted bad read on the final netlists, flat timing, layout measures, TopMetal2 spacing, strict
-antennas), each seen failing on a bad input.
+of two rounds, a routing clean-up and a last ECO, the partition's sign-off (SIGNOFF PASS), the
+top's setup and hold, the strict antenna check at the top, and the own checks of issue 3 (scan
+shift through all 20 chains and BIST of all 19 macros with a planted bad read on the final
+netlists, flat timing, layout measures, TopMetal2 spacing, strict antennas), each seen failing on
+a bad input.
 
 Open (every miss of `signoff` stands in signoff/pending with its figure):
 
-- Setup at both levels: the partition -0.297 ns, the top -0.342 ns. The ECO's own figures
-  (+0.210 and -0.171 ns before its route) do not hold, since its pin swaps leave the extracted
-  networks of the swapped nets partly unannotated (157 drivers after one repair,
-  `eco_annotation_1`); without swaps, sizing alone reaches -0.366 ns at the partition, whose
-  worst path runs through a `sg13g2_nand3_1` driving 81 fF that has no stronger cell, and setup
-  buffering there stops with RSZ-0074 (runs/eco.rst).
-- The top's port registers, 0.884 ns from the mean at the slow corner: the routed port-clock
-  step reads arrivals on the placement estimate after its first move, so its setup-slack guard
-  let egress buffer 1's read-capture leaf move 1.2 ns ahead of that SRAM's clock
-  (runs/top_clock_tree.rst, runs/eco.rst).
-- One capacitance miss at an egress macro output (67.03 fF against 64), which the ECO's check,
-  made before its route, did not see.
-- The top's record run: killed for memory in DRC (a KLayout process of 25 GB beside the
-  partition's run and the strict antenna check); `make signoff` now runs it alone, and that order
-  has not run yet. The top's DRC and LVS were last run to the end on `top_final_4`
-  (`top_signoff_3`), before this session's grid straps and diodes.
-- Flat timing's hold miss in shift and capture at the fast corner at a partition input
-  (`rx3_key[66]`, -0.065 ns), which the top's sign-off, timing the partition by its views,
-  does not see.
+- The top's static drop, 1.09% on VDD in the east strip (limit 1%; 1.36% judged at 1.25 times
+  the power), fed only along its TopMetal2 straps from the taps at the north and south edges:
+  more metal there is a change of the grid stage, and the top rebuilds from its grid
+  (runs/top_grid.rst). The grid stage must then also leave out the stack via6 that the final
+  stage now removes under the east strip's long via6 arrays (TV2.b, 14,964 markers in
+  `top_signoff_7`).
+- The top's port registers, 0.915 ns from the mean at the slow corner: the routed port-clock
+  step reads arrivals on the placement estimate after its first move (runs/top_clock_tree.rst).
+- One capacitance miss at an egress macro output (64.76 fF against 64): the last ECO buffered
+  the pin over the limit on the extraction of its start, and its route moved the neighbours.
+- The top's record run on `top_final_8` (`top_signoff_9`), flat timing, the layout measures and
+  the top's shift variant on this session's layouts: running or waiting for it when this was
+  written.
+- `make signoff` from a clean checkout has not run: the stages take about 4 hours for the
+  partition (detailed route 54 minutes, antenna rounds 48, ECO rounds 96), 3.5 for the top and
+  2.5 for the sign-off runs and own checks, more than a session. This session ran its steps one
+  by one in the working build (runs/make_signoff.rst).
 - The top's own logic is 21,569 cells against the planned 12,000; the 36 per-port counters and
   the record FIFOs are fixed by the architecture. The top's utilization is about 31%, because
   the die follows the partition column.
@@ -108,9 +98,15 @@ Open (every miss of `signoff` stands in signoff/pending with its figure):
   (`-D power_scale=1.0`) holds the shift drop to 1%.
 - `signoff`'s antenna check does not see the partitions' inputs at the top (no
   `ANTENNAGATEAREA` in the abstract); the strict antenna check of our own stands in.
+- The partition's views carry no on-chip derate of its own clock tree, so the top's sign-off
+  reads up to 0.118 ns more hold slack at partition inputs than flat timing; the top's last ECO
+  keeps 0.15 ns of hold slack there in the scan test.
 - No clock-path slew check of our own is needed, since no SDC sets `set_max_transition -clock_path`.
-- `flow/port_clocks.tcl` and `flow/macro_clocks.tcl` hold two copies of the port-clock
-  procedures; merging them changes the top's clock-tree stage and waits for its next rebuild.
+- Repeated code (`duplicates`): `flow/port_clocks.tcl` and `flow/macro_clocks.tcl` hold two
+  copies of the port-clock procedures; `flow/eco.tcl`, `flow/test_hold.tcl` and
+  `flow/route_clean.tcl` hold their own copies of the placement and routing steps and of
+  `stronger_cell` that `flow/eco_route.tcl` and `flow/eco_last.tcl` now hold. Merging them
+  changes those stages and waits for their next rebuild.
 - Surviving mutants that no test at the ports can reach: in the top's draw a partition's BIST
   done flag that the other partitions mask, a test-mode clock mux pin, a synchronizer reset
   hidden by running clocks and a BIST read enable on write cycles; in the partition's draw a
@@ -134,7 +130,7 @@ OpenROAD, Verilator, Icarus Verilog, KLayout and the IHP SG13G2 kit in `$PDK_ROO
 | `make ci` | lock, bench, coverage and mutants, the X check, the partition's flow through placement, early sign-off of both levels and the floorplan check; ends with `ci: N passed, N failed` (about 16 minutes on 15 cores) |
 | `make place LEVEL=rau_part` | synthesis, floorplan, scan, power grid and placement of the partition |
 | `make place LEVEL=rau_top` | the same for the top, on the partition's early abstract from its clock-tree database |
-| `make gds LEVEL=rau_part` | on through clock tree, global route, detailed route, antenna repair, timing ECO, routing clean-up, fill and extraction to `build/rau_part/final.gds` |
+| `make gds LEVEL=rau_part` | on through clock tree, global route, detailed route, antenna repair, timing ECO, routing clean-up, last ECO, fill and extraction to `build/rau_part/final.gds` |
 | `make views` | the routed partition's LEF and one Liberty view a corner, each corner in a session of its own |
 | `make signoff` | both layouts; the partition's `signoff` run (and its shift power variant) beside the own checks that read the layouts; the top's run alone; then its shift variant, flat timing and the layout measures; ends with `signoff: N passed, N failed` |
 | `make holes-sizing` | partition cell counts for HOLES 6, 8, 10 and 12 |
