@@ -3,8 +3,9 @@
 #
 # The layouts are built first, one after the other. Then the partition's sign-off with its
 # shift-power variant runs beside the checks of our own that read the layouts; then the top's
-# sign-off alone, with three jobs, since a flat rule group of its DRC deck needs 20 to 25 GB
-# (runs/first_signoff.rst, make_signoff_6); then its shift-power variant beside flat timing and the
+# sign-off alone, with two jobs, since a flat rule group of its DRC deck needs 20 to 25 GB and
+# with three jobs alone the machine's 47 GB ran out (runs/first_signoff.rst, make_signoff_6,
+# top_signoff_9); then its shift-power variant beside flat timing and the
 # layout measures, which read both main runs' parasitics. Both full runs write their figures to
 # runs/signoff.csv (--record).
 set -uo pipefail
@@ -62,7 +63,7 @@ fi
 ) &
 wait
 
-step top_signoff signoff_run signoff/rau_top.toml --record -j 3
+step top_signoff signoff_run signoff/rau_top.toml --record -j 2
 step top_shift_power signoff_run signoff/rau_top.toml -D suffix=-shift -D power_mode=shift \
   -D workload=shift -D power_scale=1.0 --only power,ir --out build/signoff/rau_top-shift -j 3 &
 step flat_timing scripts/flat_timing.sh --jobs 2
