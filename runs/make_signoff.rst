@@ -85,3 +85,16 @@ checks side by side (a sample every 30 s).
   made by the last ECO's func session, whose route was left to the stage's last session: those
   nets reached its incremental global route without wires or guides. The stage now routes in each
   session and checks that every net it touched has wires; the top was rebuilt from it.
+- ``top_signoff_9`` (``top_final_8``, alone on the machine, ``-j 3``): 21 checks passed
+  (routing, parasitics, slack, macros, power, grid, antenna, equiv, bench, coverage, sdc among
+  them), electrical and clocks open as pending. At 15:18, 101 minutes in, the kernel killed one
+  KLayout rule group of the DRC (16.6 GB) with 38 GB in use; the run was stopped at 15:47 with
+  DRC, LVS, ir, gatesim, rtl, mutants, levels, goals and the record unfinished, so
+  runs/signoff.csv keeps the top's rows of ``top_signoff_3``. ``make signoff`` now gives the
+  top's run two jobs.
+- ``flat_timing_7`` (after the record run's parasitics were written, one session at a time,
+  1,066 s): FAIL, setup met in every mode, hold -0.022 ns in func and bist at the fast corner at
+  the partition input ``u_part0/beat_data[27]``; shift and capture +0.014 ns.
+- ``layout_measures_7``: PASS (partition 51.69%, channels 41.58 um, hold cells 1.447% and
+  4.484%, skew 0.482 ns and 1.803 ns at the slow corner).
+- Not run on this session's layout: the top's shift-power variant.

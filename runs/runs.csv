@@ -149,3 +149,7 @@ ci_10,2026-12-26,23ec81e,both,ci,,,,,,,,.ci/run on a clean clone with an empty H
 top_eco_last_3,2026-12-26,23ec81e,rau_top,eco_last,0.099,,,,0,,,last ECO routing in each session: func as top_eco_last_2 (51 cell changes; 19 read captures moved; estimate +0.099 ns) 141 nets routed 0 markers 0 antenna nets after 3 antenna rounds (1624 s); scan test slow no change; fast 25 delay cells at partition inputs and 3 hold cells 53 nets routed 0 markers (365 s); every touched net has wires
 top_final_8,2026-12-26,23ec81e,rau_top,final,0.040,0.000,0.084,,0,552487,33043,after top_eco_last_3; final replaced 243 stack via6 under the long via6 arrays by their TopMetal1 and TopMetal2; 31.4%; hold buffers 4.33%
 top_s8_check,2026-12-26,23ec81e,rau_top,signoff,,,,,,,,signoff --only electrical slack on top_final_8: slack passes in every mode at every corner; 1 capacitance miss 64.76 fF at egress buffer 1 A_DOUT[16] (pending row holds)
+top_signoff_9,2026-12-26,23ec81e,rau_top,signoff,0.040,,,,,552487,,signoff run --record -j 3 on top_final_8 alone; stopped at 15:47 after 2 h 10 min with drc lvs ir gatesim rtl mutants levels goals and record not finished (no record written): one KLayout rule group of 16.6 GB was killed for memory at 15:18 with the run alone on the machine; passed lock design size structure grid antenna placement crossings equiv coverage bench routing parasitics slack corners macros power exceptions constrained sdc; open electrical (64.76 fF A_DOUT[16]) and clocks (port registers 0.917 ns slow 53 of 324; 0.540 typ) as pending
+flat_timing_7,2026-12-26,23ec81e,both,checks,0.040,,-0.022,,,,,flat_timing FAIL on part_final_6 inside top_final_8 (8 sessions one at a time 1066 s; every net annotated): setup met in every mode (func and bist slow +0.040 ns); hold -0.022 ns func and bist fast from the port rx0_data[27] into u_part0/beat_data[27] (a partition input in func mode which the last ECO holds to 0.15 ns only in the scan test); shift and capture fast +0.014 ns (was -0.065)
+layout_measures_7,2026-12-26,23ec81e,both,checks,,,,,,,,layout_measures PASS on part_final_6 and top_final_8: partition 51.69% channel max 41.58 um hold 1.447% skew 0.482 ns slow 0.334 fast; top hold 4.484% skew 1.803 ns slow 0.789 fast (latency 4.636 to 6.438 ns slow)
+ci_11,2026-12-26,ab4367e,both,ci,,,,,,,,.ci/run on a clean clone with an empty HOME: ci: 9 passed 0 failed in 15.1 min

@@ -29,8 +29,11 @@ partition's record run is SIGNOFF PASS (`part_signoff_7`, 29 checks). At the top
 from -0.342 to +0.040 ns (`top_final_8`), and sign-off's slack check passes in every mode at
 every corner (`top_s8_check`). The record run before it (`top_signoff_8`, on `top_final_7`)
 found 17 nets of the stage open, since its sessions had left the route to the last one, and 3
-TopMetal1 width markers where the final stage had removed stack vias; both are mended, and the
-record run on `top_final_8` (`top_signoff_9`) was running when this was written. The top's drop, read
+TopMetal1 width markers where the final stage had removed stack vias; both are mended. The record
+run on `top_final_8` (`top_signoff_9`) passed 21 checks, routing and parasitics among them, but
+one of its DRC rule groups was killed for memory with the run alone on the machine, and it was
+stopped before its DRC, LVS, drop, mutants and record finished: the top's DRC and LVS on this
+layout are not known. The top's drop, read
 with the workload's power for the first time in `top_signoff_7`, is 1.09% on VDD, over the 1%
 limit: the quick checks of the last session had read 0.758% without the workload's activity
 (runs/top_grid.rst). Figures name their run, a row of runs/runs.csv, and the commit it ran on.
@@ -45,21 +48,21 @@ limit: the quick checks of the last session had read 0.758% without the workload
 | Top die | about 1,670 x 4,520 um | 1,733.76 x 4,804.38 um (80 um egress channel), 31.4% of the free core | `top_final_8` (`23ec81e`) |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks, among them DRC, LVS, routing, antenna, clocks, electrical, slack (setup +0.076 ns, hold +0.051 ns), ir (0.075%, 0.094% judged), power 19.73 mW, bench, coverage, mutants, gatesim, equiv; figures in runs/signoff.csv | `part_signoff_7` (`5799b52`) |
 | Top timing, extracted | met in every mode | setup and hold met in every mode at every corner (final report +0.040 / +0.084 ns) | `top_s8_check` on `top_final_8` (`23ec81e`) |
-| Top sign-off | SIGNOFF PASS | on `top_final_8` running (`top_signoff_9`); on `top_final_7` (`top_signoff_8`, stopped after DRC): routing, LVS and parasitics failed on the 17 open nets, DRC on 3 TM1.a markers (TV2.b gone), 21 checks passed; the drop and the clocks are open | `top_signoff_8` (`5799b52`) |
-| Top port registers on clk | within 0.5 ns of the mean | 0.915 ns at the slow corner (53 of 324), 0.538 ns at the typical (1) | `top_s7_check` on `top_final_7` |
+| Top sign-off | SIGNOFF PASS | not decided. On `top_final_8`: 21 checks pass (routing, parasitics, slack, macros, power, grid, antenna, equiv, bench, coverage, sdc among them), electrical and clocks open as pending; DRC, LVS, ir, gatesim, rtl, mutants, levels not finished (a DRC rule group of 16.6 GB killed for memory). On `top_final_7` (`top_signoff_8`): 17 open nets (mended), 3 TM1.a markers (mended, not yet checked), TV2.b gone | `top_signoff_9` (`23ec81e`), `top_signoff_8` (`5799b52`) |
+| Top port registers on clk | within 0.5 ns of the mean | 0.917 ns at the slow corner (53 of 324), 0.540 ns at the typical (1) | `top_signoff_9` on `top_final_8` |
 | Top electrical | no miss | 1 capacitance miss, 64.76 fF at egress buffer 1's `A_DOUT[16]` (limit 64) | `top_s8_check` |
-| Static IR drop, functional x 1.25 | 1% per level | partition 0.075% (0.094% judged); top 1.088% on VDD (1.36% judged), over the limit | `part_signoff_7`; `top_signoff_8` on `top_final_7` |
+| Static IR drop, functional x 1.25 | 1% per level | partition 0.075% (0.094% judged); top 1.088% on VDD (1.36% judged), over the limit | `part_signoff_7`; `top_signoff_8` on `top_final_7` (same grid as `top_final_8`) |
 | Static IR drop, shift | 1% per level | partition 0.020% (9.95 mW); top 0.592% (92.59 mW, `top_final_5`) | `part_shift_power_7`; `top_shift_power_4` |
 | Strict antenna check of the top's GDS | ratio at most 220 | PASS: 34 markers, worst 202.5, 8 gates over 200 and none over 220 | `own_checks_7` on `top_final_7` (`5799b52`) |
 | Scan chains within 10% of the longest | 10% | 987 to 1,059 flops (7%); all 20 chains shift on the final netlists | `own_checks_7` |
 | BIST of all 19 macros on the final netlists | passes, planted bad read reported | passes; the bad read planted in macro 9 is reported | `own_checks_7` |
-| Flat timing, both levels in one session | met in every mode | not run yet on this session's layouts (it reads the top's record run's parasitics); on the last session's: FAIL, setup -0.342 ns and hold -0.065 ns at `u_part3/in_key[66]` | `flat_timing_6` (`2cd464d`) |
-| Partition utilization, channels, clock skew | 56%, 50 um | 51.65%, 41.58 um; skew 0.443 ns (partition) and 1.800 ns (top) at the slow corner | `own_checks_6` |
-| Hold buffers | under 10% of cell area | partition 1.44%, top 4.33% (final reports) | `part_final_6`, `top_final_8` |
+| Flat timing, both levels in one session | met in every mode | FAIL: setup met in every mode (+0.040 ns); hold -0.022 ns in func and bist at the fast corner from the port `rx0_data[27]` into `u_part0/beat_data[27]`; shift and capture +0.014 ns (was -0.065) | `flat_timing_7` (`23ec81e`) |
+| Partition utilization, channels, clock skew | 56%, 50 um | 51.69%, 41.58 um; skew 0.482 ns (partition) and 1.803 ns (top) at the slow corner | `layout_measures_7` (`23ec81e`) |
+| Hold buffers | under 10% of cell area | partition 1.447%, top 4.484% | `layout_measures_7` |
 | TopMetal2 spacing | 5 um beside wide lines | 0 violations among the top's 45 wide lines | `own_checks_7` |
 | Mutants caught (all / control) | 26 of 30 / 14 of 20 | partition 27 / 19; top 26 / 16 | `part_signoff_7`; `top_signoff_3` |
 | RTL line and branch coverage | 90% | partition 99.4% / 98.7%; whole design 97.5% / 96.4% | `part_signoff_7`; `top_signoff_3`; also in CI |
-| CI | passes | 9 passed, 0 failed, 15.4 min on a clean clone | `.ci/run` (`23ec81e`) |
+| CI | passes | 9 passed, 0 failed on a clean clone | `.ci/run` (`ab4367e`, 15.1 min; `23ec81e`, 15.4 min) |
 
 Closed: specification and interface documents, reference model, RTL of both levels at full size
 and frozen, the self-checking bench with its mutants and coverage in CI, constraints for the four
@@ -82,13 +85,22 @@ Open (every miss of `signoff` stands in signoff/pending with its figure):
   step reads arrivals on the placement estimate after its first move (runs/top_clock_tree.rst).
 - One capacitance miss at an egress macro output (64.76 fF against 64): the last ECO buffered
   the pin over the limit on the extraction of its start, and its route moved the neighbours.
-- The top's record run on `top_final_8` (`top_signoff_9`), flat timing, the layout measures and
-  the top's shift variant on this session's layouts: running or waiting for it when this was
-  written.
+- The top's DRC and LVS on `top_final_8`: `top_signoff_9` was stopped unfinished after a DRC
+  rule group (16.6 GB) was killed for memory with the run alone; `make signoff` now runs the
+  top with two jobs. On `top_final_7` LVS failed only on the 17 open nets that the last ECO's
+  first version left (each session now routes its own nets and checks them), and DRC only on 3
+  TM1.a markers that the final stage's first via removal made (it now keeps the metal).
+- Flat timing's hold miss in func and bist at the fast corner, -0.022 ns at the partition input
+  `u_part0/beat_data[27]` from `rx0_data[27]`: the partition's views carry no on-chip derate of
+  its clock tree, and the last ECO holds partition inputs to 0.15 ns of view slack only in the
+  scan test; its func session needs the same at the fast corner.
+- The top's shift-power variant was not run on this session's layout (92.59 mW, 0.592% on
+  `top_final_5`).
 - `make signoff` from a clean checkout has not run: the stages take about 4 hours for the
   partition (detailed route 54 minutes, antenna rounds 48, ECO rounds 96), 3.5 for the top and
   2.5 for the sign-off runs and own checks, more than a session. This session ran its steps one
-  by one in the working build (runs/make_signoff.rst).
+  by one in the working build (runs/make_signoff.rst); the partition's stages that the last ECO
+  changed ran from make twice more at later commits and gave the same layout.
 - The top's own logic is 21,569 cells against the planned 12,000; the 36 per-port counters and
   the record FIFOs are fixed by the architecture. The top's utilization is about 31%, because
   the die follows the partition column.
