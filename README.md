@@ -33,8 +33,7 @@ TopMetal1 width markers where the final stage had removed stack vias; both are m
 run on `top_final_8` (`top_signoff_9`) passed 21 checks, routing and parasitics among them, but
 one of its DRC rule groups was killed for memory with the run alone on the machine, and it was
 stopped before its DRC, LVS, drop, mutants and record finished: the top's DRC and LVS on this
-layout are not known. The top's drop, read
-with the workload's power for the first time in `top_signoff_7`, is 1.09% on VDD, over the 1%
+layout are not known. The top's drop, read with the workload's power for the first time in `top_signoff_7`, is 1.09% on VDD, over the 1%
 limit: the quick checks of the last session had read 0.758% without the workload's activity
 (runs/top_grid.rst). Figures name their run, a row of runs/runs.csv, and the commit it ran on.
 
@@ -78,10 +77,10 @@ Open (every miss of `signoff` stands in signoff/pending with its figure):
 - The top's static drop, 1.09% on VDD in the east strip (limit 1%; 1.36% judged at 1.25 times
   the power), fed only along its TopMetal2 straps from the taps at the north and south edges:
   more metal there is a change of the grid stage, and the top rebuilds from its grid
-  (runs/top_grid.rst). The grid stage must then also leave out the stack via6 that the final
-  stage now removes under the east strip's long via6 arrays (TV2.b, 14,964 markers in
+  (runs/top_grid.rst). The grid stage must then also leave out the cuts of the stack via6 that
+  the final stage now removes under the east strip's long via6 arrays (TV2.b, 14,964 markers in
   `top_signoff_7`).
-- The top's port registers, 0.915 ns from the mean at the slow corner: the routed port-clock
+- The top's port registers, 0.917 ns from the mean at the slow corner (53 of 324): the routed port-clock
   step reads arrivals on the placement estimate after its first move (runs/top_clock_tree.rst).
 - One capacitance miss at an egress macro output (64.76 fF against 64): the last ECO buffered
   the pin over the limit on the extraction of its start, and its route moved the neighbours.
