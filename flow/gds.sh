@@ -15,3 +15,15 @@ export GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner
 klayout -zz -rd design_name=$design -rd in_def=$build/final.def -rd in_files="$*" \
   -rd seal_file="" -rd out_file=$build/final.gds -rd tech_file=$build/klayout.lyt \
   -rd layer_map=$PLATFORM_DIR/sg13g2.map -r $FLOW_HOME/util/def2stream.py
+
+# Written again without its time stamps, so that the same DEF gives the same bytes: the top's
+# sign-off takes a partition's power and verdict only from a run on the same GDS
+$PYTHON_EXE - $build/final.gds <<'EOF'
+import sys
+import klayout.db as db
+layout = db.Layout()
+layout.read(sys.argv[1])
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(sys.argv[1], options)
+EOF
