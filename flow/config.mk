@@ -55,8 +55,12 @@ export PART_STRAP_WIDTH := 4.0
 export PART_STRAP_PITCH := 75.6
 export PART_STRAP_OFFSET := 18.9
 export WINDOW_STRAP_PITCH := 40.0
-export TOP_STRAP_WIDTH := 10.0
-export TOP_MESH_WIDTH := 10.0
+# The top's TopMetal2 straps and TopMetal1 bars, sized for the drop at the die's middle with the
+# workload's power: 10 and 10 um read 1.09% on VDD (top_signoff_7), 22 and 12 um 0.76% with the
+# same taps (ir_estimate_8, runs/top_grid.rst). Straps of 22 um leave 15.8 um between VDD and VSS
+# and cover 58% of the die (TM2.d allows 70%); a bar pair of 2 x 12 + 5 um fits a 40 um channel.
+export TOP_STRAP_WIDTH := 22.0
+export TOP_MESH_WIDTH := 12.0
 export TOP_MESH_SPACING := 5.0
 export TOP_JOIN_PITCH := 84.0
 export TOP_JOIN_CLEARANCE := 20.0
