@@ -169,6 +169,9 @@ export ECO_LAST_ROUNDS := 4
 export ECO_LAST_BUFFER := sg13g2_buf_8
 export ECO_LAST_PART_HOLD := 0.15
 export ECO_LAST_DELAY_CELL := sg13g2_dlygate4sd1_1
+# In func, a partition input gets that delay cell only with this much setup slack: the cell takes
+# up to about 0.6 ns at the slow corner
+export ECO_LAST_PART_SETUP := 1.0
 # A register that captures from a macro moves its clock pin to a later leaf this near: at 200 um,
 # mbist_egress1_q[24] found none and ended at -0.026 ns (top_final_6)
 export ECO_LAST_CAPTURE_REACH := 400

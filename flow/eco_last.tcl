@@ -21,6 +21,10 @@
 #   1's read capture clocked 1.47 ns ahead of that SRAM (runs/top_clock_tree.rst).
 # - First, an output over its capacitance limit whose cell has no stronger twin gets a buffer
 #   ECO_LOAD_BUFFER beside the pin, as in the ECO rounds.
+# - At the top, a partition input pin under ECO_LAST_PART_HOLD of hold slack, with at least
+#   ECO_LAST_PART_SETUP of setup slack, gets a delay cell ECO_LAST_DELAY_CELL beside it, as in
+#   the test sessions below: flat timing read -0.022 ns in func at the fast corner at u_part0
+#   beat_data[27], where the views read more than 0.1 ns (flat_timing_7).
 # - Hold is repaired after, with scan_en free and the level's HOLD_MARGIN, as in the ECO rounds.
 #
 # ECO_LAST_MODE test, one corner a session, with the shift constraints (top only):
@@ -343,6 +347,41 @@ proc move_capture_clocks { macro_ends } {
   return $moved
 }
 
+# Partition input pins under ECO_LAST_PART_HOLD of hold slack get a delay cell beside them, a
+# round at a time; with a setup floor, only pins with that much setup slack
+proc delay_partition_inputs { setup_floor } {
+  global changes
+  set partitions [get_cells -quiet -filter "ref_name == rau_part"]
+  if { [llength $partitions] == 0 } {
+    return
+  }
+  for { set round 1 } { $round <= 2 } { incr round } {
+    set count 0
+    foreach pin [get_pins -of_objects $partitions -filter "direction == input"] {
+      set slack [get_property $pin slack_min]
+      if { $slack eq "INF" || $slack eq "" || $slack >= $::env(ECO_LAST_PART_HOLD) } {
+        continue
+      }
+      if { $setup_floor ne "" } {
+        set setup [get_property $pin slack_max]
+        if { $setup eq "" || ($setup ne "INF" && $setup < $setup_floor) } {
+          puts [format "eco last: %s left at %.3f ns of hold, %.3f ns of setup" [get_full_name $pin] $slack $setup]
+          continue
+        }
+      }
+      set box [[sta::sta_to_db_pin $pin] getBBox]
+      insert_buffer -buffer_cell $::env(ECO_LAST_DELAY_CELL) -load_pins $pin \
+        -location [list [um [$box xMin]] [um [$box yMin]]] -buffer_name hold_eco_last
+      lappend changes "delay [get_full_name $pin] [format %.3f $slack]"
+      incr count
+    }
+    puts "eco last: partition input hold round $round, $count delay cells"
+    if { $count == 0 } {
+      break
+    }
+  }
+}
+
 set before [cell_states]
 set extra [dict create]
 set changes {}
@@ -419,31 +458,14 @@ if { $mode eq "func" } {
       break
     }
   }
+  delay_partition_inputs $::env(ECO_LAST_PART_SETUP)
   # Faster paths can miss hold: repaired with scan_en free, as in the ECO rounds
   unset_case_analysis [get_ports scan_en]
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) \
     -skip_buffer_removal
   set_case_analysis 0 [get_ports scan_en]
 } else {
-  # Partition inputs under ECO_LAST_PART_HOLD of hold slack, a delay cell a round
-  for { set round 1 } { $round <= 2 } { incr round } {
-    set count 0
-    foreach pin [get_pins -of_objects [get_cells -filter "ref_name == rau_part"] -filter "direction == input"] {
-      set slack [get_property $pin slack_min]
-      if { $slack eq "INF" || $slack eq "" || $slack >= $::env(ECO_LAST_PART_HOLD) } {
-        continue
-      }
-      set box [[sta::sta_to_db_pin $pin] getBBox]
-      insert_buffer -buffer_cell $::env(ECO_LAST_DELAY_CELL) -load_pins $pin \
-        -location [list [um [$box xMin]] [um [$box yMin]]] -buffer_name hold_eco_last
-      lappend changes "delay [get_full_name $pin] [format %.3f $slack]"
-      incr count
-    }
-    puts "eco last: partition input hold round $round, $count delay cells"
-    if { $count == 0 } {
-      break
-    }
-  }
+  delay_partition_inputs ""
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) \
     -skip_buffer_removal
 }
