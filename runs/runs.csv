@@ -153,3 +153,7 @@ top_signoff_9,2026-12-26,23ec81e,rau_top,signoff,0.040,,,,,552487,,signoff run -
 flat_timing_7,2026-12-26,23ec81e,both,checks,0.040,,-0.022,,,,,flat_timing FAIL on part_final_6 inside top_final_8 (8 sessions one at a time 1066 s; every net annotated): setup met in every mode (func and bist slow +0.040 ns); hold -0.022 ns func and bist fast from the port rx0_data[27] into u_part0/beat_data[27] (a partition input in func mode which the last ECO holds to 0.15 ns only in the scan test); shift and capture fast +0.014 ns (was -0.065)
 layout_measures_7,2026-12-26,23ec81e,both,checks,,,,,,,,layout_measures PASS on part_final_6 and top_final_8: partition 51.69% channel max 41.58 um hold 1.447% skew 0.482 ns slow 0.334 fast; top hold 4.484% skew 1.803 ns slow 0.789 fast (latency 4.636 to 6.438 ns slow)
 ci_11,2026-12-26,ab4367e,both,ci,,,,,,,,.ci/run on a clean clone with an empty HOME: ci: 9 passed 0 failed in 15.1 min
+part_gds_8,2026-12-26,2e66a58,rau_part,gds,,,,,,,,GDS written again without time stamps (flow/gds.sh): the partition's GDS streamed at 13:20 in the seventh session differed in its dates from the one part_signoff_7 signed off so the top's sign-off took neither its power nor its verdict; the same DEF now gives the same bytes (two streams compared)
+part_signoff_8,2026-12-26,2e66a58,rau_part,signoff,0.076,,0.051,,0,476799,,signoff run --record -j 6 on part_final_6 with the GDS of part_gds_8: SIGNOFF PASS rau_part; 29 passed; runs/signoff.csv rewritten with the same figures
+ir_estimate_8,2026-12-26,0b6fc44,rau_top,pdn,,,,,,,,drop estimate of the flow's own (analyze_power_grid on VDD of top_final_8 with the kit's resistances and top_signoff_9's instance powers plus 19.73 mW a partition; not a sign-off figure): as built 1.09% (equal to top_signoff_7); straps 20 um 0.82%; 20 and bars 15 um 0.76%; 22 and 12 um 0.76%; 24 and 12 um 0.74%; 22 and 12 um with taps moved east 0.68%
+top_pdn_8,2026-12-26,0b6fc44,rau_top,pdn,,,,,,,,grid with TopMetal2 straps 22 um and bars 12 um; taps VDD north x 318.5 998.9 1603.7 south 620.9 1528.1 and VSS north 658.7 1490.3 south 280.7 1036.7 1565.9; 8 VDD and 12 VSS TopMetal1 straps with via6 arrays in the east strip; stacks 122 VDD (96 without via6 on an array) and 171 VSS (147); TopMetal2 spacing check passed; every shape connected; the partition's grid database byte for byte as before the split

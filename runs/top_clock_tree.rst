@@ -135,3 +135,42 @@ nets of one branch (``clkbuf_3_4_0`` to ``clkbuf_7_66_0``), each of which then d
 0.19 pF and takes 0.16 to 0.21 ns, so the whole branch, and every leaf below it, moves later. A prediction that counts only the moved
 leaf's own wire cannot see that; the one-pass version, which reads arrivals on the placement
 estimate after each move, came out better and stays.
+
+Where the late port registers are (eighth session)
+--------------------------------------------------
+
+On ``top_final_8`` with its final parasitics at the slow corner (the flow's own STA session,
+``top_port_clocks_trial_8``), the mean arrival of ``clk`` at the top's registers is 4.873 ns, as
+sign-off read it. The registers' arrivals rise from south to north: 4.80 to 4.85 ns on average
+below y 2,500 um, 5.15 at 3,000 to 3,500, 5.30 at 3,500 to 4,500 and 5.52 in the north margin.
+The port registers over the limit are all of the egress output: ``eg_tdata`` (55),
+``u_egress.u_slice.skid_data`` (52, first registers behind ``eg_tready``), ``eg_tuser``,
+``eg_tkeep``, ``eg_tvalid`` and two egress pointers, at x 600 to 1,200 um in the north margin
+beside the egress buffers. The clock reaches them up the east strip and then west along the
+margin: ``clkbuf_4_9_0`` at (1529, 4464) um at 4.53 ns, three more levels between x 1,491 and
+1,258 um at 0.28 to 0.31 ns each, then about 500 um of wire to the leaves at 5.99 to 6.08 ns
+(``eg_tdata[19]`` through ``clkbuf_leaf_16``). The routed port-clock step moved most of them
+onto nets within 600 um, but in the north margin every such net is as late.
+
+Two versions of the routed step were tried on the antenna database of ``top_final_4`` and
+measured after their own route and extraction, as above:
+
+=============================================================  ==========  ===================  ========
+Version                                                        Mean (ns)   Port registers (ns)  Over 0.5
+=============================================================  ==========  ===================  ========
+one pass, as in the flow (earlier measurement, table above)    4.950       4.761 to 6.341       124
+A: arrivals and target on the placement estimate throughout    4.854       4.746 to 5.824       133
+B: A, then an express buffer (sg13g2_buf_16) beside the        4.845       4.752 to 5.784       110
+driver of an earlier net within 1,000 um for each group of up
+to six leaves still more than 0.4 ns late
+=============================================================  ==========  ===================  ========
+
+Neither brings the egress output within 0.5 ns: the estimate read the clock's mean 0.38 ns
+earlier than the extraction (4.502 against 4.883 ns) and not by the same amount everywhere, and
+an express buffer driving 800 um of wire put its leaves 0.65 ns after its source net on the
+estimate. Neither version went into the flow. The north half of the register tree is late as a
+whole, so moving leaves at the routed stage can only trade registers; what is left to try is at
+the tree stage: balance the register tree's sinks against each other with delay buffers (the
+top's tree chains none, since its sinks included the partitions' clock pins, whose views carry
+2 to 3 ns of insertion), or place the egress output slice by the egress pins on the east edge,
+where the strip's leaves arrive at 5.1 to 5.3 ns.

@@ -134,3 +134,45 @@ straps at x 1,565.94, 1,641.54 and 1,717.14 um, where a channel bar and an array
 without the removed via's TopMetal1. The final stage now keeps each such via's TopMetal1 and
 TopMetal2 as plain shapes and removes only its cuts (486 shapes on ``top_final_8``). The grid
 stage is to leave those cuts out itself at the top's next rebuild from its grid.
+
+Wider straps and bars, taps toward the east strip (eighth session)
+------------------------------------------------------------------
+
+The record runs since ``top_signoff_7`` read the drop with the workload's power; the east strip's
+middle stayed over the 1% limit. To size the grid, a drop estimate of the flow's own
+(``ir_estimate_8``, not a sign-off figure) ran OpenROAD's ``analyze_power_grid`` on VDD of the
+routed ``top_final_8`` with the kit's sheet and via resistances, each instance at its power from
+``top_signoff_9``'s power check, each partition at its own run's 19.73 mW and the five VDD taps
+as the only sources. Metal was widened in the database of the estimate only:
+
+==========================================================  ============
+Grid (VDD)                                                   Worst drop
+==========================================================  ============
+as built: straps 10 um, bars 10 um                           1.09%
+straps 20 um                                                 0.82%
+straps 20 um, bars 15 um                                     0.76%
+straps 22 um, bars 12 um                                     0.76%
+straps 24 um, bars 12 um                                     0.74%
+straps 22 um, bars 12 um, taps moved east (below)            0.68%
+==========================================================  ============
+
+The estimate's first line equals sign-off's 1.090% of ``top_signoff_7`` on the same grid. With
+wider straps the drop over the partition column falls to 5 to 6 mV, and the east strip stays
+about 3.5 mV above it: the strip is fed from the column only through the channels' TopMetal1 bars
+(5.7 mA through each of the bars at y 2,168 and 3,236 um, at the estimate's 53.7 mW of the top's
+own cells), and a bar pair must fit its 40 um channel with 5 um to spare on each side, so bars
+wider than 12 um would leave the channels without any.
+
+The grid stage now lays TopMetal2 straps of 22 um (15.8 um between VDD and VSS, 58% of the die
+against TM2.d's 70%) and bars of 12 um (``TOP_STRAP_WIDTH``, ``TOP_MESH_WIDTH``). The taps lean
+east: VDD north on the straps nearest 0.18, 0.58 and 0.92 of the width (x 318.54, 998.94 and
+1,603.74 um) and south nearest 0.36 and 0.88 (620.94 and 1,528.14 um); VSS the mirror, north
+0.36 and 0.88 (658.74 and 1,490.34 um), south 0.18, 0.58 and 0.92 (280.74, 1,036.74 and
+1,565.94 um). The VSS estimate was not run. The top's grid moved to ``flow/pdn_top.tcl`` with its
+settings stamped only at the top; the partition's grid stage gave the same database, byte for
+byte, after the split.
+
+The stacks along the east strip's straps now leave out their via6 where the strap has its
+TopMetal1 strap and via6 array (96 of 122 stacks on VDD, 147 of 171 on VSS on the new grid,
+``top_pdn_8``); their TopVia1 lands on the array's strap. The final stage still removes the cuts
+of any other via6 that overlaps a long array, such as those where a bar crosses an array's end.
