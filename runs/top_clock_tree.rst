@@ -172,5 +172,5 @@ estimate. Neither version went into the flow. The north half of the register tre
 whole, so moving leaves at the routed stage can only trade registers; what is left to try is at
 the tree stage: balance the register tree's sinks against each other with delay buffers (the
 top's tree chains none, since its sinks included the partitions' clock pins, whose views carry
-2 to 3 ns of insertion), or place the egress output slice by the egress pins on the east edge,
+1.6 to 2.6 ns of insertion at the slow corner), or place the egress output slice by the egress pins on the east edge,
 where the strip's leaves arrive at 5.1 to 5.3 ns.
