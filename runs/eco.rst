@@ -240,3 +240,18 @@ clock tree and flat timing read 0.118 ns less slack there (-0.065 against +0.053
 placement and routing steps that ``flow/eco_route.tcl`` holds, and ``flow/eco.tcl`` its own
 ``stronger_cell`` (``duplicates`` D1, D2), since editing them restarts both levels' ECO stages;
 they move to the shared file at the next rebuild of those stages.
+
+Partition inputs in func (eighth session)
+-----------------------------------------
+
+Flat timing on ``top_final_8`` (``flat_timing_7``) read -0.022 ns of hold in func and bist at
+the fast corner from ``rx0_data[27]`` into ``u_part0/beat_data[27]``, a partition input that the
+top's sign-off, timed with the partition's views, read with more than 0.1 ns: the views carry no
+on-chip derate of the partition's own clock tree. The last ECO held partition inputs to
+``ECO_LAST_PART_HOLD`` (0.15 ns) only in its scan-test sessions. Its func session now does the
+same after its setup rounds, with both corners loaded, for each input with at least
+``ECO_LAST_PART_SETUP`` (1.0 ns) of setup slack, since the delay cell takes up to about 0.6 ns at
+the slow corner. On ``top_final_8`` with its final parasitics the selection (run without its
+insertions) found 43 inputs under 0.15 ns, none of them short of the setup floor. The procedure
+(``delay_partition_inputs``) is shared by both modes; the partition has no such inputs, and its
+stage ran again and gave the same layout (``part_eco_last_8``).

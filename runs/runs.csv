@@ -157,3 +157,4 @@ part_gds_8,2026-12-26,2e66a58,rau_part,gds,,,,,,,,GDS written again without time
 part_signoff_8,2026-12-26,2e66a58,rau_part,signoff,0.076,,0.051,,0,476799,,signoff run --record -j 6 on part_final_6 with the GDS of part_gds_8: SIGNOFF PASS rau_part; 29 passed; runs/signoff.csv rewritten with the same figures
 ir_estimate_8,2026-12-26,0b6fc44,rau_top,pdn,,,,,,,,drop estimate of the flow's own (analyze_power_grid on VDD of top_final_8 with the kit's resistances and top_signoff_9's instance powers plus 19.73 mW a partition; not a sign-off figure): as built 1.09% (equal to top_signoff_7); straps 20 um 0.82%; 20 and bars 15 um 0.76%; 22 and 12 um 0.76%; 24 and 12 um 0.74%; 22 and 12 um with taps moved east 0.68%
 top_pdn_8,2026-12-26,0b6fc44,rau_top,pdn,,,,,,,,grid with TopMetal2 straps 22 um and bars 12 um; taps VDD north x 318.5 998.9 1603.7 south 620.9 1528.1 and VSS north 658.7 1490.3 south 280.7 1036.7 1565.9; 8 VDD and 12 VSS TopMetal1 straps with via6 arrays in the east strip; stacks 122 VDD (96 without via6 on an array) and 171 VSS (147); TopMetal2 spacing check passed; every shape connected; the partition's grid database byte for byte as before the split
+ir_estimate_8b,2026-12-26,0b6fc44,rau_top,droute,,,,,,,,drop estimate of the flow's own on the new grid's routed top (droute of the rebuild; instance powers of top_signoff_9 by name plus 19.73 mW a partition; cells new since then count nothing): VDD 0.77% at (1531.7 2759.4) um and VSS 0.73% at delaybuf_4_clk (1549.2 2756.0) um; the east strip's middle still the worst at 8.3 to 9.2 mV against 4.4 to 6.0 elsewhere

@@ -176,3 +176,10 @@ The stacks along the east strip's straps now leave out their via6 where the stra
 TopMetal1 strap and via6 array (96 of 122 stacks on VDD, 147 of 171 on VSS on the new grid,
 ``top_pdn_8``); their TopVia1 lands on the array's strap. The final stage still removes the cuts
 of any other via6 that overlaps a long array, such as those where a bar crosses an array's end.
+
+On the rebuilt top's routed database (``ir_estimate_8b``, the same estimate with the new taps
+for each net) the drop is 0.77% on VDD at (1531.7, 2759.4) um and 0.73% on VSS at
+``delaybuf_4_clk`` (1549.2, 2756.0) um, both beside the clock root's delay buffers on the east
+strip's west edge, where the strap at x 1,528.14 um lies over the partitions' edge and has no
+Metal4 strap under it, so the cells there draw through their rails from the strap 55 to 70 um
+east. At 1.25 times the power that is 0.96% judged, under the 1% limit with little room.
