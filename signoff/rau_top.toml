@@ -150,14 +150,15 @@ from = ["u_control.bist_fail", "u_part*.bist_fail"]
 reason = "the fail bits of the top's and the partitions' engines are sticky once a run has ended, and the TAP captures them only while the synchronized done flag is high"
 
 # Five taps per rail on TopMetal2, VDD three north and two south, VSS two north and three south.
-# Each point lies on the nearest strap of its rail at the plan's x positions.
+# Each point lies on the strap of its tap (flow/pdn_top.tcl): the taps lean east, toward the strip
+# that draws most of the top's own current (runs/top_grid.rst, from the eighth session's grid).
 [power]
 mode = "$power_mode"
 workload = "test=$workload"
-sources.VDD = [["TopMetal2", 318.54, 4780.5], ["TopMetal2", 847.74, 4780.5], ["TopMetal2", 1452.54, 4780.5],
-               ["TopMetal2", 469.74, 5.0], ["TopMetal2", 1301.34, 5.0]]
-sources.VSS = [["TopMetal2", 431.94, 4780.5], ["TopMetal2", 1263.54, 4780.5],
-               ["TopMetal2", 280.74, 5.0], ["TopMetal2", 885.54, 5.0], ["TopMetal2", 1414.74, 5.0]]
+sources.VDD = [["TopMetal2", 318.54, 4780.5], ["TopMetal2", 998.94, 4780.5], ["TopMetal2", 1603.74, 4780.5],
+               ["TopMetal2", 620.94, 5.0], ["TopMetal2", 1528.14, 5.0]]
+sources.VSS = [["TopMetal2", 658.74, 4780.5], ["TopMetal2", 1490.34, 4780.5],
+               ["TopMetal2", 280.74, 5.0], ["TopMetal2", 1036.74, 5.0], ["TopMetal2", 1565.94, 5.0]]
 
 # Functional drop is judged at 1.25 times the workload's power, the shift drop at the shift run's
 [[goal]]
