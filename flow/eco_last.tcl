@@ -358,6 +358,11 @@ proc delay_partition_inputs { setup_floor } {
   for { set round 1 } { $round <= 2 } { incr round } {
     set count 0
     foreach pin [get_pins -of_objects $partitions -filter "direction == input"] {
+      # A partition's clock pin is timed too (0.057 ns in func on u_part0/clk), but a delay cell
+      # there would move the partition's whole clock: the first func version put two on it
+      if { [llength [get_property $pin clocks]] } {
+        continue
+      }
       set slack [get_property $pin slack_min]
       if { $slack eq "INF" || $slack eq "" || $slack >= $::env(ECO_LAST_PART_HOLD) } {
         continue
