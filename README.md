@@ -22,20 +22,24 @@ buses in the east strip.*
 
 ## Status
 
-Seventh session of the first full pass (issue 3). A last ECO stage after the routing clean-up
-(`flow/eco_last.tcl`, runs/eco.rst) changes only the cells of the paths that the extraction still
-misses, without pin swaps: at the partition setup went from -0.297 to +0.076 ns, and the
-partition's record run is SIGNOFF PASS (`part_signoff_7`, 29 checks). At the top setup went
-from -0.342 to +0.040 ns (`top_final_8`), and sign-off's slack check passes in every mode at
-every corner (`top_s8_check`). The record run before it (`top_signoff_8`, on `top_final_7`)
-found 17 nets of the stage open, since its sessions had left the route to the last one, and 3
-TopMetal1 width markers where the final stage had removed stack vias; both are mended. The record
-run on `top_final_8` (`top_signoff_9`) passed 21 checks, routing and parasitics among them, but
-one of its DRC rule groups was killed for memory with the run alone on the machine, and it was
-stopped before its DRC, LVS, drop, mutants and record finished: the top's DRC and LVS on this
-layout are not known. The top's drop, read with the workload's power for the first time in `top_signoff_7`, is 1.09% on VDD, over the 1%
-limit: the quick checks of the last session had read 0.758% without the workload's activity
-(runs/top_grid.rst). Figures name their run, a row of runs/runs.csv, and the commit it ran on.
+Eighth session of the first full pass (issue 3). Every check of `signoff` has now run to the end
+at both levels. The partition is signed off (SIGNOFF PASS, `part_signoff_8`). The top's record
+run on `top_final_8` finished for the first time (`top_signoff_10`, two jobs beside other work):
+SIGNOFF OPEN with 26 checks passed, DRC (862 rules) and LVS among them, and four misses open,
+each in signoff/pending: the static drop (1.090% on VDD, 1.36% judged), the port registers
+(0.917 ns from the mean), one capacitance miss at an egress macro output and the goal that
+judges the drop. The top's sign-off had earlier taken each partition's power as 0 and would have
+failed `levels`, since the partition's GDS, streamed again, differed in its time stamps from the
+one signed off; GDS is now written without them (`part_gds_8`).
+
+The top is being rebuilt from its grid stage (`top_final_9`): TopMetal2 straps of 22 um instead
+of 10, TopMetal1 bars of 12 um, taps leaning toward the east strip, and no stack via6 under the
+strip's via6 arrays; a drop estimate of the flow's own reads 0.77% on VDD and 0.73% on VSS on
+its routed database (`ir_estimate_8b`, runs/top_grid.rst). Its last ECO also holds the
+partitions' inputs to 0.15 ns of hold in func, where flat timing had read -0.022 ns (runs/eco.rst).
+The port registers are not mended: the north half of the top's register tree is late as a whole,
+and two versions of the routed port-clock step tried this session did no better
+(runs/top_clock_tree.rst). Figures name their run, a row of runs/runs.csv, and the commit it ran on.
 
 | Target | Goal | Measured | Run (commit) |
 |---|---|---|---|
@@ -45,12 +49,12 @@ limit: the quick checks of the last session had read 0.758% without the workload
 | Top's own logic | about 12,000 cells | 21,569 logic cells (over the plan) | `make synth LEVEL=rau_top` |
 | Partition outline | 1.4:1, 56% | 1,488.96 x 1,020.60 um core (die 1,498.56 x 1,028.16 um), 51.9% after routing | `part_final_6` (`5799b52`) |
 | Top die | about 1,670 x 4,520 um | 1,733.76 x 4,804.38 um (80 um egress channel), 31.4% of the free core | `top_final_8` (`23ec81e`) |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks, among them DRC, LVS, routing, antenna, clocks, electrical, slack (setup +0.076 ns, hold +0.051 ns), ir (0.075%, 0.094% judged), power 19.73 mW, bench, coverage, mutants, gatesim, equiv; figures in runs/signoff.csv | `part_signoff_7` (`5799b52`) |
-| Top timing, extracted | met in every mode | setup and hold met in every mode at every corner (final report +0.040 / +0.084 ns) | `top_s8_check` on `top_final_8` (`23ec81e`) |
-| Top sign-off | SIGNOFF PASS | not decided. On `top_final_8`: 21 checks pass (routing, parasitics, slack, macros, power, grid, antenna, equiv, bench, coverage, sdc among them), electrical and clocks open as pending; DRC, LVS, ir, gatesim, rtl, mutants, levels not finished (a DRC rule group of 16.6 GB killed for memory). On `top_final_7` (`top_signoff_8`): 17 open nets (mended), 3 TM1.a markers (mended, not yet checked), TV2.b gone | `top_signoff_9` (`23ec81e`), `top_signoff_8` (`5799b52`) |
-| Top port registers on clk | within 0.5 ns of the mean | 0.917 ns at the slow corner (53 of 324), 0.540 ns at the typical (1) | `top_signoff_9` on `top_final_8` |
-| Top electrical | no miss | 1 capacitance miss, 64.76 fF at egress buffer 1's `A_DOUT[16]` (limit 64) | `top_s8_check` |
-| Static IR drop, functional x 1.25 | 1% per level | partition 0.075% (0.094% judged); top 1.088% on VDD (1.36% judged), over the limit | `part_signoff_7`; `top_signoff_8` on `top_final_7` (same grid as `top_final_8`) |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks, among them DRC, LVS, routing, antenna, clocks, electrical, slack (setup +0.076 ns, hold +0.051 ns), ir (0.075%, 0.094% judged), power 19.73 mW, bench, coverage, mutants, gatesim, equiv; figures in runs/signoff.csv | `part_signoff_8` (`2e66a58`), on the GDS without time stamps; `part_signoff_7` (`5799b52`) before it |
+| Top timing, extracted | met in every mode | setup +0.040 ns, hold +0.013 ns, in every mode at every corner | `top_signoff_10` on `top_final_8` (`11d7bf1`) |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN on `top_final_8`: 26 checks pass (DRC, LVS, routing, antenna, grid, parasitics, slack, corners, macros, power 132.65 mW, bench, coverage, mutants, gatesim, equiv, rtl, levels, sdc among them); ir, clocks, electrical and goals open as pending | `top_signoff_10` (`11d7bf1`, 6,818 s) |
+| Top port registers on clk | within 0.5 ns of the mean | 0.917 ns at the slow corner (53 of 324), 0.540 ns at the typical (1) | `top_signoff_10` on `top_final_8` |
+| Top electrical | no miss | 1 capacitance miss, 64.76 fF at egress buffer 1's `A_DOUT[16]` (limit 64) | `top_signoff_10` |
+| Static IR drop, functional x 1.25 | 1% per level | partition 0.075% (0.094% judged); top 1.090% on VDD and 0.933% on VSS (1.363% judged), over the limit; the rebuilt grid's own estimate 0.77% and 0.73% | `part_signoff_8`; `top_signoff_10` on `top_final_8`; `ir_estimate_8b` |
 | Static IR drop, shift | 1% per level | partition 0.020% (9.95 mW); top 0.592% (92.59 mW, `top_final_5`) | `part_shift_power_7`; `top_shift_power_4` |
 | Strict antenna check of the top's GDS | ratio at most 220 | PASS: 34 markers, worst 202.5, 8 gates over 200 and none over 220 | `own_checks_7` on `top_final_7` (`5799b52`) |
 | Scan chains within 10% of the longest | 10% | 987 to 1,059 flops (7%); all 20 chains shift on the final netlists | `own_checks_7` |
@@ -59,8 +63,8 @@ limit: the quick checks of the last session had read 0.758% without the workload
 | Partition utilization, channels, clock skew | 56%, 50 um | 51.69%, 41.58 um; skew 0.482 ns (partition) and 1.803 ns (top) at the slow corner | `layout_measures_7` (`23ec81e`) |
 | Hold buffers | under 10% of cell area | partition 1.447%, top 4.484% | `layout_measures_7` |
 | TopMetal2 spacing | 5 um beside wide lines | 0 violations among the top's 45 wide lines | `own_checks_7` |
-| Mutants caught (all / control) | 26 of 30 / 14 of 20 | partition 27 / 19; top 26 / 16 | `part_signoff_7`; `top_signoff_3` |
-| RTL line and branch coverage | 90% | partition 99.4% / 98.7%; whole design 97.5% / 96.4% | `part_signoff_7`; `top_signoff_3`; also in CI |
+| Mutants caught (all / control) | 26 of 30 / 14 of 20 | partition 27 / 19; top 26 / 16 | `part_signoff_8`; `top_signoff_10` |
+| RTL line and branch coverage | 90% | partition 99.4% / 98.7%; whole design 97.47% / 96.37% | `part_signoff_8`; `top_signoff_10`; also in CI |
 | CI | passes | 9 passed, 0 failed on a clean clone | `.ci/run` (`ab4367e`, 15.1 min; `23ec81e`, 15.4 min) |
 
 Closed: specification and interface documents, reference model, RTL of both levels at full size
@@ -74,27 +78,31 @@ a bad input.
 
 Open (every miss of `signoff` stands in signoff/pending with its figure):
 
-- The top's static drop, 1.09% on VDD in the east strip (limit 1%; 1.36% judged at 1.25 times
-  the power), fed only along its TopMetal2 straps from the taps at the north and south edges:
-  more metal there is a change of the grid stage, and the top rebuilds from its grid
-  (runs/top_grid.rst). The grid stage must then also leave out the cuts of the stack via6 that
-  the final stage now removes under the east strip's long via6 arrays (TV2.b, 14,964 markers in
-  `top_signoff_7`).
-- The top's port registers, 0.917 ns from the mean at the slow corner (53 of 324): the routed port-clock
-  step reads arrivals on the placement estimate after its first move (runs/top_clock_tree.rst).
-- One capacitance miss at an egress macro output (64.76 fF against 64): the last ECO buffered
-  the pin over the limit on the extraction of its start, and its route moved the neighbours.
-- The top's DRC and LVS on `top_final_8`: `top_signoff_9` was stopped unfinished after a DRC
-  rule group (16.6 GB) was killed for memory with the run alone; `make signoff` now runs the
-  top with two jobs. On `top_final_7` LVS failed only on the 17 open nets that the last ECO's
-  first version left (each session now routes its own nets and checks them), and DRC only on 3
-  TM1.a markers that the final stage's first via removal made (it now keeps the metal).
-- Flat timing's hold miss in func and bist at the fast corner, -0.022 ns at the partition input
-  `u_part0/beat_data[27]` from `rx0_data[27]`: the partition's views carry no on-chip derate of
-  its clock tree, and the last ECO holds partition inputs to 0.15 ns of view slack only in the
-  scan test; its func session needs the same at the fast corner.
-- The top's shift-power variant was not run on this session's layout (92.59 mW, 0.592% on
-  `top_final_5`).
+- The top's static drop on `top_final_8`, 1.090% on VDD in the east strip (limit 1%; 1.363%
+  judged at 1.25 times the power). The grid stage now lays wider TopMetal2 straps and TopMetal1
+  bars and leans the taps east (runs/top_grid.rst); its own estimate on the rebuilt top reads
+  0.77% on VDD and 0.73% on VSS, 0.96% judged, with little room. `signoff` has not yet read the
+  rebuilt top.
+- The top's port registers, 0.917 ns from the mean at the slow corner (53 of 324): the north
+  half of the register tree arrives late as a whole, and the egress output slice sits in the
+  north margin 500 um west of the strip's upper tree levels. Moving leaves at the routed stage
+  trades one register for another (two versions tried, runs/top_clock_tree.rst); the tree stage
+  has to balance the register tree, or the slice has to stand by the egress pins.
+- One capacitance miss at an egress macro output (64.76 fF against 64 on `top_final_8`): the
+  last ECO buffers a pin over the limit on the extraction of its start, and its route moves the
+  neighbours. A margin below the limit was tried and not taken: OpenSTA ignores
+  `set_max_capacitance` on a pin, and Liberty's limit is not readable from the session.
+- The rebuilt top (`top_final_9`) routes the eg_tready input into the egress output registers
+  after the port-clock step moved their leaves 1.15 ns ahead of the input's reference register,
+  through a 0.62 ns hold delay cell at the port; the last ECO's estimate read -0.348 ns of setup
+  there. Its figures are in the rows of `top_final_9` and `top_s9_check` (runs/runs.csv).
+- The last ECO's first func version put two delay cells on `u_part0/clk`, a partition's clock
+  pin whose hold the session times; the stage ran again with clock pins left out. The scan-test
+  sessions never chose a clock pin.
+- Flat timing's hold miss on `top_final_8`, -0.022 ns in func and bist at the fast corner at the
+  partition input `u_part0/beat_data[27]` from `rx0_data[27]` (`flat_timing_7`); the last ECO
+  now holds partition inputs to 0.15 ns in func too, which `top_final_9` carries.
+- The top's shift-power variant has not run since `top_final_5` (92.59 mW, 0.592%).
 - `make signoff` from a clean checkout has not run: the stages take about 4 hours for the
   partition (detailed route 54 minutes, antenna rounds 48, ECO rounds 96), 3.5 for the top and
   2.5 for the sign-off runs and own checks, more than a session. This session ran its steps one
