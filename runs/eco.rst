@@ -255,3 +255,15 @@ the slow corner. On ``top_final_8`` with its final parasitics the selection (run
 insertions) found 43 inputs under 0.15 ns, none of them short of the setup floor. The procedure
 (``delay_partition_inputs``) is shared by both modes; the partition has no such inputs, and its
 stage ran again and gave the same layout (``part_eco_last_8``).
+
+The first run of that version on the rebuilt top (``top_eco_last_4``, stopped) put 93 delay
+cells on partition inputs, two of them on ``u_part0/clk``: the session times a partition's clock
+pin too (0.057 ns of hold in func), and a delay cell there would move that partition's whole
+clock. The procedure now leaves out every pin that a clock reaches, and the stage ran again
+(``top_eco_last_5``). The scan-test sessions had never chosen a clock pin. Both runs' func
+sessions ended their setup rounds at -0.348 ns on the estimate, on paths from the port
+``eg_tready`` into the egress output registers (``eg_tdata``, ``skid_data``): the routed
+port-clock step had moved those registers' leaves to 4.105 ns, 1.15 ns ahead of the register
+that the port's input delay refers to, and the port's fanout starts with a 0.62 ns hold delay
+cell (``hold16244``) that serves no scan-data pin, so that the stage's rounds had nothing to
+size or move that would mend it.

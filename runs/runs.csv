@@ -159,3 +159,4 @@ ir_estimate_8,2026-12-26,0b6fc44,rau_top,pdn,,,,,,,,drop estimate of the flow's 
 top_pdn_8,2026-12-26,0b6fc44,rau_top,pdn,,,,,,,,grid with TopMetal2 straps 22 um and bars 12 um; taps VDD north x 318.5 998.9 1603.7 south 620.9 1528.1 and VSS north 658.7 1490.3 south 280.7 1036.7 1565.9; 8 VDD and 12 VSS TopMetal1 straps with via6 arrays in the east strip; stacks 122 VDD (96 without via6 on an array) and 171 VSS (147); TopMetal2 spacing check passed; every shape connected; the partition's grid database byte for byte as before the split
 ir_estimate_8b,2026-12-26,0b6fc44,rau_top,droute,,,,,,,,drop estimate of the flow's own on the new grid's routed top (droute of the rebuild; instance powers of top_signoff_9 by name plus 19.73 mW a partition; cells new since then count nothing): VDD 0.77% at (1531.7 2759.4) um and VSS 0.73% at delaybuf_4_clk (1549.2 2756.0) um; the east strip's middle still the worst at 8.3 to 9.2 mV against 4.4 to 6.0 elsewhere
 top_signoff_10,2026-12-26,11d7bf1,rau_top,signoff,0.040,,0.013,,0,552487,,signoff run --record -j 2 on top_final_8 (6818 s) beside the top's rebuild; the first top record run to finish: SIGNOFF OPEN rau_top 26 passed (drc 862 rules lvs routing antenna grid parasitics slack corners macros power 132.65 mW bench coverage 97.47% lines 96.37% branches mutants 26/30 16/20 gatesim equiv rtl levels sdc constrained exceptions crossings); open as pending: ir (VDD 1.090% at delaybuf_4_clk; VSS 0.933%) goals (1.363 judged) electrical (64.76 fF A_DOUT[16]) clocks (port registers 0.917 ns slow 53 of 324 and 0.540 typ); runs/signoff.csv rewritten for rau_top
+ci_12,2026-12-26,4b0a10f,both,ci,,,,,,,,.ci/run on a clean clone with an empty HOME beside the top's last ECO: ci: 9 passed 0 failed in 17.8 min
