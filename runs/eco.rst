@@ -260,7 +260,7 @@ The first run of that version on the rebuilt top (``top_eco_last_4``, stopped) p
 cells on partition inputs, two of them on ``u_part0/clk``: the session times a partition's clock
 pin too (0.057 ns of hold in func), and a delay cell there would move that partition's whole
 clock. The procedure now leaves out every pin that a clock reaches, and the stage ran again
-(``top_eco_last_5``). The scan-test sessions had never chosen a clock pin. Both runs' func
+(``top_eco_last_5``, commit 7fab017). The scan-test sessions had never chosen a clock pin. Both runs' func
 sessions ended their setup rounds at -0.348 ns on the estimate, on paths from the port
 ``eg_tready`` into the egress output registers (``eg_tdata``, ``skid_data``): the routed
 port-clock step had moved those registers' leaves to 4.105 ns, 1.15 ns ahead of the register

@@ -160,3 +160,9 @@ top_pdn_8,2026-12-26,0b6fc44,rau_top,pdn,,,,,,,,grid with TopMetal2 straps 22 um
 ir_estimate_8b,2026-12-26,0b6fc44,rau_top,droute,,,,,,,,drop estimate of the flow's own on the new grid's routed top (droute of the rebuild; instance powers of top_signoff_9 by name plus 19.73 mW a partition; cells new since then count nothing): VDD 0.77% at (1531.7 2759.4) um and VSS 0.73% at delaybuf_4_clk (1549.2 2756.0) um; the east strip's middle still the worst at 8.3 to 9.2 mV against 4.4 to 6.0 elsewhere
 top_signoff_10,2026-12-26,11d7bf1,rau_top,signoff,0.040,,0.013,,0,552487,,signoff run --record -j 2 on top_final_8 (6818 s) beside the top's rebuild; the first top record run to finish: SIGNOFF OPEN rau_top 26 passed (drc 862 rules lvs routing antenna grid parasitics slack corners macros power 132.65 mW bench coverage 97.47% lines 96.37% branches mutants 26/30 16/20 gatesim equiv rtl levels sdc constrained exceptions crossings); open as pending: ir (VDD 1.090% at delaybuf_4_clk; VSS 0.933%) goals (1.363 judged) electrical (64.76 fF A_DOUT[16]) clocks (port registers 0.917 ns slow 53 of 324 and 0.540 typ); runs/signoff.csv rewritten for rau_top
 ci_12,2026-12-26,4b0a10f,both,ci,,,,,,,,.ci/run on a clean clone with an empty HOME beside the top's last ECO: ci: 9 passed 0 failed in 17.8 min
+top_rebuild_8,2026-12-26,0b6fc44,rau_top,droute,,,,0,0,,,the top from its grid stage on the new grid (top_pdn_8): place 274 s; tree 120 s with macro clocks 335 s (estimate wns -0.258 ns); global route 195 s with 0 overflow (estimate wns -0.468 ns); detailed route 0 violations; antenna rounds 800 s with 0 nets over the ratio after 2 rounds
+top_eco_8,2026-12-26,1084eb4,rau_top,eco,,,,,0,,,port clocks (mean 4.809 ns on the extraction; 83 leaves moved; 11 tree buffers removed; 50 nets routed 0 markers); two ECO rounds and the scan-test hold sessions as before; 0 violations; the partition's stages ran again and gave the same layout byte for byte
+top_eco_last_4,2026-12-26,1084eb4,rau_top,eco_last,,,,,,,,stopped: the func session put 93 delay cells on partition inputs, two of them on u_part0/clk (a clock pin whose hold the session timed at 0.057 ns); setup rounds ended at -0.348 ns on the estimate (eg_tready into skid_data and eg_tdata)
+top_eco_last_5,2026-12-26,7fab017,rau_top,eco_last,-0.348,,,,0,,,clock pins left out: func 170 changes (setup rounds 187 25 3 2 changes and still -0.348 ns on the estimate at eg_tready into skid_data[20] behind hold16244; 1 partition input delay cell) 365 nets routed 0 markers; scan test slow no change; fast 19 delay cells at partition inputs 43 nets routed 0 markers (1120 s)
+top_final_9,2026-12-26,7fab017,rau_top,final,-0.201,-1.543,0.057,,0,553076,33021,the rebuilt top on the new grid: final report setup -0.201 ns at eg_tready into u_egress.u_slice.skid_data[20] (the port-clock step left the slice's leaves 1.15 ns ahead of the input's reference register and a 0.59 ns hold delay cell heads the port's fanout); hold +0.057 ns; 31.5%; hold buffers 4.34%; final removed 0 via6 (the grid left them out)
+tm2_spacing_9,2026-12-26,7fab017,rau_top,checks,,,,,,,,tm2_spacing PASS on top_final_9's GDS: 45 wide TopMetal2 lines of 22 um 0 violations
