@@ -166,3 +166,5 @@ top_eco_last_4,2026-12-26,1084eb4,rau_top,eco_last,,,,,,,,stopped: the func sess
 top_eco_last_5,2026-12-26,7fab017,rau_top,eco_last,-0.348,,,,0,,,clock pins left out: func 170 changes (setup rounds 187 25 3 2 changes and still -0.348 ns on the estimate at eg_tready into skid_data[20] behind hold16244; 1 partition input delay cell) 365 nets routed 0 markers; scan test slow no change; fast 19 delay cells at partition inputs 43 nets routed 0 markers (1120 s)
 top_final_9,2026-12-26,7fab017,rau_top,final,-0.201,-1.543,0.057,,0,553076,33021,the rebuilt top on the new grid: final report setup -0.201 ns at eg_tready into u_egress.u_slice.skid_data[20] (the port-clock step left the slice's leaves 1.15 ns ahead of the input's reference register and a 0.59 ns hold delay cell heads the port's fanout); hold +0.057 ns; 31.5%; hold buffers 4.34%; final removed 0 via6 (the grid left them out)
 tm2_spacing_9,2026-12-26,7fab017,rau_top,checks,,,,,,,,tm2_spacing PASS on top_final_9's GDS: 45 wide TopMetal2 lines of 22 um 0 violations
+top_s9_check,2026-12-26,7fab017,rau_top,signoff,-0.201,-1.543,0.005,,,553076,,signoff run --only slack electrical clocks power ir goals on top_final_9 with the new taps: power 132.64 mW; ir VDD 0.76% VSS 0.70% (judged 0.955%; the goal passes); electrical no miss; setup -0.201 ns func and bist slow at eg_tready into skid_data[20] (11 endpoints); hold +0.005 ns; port registers 1.016 ns slow (56 of 324) and 0.599 typ (10); the rows electrical ir and goals of signoff/pending stood stale there and are removed
+flat_timing_8,2026-12-26,7fab017,both,checks,-0.055,,0.020,,,,,flat_timing FAIL on part_final_6 inside top_final_9 (8 sessions two at a time; every net annotated): hold met in every mode (+0.020 ns shift and capture fast; func +0.030 fast) so the partition inputs hold now; setup -0.055 ns func and bist slow at eg_tready into u_egress.u_slice.skid_data[20] (the same path that sign-off reads at -0.201 ns with the partition's views)

@@ -48,21 +48,21 @@ and two versions of the routed port-clock step tried this session did no better
 | Partition size | about 16,000 cells | 15,941 logic cells (HOLES = 9) | runs/holes_sizing.rst |
 | Top's own logic | about 12,000 cells | 21,569 logic cells (over the plan) | `make synth LEVEL=rau_top` |
 | Partition outline | 1.4:1, 56% | 1,488.96 x 1,020.60 um core (die 1,498.56 x 1,028.16 um), 51.9% after routing | `part_final_6` (`5799b52`) |
-| Top die | about 1,670 x 4,520 um | 1,733.76 x 4,804.38 um (80 um egress channel), 31.4% of the free core | `top_final_8` (`23ec81e`) |
+| Top die | about 1,670 x 4,520 um | 1,733.76 x 4,804.38 um (80 um egress channel), 31.5% of the free core | `top_final_9` (`7fab017`) |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks, among them DRC, LVS, routing, antenna, clocks, electrical, slack (setup +0.076 ns, hold +0.051 ns), ir (0.075%, 0.094% judged), power 19.73 mW, bench, coverage, mutants, gatesim, equiv; figures in runs/signoff.csv | `part_signoff_8` (`2e66a58`), on the GDS without time stamps; `part_signoff_7` (`5799b52`) before it |
-| Top timing, extracted | met in every mode | setup +0.040 ns, hold +0.013 ns, in every mode at every corner | `top_signoff_10` on `top_final_8` (`11d7bf1`) |
+| Top timing, extracted | met in every mode | `top_final_8`: setup +0.040 ns, hold +0.013 ns in every mode at every corner. `top_final_9` (rebuilt grid): setup -0.201 ns in func and bist at the slow corner from `eg_tready` into the egress output registers (11 endpoints), hold +0.005 ns | `top_signoff_10` (`11d7bf1`); `top_s9_check` (`7fab017`) |
 | Top sign-off | SIGNOFF PASS | SIGNOFF OPEN on `top_final_8`: 26 checks pass (DRC, LVS, routing, antenna, grid, parasitics, slack, corners, macros, power 132.65 mW, bench, coverage, mutants, gatesim, equiv, rtl, levels, sdc among them); ir, clocks, electrical and goals open as pending | `top_signoff_10` (`11d7bf1`, 6,818 s) |
-| Top port registers on clk | within 0.5 ns of the mean | 0.917 ns at the slow corner (53 of 324), 0.540 ns at the typical (1) | `top_signoff_10` on `top_final_8` |
-| Top electrical | no miss | 1 capacitance miss, 64.76 fF at egress buffer 1's `A_DOUT[16]` (limit 64) | `top_signoff_10` |
-| Static IR drop, functional x 1.25 | 1% per level | partition 0.075% (0.094% judged); top 1.090% on VDD and 0.933% on VSS (1.363% judged), over the limit; the rebuilt grid's own estimate 0.77% and 0.73% | `part_signoff_8`; `top_signoff_10` on `top_final_8`; `ir_estimate_8b` |
+| Top port registers on clk | within 0.5 ns of the mean | `top_final_8`: 0.917 ns at the slow corner (53 of 324), 0.540 ns at the typical (1); `top_final_9`: 1.016 ns (56 of 324), 0.599 ns (10) | `top_signoff_10`; `top_s9_check` |
+| Top electrical | no miss | `top_final_8`: 1 capacitance miss, 64.76 fF at egress buffer 1's `A_DOUT[16]` (limit 64); `top_final_9`: no miss | `top_signoff_10`; `top_s9_check` |
+| Static IR drop, functional x 1.25 | 1% per level | partition 0.075% (0.094% judged); top on the rebuilt grid 0.76% on VDD and 0.70% on VSS with 132.64 mW (0.955% judged, passes); on the old grid 1.090% and 0.933% (1.363% judged) | `part_signoff_8`; `top_s9_check` on `top_final_9` (`7fab017`); `top_signoff_10` on `top_final_8` |
 | Static IR drop, shift | 1% per level | partition 0.020% (9.95 mW); top 0.592% (92.59 mW, `top_final_5`) | `part_shift_power_7`; `top_shift_power_4` |
 | Strict antenna check of the top's GDS | ratio at most 220 | PASS: 34 markers, worst 202.5, 8 gates over 200 and none over 220 | `own_checks_7` on `top_final_7` (`5799b52`) |
 | Scan chains within 10% of the longest | 10% | 987 to 1,059 flops (7%); all 20 chains shift on the final netlists | `own_checks_7` |
 | BIST of all 19 macros on the final netlists | passes, planted bad read reported | passes; the bad read planted in macro 9 is reported | `own_checks_7` |
-| Flat timing, both levels in one session | met in every mode | FAIL: setup met in every mode (+0.040 ns); hold -0.022 ns in func and bist at the fast corner from the port `rx0_data[27]` into `u_part0/beat_data[27]`; shift and capture +0.014 ns (was -0.065) | `flat_timing_7` (`23ec81e`) |
+| Flat timing, both levels in one session | met in every mode | FAIL on `top_final_9`: hold met in every mode (+0.020 ns; the partition inputs now hold in func, where `top_final_8` read -0.022 ns); setup -0.055 ns in func and bist at the slow corner at `eg_tready` into `u_egress.u_slice.skid_data[20]` | `flat_timing_8` (`7fab017`); `flat_timing_7` (`23ec81e`) |
 | Partition utilization, channels, clock skew | 56%, 50 um | 51.69%, 41.58 um; skew 0.482 ns (partition) and 1.803 ns (top) at the slow corner | `layout_measures_7` (`23ec81e`) |
 | Hold buffers | under 10% of cell area | partition 1.447%, top 4.484% | `layout_measures_7` |
-| TopMetal2 spacing | 5 um beside wide lines | 0 violations among the top's 45 wide lines | `own_checks_7` |
+| TopMetal2 spacing | 5 um beside wide lines | 0 violations among the top's 45 wide lines (22 um straps) | `tm2_spacing_9` on `top_final_9` |
 | Mutants caught (all / control) | 26 of 30 / 14 of 20 | partition 27 / 19; top 26 / 16 | `part_signoff_8`; `top_signoff_10` |
 | RTL line and branch coverage | 90% | partition 99.4% / 98.7%; whole design 97.47% / 96.37% | `part_signoff_8`; `top_signoff_10`; also in CI |
 | CI | passes | 9 passed, 0 failed on a clean clone | `.ci/run` (`4b0a10f`, 17.8 min beside other runs; `ab4367e`, 15.1 min) |
