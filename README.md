@@ -16,8 +16,8 @@ which hold only each macro's own capture flops. TopMetal1 straps cover the pictu
 
 ![routed top](runs/rau_top_final.png)
 
-*The routed top (`make gds LEVEL=rau_top`, `top_final_8`): the four partitions in the west
-column, the egress buffer and completion queue in the north strip, the top's logic and the drain
+*The routed top (`make gds LEVEL=rau_top`, `top_final_9`, with the 22 um TopMetal2 straps over
+all): the four partitions in the west column, the egress buffer and completion queue in the north strip, the top's logic and the drain
 buses in the east strip.*
 
 ## Status
@@ -32,14 +32,18 @@ judges the drop. The top's sign-off had earlier taken each partition's power as 
 failed `levels`, since the partition's GDS, streamed again, differed in its time stamps from the
 one signed off; GDS is now written without them (`part_gds_8`).
 
-The top is being rebuilt from its grid stage (`top_final_9`): TopMetal2 straps of 22 um instead
-of 10, TopMetal1 bars of 12 um, taps leaning toward the east strip, and no stack via6 under the
-strip's via6 arrays; a drop estimate of the flow's own reads 0.77% on VDD and 0.73% on VSS on
-its routed database (`ir_estimate_8b`, runs/top_grid.rst). Its last ECO also holds the
-partitions' inputs to 0.15 ns of hold in func, where flat timing had read -0.022 ns (runs/eco.rst).
-The port registers are not mended: the north half of the top's register tree is late as a whole,
-and two versions of the routed port-clock step tried this session did no better
-(runs/top_clock_tree.rst). Figures name their run, a row of runs/runs.csv, and the commit it ran on.
+The top was rebuilt from its grid stage (`top_final_9`, commit `7fab017`): TopMetal2 straps of
+22 um instead of 10, TopMetal1 bars of 12 um, taps leaning toward the east strip, and no stack
+via6 under the strip's via6 arrays. Sign-off's quick run on it (`top_s9_check`) reads the drop at
+0.76% on VDD and 0.70% on VSS with the workload's 132.64 mW (0.955% judged, under the limit) and
+no capacitance miss, and flat timing now meets hold in every mode, since the last ECO holds the
+partitions' inputs in func too (`flat_timing_8`). Two misses remain on it: setup -0.201 ns from
+the port `eg_tready` into the egress output registers, whose leaves the routed port-clock step
+moved 1.15 ns ahead of the input's reference, and the port registers at 1.016 ns from the mean;
+both stand in signoff/pending. The north half of the top's register tree is late as a whole, and
+two versions of the routed port-clock step tried this session did no better
+(runs/top_clock_tree.rst). Its DRC and LVS ran as a quick run beside this session's end
+(`top_s9_drc`); the full record run on it has not run. Figures name their run, a row of runs/runs.csv, and the commit it ran on.
 
 | Target | Goal | Measured | Run (commit) |
 |---|---|---|---|
@@ -78,24 +82,26 @@ a bad input.
 
 Open (every miss of `signoff` stands in signoff/pending with its figure):
 
-- The top's static drop on `top_final_8`, 1.090% on VDD in the east strip (limit 1%; 1.363%
-  judged at 1.25 times the power). The grid stage now lays wider TopMetal2 straps and TopMetal1
-  bars and leans the taps east (runs/top_grid.rst); its own estimate on the rebuilt top reads
-  0.77% on VDD and 0.73% on VSS, 0.96% judged, with little room. `signoff` has not yet read the
-  rebuilt top.
-- The top's port registers, 0.917 ns from the mean at the slow corner (53 of 324): the north
+- The top's static drop: 1.090% on VDD on `top_final_8` (its record run); on the rebuilt grid
+  0.76% on VDD and 0.70% on VSS, 0.955% judged, in sign-off's quick run (`top_s9_check`), under
+  the limit with little room, beside the clock root's delay buffers on the east strip's west
+  edge (runs/top_grid.rst). The record run on the rebuilt top has not run.
+- The top's port registers, 0.917 ns from the mean at the slow corner on `top_final_8` (53 of
+  324) and 1.016 ns on `top_final_9` (56 of 324): the north
   half of the register tree arrives late as a whole, and the egress output slice sits in the
   north margin 500 um west of the strip's upper tree levels. Moving leaves at the routed stage
   trades one register for another (two versions tried, runs/top_clock_tree.rst); the tree stage
   has to balance the register tree, or the slice has to stand by the egress pins.
-- One capacitance miss at an egress macro output (64.76 fF against 64 on `top_final_8`): the
-  last ECO buffers a pin over the limit on the extraction of its start, and its route moves the
-  neighbours. A margin below the limit was tried and not taken: OpenSTA ignores
-  `set_max_capacitance` on a pin, and Liberty's limit is not readable from the session.
-- The rebuilt top (`top_final_9`) routes the eg_tready input into the egress output registers
-  after the port-clock step moved their leaves 1.15 ns ahead of the input's reference register,
-  through a 0.62 ns hold delay cell at the port; the last ECO's estimate read -0.348 ns of setup
-  there. Its figures are in the rows of `top_final_9` and `top_s9_check` (runs/runs.csv).
+- The capacitance miss at an egress macro output (64.76 fF against 64 on `top_final_8`) is
+  gone on `top_final_9`, but the cause stands: the last ECO buffers a pin over the limit on the
+  extraction of its start, and its route moves the neighbours. A margin below the limit was
+  tried and not taken: OpenSTA ignores `set_max_capacitance` on a pin, and the session cannot
+  read Liberty's limit.
+- Setup on the rebuilt top (`top_final_9`): -0.201 ns in func and bist at the slow corner, 11
+  endpoints, from the port `eg_tready` into the egress output registers, after the port-clock
+  step moved their leaves 1.15 ns ahead of the input's reference register, through a 0.59 ns
+  hold delay cell at the port that the last ECO cannot size or move (`top_s9_check`; flat
+  timing reads -0.055 ns on the same path, `flat_timing_8`). `top_final_8` met setup.
 - The last ECO's first func version put two delay cells on `u_part0/clk`, a partition's clock
   pin whose hold the session times; the stage ran again with clock pins left out. The scan-test
   sessions never chose a clock pin.
