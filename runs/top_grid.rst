@@ -183,3 +183,9 @@ for each net) the drop is 0.77% on VDD at (1531.7, 2759.4) um and 0.73% on VSS a
 strip's west edge, where the strap at x 1,528.14 um lies over the partitions' edge and has no
 Metal4 strap under it, so the cells there draw through their rails from the strap 55 to 70 um
 east. At 1.25 times the power that is 0.96% judged, under the 1% limit with little room.
+
+Sign-off's quick run on the rebuilt top (``top_s9_check`` on ``top_final_9``, the workload's
+132.64 mW) reads 0.76% on VDD and 0.70% on VSS, 0.955% judged at 1.25 times the power: the drop
+is under its limit for the first time with the partitions' power counted, and the goal passes.
+The estimate of the flow's own had read 0.77% and 0.73% on the routed database before the ECO.
+The TopMetal2 spacing check passes on its GDS (45 lines of 22 um, ``tm2_spacing_9``).
