@@ -168,3 +168,4 @@ top_final_9,2026-12-26,7fab017,rau_top,final,-0.201,-1.543,0.057,,0,553076,33021
 tm2_spacing_9,2026-12-26,7fab017,rau_top,checks,,,,,,,,tm2_spacing PASS on top_final_9's GDS: 45 wide TopMetal2 lines of 22 um 0 violations
 top_s9_check,2026-12-26,7fab017,rau_top,signoff,-0.201,-1.543,0.005,,,553076,,signoff run --only slack electrical clocks power ir goals on top_final_9 with the new taps: power 132.64 mW; ir VDD 0.76% VSS 0.70% (judged 0.955%; the goal passes); electrical no miss; setup -0.201 ns func and bist slow at eg_tready into skid_data[20] (11 endpoints); hold +0.005 ns; port registers 1.016 ns slow (56 of 324) and 0.599 typ (10); the rows electrical ir and goals of signoff/pending stood stale there and are removed
 flat_timing_8,2026-12-26,7fab017,both,checks,-0.055,,0.020,,,,,flat_timing FAIL on part_final_6 inside top_final_9 (8 sessions two at a time; every net annotated): hold met in every mode (+0.020 ns shift and capture fast; func +0.030 fast) so the partition inputs hold now; setup -0.055 ns func and bist slow at eg_tready into u_egress.u_slice.skid_data[20] (the same path that sign-off reads at -0.201 ns with the partition's views)
+ci_13,2026-12-26,06513a9,both,ci,,,,,,,,.ci/run on a clean clone with an empty HOME beside the rebuilt top's DRC: ci: 9 passed 0 failed in 15.1 min

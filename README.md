@@ -69,7 +69,7 @@ two versions of the routed port-clock step tried this session did no better
 | TopMetal2 spacing | 5 um beside wide lines | 0 violations among the top's 45 wide lines (22 um straps) | `tm2_spacing_9` on `top_final_9` |
 | Mutants caught (all / control) | 26 of 30 / 14 of 20 | partition 27 / 19; top 26 / 16 | `part_signoff_8`; `top_signoff_10` |
 | RTL line and branch coverage | 90% | partition 99.4% / 98.7%; whole design 97.47% / 96.37% | `part_signoff_8`; `top_signoff_10`; also in CI |
-| CI | passes | 9 passed, 0 failed on a clean clone | `.ci/run` (`4b0a10f`, 17.8 min beside other runs; `ab4367e`, 15.1 min) |
+| CI | passes | 9 passed, 0 failed on a clean clone | `.ci/run` (`06513a9`, 15.1 min; `4b0a10f`, 17.8 min) |
 
 Closed: specification and interface documents, reference model, RTL of both levels at full size
 and frozen, the self-checking bench with its mutants and coverage in CI, constraints for the four
