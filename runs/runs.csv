@@ -169,3 +169,4 @@ tm2_spacing_9,2026-12-26,7fab017,rau_top,checks,,,,,,,,tm2_spacing PASS on top_f
 top_s9_check,2026-12-26,7fab017,rau_top,signoff,-0.201,-1.543,0.005,,,553076,,signoff run --only slack electrical clocks power ir goals on top_final_9 with the new taps: power 132.64 mW; ir VDD 0.76% VSS 0.70% (judged 0.955%; the goal passes); electrical no miss; setup -0.201 ns func and bist slow at eg_tready into skid_data[20] (11 endpoints); hold +0.005 ns; port registers 1.016 ns slow (56 of 324) and 0.599 typ (10); the rows electrical ir and goals of signoff/pending stood stale there and are removed
 flat_timing_8,2026-12-26,7fab017,both,checks,-0.055,,0.020,,,,,flat_timing FAIL on part_final_6 inside top_final_9 (8 sessions two at a time; every net annotated): hold met in every mode (+0.020 ns shift and capture fast; func +0.030 fast) so the partition inputs hold now; setup -0.055 ns func and bist slow at eg_tready into u_egress.u_slice.skid_data[20] (the same path that sign-off reads at -0.201 ns with the partition's views)
 ci_13,2026-12-26,06513a9,both,ci,,,,,,,,.ci/run on a clean clone with an empty HOME beside the rebuilt top's DRC: ci: 9 passed 0 failed in 15.1 min
+top_s9_drc,2026-12-26,7fab017,rau_top,signoff,,,,,7,,,signoff run --only drc lvs routing on top_final_9 (-j 2): routing PASS (0 opens 0 shorts 0 violations); lvs PASS (12 items); drc: front and wells groups 0 markers; back group 7 TM1.a markers (TopVia1 arrays of 1.26 x 12 um copied along the straps whose TopMetal1 pad stands out of the TopMetal1 under it: 3 at the ends of the east strip's via6 arrays at y 1109.56 to 1114.47 where the stack has no via6 now, 4 at x 847.74 um in the north margin under a via6 of 22 x 2 um); the extra group was still running when the session landed

@@ -42,8 +42,10 @@ the port `eg_tready` into the egress output registers, whose leaves the routed p
 moved 1.15 ns ahead of the input's reference, and the port registers at 1.016 ns from the mean;
 both stand in signoff/pending. The north half of the top's register tree is late as a whole, and
 two versions of the routed port-clock step tried this session did no better
-(runs/top_clock_tree.rst). Its DRC and LVS ran as a quick run beside this session's end
-(`top_s9_drc`); the full record run on it has not run. Figures name their run, a row of runs/runs.csv, and the commit it ran on.
+(runs/top_clock_tree.rst). A quick run of DRC, LVS and routing on it (`top_s9_drc`)
+passes LVS and routing and finds 7 TopMetal1 width markers where the grid's copied stacks leave a
+TopVia1 pad outside the TopMetal1 under it (its longest rule group had not finished when the
+session landed); the full record run on it has not run. Figures name their run, a row of runs/runs.csv, and the commit it ran on.
 
 | Target | Goal | Measured | Run (commit) |
 |---|---|---|---|
@@ -92,6 +94,12 @@ Open (every miss of `signoff` stands in signoff/pending with its figure):
   north margin 500 um west of the strip's upper tree levels. Moving leaves at the routed stage
   trades one register for another (two versions tried, runs/top_clock_tree.rst); the tree stage
   has to balance the register tree, or the slice has to stand by the egress pins.
+- DRC on the rebuilt top: 7 TM1.a markers (`top_s9_drc`). The stacks that the grid stage copies
+  along the straps carry a TopVia1 array of 1.26 x 12 um (its TopMetal1 pad narrower than the
+  1.64 um rule); where it lands off the TopMetal1 of the stack's via6 or of a via6 array (at the
+  ends of the east strip's arrays, now that those stacks have no via6, and under the 2 um via6 in
+  the north margin) the pad stands alone. The grid stage has to cover each such pad, which
+  rebuilds the top from its grid. `top_final_8`'s DRC passed (`top_signoff_10`).
 - The capacitance miss at an egress macro output (64.76 fF against 64 on `top_final_8`) is
   gone on `top_final_9`, but the cause stands: the last ECO buffers a pin over the limit on the
   extraction of its start, and its route moves the neighbours. A margin below the limit was
