@@ -45,7 +45,7 @@ two versions of the routed port-clock step tried this session did no better
 (runs/top_clock_tree.rst). A quick run of DRC, LVS and routing on it (`top_s9_drc`)
 passes LVS and routing and finds 7 TopMetal1 width markers where the grid's copied stacks leave a
 TopVia1 pad outside the TopMetal1 under it (its longest rule group had not finished when the
-session landed); the full record run on it has not run. Figures name their run, a row of runs/runs.csv, and the commit it ran on: the partition's from `2e66a58`, the record run of `top_final_8` from `11d7bf1`, and the rebuilt top's from `7fab017`, whose flow and sources are those of this commit (later commits change only records and documents).
+session landed); the full record run on it has not run. Figures name their run, a row of runs/runs.csv, and the commit it ran on: the partition's from `2e66a58`, the record run of `top_final_8` from `11d7bf1`, and the rebuilt top's from `7fab017`, whose flow and sources are those of this commit (later commits change only records, documents and the pending rows).
 
 | Target | Goal | Measured | Run (commit) |
 |---|---|---|---|
