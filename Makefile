@@ -220,7 +220,7 @@ $(B)/route_clean.odb: $(B)/route_clean.stamp
 # extraction still misses in func, and at the top the partitions' input hold in the scan test,
 # one corner a session
 ECO_LAST_SETTINGS := ECO_LAST_SETUP_TARGET ECO_LAST_STAGE_DELAY ECO_LAST_ROUNDS ECO_LAST_BUFFER \
-  ECO_LAST_PART_HOLD ECO_LAST_PART_SETUP ECO_LAST_DELAY_CELL ECO_LAST_CAPTURE_REACH ECO_LOAD_BUFFER ECO_CLOCK_PIN_SLEW ECO_CLOCK_PIN_REACH \
+  ECO_LAST_PART_HOLD ECO_LAST_PART_SETUP ECO_LAST_DELAY_CELL ECO_LAST_CAPTURE_REACH ECO_LAST_TEST_SETUP_FLOOR ECO_LOAD_BUFFER ECO_CLOCK_PIN_SLEW ECO_CLOCK_PIN_REACH \
   HOLD_MARGIN HOLD_BUFFER_PERCENT SIGNAL_LAYERS DRT_END_ITERATION ANTENNA_ROUNDS FILL_CELLS DONT_USE_CELLS
 ECO_LAST_NEEDS_rau_top := constraints/rau_top/shift.sdc constraints/rau_top/scan_clocks.sdc \
   constraints/rau_top/test_ports.sdc \
@@ -247,7 +247,8 @@ $(B)/eco_last.odb: $(B)/eco_last.stamp
 
 # Metal fill, netlist, DEF, parasitics and timing on them
 $(B)/final.stamp: $(B)/eco_last.odb FORCE
-	@$(STAMP) $(B)/eco_last.odb $(SDC) flow/final.tcl flow/common.tcl -- "TOP_JOIN_MIN_LENGTH=$(TOP_JOIN_MIN_LENGTH)"
+	@$(STAMP) $(B)/eco_last.odb $(SDC) flow/final.tcl flow/common.tcl -- "TOP_JOIN_MIN_LENGTH=$(TOP_JOIN_MIN_LENGTH)" \
+	  "TOP_STACK_PAD_WIDTH=$(TOP_STACK_PAD_WIDTH)"
 $(B)/final.odb: $(B)/final.stamp
 	$(call run_stage,final,SDC_FILE=$(SDC) $(ROUTED_VIEWS) $(OPENROAD) flow/final.tcl)
 	@cat $(@D)/reports/final_summary.txt

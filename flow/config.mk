@@ -67,6 +67,9 @@ export TOP_JOIN_CLEARANCE := 20.0
 export TOP_JOIN_MIN_LENGTH := 500.0
 # Room kept between a copied stack and the other supply net (TopMetal1 and TopMetal2 space 1.64 and 2 um)
 export TOP_JOIN_SPACING := 3.0
+# The final stage's TopMetal1 patch under a supply TopVia1 pad narrower than this, wider than TM1.a's
+# 1.64 um (flow/final.tcl)
+export TOP_STACK_PAD_WIDTH := 2.0
 
 # Placement
 export PLACE_DENSITY := 0.65
@@ -164,7 +167,11 @@ export ECO_REPAIR = $(ECO_REPAIR_$(LEVEL))
 # hold figure get a delay cell beside them, since flat timing read up to 0.118 ns less hold
 # slack there than the partition's views (own_checks_6)
 export ECO_LAST_SETUP_TARGET := 0.1
-export ECO_LAST_STAGE_DELAY := 0.3
+# At the top the stage figure is lower: egress buffer 1's read capture mbist_egress1_q[35] missed by
+# 0.002 ns behind wire13883, a sg13g2_buf_4 of 0.287 ns that 0.3 passed over (top_final_10)
+ECO_LAST_STAGE_DELAY_rau_part := 0.3
+ECO_LAST_STAGE_DELAY_rau_top := 0.25
+export ECO_LAST_STAGE_DELAY = $(ECO_LAST_STAGE_DELAY_$(LEVEL))
 export ECO_LAST_ROUNDS := 4
 export ECO_LAST_BUFFER := sg13g2_buf_8
 export ECO_LAST_PART_HOLD := 0.15
@@ -175,3 +182,6 @@ export ECO_LAST_PART_SETUP := 1.0
 # A register that captures from a macro moves its clock pin to a later leaf this near: at 200 um,
 # mbist_egress1_q[24] found none and ended at -0.026 ns (top_final_6)
 export ECO_LAST_CAPTURE_REACH := 400
+# The last ECO's test-mode hold repair leaves alone the nets under this much func setup slack: the
+# ECO's target plus the longest delay cell at the slow corner (flow/eco_last.tcl)
+export ECO_LAST_TEST_SETUP_FLOOR := 0.8

@@ -16,6 +16,11 @@
 #   scan-test hold session put a delay cell of 0.65 ns on cfg_timeout[7] for the scan input of
 #   the next flop in its chain, ahead of the fanout tree of the age counters' compare, and func
 #   setup fell to -0.342 ns (top_final_5).
+# - A delay cell on such a path that serves no scan-data pin below it gets the shortest delay cell
+#   of its family that keeps func hold at its output HOLD_MARGIN or more. The top's scan-test hold
+#   session saw only the shift constraints and headed eg_tready's whole fanout with a delay cell
+#   of 0.59 ns for the test-mode hold of the egress output registers: func setup from that port
+#   fell to -0.201 ns (top_s9_check on top_final_9), where func hold needed none of it.
 # - A register that captures from a macro on such a path moves its clock pin to a later leaf
 #   within ECO_LAST_CAPTURE_REACH, or to the macro's clock net: the top's routed port-clock step left egress buffer
 #   1's read capture clocked 1.47 ns ahead of that SRAM (runs/top_clock_tree.rst).
@@ -26,6 +31,8 @@
 #   the test sessions below: flat timing read -0.022 ns in func at the fast corner at u_part0
 #   beat_data[27], where the views read more than 0.1 ns (flat_timing_7).
 # - Hold is repaired after, with scan_en free and the level's HOLD_MARGIN, as in the ECO rounds.
+# - Last, the session lists the nets with a load pin under ECO_LAST_TEST_SETUP_FLOOR of func setup
+#   slack in ECO_LAST_TO_critical.txt, for the test sessions below.
 #
 # ECO_LAST_MODE test, one corner a session, with the shift constraints (top only):
 # - A partition input pin under ECO_LAST_PART_HOLD of hold slack gets a delay cell
@@ -33,7 +40,12 @@
 #   clock tree, and flat timing read 0.118 ns less hold slack than the views at u_part3
 #   in_key[66] at the fast corner (-0.065 against +0.053 ns, own_checks_6).
 # - Then hold is repaired with the level's HOLD_MARGIN, as in the scan-test hold sessions
-#   (the shift constraints as they are), since the func changes make some paths faster.
+#   (the shift constraints as they are), since the func changes make some paths faster. The nets
+#   that the func session listed (ECO_LAST_SPEF_critical.txt) are marked do-not-touch for that
+#   repair, so that its delay cells go on the branches that only test-mode hold needs: a delay
+#   cell of up to 0.7 ns (dlygate4sd3 at the slow corner) on a net with ECO_LAST_TEST_SETUP_FLOOR
+#   of func setup slack leaves ECO_LAST_SETUP_TARGET. The marks are cleared before the database
+#   is written.
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/eco_route.tcl
 set name $::env(ECO_LAST_TO)
@@ -223,6 +235,48 @@ proc move_delay_to_scan { inst } {
   odb::dbNet_destroy $out
   puts "eco last: delay cell $inst_name ($master) moved to [llength $scan] scan-data pins; [llength $loads] loads back on [$in getName]"
   return $nets
+}
+
+# The delay cells, shortest first
+set delay_family {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+
+# A delay cell on a slow path gets the shortest cell of its family that keeps func hold at its
+# output HOLD_MARGIN or more; returns that cell, or nothing if it stays as it was
+proc shorten_delay { cell } {
+  set master [get_property $cell ref_name]
+  set index [lsearch -exact $::delay_family $master]
+  if { $index <= 0 } {
+    return ""
+  }
+  set out [get_pins -of_objects $cell -filter "direction == output"]
+  foreach shorter [lrange $::delay_family 0 [expr { $index - 1 }]] {
+    replace_cell $cell $shorter
+    set slack [get_property $out slack_min]
+    if { $slack eq "INF" || ($slack ne "" && $slack >= $::env(HOLD_MARGIN)) } {
+      return $shorter
+    }
+  }
+  replace_cell $cell $master
+  return ""
+}
+
+# The nets with a load pin under the floor of setup slack, by their database names
+proc critical_nets { floor } {
+  set nets [dict create]
+  foreach pin [get_pins -hierarchical *] {
+    if { [get_property $pin direction] ne "input" } {
+      continue
+    }
+    set slack [get_property $pin slack_max]
+    if { $slack eq "" || $slack eq "INF" || $slack >= $floor } {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if { $net ne "" } {
+      dict set nets [[sta::sta_to_db_net $net] getName] 1
+    }
+  }
+  return [dict keys $nets]
 }
 
 # The clock nets that register clock pins hang on, by their driver's output pin
@@ -436,6 +490,12 @@ if { $mode eq "func" } {
           }
           lappend changes "move $inst_name $master [format %.3f $delay]"
           incr count
+          continue
+        }
+        set shorter [shorten_delay $cell]
+        if { $shorter ne "" } {
+          lappend changes "shorten $inst_name $master $shorter [format %.3f $delay]"
+          incr count
         }
         continue
       }
@@ -469,10 +529,38 @@ if { $mode eq "func" } {
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) \
     -skip_buffer_removal
   set_case_analysis 0 [get_ports scan_en]
+  set critical [critical_nets $::env(ECO_LAST_TEST_SETUP_FLOOR)]
+  set report [open $build/${name}_critical.txt w]
+  puts $report [join $critical "\n"]
+  close $report
+  puts [format "eco last: %d nets under %.2f ns of func setup slack listed" [llength $critical] \
+    $::env(ECO_LAST_TEST_SETUP_FLOOR)]
 } else {
   delay_partition_inputs ""
+  set list_file $build/$::env(ECO_LAST_SPEF)_critical.txt
+  if { ![file exists $list_file] } {
+    error "eco last: no list of the func session's critical nets, $list_file"
+  }
+  set report [open $list_file]
+  set marked {}
+  foreach net_name [split [string trim [read $report]] "\n"] {
+    if { $net_name eq "" } {
+      continue
+    }
+    set net [$block findNet $net_name]
+    if { $net eq "NULL" } {
+      error "eco last: no net $net_name of $list_file"
+    }
+    $net setDoNotTouch 1
+    lappend marked $net
+  }
+  close $report
+  puts "eco last: [llength $marked] nets with little func setup slack kept from the hold repair"
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) \
     -skip_buffer_removal
+  foreach net $marked {
+    $net setDoNotTouch 0
+  }
 }
 set report [open $build/reports/${name}_changes.txt w]
 puts $report [join $changes "\n"]

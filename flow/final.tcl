@@ -8,7 +8,8 @@ set block [ord::get_db_block]
 # TV2.b (TopVia2 spacing 1.06 um) 14,964 times (top_signoff_7). The array joins TopMetal1 to
 # TopMetal2 there already, and each stack's TopVia1 lands on the array's TopMetal1 strap, so the
 # cuts of a via6 that overlaps a long array of its net go, and its metal stays. The grid stage
-# will leave these stacks' via6 out itself at the top's next rebuild from the grid.
+# leaves these stacks' via6 out itself since commit 0b6fc44, and top_final_9 had none left here;
+# the step stays for a grid that puts one back.
 proc remove_via6_under_arrays { min_length } {
   set block [ord::get_db_block]
   set removed 0
@@ -53,6 +54,96 @@ proc remove_via6_under_arrays { min_length } {
   puts "final: $removed via6 under a long via6 array replaced by their metal"
 }
 remove_via6_under_arrays [dbu $::env(TOP_JOIN_MIN_LENGTH)]
+
+# The grid stage copies the stack at each TopMetal1 bar along the top's straps (flow/pdn_top.tcl).
+# The copy's TopVia1 array, from a 12 um bar, is 1.26 um wide, and its TopMetal1 pad, narrower than
+# TM1.a's 1.64 um, stands out of the TopMetal1 under it where the copy has no via6 (at the ends of
+# the east strip's via6 arrays) or a via6 of 22 x 2 um (in the north margin): 7 TM1.a markers on
+# top_final_9 (top_s9_drc). A supply TopVia1 whose TopMetal1 pad is narrower than
+# TOP_STACK_PAD_WIDTH and lies inside no single TopMetal1 shape of its net gets a TopMetal1 patch
+# that wide over it. The stage stops if a patch would come within TopMetal1 space (1.64 um) of the
+# other supply net's TopMetal1; signal wires near a patch are left to sign-off's DRC.
+proc patch_topvia1_pads { width } {
+  set block [ord::get_db_block]
+  set space [dbu 1.64]
+  set shapes [dict create VDD {} VSS {}]
+  set pads [dict create VDD {} VSS {}]
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach wire [$swire getWires] {
+        if { ![$wire isVia] } {
+          if { [[$wire getTechLayer] getName] eq "TopMetal1" } {
+            dict lappend shapes $net_name [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
+          }
+          continue
+        }
+        set via [$wire getBlockVia]
+        if { $via eq "NULL" } {
+          continue
+        }
+        set kind [lindex [split [$via getName] _] 0]
+        lassign [$wire getViaXY] vx vy
+        foreach box [$via getBoxes] {
+          set layer [$box getTechLayer]
+          if { $layer eq "NULL" || [$layer getName] ne "TopMetal1" } {
+            continue
+          }
+          set shape [list [expr { $vx + [$box xMin] }] [expr { $vy + [$box yMin] }] \
+            [expr { $vx + [$box xMax] }] [expr { $vy + [$box yMax] }]]
+          if { $kind eq "via5" } {
+            dict lappend pads $net_name [list $swire $layer {*}$shape]
+          } else {
+            dict lappend shapes $net_name $shape
+          }
+        }
+      }
+    }
+  }
+  set patched 0
+  foreach net_name {VDD VSS} {
+    set other [expr { $net_name eq "VDD" ? "VSS" : "VDD" }]
+    foreach pad [dict get $pads $net_name] {
+      lassign $pad swire layer x0 y0 x1 y1
+      if { min($x1 - $x0, $y1 - $y0) >= $width } {
+        continue
+      }
+      set inside 0
+      foreach shape [dict get $shapes $net_name] {
+        lassign $shape sx0 sy0 sx1 sy1
+        if { $sx0 <= $x0 && $sy0 <= $y0 && $sx1 >= $x1 && $sy1 >= $y1 } {
+          set inside 1
+          break
+        }
+      }
+      if { $inside } {
+        continue
+      }
+      # The narrow side grows to the width, about the pad's center
+      if { $x1 - $x0 < $width } {
+        set center [expr { ($x0 + $x1) / 2 }]
+        set x0 [expr { $center - $width / 2 }]
+        set x1 [expr { $x0 + $width }]
+      }
+      if { $y1 - $y0 < $width } {
+        set center [expr { ($y0 + $y1) / 2 }]
+        set y0 [expr { $center - $width / 2 }]
+        set y1 [expr { $y0 + $width }]
+      }
+      foreach shape [concat [dict get $shapes $other] [lmap p [dict get $pads $other] { lrange $p 2 5 }]] {
+        lassign $shape sx0 sy0 sx1 sy1
+        if { $sx0 < $x1 + $space && $sx1 > $x0 - $space && $sy0 < $y1 + $space && $sy1 > $y0 - $space } {
+          error [format "final: a TopMetal1 patch of %s at (%.3f, %.3f) um would come within 1.64 um of %s" \
+            $net_name [um $x0] [um $y0] $other]
+        }
+      }
+      odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 STRIPE
+      puts [format "final: %s TopMetal1 patch (%.3f, %.3f) to (%.3f, %.3f) um" $net_name [um $x0] [um $y0] [um $x1] [um $y1]]
+      incr patched
+    }
+  }
+  puts "final: $patched TopVia1 pads under TopMetal1 width given a TopMetal1 patch"
+}
+patch_topvia1_pads [dbu $::env(TOP_STACK_PAD_WIDTH)]
 
 density_fill -rules $::env(PLATFORM_DIR)/fill.json
 global_connect
