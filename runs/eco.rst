@@ -267,3 +267,71 @@ port-clock step had moved those registers' leaves to 4.105 ns, 1.15 ns ahead of 
 that the port's input delay refers to, and the port's fanout starts with a 0.62 ns hold delay
 cell (``hold16244``) that serves no scan-data pin, so that the stage's rounds had nothing to
 size or move that would mend it.
+
+Delay cells of the scan-test hold sessions (ninth session)
+----------------------------------------------------------
+
+On ``top_final_9`` the scan-test hold session of the ECO stage (``flow/test_hold.tcl``, shift
+constraints only) had headed the whole fanout of the port ``eg_tready`` with ``hold16244``, a
+``sg13g2_dlygate4sd3_1`` of 0.59 ns at the slow corner, for the test-mode hold of the egress
+output registers (the worst, ``u_slice.skid_valid``, then read +0.424 ns slow and +0.173 ns fast
+with the cell). Func hold from that port needed none of it (+0.956 ns slow, +0.364 ns fast with
+the cell), and func setup into ``u_slice.skid_data[20]`` fell to -0.201 ns. A trial on the ECO
+stage's database (shift constraints, slow corner, the nets of the port's first three levels
+marked do-not-touch) showed that OpenROAD's hold repair keeps off marked nets: its cell for
+those endpoints went on the fourth level.
+
+The last ECO (``flow/eco_last.tcl``) now:
+
+- in its func session, gives a delay cell on a path under the setup target (0.1 ns) that serves
+  no scan-data pin the shortest cell of its family (``dlygate4sd1``, ``sd2``, ``sd3``) that keeps
+  func hold at its output at ``HOLD_MARGIN`` or more;
+- lists, after its hold repair, the nets with a load pin under ``ECO_LAST_TEST_SETUP_FLOOR``
+  (0.8 ns: the target plus the longest delay cell at the slow corner) of func setup slack;
+- in its scan-test sessions, marks those nets do-not-touch for the hold repair and clears the
+  marks before writing the database. A session without the list stops (seen with the list
+  removed: ``eco last: no list of the func session's critical nets``).
+
+At the top the stage figure is now 0.25 ns (``ECO_LAST_STAGE_DELAY_rau_top``; the partition keeps
+0.3 ns, so its stage settings and databases stay as they were).
+
+- ``top_eco_last_6`` (stage figure 0.3 ns): func 160 changes, among them 4 delay cells shortened
+  to ``dlygate4sd1`` (``hold16244`` at ``eg_tready``, ``hold15955``, ``hold15272``,
+  ``hold15303``) and ``hold16327`` moved to its scan pin; 2,612 nets listed; scan test slow no
+  change, fast 19 partition-input delay cells and 2 hold cells. ``top_final_10``: final report
+  setup -0.002 ns at ``mbist_egress1_q[35]`` from egress buffer 1 (through ``wire13883``, a
+  ``sg13g2_buf_4`` of 0.287 ns that the 0.3 ns figure passed over; the capture found no later
+  leaf), hold +0.058 ns.
+- ``top_eco_last_7`` (figure 0.25 ns, commit ``08978fc``): func 223 changes (200 sizings, 17
+  buffers, the same 4 delay cells shortened, 1 moved, 1 partition-input delay cell), estimate
+  +0.085 ns, 484 nets routed, 0 markers and 0 antenna nets after 2 antenna rounds (1,547 s);
+  2,586 nets listed; scan test slow found no hold miss, fast 19 partition-input delay cells and 2
+  hold cells at scan-data pins (``record_store[3][2]``, ``skid_data[123]``), 37 nets routed,
+  0 markers. The partition's stage ran first, since its script changed, and gave the same
+  database, GDS and views byte for byte. ``top_final_11``: final report setup +0.012 ns, hold
+  +0.062 ns; 33,027 cells, 553,185 um2, 31.5%; hold buffers 4.33% of cell area.
+- Sign-off's quick run on it (``top_s10_check``): setup +0.012 ns (func and bist slow at
+  ``mbist_egress1_q[12]`` from egress buffer 1), hold +0.010 ns (func and bist fast at
+  ``u_merge.in_data[0][32]`` from the partition output ``u_part0/dr_data[32]``); ``eg_tready``
+  into ``skid_data[20]`` +0.290 ns. One capacitance miss came back: egress buffer 1's
+  ``A_DOUT[2]`` at 65.01 fF (limit 64), after the stage's own route, as at ``A_DOUT[16]`` on
+  ``top_final_8``.
+
+The worst slack that the func session's round lines print (``sta::worst_slack_cmd``) read
+-12.042 ns after the first round of both runs, which the session's own reports of the same state
+do not show (estimate summaries +0.044 and +0.085 ns). A session that only shortened
+``hold16244`` on the routing clean-up's database read -0.573 ns before and -0.551 ns after, the
+same with ``report_worst_slack``. The cause was not found; the rounds choose their cells from
+``report_checks``, not from that figure.
+
+The capacitance miss at ``A_DOUT[2]`` (65.01 fF against 64 on ``top_final_11``): its one load,
+``wire13891``, was sized by the func session from ``sg13g2_buf_4`` to ``_8`` (a stage of
+0.284 ns under the 0.25 ns figure), and the net was routed again with the cell. Two trials of
+the func session on the routing clean-up's database, outside the flow, read the session's state
+after each round: neither the Liberty limit nor a margin of 60 fF for the SRAMs' outputs flagged
+``A_DOUT[2]`` on the estimate (which keeps the net's extracted wire from before), only
+``A_DOUT[52]``, ``[12]`` and ``[30]`` of egress buffers 0 and 1, over 60 fF from the start. The
+added fF come with the net's new route, which only the extraction after the session sees. A fix
+has to act after that route: a capacitance step in the scan-test sessions, which read that
+extraction (taking the sizing back, or a buffer at the pin), or a func session that keeps the
+extracted wire of a net whose driver has no stronger twin. Neither is in the flow yet.

@@ -100,3 +100,30 @@ and corner, nothing unannotated) and reports its misses:
 The shift-power variant of the partition gave 10.09 mW and passed its drop bar. The strict antenna deck was stopped
 for memory while the sign-off runs used it, and the shift-power variant of the top was stopped
 for the same reason; ``make signoff`` as one command was not run this session.
+
+Top record run on the ninth session's layout
+--------------------------------------------
+
+``signoff run signoff/rau_top.toml --record -j 2`` on ``top_final_11`` (commit ``08978fc``,
+6,231 s, ``top_signoff_11``), its last lines (the pending rows' text shortened):
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 5676 s
+   PASS  mutants      2 of 2 items passed, 6231 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   OPEN  electrical   33 of 37 items passed
+         fail capacitance/func/slow_1p08V_125C: 1 pins over; worst
+         u_datapath.u_egress.u_buffer1.u_macro/A_DOUT[2] 65.01 fF (at most 64) [open: ...]
+   OPEN  clocks       34 of 38 items passed
+         fail port_skew/func/slow_1p08V_125C/clk: 1.0135 ns (at most 0.5),
+         eg_tdata[19]$_DFFE_PN0P_/CLK at 5.821, mean 4.807; 55 of 324 port registers over [open: ...]
+   figures: ... power_mw=132.62 period_ns=8.5333 setup_slack_ns=0.011696 hold_slack_ns=0.010453
+            ... ir_drop_judged_pct=0.95469
+   SIGNOFF OPEN rau_top (not signed off): 28 passed; open: clocks, electrical; not applicable:
+            frozen, rebuilt, faults, record
+
+The drop read 0.76375% on VDD and 0.70167% on VSS, both at ``delaybuf_4_clk`` on the east
+strip's west edge; DRC ran 862 rules with no marker; coverage 97.474% of lines and 96.374% of
+branches; mutants 26 of 30 and 16 of 20 caught.

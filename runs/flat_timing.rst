@@ -109,7 +109,17 @@ Bad inputs
      - every mode and corner timed or failed as above, then ``flat_timing: FAIL ... parasitics=none
        ... no parasitics read, so the figures are not signed``, exit 1
 
-The check has not run on final netlists with extracted SPEF, so the SPEF names, the annotation of
-the partition copies through ``-path`` on extracted files and the run time there are not shown yet.
 In OpenSTA the SDC's mean clock arrival also counts the SRAM clock pins, which an OpenROAD session
 leaves out, so a port delay may refer to a slightly different register than in the sign-off run.
+
+Final runs
+----------
+
+On the final layouts the check runs on the final netlists and the parasitics that the two
+sign-off runs write (``build/signoff/rau_part`` and ``build/signoff/rau_top``), eight sessions two
+at a time, every net annotated; its rows are ``flat_timing_N`` in runs/runs.csv. ``flat_timing_9``
+(commit ``08978fc``, ``part_final_6`` inside ``top_final_11``) is the first that passes: setup
++0.012 ns in func and bist at the slow corner, on the path and with the figure that sign-off reads
+(egress buffer 1 ``A_DOUT[12]`` into ``mbist_egress1_q[12]``), and hold +0.020 ns in shift and
+capture at the fast corner, from ``rx3_key[54]`` into ``u_part3/key[54]``, where sign-off, timing
+the partition through its view, reads more.

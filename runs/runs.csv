@@ -170,3 +170,14 @@ top_s9_check,2026-12-26,7fab017,rau_top,signoff,-0.201,-1.543,0.005,,,553076,,si
 flat_timing_8,2026-12-26,7fab017,both,checks,-0.055,,0.020,,,,,flat_timing FAIL on part_final_6 inside top_final_9 (8 sessions two at a time; every net annotated): hold met in every mode (+0.020 ns shift and capture fast; func +0.030 fast) so the partition inputs hold now; setup -0.055 ns func and bist slow at eg_tready into u_egress.u_slice.skid_data[20] (the same path that sign-off reads at -0.201 ns with the partition's views)
 ci_13,2026-12-26,06513a9,both,ci,,,,,,,,.ci/run on a clean clone with an empty HOME beside the rebuilt top's DRC: ci: 9 passed 0 failed in 15.1 min
 top_s9_drc,2026-12-26,7fab017,rau_top,signoff,,,,,7,,,signoff run --only drc lvs routing on top_final_9 (-j 2): routing PASS (0 opens 0 shorts 0 violations); lvs PASS (12 items); drc: front and wells groups 0 markers; back group 7 TM1.a markers (TopVia1 arrays of 1.26 x 12 um copied along the straps whose TopMetal1 pad stands out of the TopMetal1 under it: 3 at the ends of the east strip's via6 arrays at y 1109.56 to 1114.47 where the stack has no via6 now, 4 at x 847.74 um in the north margin under a via6 of 22 x 2 um); the extra group was still running when the session landed
+top_eco_last_6,2026-12-26,79312d6+,rau_top,eco_last,,,,,0,,,the last ECO with delay cells shortened and test-hold kept off func-critical nets (stage figure 0.3 ns; the code of 08978fc otherwise): func 160 changes incl. 4 delay cells shortened to dlygate4sd1 (hold16244 at eg_tready) and 1 moved; 2612 nets under 0.8 ns listed; scan test slow no change; fast 19 partition-input delay cells and 2 hold cells; the partition's stage ran again and gave the same database GDS and views byte for byte
+top_final_10,2026-12-26,79312d6+,rau_top,final,-0.002,-0.004,0.058,,0,552775,33008,final report setup -0.002 ns at mbist_egress1_q[35] from egress buffer 1 behind wire13883 (sg13g2_buf_4 0.287 ns under the 0.3 ns stage figure); eg_tready paths met; 5 TopMetal1 patches over narrow TopVia1 pads; superseded by top_final_11
+top_eco_last_7,2026-12-26,08978fc,rau_top,eco_last,0.085,,0.052,,0,,,stage figure 0.25 ns at the top: func 223 changes (200 sizings 17 buffers 4 delay cells shortened 1 moved 1 partition-input delay cell) estimate +0.085 ns 484 nets routed 0 markers 0 antenna nets after 2 rounds (1547 s); 2586 nets listed; scan test slow no hold miss; fast 19 partition-input delay cells and 2 hold cells 37 nets routed 0 markers
+top_final_11,2026-12-26,08978fc,rau_top,final,0.012,0.000,0.062,,0,553185,33027,final report setup +0.012 ns hold +0.062 ns; 31.5%; hold buffers 4.33%; final patched 5 TopVia1 pads (2 VDD at x 847.74 north margin; 3 VSS at the east strip's via6 array ends) and removed 0 via6
+top_s10_check,2026-12-26,08978fc,rau_top,signoff,0.012,,0.010,,,553185,,signoff run --only slack electrical clocks power ir goals on top_final_11 (-j 4): slack met in every mode and corner (setup +0.012 ns func and bist slow at mbist_egress1_q[12]; hold +0.010 ns func and bist fast at u_merge.in_data[0][32] from u_part0/dr_data[32]; eg_tready into skid_data[20] +0.290 ns) and failed only on the stale pending row; power 132.62 mW; ir passes (0.955% judged); clocks open 1.0135 ns slow (55 of 324) 0.598 typ (10); electrical 1 capacitance miss egress buffer 1 A_DOUT[2] 65.01 fF (limit 64); goals not measurable without the bench (--only)
+own_checks_11,2026-12-26,08978fc,both,checks,,,,,,,,on top_final_11 and part_final_6: scan_shift PASS (20 chains 987 to 1059 flops; 2154 shifts); bist_gate PASS (19 macros; the bad read planted in macro 9 reported); tm2_spacing PASS (45 wide TopMetal2 lines 0 violations); antenna_strict PASS on the top's GDS (16 markers worst ratio 202.5; 4 gates over 200 and none over 220; 1464 s)
+top_shift_power_11,2026-12-26,08978fc,rau_top,signoff,,,,,,,,shift-power variant (--only power ir -D power_mode=shift workload=shift power_scale=1.0) on top_final_11 beside the record run: power 92.58 mW (macros 79.21); ir PASS 0.365% (4.38 mV) on the rebuilt grid (0.592% on top_final_5)
+ci_14,2026-12-27,08978fc,both,ci,,,,,,,,.ci/run on a clean clone with an empty HOME beside the top's record run: ci: 9 passed 0 failed in 14.8 min
+flat_timing_9,2026-12-27,08978fc,both,checks,0.012,,0.020,,,,,flat_timing PASS on part_final_6 inside top_final_11 (8 sessions two at a time; every net annotated): setup +0.012 ns func and bist slow at egress buffer 1 A_DOUT[12] into mbist_egress1_q[12] (the same path and figure as sign-off); hold +0.020 ns shift and capture fast at rx3_key[54] into u_part3/key[54]; the first flat timing to pass
+layout_measures_9,2026-12-27,08978fc,both,checks,,,,,,,,layout_measures PASS: partition utilization 51.69%; channels 37.80 to 41.58 um (limit 50); hold buffers 1.447% (partition) and 4.481% (top); skew slow 0.482 ns partition (latency to 2.462) and 1.794 ns top (latency 4.531 to 6.325 mean 5.048; 4145 registers) fast 0.334 and 0.801 ns
+top_signoff_11,2026-12-27,08978fc,rau_top,signoff,0.012,,0.010,,0,553185,,signoff run --record -j 2 on top_final_11 (6231 s; beside the shift-power variant flat timing and CI): SIGNOFF OPEN rau_top 28 passed (drc 862 rules 0 markers; lvs; routing; antenna; grid; parasitics; slack setup +0.012 ns hold +0.010 ns in every mode and corner; corners; macros; power 132.62 mW; ir VDD 0.764% VSS 0.702% at delaybuf_4_clk; goals (0.955% judged); bench; coverage 97.47% lines 96.37% branches; mutants 26/30 16/20; gatesim; equiv; rtl; levels; sdc; constrained; exceptions; crossings; placement; structure); open as pending: clocks (1.0135 ns slow 55 of 324; 0.598 typ 10) and electrical (A_DOUT[2] 65.01 fF); runs/signoff.csv rewritten for rau_top

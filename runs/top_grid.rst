@@ -189,3 +189,20 @@ Sign-off's quick run on the rebuilt top (``top_s9_check`` on ``top_final_9``, th
 is under its limit for the first time with the partitions' power counted, and the goal passes.
 The estimate of the flow's own had read 0.77% and 0.73% on the routed database before the ECO.
 The TopMetal2 spacing check passes on its GDS (45 lines of 22 um, ``tm2_spacing_9``).
+
+TopVia1 pads of the copied stacks (ninth session)
+-------------------------------------------------
+
+``top_s9_drc`` found 7 TM1.a markers (TopMetal1 width 1.64 um) on ``top_final_9``: each stack
+that the grid stage copies along a strap is the one at a 12 um bar, whose TopVia1 array is
+1.26 x 12 um, and its TopMetal1 pad is narrower than the rule. At a bar the bar covers it; along
+a strap the stack's via6 covers it only where that via6 is as tall. Three pads at the ends of the
+east strip's via6 arrays (x 1,565.94, 1,641.54 and 1,717.14 um, y 1,109.56 to 1,121.56 um), whose
+stacks now leave their via6 out, stood half off the array's TopMetal1 strap, and two at x
+847.74 um in the north margin stood under a via6 of 22 x 2 um. The final stage now gives each
+supply TopVia1 pad narrower than ``TOP_STACK_PAD_WIDTH`` (2 um) that lies inside no single
+TopMetal1 shape of its net a TopMetal1 patch that wide over it, and stops if a patch would come
+within 1.64 um of the other supply net (seen stopping with 40 um patches). On ``top_final_11`` it
+patched those 5 pads and no other; on the partition it finds none. No signal wire of
+``top_final_9`` ran on TopMetal1 within 3 um of the five places. The patch belongs in the grid
+stage, which would rebuild the top from its grid; it moves there at the top's next rebuild.

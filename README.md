@@ -16,36 +16,35 @@ which hold only each macro's own capture flops. TopMetal1 straps cover the pictu
 
 ![routed top](runs/rau_top_final.png)
 
-*The routed top (`make gds LEVEL=rau_top`, `top_final_9`, with the 22 um TopMetal2 straps over
+*The routed top (`make gds LEVEL=rau_top`, `top_final_11`, with the 22 um TopMetal2 straps over
 all): the four partitions in the west column, the egress buffer and completion queue in the north strip, the top's logic and the drain
 buses in the east strip.*
 
 ## Status
 
-Eighth session of the first full pass (issue 3). Every check of `signoff` has now run to the end
-at both levels. The partition is signed off (SIGNOFF PASS, `part_signoff_8`). The top's record
-run on `top_final_8` finished for the first time (`top_signoff_10`, two jobs beside other work):
-SIGNOFF OPEN with 26 checks passed, DRC (862 rules) and LVS among them, and four misses open,
-each in signoff/pending: the static drop (1.090% on VDD, 1.36% judged), the port registers
-(0.917 ns from the mean), one capacitance miss at an egress macro output and the goal that
-judges the drop. The top's sign-off had earlier taken each partition's power as 0 and would have
-failed `levels`, since the partition's GDS, streamed again, differed in its time stamps from the
-one signed off; GDS is now written without them (`part_gds_8`).
+Ninth session of the first full pass (issue 3). The partition is signed off (SIGNOFF PASS,
+`part_signoff_8`). The top was taken again from its routing clean-up through the last ECO
+(`top_final_11`, commit `08978fc`), and its record run
+(`top_signoff_11`) is SIGNOFF OPEN with 28 checks passed, among them DRC (862 rules, 0 markers),
+LVS, routing, slack (setup +0.012 ns, hold +0.010 ns in every mode at every corner), the drop
+(0.764% on VDD, 0.955% judged) and the mutants. Flat timing across both levels passes for the
+first time (`flat_timing_9`).
 
-The top was rebuilt from its grid stage (`top_final_9`, commit `7fab017`): TopMetal2 straps of
-22 um instead of 10, TopMetal1 bars of 12 um, taps leaning toward the east strip, and no stack
-via6 under the strip's via6 arrays. Sign-off's quick run on it (`top_s9_check`) reads the drop at
-0.76% on VDD and 0.70% on VSS with the workload's 132.64 mW (0.955% judged, under the limit) and
-no capacitance miss, and flat timing now meets hold in every mode, since the last ECO holds the
-partitions' inputs in func too (`flat_timing_8`). Two misses remain on it: setup -0.201 ns from
-the port `eg_tready` into the egress output registers, whose leaves the routed port-clock step
-moved 1.15 ns ahead of the input's reference, and the port registers at 1.016 ns from the mean;
-both stand in signoff/pending. The north half of the top's register tree is late as a whole, and
-two versions of the routed port-clock step tried this session did no better
-(runs/top_clock_tree.rst). A quick run of DRC, LVS and routing on it (`top_s9_drc`)
-passes LVS and routing and finds 7 TopMetal1 width markers where the grid's copied stacks leave a
-TopVia1 pad outside the TopMetal1 under it (its longest rule group had not finished when the
-session landed); the full record run on it has not run. Figures name their run, a row of runs/runs.csv, and the commit it ran on: the partition's from `2e66a58`, the record run of `top_final_8` from `11d7bf1`, and the rebuilt top's from `7fab017`, whose flow and sources are those of this commit (later commits change only records, documents and the pending rows).
+What changed: the scan-test hold session had headed the port `eg_tready`'s fanout with a 0.59 ns
+delay cell for test-mode hold, which func hold did not need, and func setup there was -0.201 ns
+(`top_final_9`). The last ECO now gives a delay cell on a failing func path the shortest cell of
+its family that keeps func hold, and its scan-test sessions repair hold with the nets under
+0.8 ns of func setup slack kept do-not-touch; at the top its stage figure is 0.25 ns. The final
+stage covers the five TopVia1 pads that broke TM1.a on `top_final_9` with TopMetal1 patches.
+The partition's databases, GDS and views came out byte for byte the same.
+
+Two misses stand in signoff/pending: the port registers at 1.014 ns from the mean (the north
+half of the register tree arrives late as a whole; runs/top_clock_tree.rst), and one
+capacitance miss, 65.01 fF at egress buffer 1's `A_DOUT[2]` against 64, made by the last ECO,
+which sized that pin's one load up and routed its net again (runs/eco.rst). Figures name their
+run, a row of runs/runs.csv, and the commit it ran on: the partition's from `2e66a58`, the top's
+from `08978fc`, whose flow and sources are those of this commit (later commits change only
+records, documents and the pending rows).
 
 | Target | Goal | Measured | Run (commit) |
 |---|---|---|---|
@@ -54,86 +53,72 @@ session landed); the full record run on it has not run. Figures name their run, 
 | Partition size | about 16,000 cells | 15,941 logic cells (HOLES = 9) | runs/holes_sizing.rst |
 | Top's own logic | about 12,000 cells | 21,569 logic cells (over the plan) | `make synth LEVEL=rau_top` |
 | Partition outline | 1.4:1, 56% | 1,488.96 x 1,020.60 um core (die 1,498.56 x 1,028.16 um), 51.9% after routing | `part_final_6` (`5799b52`) |
-| Top die | about 1,670 x 4,520 um | 1,733.76 x 4,804.38 um (80 um egress channel), 31.5% of the free core | `top_final_9` (`7fab017`) |
+| Top die | about 1,670 x 4,520 um | 1,733.76 x 4,804.38 um (80 um egress channel), 31.5% of the free core | `top_final_11` (`08978fc`) |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks, among them DRC, LVS, routing, antenna, clocks, electrical, slack (setup +0.076 ns, hold +0.051 ns), ir (0.075%, 0.094% judged), power 19.73 mW, bench, coverage, mutants, gatesim, equiv; figures in runs/signoff.csv | `part_signoff_8` (`2e66a58`), on the GDS without time stamps; `part_signoff_7` (`5799b52`) before it |
-| Top timing, extracted | met in every mode | `top_final_8`: setup +0.040 ns, hold +0.013 ns in every mode at every corner. `top_final_9` (rebuilt grid): setup -0.201 ns in func and bist at the slow corner from `eg_tready` into the egress output registers (11 endpoints), hold +0.005 ns | `top_signoff_10` (`11d7bf1`); `top_s9_check` (`7fab017`) |
-| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN on `top_final_8`: 26 checks pass (DRC, LVS, routing, antenna, grid, parasitics, slack, corners, macros, power 132.65 mW, bench, coverage, mutants, gatesim, equiv, rtl, levels, sdc among them); ir, clocks, electrical and goals open as pending | `top_signoff_10` (`11d7bf1`, 6,818 s) |
-| Top port registers on clk | within 0.5 ns of the mean | `top_final_8`: 0.917 ns at the slow corner (53 of 324), 0.540 ns at the typical (1); `top_final_9`: 1.016 ns (56 of 324), 0.599 ns (10) | `top_signoff_10`; `top_s9_check` |
-| Top electrical | no miss | `top_final_8`: 1 capacitance miss, 64.76 fF at egress buffer 1's `A_DOUT[16]` (limit 64); `top_final_9`: no miss | `top_signoff_10`; `top_s9_check` |
-| Static IR drop, functional x 1.25 | 1% per level | partition 0.075% (0.094% judged); top on the rebuilt grid 0.76% on VDD and 0.70% on VSS with 132.64 mW (0.955% judged, passes); on the old grid 1.090% and 0.933% (1.363% judged) | `part_signoff_8`; `top_s9_check` on `top_final_9` (`7fab017`); `top_signoff_10` on `top_final_8` |
-| Static IR drop, shift | 1% per level | partition 0.020% (9.95 mW); top 0.592% (92.59 mW, `top_final_5`) | `part_shift_power_7`; `top_shift_power_4` |
-| Strict antenna check of the top's GDS | ratio at most 220 | PASS: 34 markers, worst 202.5, 8 gates over 200 and none over 220 | `own_checks_7` on `top_final_7` (`5799b52`) |
-| Scan chains within 10% of the longest | 10% | 987 to 1,059 flops (7%); all 20 chains shift on the final netlists | `own_checks_7` |
-| BIST of all 19 macros on the final netlists | passes, planted bad read reported | passes; the bad read planted in macro 9 is reported | `own_checks_7` |
-| Flat timing, both levels in one session | met in every mode | FAIL on `top_final_9`: hold met in every mode (+0.020 ns; the partition inputs now hold in func, where `top_final_8` read -0.022 ns); setup -0.055 ns in func and bist at the slow corner at `eg_tready` into `u_egress.u_slice.skid_data[20]` | `flat_timing_8` (`7fab017`); `flat_timing_7` (`23ec81e`) |
-| Partition utilization, channels, clock skew | 56%, 50 um | 51.69%, 41.58 um; skew 0.482 ns (partition) and 1.803 ns (top) at the slow corner | `layout_measures_7` (`23ec81e`) |
-| Hold buffers | under 10% of cell area | partition 1.447%, top 4.484% | `layout_measures_7` |
-| TopMetal2 spacing | 5 um beside wide lines | 0 violations among the top's 45 wide lines (22 um straps) | `tm2_spacing_9` on `top_final_9` |
-| Mutants caught (all / control) | 26 of 30 / 14 of 20 | partition 27 / 19; top 26 / 16 | `part_signoff_8`; `top_signoff_10` |
-| RTL line and branch coverage | 90% | partition 99.4% / 98.7%; whole design 97.47% / 96.37% | `part_signoff_8`; `top_signoff_10`; also in CI |
-| CI | passes | 9 passed, 0 failed on a clean clone | `.ci/run` (`06513a9`, 15.1 min; `4b0a10f`, 17.8 min) |
+| Top timing, extracted | met in every mode | setup +0.012 ns (func and bist slow, egress buffer 1 `A_DOUT[12]` into `mbist_egress1_q[12]`), hold +0.010 ns (func and bist fast, `u_part0/dr_data[32]` into `u_merge`), in every mode at every corner; `eg_tready` +0.290 ns (-0.201 on `top_final_9`) | `top_signoff_11` (`08978fc`) |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN on `top_final_11`: 28 checks pass (DRC, LVS, routing, antenna, grid, parasitics, slack, corners, macros, power 132.62 mW, ir, goals, bench, coverage, mutants, gatesim, equiv, rtl, levels, sdc among them); clocks and electrical open as pending | `top_signoff_11` (`08978fc`, 6,231 s) |
+| Top port registers on clk | within 0.5 ns of the mean | 1.014 ns at the slow corner (55 of 324), 0.598 ns at the typical (10), worst `eg_tdata[19]` | `top_signoff_11` |
+| Top electrical | no miss | 1 capacitance miss, 65.01 fF at egress buffer 1's `A_DOUT[2]` (limit 64) | `top_signoff_11` |
+| Static IR drop, functional x 1.25 | 1% per level | partition 0.075% (0.094% judged); top 0.764% on VDD and 0.702% on VSS with 132.62 mW (0.955% judged, passes) | `part_signoff_8`; `top_signoff_11` |
+| Static IR drop, shift | 1% per level | partition 0.020% (9.95 mW); top 0.365% (92.58 mW) | `part_shift_power_7`; `top_shift_power_11` (`08978fc`) |
+| Strict antenna check of the top's GDS | ratio at most 220 | PASS: 16 markers, worst 202.5, 4 gates over 200 and none over 220 | `own_checks_11` on `top_final_11` (`08978fc`) |
+| Scan chains within 10% of the longest | 10% | 987 to 1,059 flops (7%); all 20 chains shift on the final netlists | `own_checks_11` |
+| BIST of all 19 macros on the final netlists | passes, planted bad read reported | passes; the bad read planted in macro 9 is reported | `own_checks_11` |
+| Flat timing, both levels in one session | met in every mode | PASS: setup +0.012 ns (func and bist slow, the sign-off path), hold +0.020 ns (shift and capture fast, `rx3_key[54]` into `u_part3`); every net annotated | `flat_timing_9` (`08978fc`) |
+| Partition utilization, channels, clock skew | 56%, 50 um | 51.69%, channels 37.80 to 41.58 um; skew 0.482 ns (partition) and 1.794 ns (top) at the slow corner | `layout_measures_9` (`08978fc`) |
+| Hold buffers | under 10% of cell area | partition 1.447%, top 4.481% | `layout_measures_9` |
+| TopMetal2 spacing | 5 um beside wide lines | 0 violations among the top's 45 wide lines (22 um straps) | `own_checks_11` on `top_final_11` |
+| Mutants caught (all / control) | 26 of 30 / 14 of 20 | partition 27 / 19; top 26 / 16 | `part_signoff_8`; `top_signoff_11` |
+| RTL line and branch coverage | 90% | partition 99.4% / 98.7%; whole design 97.47% / 96.37% | `part_signoff_8`; `top_signoff_11`; also in CI |
+| CI | passes | 9 passed, 0 failed on a clean clone | `.ci/run` (`08978fc`, 14.8 min) |
 
 Closed: specification and interface documents, reference model, RTL of both levels at full size
 and frozen, the self-checking bench with its mutants and coverage in CI, constraints for the four
 modes at both levels, the flow from synthesis to GDS and views with antenna rounds, a timing ECO
 of two rounds, a routing clean-up and a last ECO, the partition's sign-off (SIGNOFF PASS), the
-top's setup and hold, the strict antenna check at the top, and the own checks of issue 3 (scan
-shift through all 20 chains and BIST of all 19 macros with a planted bad read on the final
-netlists, flat timing, layout measures, TopMetal2 spacing, strict antennas), each seen failing on
-a bad input.
+top's DRC, LVS, setup, hold and static drop in both power modes, flat timing across the
+hierarchy, and the own checks of issue 3 (scan shift through all 20 chains and BIST of all 19
+macros with a planted bad read on the final netlists, flat timing, layout measures, TopMetal2
+spacing, strict antennas), each seen failing on a bad input.
 
 Open (every miss of `signoff` stands in signoff/pending with its figure):
 
-- The top's static drop: 1.090% on VDD on `top_final_8` (its record run); on the rebuilt grid
-  0.76% on VDD and 0.70% on VSS, 0.955% judged, in sign-off's quick run (`top_s9_check`), under
-  the limit with little room, beside the clock root's delay buffers on the east strip's west
-  edge (runs/top_grid.rst). The record run on the rebuilt top has not run.
-- The top's port registers, 0.917 ns from the mean at the slow corner on `top_final_8` (53 of
-  324) and 1.016 ns on `top_final_9` (56 of 324): the north
-  half of the register tree arrives late as a whole, and the egress output slice sits in the
-  north margin 500 um west of the strip's upper tree levels. Moving leaves at the routed stage
-  trades one register for another (two versions tried, runs/top_clock_tree.rst); the tree stage
-  has to balance the register tree, or the slice has to stand by the egress pins.
-- DRC on the rebuilt top: 7 TM1.a markers (`top_s9_drc`). The stacks that the grid stage copies
-  along the straps carry a TopVia1 array of 1.26 x 12 um (its TopMetal1 pad narrower than the
-  1.64 um rule); where it lands off the TopMetal1 of the stack's via6 or of a via6 array (at the
-  ends of the east strip's arrays, now that those stacks have no via6, and under the 2 um via6 in
-  the north margin) the pad stands alone. The grid stage has to cover each such pad, which
-  rebuilds the top from its grid. `top_final_8`'s DRC passed (`top_signoff_10`).
-- The capacitance miss at an egress macro output (64.76 fF against 64 on `top_final_8`) is
-  gone on `top_final_9`, but the cause stands: the last ECO buffers a pin over the limit on the
-  extraction of its start, and its route moves the neighbours. A margin below the limit was
-  tried and not taken: OpenSTA ignores `set_max_capacitance` on a pin, and the session cannot
-  read Liberty's limit.
-- Setup on the rebuilt top (`top_final_9`): -0.201 ns in func and bist at the slow corner, 11
-  endpoints, from the port `eg_tready` into the egress output registers, after the port-clock
-  step moved their leaves 1.15 ns ahead of the input's reference register, through a 0.59 ns
-  hold delay cell at the port that the last ECO cannot size or move (`top_s9_check`; flat
-  timing reads -0.055 ns on the same path, `flat_timing_8`). `top_final_8` met setup.
-- The last ECO's first func version put two delay cells on `u_part0/clk`, a partition's clock
-  pin whose hold the session times; the stage ran again with clock pins left out. The scan-test
-  sessions never chose a clock pin.
-- Flat timing's hold miss on `top_final_8`, -0.022 ns in func and bist at the fast corner at the
-  partition input `u_part0/beat_data[27]` from `rx0_data[27]` (`flat_timing_7`); the last ECO
-  now holds partition inputs to 0.15 ns in func too, which `top_final_9` carries.
-- The top's shift-power variant has not run since `top_final_5` (92.59 mW, 0.592%).
+- The top's port registers, 1.014 ns from the mean at the slow corner (55 of 324) and 0.598 ns
+  at the typical (10) on `top_final_11`: the north half of the register tree arrives late as a
+  whole, and the egress output slice sits in the north margin 500 um west of the strip's upper
+  tree levels. Moving leaves at the routed stage trades one register for another (two versions
+  tried, runs/top_clock_tree.rst); the tree stage has to balance the register tree, or the slice
+  has to stand by the egress pins.
+- One capacitance miss, 65.01 fF at egress buffer 1's `A_DOUT[2]` (limit 64). The last ECO's
+  func session sized its one load, `wire13891`, from `sg13g2_buf_4` to `_8`, and routed the net
+  again; on the session's estimate the pin stayed under the limit and under a 60 fF margin
+  (two trials outside the flow), so the added coupling comes with the new route. The fix has to
+  act after that route (runs/eco.rst). `top_final_8` had the same kind of miss at `A_DOUT[16]`.
+- The top's setup margin is thin: +0.012 ns at egress buffer 1's read capture
+  `mbist_egress1_q[12]`, whose clock pin found no later leaf; those captures are clocked up to
+  1.2 ns ahead of their SRAM since the routed port-clock step.
+- The final stage covers five narrow TopVia1 pads of the grid's copied stacks with TopMetal1
+  patches; the grid stage should lay them, which rebuilds the top from its grid.
+- The last ECO's func session prints a worst slack of -12.042 ns after its first setup round,
+  which its own reports of the same state do not show; the cause was not found (runs/eco.rst).
 - `make signoff` from a clean checkout has not run: the stages take about 4 hours for the
   partition (detailed route 54 minutes, antenna rounds 48, ECO rounds 96), 3.5 for the top and
-  2.5 for the sign-off runs and own checks, more than a session. This session ran its steps one
-  by one in the working build (runs/make_signoff.rst); the partition's stages that the last ECO
-  changed ran from make twice more at later commits and gave the same layout.
+  2.5 for the sign-off runs and own checks, more than a session. Its steps ran one by one in the
+  working build (runs/make_signoff.rst); each time the partition's stages ran again from make,
+  they gave the same layout byte for byte.
 - The top's own logic is 21,569 cells against the planned 12,000; the 36 per-port counters and
   the record FIFOs are fixed by the architecture. The top's utilization is about 31%, because
   the die follows the partition column.
 - `signoff` does not let the project's `[limits]` tighten the locked `ir_drop_pct` ('already set,
-  to another value, by an included file', tried again with 1.6d this session), so the functional
-  bar stands as a `[[goal]]`: `ir_drop_pct` times 1.25 at most 1%, and the shift variant
+  to another value, by an included file', tried with 1.6d), so the functional bar stands as a
+  `[[goal]]`: `ir_drop_pct` times 1.25 at most 1%, and the shift variant
   (`-D power_scale=1.0`) holds the shift drop to 1%.
 - `signoff`'s antenna check does not see the partitions' inputs at the top (no
   `ANTENNAGATEAREA` in the abstract); the strict antenna check of our own stands in.
+  `signoff`'s DRC notes that density was not checked; TopMetal2 covers about 58% of the top.
 - The partition's views carry no on-chip derate of its own clock tree, so the top's sign-off
   reads up to 0.118 ns more hold slack at partition inputs than flat timing; the top's last ECO
-  keeps 0.15 ns of hold slack there in the scan test.
+  keeps 0.15 ns of hold slack there in func and in the scan test.
 - No clock-path slew check of our own is needed, since no SDC sets `set_max_transition -clock_path`.
 - Repeated code (`duplicates`): `flow/port_clocks.tcl` and `flow/macro_clocks.tcl` hold two
   copies of the port-clock procedures; `flow/eco.tcl`, `flow/test_hold.tcl` and
