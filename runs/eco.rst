@@ -334,4 +334,13 @@ after each round: neither the Liberty limit nor a margin of 60 fF for the SRAMs'
 added fF come with the net's new route, which only the extraction after the session sees. A fix
 has to act after that route: a capacitance step in the scan-test sessions, which read that
 extraction (taking the sizing back, or a buffer at the pin), or a func session that keeps the
-extracted wire of a net whose driver has no stronger twin. Neither is in the flow yet.
+extracted wire of a net whose driver has no stronger twin.
+
+A trial outside the flow (``capfix_1``) ran the func session's first step (an output over its
+capacitance limit gets its next stronger twin, or without one a ``sg13g2_buf_4`` beside the pin)
+at the start of the slow scan-test session, on ``top_final_11``'s func database and the
+extraction after its route: it buffered ``A_DOUT[2]``, routed 2 nets with 0 markers, and on the
+new extraction at the slow corner in func no pin was over its limit, the path into
+``mbist_egress1_q[2]`` read +0.032 ns and the worst setup stayed +0.012 ns. It is not in the flow
+yet: the stage would run again (about 40 minutes) and the top's record run after it (about 105),
+more than this session had left before landing.

@@ -92,8 +92,11 @@ Open (every miss of `signoff` stands in signoff/pending with its figure):
 - One capacitance miss, 65.01 fF at egress buffer 1's `A_DOUT[2]` (limit 64). The last ECO's
   func session sized its one load, `wire13891`, from `sg13g2_buf_4` to `_8`, and routed the net
   again; on the session's estimate the pin stayed under the limit and under a 60 fF margin
-  (two trials outside the flow), so the added coupling comes with the new route. The fix has to
-  act after that route (runs/eco.rst). `top_final_8` had the same kind of miss at `A_DOUT[16]`.
+  (two trials outside the flow), so the added coupling comes with the new route. A third trial
+  ran the func session's capacitance step again at the start of the scan-test sessions, which
+  read the extraction after that route: it buffered the pin, and the new extraction had no pin
+  over its limit with the worst setup unchanged (runs/eco.rst, `capfix_1`). It is not in the
+  flow yet. `top_final_8` had the same kind of miss at `A_DOUT[16]`.
 - The top's setup margin is thin: +0.012 ns at egress buffer 1's read capture
   `mbist_egress1_q[12]`, whose clock pin found no later leaf; those captures are clocked up to
   1.2 ns ahead of their SRAM since the routed port-clock step.
