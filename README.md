@@ -22,8 +22,9 @@ buses in the east strip.*
 
 ## Status
 
-Ninth session of the first full pass (issue 3). The partition is signed off (SIGNOFF PASS,
-`part_signoff_8`). The top was taken again from its routing clean-up through the last ECO
+Ninth session. The first full pass (issue 3) is complete: both levels are routed to GDS, `signoff`
+has run on both in every mode with each miss in signoff/pending, and the own checks run and pass.
+The partition is signed off (SIGNOFF PASS, `part_signoff_8`). The top was taken again from its routing clean-up through the last ECO
 (`top_final_11`, commit `08978fc`), and its record run
 (`top_signoff_11`) is SIGNOFF OPEN with 28 checks passed, among them DRC (862 rules, 0 markers),
 LVS, routing, slack (setup +0.012 ns, hold +0.010 ns in every mode at every corner), the drop
