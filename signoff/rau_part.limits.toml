@@ -23,3 +23,8 @@ period_ns = 8.5333
 name = "scan_clk"
 modes = ["shift", "capture"]
 period_ns = 50.0
+
+# Outline at RTL freeze: routed standard-cell area at 56% of the core less the four window macros
+[[goal]]
+figure = "die_area_um2"
+max = 1470000

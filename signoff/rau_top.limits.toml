@@ -64,3 +64,8 @@ max = 4
 [[goal]]
 figure = "bench_completion_latency_max"
 max = 8
+
+# Outline at RTL freeze: the partition column at the partitions' 56% outline, with the top's strips
+[[goal]]
+figure = "die_area_um2"
+max = 8000000
