@@ -124,11 +124,11 @@ $(B)/place.stamp: $(B)/pdn.odb $(SDC) $(PLACE_NEEDS_$(LEVEL)) FORCE
 $(B)/place.odb: $(B)/place.stamp
 	$(call run_stage,place,SDC_FILE=$(SDC) $(OPENROAD) flow/place.tcl)
 	@cat $(@D)/reports/place_summary.txt
-	@EXTRA_LEFS="$(PICTURE_LEFS_$(LEVEL))" $(PICTURE_SIZE_$(LEVEL)) python3 flow/picture.py $(@D)/place.def runs/$(LEVEL)_place.png
+	@EXTRA_LEFS="$(PICTURE_LEFS_$(LEVEL))" PICTURE_WIDTH=$(PICTURE_WIDTH_$(LEVEL)) python3 flow/picture.py $(@D)/place.def runs/$(LEVEL)_place.png
 	@echo "picture runs/$(LEVEL)_place.png"
 PICTURE_LEFS_rau_top := $(PART_VIEWS)/rau_part.lef
-PICTURE_SIZE_rau_part := PICTURE_WIDTH=800 PICTURE_HEIGHT=580
-PICTURE_SIZE_rau_top := PICTURE_WIDTH=380 PICTURE_HEIGHT=1000
+PICTURE_WIDTH_rau_part := 800
+PICTURE_WIDTH_rau_top := 400
 
 # Clock tree and repair at both corners
 $(B)/cts.stamp: $(B)/place.odb $(SDC) FORCE
@@ -258,8 +258,10 @@ GDS_IN = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach m,$(MACRO_NAMES),$(SRA
 GDS_IN_rau_top := build/rau_part/final.gds
 $(B)/final.gds: $(B)/final.odb $(GDS_IN_$(LEVEL)) flow/gds.sh
 	$(call run_stage,gds,EXTRA_LEFS="$(PICTURE_LEFS_$(LEVEL))" flow/gds.sh $(@D) $(LEVEL) $(GDS_IN) $(GDS_IN_$(LEVEL)))
-	@EXTRA_LEFS="$(PICTURE_LEFS_$(LEVEL))" $(PICTURE_SIZE_$(LEVEL)) python3 flow/picture.py $(@D)/final.def runs/$(LEVEL)_final.png
-	@echo "picture runs/$(LEVEL)_final.png"
+	@EXTRA_LEFS="$(PICTURE_LEFS_$(LEVEL))" PICTURE_WIDTH=$(PICTURE_WIDTH_$(LEVEL)) PICTURE_BLOCKS="$(PICTURE_BLOCKS_$(LEVEL))" \
+	  python3 flow/picture.py $(@D)/final.def runs/$(LEVEL)_layout.png
+	@echo "picture runs/$(LEVEL)_layout.png"
+PICTURE_BLOCKS_rau_top := rau_part=build/rau_part/final.def
 
 # Partition views for the top from the routed partition, one corner a session
 build/rau_part/views/rau_part.lef build/rau_part/views/rau_part_slow.lib &: build/rau_part/final.odb flow/views.tcl \
