@@ -26,21 +26,64 @@ Levels, clocks and modes
    * - Level
      - RTL top
      - Instances
-     - Planned cells
+     - Logic cells
      - Macros
    * - partition
      - ``rau_part``
      - ``u_part0`` to ``u_part3``
-     - 16,000
+     - 16,000 planned, 15,941 at synthesis
      - 4 x RM_IHPSG13_1P_512x64_c2_bm_bist (window buffer)
    * - top
      - ``rau_top``
      - one
-     - 12,000 of its own
+     - 21,569 of its own at synthesis
      - 2 x RM_IHPSG13_1P_512x64_c2_bm_bist (egress buffer),
        1 x RM_IHPSG13_1P_256x32_c2_bm_bist (completion queue)
 
-The block has about 76,000 cell instances, of which 28,000 are unique, and 19 macros.
+The partition's 16,000 cells set ``HOLES`` (see Units below), and its synthesis measured 15,941
+(``part_synth``). The top was first estimated at 12,000 cells of its own, and its synthesis
+measured 21,569 (``top_synth``). Both runs are rows of runs/runs.csv (2026-12-24, aaa6c07+), and
+their synthesis inputs are those of commit 0612d82, unchanged since. Both figures are the
+logic-cell count of the synthesis report (``reports/synth_cells.txt``), which leaves buffers and
+ties out and counts each macro and partition instance as one cell. The top's count breaks down
+as follows.
+
+.. list-table:: The top's logic cells at synthesis (``top_synth``)
+   :header-rows: 1
+
+   * - Class
+     - Cells
+   * - flip-flops (``sg13g2_dfrbpq_1``)
+     - 4,308
+   * - AND-OR and OR-AND gates (``a21oi``, ``a21o``, ``a22oi``, ``a221oi``, ``o21ai``)
+     - 5,286
+   * - NAND gates (``nand2``, ``nand2b``, ``nand3``, ``nand3b``, ``nand4``)
+     - 4,983
+   * - NOR gates (``nor2``, ``nor2b``, ``nor3``, ``nor4``)
+     - 3,026
+   * - inverters
+     - 2,304
+   * - XOR and XNOR gates
+     - 1,355
+   * - multiplexers (``mux2``)
+     - 216
+   * - AND and OR gates
+     - 84
+   * - SRAM macros
+     - 3
+   * - partition instances
+     - 4
+   * - total
+     - 21,569
+
+So the top has 21,562 standard logic cells of its own, 17,254 of them combinational. Synthesis
+also put in 14 buffers and 2 tie cells, which makes 21,578 standard cells (``synth_cells`` in
+runs/signoff.csv). The 36 per-port counters and the record FIFOs are fixed by the architecture.
+
+With these counts the block holds 85,329 logic cells and macros, 19 of them macros: four
+partitions of 15,941 and the top's 21,569, less the four partition instances that the top's
+count includes. Since the partition is hardened once, 37,506 of them are placed and routed
+(15,941 in the partition and 21,565 at the top).
 
 .. list-table:: Clocks
    :header-rows: 1

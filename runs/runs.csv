@@ -20,6 +20,8 @@ top_place_3,2026-12-24,ec167d1+,rau_top,place,0.105,0.000,-0.674,,,480838,28691,
 top_place_4,2026-12-24,ec167d1+,rau_top,place,0.189,0.000,-0.659,,,482594,28704,east strip 200 um as planned; die 1610.4 x 4585.1
 part_place_7,2026-12-24,d0cefbf+,rau_part,place,0.103,0.000,-0.532,,,417180,23144,HOLES=9; outline 1381.4 x 986.6; chains 987 each
 top_place_5,2026-12-24,d0cefbf+,rau_top,place,0.155,0.000,-0.704,,,481103,28570,on the HOLES=9 partition view; die 1626.2 x 4630.5
+part_synth,2026-12-24,aaa6c07+,rau_part,synth,,,,,,302309,15941,make synth LEVEL=rau_part at HOLES=9 for top_place_6 and every layout since: 15949 cells = 15941 logic cells (3948 flops and the 4 window macros among them) + 6 buffers + 2 ties; synthesis inputs as committed in 0612d82 (the stamp is unchanged at 02211f4)
+top_synth,2026-12-24,aaa6c07+,rau_top,synth,,,,,,363851,21569,make synth LEVEL=rau_top for top_place_6 and every layout since: 21585 cells = 21569 logic cells (4308 flops + 17254 combinational cells + 3 SRAM macros + 4 partition instances) + 14 buffers + 2 ties; 21578 standard cells (synth_cells of runs/signoff.csv); synthesis inputs as committed in 0612d82 (the stamp is unchanged at 02211f4)
 top_place_6,2026-12-24,aaa6c07+,rau_top,place,0.343,0.000,-0.600,,,481495,28628,TOP_CHAINS=4: top chains 4 x 1059 against the partition's 987 (within 10%)
 part_groute_trial,2026-12-24,0612d82,rau_part,groute,,,,359,,,,global route by hand on part_place_7; overflow at the macro column's west edge and channel mouths (runs/part_groute_trial.rst)
 part_groute_1,2026-12-25,e83ad3b+,rau_part,groute,,,,389,,,,first flow global route after the tree; 40 um channels; window straps every 20 um; adjustments 0.65/0.5/0.15
