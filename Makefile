@@ -309,7 +309,7 @@ clean-level:
 signoff:
 	scripts/signoff.sh
 
-# Landing checks
+# CI checks
 ci:
 	scripts/ci.sh
 

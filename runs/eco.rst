@@ -39,12 +39,12 @@ then drove up to 392 fF with a 2.5 ns slew; the setup repair after it could not 
 (RSZ-0062, buffers are kept in this stage), and the final slow-corner setup fell from -0.259 ns
 to -3.790 ns. Steps 2 to 5 take its place.
 
-The partition's first ECO (``part_eco_1``, previous pass) kept 4 markers through 20 further
+The partition's first ECO (``part_eco_1``, 2026-12-25, ``fadd414``) kept 4 markers through 20 further
 iterations: the short of net8156 (window macro 0's and 1's ``A_DIN[20]``) on Metal4 at the
 south edge of macro 1. The database showed the cause: the net leaves macro 1's pin north, and
 with Metal4 and TopMetal1 obstructed over the macro the router took Metal5, which stays open
 there, and dropped to Metal4 inside the macro onto its VDD rail. Routing the net again alone
-(``part_eco_2``, a trial of this pass) made the same short; with Metal5 held off the first
+(``part_eco_2``, a trial at ``cc48539``) made the same short; with Metal5 held off the first
 25 um of the macro beside it the route ended with 0 markers. Its antenna rounds, which had run
 30 iterations each against that short, then took one round with 0 nets left.
 
@@ -56,8 +56,8 @@ typical corner (``u_realign.write_data[33]``, 750 um from its level-6 tree buffe
 channel) and one hold cell driving 313 fF. Steps 2, 4 and 5 and the second round were added
 for them.
 
-This pass: the partition
-------------------------
+Partition, part_eco_3 and part_final_4 (2026-12-25, 6fdaed4+)
+-------------------------------------------------------------
 
 ``part_eco_3`` is the make run of the two rounds on the partition's antenna-stage database
 (``part_antenna_1``), ``part_final_4`` its final database.
@@ -83,12 +83,12 @@ This pass: the partition
 
 Open: the ECO's setup figure does not hold after its own route at the partition (+0.055 ->
 -0.274 ns); the partition's setup repair sizes only (buffering there stopped with RSZ-0074 in
-the previous pass and was not tried again). The shorts at macro 1's pin edge move with each
+``part_eco_1`` and was not tried again). The shorts at macro 1's pin edge move with each
 antenna round; obstructing Metal5 over a whole pin-edge band of each window macro, rather than
 beside each marker, is the next step and has not been tried.
 
-This pass: the top
-------------------
+Top, top_final_3 and top_eco_4 (2026-12-25, 6fdaed4)
+----------------------------------------------------
 
 At the top the routed database first goes through ``flow/port_clocks.tcl`` (the port registers'
 leaves, runs/top_clock_tree.rst) and the two scan-test hold sessions: 63 cells at the slow corner
@@ -99,8 +99,8 @@ ECO to legalize and route, and 31 of their nets stayed open on ``top_final_3``, 
 arrive unrouted at the incremental global route get no guide there; the sessions now place and
 route their own cells.
 
-Sixth session: the partition
-----------------------------
+Partition, part_eco_4 to part_final_5 (2026-12-26, 81bc248 to fcff0bd)
+----------------------------------------------------------------------
 
 Changes: the ECO's setup repair aims at ``ECO_SETUP_MARGIN`` (0.35 ns at the partition, for the
 0.33 ns that the route after it had cost); a macro input is buffered from 0.55 ns of slew
@@ -138,12 +138,12 @@ annotated, so their wires count for less: the repair read -0.40 -> +0.145 ns. Wi
 ``-skip_pin_swap`` the annotation stayed whole and sizing alone reached -0.366 ns, since the
 path's ``sg13g2_nand3_1`` in ``u_context`` (81 fF of wire) has no stronger cell in the library.
 With buffering allowed, repair stopped at once with RSZ-0074 (no tree from the global routes for
-a net in ``u_holes``), as in the earlier pass. Not yet done: an ECO without pin swaps whose
+a net in ``u_holes``), as in ``part_eco_1``. Not yet done: an ECO without pin swaps whose
 setup buffering does not depend on the global routes, such as a buffer inserted at the driver of
 such a net as ``buffer_heavy_loads`` does for capacitance.
 
-Sixth session: the top
-----------------------
+Top, top_eco_5 to top_s6_check (2026-12-26, fcff0bd)
+----------------------------------------------------
 
 The top's ECO now reads the routed partition's views (``build/rau_part/views``) in every session,
 since the early abstract's clock-to-output hid the hold miss at the partitions' drain
@@ -171,8 +171,8 @@ guard's reading (it has to predict from the extracted arrivals it starts with, o
 read capture with the SRAM's clock), and one capacitance miss at an egress macro output (67.03 fF
 against 64) that the ECO's check, made before its route, did not see.
 
-Seventh session: the last ECO
------------------------------
+Last ECO, part_eco_last_1 to top_s8_check (2026-12-26, 5799b52 to 23ec81e)
+--------------------------------------------------------------------------
 
 Both levels' misses after the routing clean-up came from a few cells, read on the extraction of
 ``route_clean.odb`` (our extraction with the session's SDC gave the partition -0.297 ns, as sign-off
@@ -241,8 +241,8 @@ placement and routing steps that ``flow/eco_route.tcl`` holds, and ``flow/eco.tc
 ``stronger_cell`` (``duplicates`` D1, D2), since editing them restarts both levels' ECO stages;
 they move to the shared file at the next rebuild of those stages.
 
-Partition inputs in func (eighth session)
------------------------------------------
+Partition inputs in func, top_eco_last_4 and top_eco_last_5 (2026-12-26, 1084eb4 and 7fab017)
+---------------------------------------------------------------------------------------------
 
 Flat timing on ``top_final_8`` (``flat_timing_7``) read -0.022 ns of hold in func and bist at
 the fast corner from ``rx0_data[27]`` into ``u_part0/beat_data[27]``, a partition input that the
@@ -268,8 +268,8 @@ that the port's input delay refers to, and the port's fanout starts with a 0.62 
 cell (``hold16244``) that serves no scan-data pin, so that the stage's rounds had nothing to
 size or move that would mend it.
 
-Delay cells of the scan-test hold sessions (ninth session)
-----------------------------------------------------------
+Delay cells of the scan-test hold sessions, top_eco_last_6 and top_eco_last_7 (2026-12-26, 79312d6+ and 08978fc)
+----------------------------------------------------------------------------------------------------------------
 
 On ``top_final_9`` the scan-test hold session of the ECO stage (``flow/test_hold.tcl``, shift
 constraints only) had headed the whole fanout of the port ``eg_tready`` with ``hold16244``, a
@@ -342,5 +342,5 @@ at the start of the slow scan-test session, on ``top_final_11``'s func database 
 extraction after its route: it buffered ``A_DOUT[2]``, routed 2 nets with 0 markers, and on the
 new extraction at the slow corner in func no pin was over its limit, the path into
 ``mbist_egress1_q[2]`` read +0.032 ns and the worst setup stayed +0.012 ns. It is not in the flow
-yet: the stage would run again (about 40 minutes) and the top's record run after it (about 105),
-more than this session had left before landing.
+yet. Taking it in runs the stage again (about 40 minutes) and the top's record run after it
+(about 105).

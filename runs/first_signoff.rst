@@ -50,8 +50,8 @@ flat top's rule groups needed about 20 GB each, and they ran beside the partitio
 the shift-power variants and CI. The checks that it had finished are below; DRC, LVS and levels
 ran again alone (``--only drc,lvs,levels``, a folder of their own, one job), and the figures of
 the top's record row are still missing. That rerun was still in the DRC deck's well rules after
-an hour, with the rest of the machine idle, and was stopped at the session's end, so the top has
-no DRC, LVS or levels result on this layout. The full run had passed lock, design, size, structure, placement, grid, bench, crossings (the renamed
+an hour, with the rest of the machine idle, and was stopped, so the top has no DRC, LVS or
+levels result on this layout. The full run had passed lock, design, size, structure, placement, grid, bench, crossings (the renamed
 ``[[crossing]]`` entries match), equiv, parasitics, coverage, corners, routing, constrained,
 exceptions, power and sdc. Failed or open:
 
@@ -99,10 +99,10 @@ and corner, nothing unannotated) and reports its misses:
 
 The shift-power variant of the partition gave 10.09 mW and passed its drop bar. The strict antenna deck was stopped
 for memory while the sign-off runs used it, and the shift-power variant of the top was stopped
-for the same reason; ``make signoff`` as one command was not run this session.
+for the same reason; ``make signoff`` as one command was not run on these layouts.
 
-Top record run on the ninth session's layout
---------------------------------------------
+Top record run on top_final_11 (top_signoff_11, 2026-12-27, 08978fc)
+--------------------------------------------------------------------
 
 ``signoff run signoff/rau_top.toml --record -j 2`` on ``top_final_11`` (commit ``08978fc``,
 6,231 s, ``top_signoff_11``), its last lines (the pending rows' text shortened):

@@ -2,7 +2,8 @@ make signoff as one command
 ===========================
 
 ``make_signoff_6``: ``make signoff`` (``scripts/signoff.sh``) on commit ``2cd464d``, started at
-07:31 on 2026-12-26 in the working checkout, whose ``build/`` held this session's stages. Each
+07:31 on 2026-12-26 in the working checkout, whose ``build/`` held the stages of
+``part_final_5`` and ``top_final_5``. Each
 layout step is make's own check of its stages' inputs by content: all three steps found their
 stages current and took 2 to 9 s. The record is ``build/signoff_logs/summary.txt`` of that run,
 which ended ``signoff: 12 passed, 2 failed``; its figures are below and in runs/runs.csv.
@@ -49,28 +50,28 @@ What it showed
 - The top's record run cannot share the machine with the partition's run and the strict antenna
   check. ``scripts/signoff.sh`` now runs the partition's sign-off beside the checks that read only
   the layouts, then the top's sign-off alone, then its shift variant beside flat timing and the
-  layout measures. That order has not been run yet; the top's DRC and LVS on this session's
-  layout (``top_final_5``) are therefore not known. ``top_s6_check`` covers its slack, clocks,
+  layout measures. That order has not been run yet; the top's DRC and LVS on
+  ``top_final_5`` are therefore not known. ``top_s6_check`` covers its slack, clocks,
   electrical, ir, goals, routing and antenna.
 - The strict antenna check passes on the top's GDS with the diodes beside the partitions' inputs
   (244 markers and a worst ratio of 4,474.5 before them, ``antenna_strict_5``).
 - A clean checkout builds every stage from the committed files, but this run did not start from
   one: the stages were current in the working build. Two stamps of the partition were rewritten
-  by hand this session without rerunning the stage, each after an edit that cannot change that
+  by hand on 2026-12-26 without rerunning the stage, each after an edit that cannot change that
   stage's result at the partition (a top-only block in ``flow/groute.tcl``, and a top-only setting
-  in the ECO's settings list); both are named in the session's closing note.
+  in the ECO's settings list).
 
-Seventh session: the steps one by one
--------------------------------------
+The steps one by one, part_signoff_7 to layout_measures_7 (2026-12-26, 5799b52 to 23ec81e)
+------------------------------------------------------------------------------------------
 
-This session ran the steps of ``make signoff`` one by one in the working build, since the
+The steps of ``make signoff`` then ran one by one in the working build, since the
 layouts changed between them (the last ECO stage, ``flow/eco_last.tcl``): the partition's record
 run and its shift variant once the partition was final, the top's quick checks to set
 signoff/pending, the top's record run alone, and the own checks beside it or after it. Memory
 stayed under 27 GB with the top's record run, a scratch ECO session and the partition's quick
 checks side by side (a sample every 30 s).
 
-- ``top_signoff_7`` (``top_final_5``, the last session's layout): stopped after its DRC, once the
+- ``top_signoff_7`` (``top_final_5``, commit ``fcff0bd``): stopped after its DRC, once the
   layout was superseded; the first record run of the top that read its drop with the workload
   (133 mW): 1.090% on VDD, over the limit, and DRC found 14,964 TV2.b markers under the east
   strip's long via6 arrays (runs/top_grid.rst). LVS, routing, antenna, macros, gatesim pass.
@@ -97,4 +98,4 @@ checks side by side (a sample every 30 s).
   the partition input ``u_part0/beat_data[27]``; shift and capture +0.014 ns.
 - ``layout_measures_7``: PASS (partition 51.69%, channels 41.58 um, hold cells 1.447% and
   4.484%, skew 0.482 ns and 1.803 ns at the slow corner).
-- Not run on this session's layout: the top's shift-power variant.
+- Not run on ``top_final_8``: the top's shift-power variant.

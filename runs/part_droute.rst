@@ -23,7 +23,7 @@ Metal5 and takes more of Metal3 in the channels (``part_groute_8``, a trial by h
 same tree database) was still in its extra congestion iterations after 70 of 100, and was
 stopped.
 
-So that every check of the first pass runs on a layout, however dirty, the partition is routed
+So that every check runs on a layout, however dirty, the partition is routed
 again with the iteration limit at 10 (``make droute LEVEL=rau_part DRT_END_ITERATION=10``,
 ``part_droute_2``), and its markers go to the pending list with their count.
 
@@ -33,5 +33,5 @@ over the macros only where the macros' supply pins are (the bottom 39 um of each
 adjustment that keeps Metal5's reserve over the column only.
 
 ``part_droute_2`` ended after its 10 iterations with 836 markers, and the antenna stage (no
-repair rounds for this pass) found 38 nets over the ratio. The final, GDS and view stages
+repair rounds in this run) found 38 nets over the ratio. The final, GDS and view stages
 followed from that database.

@@ -19,7 +19,7 @@ macro, within the column's width, so that the shortest route runs over it:
      - over macro 0
      - over macro 1
      - over macro 2
-   * - ``part_groute_13`` (session before)
+   * - ``part_groute_13`` (before the fence)
      - 93
      - 179
      - 142

@@ -86,7 +86,7 @@ channels and none in the west band or the strip. The Metal4 wires are jogs of th
 TopMetal1 routes over the macros, which the guides did not ask for. A trial with a hard Metal4
 obstruction over each macro (``part_droute_m4obs``, hand-run from the same tree database) fell
 about 10% faster and stalled the same way (4,430 markers after iteration 7, against 4,456), so
-the Metal5 demand over the macros has to come down as well. Candidates for the next pass are
+the Metal5 demand over the macros has to come down as well. Candidates for the next route are
 the drain mux and its registers in the strip beside the east pins, so that the read data
 gathers there rather than over the macros, and the write and BIST buses fanned out in the west
 band and run east in the channels.

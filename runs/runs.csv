@@ -63,7 +63,7 @@ top_droute_2,2026-12-25,cab4377,rau_top,droute,,,,,0,,,22432 9824 9585 371 4 1 1
 top_final_1,2026-12-25,cab4377,rau_top,final,-0.302,-0.631,0.045,,0,545674,32181,after the ECO (84 cells added, 586 nets routed again, 0 markers); 31.6%
 part_signoff_1,2026-12-25,cab4377,rau_part,signoff,-0.296,,-0.011,,,466830,,signoff FAIL: gatesim (bench), structure (unread test_mode), slack, electrical, record; open routing, antenna, drc, lvs; power 19.76 mW; IR judged 0.156%
 top_signoff_1,2026-12-25,cab4377,rau_top,signoff,-0.302,,-4.172,,,545674,,stopped by the out-of-memory killer in DRC; slack, clocks, electrical, antenna (17 ECO nets), ir (3.90% VDD), macros (abstract LEF) failed or open; power, routing, crossings, equiv passed
-part_droute_m4obs,2026-12-25,cab4377+,rau_part,droute,,,,,4430,,,trial: Metal4 obstruction over the window macros; 15977 8931 10510 4922 4630 4573 4501 4430 after iterations 0 to 7 (part_droute_6: 16897 10671 11797 5665 5161 4883 4713 4456); stopped at the session's end
+part_droute_m4obs,2026-12-25,cab4377+,rau_part,droute,,,,,4430,,,trial: Metal4 obstruction over the window macros; 15977 8931 10510 4922 4630 4573 4501 4430 after iterations 0 to 7 (part_droute_6: 16897 10671 11797 5665 5161 4883 4713 4456); stopped after iteration 7
 part_signoff_2,2026-12-25,aed4442,rau_part,signoff,-0.296,,-0.011,,,466831,,signoff run --record: SIGNOFF OPEN, 23 passed, open routing antenna drc lvs slack electrical (all in signoff/pending); runs/signoff.csv written
 part_cts_6,2026-12-25,f8c2b36+,rau_part,cts,-0.761,-7.205,0.048,,,466361,25229,channels hold only the macros' own cells; a chain of 36 rebuffer cells on u_holes.fresh -> load_last added 3.8 ns
 part_cts_7,2026-12-25,8f331a2,rau_part,cts,0.053,0.000,0.048,,,466056,25187,setup repair removes its rebuffer chains (42 cells) and repairs again; 50.7%
@@ -88,7 +88,7 @@ top_pdn_5,2026-12-25,46a53b1+,rau_top,pdn,,,,,,,,grid stacks copy the smallest v
 top_groute_7,2026-12-25,46a53b1+,rau_top,groute,-1.510,-7.243,-0.284,0,,542315,31668,first port-clock balancing took nets of the AHB clock's tree too and moved an egress register to hclk (eg_tready to record_out_ptr then a bus crossing); stopped at detailed route
 top_groute_8,2026-12-25,46a53b1+,rau_top,groute,0.025,0.000,-0.393,0,,541285,31616,port clocks balanced on the register tree alone (66 leaves moved; 0.220 ns from the mean at the placement estimate); hold -0.393 ns at the fast corner on a scan path between two egress registers; 30.8%
 top_droute_4,2026-12-25,cc48539,rau_top,droute,,,,,0,,,on top_groute_8; converged in 8 iterations (22932 9917 9104 511 14 3 3 0) in 2677 s on 8 threads
-part_eco_2,2026-12-25,cc48539,rau_part,eco,-0.163,-2.812,0.047,,0,474974,25836,first ECO of this pass (one round): 12 drivers stronger; setup repair by sizing -0.443 -> +0.052 on the antenna stage's parasitics; 13 hold cells; net8156 and the 3 antenna nets routed again with Metal5 held off macro 1 beside the short: 0 markers; 0 antenna nets after one round; signoff --only (part_s5_check): setup -0.163 ns (56 endpoints) after the route; hold met; 11 slew misses at macro inputs (0.807 ns); 1 clock pin 202 ps at typ; one hold cell at 313 fF
+part_eco_2,2026-12-25,cc48539,rau_part,eco,-0.163,-2.812,0.047,,0,474974,25836,ECO of one round: 12 drivers stronger; setup repair by sizing -0.443 -> +0.052 on the antenna stage's parasitics; 13 hold cells; net8156 and the 3 antenna nets routed again with Metal5 held off macro 1 beside the short: 0 markers; 0 antenna nets after one round; signoff --only (part_s5_check): setup -0.163 ns (56 endpoints) after the route; hold met; 11 slew misses at macro inputs (0.807 ns); 1 clock pin 202 ps at typ; one hold cell at 313 fF
 top_antenna_2,2026-12-25,cc48539,rau_top,antenna,,,,,0,,,three rounds on top_droute_4: 216 then 4 then 1 nets over the ratio; 0 left; 1378 s
 top_final_3,2026-12-25,6fdaed4,rau_top,final,0.069,0.000,0.170,,0,546798,32218,after the shift-mode hold sessions (63 cells at slow from -0.405 ns, 125 at fast from -0.089 ns) and two ECO rounds (first: 9 loads buffered incl. the egress macros' read data, 3 drivers stronger, 423 nets routed again, 0 markers, 0 antenna nets; second: 2 nets); 31.1%
 part_eco_3,2026-12-25,6fdaed4+,rau_part,eco,,,,,0,,,two ECO rounds on part_antenna_1: first 18 macro inputs buffered 12 drivers stronger 1 clock pin moved 16 hold cells setup repair +0.052 on its parasitics 234 nets routed; its antenna rounds left 18 markers (shorts at macro 1's south edge) and 3 antenna nets; second round 5 nets routed with Metal5 held off beside each marker 40 nets 0 markers 0 antenna nets
@@ -155,7 +155,7 @@ top_signoff_9,2026-12-26,23ec81e,rau_top,signoff,0.040,,,,,552487,,signoff run -
 flat_timing_7,2026-12-26,23ec81e,both,checks,0.040,,-0.022,,,,,flat_timing FAIL on part_final_6 inside top_final_8 (8 sessions one at a time 1066 s; every net annotated): setup met in every mode (func and bist slow +0.040 ns); hold -0.022 ns func and bist fast from the port rx0_data[27] into u_part0/beat_data[27] (a partition input in func mode which the last ECO holds to 0.15 ns only in the scan test); shift and capture fast +0.014 ns (was -0.065)
 layout_measures_7,2026-12-26,23ec81e,both,checks,,,,,,,,layout_measures PASS on part_final_6 and top_final_8: partition 51.69% channel max 41.58 um hold 1.447% skew 0.482 ns slow 0.334 fast; top hold 4.484% skew 1.803 ns slow 0.789 fast (latency 4.636 to 6.438 ns slow)
 ci_11,2026-12-26,ab4367e,both,ci,,,,,,,,.ci/run on a clean clone with an empty HOME: ci: 9 passed 0 failed in 15.1 min
-part_gds_8,2026-12-26,2e66a58,rau_part,gds,,,,,,,,GDS written again without time stamps (flow/gds.sh): the partition's GDS streamed at 13:20 in the seventh session differed in its dates from the one part_signoff_7 signed off so the top's sign-off took neither its power nor its verdict; the same DEF now gives the same bytes (two streams compared)
+part_gds_8,2026-12-26,2e66a58,rau_part,gds,,,,,,,,GDS written again without time stamps (flow/gds.sh): the partition's GDS streamed at 13:20 on 2026-12-26 differed in its dates from the one part_signoff_7 signed off so the top's sign-off took neither its power nor its verdict; the same DEF now gives the same bytes (two streams compared)
 part_signoff_8,2026-12-26,2e66a58,rau_part,signoff,0.076,,0.051,,0,476799,,signoff run --record -j 6 on part_final_6 with the GDS of part_gds_8: SIGNOFF PASS rau_part; 29 passed; runs/signoff.csv rewritten with the same figures
 ir_estimate_8,2026-12-26,0b6fc44,rau_top,pdn,,,,,,,,drop estimate of the flow's own (analyze_power_grid on VDD of top_final_8 with the kit's resistances and top_signoff_9's instance powers plus 19.73 mW a partition; not a sign-off figure): as built 1.09% (equal to top_signoff_7); straps 20 um 0.82%; 20 and bars 15 um 0.76%; 22 and 12 um 0.76%; 24 and 12 um 0.74%; 22 and 12 um with taps moved east 0.68%
 top_pdn_8,2026-12-26,0b6fc44,rau_top,pdn,,,,,,,,grid with TopMetal2 straps 22 um and bars 12 um; taps VDD north x 318.5 998.9 1603.7 south 620.9 1528.1 and VSS north 658.7 1490.3 south 280.7 1036.7 1565.9; 8 VDD and 12 VSS TopMetal1 straps with via6 arrays in the east strip; stacks 122 VDD (96 without via6 on an array) and 171 VSS (147); TopMetal2 spacing check passed; every shape connected; the partition's grid database byte for byte as before the split
@@ -171,7 +171,7 @@ tm2_spacing_9,2026-12-26,7fab017,rau_top,checks,,,,,,,,tm2_spacing PASS on top_f
 top_s9_check,2026-12-26,7fab017,rau_top,signoff,-0.201,-1.543,0.005,,,553076,,signoff run --only slack electrical clocks power ir goals on top_final_9 with the new taps: power 132.64 mW; ir VDD 0.76% VSS 0.70% (judged 0.955%; the goal passes); electrical no miss; setup -0.201 ns func and bist slow at eg_tready into skid_data[20] (11 endpoints); hold +0.005 ns; port registers 1.016 ns slow (56 of 324) and 0.599 typ (10); the rows electrical ir and goals of signoff/pending stood stale there and are removed
 flat_timing_8,2026-12-26,7fab017,both,checks,-0.055,,0.020,,,,,flat_timing FAIL on part_final_6 inside top_final_9 (8 sessions two at a time; every net annotated): hold met in every mode (+0.020 ns shift and capture fast; func +0.030 fast) so the partition inputs hold now; setup -0.055 ns func and bist slow at eg_tready into u_egress.u_slice.skid_data[20] (the same path that sign-off reads at -0.201 ns with the partition's views)
 ci_13,2026-12-26,06513a9,both,ci,,,,,,,,.ci/run on a clean clone with an empty HOME beside the rebuilt top's DRC: ci: 9 passed 0 failed in 15.1 min
-top_s9_drc,2026-12-26,7fab017,rau_top,signoff,,,,,7,,,signoff run --only drc lvs routing on top_final_9 (-j 2): routing PASS (0 opens 0 shorts 0 violations); lvs PASS (12 items); drc: front and wells groups 0 markers; back group 7 TM1.a markers (TopVia1 arrays of 1.26 x 12 um copied along the straps whose TopMetal1 pad stands out of the TopMetal1 under it: 3 at the ends of the east strip's via6 arrays at y 1109.56 to 1114.47 where the stack has no via6 now, 4 at x 847.74 um in the north margin under a via6 of 22 x 2 um); the extra group was still running when the session landed
+top_s9_drc,2026-12-26,7fab017,rau_top,signoff,,,,,7,,,signoff run --only drc lvs routing on top_final_9 (-j 2): routing PASS (0 opens 0 shorts 0 violations); lvs PASS (12 items); drc: front and wells groups 0 markers; back group 7 TM1.a markers (TopVia1 arrays of 1.26 x 12 um copied along the straps whose TopMetal1 pad stands out of the TopMetal1 under it: 3 at the ends of the east strip's via6 arrays at y 1109.56 to 1114.47 where the stack has no via6 now, 4 at x 847.74 um in the north margin under a via6 of 22 x 2 um); the extra group was still running when these results were taken
 top_eco_last_6,2026-12-26,79312d6+,rau_top,eco_last,,,,,0,,,the last ECO with delay cells shortened and test-hold kept off func-critical nets (stage figure 0.3 ns; the code of 08978fc otherwise): func 160 changes incl. 4 delay cells shortened to dlygate4sd1 (hold16244 at eg_tready) and 1 moved; 2612 nets under 0.8 ns listed; scan test slow no change; fast 19 partition-input delay cells and 2 hold cells; the partition's stage ran again and gave the same database GDS and views byte for byte
 top_final_10,2026-12-26,79312d6+,rau_top,final,-0.002,-0.004,0.058,,0,552775,33008,final report setup -0.002 ns at mbist_egress1_q[35] from egress buffer 1 behind wire13883 (sg13g2_buf_4 0.287 ns under the 0.3 ns stage figure); eg_tready paths met; 5 TopMetal1 patches over narrow TopVia1 pads; superseded by top_final_11
 top_eco_last_7,2026-12-26,08978fc,rau_top,eco_last,0.085,,0.052,,0,,,stage figure 0.25 ns at the top: func 223 changes (200 sizings 17 buffers 4 delay cells shortened 1 moved 1 partition-input delay cell) estimate +0.085 ns 484 nets routed 0 markers 0 antenna nets after 2 rounds (1547 s); 2586 nets listed; scan test slow no hold miss; fast 19 partition-input delay cells and 2 hold cells 37 nets routed 0 markers

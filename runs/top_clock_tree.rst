@@ -105,8 +105,8 @@ at 6.33 ns, and its read into them misses setup by 0.935 ns. Next: keep the leav
 an SRAM's read data where they are, or move the SRAM's clock with them, and measure the moved
 leaves after routing before a second pass.
 
-This session
-------------
+Setup-slack guard and a two-pass trial, top_port_clocks_trial_6 (2026-12-26, 81bc248+)
+--------------------------------------------------------------------------------------
 
 A move now keeps every register and macro on the moved leaf at ``SETUP_MARGIN`` of setup slack
 or more on the side that it costs: moving a leaf earlier takes from the paths that its registers
@@ -136,8 +136,8 @@ nets of one branch (``clkbuf_3_4_0`` to ``clkbuf_7_66_0``), each of which then d
 leaf's own wire cannot see that; the one-pass version, which reads arrivals on the placement
 estimate after each move, came out better and stays.
 
-Where the late port registers are (eighth session)
---------------------------------------------------
+Where the late port registers are, top_final_8 (2026-12-26, 23ec81e)
+--------------------------------------------------------------------
 
 On ``top_final_8`` with its final parasitics at the slow corner (the flow's own STA session,
 ``top_port_clocks_trial_8``), the mean arrival of ``clk`` at the top's registers is 4.873 ns, as

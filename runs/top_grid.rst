@@ -37,7 +37,7 @@ width: VDD three north and two south, VSS two north and three south.
 ``check_power_grid`` finds every shape of both nets connected, and every
 partition, SRAM and cell pin on its net.
 
-Not done at that pass: the strap width is not derived from the mid-die drop.
+The strap width of this first grid was not derived from the mid-die drop.
 
 Joining the straps along their length
 -------------------------------------
@@ -69,7 +69,7 @@ The short on TopMetal1
 ----------------------
 
 ``top_signoff_2`` found one VDD-to-VSS short on TopMetal1 at (847.74, 4288.47) um. The grid
-database of that pass showed its cause: at x 847.74 um the grid has two kinds of via6 on VDD, the
+database behind that run showed its cause: at x 847.74 um the grid has two kinds of via6 on VDD, the
 small ones of the stacks at the bars and the arrays, 4 um wide and up to 1,021 um long, that the
 partitions' macro grid draws where a partition's TopMetal1 supply pin runs under a TopMetal2
 strap. The script copied the first via of each kind that it met at a strap's x, which there was
@@ -79,7 +79,7 @@ strap's own net.
 
 The script now copies, for each kind, the smallest via at the strap's x (the one at a bar), and
 keeps each new stack ``TOP_JOIN_SPACING`` (3 um) clear of every shape of the other net on Metal4
-to TopMetal2, counting the stacks already added. On this session's grid (``top_pdn_5``) it adds
+to TopMetal2, counting the stacks already added. On the grid of ``top_pdn_5`` it adds
 124 stacks on VDD and 171 on VSS; none came near the other net, and a scan of the grid's shapes
 on Metal4, Metal5, TopMetal1 and TopMetal2, via pads included, found no VDD shape that overlaps
 a VSS shape. That scan was not run on the grid before the change; there a query of the shapes
@@ -104,14 +104,14 @@ The grid script now gives each TopMetal2 strap of the east strip that lies clear
 the same via6 array, at each span of the partitions' own arrays between the channels: its
 TopMetal1 enclosure is a TopMetal1 strap of 4 um under the TopMetal2 strap, and the stacks along
 the strap join the Metal4 strap to it. Each array keeps ``TOP_JOIN_SPACING`` from every block
-and every shape of the other net. On this session's grid (``top_pdn_6``) that is 8 arrays on VDD
+and every shape of the other net. On the grid of ``top_pdn_6`` that is 8 arrays on VDD
 (x 1,603.74 and 1,679.34 um) and 12 on VSS (x 1,565.94, 1,641.54 and 1,717.14 um), each from
 y 45.14 to 1,066.18, 1,114.88 to 2,135.92, 2,184.62 to 3,205.66 or 3,250.58 to 4,271.62 um
 (VSS 0.41 um longer at each end); the strap at x 1,528.14 um is left out, since its array would
 reach into the partitions. The north margin between the channels' bars keeps the stacks alone.
 
-The record run on that grid (seventh session)
----------------------------------------------
+The record run on that grid, top_signoff_7 (2026-12-26, 2b21b6e)
+----------------------------------------------------------------
 
 The quick check that read 0.758% on VDD (``top_s6_check``) ran without signoff's ``power`` check,
 so the drop used 53.6 mW instead of the workload's activity. The record run ``top_signoff_7`` on
@@ -135,8 +135,8 @@ without the removed via's TopMetal1. The final stage now keeps each such via's T
 TopMetal2 as plain shapes and removes only its cuts (486 shapes on ``top_final_8``). The grid
 stage is to leave those cuts out itself at the top's next rebuild from its grid.
 
-Wider straps and bars, taps toward the east strip (eighth session)
-------------------------------------------------------------------
+Wider straps and bars, taps toward the east strip, top_pdn_8 (2026-12-26, 0b6fc44)
+----------------------------------------------------------------------------------
 
 The record runs since ``top_signoff_7`` read the drop with the workload's power; the east strip's
 middle stayed over the 1% limit. To size the grid, a drop estimate of the flow's own
@@ -190,8 +190,8 @@ is under its limit for the first time with the partitions' power counted, and th
 The estimate of the flow's own had read 0.77% and 0.73% on the routed database before the ECO.
 The TopMetal2 spacing check passes on its GDS (45 lines of 22 um, ``tm2_spacing_9``).
 
-TopVia1 pads of the copied stacks (ninth session)
--------------------------------------------------
+TopVia1 pads of the copied stacks, top_s9_drc and top_final_11 (2026-12-26, 7fab017 and 08978fc)
+------------------------------------------------------------------------------------------------
 
 ``top_s9_drc`` found 7 TM1.a markers (TopMetal1 width 1.64 um) on ``top_final_9``: each stack
 that the grid stage copies along a strap is the one at a 12 um bar, whose TopVia1 array is

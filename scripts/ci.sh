@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Landing checks, counted as passed and failed steps
+# CI checks, counted as passed and failed steps
 set -uo pipefail
 cd "$(dirname "$0")/.."
 

@@ -151,7 +151,7 @@ reason = "the fail bits of the top's and the partitions' engines are sticky once
 
 # Five taps per rail on TopMetal2, VDD three north and two south, VSS two north and three south.
 # Each point lies on the strap of its tap (flow/pdn_top.tcl): the taps lean east, toward the strip
-# that draws most of the top's own current (runs/top_grid.rst, from the eighth session's grid).
+# that draws most of the top's own current (runs/top_grid.rst, from the grid of top_pdn_8).
 [power]
 mode = "$power_mode"
 workload = "test=$workload"
