@@ -120,14 +120,14 @@ of the database before it, a net took one moved leaf a pass, and the port regist
 that stayed moved one by one. Measured the same way (port registers of ``core_clk_regs`` against
 ``mean_clock_arrival clk`` at the slow corner, on each pass's extraction):
 
-=========================================  ===========  ====================  =========
-Database                                   Mean (ns)    Port registers (ns)   Over 0.5
-=========================================  ===========  ====================  =========
-antenna stage, before any move             4.953        5.503 to 5.910        317
-one pass, as in ``top_final_4``            4.950        4.761 to 6.341        124
-two-pass version, after pass 1 (62 leaves) 5.025        4.387 to 6.461        228
-two-pass version, after pass 2             5.008        4.520 to 6.363        181
-=========================================  ===========  ====================  =========
+==========================================  ===========  ====================  =========
+Database                                    Mean (ns)    Port registers (ns)   Over 0.5
+==========================================  ===========  ====================  =========
+antenna stage, before any move              4.953        5.503 to 5.910        317
+one pass, as in ``top_final_4``             4.950        4.761 to 6.341        124
+two-pass version, after pass 1 (62 leaves)  5.025        4.387 to 6.461        228
+two-pass version, after pass 2              5.008        4.520 to 6.363        181
+==========================================  ===========  ====================  =========
 
 The clock path of a moved leaf on the first pass's extraction (``clkbuf_leaf_50_core_clk_regs``,
 moved onto ``clknet_7_66_0_core_clk_regs``) showed why: the moves hang long wires on the upper
