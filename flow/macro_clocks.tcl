@@ -145,8 +145,8 @@ if { $moved == 0 } {
 # registers arrive further than PORT_CLOCK_BAND from the mean, the leaf or a buffer of the chain
 # that drives it alone goes over to the tree net within PORT_CLOCK_REACH, with room under the
 # fanout limit, that brings the leaf nearest the mean; early leaves so move below later nets.
-# On the session-4 tree this took the port registers from 0.837 to 0.275 ns off their mean at the
-# placement estimate.
+# On the top's tree of 2026-12-25 (commit cc48539) this took the port registers from 0.837 to
+# 0.275 ns off their mean at the placement estimate.
 proc port_registers { block } {
   set test_ports {test_mode rst_n hresetn trst_n}
   set registers [dict create]
