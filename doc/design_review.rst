@@ -6,7 +6,8 @@ The plan was reviewed before design work from the requirements and the plan alon
 cases were worked through it, its budgets were recomputed, and only faults that could be shown
 with a failing case were kept. The first review found DR-1 to DR-13.
 A second review of the fragment rules, BIST start, resets and scan clocking found R2-1 to R2-6.
-Every finding was fixed in the plan. The last column says whether the covering test or run has
+Every finding was fixed in the plan. A third review, of the partition floorplan with the window
+macros in mirrored pairs, found F3-1 to F3-10 (see `Partition floorplan`_). The last column says whether the covering test or run has
 passed yet, with the commit of that run, and "planned" means that it has not run.
 
 Bench runs are named by their ``+test`` argument (``workload``, ``shift``, ``bist``, ``resets``,
@@ -210,3 +211,102 @@ expiries, the scan stagger margins, the window macro column (925 of 970 um), the
 (about 7.5 of 8.53 ns at the slow corner), the hole loop depth (about 4.5 ns), the drain bus
 (about 2.6 ns over 4.5 mm), the port budgets, the partition area at 56%, and the macro-input hold
 cells within the 10% allowance, though tight.
+
+Partition floorplan
+===================
+
+The partition floorplan with two mirrored pairs of window macros, a shared channel in each pair
+and a corridor between the pairs (the plan's Floorplan section) was reviewed on 2026-12-27 from
+the requirements and the plan alone, before its detailed route. The review recounted the outline,
+the signals through each channel mouth and the corridor against their tracks, the east pins
+against the edge, the hole loop, and the drain and completion paths. The plan it read still
+carried the power grid and top die of earlier layouts, which caused F3-1 and F3-7. Global-route
+figures are from ``trial_pairs4`` (commit of this section's change, slow corner).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 30 30 20 7
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - F3-1
+     - high
+     - The plan's power section ran the partition's Metal5 straps north to south. Over a macro
+       that would cut every east-west Metal5 track, leaving no east-west layer there, and a
+       channel's 245 signals against 197 Metal3 tracks.
+     - The plan described an earlier grid. The partition's Metal5 straps run east to west over
+       the macros only (2 um at a 40 um pitch), its TopMetal1 straps north to south; the power
+       section is corrected.
+     - Global route of ``trial_pairs4``: Metal5 at 16.6% of its tracks, no overflow
+     - fixed in plan
+   * - F3-2
+     - high
+     - 130 drain, completion, event and timeout signals through a 43 um corridor, 30 pin slots
+       there for 76 drain pins.
+     - The pins are not confined to the corridor: the pin placer spreads the 165 east pins over
+       both channel mouths and the corridor (236 um of edge), and the global route carries them.
+     - Global route of ``trial_pairs4``: no overflow, Metal3 at 50.2%
+     - open until routed
+   * - F3-3
+     - high
+     - Besides the 85 buses, ``rst_n``, ``scan_en``, ``test_mode``, the read and write
+       addresses and the clock reach both channels, and their Steiner trees run straight over the
+       inner macros.
+     - Every net except a clock with loads in both channels, macro pins or the macros' own cells,
+       gets a buffer at each channel's west mouth (97 nets, 194 buffers). The clock tree is left
+       to the tree builder; its few branches between the channels take the west band in global
+       routing.
+     - Global route: no overflow with Metal4 and TopMetal1 obstructed over the macros
+     - partly: clock open
+   * - F3-4
+     - medium
+     - Read data crosses the column's west edge twice (256 nets out, 76 drain nets back), 1,850 um
+       from ``A_DOUT[63]`` to its east pin.
+     - Kept. A drain mux east of the macros needs the read data north-south over them, where the
+       earlier column stalled. The drain path has 7.9 ns for about 1 mm a register stage.
+     - Placement and global-route timing
+     - accepted
+   * - F3-5
+     - medium
+     - The outline gives 56.003% with the planned cells, so a routed design with a little less
+       growth falls below 56%.
+     - Kept at the derivation. The mouth buffers and the corridor's longer wires add cells; the
+       layout measure fails below 56% and the outline would shrink by rows if it did.
+     - layout_measures on the routed partition
+     - open until routed
+   * - F3-6
+     - medium
+     - No halo in the plan, rows up to the pin edges, and table heights that did not add up.
+     - The flow keeps rows 2.4 um from every macro edge (MACRO_HALO); the table gives the snapped
+       channel (103.50 um) and corridor (43.02 um) heights.
+     - check_floorplan (rows within a keep-out)
+     - fixed
+   * - F3-7
+     - medium
+     - The top die with the plan's 310 um of strips is 8,300,646 um², over its goal.
+     - The plan's top text held the first estimate. The flow's strips give 1,668.96 x 4,789.26 um,
+       7,993,084 um²; the table is corrected.
+     - Top floorplan stage
+     - fixed in plan
+   * - F3-8
+     - low
+     - Scan stitching by location links flops in different channels straight across a macro.
+     - Not changed; such links take the west band in global routing.
+     - Global route
+     - open
+   * - F3-9
+     - low
+     - The TopMetal2 straps were sized for a 4,520 um die.
+     - The straps are 22 um since the measured drop set them; the power section says so.
+     - Top sign-off ir
+     - fixed in plan
+   * - F3-10
+     - low
+     - The hole loop's budget leaves out the retire-to-allocate chain, 1.3 to 1.6 ns more.
+     - Timed at placement and after each stage; the worst path is named in the run records.
+     - Placement and global-route timing
+     - open until routed

@@ -620,61 +620,116 @@ Floorplan
 Partition
 ---------
 
-The partition is a 1.4:1 rectangle. Its first outline is 1,360 x 970 um, and it is resized after
-the first synthesis so that standard cells fill 56% of the core area outside the macros in the
-routed design. The four window macros (784.48 x 191.34 um each, R0) stand in one column at
-the east edge, each with its pin edge facing south onto a 40 um channel. The ingress, key match
-and hole table sit in the west band next to the stream pins, which keeps the hole loop compact
-and away from the macro strip. Write data runs east into the channels, and each macro's read
-data goes into capture flops at its pins. Pins use only the west edge (``in_*``) and the east
-edge (everything else, in the channels). Routing and supplies stay on Metal1 to TopMetal1.
+The partition is a 1.4:1 rectangle whose standard cells fill 56% of the core area outside the
+four window macros once it is routed. The floorplan stage derives the outline from the
+synthesized netlist. It adds the growth of each flop that scan will replace, then 32% for the
+clock tree, repair and hold buffers, which is what the routed layouts measured (the first routed
+partition grew 29% over its synthesized and scan area, ``part_cts_1``, and ``part_final_6`` 32.6%).
 
-.. list-table:: Partition sizes (first outline)
+.. list-table:: Partition outline (HOLES = 9, commit a054c35 RTL)
    :header-rows: 1
 
    * - Item
      - Derivation
      - Value
-   * - outline
-     - 1,360 / 970
-     - 1.40:1
-   * - macro column height
-     - 4 x 191.34 um + 4 x 40 um channels
-     - 925.36 of 970 um, 44.64 um to spare
-   * - west band width
-     - 1,360 - 784.48 um
-     - 575.52 um
-   * - core area outside the macros
-     - 1,319,200 - 4 x 150,102.4 um²
-     - 718,790 um²
-   * - cell area at 56%
-     - 0.56 x 718,790 um²
-     - 402,523 um², 25.2 um² per cell at 16,000 cells
-   * - west pins
-     - 157 stream pins on 970 um
-     - 6.2 um pitch
+   * - synthesized cells
+     - synthesis report
+     - 302,343 um²
+   * - scan flops add
+     - the scan twin less the plain flop, for each flop that scan replaces
+     - 57,306 um²
+   * - cells after tree and repair
+     - 1.32 x (302,343 + 57,306) um²
+     - 474,736 um²
+   * - free core at 56%
+     - 474,736 / 0.56
+     - 847,743 um²
+   * - core
+     - free core + 4 x 150,102.4 um² of window macros
+     - 1,448,153 um²
+   * - core outline
+     - 269 rows of 3.78 um at 1.4:1, width in 0.48 um sites
+     - 1,424.16 x 1,016.82 um
+   * - die
+     - core + 4.8 um each side in x, 3.78 um each side in y
+     - 1,433.76 x 1,024.38 um, 1,468,712 um², 1.3996:1
+
+The outline goal of the sign-off limits, at most 1,470,000 um² of die, comes from the same
+figures. ``part_final_6`` had about 475,100 um² of standard cells, 51.69% of its core less the
+four window macros. At 56% those cells need a core of about 1,448,900 um², and the same margins
+between core and die bring the die to about 1,469,000 um². The top's goal of 8,000,000 um² is
+the partition column at that outline with the top's present strips and margins: a die of about
+1,669 x 4,789 um, against 1,733.76 x 4,804.38 um with the earlier partition.
+
+The four window macros (784.48 x 191.34 um each) stand against the east edge in two pairs, one
+against the core's south edge and one against its north edge. In each pair the lower macro is
+mirrored (MX), so both pin edges face one shared channel, as the top's egress macros do. The
+write data, byte mask, BIST data and BIST address are common to all four macros, and in a
+shared channel one wire of such a bus meets both macros' pins at the same x. The buses therefore
+enter two channel mouths instead of four, and the channel height that a second set of channels
+would take becomes a corridor between the pairs.
+
+.. list-table:: Partition floorplan
+   :header-rows: 1
+
+   * - Item
+     - Derivation
+     - Value
+   * - west band
+     - core width less the macro column, from the west core edge
+     - 639.36 um
+   * - shared channels
+     - 100 um, rounded up to 27 rows, with each pair's upper macro on the next row boundary
+     - 103.50 um each
+   * - corridor
+     - core height less 4 x 191.34 um and the two channels
+     - 43.02 um
+   * - macro halo
+     - no rows within 2.4 um of a macro edge
+     - 2.4 um
+   * - west band density
+     - the cells less the channels' own cells, on 639.36 x 1,016.82 um
+     - about 67% (65.7% in ``part_final_6``)
    * - east pins
-     - 165 pins on 4 x 40 um channels and 44.64 um at the north end
-     - 1.24 um pitch
+     - 165 pins in the two channel mouths and the corridor, 236 um of edge, Metal3
+     - 1.4 um pitch
+   * - west pins
+     - 157 stream pins on 1,016 um, Metal3
+     - 6.5 um pitch
 
-The first routed outline departs from these figures in two ways. The clock tree and repair
-grew the cell area by 29% over the synthesized and scan area (part of ``part_cts_1``), against the
-18% assumed, so the outline is sized with 32% and becomes 1,428.96 x 1,020.60 um. The channels
-under the macros are 60.48 um (16 rows) instead of 40 um. At 40 um and 50 um, global routing
-overflowed at the column's west edge and the middle channel, where the four macros' write and
-read data, the drain mux and the east pins meet (389 and 201 overflowed edges). The wider
-channels fit in the taller outline, so the column still ends below the core's north edge
-(1,011.1 of 1,020.6 um).
+The ingress, key match, hole table and context registers sit in the west band next to the
+stream pins, which keeps the hole loop compact. Each macro's read data goes into a capture flop
+at its pin, and the other cells on a net that reaches one macro only (its address and enables)
+stand in its channel too. Everything that reaches more than one macro is placed in the west
+band, the write-data registers and the drain mux among them. The channels and the corridor are
+kept clear of them during global placement, and afterwards only repair and hold buffers can
+join the channels' own cells there. A net into the macros of both pairs (85 of them: the write
+data, the byte-mask and BIST buses, the BIST address and enables) gets a buffer at the west
+mouth of each pair's channel before placement. Its trunk then turns north or south in the west
+band, and each branch runs east in its own channel to the two pins at the same x. Without these
+buffers the repair's Steiner trees joined the two channels straight over the inner macros
+(``trial_pairs3``, 1,356 overflowed global-route edges there).
 
-The column also stands 60 um in from the east edge, on a strip of rows of its own, which widens
-the outline to 1,488.96 x 1,020.60 um and brings the utilization after routing down to about 52%. The write data, the BIST controls and the read data fan out to or gather from all
-four macros, and over a macro only TopMetal1 runs north-south, since Metal4 holds the macro's
-supply pins and Metal1 to Metal3 are blocked. Against the edge, the detailed route stalled with
-Metal4 and Metal5 shorts over the macros where those buses crossed them (``part_droute_1``). The
-strip gives them Metal2 and Metal4 tracks beside the column, and the east pins spread over the
-whole edge instead of the channel bands only. Taking the strip out of the west band instead, in
-the same outline, crowded Metal2 and Metal3 in the logic and the detailed route stalled there at
-about 1,900 markers (runs/part_route_strip.rst).
+Over a macro no signal runs north-south. Metal1 to Metal3 are blocked by the macro, the gaps
+between its Metal4 supply rails are no usable tracks (the detailed router shorted wires to the
+rails, ``part_droute_1``), and with TopMetal1 open over the macros the detailed route of the
+earlier column stalled at 1,071 markers after ten iterations (``part_droute_7``,
+runs/part_route_fence.rst). Both layers are therefore obstructed over the macros for both
+routers. A bus that serves both pairs turns north or south in the west band along the column's
+west edge, which is about 300 um from either channel mouth to the middle of the column. Metal5
+over the macros, outside the macro grid's straps, is left for east-west crossings, with 30% of
+its tracks held back for the straps' vias.
+
+The read data of each pair leaves its channel at the west mouth for the drain mux and the BIST
+comparator in the west band, and the drain words then go east to the pins through the corridor.
+The read data therefore crosses the column's west edge twice. The alternative, a drain mux at the
+east end of the corridor, needs 256 read-data nets north-south over the inner macros on
+TopMetal1, which is what stalled the earlier route. The completion records, events and timeout
+requests leave the west band through the corridor too. Pins use only the west edge (``in_*``)
+and the east edge, and on the east edge only the two channel mouths and the corridor.
+
+Routing and supplies stay on Metal1 to TopMetal1. Global routing keeps 40% of Metal2 and 20% of
+Metal3 free everywhere, since crowding Metal2 slows the detailed route.
 
 Top
 ---
@@ -683,7 +738,7 @@ The partitions form a column on the west with 40 um channels between them. A 30 
 between the die's west edge and the column holds the 628 stream port buffers (157 per port) and
 their wires to the partition pins, which face the MAC. The top's three macros sit in a strip
 along the north edge above partition 0. The two egress macros stand one above the other, the
-lower one mirrored (MX), so both pin edges face one common 40 um channel, where the egress write
+lower one mirrored (MX), so both pin edges face one common 80 um channel, where the egress write
 and read registers sit. The completion queue macro (416.64 x 118.78 um) is to their east. A strip
 200 um wide between the partition column and the east edge holds the collector, merge, timeouts
 and counters, and the four drain buses run north in it, registered at both ends. The AHB slave,
@@ -691,34 +746,38 @@ TAP and BIST controller sit in the north-east corner under their pins. The egres
 the east edge near the egress buffer, the AHB, JTAG and scan pins on the north edge, and
 ``clk`` and ``rst_n`` on the east edge at mid-height.
 
-.. list-table:: Top die (first estimate)
+The floorplan stage derives the die from the partition's outline and the strips' settings, and
+the table gives it for the partition above.
+
+.. list-table:: Top die
    :header-rows: 1
 
    * - Direction
      - Derivation
      - Value
    * - width
-     - 30 um west margin + 1,360 um partition + 40 um channel + 200 um east strip + 40 um east
-       margin for the egress port buffers
-     - 1,670 um
+     - 4.8 um core margin + 25.44 um to the column (30 um, on the site grid) + 1,433.76 um
+       partition + 200 um east strip + 4.8 um core margin
+     - 1,668.96 um
    * - height
-     - 30 um south margin + 4 x 970 um partitions + 3 x 40 um channels + 40 um channel +
-       (191.34 + 40 + 191.34) um egress macros + 30 um north margin
-     - 4,522.7 um
+     - 41.58 um to the column (40 um, on the row grid) + 4 x 1,024.38 um partitions +
+       4 x 40 um channels + (191.34 + 80 + 191.34) um egress macros, on the row grid +
+       20 um north margin + 3.78 um core margin
+     - 4,789.26 um
+   * - area
+     - width x height
+     - 7,993,084 um², against the goal of 8,000,000 um²
    * - north strip width
      - 784.48 um egress macros + 40 um + 416.64 um completion queue
-     - 1,241.1 of 1,360 um above partition 0
+     - 1,241.1 of 1,433.76 um above partition 0
 
-The die is therefore about 1,670 x 4,520 um. The drain bus from partition 3 to the egress buffer
-is the longest top wire, about 4.5 mm.
-
-The first routed top follows the partition's routed outline (1,438.56 x 1,025.01 um with its
-margins) and is 1,673.76 x 4,785.48 um. The egress macros' shared channel is 60 um, since at
-40 um the two macros' data, address and mask pins overflowed it in global routing. The channels
-between the partitions and the one between the column and the macro strip take no cells: the
-clock tree builder places branch buffers on the straight line between sinks, and a buffer
-legalized into such a channel drives a net that can only cross a partition
-(runs/top_clock_tree.rst). Each partition's clock mux stands at the partition's clock pin.
+The drain bus from partition 3 to the egress buffer is the longest top wire, about 4.5 mm. The
+egress macros' shared channel is 80 um, since at 40 um and 60 um the two macros' data, address
+and mask pins overflowed it in global routing. The channels between the partitions and the one
+between the column and the macro strip take no cells: the clock tree builder places branch
+buffers on the straight line between sinks, and a buffer legalized into such a channel drives a
+net that can only cross a partition (runs/top_clock_tree.rst). Each partition's clock mux stands
+at the partition's clock pin.
 
 Power plan
 ==========
@@ -741,12 +800,14 @@ their rail:
      - 418, 1,252
      - 278, 835, 1,392
 
-The top's TopMetal2 straps run north to south over the whole die. They are meshed by TopMetal1
-straps running east to west in the top's own area, and over the partitions they cross the
-partitions' TopMetal1 straps, which run east to west and are the partition's power pins, so every
-tap feeds every strap. Inside the partition, Metal5 straps run north to south from the TopMetal1
-straps down to the Metal1 rails and over the macros to their Metal4 supply pins. ``VDD!`` and
-``VDDARRAY!`` of every macro join VDD.
+The top's TopMetal2 straps run north to south over the whole die. In the top's own area they are
+meshed by TopMetal1 bars running east to west in the channels. Over each partition they lie on
+the partition's TopMetal1 straps, which also run north to south and are the partition's power
+pins, and are joined to them along the overlap by TopVia2 arrays, so every tap feeds every strap.
+Inside the partition, the TopMetal1 straps (4 um at a 75.6 um pitch) reach the Metal1 rails
+through via stacks, and Metal5 straps (2 um at a 40 um pitch) run east to west over the window
+macros, crossing the macros' Metal4 supply pins. ``VDD!`` and ``VDDARRAY!`` of every macro join
+VDD.
 
 The static drop limit of 2% per rail is divided between the levels, because their drops add.
 The top's grid from the taps to the partition pins gets 1% and the partition gets 1%. Functional
@@ -765,8 +826,9 @@ the drop is then ``Rs L I / (2 n w)``. With TopMetal2 at 0.0145 ohm/sq,
 ``n w >= 2,730 um x I / 1 A``. We plan with a workload power of 100 mW until the ``workload``
 run on the final netlist gives its own figure. At 1.25 times that, 104 mA, the rail needs
 285 um of TopMetal2, which we place as 29 straps of 10 um per rail, VDD and VSS side by side
-5 um apart at a pitch of 57.6 um. The width scales with the measured power and is set again once
-it is known.
+5 um apart at a pitch of 57.6 um. The width scales with the measured power and was set again
+once it was known: with the workload's 133 mW the straps are 22 um wide, with TopMetal1 bars of
+12 um in the channels (runs/top_grid.rst).
 
 TopMetal2 lines wider than 5 um keep 5 um apart where they run side by side for over 50 um (the
 kit's TM2.bR), in straps and rings too. Our own check measures this on the final layout.

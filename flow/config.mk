@@ -30,9 +30,11 @@ export GROWTH := 0.32
 export PART_ASPECT := 1.4
 export WINDOW_MACRO := RM_IHPSG13_1P_512x64_c2_bm_bist
 export QUEUE_MACRO := RM_IHPSG13_1P_256x32_c2_bm_bist
-export MACRO_CHANNEL := 60
 export MACRO_HALO := 2.4
-export PART_EAST_STRIP := 60
+# Shared channel of a mirrored pair of window macros: both macros' read data and capture flops,
+# and the write buses with one wire for both pin rows
+export PART_PAIR_CHANNEL := 100
+export PART_MIN_CORRIDOR := 40
 export PIN_HOR_LAYER := Metal3
 export PIN_VER_LAYER := Metal4
 export TOP_WEST_MARGIN := 30
@@ -72,6 +74,8 @@ export TOP_JOIN_SPACING := 3.0
 export TOP_STACK_PAD_WIDTH := 2.0
 
 # Placement
+# Buffer at each pair channel's west mouth on a net into both pairs of window macros
+export PAIR_BUFFER := sg13g2_buf_4
 export PLACE_DENSITY := 0.65
 export TIMING_DRIVEN := 1
 export DERATE := 0.05

@@ -59,32 +59,29 @@ proc place_block { inst x y orient } {
 
 set site_width 0.48
 set row_height 3.78
-set channel [expr { ceil($::env(MACRO_CHANNEL) / $row_height) * $row_height }]
 set margin_x [expr { 10 * $site_width }]
 set margin_y $row_height
 
 if { $level eq "rau_part" } {
-  # Core: cells after scan, tree and repair at the target utilization, plus the macros
+  # Core: cells after scan, tree and repair at the target utilization, plus the macros, as a
+  # 1.4:1 rectangle of whole rows and sites
   set grown_area [expr { ($cell_area + $scan_area) * (1.0 + $::env(GROWTH)) }]
   set free_area [expr { $grown_area / $::env(TARGET_UTIL) }]
   set core_area [expr { $free_area + $macro_area }]
   set aspect $::env(PART_ASPECT)
-  set core_height [expr { sqrt($core_area / $aspect) }]
+  set core_height [expr { floor(sqrt($core_area / $aspect) / $row_height) * $row_height }]
+  set core_width [expr { floor($core_area / $core_height / $site_width) * $site_width }]
 
-  # The column needs a channel under each macro
+  # Two pairs of window macros, each pair facing one shared channel, and the corridor between
+  # the pairs takes what the core's height leaves
   set window_master [[lindex $windows 0] getMaster]
   set window_width [um [$window_master getWidth]]
   set window_height [um [$window_master getHeight]]
-  set column_height [expr { [llength $windows] * ($window_height + $channel) + $row_height }]
-  set area_height $core_height
-  if { $core_height < $column_height } {
-    set core_height $column_height
+  set pair_channel [expr { ceil($::env(PART_PAIR_CHANNEL) / $row_height) * $row_height }]
+  set corridor [expr { $core_height - [llength $windows] * $window_height - 2 * $pair_channel }]
+  if { $corridor < $::env(PART_MIN_CORRIDOR) } {
+    error [format "corridor between the macro pairs %.2f um, less than %s um" $corridor $::env(PART_MIN_CORRIDOR)]
   }
-  set core_height [expr { ceil($core_height / $row_height) * $row_height }]
-  # The strip east of the column comes on top of the width that the area gives, so that the
-  # west band keeps its density
-  set strip [expr { ceil($::env(PART_EAST_STRIP) / $site_width) * $site_width }]
-  set core_width [expr { ceil($aspect * $core_height / $site_width) * $site_width + $strip }]
   set utilization [expr { $grown_area / ($core_width * $core_height - $macro_area) }]
 
   set derivation [open $build/reports/floorplan_area.txt w]
@@ -92,11 +89,12 @@ if { $level eq "rau_part" } {
     puts $channel_out [format "synthesized cell area        %10.0f um2" $cell_area]
     puts $channel_out [format "scan flops add                %10.0f um2" $scan_area]
     puts $channel_out [format "with %2.0f%% for tree and repair %9.0f um2" [expr { 100 * $::env(GROWTH) }] $grown_area]
-    puts $channel_out [format "free core at %2.0f%%             %10.0f um2" [expr { 100 * $::env(TARGET_UTIL) }] $free_area]
+    puts $channel_out [format "free core at %4.1f%%           %10.0f um2" [expr { 100 * $::env(TARGET_UTIL) }] $free_area]
     puts $channel_out [format "macros (%d)                   %10.0f um2" [llength $windows] $macro_area]
     puts $channel_out [format "core                         %10.0f um2" $core_area]
-    puts $channel_out [format "height at %.1f:1              %10.1f um (macro column %.1f um)" $aspect $area_height $column_height]
-    puts $channel_out [format "core outline                 %7.2f x %.2f um" $core_width $core_height]
+    puts $channel_out [format "core outline                 %7.2f x %.2f um (%.4f:1)" $core_width $core_height [expr { $core_width / $core_height }]]
+    puts $channel_out [format "shared channels              %10.2f um" $pair_channel]
+    puts $channel_out [format "corridor                     %10.2f um" $corridor]
     puts $channel_out [format "expected routed utilization  %10.1f %%" [expr { 100 * $utilization }]]
   }
   close $derivation
@@ -180,26 +178,43 @@ make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 
 if { $level eq "rau_part" } {
-  # Window column at the east, pin edges facing south onto the channels. A strip of rows
-  # east of the column carries the buses that fan out to or gather from all four macros,
-  # since over the macros only TopMetal1 runs north-south.
-  set macro_x [expr { $core_ux - $strip - floor($window_width / $site_width) * $site_width }]
-  if { $macro_x + $window_width > $core_ux - $strip } {
-    set macro_x [expr { $macro_x - $site_width }]
-  }
+  # Window macros at the east edge in two mirrored pairs. The lower macro of a pair is flipped
+  # (MX), so both pin edges face the pair's shared channel, where one wire of a write bus reaches
+  # both macros' pins at the same x. The pairs stand against the core's south and north edges
+  # and the corridor between them carries the east-bound buses to the pins.
+  set macro_x [expr { $core_lx + floor(($core_width - $window_width) / $site_width) * $site_width }]
   set macro_ux [expr { $macro_x + $window_width }]
-  set macro_y [expr { $core_ly + $channel }]
+  proc on_row { y direction } {
+    global core_ly row_height
+    set rows [expr { ($y - $core_ly) / $row_height }]
+    if { $direction eq "up" } {
+      set rows [expr { ceil($rows - 1e-9) }]
+    } else {
+      set rows [expr { floor($rows + 1e-9) }]
+    }
+    return [expr { $core_ly + $rows * $row_height }]
+  }
+  set pair_y [list [list $core_ly [on_row [expr { $core_ly + $window_height + $pair_channel }] up]] \
+    [list [on_row [expr { $core_uy - 2 * $window_height - $pair_channel }] down] [on_row [expr { $core_uy - $window_height }] down]]]
   set pin_excludes {}
   set channel_boxes {}
-  foreach inst $windows {
-    place_block $inst $macro_x $macro_y R0
-    lappend channel_boxes [list $macro_x [expr { $macro_y - $channel }] $macro_ux $macro_y]
-    set top [expr { $macro_y + $window_height }]
-    if { $strip == 0 } {
-      lappend pin_excludes -exclude [format "right:%.2f-%.2f" $macro_y $top]
-    }
-    set macro_y [expr { ceil(($top + $channel - $core_ly) / $row_height) * $row_height + $core_ly }]
+  foreach pair {0 1} {
+    lassign [lindex $pair_y $pair] lower_y upper_y
+    set channel_y [expr { $lower_y + $window_height }]
+    place_block [lindex $windows [expr { 2 * $pair }]] $macro_x $lower_y MX
+    place_block [lindex $windows [expr { 2 * $pair + 1 }]] $macro_x $upper_y R0
+    lappend channel_boxes [list $macro_x $channel_y $macro_ux $upper_y]
+    set upper_top [expr { $upper_y + $window_height }]
+    lappend pin_excludes -exclude [format "right:%.2f-%.2f" [expr { $pair ? $lower_y - $::env(MACRO_HALO) : 0.0 }] \
+      [expr { $channel_y + $::env(MACRO_HALO) }]]
+    lappend pin_excludes -exclude [format "right:%.2f-%.2f" [expr { $upper_y - $::env(MACRO_HALO) }] \
+      [expr { $pair ? $upper_top + $margin_y : $upper_top + $::env(MACRO_HALO) }]]
   }
+
+  # The corridor is kept clear in global placement like the channels. A cell there that feeds
+  # both pairs, such as the write-data register, would send its nets north-south over a macro,
+  # where no layer is open.
+  lappend channel_boxes [list $macro_x [expr { [lindex $pair_y 0 1] + $window_height }] $macro_ux [lindex $pair_y 1 0]]
 }
 
 if { $level eq "rau_top" } {

@@ -20,6 +20,10 @@ foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
 
 # Over a macro, Metal4 holds its supply pins and Metal5 the straps and vias that join them, so
 # the router may count on fewer tracks there than the obstructions leave. The pin edge stays open.
+# A region that reaches the die's outer gcells made the router count twelve times the layer's
+# tracks (GRT-0053 read -1165% on Metal5 for macros against the core's edge), so regions keep
+# 15 um off the die's edges.
+set die_top [um [[$block getDieArea] yMax]]
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] isBlock] && [[$inst getMaster] getName] ne "rau_part" } {
     set box [$inst getBBox]
@@ -27,6 +31,8 @@ foreach inst [$block getInsts] {
     if { [$inst getOrient] eq "MX" } {
       set region [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [expr { [um [$box yMax]] - 10.0 }]]
     }
+    lset region 1 [expr { max([lindex $region 1], 15.0) }]
+    lset region 3 [expr { min([lindex $region 3], $die_top - 15.0) }]
     foreach {layer adjustment} $::env(GRT_MACRO_ADJUSTMENTS) {
       set_global_routing_region_adjustment $region -layer $layer -adjustment $adjustment
     }

@@ -84,7 +84,11 @@ proc seat_own_cells { cells } {
   set counts [dict create]
   foreach entry $cells {
     lassign $entry inst macro x
-    set y [expr { [[$macro getBBox] yMin] - 3 * $row_height }]
+    if { [$macro getOrient] eq "MX" } {
+      set y [expr { [[$macro getBBox] yMax] + 2 * $row_height }]
+    } else {
+      set y [expr { [[$macro getBBox] yMin] - 3 * $row_height }]
+    }
     $inst setLocation [expr { $x - [[$inst getMaster] getWidth] / 2 }] $y
     $inst setPlacementStatus FIRM
     dict incr counts [$macro getName]
@@ -94,10 +98,78 @@ proc seat_own_cells { cells } {
   }
 }
 
+# A net with loads in both pairs' channels, macro pins or the macros' own cells, gets a buffer
+# at the west mouth of each pair's channel for the loads there, held in place during global
+# placement. Each branch then runs east in its own channel and the rest of the net stays in the
+# west band. Without them the repair's Steiner trees joined the two channels straight over the
+# inner macros, where no layer runs north-south (trial_pairs3: 1,356 overflowed edges there).
+# Clock nets are left to the tree.
+proc buffer_pairs { own } {
+  set block [ord::get_db_block]
+  set windows {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] eq $::env(WINDOW_MACRO) } {
+      lappend windows $inst
+    }
+  }
+  set windows [lsort -command { apply { {a b} { expr { [[$a getBBox] yMin] - [[$b getBBox] yMin] } } } } $windows]
+  set pair_of [dict create]
+  set mouths {}
+  foreach {lower upper} $windows {
+    dict set pair_of [$lower getName] [llength $mouths]
+    dict set pair_of [$upper getName] [llength $mouths]
+    lappend mouths [list [expr { [[$lower getBBox] xMin] + [dbu 4.0] }] \
+      [expr { ([[$lower getBBox] yMax] + [[$upper getBBox] yMin]) / 2 }]]
+  }
+  foreach entry $own {
+    lassign $entry inst macro
+    dict set pair_of [$inst getName] [dict get $pair_of [$macro getName]]
+  }
+  set shared {}
+  foreach net [$block getNets] {
+    set driver [$net getFirstDriverInst]
+    if { [$net getSigType] ne "SIGNAL" || ($driver ne "NULL" && [string match sg13g2_tie* [[$driver getMaster] getName]]) } {
+      continue
+    }
+    set loads [dict create]
+    set clock 0
+    foreach iterm [$net getITerms] {
+      set name [[$iterm getInst] getName]
+      if { [[$iterm getMTerm] getSigType] eq "CLOCK" || [string match *CLK [[$iterm getMTerm] getName]] } {
+        set clock 1
+      }
+      if { [$iterm isInputSignal] && [dict exists $pair_of $name] } {
+        dict lappend loads [dict get $pair_of $name] "$name/[[$iterm getMTerm] getName]"
+      }
+    }
+    if { !$clock && [dict size $loads] > 1 } {
+      lappend shared $loads
+    }
+  }
+  foreach loads $shared {
+    dict for {pair pins} $loads {
+      lassign [lindex $mouths $pair] x y
+      insert_buffer -buffer_cell $::env(PAIR_BUFFER) -load_pins [lmap pin $pins { get_pins $pin }] \
+        -location [list [um $x] [um $y]] -buffer_name pair_buffer
+    }
+  }
+  set placed {}
+  foreach inst [$block getInsts] {
+    if { [string match pair_buffer* [$inst getName]] } {
+      $inst setPlacementStatus FIRM
+      lappend placed $inst
+    }
+  }
+  puts "pair buffers: [llength $placed] on [llength $shared] nets into both pairs"
+  return $placed
+}
+
 set channel_blockages {}
 set own {}
+set pair_buffers {}
 if { $level eq "rau_part" } {
   set own [own_cells]
+  set pair_buffers [buffer_pairs $own]
   set channel_blockages [block_channels]
 }
 
@@ -122,6 +194,9 @@ foreach blockage $channel_blockages {
 }
 foreach entry $own {
   [lindex $entry 0] setPlacementStatus PLACED
+}
+foreach buffer $pair_buffers {
+  $buffer setPlacementStatus PLACED
 }
 
 # Each partition's clock mux drives one long wire that the tree builder leaves unbuffered, so

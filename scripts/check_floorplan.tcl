@@ -234,9 +234,13 @@ if { $level eq "rau_top" } {
   }
 }
 
-# Macro orientation and column
+# Macro pairs and outline
 set window_macro [setting WINDOW_MACRO]
 if { $level eq "rau_part" } {
+  set aspect [expr { double([$die dx]) / [$die dy] }]
+  if { abs($aspect / [setting PART_ASPECT] - 1.0) > 0.01 } {
+    miss [format "the die is %.4f:1, more than 1%% from %s:1" $aspect [setting PART_ASPECT]]
+  }
   set column {}
   foreach macro $macros {
     if { [[$macro getMaster] getName] ne $window_macro } {
@@ -244,23 +248,26 @@ if { $level eq "rau_part" } {
       continue
     }
     lappend column $macro
-    if { [$macro getOrient] ne "R0" } {
-      miss "window macro [$macro getName] is [$macro getOrient], the plan asks R0"
-    }
     if { [$macro getPlacementStatus] ni {FIRM LOCKED COVER} } {
       miss "window macro [$macro getName] is not fixed ([$macro getPlacementStatus])"
     }
     set gap [um [expr { [$core xMax] - [[$macro getBBox] xMax] }]]
-    if { abs($gap - [setting PART_EAST_STRIP]) > 1.0 } {
-      miss [format "window macro %s ends %.2f um short of the core's east edge, not the %s um strip" \
-        [$macro getName] $gap [setting PART_EAST_STRIP]]
+    if { $gap < 0.0 || $gap >= 0.48 } {
+      miss [format "window macro %s ends %.2f um short of the core's east edge" [$macro getName] $gap]
     }
   }
   if { [llength $column] != 4 } {
     miss "the partition holds [llength $column] window macros, the plan has 4"
-  }
-  if { [llength [lsort -unique [lmap macro $column { [$macro getBBox] xMin }]]] > 1 } {
-    miss "the window macros do not stand in one column"
+  } else {
+    # From the south: a mirrored macro, its pair's macro facing it, then the second pair
+    set column [lsort -command { apply { {a b} { expr { [[$a getBBox] yMin] - [[$b getBBox] yMin] } } } } $column]
+    set orients [lmap macro $column { $macro getOrient }]
+    if { $orients ne {MX R0 MX R0} } {
+      miss "the window macros are [join $orients {, }] from the south, the plan asks MX, R0, MX, R0"
+    }
+    if { [llength [lsort -unique [lmap macro $column { [$macro getBBox] xMin }]]] > 1 } {
+      miss "the window macros do not stand in one column"
+    }
   }
 } else {
   set egress {}

@@ -14,7 +14,7 @@ out=build/checks/sta/layout_measures
 
 # Limits
 util_target=56
-util_low=50
+util_low=56
 util_high=60
 channel_max=50
 hold_max=10
