@@ -12,10 +12,9 @@ module rau_tb;
   localparam int NO_PHASE = -1;
 
   // Cycles from the record in the top's first register to the key beat on eg_tvalid, with the
-  // block idle and eg_tready high. We can only see the key beat at the ports, so the completion
-  // latency is that beat's cycle less this fixed part of the top's schedule. The part was read
-  // once with a probe on the record register (runs/completion_latency.rst); a slower top only
-  // makes the printed figure larger, never smaller.
+  // block idle and eg_tready high. This bench sees only the ports, so the completion latency it
+  // prints is the key beat's cycle less this part. Where the completion monitor is bound, the
+  // workload run fails if that figure comes out below the one measured at the partitions' pins.
   localparam int RECORD_TO_EGRESS = 12;
 
   // Clocks
@@ -243,6 +242,49 @@ module rau_tb;
     errors++;
     if (errors > 20) begin
       finish_run();
+    end
+  endtask
+
+  // Hooks of the completion monitor (tb/rau_tb_completion.sv), which only the project's own runs
+  // bind into the partitions
+  int completion_monitors = 0;
+  int completion_records = 0;
+  int completion_open = 0;
+  int completion_latency_min = 0;
+  int completion_latency_max = 0;
+
+  function automatic void completion_attach();
+    completion_monitors++;
+  endfunction
+
+  function automatic void completion_record(input int figure);
+    if (completion_records == 0 || figure < completion_latency_min) begin
+      completion_latency_min = figure;
+    end
+    completion_records++;
+    if (figure > completion_latency_max) begin
+      completion_latency_max = figure;
+    end
+  endfunction
+
+  task automatic completion_summary();
+    if (completion_monitors == 0) begin
+      return;
+    end
+    if (completion_monitors != 4) begin
+      fail($sformatf("%0d completion monitors bound, expected 4", completion_monitors));
+    end
+    $display("FIGURE completion_records %0d", completion_records);
+    if (completion_records > 0) begin
+      $display("FIGURE completion_latency_direct_min %0d", completion_latency_min);
+      $display("FIGURE completion_latency_direct_max %0d", completion_latency_max);
+    end
+    if (completion_open != 0) begin
+      fail($sformatf("%0d closing beats still wait for their records", completion_open));
+    end
+    if (completion_records < packets_total) begin
+      fail($sformatf("%0d records at the partitions' pins for %0d packets", completion_records,
+                     packets_total));
     end
   endtask
 
@@ -703,8 +745,10 @@ module rau_tb;
     end
     $display("FIGURE dead_cycles_max %0d", dead_max);
     $display("FIGURE completion_to_egress_max %0d", latency_max);
-    if (RECORD_TO_EGRESS > 0) begin
-      $display("FIGURE completion_latency_max %0d", latency_max - RECORD_TO_EGRESS);
+    $display("FIGURE completion_latency_max %0d", latency_max - RECORD_TO_EGRESS);
+    if (completion_monitors > 0 && latency_max - RECORD_TO_EGRESS < completion_latency_max) begin
+      fail($sformatf("completion latency %0d from the ports is below %0d at the partitions' pins",
+                     latency_max - RECORD_TO_EGRESS, completion_latency_max));
     end
   endtask
 
@@ -1249,6 +1293,7 @@ module rau_tb;
       "random2": test_traffic(3);
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+    completion_summary();
     finish_run();
   end
 
