@@ -54,7 +54,8 @@ Bench runs are named by their ``+test`` argument (``workload``, ``shift``, ``bis
        the plan.
      - Figure ``completion_latency_max`` (goal 8 at most) from bench run ``workload``, whose
        probes close datagrams with one-beat fragments.
-     - passed: figure 5 (bench ``workload``, commit e48fdc0, see the completion latency probe record)
+     - passed: figure 5 at the partitions' pins in every bench run, RTL and final netlists
+       (``completion_rtl_1`` and ``completion_gate_1``, commit 54c151f, runs/completion_latency.rst)
    * - DR-4
      - high
      - A partition's west edge on the die's edge left no area or layer for the port buffer

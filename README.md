@@ -50,7 +50,7 @@ records, documents and the pending rows).
 | Target | Goal | Measured | Run (commit) |
 |---|---|---|---|
 | Dead cycles on `rxP_ready` per fragment | at most 4 | 0 | bench `workload` (`a054c35`) |
-| Closing beat to record in the top's first register | at most 8 cycles | 5 | bench `workload`, runs/completion_latency.rst (`a054c35`) |
+| Closing beat to record in the top's first register | at most 8 cycles | 5, measured at the partitions' pins in every bench run on the RTL and the final netlists | `completion_rtl_1`, `completion_gate_1`, runs/completion_latency.rst (`54c151f`) |
 | Partition size | about 16,000 cells | 15,941 logic cells (HOLES = 9) | runs/holes_sizing.rst |
 | Top's own logic | about 12,000 cells | 21,569 logic cells (over the plan) | `make synth LEVEL=rau_top` |
 | Partition outline | 1.4:1, 56% | 1,488.96 x 1,020.60 um core (die 1,498.56 x 1,028.16 um), 51.9% after routing | `part_final_6` (`5799b52`) |
