@@ -114,15 +114,17 @@ export GRT_ADJUSTMENTS := Metal2 0.4 Metal3 0.2 Metal4 0.0 Metal5 0.0 TopMetal1 
 # macro obstructs already (a negative reduction, GRT-0053), so only Metal5 is reserved there.
 # Over the top's SRAMs Metal5 is not reserved: with it the global route overflowed by 72 over the
 # egress macros at the TopMetal2 strap columns (runs/top_grid.rst)
-GRT_MACRO_ADJUSTMENTS_rau_part := Metal5 0.3
+# TopMetal1 over the window macros, at a fifth of its tracks, carries the few nets that join the
+# two pairs' channels, such as the macros' clock branch: with it obstructed that branch and four
+# read-data nets went round through the west band (part_groute_16), and with it wide open 113 nets
+# crossed the macros (trial_pairs4), where the earlier column's detailed route stalled with such
+# demand (part_droute_7)
+GRT_MACRO_ADJUSTMENTS_rau_part := Metal5 0.3 TopMetal1 0.8
 GRT_MACRO_ADJUSTMENTS_rau_top := Metal4 0.9
 export GRT_MACRO_ADJUSTMENTS = $(GRT_MACRO_ADJUSTMENTS_$(LEVEL))
 # A window macro's Metal4 supply rails leave gaps that both routers took for tracks, and the
-# detailed router shorted wires to the rails there: obstructed. With Metal4 alone obstructed the
-# detailed route still stalled over the macros (1,071 markers after 10 iterations), and with
-# TopMetal1 obstructed too no net runs north-south over a macro, while the global route stays
-# without overflow (runs/part_route_fence.rst)
-MACRO_OBSTRUCTIONS_rau_part := Metal4 TopMetal1
+# detailed router shorted wires to the rails there: obstructed (runs/part_route_fence.rst)
+MACRO_OBSTRUCTIONS_rau_part := Metal4
 MACRO_OBSTRUCTIONS_rau_top :=
 export MACRO_OBSTRUCTIONS = $(MACRO_OBSTRUCTIONS_$(LEVEL))
 # A route that does not converge ends after 30 iterations with its markers on record

@@ -51,7 +51,9 @@ foreach inst [$block getInsts] {
 }
 # The partition's routing stays within the supply grid's extent from south to north, so that the
 # abstract written from the routed partition has the same obstructions as the early one that the
-# top is built with
+# top is built with. Only the horizontal layers are obstructed: on the vertical ones the router
+# counted no track out of the lowest gcell row, and two tie nets there stayed overflowed after
+# 100 rounds (part_groute_17).
 if { $level eq "rau_part" } {
   set grid_low {}
   set grid_high {}
@@ -67,7 +69,8 @@ if { $level eq "rau_part" } {
   set grid_low [tcl::mathfunc::min {*}$grid_low]
   set grid_high [tcl::mathfunc::max {*}$grid_high]
   foreach layer [$tech getLayers] {
-    if { [$layer getType] eq "ROUTING" && [$layer getRoutingLevel] <= [[$tech findLayer TopMetal1] getRoutingLevel] } {
+    if { [$layer getType] eq "ROUTING" && [$layer getDirection] eq "HORIZONTAL" &&
+         [$layer getRoutingLevel] <= [[$tech findLayer TopMetal1] getRoutingLevel] } {
       if { $grid_low > [$die yMin] } {
         odb::dbObstruction_create $block $layer [$die xMin] [$die yMin] [$die xMax] $grid_low
       }

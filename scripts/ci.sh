@@ -31,6 +31,7 @@ step lock signoff lock
 step top_function signoff_step signoff/rau_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top_function
 step part_function signoff_step signoff/rau_part.toml --only lock,design,bench,mutants --out build/signoff/ci_part_function
 step xcheck scripts/xcheck.sh
+step completion_monitor scripts/gatesim/bench.sh rtl
 step part_place make LEVEL=rau_part place
 step part_early signoff_step signoff/rau_part.toml --early build/rau_part/place.odb
 step part_floorplan env LEVEL=rau_part openroad -no_init -exit scripts/check_floorplan.tcl

@@ -1,0 +1,107 @@
+Partition floorplan with mirrored macro pairs
+=============================================
+
+Runs of 2026-12-27 on commits ``02211f4`` to ``39be37a`` and after, same netlist (HOLES = 9,
+``a054c35`` RTL). The outline is the plan's derivation at 56% and 1.4:1: die 1,433.76 x
+1,024.38 um (1,468,712 um², 1.3996:1), core 1,424.16 x 1,016.82 um, against 1,498.56 x
+1,028.16 um and 51.69% for ``part_final_6``.
+
+Two earlier outlines near 56% had stalled in detailed routing, the column against the east edge
+(``part_droute_1``) and the strip taken from the west band (about 1,900 markers,
+runs/part_route_strip.rst). Both stalled on buses that reach all four macros and on the
+north-south crossings that they forced over the macros. The window macros now stand in two pairs,
+the lower macro of each pair mirrored, so that each pair's pin edges face one shared channel. A
+bus bit meets both macros' pins at the same x, and the shared buses enter two channel mouths
+instead of four. The channels left over from four become a corridor between the pairs.
+
+Trials at global route
+----------------------
+
+Each trial built its own floorplan to clock tree from the same synthesized netlist
+(``make groute TRIAL=...``) or ran the global route alone on a trial's tree database with 30
+rounds, to read the congestion report sooner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Floorplan
+     - Over the macros
+     - Global route
+   * - ``trial_pairs1``
+     - channels 92.16 um, corridor 65.70 um, corridor open to placement
+     - Metal4, TopMetal1 obstructed
+     - Metal5 resources read 4,866,359 of 384,657 (GRT-0053, -1165%); stopped
+   * - ``trial_pairs1``, regions clipped
+     - same
+     - same
+     - 7,382 overflow after 30 rounds, 6,111 of it Metal4 over the two inner macros
+   * - ``trial_pairs1``, TopMetal1 open
+     - same
+     - Metal4 obstructed
+     - 170 overflow after 55 rounds, Metal5 at the corridor's west mouth; TopMetal1 demand 10,786
+   * - ``trial_pairs2``
+     - channels 83.16 um, corridor 85.14 um
+     - Metal4 obstructed
+     - GRT-0116 after 100 rounds
+   * - ``trial_pairs3``
+     - channels 103.50 um, corridor 43.02 um kept clear in global placement
+     - Metal4, TopMetal1 obstructed
+     - 1,356 overflow after 5 rounds, all north-south over the inner macros; stopped at 63
+   * - ``trial_pairs4``
+     - as ``trial_pairs3``, with 170 buffers at the channel mouths on 85 nets
+     - Metal4, TopMetal1 obstructed
+     - no overflow after 7 rounds, 2,453 mm of wire
+   * - ``trial_pairs4``, TopMetal1 open
+     - same
+     - Metal4 obstructed
+     - no overflow after 2 rounds, 2,423 mm, 113 nets cross the macros
+
+The region anomaly came from the global router's region adjustments: a region that reaches the
+die's outer gcells made it count twelve times the layer's tracks. The macros of the pairs stand
+against the core's south and north edges, so their regions now keep 15 um off the die edge
+(``flow/groute.tcl``).
+
+In ``trial_pairs1`` the placer put the realigner, whose write data feeds all four macros, in the
+corridor, and its buses then ran north-south over the inner macros. With the corridor kept clear
+(``trial_pairs3``) the overflow moved to the repair's buffer trees: a Steiner tree for the write
+data of both pairs runs straight from one channel to the other over a macro, where the repair
+then placed its buffers. Nets with loads in both channels now get a buffer at each channel's
+west mouth before placement (``flow/place.tcl``), so each branch runs east in its own channel and
+the trunk turns in the west band.
+
+The stage runs
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Result
+   * - ``part_place_8``
+     - 194 mouth buffers on 97 nets (every non-clock net with loads in both channels)
+     - setup +0.044 ns, hold -0.031 ns, 49.8%; check_floorplan passes
+   * - ``part_cts_8``
+     - tree as before
+     - setup +0.040 ns, hold +0.045 ns, 55.1%
+   * - ``part_groute_16``
+     - Metal4 and TopMetal1 obstructed over the macros
+     - GRT-0116 after 100 rounds: 2 overflowed edges, two tie nets at the die's south edge; the
+       macros' clock branch ``delaynet_9_clk`` and four read-data nets went round through the
+       west band
+   * - ``part_groute_17``
+     - TopMetal1 open over the macros at a fifth of its tracks
+     - GRT-0116 again on the same two tie nets
+   * - ``part_groute_18``
+     - the die-edge obstructions only on the horizontal layers
+     - see below
+
+The two tie nets join a tie cell in the lowest row (output at y 5.9 um) to a flop's reset pin in
+the next row. The obstruction that keeps the partition's routing inside the supply grid's extent
+(y 0 to 3.15 um) left the router no vertical track out of the lowest gcell row. On the
+horizontal layers alone it still keeps wires out of the margin. A three-round global route on the
+same tree database had no overflow with that change.
+
+What was not checked: detailed routing of this floorplan at the time of writing, and the clock
+skew between the macros' clock pins and their capture flops after routing.
