@@ -2,9 +2,11 @@
 
 source [file join [file dirname [info script]] scan_clocks.sdc]
 
-# Capture holds test_mode high and scan_en low, so every clock mux passes its scan phase
+# test_mode is held high for the whole test, so every clock mux passes its scan phase
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 0 [get_ports scan_en]
+
+# scan_en is left free in capture, so that its input delay on scan_clk_out4 from test_ports.sdc is
+# timed into the scan-enable pins of every domain
 
 source [file join [file dirname [info script]] .. environment.sdc]
 source [file join [file dirname [info script]] test_ports.sdc]
