@@ -104,14 +104,15 @@ Mode settings
      - scan phases
    * - capture
      - 1
-     - 0
+     - timed
      - scan phases
    * - bist
      - 0
      - 0
      - ``clk``, ``hclk``
 
-``test_mode`` is static for a whole test session and is never timed. ``bist`` is timed like
+``test_mode`` is static for a whole test session and is never timed. In ``capture`` ``scan_en``
+is left free, so that its switching window is timed (see `Scan timing`_). ``bist`` is timed like
 ``func``, because the collars and the central controller run the macros at speed on ``clk``
 through their BIST ports and the functional paths stay live.
 
@@ -282,11 +283,41 @@ phase 10P), and the top's core and AHB flops on phase 40. A path between two sca
 at least 10 ns for setup and is at least 10 ns clear for hold.
 
 ``scan_en`` may change only between the phase-40 edge and the next phase-0 edge, so that all five
-domains see one value of ``scan_en`` in each 50 ns cycle. It is timed from ``scan_clk_out4``:
-the tester changes it within 2 ns after the forwarded phase 40, and the remaining 8 ns carry it
-to the flops of partition 0, which are clocked first. The shift and capture modes hold
-``scan_en`` at 1 and 0 by case analysis, so the window itself is shown by the ``shift`` run of
-the testbench rather than by the timer.
+domains see one value of ``scan_en`` in each 50 ns cycle. The tester changes it within 2 ns after
+the forwarded phase 40, so the top's SDC gives it an input delay of 2 ns (min 0) on
+``scan_clk_out4``. The ``shift`` mode holds ``scan_en`` at 1, but ``capture`` leaves it free, and
+the timer then checks the window at the scan-enable pins of every domain (``SCE`` of the scan
+flops and of the clock gates). Counted from a change at 40 ns, the checks are these.
+
+.. list-table:: Window checks in capture
+   :header-rows: 1
+
+   * - Domain
+     - Setup against
+     - Hold against
+     - Binds
+   * - partition P (P = 0 to 3)
+     - its next edge, 50 + 10P ns
+     - its earlier edge, 10P ns
+     - setup of partition 0, which has 8 ns after the tester
+   * - top (phase 40)
+     - 90 ns
+     - 40 ns, the edge just passed
+     - hold, because the forwarded clock and the core tree both start at ring flop 4
+
+The hold check of the top's flops is the start of the window, and the setup check of partition 0
+is its end. As an example, a tester that moved the change to just after the phase-0 edge (an
+input delay of 10 to 12 ns on ``scan_clk_out4``) would fail the setup check of partition 0 by
+10 ns more. Note that the same move written as a delay on ``scan_clk_out0`` is not caught, because
+the timer then takes phase 10 as the first edge of the cycle. The reference clock is what sets
+the cycle, so the delay must stay on ``scan_clk_out4``.
+
+The partition's capture mode times its own share against the 46 ns budget (min 10 ns) of
+``test_ports.sdc``. The top's sign-off sees only its own flops, because the partition's timing
+view is written from ``func.sdc`` with ``scan_en`` held at 0 and has no check on that pin. The
+paths into the partitions are timed end to end by the flat timing of the top's ``capture.sdc``
+(``scripts/flat_timing.sh``). The figures of the first runs, which fail at both ends of the
+window, are in ``runs/scan_enable_window.rst``.
 
 Every clock in shift and capture derives from ``tck``. Paths between the TAP and the top's core
 flops (the BIST start level and the status) are therefore timed as ordinary paths between
@@ -305,7 +336,7 @@ one clock and there is no multicycle path.
    * - Exception
      - Modes
      - Reason
-   * - ``set_case_analysis`` on ``test_mode`` and ``scan_en``
+   * - ``set_case_analysis`` on ``test_mode``, and on ``scan_en`` outside capture
      - all
      - Selects the mode, see the table of case analysis.
    * - ``set_max_delay 8.5333`` from ``rst_n``, ``10`` from ``hresetn`` and ``trst_n``, with

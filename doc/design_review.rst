@@ -199,10 +199,14 @@ Bench runs are named by their ``+test`` argument (``workload``, ``shift``, ``bis
        shift while those clocked after it captured in the same 50 ns cycle, so paths between
        domains captured wrong data.
      - ``scan_en`` changes only between the phase-40 edge and the next phase-0 edge, and the SDC
-       times it from ``scan_clk4``.
-     - Shift and capture timing at the top, and bench run ``shift`` with ``scan_en`` moved only
-       after the phase-40 edge.
-     - partly: ``shift`` run passed with the window; shift-mode timing not run yet
+       times it from ``scan_clk_out4``.
+     - Capture timing of ``scan_en`` into all five domains (both levels and flat), and bench run
+       ``shift`` with ``scan_en`` moved only after the phase-40 edge.
+     - failed: capture timing on 2026-12-27 at commit f2598fd (``window_part_1``,
+       ``window_top_1``, ``window_flat_1``, runs/scan_enable_window.rst) misses setup into
+       partition 0 by 7.841 ns (slow) and hold into the top's phase-40 flops by 0.079 ns (fast).
+       A window moved to phase 0 fails by 10 ns more (``window_phase0_2``). The ``shift`` bench
+       run passed.
 
 The first review also checked these and found them sound: the completion queue threshold (223
 records plus 32 at most), the record and drain-order FIFO depths, the generation check on late
