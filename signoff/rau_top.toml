@@ -87,6 +87,13 @@ name = ["tms", "tdi", "tdo", "tdo_en"]
 input_ns = [0, 2.5]
 output_ns = [0, 2.5]
 
+# The scan-enable window in capture: the tester changes scan_en within 2 ns of the forwarded
+# phase 40 (scan_clk_out4), and no earlier (doc/constraints.rst)
+[[timing.port]]
+name = ["scan_en"]
+modes = ["capture"]
+input_ns = [0, 2]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
