@@ -263,9 +263,11 @@ $(B)/final.gds: $(B)/final.odb $(GDS_IN_$(LEVEL)) flow/gds.sh
 	@echo "picture runs/$(LEVEL)_layout.png"
 PICTURE_BLOCKS_rau_top := rau_part=build/rau_part/final.def
 
-# Partition views for the top from the routed partition, one corner a session
-build/rau_part/views/rau_part.lef build/rau_part/views/rau_part_slow.lib &: build/rau_part/final.odb flow/views.tcl \
-  constraints/rau_part/func.sdc constraints/environment.sdc
+# Partition views for the top from the routed partition, one corner a session. Every view is a
+# target, so that make builds them before a top stage that needs any one of them.
+build/rau_part/views/rau_part.lef build/rau_part/views/rau_part_fast.lib build/rau_part/views/rau_part_typ.lib \
+  build/rau_part/views/rau_part_slow.lib &: build/rau_part/final.odb flow/views.tcl constraints/rau_part/func.sdc \
+  constraints/environment.sdc
 	@mkdir -p build/rau_part/views build/rau_part/logs
 	@for corner in fast typ slow; do \
 	  echo "[rau_part] view $$corner"; \
@@ -282,8 +284,8 @@ build/rau_part/cts.odb: FORCE
 build/rau_part/final.odb build/rau_part/final.gds: FORCE
 	@$(MAKE) --no-print-directory gds LEVEL=rau_part TRIAL= HOLES=
 endif
-build/rau_part/abstract/rau_part.lef build/rau_part/abstract/rau_part_slow.lib &: build/rau_part/cts.odb flow/abstract.tcl \
-  constraints/rau_part/func.sdc constraints/environment.sdc
+build/rau_part/abstract/rau_part.lef build/rau_part/abstract/rau_part_fast.lib build/rau_part/abstract/rau_part_slow.lib &: \
+  build/rau_part/cts.odb flow/abstract.tcl constraints/rau_part/func.sdc constraints/environment.sdc
 	@mkdir -p build/rau_part/abstract build/rau_part/logs
 	@for corner in fast slow; do \
 	  echo "[rau_part] abstract $$corner"; \
@@ -305,9 +307,10 @@ flow-checks: $(B)/pdn.odb
 clean-level:
 	rm -rf $(B)/*.odb $(B)/*.stamp $(B)/synth.v
 
-# Both levels from the committed sources to sign-off, with the checks of our own
+# Both levels from the committed sources to sign-off, with the checks of our own. The script runs
+# under make -n too, and then only lists its steps and their stages.
 signoff:
-	scripts/signoff.sh
+	+scripts/signoff.sh
 
 # CI checks
 ci:
