@@ -1,76 +1,254 @@
 #!/usr/bin/env bash
-# Sign-off of both levels in every mode, and the checks of our own beside it
+# Both levels from the committed sources to sign-off, with the checks of our own
 #
-# The layouts are built first, one after the other. Then the partition's sign-off with its
-# shift-power variant runs beside the checks of our own that read the layouts; then the top's
-# sign-off alone, with two jobs, since a flat rule group of its DRC deck needs 20 to 25 GB and
-# with three jobs alone the machine's 47 GB ran out (runs/first_signoff.rst, make_signoff_6,
-# top_signoff_9); then its shift-power variant beside flat timing and the
-# layout measures, which read both main runs' parasitics. Both full runs write their figures to
-# runs/signoff.csv (--record).
+# The top is built on the partition's early abstract while the partition routes, since only its
+# ECO stages need the routed partition's views. The partition's sign-off runs while the top
+# finishes. The top's record run goes alone: its DRC takes up to 25 GB in one KLayout process and
+# was killed once beside other heavy jobs (make_signoff_6, top_signoff_9). The own checks that
+# read the top's layout or both record runs come last. runs/make_signoff.rst gives the schedule
+# with each branch's threads and memory.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-mkdir -p build/signoff_logs
-summary=build/signoff_logs/summary.txt
-: > "$summary"
+# make -n signoff lists the steps and the stages that each make step would run
+dry_run=0
+flags=${MAKEFLAGS:-}
+flags=${flags%% *}
+[[ $flags != -* && $flags == *n* ]] && dry_run=1
+[ "${1:-}" = --dry-run ] && dry_run=1
 
+# The thread counts are flow/config.mk's (THREADS and ROUTE_THREADS) and each sign-off run's -j is
+# given below. A variable given to make signoff would reach every stage and change the layouts,
+# so none is taken.
+if [[ " ${MAKEFLAGS:-} " == *" -- "* ]]; then
+  echo "signoff: make signoff takes no variables (${MAKEFLAGS#* -- })"
+  exit 2
+fi
+unset MAKEFLAGS MAKEOVERRIDES MFLAGS MAKELEVEL
+memory_limit_gb=40
+
+logs=build/signoff_logs
+summary=$logs/summary.txt
+memory_log=$logs/memory.txt
+running=$logs/running
+if [ $dry_run = 0 ]; then
+  mkdir -p "$logs"
+  rm -rf "$running" "$memory_log"
+  mkdir -p "$running"
+  : > "$summary"
+  threads=$(printf 'include flow/config.mk\nthreads:\n\t@echo THREADS=$(THREADS) ROUTE_THREADS=$(ROUTE_THREADS)\n' | make -s -f - threads)
+  echo "signoff: commit $(git rev-parse --short HEAD)$(git diff --quiet HEAD || echo +), started $(date -u '+%F %T'), $threads" \
+    | tee -a "$summary"
+  scripts/memlog.sh $$ "$memory_log" "$running" 10 &
+  memlog_job=$!
+fi
+
+# Stages that a make step would run, each with its thread count, from make -n. A stage that an
+# earlier step lists is left out, since make -n on an empty build lists every stage each time.
+listed=""
+dry_stages() {
+  local stages
+  stages=$("$@" -n 2>&1 | awk -v listed="$listed" '
+    BEGIN { split(listed, names, "\n"); for (name in names) seen[names[name]] = 1 }
+    function flush_call(note) {
+      if (call != "") print "      (" call note ")"
+      call = ""
+    }
+    /^make / {
+      flush_call(": stages listed above")
+      call = "make " substr($0, 6)
+      call_level = call
+      sub(/.*LEVEL=/, "", call_level)
+      sub(/ .*/, "", call_level)
+      next
+    }
+    /^for corner in / { corners = $0; sub(/^for corner in /, "", corners); sub(/; do.*/, "", corners); next }
+    /^ *echo "\[rau_[a-z]+\] / {
+      stage = $0
+      sub(/^[^"]*"/, "", stage)
+      sub(/".*/, "", stage)
+      sub(/ \$corner$/, " " corners, stage)
+      next
+    }
+    stage != "" && /(openroad|yosys|flow\/gds\.sh)/ {
+      threads = "1"
+      if (match($0, /-threads [0-9]+/)) threads = substr($0, RSTART + 9, RLENGTH - 9)
+      if (match($0, /THREADS=[0-9]+/)) threads = substr($0, RSTART + 8, RLENGTH - 8)
+      if (!(stage in seen)) {
+        flush_call(index(stage, "[" call_level "]") == 1 ? "" : ": stages listed above")
+        print "      " stage " (threads " threads ")"
+        seen[stage] = 1
+      }
+      stage = ""
+    }
+    END { flush_call(": stages listed above") }')
+  [ -n "$stages" ] && echo "$stages"
+  listed+=$(echo "$stages" | sed -n 's/^ *\(\[rau_[a-z]*\] [a-z_ ]*\) (threads.*/\1/p')$'\n'
+}
+
+# One step: its log, result, times and peak memory go to the summary
 step() {
   local name=$1
   shift
-  echo "=== $name (started $(date -u +%H:%M:%S))"
   local start=$SECONDS
-  if "$@" >"build/signoff_logs/$name.log" 2>&1; then
-    echo "ok: $name ($((SECONDS - start)) s)" | tee -a "$summary"
-  else
-    echo "FAILED: $name ($((SECONDS - start)) s)" | tee -a "$summary"
-    tail -n 20 "build/signoff_logs/$name.log"
+  local began
+  began=$(date -u +%H:%M:%S)
+  if [ $dry_run = 1 ]; then
+    local shown="$*"
+    echo "    $name: $shown"
+    [[ " $* " == *" make "* ]] && dry_stages "$@"
+    return 0
   fi
-  grep -E '^(SIGNOFF|[a-z_]+: (PASS|FAIL))' "build/signoff_logs/$name.log" | sed "s/^/$name: /" | tee -a "$summary" || true
+  echo "=== $name (started $began)"
+  "$@" > "$logs/$name.log" 2>&1 &
+  local job=$!
+  echo $job > "$running/$name.pid"
+  wait $job
+  local status=$?
+  rm -f "$running/$name.pid"
+  local memory
+  memory=$(scripts/memlog.sh --peak "$memory_log" "$name" | sed -n 's/.* peak=\([0-9.]*GB\).*/\1/p')
+  local result=ok
+  [ $status -eq 0 ] || result=FAILED
+  echo "$result: $name ($((SECONDS - start)) s, $began to $(date -u +%H:%M:%S), peak ${memory:-unsampled})" \
+    | tee -a "$summary"
+  [ $status -eq 0 ] || tail -n 20 "$logs/$name.log"
+  grep -E '^(SIGNOFF|[a-z_]+: (PASS|FAIL))' "$logs/$name.log" | sed "s/^/$name: /" | tee -a "$summary"
+  return $status
 }
 
-# A sign-off run passes with PASS or with OPEN, where every miss stands in signoff/pending
-signoff_run() {
-  signoff run "$@" || return 1
+# A step left out because one before it failed counts as failed
+skip() {
+  [ $dry_run = 1 ] && return 0
+  echo "FAILED: $1 (not run: $2 failed)" | tee -a "$summary"
 }
 
-# Layouts of both levels, the partition's views in between
-step part_layout make LEVEL=rau_part gds
-step part_views make LEVEL=rau_part views
-step top_layout make LEVEL=rau_top gds
-if grep -q '^FAILED: ' "$summary"; then
-  echo "signoff: a layout failed; no sign-off run"
-  exit 1
-fi
+# A branch runs in the background and leaves its process id in job; a dry run lists it in place
+job=0
+branch() {
+  if [ $dry_run = 1 ]; then
+    echo "  branch $1, beside the next ones"
+    "$@"
+    job=0
+    return 0
+  fi
+  "$@" &
+  job=$!
+}
+join() {
+  [ $dry_run = 1 ] && { echo "  wait for $1"; return 0; }
+  [ "$2" -eq 0 ] && return 1
+  wait "$2"
+}
 
-# Sign-off, functional power and IR, then the shift variant for the shift drop. The top's run
-# goes alone: beside the partition's run and the strict antenna check, its DRC (a KLayout process
-# of 25 GB) ran the machine's 47 GB out and was killed (make_signoff_6). Flat timing and the
-# layout measures read the parasitics and netlists that the two main runs write, so they come last
-# (a run empties its folder first).
-(
-  step part_signoff signoff_run signoff/rau_part.toml --record -j 6
-  step part_shift_power signoff_run signoff/rau_part.toml -D suffix=-shift -D power_mode=shift \
-    -D workload=shift -D power_scale=1.0 --only power,ir --out build/signoff/rau_part-shift -j 4
-) &
-# Checks of our own on the final layouts
-(
-  step scan_shift scripts/scan_shift.sh
-  step bist_gate scripts/bist_gate.sh
+# Branches, their threads (flow/config.mk: THREADS 4, ROUTE_THREADS 8) and jobs. The critical
+# path runs at nice 5, the branches beside it at nice 10, so that they take the cores it leaves.
+# A sign-off run exits 0 with PASS, with OPEN (every miss stands in signoff/pending) or with PARTIAL.
+critical=(nice -n 5)
+beside=(nice -n 10)
+partition_route() {
+  step part_layout "${critical[@]}" make LEVEL=rau_part gds views
+}
+top_early() {
+  step top_early "${beside[@]}" make LEVEL=rau_top antenna
+}
+partition_signoff() {
   step tm2_spacing_part scripts/tm2_spacing.sh build/rau_part/final.gds
+  step part_signoff "${beside[@]}" signoff run signoff/rau_part.toml --record -j 6
+  step part_shift_power "${beside[@]}" signoff run signoff/rau_part.toml -D suffix=-shift -D power_mode=shift \
+    -D workload=shift -D power_scale=1.0 --only power,ir --out build/signoff/rau_part-shift -j 4
+}
+antenna_check() {
+  step antenna_strict "${critical[@]}" scripts/antenna_strict.sh build/rau_top/final.gds
+}
+flat_checks() {
+  step flat_timing "${critical[@]}" scripts/flat_timing.sh --jobs 2
+  step layout_measures "${critical[@]}" scripts/layout_measures.sh
+}
+gate_checks() {
   step tm2_spacing_top scripts/tm2_spacing.sh build/rau_top/final.gds
-  step antenna_strict scripts/antenna_strict.sh build/rau_top/final.gds
-) &
-wait
+  step scan_shift "${critical[@]}" scripts/scan_shift.sh
+  step bist_gate "${critical[@]}" scripts/bist_gate.sh
+}
+top_shift() {
+  step top_shift_power "${critical[@]}" signoff run signoff/rau_top.toml -D suffix=-shift -D power_mode=shift \
+    -D workload=shift -D power_scale=1.0 --only power,ir --out build/signoff/rau_top-shift -j 2
+}
 
-step top_signoff signoff_run signoff/rau_top.toml --record -j 2
-step top_shift_power signoff_run signoff/rau_top.toml -D suffix=-shift -D power_mode=shift \
-  -D workload=shift -D power_scale=1.0 --only power,ir --out build/signoff/rau_top-shift -j 3 &
-step flat_timing scripts/flat_timing.sh --jobs 2
-step layout_measures scripts/layout_measures.sh
-wait
+# The partition up to its clock tree and early abstract, which the top's floorplan reads
+[ $dry_run = 1 ] && echo "signoff steps (make -n): a branch runs beside the steps after it until its wait"
+if step part_early "${critical[@]}" make LEVEL=rau_part abstract; then
+  # The partition routes while the top is built up to its antenna stage on the abstract. Both
+  # makes check the partition's stages up to the tree, and find them current.
+  branch partition_route
+  part_job=$job
+  branch top_early
+  top_job=$job
+
+  join part_layout "$part_job"
+  part_status=$?
+  if [ $part_status -eq 0 ]; then
+    branch partition_signoff
+  else
+    skip tm2_spacing_part part_layout
+    skip part_signoff part_layout
+    skip part_shift_power part_layout
+    job=0
+  fi
+  signoff_job=$job
+
+  join top_early "$top_job"
+  top_status=$?
+  layout_status=1
+  if [ $part_status -ne 0 ]; then
+    skip top_layout part_layout
+  elif [ $top_status -ne 0 ]; then
+    skip top_layout top_early
+  else
+    step top_layout "${critical[@]}" make LEVEL=rau_top gds
+    layout_status=$?
+  fi
+
+  # The top's record run, alone once the partition's sign-off is done: its levels check reads the
+  # partition's record run
+  join partition_signoff "$signoff_job"
+  if [ $layout_status -eq 0 ] || [ $dry_run = 1 ]; then
+    step top_signoff "${critical[@]}" signoff run signoff/rau_top.toml --record -j 2
+
+    # Flat timing and the layout measures read both record runs' parasitics and netlists
+    tail_jobs=()
+    for name in antenna_check flat_checks gate_checks top_shift; do
+      branch $name
+      tail_jobs+=("$name:$job")
+    done
+    for entry in "${tail_jobs[@]}"; do
+      join "${entry%:*}" "${entry#*:}"
+    done
+  else
+    for name in top_signoff antenna_strict flat_timing layout_measures tm2_spacing_top scan_shift bist_gate \
+      top_shift_power; do
+      skip $name top_layout
+    done
+  fi
+else
+  for name in part_layout top_early tm2_spacing_part part_signoff part_shift_power top_layout top_signoff \
+    antenna_strict flat_timing layout_measures tm2_spacing_top scan_shift bist_gate top_shift_power; do
+    skip $name part_early
+  done
+fi
+[ $dry_run = 1 ] && exit 0
+
+# Peak memory of the whole run, against the limit
+kill "$memlog_job" 2>/dev/null
+wait "$memlog_job" 2>/dev/null
+machine=$(scripts/memlog.sh --peak "$memory_log" machine | sed -n 's/.* peak=\([0-9.]*GB\) at=\([^ ]*\).*/\1 at \2/p')
+if memory=$(scripts/memlog.sh --peak "$memory_log" --limit $memory_limit_gb); then
+  echo "ok: memory (${memory#memory: }; machine in use at most ${machine:-unsampled})" | tee -a "$summary"
+else
+  echo "FAILED: memory (${memory#memory: }; machine in use at most ${machine:-unsampled})" | tee -a "$summary"
+fi
 
 passed=$(grep -c '^ok: ' "$summary")
 failed=$(grep -c '^FAILED: ' "$summary")
-echo "signoff: $passed passed, $failed failed" | tee -a "$summary"
+echo "signoff: $passed passed, $failed failed, $((SECONDS / 60)) min" | tee -a "$summary"
 [ "$failed" -eq 0 ]
