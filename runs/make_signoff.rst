@@ -1,6 +1,254 @@
 make signoff as one command
 ===========================
 
+``make signoff`` (``scripts/signoff.sh``) builds both levels from the committed sources, runs the
+record run of each level with the partition's and the top's shift-power variants, and runs the
+checks of our own. Its steps are planned below from the stage times in the working build's logs.
+**The full run has not been made yet.** The order was checked with ``make -n signoff`` on an
+empty build folder, with stand-in steps and with the first branch on a real build, but the
+planned times and memory have not been measured as one run.
+
+The planned run ends after 7 h 55 min, against 10 h 06 min for the same steps in series. That
+misses the goal of six hours by about two hours. The rest must come off the longest path, and the
+section "Toward six hours" lists where.
+
+Planned schedule (2026-12-27, on 098096f)
+-----------------------------------------
+
+The top needs the partition as an abstract only up to its antenna stage. Its floorplan, grid,
+placement, tree and first routing read the early abstract (``PART_VIEWS``), which
+``make abstract`` writes from the partition's clock-tree database. Its ECO stages time it with the
+routed partition's views (``ROUTED_VIEWS``). So the top is built up to its antenna stage while the
+partition routes, and it continues once the partition's views exist. The partition's record run
+and its shift variant need only the partition, so they run beside the top's last stages. The
+top's record run goes alone, because one flat rule group of its DRC can take 25 GB in a single
+KLayout process, and beside other heavy jobs the kernel killed it (``make_signoff_6``,
+``top_signoff_9``). The checks of our own that read the top's layout, or the parasitics of both
+record runs, run side by side after it.
+
+Each step's time is the sum of its stages' "took N s" lines in the working build's logs, except
+where noted. The partition's first ECO session (``eco_first``) is about 4,350 s from its reports'
+times (03:34 to 04:47 on 2026-12-26), since a later session overwrote its log. Its second session
+(``eco``) took 1,429 s, so the partition's ECO stage is about 97 minutes, not the 24 of its last
+log alone.
+
+=================  ==================  ========  ====================================================  ==========
+Step               Branch              Time (s)  Measured in                                           Planned
+=================  ==================  ========  ====================================================  ==========
+part_early         partition           369       synth to cts of ``part_cts_7`` (2026-12-25,           0:00-0:06
+                                                 ``8f331a2``), abstract from its files' times
+part_layout        partition           13,659    groute 872 (``part_groute_15``), droute 3,262         0:06-3:53
+                                                 (``part_droute_8``), antenna 2,887
+                                                 (``part_antenna_1``), all 2026-12-25, ``12c3431``;
+                                                 ECO 5,812 (``part_eco_4``, ``81bc248``), route_clean
+                                                 249 (``route_clean_2``, ``fcff0bd``), eco_last 464,
+                                                 final 50, gds 9, views 54 (``part_final_6``,
+                                                 ``5799b52``), all 2026-12-26
+top_early          top, beside         4,436     ``top_place_7`` to ``top_antenna_3`` (2026-12-26,     0:06-1:20
+                                                 ``81bc248``), floorplan and scan of 2026-12-25
+tm2_spacing_part   partition sign-off  2         ``make_signoff_6`` (2026-12-26, ``2cd464d``)          3:53
+part_signoff       partition sign-off  1,828     ``part_signoff_7`` (2026-12-26, ``5799b52``), -j 6    3:53-4:24
+part_shift_power   partition sign-off  214       ``make_signoff_6``, -j 4                              4:24-4:27
+top_layout         top                 6,690     ECO 4,656 (``top_eco_8``, ``1084eb4``), route_clean   3:53-5:45
+                                                 3, eco_last 1,943 (``top_eco_last_7``, ``08978fc``),
+                                                 final 66, gds 22 (``top_final_11``, ``08978fc``),
+                                                 all 2026-12-26
+top_signoff        top, alone          6,231     ``top_signoff_11`` (2026-12-27, ``08978fc``), -j 2    5:45-7:29
+antenna_strict     own checks          1,565     ``make_signoff_6``                                    7:29-7:55
+flat_timing        own checks          490       ``make_signoff_6``, two sessions at a time            7:29-7:37
+layout_measures    own checks          39        ``make_signoff_6``                                    7:37
+tm2_spacing_top    own checks          4         ``make_signoff_6``                                    7:29
+scan_shift         own checks          298       ``make_signoff_6``                                    7:29-7:34
+bist_gate          own checks          314       ``make_signoff_6``                                    7:34-7:39
+top_shift_power    own checks          250       ``make_signoff_6`` (-j 3 there, -j 2 now)             7:29-7:33
+=================  ==================  ========  ====================================================  ==========
+
+The longest path is the partition (3 h 47 min from its tree), the top's ECO to its GDS (1 h 52
+min), the top's record run (1 h 44 min) and the strict antenna check (26 min).
+
+Threads and memory
+------------------
+
+Every stage runs with the thread counts of flow/config.mk, ``THREADS`` 4 and ``ROUTE_THREADS``
+8, at both levels, and ``make signoff`` refuses a variable on its command line, since one would
+reach every stage. The steps on the longest path run at ``nice -n 5`` and the branches beside it
+at ``nice -n 10``, so that a branch beside the path takes only the cores that the path leaves.
+The memory below is each phase's planned peak. The routing figures are the detailed router's
+own peaks in the stage logs, the KLayout figures are KLayout's own lines in the DRC logs, and the
+own checks' figures are in their records.
+
+==========  ============================================  ===============  ==========  ===========================================
+Time        Running                                       Threads or jobs  Memory      From
+==========  ============================================  ===============  ==========  ===========================================
+0:00-0:06   partition to its tree and abstract            4                2 GB        estimate
+0:06-1:20   partition's routing, top to its antenna       up to 8 and 8    7 GB        routing peaks 3.7 GB (partition droute)
+            stage                                                                      and 3.2 GB (top antenna)
+1:20-3:53   partition's routing and ECO                   8                4 GB        3.7 GB (droute)
+3:53-4:27   top's ECO, partition's record run and shift   8 and 6 jobs     20 GB       4.9 GB (top test_hold_fast); the
+            variant                                                                    partition's DRC groups at most 1.6 GB
+                                                                                       each (``part_signoff_8``), the rest of
+                                                                                       that run not measured
+4:27-5:45   top's ECO and last stages                     8                5 GB        4.9 GB
+5:45-7:29   top's record run alone                        2 jobs           30 GB       one flat DRC group up to 25 GB
+                                                                                       (``make_signoff_6``); 4.3 GB at most in
+                                                                                       KLayout's lines of ``top_signoff_11``
+7:29-7:55   strict antenna check; flat timing then        4, 2, 4 and 2    25 GB       3.0 GB (``own_checks_7``), 5.5 GB a
+            layout measures; scan shift then BIST;                                     session of flat timing
+            top's shift variant                                                        (runs/flat_timing.rst), Verilator's
+                                                                                       builds and the shift variant estimated
+==========  ============================================  ===============  ==========  ===========================================
+
+The planned peak is 30 GB, during the top's record run, under the limit of 40 GB.
+
+``scripts/memlog.sh`` samples the memory of the whole ``make signoff`` process tree every 10 s,
+and of each running step's own subtree, into ``build/signoff_logs/memory.txt``, with the memory
+in use on the whole machine beside it (other users' runs included). Each step's line in
+``build/signoff_logs/summary.txt`` gives its peak, and the run ends with a ``memory`` line that
+fails above 40 GB, or when no sample was taken. The figure sums resident memory over a subtree, so
+shared pages count more than once and it errs high. A peak shorter than the 10 s between samples
+can be missed.
+
+Why each change
+---------------
+
+- The top's stages up to its antenna stage (4,436 s) run beside the partition's routing and are
+  off the longest path. That saves 1 h 14 min.
+- The partition's record run, its shift variant and its TopMetal2 check (2,044 s) run beside the
+  top's ECO. That saves 34 min.
+- The own checks that read the top's layout (scan shift, BIST, TopMetal2 spacing and the strict
+  antenna check) ran beside the partition's record run, ahead of the top's. The top's layout is
+  now the last one finished, so they follow the top's record run, side by side with flat timing,
+  the layout measures and the top's shift variant, in four chains. The BIST check reuses the
+  simulation model that the scan check builds, so those two share a chain. Side by side they save
+  23 min against one after the other, and the top's record run keeps the machine to itself.
+- The partition's views are all targets of the rule that writes them, fast and typical ones
+  included. Before,
+  ``make -n LEVEL=rau_top gds`` on an empty build stopped with "No rule to make target
+  'build/rau_part/views/rau_part_fast.lib', needed by 'build/rau_top/eco.stamp'", so a clean
+  ``make LEVEL=rau_top gds`` could not have reached the ECO; ``make signoff`` only escaped that by
+  its step order. The early abstract's fast view is a target in the same way.
+- ``make -n signoff`` lists the steps, their branches and the stages of each make step with its
+  thread count, and runs nothing (the recipe line is marked ``+``).
+- The partition's make and the top's make check the partition's stages up to its tree at the
+  same moment. Those are current by then, so both only read them (seen in the real run below).
+
+How it was checked
+------------------
+
+``make -n signoff`` in a copy of 098096f with this change and an empty ``build/`` lists the steps
+below (the stages of the make steps are shortened here). A stage that an earlier step builds is
+left out of the later steps' lists, and the top's calls of make for the partition show that they
+find nothing to do.
+
+.. code-block:: text
+
+   part_early: nice -n 5 make LEVEL=rau_part abstract
+     [rau_part] synth (threads 1) ... cts (threads 4), abstract fast slow (threads 4)
+   branch partition_route, beside the next ones
+     part_layout: nice -n 5 make LEVEL=rau_part gds views
+       [rau_part] groute (threads 4), droute (threads 8), antenna (threads 8), extract (threads 4),
+       eco_first (threads 8), extract_second (threads 4), eco (threads 8), route_clean (threads 8),
+       extract_clean (threads 4), eco_last_func (threads 8), final (threads 4), gds (threads 1),
+       view fast typ slow (threads 4)
+   branch top_early, beside the next ones
+     top_early: nice -n 10 make LEVEL=rau_top antenna
+       [rau_top] synth, (make cts LEVEL=rau_part: stages listed above), floorplan ... antenna
+   wait for part_layout
+   branch partition_signoff, beside the next ones
+     tm2_spacing_part, part_signoff (-j 6), part_shift_power (-j 4), all at nice 10
+   wait for top_early
+     top_layout: nice -n 5 make LEVEL=rau_top gds
+       (make gds LEVEL=rau_part: stages listed above), [rau_top] extract ... final, gds
+   wait for partition_signoff
+     top_signoff: nice -n 5 signoff run signoff/rau_top.toml --record -j 2
+   branches antenna_check, flat_checks, gate_checks and top_shift, then wait for all four
+
+The branches were run with stand-ins for make, signoff and the own checks, which hold a share of
+their step's planned memory (20 MB for each planned GB) for their planned time (1 s for each
+planned minute). ``signoff_standin_2``
+(2026-12-27, 098096f with this change) passed its 16 steps in 8 min 3 s, the plan's 7 h 55 min at
+that scale plus the stand-ins' start-up. The top's record run had the tree to itself from
+03:07:25 to 03:09:12, and the memory log read the run's peak there, 629 MB (about 31 GB at the
+plan's scale). Beside the top's ECO, the partition's record run and the ECO read 385 MB together.
+``signoff_standin_3`` made the top's early branch fail: the partition's branch and its sign-off
+went on, every step after them was recorded as not run, and the run ended ``signoff: 6 passed,
+10 failed`` with exit 1. The first stand-in run showed that nice cannot start a shell function,
+so the sign-off steps now call ``signoff run`` directly. ``make signoff ROUTE_THREADS=7`` stops
+at once with exit 2.
+
+The first branch also ran for real, in an empty build of this change on 2026-12-27, with the
+machine's load at about 30 on its 15 cores. ``make LEVEL=rau_part abstract`` took 47 s for
+synthesis, 342 s for placement, 410 s for the tree and 41 s for both abstract corners, two to
+three times the logged times. Then ``make LEVEL=rau_part groute`` ran beside
+``make LEVEL=rau_top floorplan``. The top's call of make for the partition ran no stage and left
+the partition's stamps as they were, and the top's floorplan (150 s) read the abstract while the
+partition's global route ran. The global route was stopped after that. The plan's times assume
+a machine about as loaded as when the logs were written.
+
+The memory check was seen to fail on bad inputs. ``scripts/memlog.sh --peak LOG alloc --limit
+0.2`` on the samples of a 300 MB process printed ``memory: FAIL alloc peak=0.3GB`` and exited 1,
+as it did on an empty log and on a step without samples. A stand-in run with the limit set to
+0.1 GB in a copy of the script ended with ``FAILED: memory (FAIL own peak=0.6GB ...)`` and
+``signoff: 15 passed, 1 failed``.
+
+Toward six hours
+----------------
+
+About two hours must come off the longest path. None of the following is in this change, and
+each needs a run to show what it gives. Together they might save 1.5 to 2 hours.
+
+- The partition's antenna rounds take 48 minutes in its antenna stage (three rounds of 43, 6 and
+  5 nets, with 3 left for the ECO) and about 43 minutes in the ECO's first session (three rounds
+  of 11, 7 and 1 nets, with 2 left). Its global route stage leaves no antenna net
+  (``groute_antenna.rpt`` of ``part_groute_15`` is empty), yet its detailed route has 43. A fresh
+  global route of the partition's ``groute.odb`` in the working build, without the stage's
+  repair, has 134 nets over the ratio (``groute_ratio_1``, 2026-12-27). Of the detailed route's 43 nets, 17 are among them (global
+  ratios 207 to 553), 4 more lie between 160 and 190, and 22 have global ratios of only 3.5 to 73,
+  which the detailed router's detours made. The global route stage repairs with jumpers first,
+  and those live only in the global route (71 to 90 jumpers in the first repair of the
+  partition's global route trials of 2026-12-25). At the top the same stage made 332 jumpers for
+  294 nets (``top_groute_9``), and its detailed route then had 205 nets over the ratio
+  (``top_antenna_3``). Diodes in place of jumpers where the global ratio is over the limit
+  (``repair_antennas -diode_only``) would take out about half of the partition's first-round
+  nets, though a first round would stay.
+- Five of the partition's six second-round nets were the first round's own, whose new route beat
+  their new diodes (``read_data[209]`` from a ratio of 354 to 468), so a wider ratio margin than
+  10% in the rounds after detailed routing would likely save a round in each of the two stages.
+  Both changes are in flow files of other owners (flow/groute.tcl, flow/antenna.tcl and the
+  rounds of flow/eco.tcl), and together they might save 30 to 50 minutes.
+- The top's record run with three jobs. KLayout's own lines in ``top_signoff_11`` read at most
+  4.3 GB for any DRC group, against 16.6 GB and more in the runs that were killed
+  (``make_signoff_6`` read a layout with 14,964 TV2.b markers). The memory log of the first full
+  run shows whether a third job fits under 40 GB. It could save about half an hour.
+- The strict antenna check beside the top's record run (3.0 GB, four threads) would take 17
+  minutes off the end. It stays after the record run for now, since it is a KLayout job of the
+  whole top.
+- More routing threads for the partition while it runs alone (1:20 to 3:53), when 7 of the 15
+  cores are idle. Its detailed route kept 4.9 of its 7 threads busy on average (cpu 4:09:55 in
+  51:20, ``part_droute_8``). In ``route_threads_1`` (2026-12-27, on the ``eco.odb`` of
+  ``part_eco_4``) the wires of every tenth signal net (2,446 nets) were removed and routed again
+  in 8 iterations, once with 4 threads and once with 8. Both gave the same violation count in
+  every iteration (4,992 down to 23) and byte-identical DEF files, in 1,975 s and 1,218 s. So the
+  router's result does not seem to depend on its thread count, and 12 routing threads for the
+  partition's routing and ECO stages could save 20 to 30 minutes. The ECO sessions also repair
+  timing with those threads, which was not tried. The setting is flow/config.mk's
+  ``ROUTE_THREADS``, for both levels today.
+
+Not checked yet
+---------------
+
+- The full run, and with it every planned time and peak above as one run.
+- The memory of the partition's record run, of the top's shift variant and of Verilator's builds
+  beside the other checks.
+- The partition's stored route was made with 7 routing threads (the logs of ``part_droute_8`` and
+  ``part_antenna_1`` read "Using 7 thread(s)"), while ``ROUTE_THREADS`` is 8, which
+  ``route_threads_1`` suggests does not matter. Its ``groute.odb`` and ``route.guide`` are dated
+  2026-12-26 03:34, after its ``droute.odb`` (2026-12-25 16:19), so the stored route may not come
+  from them, and a clean run may route the partition differently from the signed-off layout.
+
+make_signoff_6 (2026-12-26, 2cd464d)
+------------------------------------
+
 ``make_signoff_6``: ``make signoff`` (``scripts/signoff.sh``) on commit ``2cd464d``, started at
 07:31 on 2026-12-26 in the working checkout, whose ``build/`` held the stages of
 ``part_final_5`` and ``top_final_5``. Each
