@@ -121,3 +121,15 @@ The moved partition printed::
 
 The measures have not been run on the final databases, and the extracted-parasitics path of the
 clock figures has not been run, since no sign-off parasitics existed.
+
+The utilization band at 56%
+---------------------------
+
+The plan's figure is 56% of the free core, so the band's lower end is now 56% (it was 50%, which
+let any layout from 50 to 60% pass). Run on the present final layouts
+(``layout_measures_util56``, 2026-12-27, commit ``39be37a``, ``part_final_6`` inside
+``top_final_11``), the check fails on the partition alone::
+
+    layout_measures: FAIL utilization_pct=51.69 channel_max_um=41.58 hold_part_pct=1.447 ... misses=1 reason="utilization 51.69%"
+
+Every other figure of that run equals ``layout_measures_9``.
