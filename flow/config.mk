@@ -179,6 +179,10 @@ export ECO_LAST_DELAY_CELL := sg13g2_dlygate4sd1_1
 # In func, a partition input gets that delay cell only with this much setup slack: the cell takes
 # up to about 0.6 ns at the slow corner
 export ECO_LAST_PART_SETUP := 1.0
+# The last ECO keeps each macro output this far (pF) under its capacitance limit, for the coupling
+# that a later route adds: the func session's route added 8.0 fF to egress buffer 1's A_DOUT[23]
+# without moving its wire (39.3 to 47.3 fF of wire, top_eco_last_7)
+export ECO_LAST_MACRO_CAP_MARGIN := 0.008
 # A register that captures from a macro moves its clock pin to a later leaf this near: at 200 um,
 # mbist_egress1_q[24] found none and ended at -0.026 ns (top_final_6)
 export ECO_LAST_CAPTURE_REACH := 400

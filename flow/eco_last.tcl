@@ -24,8 +24,7 @@
 # - A register that captures from a macro on such a path moves its clock pin to a later leaf
 #   within ECO_LAST_CAPTURE_REACH, or to the macro's clock net: the top's routed port-clock step left egress buffer
 #   1's read capture clocked 1.47 ns ahead of that SRAM (runs/top_clock_tree.rst).
-# - First, an output over its capacitance limit whose cell has no stronger twin gets a buffer
-#   ECO_LOAD_BUFFER beside the pin, as in the ECO rounds.
+# - First, the capacitance step (below).
 # - At the top, a partition input pin under ECO_LAST_PART_HOLD of hold slack, with at least
 #   ECO_LAST_PART_SETUP of setup slack, gets a delay cell ECO_LAST_DELAY_CELL beside it, as in
 #   the test sessions below: flat timing read -0.022 ns in func at the fast corner at u_part0
@@ -35,17 +34,26 @@
 #   slack in ECO_LAST_TO_critical.txt, for the test sessions below.
 #
 # ECO_LAST_MODE test, one corner a session, with the shift constraints (top only):
+# - First, the capacitance step, on the extraction after the route of the session before.
 # - A partition input pin under ECO_LAST_PART_HOLD of hold slack gets a delay cell
 #   ECO_LAST_DELAY_CELL beside it. The partition's views carry no on-chip derate of its own
 #   clock tree, and flat timing read 0.118 ns less hold slack than the views at u_part3
 #   in_key[66] at the fast corner (-0.065 against +0.053 ns, own_checks_6).
 # - Then hold is repaired with the level's HOLD_MARGIN, as in the scan-test hold sessions
 #   (the shift constraints as they are), since the func changes make some paths faster. The nets
-#   that the func session listed (ECO_LAST_SPEF_critical.txt) are marked do-not-touch for that
+#   that the func session listed (ECO_LAST_CRITICAL_critical.txt) are marked do-not-touch for that
 #   repair, so that its delay cells go on the branches that only test-mode hold needs: a delay
 #   cell of up to 0.7 ns (dlygate4sd3 at the slow corner) on a net with ECO_LAST_TEST_SETUP_FLOOR
 #   of func setup slack leaves ECO_LAST_SETUP_TARGET. The marks are cleared before the database
 #   is written.
+#
+# The capacitance step: an output over its capacitance limit gets its next stronger twin, or
+# without one a buffer ECO_LOAD_BUFFER beside the pin, as in the ECO rounds. A macro output, which
+# only a buffer can relieve, is held ECO_LAST_MACRO_CAP_MARGIN under its limit. A session's route
+# moves the wires of its changes and the coupling of their neighbours, which only the extraction
+# after it shows: egress buffer 1's A_DOUT[2] passed the func session's step at 49.9 fF and left
+# its route at 65.01 fF against 64 (top_final_11). Each later session therefore takes the step
+# again, at its own corners, so the fast test session leaves the slow corner to the margin.
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/eco_route.tcl
 set name $::env(ECO_LAST_TO)
@@ -441,19 +449,34 @@ proc delay_partition_inputs { setup_floor } {
   }
 }
 
-set before [cell_states]
-set extra [dict create]
-set changes {}
-remove_fillers
-global_route -start_incremental
-
-if { $mode eq "func" } {
-  # Outputs over their capacitance limit that no stronger twin can serve, first, since their
-  # buffers slow the paths after them
-  tee -quiet -variable report {report_check_types -max_capacitance -violators}
-  foreach line [split $report "\n"] {
-    if { ![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name] } {
-      continue
+# The capacitance step: outputs over their limit, and macro outputs within the margin of it. The
+# report lists pins by slack, and grows until its last pin is clear of the margin.
+proc fix_capacitance { } {
+  global changes
+  set margin $::env(ECO_LAST_MACRO_CAP_MARGIN)
+  set count 64
+  while { 1 } {
+    tee -quiet -variable report [list report_check_types -max_capacitance -max_count $count -digits 4]
+    set checks {}
+    foreach line [split $report "\n"] {
+      if { [regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+\((VIOLATED|MET)\)} $line \
+              -> pin_name limit load slack] } {
+        lappend checks [list $pin_name $limit $load $slack]
+      }
+    }
+    if { [llength $checks] == 0 } {
+      error "eco last: no capacitance check in the report"
+    }
+    if { [llength $checks] < $count || [lindex $checks end 3] >= $margin } {
+      break
+    }
+    set count [expr { 2 * $count }]
+  }
+  set fixed 0
+  foreach check $checks {
+    lassign $check pin_name limit load slack
+    if { $slack >= $margin } {
+      break
     }
     set pin [report_pin $pin_name]
     if { [get_property $pin direction] ne "output" } {
@@ -461,17 +484,35 @@ if { $mode eq "func" } {
     }
     set cell [get_cells -of_objects $pin]
     set master [get_property $cell ref_name]
+    set macro [[[sta::sta_to_db_inst $cell] getMaster] isBlock]
+    if { $slack >= 0 && !$macro } {
+      continue
+    }
     set stronger [expr { [string match sg13g2_* $master] ? [stronger_cell $master] : "" }]
     if { $stronger ne "" } {
       replace_cell $cell $stronger
-      lappend changes "size $pin_name $master $stronger capacitance"
+      lappend changes "size $pin_name $master $stronger capacitance $load"
     } else {
       set box [[sta::sta_to_db_pin $pin] getBBox]
       insert_buffer -buffer_cell $::env(ECO_LOAD_BUFFER) -net [get_full_name [get_nets -of_objects $pin]] \
         -location [list [um [$box xMin]] [um [$box yMin]]] -buffer_name eco_last_load
-      lappend changes "buffer $pin_name $master capacitance"
+      lappend changes "buffer $pin_name $master capacitance $load"
     }
+    puts [format "eco last: %s drives %.4f pF against %.4f (%s)" $pin_name $load $limit $master]
+    incr fixed
   }
+  puts "eco last: $fixed outputs over their capacitance limit or a macro's margin"
+}
+
+set before [cell_states]
+set extra [dict create]
+set changes {}
+remove_fillers
+global_route -start_incremental
+
+if { $mode eq "func" } {
+  # Capacitance first, since its buffers slow the paths after them
+  fix_capacitance
   set buffered {}
   for { set round 1 } { $round <= $::env(ECO_LAST_ROUNDS) } { incr round } {
     lassign [violating_paths] stages macro_ends
@@ -536,8 +577,9 @@ if { $mode eq "func" } {
   puts [format "eco last: %d nets under %.2f ns of func setup slack listed" [llength $critical] \
     $::env(ECO_LAST_TEST_SETUP_FLOOR)]
 } else {
+  fix_capacitance
   delay_partition_inputs ""
-  set list_file $build/$::env(ECO_LAST_SPEF)_critical.txt
+  set list_file $build/$::env(ECO_LAST_CRITICAL)_critical.txt
   if { ![file exists $list_file] } {
     error "eco last: no list of the func session's critical nets, $list_file"
   }
