@@ -67,8 +67,8 @@ export TOP_JOIN_CLEARANCE := 20.0
 export TOP_JOIN_MIN_LENGTH := 500.0
 # Room kept between a copied stack and the other supply net (TopMetal1 and TopMetal2 space 1.64 and 2 um)
 export TOP_JOIN_SPACING := 3.0
-# The final stage's TopMetal1 patch under a supply TopVia1 pad narrower than this, wider than TM1.a's
-# 1.64 um (flow/final.tcl)
+# The grid stage's TopMetal1 patch over a copied stack's TopVia1 pad narrower than this, wider than
+# TM1.a's 1.64 um (flow/pdn_top.tcl)
 export TOP_STACK_PAD_WIDTH := 2.0
 
 # Placement

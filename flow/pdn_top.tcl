@@ -76,6 +76,18 @@ proc top_grid_define { } {
   add_pdn_connect -grid sram -layers {Metal5 TopMetal2}
 }
 
+# The box of a via's shapes on one layer, placed at x y, or nothing
+proc via_layer_box { via layer_name x y } {
+  foreach box [$via getBoxes] {
+    set layer [$box getTechLayer]
+    if { $layer ne "NULL" && [$layer getName] eq $layer_name } {
+      return [list [expr { $x + [$box xMin] }] [expr { $y + [$box yMin] }] \
+        [expr { $x + [$box xMax] }] [expr { $y + [$box yMax] }]]
+    }
+  }
+  return ""
+}
+
 # After pdngen: the taps, the TopMetal1 straps of the east strip and the stacks along its straps
 proc top_grid_finish { } {
   set block [ord::get_db_block]
@@ -245,6 +257,45 @@ proc top_grid_finish { } {
     }
   }
 
+  # A copied stack's TopVia1 array, from a 12 um bar, is 1.26 um wide, so its TopMetal1 pad is
+  # narrower than TM1.a's 1.64 um. Where no single TopMetal1 shape of its net covers the pad (at the
+  # ends of the east strip's via6 arrays, where the stack has no via6 of its own, and in the north
+  # margin under a via6 of 22 x 2 um), it gets a TopMetal1 patch TOP_STACK_PAD_WIDTH wide: 7 TM1.a
+  # markers on top_final_9 (top_s9_drc). The stage stops if a patch would come within TopMetal1
+  # space (1.64 um) of the other supply net's TopMetal1.
+  set pad_width [dbu $::env(TOP_STACK_PAD_WIDTH)]
+  set topmetal1_space [dbu 1.64]
+  set topmetal1_layer [$tech findLayer TopMetal1]
+  # TopMetal1 of each supply net: all of it, and the shapes that can cover a pad (no pads)
+  set topmetal1 [dict create VDD {} VSS {}]
+  set covers [dict create VDD {} VSS {}]
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach wire [$swire getWires] {
+        if { ![$wire isVia] } {
+          if { [[$wire getTechLayer] getName] eq "TopMetal1" } {
+            set box [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
+            dict lappend topmetal1 $net_name $box
+            dict lappend covers $net_name $box
+          }
+          continue
+        }
+        set via [$wire getBlockVia]
+        if { $via eq "NULL" } {
+          continue
+        }
+        set box [via_layer_box $via TopMetal1 {*}[$wire getViaXY]]
+        if { $box eq "" } {
+          continue
+        }
+        dict lappend topmetal1 $net_name $box
+        if { [lindex [split [$via getName] _] 0] ne "via5" } {
+          dict lappend covers $net_name $box
+        }
+      }
+    }
+  }
+
   foreach net_name {VDD VSS} {
     set net [$block findNet $net_name]
     set other [expr { $net_name eq "VDD" ? "VSS" : "VDD" }]
@@ -279,6 +330,7 @@ proc top_grid_finish { } {
     set added 0
     set skipped 0
     set without_via6 0
+    set patched 0
     dict for {x kinds} $stacks {
       if { [dict size $kinds] != 3 } {
         continue
@@ -336,15 +388,65 @@ proc top_grid_finish { } {
             }
             lassign [dict get $kinds $kind] swire via
             odb::dbSBox_create $swire $via $x $y STRIPE
+            set box [via_layer_box $via TopMetal1 $x $y]
+            if { $box ne "" } {
+              dict lappend topmetal1 $net_name $box
+              if { $kind ne "via5" } {
+                dict lappend covers $net_name $box
+              }
+            }
           }
           dict lappend shapes $net_name [list [expr { $x - $half_x }] [expr { $y - $half_y }] \
             [expr { $x + $half_x }] [expr { $y + $half_y }]]
           incr added
+
+          # TopMetal1 patch over the stack's TopVia1 pad
+          lassign [dict get $kinds via5] swire via
+          lassign [via_layer_box $via TopMetal1 $x $y] x0 y0 x1 y1
+          if { min($x1 - $x0, $y1 - $y0) >= $pad_width } {
+            continue
+          }
+          set covered 0
+          foreach box [dict get $covers $net_name] {
+            lassign $box bx0 by0 bx1 by1
+            if { $bx0 <= $x0 && $by0 <= $y0 && $bx1 >= $x1 && $by1 >= $y1 } {
+              set covered 1
+              break
+            }
+          }
+          if { $covered } {
+            continue
+          }
+          # The narrow side grows to the width, about the pad's center
+          if { $x1 - $x0 < $pad_width } {
+            set x0 [expr { ($x0 + $x1) / 2 - $pad_width / 2 }]
+            set x1 [expr { $x0 + $pad_width }]
+          }
+          if { $y1 - $y0 < $pad_width } {
+            set y0 [expr { ($y0 + $y1) / 2 - $pad_width / 2 }]
+            set y1 [expr { $y0 + $pad_width }]
+          }
+          foreach box [dict get $topmetal1 $other] {
+            lassign $box bx0 by0 bx1 by1
+            if { $bx0 < $x1 + $topmetal1_space && $bx1 > $x0 - $topmetal1_space
+                 && $by0 < $y1 + $topmetal1_space && $by1 > $y0 - $topmetal1_space } {
+              error [format "a TopMetal1 patch of %s at (%.3f, %.3f) um would come within 1.64 um of %s" \
+                $net_name [um $x0] [um $y0] $other]
+            }
+          }
+          odb::dbSBox_create $swire $topmetal1_layer $x0 $y0 $x1 $y1 STRIPE
+          dict lappend topmetal1 $net_name [list $x0 $y0 $x1 $y1]
+          dict lappend covers $net_name [list $x0 $y0 $x1 $y1]
+          dict lappend shapes $net_name [list $x0 $y0 $x1 $y1]
+          puts [format "%s: TopMetal1 patch (%.3f, %.3f) to (%.3f, %.3f) um over a stack's TopVia1 pad" \
+            $net_name [um $x0] [um $y0] [um $x1] [um $y1]]
+          incr patched
         }
       }
     }
     puts "$net_name: $added Metal4 to TopMetal2 stacks added along the straps ($without_via6 of them on a\
-      TopMetal1 strap with its via6 array, without a via6 of their own), $skipped kept off near $other"
+      TopMetal1 strap with its via6 array, without a via6 of their own, $patched with a TopMetal1 patch),\
+      $skipped kept off near $other"
     if { $added == 0 } {
       error "no Metal4 to TopMetal2 stack added on $net_name"
     }
