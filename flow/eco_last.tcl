@@ -558,8 +558,12 @@ if { $mode eq "func" } {
       dict set extra [$net getName] $net
       incr count
     }
+    # The worst slack comes from a path search: sta::worst_slack_cmd reads OpenSTA's incremental
+    # worst-slack cache, which a round's batch of edits left at -12.042 ns, the arrival time of
+    # eg_tdata[81]/D against a required time of zero (runs/eco.rst)
+    set worst [lindex [find_timing_paths -path_delay max -sort_by_slack] 0]
     puts [format "eco last: setup round %d, %d slow stages, %d paths from macros, %d changes, worst slack %.3f ns" \
-      $round [dict size $stages] [dict size $macro_ends] $count [expr { [sta::worst_slack_cmd max] * 1e9 }]]
+      $round [dict size $stages] [dict size $macro_ends] $count [get_property $worst slack]]
     if { $count == 0 } {
       break
     }
