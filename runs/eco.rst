@@ -344,3 +344,53 @@ new extraction at the slow corner in func no pin was over its limit, the path in
 ``mbist_egress1_q[2]`` read +0.032 ns and the worst setup stayed +0.012 ns. It is not in the flow
 yet: the stage would run again (about 40 minutes) and the top's record run after it (about 105),
 more than this session had left before landing.
+
+Capacitance step in each session (2026-12-27, commit 7e0502a)
+--------------------------------------------------------------
+
+The last ECO's capacitance step is now a procedure (``fix_capacitance`` in ``flow/eco_last.tcl``)
+that the func session runs first, as before, and each scan-test session runs again first, on the
+extraction after the route of the session before it. An extraction of the slow test session's
+database (``extract_hold``) now feeds the fast one. Any output over its limit gets its next stronger
+twin or a ``sg13g2_buf_4`` beside the pin, and a macro output gets the buffer once it comes within
+``ECO_LAST_MACRO_CAP_MARGIN`` (8 fF) of its limit. The margin is the coupling that a later route
+adds: the func route of ``top_eco_last_7`` added 8.0 fF to egress buffer 1's ``A_DOUT[23]``
+(39.3 to 47.3 fF of wire) without moving its wire, which has the same resistances in both
+extractions. The fast test session judges only the fast corner, where wires carry 0.79 times the
+slow corner's capacitance, so at the slow corner the routes of both test sessions rest on the
+margin.
+
+The run ``capfix_2`` took the stage on copies of ``top_final_11``'s ``route_clean.odb`` and the
+routed partition's views, at 4 threads:
+
+- func: 6 egress macro outputs over 56 fF buffered at the start (buffer 1 ``A_DOUT[52]`` 64.0,
+  ``[12]`` 63.6, ``[45]`` 58.6, ``[16]`` 57.6 fF; buffer 0 ``[30]`` 62.8, ``[18]`` 56.4 fF),
+  229 changes, estimate +0.103 ns; 498 nets routed, 0 markers and 0 antenna nets (2,284 s).
+- scan test, slow: ``A_DOUT[2]`` read 59.7 fF on the extraction after the func route and was
+  buffered; no hold miss; 2 nets routed, 0 markers (979 s).
+- scan test, fast: no capacitance step change; 19 partition-input delay cells and 5 hold cells;
+  43 nets routed, 0 markers (989 s).
+
+``report_check_types -max_capacitance -violators`` with both corners loaded finds no pin on the
+extraction after each of the three sessions. The least slack at the end is 9.4 fF (buffer 1
+``A_DOUT[5]``, 54.6 fF). The same check on ``top_final_11``'s own final extraction reads
+``A_DOUT[2]`` at 65.0 fF, as sign-off did, and ``A_DOUT[12]`` and ``[52]`` of buffer 1 at 63.8 and
+63.7 fF, just under the limit. The final stage's timing on the result (its script at 02211f4, slow
+corner, as in the final report):
+
+=============================  =========================  =========================
+Figure                         ``top_final_11``           ``capfix_2``
+=============================  =========================  =========================
+Worst setup                    +0.012 ns                  +0.011 ns
+Worst setup endpoint           ``mbist_egress1_q[12]``    ``mbist_egress1_q[2]``
+Worst hold (slow corner)       +0.062 ns                  +0.054 ns
+Macro outputs over 60 fF       3 (65.0, 63.8, 63.7 fF)    none (worst 54.6 fF)
+Cells                          33,027                     33,039
+=============================  =========================  =========================
+
+The worst hold is now ``mbist_egress1_q[52]`` from the BIST engine, a capture that the func
+session moved to a later leaf. Sign-off was not run on the result, and the partition's stage was
+not run again: its macro outputs carry at most 5.05 fF of wire on ``part_final_6``, far under the
+margin, so its step should find nothing. The slow test session's route is a full detailed-route
+pass: with a buffer to route it took 979 s at 4 threads, where on ``top_eco_last_7`` it had
+nothing to route.
