@@ -206,3 +206,35 @@ within 1.64 um of the other supply net (seen stopping with 40 um patches). On ``
 patched those 5 pads and no other; on the partition it finds none. No signal wire of
 ``top_final_9`` ran on TopMetal1 within 3 um of the five places. The patch belongs in the grid
 stage, which would rebuild the top from its grid; it moves there at the top's next rebuild.
+
+TopVia1 patches in the grid stage (2026-12-27, commit a4f0c42)
+---------------------------------------------------------------
+
+The TopMetal1 patches over the copied stacks' narrow TopVia1 pads moved from the final stage to the
+grid stage (``flow/pdn_top.tcl``). As each stack is copied along a strap, its TopVia1 pad gets a
+patch ``TOP_STACK_PAD_WIDTH`` (2 um) wide if it is narrower than that and no single TopMetal1 shape
+of its net covers it, with the same stop if a patch would come within 1.64 um of the other supply
+net's TopMetal1. Each patch also counts as a shape of its net when the other net's stacks keep
+``TOP_JOIN_SPACING`` from it. The router now sees the patches as obstructions, and the final
+stage no longer adds metal that the signal wires were routed without. ``TOP_STACK_PAD_WIDTH`` is
+stamped with the top's grid, so the top rebuilds from its grid stage at the next run.
+
+The run ``capfix_3`` took the grid stage on a copy of the top's ``scan.odb``:
+
+- It laid 5 patches, the boxes that ``top_final_11``'s final stage had laid: VDD at x 846.74 to
+  848.74 um, y 4,376.74 to 4,388.74 and 4,460.74 to 4,472.74 um (the north margin), and VSS at y
+  1,109.56 to 1,121.56 um, x from 1,564.94, 1,640.54 and 1,716.14 um (the ends of the east strip's
+  via6 arrays). The stack counts are as before (122 on VDD, 171 on VSS).
+- A listing of every supply shape finds the new grid equal to the grid stage's database of the
+  main build except for those 5 TopMetal1 boxes (28,687 shapes against 28,682).
+- The final stage's pad search, run alone, finds no pad left to patch on the new grid, and the 5
+  pads on the old one.
+- The kit's ``topmetal1`` and ``topvia1`` tables (klayout, ``run_drc.py --table``) on a GDS of the
+  grid database with the SRAMs' and the routed partition's layouts find no marker. The same tables
+  on the old grid find 7 TM1.a markers at the 5 pads (each north-margin pad twice, above and
+  below its via6).
+- With ``TOP_STACK_PAD_WIDTH`` at 40 um the stage stops: ``a TopMetal1 patch of VSS at
+  (1545.940, 1095.560) um would come within 1.64 um of VDD``.
+
+No signal wire exists at the grid stage, so the check against signal wires that the final stage
+left to sign-off's DRC no longer applies. The full DRC was not run.
