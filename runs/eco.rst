@@ -394,3 +394,42 @@ not run again: its macro outputs carry at most 5.05 fF of wire on ``part_final_6
 margin, so its step should find nothing. The slow test session's route is a full detailed-route
 pass: with a buffer to route it took 979 s at 4 threads, where on ``top_eco_last_7`` it had
 nothing to route.
+
+The -12.042 ns worst slack (2026-12-27, commit 856f3a8)
+--------------------------------------------------------
+
+The func session's round lines read a worst slack of -12.042 ns from round 1 on. We reproduced it
+(``worst_slack_probe``) with the session's script at 02211f4 on a copy of ``top_final_11``'s
+``route_clean.odb``, stopped after round 1. In that state:
+
+=========================================================  =========================================
+Query                                                      Result
+=========================================================  =========================================
+``sta::worst_slack_cmd max``, ``report_worst_slack``       -12.042 ns (TNS -2,733 ns)
+``sta::worst_slack_scene``, slow and fast                  -12.042 and -7.292 ns
+``sta::worst_slack_vertex max``                            ``eg_tdata[81]$_DFFE_PN0P_/D``
+``arrival_max_rise`` at that pin                           12.042 ns
+``slack_max`` at that pin, ``report_checks -to`` it        +1.081 ns (from ``eg_tready``, group clk)
+``report_checks``, ``find_timing_paths`` over all groups   -0.147 ns at ``mbist_egress1_q[63]``
+after ``sta::arrivals_invalid``                            -0.147 ns (TNS -0.278 ns)
+=========================================================  =========================================
+
+The figure is the arrival time at ``eg_tdata[81]/D`` taken against a required time of zero. It is
+no path: the endpoint is constrained, its one path meets timing by 1.081 ns, and no path group or
+unconstrained report holds anything below -0.147 ns. It comes from OpenSTA's incremental
+worst-slack cache, which ``worst_slack_cmd``, ``report_worst_slack`` and the TNS figure read, while
+path reports and pin properties compute their slacks afresh. The round's batch of about 250 edits
+leaves the cache with that stale entry. Asked for the worst slack after every edit, the same round
+ends at -0.147 ns, and a single sizing on the endpoint's path, the delay-cell move or a clock-pin
+move alone does not reproduce it. The entry stays through rounds 2 and 3 and is rebuilt when the
+session changes the case analysis on ``scan_en`` for its hold repair, which is why the estimate
+summary after it reads right.
+
+It did not reach the database: the rounds choose their cells from ``report_checks``, and the
+partition-input selection and the list of critical nets read pin slacks. The round line now takes
+its figure from ``find_timing_paths``. With that change the func session of ``capfix_2``
+(``fixcheck``, stopped before its route) printed -0.074, +0.103 and +0.103 ns, and made the same
+229 changes, the same critical-net list and the same estimate summary as before. Two things were
+not examined: the other stages' summaries, which read the same cache through
+``write_stage_report``, and a 7 ps difference between the incremental delays and a full
+recalculation (``sta::delays_invalid`` read -0.154 ns in the state above).
