@@ -223,10 +223,14 @@ proc keep_clock_cells { } {
   puts "clock wrapper cells kept: [llength $cells]"
 }
 
-# Port registers and the register tree of the top, for its clock stages
+# Port registers and clock arrivals of the top, for its clock stages
 
 proc center { box } {
   return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+
+proc pin_arrival { inst pin } {
+  return [get_property [get_pins [get_full_name [get_cells [$inst getName]]]/$pin] arrival_max_rise]
 }
 
 # Registers at the ports: the first behind each data input and the last ahead of each output,
@@ -277,249 +281,35 @@ proc port_registers { block } {
   return $registers
 }
 
-proc pin_arrival { inst pin } {
-  return [get_property [get_pins [get_full_name [get_cells [$inst getName]]]/$pin] arrival_max_rise]
+# Mean clock arrival of clk at all its registers, and the arrival at each of the given registers
+# that it clocks, by name, in ns at the session's first corner; each is midway between early and
+# late, as the port budgets count them
+proc port_clock_arrivals { registers } {
+  global corners
+  set names [dict create]
+  foreach inst $registers {
+    dict set names [$inst getName] 1
+  }
+  set all {}
+  set port [dict create]
+  dict for {pin by_corner} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+    set corner [lindex $corners 0]
+    set time [expr { [dict exists $by_corner $corner] ? [dict get $by_corner $corner] : [lindex [dict values $by_corner] 0] }]
+    lappend all $time
+    set name [[sta::sta_to_db_inst [$pin instance]] getName]
+    if { [dict exists $names $name] } {
+      dict set port $name [expr { $time * 1e9 }]
+    }
+  }
+  return [list [expr { [tcl::mathop::+ {*}$all] / [llength $all] * 1e9 }] $port]
 }
 
-proc net_loads { net } {
-  set loads 0
-  foreach iterm [$net getITerms] {
-    if { [$iterm isInputSignal] } {
-      incr loads
-    }
-  }
-  return $loads
-}
-
-proc driver_output { inst } {
-  foreach iterm [$inst getITerms] {
-    if { [$iterm isOutputSignal] } {
-      return $iterm
-    }
-  }
-  return ""
-}
-
-proc input_iterm { inst } {
-  foreach iterm [$inst getITerms] {
-    if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" } {
-      return $iterm
-    }
-  }
-  return ""
-}
-
-# Nets of a clock tree below its root net, through its buffers
-proc tree_nets { root } {
-  set found [dict create]
-  set nets [list $root]
-  while { [llength $nets] } {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    if { [dict exists $found [$net getName]] } {
-      continue
-    }
-    dict set found [$net getName] $net
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if { [$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]] } {
-        set out [driver_output $inst]
-        if { $out ne "" && [$out getNet] ne "NULL" } {
-          lappend nets [$out getNet]
-        }
-      }
-    }
-  }
-  return $found
-}
-
-# Clock pins below a tree's nets that are not its own buffers
-proc tree_sinks { tree } {
-  set sinks 0
-  dict for {name net} $tree {
-    foreach iterm [$net getITerms] {
-      if { [$iterm isInputSignal] && ![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]] } {
-        incr sinks
-      }
-    }
-  }
-  return $sinks
-}
-
-proc balance_port_clocks { block root_name passes { target "" } } {
-  set registers [port_registers $block]
-  set band $::env(PORT_CLOCK_BAND)
-  set reach [dbu $::env(PORT_CLOCK_REACH)]
-  # Delay of a wire from a tree buffer to the buffer it drives, per um, from the repeated
-  # wires of the top's tree (about 0.3 ns a mm)
-  set wire_delay_per_dbu [expr { 0.3 / [dbu 1000.0] }]
-  set root [$block findNet $root_name]
-  if { $root eq "NULL" } {
-    error "no net $root_name"
-  }
-  set sinks [tree_sinks [tree_nets $root]]
-  for { set pass 1 } { $pass <= $passes } { incr pass } {
-    # Only the register tree's own nets are candidates, so that no register changes clock
-    set tree [tree_nets $root]
-    set arrivals {}
-    set by_leaf [dict create]
-    dict for {name inst} $registers {
-      set net [[$inst findITerm CLK] getNet]
-      if { $net eq "NULL" || ![dict exists $tree [$net getName]] } {
-        continue
-      }
-      set arrival [pin_arrival $inst CLK]
-      lappend arrivals $arrival
-      dict lappend by_leaf [[$net getFirstDriverInst] getName] $arrival
-    }
-    if { [llength $arrivals] == 0 } {
-      error "no port register on the register tree"
-    }
-    if { $target eq "" } {
-      set mean [expr { [::tcl::mathop::+ {*}$arrivals] / double([llength $arrivals]) }]
-      set label mean
-    } else {
-      set mean $target
-      set label target
-    }
-    set spread [expr { max([tcl::mathfunc::max {*}$arrivals] - $mean, $mean - [tcl::mathfunc::min {*}$arrivals]) }]
-    puts [format "port clocks: pass %d, %d port registers, %s %.3f ns, furthest %.3f ns from it" \
-      $pass [llength $arrivals] $label $mean $spread]
-    if { $spread <= $band } {
-      break
-    }
-    # Nets of the clock tree with their driver's arrival and the places of their pins
-    set nets {}
-    dict for {name net} $tree {
-      set driver [$net getFirstDriverInst]
-      if { $driver eq "NULL" || ![string match sg13g2_buf_* [[$driver getMaster] getName]] } {
-        continue
-      }
-      set places {}
-      foreach iterm [$net getITerms] {
-        lappend places [center [[$iterm getInst] getBBox]]
-      }
-      lappend nets [list $net [pin_arrival $driver [[[driver_output $driver] getMTerm] getName]] $places]
-    }
-    set moved 0
-    set done {}
-    # Leaves furthest from the mean first
-    set order {}
-    dict for {leaf_name leaf_arrivals} $by_leaf {
-      lappend order [list $leaf_name [expr { [::tcl::mathop::+ {*}$leaf_arrivals] / double([llength $leaf_arrivals]) - $mean }]]
-    }
-    foreach entry [lsort -real -decreasing -index 1 [lmap e $order { list [lindex $e 0] [expr { abs([lindex $e 1]) }] [lindex $e 1] }]] {
-      lassign $entry leaf_name off late
-      if { $off <= $band } {
-        continue
-      }
-      set leaf [$block findInst $leaf_name]
-      set leaf_arrival [pin_arrival $leaf [[[driver_output $leaf] getMTerm] getName]]
-      # The leaf and the buffers above it that drive it alone
-      set chain [list $leaf]
-      set node $leaf
-      while { 1 } {
-        set input [input_iterm $node]
-        if { $input eq "" } {
-          break
-        }
-        set parent [[$input getNet] getFirstDriverInst]
-        if { $parent eq "NULL" || ![string match sg13g2_buf_* [[$parent getMaster] getName]]
-             || [input_iterm $parent] eq "" || ![dict exists $tree [[[input_iterm $parent] getNet] getName]]
-             || [net_loads [$input getNet]] > 1 || [lsearch -exact $done [$parent getName]] >= 0 } {
-          break
-        }
-        lappend chain $parent
-        set node $parent
-      }
-      # Setup slack of the leaf's registers on each side: moving the leaf earlier takes from the
-      # paths that they capture, later from those that they launch. top_final_4 moved a leaf
-      # that also clocked egress buffer 1's read capture 2 ns ahead of that SRAM's clock, and
-      # its setup fell to -0.935 ns. The tree stage, which aims at the port registers' own mean,
-      # moves without this guard.
-      set capture_slack 1e9
-      set launch_slack 1e9
-      foreach iterm [expr { $target eq "" ? {} : [[[driver_output $leaf] getNet] getITerms] }] {
-        if { ![$iterm isInputSignal] } {
-          continue
-        }
-        foreach other [[$iterm getInst] getITerms] {
-          if { $other eq $iterm || [$other getNet] eq "NULL" || [[$other getNet] getSigType] ne "SIGNAL" } {
-            continue
-          }
-          set pin [get_pins -quiet [get_full_name [get_cells [[$other getInst] getName]]]/[[$other getMTerm] getName]]
-          if { $pin eq "" } {
-            continue
-          }
-          set slack [get_property $pin slack_max]
-          if { $slack eq "" || $slack eq "INF" } {
-            continue
-          }
-          if { [$other isInputSignal] } {
-            set capture_slack [expr { min($capture_slack, $slack) }]
-          } elseif { [$other isOutputSignal] } {
-            set launch_slack [expr { min($launch_slack, $slack) }]
-          }
-        }
-      }
-      set best ""
-      foreach node $chain {
-        set input [input_iterm $node]
-        if { $input eq "" || [lsearch -exact $done [$node getName]] >= 0 } {
-          continue
-        }
-        set node_in [pin_arrival $node [[$input getMTerm] getName]]
-        lassign [center [$node getBBox]] nx ny
-        foreach candidate $nets {
-          lassign $candidate net arrival places
-          if { $net eq [$input getNet] || [net_loads $net] >= 8 || [lsearch -exact $chain [$net getFirstDriverInst]] >= 0 } {
-            continue
-          }
-          set distance ""
-          foreach place $places {
-            set d [expr { abs([lindex $place 0] - $nx) + abs([lindex $place 1] - $ny) }]
-            if { $distance eq "" || $d < $distance } {
-              set distance $d
-            }
-          }
-          if { $distance > $reach } {
-            continue
-          }
-          set predicted [expr { $leaf_arrival - $node_in + $arrival + $wire_delay_per_dbu * $distance }]
-          set shift [expr { $predicted - $leaf_arrival }]
-          if { ($shift < 0 && $capture_slack + $shift < $::env(SETUP_MARGIN))
-               || ($shift > 0 && $launch_slack - $shift < $::env(SETUP_MARGIN)) } {
-            continue
-          }
-          set miss [expr { abs($predicted - $mean) }]
-          if { $miss < $off - 0.1 && ($best eq "" || $miss < $best_miss) } {
-            set best [list $node $input $net]
-            set best_miss $miss
-            set best_predicted $predicted
-          }
-        }
-      }
-      if { $best eq "" } {
-        puts [format "port clocks: %s stays, %.3f ns off (setup slack %.3f captured, %.3f launched)" \
-          $leaf_name $late $capture_slack $launch_slack]
-        continue
-      }
-      lassign $best node input net
-      lappend ::port_clock_nets [$input getNet] $net
-      $input disconnect
-      $input connect $net
-      lappend done {*}[lmap n $chain { $n getName }]
-      estimate_parasitics -placement
-      puts [format "port clocks: %s from %.3f to %.3f ns (%.3f predicted), %s now on %s" $leaf_name $leaf_arrival \
-        [pin_arrival $leaf [[[driver_output $leaf] getMTerm] getName]] $best_predicted [$node getName] [$net getName]]
-      incr moved
-    }
-    puts "port clocks: pass $pass, $moved leaves moved"
-    if { $moved == 0 } {
-      break
-    }
-  }
-  if { [tree_sinks [tree_nets $root]] != $sinks } {
-    error "the register tree had $sinks sinks and has [tree_sinks [tree_nets $root]] after the moves"
-  }
+# One line on the port registers against the clock's mean arrival
+proc port_clock_summary { mean by_name } {
+  set arrivals [dict values $by_name]
+  set low [expr { [tcl::mathfunc::min {*}$arrivals] - $mean }]
+  set high [expr { [tcl::mathfunc::max {*}$arrivals] - $mean }]
+  set average [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $mean }]
+  return [format "%d port registers %+.3f to %+.3f ns from the clock's mean %.3f ns, on average %+.3f" \
+    [llength $arrivals] $low $high $mean $average]
 }

@@ -95,13 +95,13 @@ export TEST_CLOCK_WIRE_LENGTH := 400
 export TEST_CLOCK_MAX_CELLS := 6
 # The top's SRAM clocks move to a register-tree leaf within this distance (flow/macro_clocks.tcl)
 export MACRO_CLOCK_REACH := 500
-# Port registers of the top are kept within PORT_CLOCK_BAND of their mean arrival at the tree stage,
-# by tree nets within PORT_CLOCK_REACH (flow/macro_clocks.tcl)
-export PORT_CLOCK_BAND := 0.25
-export PORT_CLOCK_REACH := 600
-# On the routed top, the port registers' leaves aim this far ahead of the clock's mean arrival, since
-# the new branches' wires are not in the parasitics yet (flow/port_clocks.tcl)
-export PORT_CLOCK_LEAD := 0.1
+# The top's port registers have a subtree of their own, fed from the core clock mux by a trunk
+# with a buffer every PORT_CLOCK_SPACING um at first and more until the registers' mean arrival is
+# within PORT_CLOCK_BAND of the clock's mean less PORT_CLOCK_LEAD, at the slow corner on the
+# placement estimate (flow/cts.tcl)
+export PORT_CLOCK_SPACING := 250
+export PORT_CLOCK_BAND := 0.05
+export PORT_CLOCK_LEAD := 0.0
 
 # Routing
 export FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -1,12 +1,13 @@
-# SRAM clocks and port registers of the top on the register tree
+# SRAM clocks of the top on the register tree
 #
 # The tree builder puts the SRAMs on one macro tree with the partitions and delays that tree to
 # the partitions' insertion delay: the egress buffer's clock came 1.6 ns after its capture flops',
 # and its 6.9 ns read path missed setup by 0.606 ns (runs/top_clock_tree.rst). Each SRAM's clock
-# pins go over to a net of the register tree with room for them under the fanout limit: of the
-# tree's nets whose buffer stands within MACRO_CLOCK_REACH of the clock pin, the one whose arrival is nearest to the earliest
-# arrival at the registers that capture the SRAM's read data, since the read path binds. Tree buffers left without a load
-# are removed.
+# pins go over to a net of the register tree or of the port registers' subtree with room for them
+# under the fanout limit, whose buffer stands within MACRO_CLOCK_REACH of the clock pin. Of those
+# nets, the latest that arrives no later than the registers capturing the SRAM's read data is
+# taken, since the read path binds and the write paths have slack to spare; without one, the
+# earliest. Tree buffers left without a load are removed.
 source $::env(FLOW_DIR)/common.tcl
 read_db $build/cts.odb
 set block [ord::get_db_block]
@@ -53,10 +54,13 @@ proc read_capture_clocks { macro } {
   return $arrivals
 }
 
-# Nets of the register tree, at every level
+# Nets of the register tree and the port registers' subtree, at every level. In the north-west
+# corner the register tree's nets within reach came 0.4 to 0.7 ns after egress buffer 1's read
+# capture at the estimate and 1.5 ns after it at global route, where the read then missed by 1.0 ns
+# (top_groute_8, runs/top_clock_tree.rst).
 set leaves {}
 foreach inst [$block getInsts] {
-  if { [string match clkbuf_*_core_clk_regs [$inst getName]] } {
+  if { [string match clkbuf_*_core_clk_regs [$inst getName]] || [string match clkbuf_*_port_clk [$inst getName]] } {
     foreach iterm [$inst getITerms] {
       if { [$iterm isOutputSignal] } {
         lappend leaves [list $inst [$iterm getNet]]
@@ -103,15 +107,17 @@ foreach inst [$block getInsts] {
         set arrival [get_property [get_pins [get_full_name [get_cells [$buffer getName]]]/[[$out getMTerm] getName]] arrival_max_rise]
       }
     }
+    set late [expr { $arrival > $target }]
     set miss [expr { abs($arrival - $target) }]
-    if { $best eq "" || $miss < $best_miss } {
+    if { $best eq "" || $late < $best_late || ($late == $best_late && $miss < $best_miss) } {
       set best $net
+      set best_late $late
       set best_miss $miss
       set best_distance $distance
     }
   }
   if { $best eq "" } {
-    error "no net of the register tree with room for the clocks of [$inst getName]"
+    error "no clock tree net with room for the clocks of [$inst getName]"
   }
   foreach pin $clock_pins {
     set iterm [$inst findITerm $pin]
@@ -127,21 +133,9 @@ if { $moved == 0 } {
   error "no SRAM found at this level"
 }
 
-# Port registers of the core clock near their mean arrival
-#
-# The top's register tree spreads from about 4.6 to 6 ns (runs/top_clock_tree.rst), and the
-# registers at the ports (the first register behind each data input, the last ahead of each
-# output, scan and test ports aside) must stay within the port-skew limit of their mean (0.5 ns).
-# The late ones sit in the north margin, whose leaves the builder fed from level-7 buffers in the
-# east strip, up to 1.5 mm south, through chains of wire buffers. For each leaf whose port
-# registers arrive further than PORT_CLOCK_BAND from the mean, the leaf or a buffer of the chain
-# that drives it alone goes over to the tree net within PORT_CLOCK_REACH, with room under the
-# fanout limit, that brings the leaf nearest the mean; early leaves so move below later nets.
-# On the session-4 tree this took the port registers from 0.837 to 0.275 ns off their mean at the
-# placement estimate.
-balance_port_clocks $block core_clk_regs 4
-
-# Tree buffers that drive nothing now, after both moves
+# Tree buffers that drive nothing now but the builder's dummy loads. Once the SRAMs have moved, the
+# macro tree that fed them and port_clock_root before its trunk (flow/cts.tcl) is such a branch:
+# 30 buffers that would still load the core clock mux.
 set removed 0
 set changed 1
 while { $changed } {
@@ -161,12 +155,20 @@ while { $changed } {
       continue
     }
     set loads 0
+    set dummies {}
     foreach iterm [$output getITerms] {
       if { [$iterm isInputSignal] } {
-        incr loads
+        if { [string match clkload* [[$iterm getInst] getName]] } {
+          lappend dummies [$iterm getInst]
+        } else {
+          incr loads
+        }
       }
     }
     if { $loads == 0 && [llength [$output getBTerms]] == 0 } {
+      foreach dummy $dummies {
+        odb::dbInst_destroy $dummy
+      }
       odb::dbInst_destroy $inst
       odb::dbNet_destroy $output
       incr removed
@@ -176,5 +178,7 @@ while { $changed } {
 }
 puts "macro clocks: $moved SRAMs moved to the register tree, $removed tree buffers without load removed"
 estimate_parasitics -placement
+lassign [port_clock_arrivals [dict values [port_registers $block]]] mean arrivals
+puts "macro clocks: [port_clock_summary $mean $arrivals]"
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 3 > $build/reports/macro_clocks_setup.rpt
 write_db $build/cts.odb
