@@ -282,7 +282,7 @@ proc port_registers { block } {
 }
 
 # Mean clock arrival of clk at all its registers, and the arrival at each of the given registers
-# that it clocks, by name, in ns at the session's first corner; each is midway between early and
+# that it clocks, by name, in ns at the first corner loaded; each is midway between early and
 # late, as the port budgets count them
 proc port_clock_arrivals { registers } {
   global corners

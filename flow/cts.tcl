@@ -67,15 +67,15 @@ clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUF) -buf_list $::env(CTS_BUFFERS
 # Trunk from the core clock mux to the port registers' root
 #
 # The builder hangs port_clock_root on its macro tree, behind the delay buffers that balance that
-# tree and wires of up to 1.7 mm, so that the port registers came 0.14 ns later against the mean at
-# the typical corner than at the slow one. The root is fed by a trunk of its own instead, up the
-# east strip from the mux and west to the root. The trunk starts with a buffer every
-# PORT_CLOCK_SPACING and gains one on its longest span at a time, which keeps it built like the
-# tree's own repeated wires, until the port registers' mean arrival at the slow corner is within
-# PORT_CLOCK_BAND of the clock's mean less PORT_CLOCK_LEAD.
+# tree and a wire of 1.7 mm, and there the port registers came 0.15 ns later against the mean at
+# the typical corner than at the slow one (top_port_tree_1, runs/top_clock_tree.rst). The root is
+# fed by a trunk of its own instead, up the east strip from the mux and west to the root. It starts
+# with a buffer every PORT_CLOCK_SPACING and gains one on its longest span at a time, which keeps
+# it built like the tree's own repeated wires, until the port registers' mean arrival at the slow
+# corner is within PORT_CLOCK_BAND of the clock's mean less PORT_CLOCK_LEAD.
 if { $level eq "rau_top" } {
-  # Arrivals are read with the builder's buffers legalized: before that the clock's mean read
-  # 0.66 ns later, and the trunk came out two buffers too long
+  # Arrivals are read with the builder's buffers legalized. Before that the clock's mean read
+  # 0.66 ns later, and a trunk tuned on them came out two buffers longer.
   detailed_placement
   set_propagated_clock [all_clocks]
   set trunk_buffer [lindex $::env(CTS_BUFFERS) 0]

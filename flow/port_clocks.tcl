@@ -2,7 +2,7 @@
 #
 # From the tree stage on the port registers hang on a subtree of their own (flow/cts.tcl). Their
 # leaves are no longer moved once the top is routed, since such moves traded one register for
-# another (top_final_4 and top_final_8, runs/top_clock_tree.rst). This session reads the antenna
+# another (top_final_4 and top_final_8, runs/top_clock_tree.rst). This step reads the antenna
 # stage's database with its extracted parasitics at one corner, lists every port register's
 # arrival against [mean_clock_arrival clk], and hands the database on to the ECO as it is.
 source $::env(FLOW_DIR)/common.tcl
@@ -24,7 +24,7 @@ if { [dict size $arrivals] == 0 } {
 set report [open $build/reports/port_clocks.rpt w]
 puts $report [format "# port registers on clk at the %s corner: clock arrival and its offset from the mean %.3f ns" $corners $mean]
 foreach {name arrival} [lsort -stride 2 -index 1 -real -decreasing $arrivals] {
-  puts $report [format "%-64s %.3f %+.3f" $name $arrival [expr { $arrival - $mean }]]
+  puts $report [format "%-64s %.3f %+.3f" [string map {\\ {}} $name] $arrival [expr { $arrival - $mean }]]
 }
 close $report
 puts "port clocks: [port_clock_summary $mean $arrivals]"

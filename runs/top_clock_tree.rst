@@ -105,8 +105,8 @@ at 6.33 ns, and its read into them misses setup by 0.935 ns. Next: keep the leav
 an SRAM's read data where they are, or move the SRAM's clock with them, and measure the moved
 leaves after routing before a second pass.
 
-This session
-------------
+Setup guard on moved leaves
+---------------------------
 
 A move now keeps every register and macro on the moved leaf at ``SETUP_MARGIN`` of setup slack
 or more on the side that it costs: moving a leaf earlier takes from the paths that its registers
@@ -120,14 +120,14 @@ of the database before it, a net took one moved leaf a pass, and the port regist
 that stayed moved one by one. Measured the same way (port registers of ``core_clk_regs`` against
 ``mean_clock_arrival clk`` at the slow corner, on each pass's extraction):
 
-=========================================  ===========  ====================  =========
-Database                                   Mean (ns)    Port registers (ns)   Over 0.5
-=========================================  ===========  ====================  =========
-antenna stage, before any move             4.953        5.503 to 5.910        317
-one pass, as in ``top_final_4``            4.950        4.761 to 6.341        124
-two-pass version, after pass 1 (62 leaves) 5.025        4.387 to 6.461        228
-two-pass version, after pass 2             5.008        4.520 to 6.363        181
-=========================================  ===========  ====================  =========
+============================================  ===========  ====================  =========
+Database                                      Mean (ns)    Port registers (ns)   Over 0.5
+============================================  ===========  ====================  =========
+antenna stage, before any move                4.953        5.503 to 5.910        317
+one pass, as in ``top_final_4``               4.950        4.761 to 6.341        124
+two-pass version, after pass 1 (62 leaves)    5.025        4.387 to 6.461        228
+two-pass version, after pass 2                5.008        4.520 to 6.363        181
+============================================  ===========  ====================  =========
 
 The clock path of a moved leaf on the first pass's extraction (``clkbuf_leaf_50_core_clk_regs``,
 moved onto ``clknet_7_66_0_core_clk_regs``) showed why: the moves hang long wires on the upper
@@ -136,8 +136,8 @@ nets of one branch (``clkbuf_3_4_0`` to ``clkbuf_7_66_0``), each of which then d
 leaf's own wire cannot see that; the one-pass version, which reads arrivals on the placement
 estimate after each move, came out better and stays.
 
-Where the late port registers are (eighth session)
---------------------------------------------------
+Where the late port registers are
+---------------------------------
 
 On ``top_final_8`` with its final parasitics at the slow corner (the flow's own STA session,
 ``top_port_clocks_trial_8``), the mean arrival of ``clk`` at the top's registers is 4.873 ns, as
@@ -174,3 +174,110 @@ the tree stage: balance the register tree's sinks against each other with delay 
 top's tree chains none, since its sinks included the partitions' clock pins, whose views carry
 1.6 to 2.6 ns of insertion at the slow corner), or place the egress output slice by the egress pins on the east edge,
 where the strip's leaves arrive at 5.1 to 5.3 ns.
+
+Port registers on a subtree of their own
+----------------------------------------
+
+Runs ``top_cts_10`` and ``top_groute_9`` (2026-12-27, commit a8b31a9, from the placement of
+``top_final_11``). On ``top_final_11`` sign-off still found the port registers on ``clk`` up to
+1.014 ns from the mean at the slow corner (55 of 324 over) and 0.598 ns at the typical one
+(``top_s10_check``). Of the 324, 317 are the egress output slice (``eg_tdata``, ``eg_tuser``,
+``eg_tkeep``, ``u_slice.skid_data`` and a few egress pointers) at x 715 to 1,475 um and y 4,350 to
+4,630 um. The other seven are scan-chain ends in the east strip. In the shared register tree the
+slice hung on late leaves of the north half, and neither the leaf moves at the tree stage nor
+those on the routed top could bring the whole slice to the mean.
+
+The tree stage now puts those 317 registers on a net of their own, ``port_clk``, behind
+``port_clock_root`` at their centre, before the tree is built. The builder gives them a tree of 62
+buffers, four to five levels deep, whose leaves serve port registers only. It hangs the root on
+its macro tree, though, behind the delay buffers that balance that tree and a wire of 1.7 mm. In
+a trial with the root left there (``top_port_tree_1``), we took off the macro tree's delay buffers
+one at a time until the slice met the mean at the slow corner. The slice then sat +0.03 ns from
+the mean at the slow corner, +0.18 at the typical and +0.22 at the fast one, since the long wire
+slows down less than the cells from slow to fast.
+
+So the root is fed by a trunk of its own, up the east strip from the core clock mux and west to
+the root, built like the tree's own repeated wires. It starts with an ``sg13g2_buf_8`` every
+250 um (``PORT_CLOCK_SPACING``) and gains one buffer at a time on its longest span until the
+slice's mean arrival is within 0.05 ns (``PORT_CLOCK_BAND``) of the clock's mean at the slow
+corner. On ``top_cts_10`` that took 17 buffers over 2,234 um. The arrivals are read once the
+builder's buffers are legalized. Before legalization the clock's mean read 0.66 ns later, and a
+trunk tuned on those arrivals came out two buffers longer.
+
+.. code-block:: text
+
+   port clocks: 8 trunk buffers, 317 port registers -0.855 to -0.640 ns from the clock's mean 4.626 ns, on average -0.710
+   port clocks: 17 trunk buffers, 317 port registers -0.143 to +0.072 ns from the clock's mean 4.685 ns, on average +0.002
+   port clocks: repaired, 317 port registers -0.141 to +0.074 ns from the clock's mean 4.678 ns, on average +0.003
+
+The leaf moves are gone from both stages. ``flow/port_clocks.tcl`` now only lists the routed
+arrivals in ``reports/port_clocks.rpt`` and hands the antenna database on to the ECO.
+
+The first version of this change (``top_cts_9`` and ``top_groute_8``, on the same day ahead of
+a8b31a9) left the SRAM clocks as they were. Egress buffer 1's clock then went to a register-tree leaf fed through six wire buffers. It
+came 0.6 ns after the buffer's read capture at the estimate and 1.5 ns after it at global route,
+where the read missed by 1.0 ns at the slow corner with the routed partition views.
+``flow/macro_clocks.tcl`` now also offers the nets of the port subtree, and it takes the latest
+net that arrives no later than the read capture. Both egress buffers went to port-subtree leaves,
+at 5.009 and 5.035 ns against captures from 5.471 and 5.368 ns. The macro tree that fed the SRAMs
+and the root before its trunk then carried only the builder's dummy loads, and its 30 buffers are
+removed as well. With the lighter load on the mux, the clock's mean at the tree stage went from
+4.706 to 4.591 ns.
+
+Port registers against the mean
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each figure is the furthest of the 324 registers from the mean arrival at all of ``clk``'s
+registers, with the number over 0.5 ns in brackets. It was read with one corner loaded at a time,
+with each register's arrival taken midway between early and late. The tree stage was read on the
+placement estimate and global route on its own parasitics, both with the routed partition views.
+
+==============================================  ===============  ===============  ===============
+Database                                        Slow (ns)        Typical (ns)     Fast (ns)
+==============================================  ===============  ===============  ===============
+main build, tree stage                          0.575 (52)       0.578 (39)       0.432 (0)
+main build, global route                        0.576 (78)       0.449 (0)        0.350 (0)
+``top_final_11``, routed (``top_s10_check``)     1.014 (55)       0.598 (10)       0.363 (0)
+``top_cts_10``                                  0.217 (0)        0.140 (0)        0.098 (0)
+``top_groute_9``                                0.351 (0)        0.224 (0)        0.150 (0)
+==============================================  ===============  ===============  ===============
+
+On ``top_groute_9`` the 317 registers of the subtree lie from -0.175 to +0.039 ns at the slow
+corner (-0.130 to +0.016 typical, -0.098 to +0.005 fast). The furthest are now the seven chain
+ends on the register tree: ``u_timeouts.age[239]`` at +0.351 ns and ``u_collector`` and
+``u_counters`` registers down to -0.308 ns. On ``top_final_11`` they were within 0.32 ns.
+
+Timing and cells
+~~~~~~~~~~~~~~~~
+
+The stage summaries cover the slow and fast corners with the early abstract. The main build's tree
+stage summary was written before its SRAM and port-leaf moves.
+
+===============================  ==============  ==============  ==============  ==============
+Figure                           main, tree      ``top_cts_10``  main, groute    ``top_groute_9``
+===============================  ==============  ==============  ==============  ==============
+setup WNS, stage summary (ns)    -0.258          -0.009          -0.468          -0.895
+hold WNS, stage summary (ns)     +0.045          +0.042          -0.103          -0.209
+setup WNS slow, views (ns)       -0.402          +0.041          -0.183          -0.671
+hold WNS slow, views (ns)        -0.371          +0.129          -0.091          -0.032
+setup WNS typical, views (ns)    +1.278          +1.218          +1.173          +1.174
+hold WNS typical, views (ns)     -0.003          +0.019          -0.113          -0.083
+setup WNS fast, views (ns)       +1.649          +1.614          +1.587          +1.588
+hold WNS fast, views (ns)        -0.063          -0.039          -0.103          -0.161
+cells                            31,179          31,340          32,342          32,681
+clock tree cells                 1,296           1,391           1,300           1,393
+hold buffers                     1,041           1,090           1,174           1,395
+===============================  ==============  ==============  ==============  ==============
+
+The slice now takes its clock about 0.4 ns earlier against the rest than before, and that has a
+cost. On ``top_groute_9`` the worst setup path is the recovery of the core reset into the
+slice's registers (``u_core_reset.stage2`` to ``eg_tdata[61]``/RESET_B). Its 8.4 ns path runs
+through ``sg13g2_buf_1`` fanout buffers of the global route's repair, and it misses by 0.895 ns.
+Hold repair at global route found 315 endpoints (139 on the main build) and left
+``u_merge.in_data[1][46]`` to ``u_egress.din_low[46]`` at -0.209 ns. In shift mode the later core
+tree gave the AHB tree a seventh delay cell, and after the test clocks the inputs of phase 4 hold
+-0.738 ns at the tree stage (-0.148 on the main build), which is left to the ECO's scan-test hold
+repair.
+
+Not run: detailed route, the ECO rounds and sign-off on this tree, so the routed figures are
+still those of ``top_final_11``.
