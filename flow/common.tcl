@@ -222,3 +222,94 @@ proc keep_clock_cells { } {
   }
   puts "clock wrapper cells kept: [llength $cells]"
 }
+
+# Port registers and clock arrivals of the top, for its clock stages
+
+proc center { box } {
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+
+proc pin_arrival { inst pin } {
+  return [get_property [get_pins [get_full_name [get_cells [$inst getName]]]/$pin] arrival_max_rise]
+}
+
+# Registers at the ports: the first behind each data input and the last ahead of each output,
+# scan and test ports aside
+proc port_registers { block } {
+  set test_ports {test_mode rst_n hresetn trst_n}
+  set registers [dict create]
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [string match scan_* [$bterm getName]]
+         || [$bterm getName] in $test_ports } {
+      continue
+    }
+    set forward [expr { [$bterm getIoType] eq "INPUT" }]
+    set seen [dict create]
+    set front [list $net]
+    while { [llength $front] } {
+      set next {}
+      foreach net $front {
+        if { [dict exists $seen [$net getName]] } {
+          continue
+        }
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+          if { $forward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal] } {
+            continue
+          }
+          set inst [$iterm getInst]
+          if { [[$inst getMaster] isBlock] } {
+            continue
+          }
+          if { [$inst findITerm CLK] ne "NULL" } {
+            if { [[$iterm getMTerm] getName] ne "CLK" } {
+              dict set registers [$inst getName] $inst
+            }
+            continue
+          }
+          foreach other [$inst getITerms] {
+            if { ($forward ? [$other isOutputSignal] : [$other isInputSignal]) && [$other getNet] ne "NULL" } {
+              lappend next [$other getNet]
+            }
+          }
+        }
+      }
+      set front $next
+    }
+  }
+  return $registers
+}
+
+# Mean clock arrival of clk at all its registers, and the arrival at each of the given registers
+# that it clocks, by name, in ns at the first corner loaded; each is midway between early and
+# late, as the port budgets count them
+proc port_clock_arrivals { registers } {
+  global corners
+  set names [dict create]
+  foreach inst $registers {
+    dict set names [$inst getName] 1
+  }
+  set all {}
+  set port [dict create]
+  dict for {pin by_corner} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+    set corner [lindex $corners 0]
+    set time [expr { [dict exists $by_corner $corner] ? [dict get $by_corner $corner] : [lindex [dict values $by_corner] 0] }]
+    lappend all $time
+    set name [[sta::sta_to_db_inst [$pin instance]] getName]
+    if { [dict exists $names $name] } {
+      dict set port $name [expr { $time * 1e9 }]
+    }
+  }
+  return [list [expr { [tcl::mathop::+ {*}$all] / [llength $all] * 1e9 }] $port]
+}
+
+# One line on the port registers against the clock's mean arrival
+proc port_clock_summary { mean by_name } {
+  set arrivals [dict values $by_name]
+  set low [expr { [tcl::mathfunc::min {*}$arrivals] - $mean }]
+  set high [expr { [tcl::mathfunc::max {*}$arrivals] - $mean }]
+  set average [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $mean }]
+  return [format "%d port registers %+.3f to %+.3f ns from the clock's mean %.3f ns, on average %+.3f" \
+    [llength $arrivals] $low $high $mean $average]
+}
