@@ -710,21 +710,23 @@ band, and each branch runs east in its own channel to the two pins at the same x
 buffers the repair's Steiner trees joined the two channels straight over the inner macros
 (``trial_pairs3``, 1,356 overflowed global-route edges there).
 
-Over a macro no signal runs north-south. Metal1 to Metal3 are blocked by the macro, the gaps
-between its Metal4 supply rails are no usable tracks (the detailed router shorted wires to the
-rails, ``part_droute_1``), and with TopMetal1 open over the macros the detailed route of the
-earlier column stalled at 1,071 markers after ten iterations (``part_droute_7``,
-runs/part_route_fence.rst). Both layers are therefore obstructed over the macros for both
-routers. A bus that serves both pairs turns north or south in the west band along the column's
-west edge, which is about 300 um from either channel mouth to the middle of the column. Metal5
-over the macros, outside the macro grid's straps, is left for east-west crossings, with 30% of
-its tracks held back for the straps' vias.
+Over a macro almost no signal runs north-south. Metal1 to Metal3 are blocked by the macro, and
+the gaps between its Metal4 supply rails are no usable tracks (the detailed router shorted wires
+to the rails, ``part_droute_1``), so Metal4 is obstructed over the macros for both routers.
+TopMetal1 stays open there, but the global router counts only a fifth of its tracks: with it
+wide open many nets crossed the macros, where the detailed route of the earlier column stalled
+at 1,071 markers after ten iterations (``part_droute_7``, runs/part_route_fence.rst), and with
+it obstructed the macros' clock branch between the two channels went round through the west
+band (runs/partition_pairs.rst). A bus that serves both pairs turns north or south in the west
+band along the column's west edge, about 265 um from either channel mouth to the middle of the
+column. Metal5 over the macros, outside the macro grid's straps, is left for east-west
+crossings, with 30% of its tracks held back for the straps' vias.
 
 The read data of each pair leaves its channel at the west mouth for the drain mux and the BIST
 comparator in the west band, and the drain words then go east to the pins through the corridor.
 The read data therefore crosses the column's west edge twice. The alternative, a drain mux at the
 east end of the corridor, needs 256 read-data nets north-south over the inner macros on
-TopMetal1, which is what stalled the earlier route. The completion records, events and timeout
+TopMetal1, the demand that stalled the earlier route. The completion records, events and timeout
 requests leave the west band through the corridor too. Pins use only the west edge (``in_*``)
 and the east edge, and on the east edge only the two channel mouths and the corridor.
 
