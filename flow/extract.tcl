@@ -8,6 +8,7 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 adjust_rc -cc_factor [dict get $rc_scale slow] -gndc_factor [dict get $rc_scale slow]
 write_spef $build/$::env(EXTRACT_FROM)_slow.spef
-set fast_factor [expr { [dict get $rc_scale fast] / [dict get $rc_scale slow] }]
-adjust_rc -cc_factor $fast_factor -gndc_factor $fast_factor
+# Each adjustment scales the extracted values, not the last adjustment: dividing by the slow
+# factor here gave 0.79 of the nominal capacitance at the fast corner instead of 0.88
+adjust_rc -cc_factor [dict get $rc_scale fast] -gndc_factor [dict get $rc_scale fast]
 write_spef $build/$::env(EXTRACT_FROM)_fast.spef

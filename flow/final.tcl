@@ -72,8 +72,9 @@ extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $build/final_typ.spef
 adjust_rc -cc_factor [dict get $rc_scale slow] -gndc_factor [dict get $rc_scale slow]
 write_spef $build/final_slow.spef
-set fast_factor [expr { [dict get $rc_scale fast] / [dict get $rc_scale slow] }]
-adjust_rc -cc_factor $fast_factor -gndc_factor $fast_factor
+# Each adjustment scales the extracted values, not the last adjustment: dividing by the slow
+# factor here gave 0.79 of the nominal capacitance at the fast corner instead of 0.88
+adjust_rc -cc_factor [dict get $rc_scale fast] -gndc_factor [dict get $rc_scale fast]
 write_spef $build/final_fast.spef
 read_spef $build/final_slow.spef
 
