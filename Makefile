@@ -261,19 +261,28 @@ $(B)/final.gds: $(B)/final.odb $(GDS_IN_$(LEVEL)) flow/gds.sh
 	@EXTRA_LEFS="$(PICTURE_LEFS_$(LEVEL))" $(PICTURE_SIZE_$(LEVEL)) python3 flow/picture.py $(@D)/final.def runs/$(LEVEL)_final.png
 	@echo "picture runs/$(LEVEL)_final.png"
 
-# Partition views for the top from the routed partition, one corner a session
+# Partition views for the top from the routed partition, one corner a session; the abstract's pins
+# then get the antenna areas of the cells on their nets
+ANTENNA_LEFS := $(SC_LEF) $(MACRO_LEFS)
 build/rau_part/views/rau_part.lef build/rau_part/views/rau_part_slow.lib &: build/rau_part/final.odb flow/views.tcl \
-  constraints/rau_part/func.sdc constraints/environment.sdc
-	@mkdir -p build/rau_part/views build/rau_part/logs
+  scripts/lef_antenna.py constraints/rau_part/func.sdc constraints/environment.sdc
+	@mkdir -p build/rau_part/views build/rau_part/logs build/rau_part/reports
 	@for corner in fast typ slow; do \
 	  echo "[rau_part] view $$corner"; \
 	  BUILD_DIR=build/rau_part LEVEL=rau_part CORNERS=$$corner SDC_FILE=constraints/rau_part/func.sdc \
 	    $(OPENROAD) flow/views.tcl > build/rau_part/logs/views_$$corner.log 2>&1 \
 	    || { tail -30 build/rau_part/logs/views_$$corner.log; exit 1; }; \
+	  grep "^views:" build/rau_part/logs/views_$$corner.log; \
 	done
+	@python3 scripts/lef_antenna.py write --pins build/rau_part/reports/views_pins.tsv \
+	  --bare build/rau_part/views/rau_part_bare.lef --out build/rau_part/views/rau_part.lef $(ANTENNA_LEFS)
+	@python3 scripts/lef_antenna.py check --pins build/rau_part/reports/views_pins.tsv \
+	  --lef build/rau_part/views/rau_part.lef --show clk --show "in_key[66]" --show dr_valid $(ANTENNA_LEFS)
 
 # Partition abstract for the top, from the database with the clock tree, so that the top can be
-# built while the partition routes; sign-off times the top with the routed partition's views
+# built while the partition routes; sign-off times the top with the routed partition's views. The
+# top's database keeps this abstract's pins, and with them its antenna areas, which come from the
+# cells on the placed partition's port nets.
 ifneq ($(LEVEL),rau_part)
 build/rau_part/cts.odb: FORCE
 	@$(MAKE) --no-print-directory cts LEVEL=rau_part TRIAL= HOLES=
@@ -281,14 +290,18 @@ build/rau_part/final.odb build/rau_part/final.gds: FORCE
 	@$(MAKE) --no-print-directory gds LEVEL=rau_part TRIAL= HOLES=
 endif
 build/rau_part/abstract/rau_part.lef build/rau_part/abstract/rau_part_slow.lib &: build/rau_part/cts.odb flow/abstract.tcl \
-  constraints/rau_part/func.sdc constraints/environment.sdc
-	@mkdir -p build/rau_part/abstract build/rau_part/logs
+  scripts/lef_antenna.py constraints/rau_part/func.sdc constraints/environment.sdc
+	@mkdir -p build/rau_part/abstract build/rau_part/logs build/rau_part/reports
 	@for corner in fast slow; do \
 	  echo "[rau_part] abstract $$corner"; \
 	  BUILD_DIR=build/rau_part LEVEL=rau_part CORNERS=$$corner SDC_FILE=constraints/rau_part/func.sdc \
 	    $(OPENROAD) flow/abstract.tcl > build/rau_part/logs/abstract_$$corner.log 2>&1 \
 	    || { tail -30 build/rau_part/logs/abstract_$$corner.log; exit 1; }; \
 	done
+	@python3 scripts/lef_antenna.py write --pins build/rau_part/reports/abstract_pins.tsv \
+	  --bare build/rau_part/abstract/rau_part_bare.lef --out build/rau_part/abstract/rau_part.lef $(ANTENNA_LEFS)
+	@python3 scripts/lef_antenna.py check --pins build/rau_part/reports/abstract_pins.tsv \
+	  --lef build/rau_part/abstract/rau_part.lef $(ANTENNA_LEFS)
 
 # Trial synthesis of the partition over the allowed HOLES values
 HOLES_VALUES := 6 8 9 10 12
