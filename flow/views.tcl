@@ -123,9 +123,9 @@ proc clock_shifts { } {
 }
 
 # Arrival and slew at each output over its load, at the base clock slew. The tool's own tables lump
-# the partition's wire onto the output's driver, read up to 40 ps late at the fast corner and only
-# bound the arrivals, to 5%. The timer keeps each net's reduced model from the SDC's load until the
-# parasitics are read again, so they are read for each load.
+# the partition's wire onto the output's driver, read 61 to 102 ps late at the slow corner
+# (part_views_1) and only bound the arrivals, to 5%. The timer keeps each net's reduced model from
+# the SDC's load until the parasitics are read again, so they are read for each load.
 proc output_arcs { ports loads } {
   set found {}
   foreach load $loads {
