@@ -118,7 +118,10 @@ top's own registers, as sign-off does (flat timing's own session also counts the
 registers and the SRAMs, which moves the reference by 0.13 ns at the slow corner and would show at
 every port path). The set is the lowest and highest bit of every port of each copy, and
 ``in_key[66]``: 27 inputs and 26 outputs a copy, scan and test pins aside. For each pin it
-takes the worst setup and hold path through it, and prints flat less views.
+takes the worst setup and hold path through it, and prints flat less views. The script fails on
+a difference over 20 ps, a pin that one side times and the other does not, a missing input
+(``--views /nonexistent``: ``view_agreement: FAIL reason="missing input
+/nonexistent/rau_part_slow.lib"``) and a session that does not finish.
 
 ``view_agreement_1`` is the views of ``part_final_6``, ``view_agreement_2`` those of
 ``part_views_1``, both against the same flat sessions (func; bist gives the same figures).

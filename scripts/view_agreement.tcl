@@ -91,8 +91,8 @@ read_all_parasitics
 
 # Port delays count from the register nearest the mean clock arrival. Sign-off takes the mean over
 # the top's own registers, the macros left out, and so does the flat session here, so that a port
-# path differs only by the partition's view. The SDC sources the helper again, so each source is
-# followed by the filter.
+# path differs only by the partition's view. The SDC sources /opt/signoff/sdc.tcl again, so the
+# filter follows each source.
 proc own_registers { args } {
   if { [info commands ::clock_arrival::latencies] eq "" || [info exists ::own_registers]
        && [info body ::clock_arrival::latencies] eq $::own_registers } {
