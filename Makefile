@@ -277,7 +277,8 @@ build/rau_part/views/rau_part.lef build/rau_part/views/rau_part_slow.lib &: buil
 	@python3 scripts/lef_antenna.py write --pins build/rau_part/reports/views_pins.tsv \
 	  --bare build/rau_part/views/rau_part_bare.lef --out build/rau_part/views/rau_part.lef $(ANTENNA_LEFS)
 	@python3 scripts/lef_antenna.py check --pins build/rau_part/reports/views_pins.tsv \
-	  --lef build/rau_part/views/rau_part.lef --show clk --show "in_key[66]" --show dr_valid $(ANTENNA_LEFS)
+	  --lef build/rau_part/views/rau_part.lef --show clk --show "in_key[66]" --show dr_valid $(ANTENNA_LEFS) \
+	  || { rm -f build/rau_part/views/rau_part.lef; exit 1; }
 
 # Partition abstract for the top, from the database with the clock tree, so that the top can be
 # built while the partition routes; sign-off times the top with the routed partition's views. The
@@ -301,7 +302,7 @@ build/rau_part/abstract/rau_part.lef build/rau_part/abstract/rau_part_slow.lib &
 	@python3 scripts/lef_antenna.py write --pins build/rau_part/reports/abstract_pins.tsv \
 	  --bare build/rau_part/abstract/rau_part_bare.lef --out build/rau_part/abstract/rau_part.lef $(ANTENNA_LEFS)
 	@python3 scripts/lef_antenna.py check --pins build/rau_part/reports/abstract_pins.tsv \
-	  --lef build/rau_part/abstract/rau_part.lef $(ANTENNA_LEFS)
+	  --lef build/rau_part/abstract/rau_part.lef $(ANTENNA_LEFS) || { rm -f build/rau_part/abstract/rau_part.lef; exit 1; }
 
 # Trial synthesis of the partition over the allowed HOLES values
 HOLES_VALUES := 6 8 9 10 12
