@@ -79,12 +79,13 @@ modes = ["shift", "capture"]
 input_ns = [0, 47]
 output_ns = [0, 47]
 
-# The scan-enable window in capture: from the top's forwarded phase-40 edge, at least 10 ns before
-# the partition's own phase edge and at most 46 ns after the cycle's start (doc/constraints.rst)
+# The scan-enable window in capture: from the top's forwarded phase-40 edge, at least 10 ns after
+# the partition's own phase edge and at most 45 ns after it, of which the top's tree takes its share
+# (doc/constraints.rst)
 [[timing.port]]
 name = ["scan_en"]
 modes = ["capture"]
-input_ns = [10, 46]
+input_ns = [10, 45]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

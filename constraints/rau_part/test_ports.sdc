@@ -13,9 +13,10 @@ set_output_delay {*}$scan -max $scan_budget [get_ports scan_out*]
 set_output_delay {*}$scan -min 0.0 [get_ports scan_out*]
 
 # Scan enable
-# scan_en changes within 2 ns of the top's phase-40 edge and crosses the top in 4 ns more. Seen from
-# partition 0 it arrives 46 ns after its own edge, and seen from partition 3 no earlier than 10 ns after.
-set_input_delay {*}$scan -max 46.0 [get_ports scan_en]
+# scan_en leaves the tester within 2 ns of the forwarded phase 40 and crosses the top's tree. Counted
+# from partition 0's mean register clock it arrives at most 45 ns after the edge (doc/constraints.rst),
+# and seen from partition 3 no earlier than 10 ns after.
+set_input_delay {*}$scan -max 45.0 [get_ports scan_en]
 set_input_delay {*}$scan -min 10.0 [get_ports scan_en]
 
 # Port stream from the MAC
