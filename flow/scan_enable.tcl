@@ -320,6 +320,9 @@ proc build_scan_enable_tree { args } {
     error "scan_enable: no port $port_name"
   }
   set port_net [$bterm getNet]
+  if { [info exists keys(-own_min_latency)] && "fast" ni $::corners } {
+    error "scan_enable: -own_min_latency needs the fast corner loaded"
+  }
 
   # Old tree
   lassign [scan_enable_tree_cells $port_net] cells sinks
@@ -402,9 +405,6 @@ proc build_scan_enable_tree { args } {
 
   # Hold of the level's own loads: delay cells at the root of their branch
   if { [info exists keys(-own_min_latency)] } {
-    if { "fast" ni $::corners } {
-      error "scan_enable: -own_min_latency needs the fast corner loaded"
-    }
     set port [get_ports $port_name]
     set held [sta::pin_case_logic_value [sta::get_port_pin $port]]
     if { $held ne "X" } {
