@@ -264,8 +264,9 @@ the partition's own edge.
      - 40 ns of stagger and 7 ns for the top
      - 47 ns
    * - ``scan_en``
-     - 40 ns of stagger, 2 ns for the tester and 4 ns for the top (min 10 ns, from partition 3)
-     - 46 ns
+     - 40 ns of stagger, the forwarded clock, the tester and the top's tree, less partition 0's
+       clock delay (min 10 ns, from partition 3), see `Scan-enable budget`_
+     - 45 ns
    * - ``rst_n``
      - asynchronous, see below
      - ``set_max_delay`` 10 ns
@@ -312,17 +313,96 @@ input delay of 10 to 12 ns on ``scan_clk_out4``) would fail the setup check of p
 the timer then takes phase 10 as the first edge of the cycle. The reference clock is what sets
 the cycle, so the delay must stay on ``scan_clk_out4``.
 
-The partition's capture mode times its own share against the 46 ns budget (min 10 ns) of
-``test_ports.sdc``. The top's sign-off sees only its own flops, because the partition's timing
+The partition's capture mode times its own share against the budget of ``test_ports.sdc``
+(45 ns, min 10 ns). The top's sign-off sees only its own flops, because the partition's timing
 view is written from ``func.sdc`` with ``scan_en`` held at 0 and has no check on that pin. The
 paths into the partitions are timed end to end by the flat timing of the top's ``capture.sdc``
 (``scripts/flat_timing.sh``). The figures of the first runs, which fail at both ends of the
-window, are in ``runs/scan_enable_window.rst``.
+window, and of the new trees are in ``runs/scan_enable_window.rst``.
 
 Every clock in shift and capture derives from ``tck``. Paths between the TAP and the top's core
 flops (the BIST start level and the status) are therefore timed as ordinary paths between
 related clocks, with no exception, and need hold buffers for the scan phase's extra latency
 through the ring flop, its buffer and the clock mux.
+
+Scan-enable budget
+------------------
+
+The split rests on the ``scan_en`` trees of both levels. ``build_scan_enable_tree`` of
+``flow/scan_enable.tcl`` replaces the tree that repair builds for fanout and slew with one of its
+own, at the end of the clock-tree stage or as an ECO on a routed level. It places a buffer at the
+port, a balanced tree by location over the level's scan-enable pins (at most 8 loads a buffer, 4
+levels for the partition's 3,974 pins), and a line of ``sg13g2_buf_8`` repeaters every 400 um or
+less from the port buffer to each partition's ``scan_en`` pin. Every flow SDC holds ``scan_en``
+constant, so no repair sizes these trees for delay afterwards.
+
+The window's end is the setup check of partition 0. We count from partition 0's own phase edge,
+at the time it reaches the partition's clock pin, because that is the partition's time zero.
+``scan_en`` then reaches the partition's pin at A = 40 + L_f + t + T_top - T_clk. Here L_f is
+the delay of the forwarded phase 40 from the ring to ``scan_clk_out[4]``, t the tester's 2 ns,
+T_top the top's tree from the ``scan_en`` port to ``u_part0/scan_en``, and T_clk the delay of
+phase 0 from the ring to partition 0's clock pin. The partition's SDC counts its
+budget from its mean register clock M (``at_mean_arrival``), so the budget must be at least
+A - M. The figures below are from the global-route estimates of the top with its new tree
+(``se_tree_top_2``) and of the partition with its own (``se_tree_part_2``), at the slow corner,
+2026-12-27, commit ``27449a7``.
+
+.. list-table:: Partition 0's budget at the slow corner
+   :header-rows: 1
+
+   * - Term
+     - ns
+   * - stagger from phase 0 to phase 40
+     - 40.000
+   * - forwarded phase 40 at its port, L_f (late)
+     - 5.850
+   * - tester, t
+     - 2.000
+   * - top's tree to ``u_part0/scan_en``, T_top (late)
+     - 1.215
+   * - phase 0 at partition 0's clock pin, T_clk (early)
+     - -2.308
+   * - arrival at the pin from partition 0's edge, A
+     - 46.757
+   * - partition's mean register clock, M (late)
+     - -2.284
+   * - needed from the top, A - M
+     - 44.473
+   * - budget
+     - 45.000
+
+The top keeps 0.53 ns of the budget for what its routing adds. The top placed again around the new
+partition reads 44.34 ns for the same sum at its clock-tree stage (``se_tree_top_4``). The
+forwarded clock takes the largest share, since it passes the delay chain that
+``flow/test_clocks.tcl`` puts ahead of its port for the shift-mode input hold (5.48 ns in
+``window_flat_1``). With the old top tree, 4.79 ns to the same pin in ``se_tree_top_2``, the budget
+would have had to be 48.05 ns. Note that M belongs to the partition's layout (2.28 ns on the new
+floorplan, 2.09 ns on ``part_final_6`` in ``window_part_1``). A partition whose clock reaches its
+registers more than 0.5 ns earlier than that needs the budget taken down by the difference.
+
+The partition then has 50 ns plus its register clock latency, less setup and uncertainty, for M +
+45 ns and its own tree. Its tree takes 1.64 to 2.16 ns from the pin at the slow corner
+(``se_tree_part_2``), and the
+worst ``SCE`` pin, a clock gate near the root of the clock tree, keeps +1.397 ns. The two shares
+add up to the window. Flat timing of both global-route estimates reads +2.199 ns at partition 0
+(``se_tree_flat_1``). That is the top's 0.53 ns and the partition's 1.40 ns together, and 0.27 ns
+that the partition alone can't credit (clock reconvergence and the drivers that its SDC puts on
+its pins).
+
+The minimum of 10 ns comes from partition 3, whose earlier edge is 10 ns before the phase-40 edge.
+At the fast corner (``se_tree_top_2``, ``se_tree_part_2``) the change reaches partition 3's pin
+10.866 ns after partition 3's mean register clock (the forwarded clock's early 2.239 ns and the
+top's tree 1.321 ns, less 1.786 ns to partition 3's clock pin and 0.908 ns to its mean register),
+so 10 ns is a safe lower bound.
+
+The window's start is the hold check of the top's own phase-40 flops. Their latest hold
+requirement is 0.910 ns after the ``scan_en`` port at the fast corner (``se_tree_top_2``), and the
+balanced tree's earliest arrival at them is 1.071 ns, against 0.659 ns with the old tree. The
+proc takes ``-own_min_latency`` for this and puts ``sg13g2_dlygate4sd1_1`` cells (about 0.12 ns
+each at the fast corner) between the port buffer and the top's own tree until its earliest
+arrival is that late. The lines to the partitions are never delayed. We give the top 1.0 ns, the
+requirement and the 0.05 ns hold margin of the flow, which the new tree meets without delay
+cells.
 
 Exceptions
 ==========

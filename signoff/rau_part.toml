@@ -79,9 +79,8 @@ modes = ["shift", "capture"]
 input_ns = [0, 47]
 output_ns = [0, 47]
 
-# The scan-enable window in capture: from the top's forwarded phase-40 edge, at least 10 ns after
-# the partition's own phase edge and at most 45 ns after it, of which the top's tree takes its share
-# (doc/constraints.rst)
+# The scan-enable window in capture: scan_en reaches the partition 10 to 45 ns after its own phase
+# edge, the upper figure from the forwarded clock, the tester and the top's tree (doc/constraints.rst)
 [[timing.port]]
 name = ["scan_en"]
 modes = ["capture"]
