@@ -1,7 +1,7 @@
 #!/bin/bash
 # Memory BIST of all 19 macros on the gate-level rau_top, started and read over the TAP
 # Usage: scripts/bist_gate.sh [--place] [--bad] [--part-netlist FILE] [--top-netlist FILE]
-#   [--plant MACRO ADDRESS BIT]
+#   [--plant MACRO ADDRESS BIT] [--table FILE] [--doc FILE]
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -14,6 +14,8 @@ fail() {
 
 part_netlist=build/rau_part/final.v
 top_netlist=build/rau_top/final.v
+document=doc/integration.rst
+table=doc/bist_map.csv
 label=final
 bad=0
 plant=(u_part2.u_window.g_macro[1] 300 17)
@@ -24,6 +26,8 @@ while [ $# -gt 0 ]; do
     --part-netlist) part_netlist=${2:-}; label=given; shift ;;
     --top-netlist) top_netlist=${2:-}; label=given; shift ;;
     --plant) plant=("${2:-}" "${3:-}" "${4:-}"); shift 3 ;;
+    --table) table=${2:-}; shift ;;
+    --doc) document=${2:-}; shift ;;
     *) fail "unknown option $1" ;;
   esac
   shift
@@ -36,13 +40,19 @@ if [ "$label" = place ]; then
   part_netlist=build/checks/gate/place/rau_part.v
   top_netlist=build/checks/gate/place/rau_top.v
 fi
-for file in "$part_netlist" "$top_netlist"; do
+for file in "$part_netlist" "$top_netlist" "$table" "$document"; do
   [ -s "$file" ] || fail "missing $file"
 done
 
 out=build/checks/gate/runs/bist_gate_$label$([ $bad = 1 ] && echo _bad)
 rm -rf "$out"
 mkdir -p "$out" || fail "cannot create $out"
+
+# The published BIST map must match the macros of the netlists. A miss fails the run at the end.
+python3 scripts/bist_map.py check --csv "$table" --rst "$document" --part-netlist "$part_netlist" \
+  --top-netlist "$top_netlist" > "$out/table.txt"
+table_status=$?
+cat "$out/table.txt"
 
 clean_model=$(scripts/gatesim/build.sh clean "$part_netlist" "$top_netlist" | tail -1)
 [ -x "$clean_model" ] || fail "no clean simulation model"
@@ -72,7 +82,9 @@ for run in clean planted; do
   [ $status -eq 0 ] || fail "$run run ended with status $status ($out/$run.log)"
 done
 
-python3 scripts/gatesim/bist_check.py --clean "$out/clean.log" --planted "$out/planted.log" > "$out/check.txt"
+python3 scripts/gatesim/bist_check.py --clean "$out/clean.log" --planted "$out/planted.log" --map "$table" \
+  > "$out/check.txt"
 status=$?
 sed "\$s/\$/ sim_seconds=$seconds/" "$out/check.txt"
+[ $table_status -eq 0 ] || fail "$table does not match the netlists (bist_map)"
 exit $status

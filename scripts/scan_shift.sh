@@ -1,7 +1,7 @@
 #!/bin/bash
 # Scan shift through all chains of the gate-level rau_top, clocked by the forwarded scan clocks
 # Usage: scripts/scan_shift.sh [--place] [--bad netlist|chains] [--part-netlist FILE]
-#   [--top-netlist FILE] [--part-chains FILE] [--top-chains FILE]
+#   [--top-netlist FILE] [--part-chains FILE] [--top-chains FILE] [--table FILE] [--doc FILE]
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -16,6 +16,8 @@ part_netlist=build/rau_part/final.v
 top_netlist=build/rau_top/final.v
 part_chains=build/rau_part/chains.txt
 top_chains=build/rau_top/chains.txt
+document=doc/integration.rst
+table=doc/scan_chains.csv
 label=final
 bad=""
 while [ $# -gt 0 ]; do
@@ -26,6 +28,8 @@ while [ $# -gt 0 ]; do
     --top-netlist) top_netlist=${2:-}; label=given; shift ;;
     --part-chains) part_chains=${2:-}; shift ;;
     --top-chains) top_chains=${2:-}; shift ;;
+    --table) table=${2:-}; shift ;;
+    --doc) document=${2:-}; shift ;;
     *) fail "unknown option $1" ;;
   esac
   shift
@@ -37,7 +41,7 @@ if [ "$label" = place ]; then
   part_netlist=build/checks/gate/place/rau_part.v
   top_netlist=build/checks/gate/place/rau_top.v
 fi
-for file in "$part_netlist" "$top_netlist" "$part_chains" "$top_chains"; do
+for file in "$part_netlist" "$top_netlist" "$part_chains" "$top_chains" "$table" "$document"; do
   [ -s "$file" ] || fail "missing $file"
 done
 
@@ -62,6 +66,13 @@ case "$bad" in
   *) fail "unknown bad input $bad" ;;
 esac
 
+# The published pin map must match the netlists and chain lists. A miss fails the run at the
+# end, after the shift has shown what the pins do.
+python3 scripts/scan_map.py check --csv "$table" --rst "$document" --part-netlist "$part_netlist" \
+  --top-netlist "$top_netlist" --part-chains "$part_chains" --top-chains "$top_chains" > "$out/table.txt"
+table_status=$?
+cat "$out/table.txt"
+
 chains=(--package rtl/rau_pkg.sv --part-chains "$part_chains" --top-chains "$top_chains" --stimulus "$out/stimulus.hex")
 shifts=$(python3 scripts/gatesim/scan_check.py stimulus "${chains[@]}") || { echo "$shifts"; exit 1; }
 [[ "$shifts" =~ ^[0-9]+$ ]] || fail "no shift count from the stimulus step"
@@ -81,7 +92,9 @@ seconds=$(($(date +%s) - start))
 grep "^GATE FAIL" "$out/sim.log" | head -5
 grep -q "^GATE end errors=0$" "$out/sim.log" || fail "simulation reported errors ($out/sim.log)"
 
-python3 scripts/gatesim/scan_check.py check "${chains[@]}" --trace "$out/trace.txt" > "$out/check.txt"
+python3 scripts/gatesim/scan_check.py check "${chains[@]}" --trace "$out/trace.txt" --table "$table" \
+  > "$out/check.txt"
 status=$?
 sed "\$s/\$/ sim_seconds=$seconds/" "$out/check.txt"
+[ $table_status -eq 0 ] || fail "$table does not match the netlists (scan_map)"
 exit $status

@@ -2,6 +2,7 @@
 """Verdict of the gate-level BIST runs: a clean run and a run with one planted read fault."""
 
 import argparse
+import csv
 import re
 import sys
 
@@ -12,15 +13,31 @@ class CheckError(Exception):
     pass
 
 
-# Fail bit of a macro from its instance path
-def fail_bit(path):
-    window = re.search(r"u_part(\d).*g_macro\[(\d)\]", path)
-    if window:
-        return 4 * int(window.group(1)) + int(window.group(2))
-    for name, bit in (("u_buffer0", 16), ("u_buffer1", 17), ("u_queue", 18)):
-        if name in path:
-            return bit
-    raise CheckError(f"no fail bit for macro {path}")
+# Fail bit and words of every macro from the published map (doc/bist_map.csv), by the
+# instance path as the simulator prints it
+def read_map(path):
+    with open(path) as handle:
+        rows = list(csv.DictReader(line for line in handle if not line.startswith("#")))
+    macros = {}
+    for row in rows:
+        try:
+            macros[row["instance"].replace("/", ".")] = (int(row["fail_bit"]), int(row["words"]))
+        except (KeyError, TypeError, ValueError):
+            raise CheckError(f"{path}: unparsed row {row}")
+    if len(macros) != MACROS:
+        raise CheckError(f"{path} lists {len(macros)} macros, expected {MACROS}")
+    return macros
+
+
+def lookup(table, path):
+    found = [entry for instance, entry in table.items() if f".{instance}." in f"{path}."]
+    if len(found) != 1:
+        raise CheckError(f"macro {path} matches {len(found)} rows of the BIST map")
+    return found[0]
+
+
+def fail_bit(table, path):
+    return lookup(table, path)[0]
 
 
 def read_run(path):
@@ -68,9 +85,11 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--clean", required=True)
     parser.add_argument("--planted", required=True)
+    parser.add_argument("--map", required=True)
     arguments = parser.parse_args()
 
     try:
+        table = read_map(arguments.map)
         clean = read_run(arguments.clean)
         planted = read_run(arguments.planted)
         if clean["idcode"] != 0x15241001:
@@ -87,17 +106,20 @@ def main():
         # The planted run also counts every macro's march accesses
         if len(planted["plants"]) != 1:
             raise CheckError(f"planted run has {len(planted['plants'])} planted macros, expected 1")
-        target = fail_bit(planted["plants"][0])
+        target = fail_bit(table, planted["plants"][0])
         seen = fail_bits(planted, "planted")
         if seen != 1 << target:
             names = ", ".join(str(bit) for bit in range(MACROS) if seen >> bit & 1) or "none"
             problems.append(f"planted run: fault in macro {target}, failed macros {names}")
-        bits = sorted(fail_bit(path) for path, _, _, _ in planted["macros"])
+        bits = sorted(fail_bit(table, path) for path, _, _, _ in planted["macros"])
         if bits != list(range(MACROS)):
             raise CheckError(f"planted run lists macros {bits}, expected 0 to {MACROS - 1}")
         for path, words, writes, reads in planted["macros"]:
+            bit, listed_words = lookup(table, path)
+            if words != listed_words:
+                problems.append(f"macro {bit}: {words} words in the model, {listed_words} in {arguments.map}")
             if writes != 10 * words or reads != 10 * words:
-                problems.append(f"macro {fail_bit(path)}: {writes} BIST writes and {reads} reads "
+                problems.append(f"macro {bit}: {writes} BIST writes and {reads} reads "
                                 f"for {words} words, expected {10 * words} each")
     except (CheckError, OSError, ValueError) as error:
         print(f"bist_gate: FAIL {error}")

@@ -2,6 +2,7 @@
 """Scan shift stimulus and its check against the chain lists of both levels."""
 
 import argparse
+import csv
 import re
 import sys
 
@@ -91,6 +92,21 @@ def streams(chains):
     return result, shifts
 
 
+# Chain lengths of the published pin map (doc/scan_chains.csv), by scan_out port
+def read_table(path):
+    with open(path) as handle:
+        rows = list(csv.DictReader(line for line in handle if not line.startswith("#")))
+    lengths = {}
+    for row in rows:
+        match = re.fullmatch(r"scan_out\[(\d+)\]", row.get("scan_out") or "")
+        if not match or not (row.get("flops") or "").isdigit():
+            raise CheckError(f"{path}: unparsed row {row}")
+        lengths[int(match.group(1))] = int(row["flops"])
+    if not lengths:
+        raise CheckError(f"{path}: no chain")
+    return lengths
+
+
 def write_stimulus(path, bits, shifts):
     width = (len(bits) + 3) // 4
     with open(path, "w") as handle:
@@ -138,6 +154,7 @@ def main():
     parser.add_argument("--top-chains", required=True)
     parser.add_argument("--stimulus", required=True)
     parser.add_argument("--trace")
+    parser.add_argument("--table")
     arguments = parser.parse_args()
 
     try:
@@ -155,7 +172,19 @@ def main():
 
         if not arguments.trace:
             raise CheckError("check needs --trace")
-        problems = check(chains, bits, shifts, read_trace(arguments.trace, shifts))
+        samples = read_trace(arguments.trace, shifts)
+        problems = check(chains, bits, shifts, samples)
+
+        # The published table must give the length that the pins show
+        if arguments.table:
+            table = read_table(arguments.table)
+            if sorted(table) != sorted(chains):
+                problems.append(f"{arguments.table} lists ports {sorted(table)}, the chains {sorted(chains)}")
+            for port in sorted(set(table) & set(chains)):
+                if arrives(samples, bits[port], port, table[port], shifts):
+                    continue
+                problems.append(f"scan_out[{port}]: {arguments.table} gives {table[port]} flops, "
+                                f"the data does not arrive after {table[port]} shifts")
         if shortest < BALANCE * longest:
             short = [f"scan_out[{port}]" for port, (_, length) in sorted(chains.items())
                      if length < BALANCE * longest]
