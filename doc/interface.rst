@@ -454,7 +454,9 @@ is in beat ``1 + b / 16``, lane ``b % 16``. For example, a 24-byte datagram has 
 16-byte one two beats, the second with ``eg_tkeep`` = 16'hFFFF.
 
 Packets leave in the order in which their records were written into the completion queue. For
-one port this is the order in which its datagrams completed. Between ports the order is free.
+one port this is the order in which its datagrams completed. Between ports it is the order in
+which the records reached the top, and records that reached it in the same cycle leave in port
+order, lowest port first.
 
 Registers
 =========
@@ -653,41 +655,178 @@ once any request taken by the core before the reset has finished.
 After ``trst_n`` the instruction is IDCODE, so a first data scan returns 0x1524_1001. The minimum
 reset lengths are in the plan.
 
+Reset tests
+-----------
+
+The specification asks for each reset alone in mid-traffic, an access in the first cycle after
+each reset ends, each reset at its minimum length alone and together, resets from a random start
+state, and a reset in each cycle of a transfer between clocks. The table maps each case to the
+run of ``tb/rau_tb.sv`` that covers it. These runs passed in the bench check of
+``top_signoff_11`` (commit 08978fc) and in CI. A case with no run is listed as a miss.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Reset
+     - Run
+     - What the run does and checks
+   * - alone in mid-traffic
+     - ``rst_n``
+     - ``resets``
+     - 40 ``clk`` cycles while all ports send and the egress drains. An AHB read inside it must get
+       ERROR, and the register script and the counters are checked after it.
+   * - alone in mid-traffic
+     - ``hresetn``
+     - ``resets``
+     - 8 ``hclk`` cycles in traffic. ID and CTRL are read back right after it, and the traffic
+       ends with the expected packets and counters.
+   * - alone in mid-traffic
+     - ``trst_n``
+     - ``resets``
+     - 8 ``tck`` cycles in traffic. IDCODE is read right after it, and the traffic is unaffected.
+   * - alone during a BIST run
+     - ``rst_n``, ``hresetn``, ``trst_n``
+     - miss
+     - No run resets the block while a march is in progress.
+   * - access in the first cycle after it ends
+     - ``rst_n``
+     - ``resets``, ``bist``
+     - An AHB read starts in the first ``hclk`` cycle after ``rst_n`` rises and is repeated until
+       it is served with the ID.
+   * - access in the first cycle after it ends
+     - ``rst_n``
+     - miss
+     - No stream beat is offered in the first ``clk`` cycle after ``rst_n`` rises.
+   * - access in the first cycle after it ends
+     - ``hresetn``
+     - miss
+     - The first address phase of ``resets`` falls on the fourth rising ``hclk`` edge after
+       ``hresetn`` rises, one edge after the first allowed one.
+   * - access in the first cycle after it ends
+     - ``trst_n``
+     - partly, ``resets``
+     - TMS steps start on the second rising ``tck`` edge, but the first steps hold TMS at 1, so a
+       TAP that left Test-Logic-Reset one edge late would pass.
+   * - minimum length, alone
+     - ``rst_n``
+     - ``resets``, ``bist``
+     - 16 cycles in each cycle of a register write, and 16 cycles with the BIST start level high,
+       after which no run may start.
+   * - minimum length, alone
+     - ``hresetn``
+     - ``resets``
+     - 8 cycles in traffic and in each cycle of a register write.
+   * - minimum length, alone
+     - ``trst_n``
+     - ``resets``, ``bist``
+     - 8 cycles in traffic, and 8 cycles after a run, after which no run may start.
+   * - minimum length, together
+     - all three
+     - ``resets``
+     - All three are asserted at once at their minimum lengths. ID, IDCODE, the register script,
+       the traffic and the counters are checked after them.
+   * - together in another order or overlap
+     - all three
+     - miss
+     - Every run asserts the three within one cycle of each other and releases ``hresetn`` and
+       ``trst_n`` before ``rst_n``. Other orders of assertion and release are not run.
+   * - from a random start state
+     - all three together
+     - ``resets``
+     - The unit runs enabled with a random TIMEOUT, traffic with egress stalls, a refused BIST
+       start and the TAP in BYPASS for a random 200 to 1,700 cycles. Each run makes one draw,
+       from the simulator's fixed seed.
+   * - from a random start state
+     - each alone
+     - miss
+     - No run applies a single reset from a random state.
+   * - in each cycle of a transfer between clocks
+     - ``hresetn``, ``rst_n``
+     - ``resets``
+     - Each reset alone starts in every ``hclk`` cycle of a TICK write. The register must then
+       hold the old or the new value, and the old one after an ERROR.
+   * - in each cycle of a transfer between clocks
+     - ``hresetn``, ``rst_n``
+     - miss
+     - An AHB read, whose data returns from ``clk`` to ``hclk``, is not swept.
+   * - in each cycle of a transfer between clocks
+     - ``trst_n``, ``rst_n``
+     - miss
+     - The BIST start level (``tck`` to ``clk``) and the BIST status (``clk`` to ``tck``) are not
+       swept.
+
 Requests that meet
 ==================
+
+Where two requests can meet on one context, address or resource, the outcome is as follows. For
+any other pair of requests the order is free.
 
 .. list-table::
    :header-rows: 1
 
    * - Requests
      - Outcome
+   * - The verdict of a fragment, a timeout and the key match of the next fragment in one cycle
+     - They take effect in that order. A context completed by the older fragment ignores the
+       timeout and makes the newer fragment a duplicate. A context retired by the older fragment
+       or by the timeout no longer matches, and it counts as free for the newer fragment's
+       allocation.
    * - A datagram completes in the cycle in which its context expires
      - Completion wins. The record is sent and no timeout is counted.
+   * - A fragment retires a context (overlap, descriptor overflow, failed length check) in the
+       cycle in which it expires
+     - The context is freed once and counted once, for the fragment's cause. No timeout is
+       counted.
    * - An expiry for a context whose record is already on its way to the top
      - Ignored, because the context is complete. The record's arrival also stops the age counter.
        The datagram leaves normally.
    * - An expiry for a context that was freed and allocated again
      - Ignored, because the generation differs.
+   * - Several contexts of one partition expire in one cycle
+     - One ``tmo_valid`` per cycle, lowest context first. The others follow in the next cycles.
+   * - ``ev_free`` and ``ev_alloc`` name the same context in one cycle
+     - The context was freed first and then allocated again. Its age counter restarts.
    * - A payload write and a drain read on one window macro in one cycle
      - The write goes first and the drain stalls for that cycle.
-   * - Four partitions complete in the same cycle
-     - The record FIFOs absorb the records and a round-robin writer moves them into the
-       completion queue. Their order across ports is free. Within a port it is completion order.
-   * - A fragment with the key of a complete datagram that waits for drain
+   * - A fragment with the key of a complete datagram that waits for drain or is draining
      - Dropped and counted ``duplicate``. The complete datagram leaves unchanged.
    * - A fragment with the key of a datagram that has already been drained
      - Treated as the first fragment of a new datagram.
+   * - Records of several partitions reach the top in one cycle
+     - The record FIFOs absorb them, and they enter the completion queue and leave the egress
+       port in port order, lowest port first.
+   * - A record write and a record fetch for the egress on the completion queue macro in one cycle
+     - They take turns, one access per cycle. Neither is lost.
+   * - A write and a read of the egress buffer in one cycle
+     - The write goes first and the read waits for the next free cycle.
+   * - Two AHB transfers back to back
+     - They are served in bus order. The second waits until the core's acknowledge of the first
+       has fallen.
    * - An AHB transfer while the core is in reset
      - ERROR.
-   * - A CTRL write during a BIST run
-     - CTRL takes and reads back the value at once. It takes effect after the run has ended and
-       the top's pointers are cleared.
+   * - A core reset while an AHB transfer waits for the core
+     - ERROR, or OKAY if the core had already acknowledged it.
+   * - An AHB reset while the core carries out a write
+     - The write completes whole with the address and data it had.
    * - A counter read while the counter increments
      - Returns the value when the request arrived in the core domain. The increment shows in the
        next read.
    * - A BIST start while the unit is enabled or traffic is in the block
      - Refused.
-   * - A core reset while an AHB transfer waits for the core
-     - ERROR, or OKAY if the core had already acknowledged it.
-   * - An AHB reset while the core carries out a write
-     - The write completes whole with the address and data it had.
+   * - A BIST start request while a run is in progress
+     - Ignored. Done stays 0 and refused is not set.
+   * - A CTRL write during a BIST run
+     - CTRL takes and reads back the value at once. It takes effect after the run has ended and
+       the top's pointers are cleared.
+   * - A CTRL write that sets the enable while a BIST start request is on its way to the core
+     - If the write sets the core's enable register in the cycle in which the core acts on the
+       start edge, or in the cycle before, the run starts and the partitions' enable is still
+       high for one cycle after it has started, so a port may take a beat during the run. CTRL
+       must not be written between the BIST_CTRL scan and the moment running or refused is read.
+   * - A TAP reset during a BIST run
+     - The run goes on to its end. The start level returns to 0, and the status reads 0 over the
+       TAP until the synchronizers have passed it again (two ``tck`` cycles).
+   * - A core reset during a BIST run
+     - The run stops, and running, done, refused and the fail bits read 0. A new run needs the
+       start level to fall and rise again.
