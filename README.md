@@ -98,7 +98,7 @@ project's own pending list alone.
 
 | Folder | Contents |
 |---|---|
-| doc/ | the plan (specification), interface, constraints and design review |
+| doc/ | the plan (specification), interface, constraints, integration (with its generated scan and BIST tables) and design review |
 | rtl/ | `rau_pkg.sv`, wrappers in lib/, the partition in part/, the top in top/ |
 | model/, tests/cases/ | reference model, case generator and the generated bench inputs |
 | tb/ | the top-level testbench and the four-state X check |
