@@ -185,8 +185,8 @@ ECO_LAST_rau_part := eco
 ECO_LAST_rau_top := eco_second
 ECO_LAST := $(ECO_LAST_$(LEVEL))
 $(B)/eco.stamp: $(B)/antenna.odb $(ECO_NEEDS_$(LEVEL)) FORCE
-	@$(STAMP) $(B)/antenna.odb $(SDC) constraints/environment.sdc flow/extract.tcl flow/eco.tcl flow/repair.tcl flow/common.tcl \
-	  $(ECO_NEEDS_$(LEVEL)) $(call settings,$(ECO_SETTINGS))
+	@$(STAMP) $(B)/antenna.odb $(SDC) constraints/environment.sdc flow/extract.tcl flow/eco.tcl flow/eco_route.tcl \
+	  flow/repair.tcl flow/common.tcl $(ECO_NEEDS_$(LEVEL)) $(call settings,$(ECO_SETTINGS))
 $(B)/eco.odb: $(B)/eco.stamp
 	$(call run_stage,extract,EXTRACT_FROM=antenna $(OPENROAD) flow/extract.tcl)
 	$(if $(filter rau_top,$(LEVEL)),$(call run_stage,port_clocks,SDC_FILE=$(SDC) CORNERS=slow THREADS=$(ROUTE_THREADS) \

@@ -5,6 +5,7 @@
 # nets and antenna diodes had cost the partition 0.215 ns of setup (runs/eco.rst).
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/repair.tcl
+source $::env(FLOW_DIR)/eco_route.tcl
 read_db $build/$::env(ECO_FROM).odb
 set block [ord::get_db_block]
 set_corner_rc
@@ -25,18 +26,6 @@ if { !$::env(ECO_REPAIR) } {
   puts "eco: no repair at this level (ECO_REPAIR 0); the routed database passes unchanged"
   write_db $build/$eco_name.odb
   exit
-}
-
-# Where each cell stands, to find what the repair touched
-proc cell_states { } {
-  set states {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if { [[$inst getMaster] isFiller] || [string match sg13g2_fill* [[$inst getMaster] getName]] } {
-      continue
-    }
-    dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  }
-  return $states
 }
 
 proc center_of { box } {
@@ -379,74 +368,25 @@ set_case_analysis 0 [get_ports scan_en]
 set ::env(SETUP_MARGIN) $::env(ECO_SETUP_MARGIN)
 repair_setup -skip_buffer_removal {*}$::env(ECO_SETUP_ARGS)
 
-# Only new and resized cells move in legalization; the others are locked meanwhile
-set changed [cell_states]
-set locked {}
-dict for {name state} $changed {
-  if { [dict exists $before $name] && [lindex [dict get $before $name] 0] eq [lindex $state 0] } {
-    set inst [$block findInst $name]
-    if { [$inst getPlacementStatus] eq "PLACED" } {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-
-# The wires of every net on a new, moved or resized cell are routed again
-set after [cell_states]
-set touched {}
-dict for {name state} $after {
-  if { ![dict exists $before $name] || [dict get $before $name] ne $state } {
-    foreach iterm [[$block findInst $name] getITerms] {
-      set net [$iterm getNet]
-      if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} } {
-        dict set touched [$net getName] $net
-      }
-    }
-  }
-}
+# Only new and resized cells move in legalization. The wires of every net on a new, moved or
+# resized cell are routed again, and those of the antenna stage's markers and of the clock nets
+# that a slow clock pin left or joined.
+set touched [legalize_changes eco $before {}]
 dict for {name net} $left {
   dict set touched $name $net
 }
-# and the clock nets that a slow clock pin left or joined
 foreach net $clock_nets {
   dict set touched [$net getName] $net
 }
-dict for {name net} $touched {
-  if { [$net getWire] ne "NULL" } {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "eco: [expr { [dict size $after] - [dict size $before] }] cells added, [dict size $touched] nets routed again"
-global_route -end_incremental
-global_connect
-
-set drc_report $build/reports/${eco_name}_drc.rpt
-detailed_route -output_drc $drc_report -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1
-set report [open $drc_report]
-set markers [regexp -all -line {^violation type} [read $report]]
-close $report
+puts "eco: [dict size $touched] nets routed again with those of the markers and the moved clock pins"
+route_again $touched $build/reports/${eco_name}_drc.rpt
+set markers [report_count $build/reports/${eco_name}_drc.rpt {^violation type}]
 puts "eco: $markers violations"
 
-# The rerouted nets can break the antenna rule again, so the antenna stage's rounds repeat here
-set round 0
-while { [check_antennas -report_file $build/reports/${eco_name}_antenna_$round.rpt] && $round < $::env(ANTENNA_ROUNDS) } {
-  incr round
-  repair_antennas -ratio_margin 10
-  detailed_placement
-  global_connect
-  set drc_report $build/reports/${eco_name}_antenna_drc_$round.rpt
-  detailed_route -output_drc $drc_report -droute_end_iter $::env(DRT_END_ITERATION) \
-    -verbose 1
-}
+lassign [antenna_rounds $build/reports/${eco_name}_antenna $build/reports/${eco_name}_antenna_drc \
+  $build/reports/${eco_name}_drc.rpt] round drc_report
 set antenna_report $build/reports/${eco_name}_antenna_$round.rpt
-set report [open $antenna_report]
-set nets [regexp -all -line {^Net:} [read $report]]
-close $report
+set nets [report_count $antenna_report {^Net:}]
 puts "eco: $nets nets over the antenna ratio after $round rounds"
 file copy -force $drc_report $build/reports/${eco_name}_left_drc.rpt
 file copy -force $antenna_report $build/reports/${eco_name}_left_antenna.rpt
