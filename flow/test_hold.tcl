@@ -14,6 +14,7 @@
 # session read -3.414 ns of hold at request_wdata[9], where sign-off, one corner a run, read
 # -0.382 ns. So the session runs once a corner, slow first, each from the database before it.
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/eco_route.tcl
 if { [llength $corners] != 1 } {
   error "test hold: one corner a session, not $corners"
 }
@@ -45,19 +46,15 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(
 report_checks -path_delay min -group_path_count 10 -digits 3 > $build/reports/test_hold_after_$corners.rpt
 
 set added {}
-set locked {}
+set kept {}
 foreach inst [$block getInsts] {
-  if { ![dict exists $before [$inst getName]] } {
+  if { [dict exists $before [$inst getName]] } {
+    lappend kept $inst
+  } else {
     lappend added $inst
-  } elseif { [$inst getPlacementStatus] eq "PLACED" } {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
   }
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+legalize_around $kept
 set touched [dict create]
 foreach inst $added {
   foreach iterm [$inst getITerms] {
@@ -67,34 +64,15 @@ foreach inst $added {
     }
   }
 }
-dict for {name net} $touched {
-  if { [$net getWire] ne "NULL" } {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-global_route -end_incremental
-global_connect
-set drc_report $build/reports/test_hold_route_$corners.rpt
-detailed_route -output_drc $drc_report -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1
+route_again $touched $build/reports/test_hold_route_$corners.rpt
 # This is the level's last route before fill, so the antenna rounds of the ECO follow it here
 unset_dont_use [get_lib_cells */sg13g2_antennanp]
-set round 0
-while { [check_antennas -report_file $build/reports/test_hold_antenna_${corners}_$round.rpt] && $round < $::env(ANTENNA_ROUNDS) } {
-  incr round
-  repair_antennas -ratio_margin 10
-  detailed_placement
-  global_connect
-  set drc_report $build/reports/test_hold_antenna_drc_${corners}_$round.rpt
-  detailed_route -output_drc $drc_report -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1
-}
-set report [open $build/reports/test_hold_antenna_${corners}_$round.rpt]
-set antenna_nets [regexp -all -line {^Net:} [read $report]]
-close $report
+lassign [antenna_rounds $build/reports/test_hold_antenna_$corners $build/reports/test_hold_antenna_drc_$corners \
+  $build/reports/test_hold_route_$corners.rpt] round drc_report
+set antenna_nets [report_count $build/reports/test_hold_antenna_${corners}_$round.rpt {^Net:}]
 # The markers of the last route, which the routing clean-up after the ECO reads
 file copy -force $drc_report $build/reports/test_hold_drc_$corners.rpt
-set report [open $drc_report]
-set markers [regexp -all -line {^violation type} [read $report]]
-close $report
+set markers [report_count $drc_report {^violation type}]
 puts "test hold: $antenna_nets nets over the antenna ratio after $round rounds"
 filler_placement $::env(FILL_CELLS)
 global_connect
