@@ -210,7 +210,7 @@ $(B)/eco.odb: $(B)/eco.stamp
 
 # The nets of the markers that the ECO's last route left, routed again (flow/route_clean.tcl)
 $(B)/route_clean.stamp: $(B)/eco.odb FORCE
-	@$(STAMP) $(B)/eco.odb flow/route_clean.tcl flow/common.tcl -- "SIGNAL_LAYERS=$(SIGNAL_LAYERS)" \
+	@$(STAMP) $(B)/eco.odb flow/route_clean.tcl flow/eco_route.tcl flow/common.tcl -- "SIGNAL_LAYERS=$(SIGNAL_LAYERS)" \
 	  "DRT_END_ITERATION=$(DRT_END_ITERATION)" "ANTENNA_ROUNDS=$(ANTENNA_ROUNDS)" "FILL_CELLS=$(FILL_CELLS)"
 $(B)/route_clean.odb: $(B)/route_clean.stamp
 	$(call run_stage,route_clean,THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/route_clean.tcl)

@@ -13,6 +13,7 @@
 # and the stage stops if a marker or an antenna net is left. With no marker the database passes
 # unchanged.
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/eco_route.tcl
 read_db $build/eco.odb
 set block [ord::get_db_block]
 set_routing_layers -signal $::env(SIGNAL_LAYERS)
@@ -93,26 +94,11 @@ dict for {obstruction flag} $removed {
 if { $markers > 0 } {
   remove_fillers
   global_route -start_incremental
-  dict for {name net} $nets {
-    if { [$net getWire] ne "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -end_incremental
-  global_connect
-  set drc_report $build/reports/route_clean_drc.rpt
-  detailed_route -output_drc $drc_report -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1
-  set round 0
-  while { [check_antennas -report_file $build/reports/route_clean_antenna_$round.rpt] && $round < $::env(ANTENNA_ROUNDS) } {
-    incr round
-    repair_antennas -ratio_margin 10
-    detailed_placement
-    global_connect
-    set drc_report $build/reports/route_clean_antenna_drc_$round.rpt
-    detailed_route -output_drc $drc_report -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1
-  }
-  set left [regexp -all -line {^violation type} [read [open $drc_report]]]
-  set antenna_nets [regexp -all -line {^Net:} [read [open $build/reports/route_clean_antenna_$round.rpt]]]
+  route_again $nets $build/reports/route_clean_drc.rpt
+  lassign [antenna_rounds $build/reports/route_clean_antenna $build/reports/route_clean_antenna_drc \
+    $build/reports/route_clean_drc.rpt] round drc_report
+  set left [report_count $drc_report {^violation type}]
+  set antenna_nets [report_count $build/reports/route_clean_antenna_$round.rpt {^Net:}]
   puts "route clean-up: $left markers and $antenna_nets antenna nets left after $round antenna rounds"
   filler_placement $::env(FILL_CELLS)
   global_connect
