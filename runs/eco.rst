@@ -344,3 +344,38 @@ new extraction at the slow corner in func no pin was over its limit, the path in
 ``mbist_egress1_q[2]`` read +0.032 ns and the worst setup stayed +0.012 ns. It is not in the flow
 yet: the stage would run again (about 40 minutes) and the top's record run after it (about 105),
 more than this session had left before landing.
+
+Shared placement and routing steps
+----------------------------------
+
+The ECO rounds (``flow/eco.tcl``), the top's scan-test hold sessions (``flow/test_hold.tcl``) and
+the routing clean-up (``flow/route_clean.tcl``) now take their legalization, route and antenna
+rounds from ``flow/eco_route.tcl``, where the last ECO's ``route_nets`` is split into
+``legalize_around``, ``route_again``, ``antenna_rounds`` and ``report_count``. Each script keeps
+its own choice of the nets to route again and its own report names. The scan-test hold sessions
+still lock every cell that was there before the hold repair, resized or not, and route only the
+new cells' nets. The ECO rounds still leave the antenna cell on the dont-use list, as they did
+before (their diodes went in all the same, 25, 9 and 1 in the partition's first round). The ECO
+and clean-up stamps now cover ``flow/eco_route.tcl``.
+
+The stages ran again at commit ``6c2ba53`` from copies of the routed databases, extractions and
+antenna reports of the main build, at the pinned 4 and 8 threads, and each database was compared
+with the main build's (written as DEF and Verilog, and as the database file itself):
+
+=========================  ==========================  =========================================
+Run                        Stages                      Result against the main build
+=========================  ==========================  =========================================
+``part_eco_steps_1``       partition eco, routing      ``eco_first``, ``eco``, ``route_clean``
+                           clean-up and last ECO       and ``eco_last`` databases the same byte
+                                                       for byte; reports and extractions the
+                                                       same (the SPEF date aside)
+``top_test_hold_steps_1``  top scan-test hold, slow    ``test_hold`` and ``eco`` databases the
+                           and fast, from              same byte for byte; every hold-session
+                           ``top_eco_8``'s second      report the same
+                           round
+=========================  ==========================  =========================================
+
+The logs differ only in the ECO's count line, which now reads the nets of the new and moved cells
+first (78 on the partition's second round) and then all that were routed again (80). The top's
+port-clock step, its two ECO rounds and its last ECO were not run again, since they did not
+change.

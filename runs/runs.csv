@@ -182,3 +182,5 @@ flat_timing_9,2026-12-27,08978fc,both,checks,0.012,,0.020,,,,,flat_timing PASS o
 layout_measures_9,2026-12-27,08978fc,both,checks,,,,,,,,layout_measures PASS: partition utilization 51.69%; channels 37.80 to 41.58 um (limit 50); hold buffers 1.447% (partition) and 4.481% (top); skew slow 0.482 ns partition (latency to 2.462) and 1.794 ns top (latency 4.531 to 6.325 mean 5.048; 4145 registers) fast 0.334 and 0.801 ns
 top_signoff_11,2026-12-27,08978fc,rau_top,signoff,0.012,,0.010,,0,553185,,signoff run --record -j 2 on top_final_11 (6231 s; beside the shift-power variant flat timing and CI): SIGNOFF OPEN rau_top 28 passed (drc 862 rules 0 markers; lvs; routing; antenna; grid; parasitics; slack setup +0.012 ns hold +0.010 ns in every mode and corner; corners; macros; power 132.62 mW; ir VDD 0.764% VSS 0.702% at delaybuf_4_clk; goals (0.955% judged); bench; coverage 97.47% lines 96.37% branches; mutants 26/30 16/20; gatesim; equiv; rtl; levels; sdc; constrained; exceptions; crossings; placement; structure); open as pending: clocks (1.0135 ns slow 55 of 324; 0.598 typ 10) and electrical (A_DOUT[2] 65.01 fF); runs/signoff.csv rewritten for rau_top
 capfix_1,2026-12-27,08978fc+,rau_top,eco_last,0.012,,,,0,,,trial outside the flow (scratch folder): the func session's capacitance step run at the start of the slow scan-test session on top_final_11's eco_last_func database and extraction: A_DOUT[2] buffered (sg13g2_buf_4); 2 nets routed 0 markers; new extraction slow func: no capacitance violator; mbist_egress1_q[2] +0.032 ns; worst setup +0.012 ns; not in the flow
+part_eco_steps_1,2026-12-27,6c2ba53,rau_part,eco_last,,,,,0,,,ECO rounds and routing clean-up on the shared steps of flow/eco_route.tcl: make eco route_clean eco_last from copies of the main build's antenna database and reports (those of part_final_6); eco_first eco route_clean and eco_last databases the same byte for byte as the main build's; reports and extractions the same (SPEF date aside); eco_first 9319 s and eco 2402 s on a loaded machine
+top_test_hold_steps_1,2026-12-27,6c2ba53,rau_top,eco,,,,,0,,,scan-test hold sessions on the shared steps of flow/eco_route.tcl from top_eco_8's second-round database and extraction: slow 49 cells 98 nets fast 78 cells 156 nets 0 markers 0 antenna nets after 1 round each; test_hold and eco databases and every hold-session report the same byte for byte as the main build's; 1342 s and 1098 s

@@ -125,10 +125,8 @@ Open (every miss of `signoff` stands in signoff/pending with its figure):
   keeps 0.15 ns of hold slack there in func and in the scan test.
 - No clock-path slew check of our own is needed, since no SDC sets `set_max_transition -clock_path`.
 - Repeated code (`duplicates`): `flow/port_clocks.tcl` and `flow/macro_clocks.tcl` hold two
-  copies of the port-clock procedures; `flow/eco.tcl`, `flow/test_hold.tcl` and
-  `flow/route_clean.tcl` hold their own copies of the placement and routing steps and of
-  `stronger_cell` that `flow/eco_route.tcl` and `flow/eco_last.tcl` now hold. Merging them
-  changes those stages and waits for their next rebuild.
+  copies of the port-clock procedures, and `flow/eco.tcl` and `flow/eco_last.tcl` each hold
+  their own `stronger_cell`.
 - Surviving mutants that no test at the ports can reach: in the top's draw a partition's BIST
   done flag that the other partitions mask, a test-mode clock mux pin, a synchronizer reset
   hidden by running clocks and a BIST read enable on write cycles; in the partition's draw a
