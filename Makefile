@@ -132,7 +132,7 @@ PICTURE_WIDTH_rau_top := 400
 
 # Clock tree and repair at both corners
 $(B)/cts.stamp: $(B)/place.odb $(SDC) FORCE
-	@$(STAMP) $(B)/place.odb $(SDC) constraints/environment.sdc flow/cts.tcl flow/repair.tcl flow/common.tcl flow/checks.tcl \
+	@$(STAMP) $(B)/place.odb $(SDC) constraints/environment.sdc flow/cts.tcl flow/scan_enable.tcl flow/repair.tcl flow/common.tcl flow/checks.tcl \
 	  $(if $(filter rau_top,$(LEVEL)),flow/test_clocks.tcl flow/macro_clocks.tcl constraints/rau_top/shift.sdc constraints/rau_top/scan_clocks.sdc \
 	  constraints/rau_top/test_ports.sdc) $(call settings,$(CTS_SETTINGS) $(CTS_SETTINGS_$(LEVEL)))
 $(B)/cts.odb: $(B)/cts.stamp

@@ -279,10 +279,10 @@ figures are from ``trial_pairs4`` (commit of this section's change, slow corner)
      - medium
      - The outline gives 56.003% with the planned cells, so a routed design with a little less
        growth falls below 56%.
-     - Kept at the derivation. The mouth buffers and the corridor's longer wires add cells; the
-       layout measure fails below 56% and the outline would shrink by rows if it did.
+     - It did: ``part_final_7`` grew 31.6% and came to 55.84%. The outline is now sized with 31%
+       growth (1,432.32 x 1,020.60 um die, 56.3% with the same cells), with channels of 99.72 um.
      - layout_measures on the routed partition
-     - open until routed
+     - open: the outline at 31% is not routed yet
    * - F3-6
      - medium
      - No halo in the plan, rows up to the pin edges, and table heights that did not add up.
@@ -294,7 +294,8 @@ figures are from ``trial_pairs4`` (commit of this section's change, slow corner)
      - medium
      - The top die with the plan's 310 um of strips is 8,300,646 um², over its goal.
      - The plan's top text held the first estimate. The flow's strips give 1,668.96 x 4,789.26 um,
-       7,993,084 um²; the table is corrected.
+       7,993,084 um² with the reviewed partition (1,667.52 x 4,774.14 um with the one sized at 31%
+       growth); the table is corrected.
      - Top floorplan stage
      - fixed in plan
    * - F3-8

@@ -622,9 +622,12 @@ Partition
 
 The partition is a 1.4:1 rectangle whose standard cells fill 56% of the core area outside the
 four window macros once it is routed. The floorplan stage derives the outline from the
-synthesized netlist. It adds the growth of each flop that scan will replace, then 32% for the
-clock tree, repair and hold buffers, which is what the routed layouts measured (the first routed
-partition grew 29% over its synthesized and scan area, ``part_cts_1``, and ``part_final_6`` 32.6%).
+synthesized netlist. It adds the growth of each flop that scan will replace, then 31% for the
+clock tree, repair and hold buffers, which is what the routed layouts measured: ``part_final_6``
+on the earlier column grew 32.6% over its synthesized and scan area, and ``part_final_7`` on the
+paired floorplan below 31.6%. Sized with 32%, ``part_final_7`` came to 55.84% of its free core
+(1,433.76 x 1,024.38 um die), under the 56% that the layout measure asks, so the outline is sized
+with 31%.
 
 .. list-table:: Partition outline (HOLES = 9, commit a054c35 RTL)
    :header-rows: 1
@@ -639,27 +642,27 @@ partition grew 29% over its synthesized and scan area, ``part_cts_1``, and ``par
      - the scan twin less the plain flop, for each flop that scan replaces
      - 57,306 um²
    * - cells after tree and repair
-     - 1.32 x (302,343 + 57,306) um²
-     - 474,736 um²
+     - 1.31 x (302,343 + 57,306) um²
+     - 471,140 um²
    * - free core at 56%
-     - 474,736 / 0.56
-     - 847,743 um²
+     - 471,140 / 0.56
+     - 841,321 um²
    * - core
      - free core + 4 x 150,102.4 um² of window macros
-     - 1,448,153 um²
+     - 1,441,730 um²
    * - core outline
-     - 269 rows of 3.78 um at 1.4:1, width in 0.48 um sites
-     - 1,424.16 x 1,016.82 um
+     - 268 rows of 3.78 um at 1.4:1, width in 0.48 um sites
+     - 1,422.72 x 1,013.04 um
    * - die
      - core + 4.8 um each side in x, 3.78 um each side in y
-     - 1,433.76 x 1,024.38 um, 1,468,712 um², 1.3996:1
+     - 1,432.32 x 1,020.60 um, 1,461,826 um², 1.4034:1
 
 The outline goal of the sign-off limits, at most 1,470,000 um² of die, comes from the same
 figures. ``part_final_6`` had about 475,100 um² of standard cells, 51.69% of its core less the
 four window macros. At 56% those cells need a core of about 1,448,900 um², and the same margins
 between core and die bring the die to about 1,469,000 um². The top's goal of 8,000,000 um² is
 the partition column at that outline with the top's present strips and margins: a die of about
-1,669 x 4,789 um, against 1,733.76 x 4,804.38 um with the earlier partition.
+1,668 x 4,774 um, against 1,733.76 x 4,804.38 um with the earlier partition.
 
 The four window macros (784.48 x 191.34 um each) stand against the east edge in two pairs, one
 against the core's south edge and one against its north edge. In each pair the lower macro is
@@ -677,13 +680,13 @@ would take becomes a corridor between the pairs.
      - Value
    * - west band
      - core width less the macro column, from the west core edge
-     - 639.36 um
+     - 637.92 um
    * - shared channels
-     - 100 um, rounded up to 27 rows, with each pair's upper macro on the next row boundary
-     - 103.50 um each
+     - 98 um, rounded up to 26 rows, with each pair's upper macro on the next row boundary
+     - 99.72 um each
    * - corridor
      - core height less 4 x 191.34 um and the two channels
-     - 43.02 um
+     - 46.80 um
    * - macro halo
      - no rows within 2.4 um of a macro edge
      - 2.4 um
@@ -758,20 +761,20 @@ the table gives it for the partition above.
      - Derivation
      - Value
    * - width
-     - 4.8 um core margin + 25.44 um to the column (30 um, on the site grid) + 1,433.76 um
-       partition + 200 um east strip + 4.8 um core margin
-     - 1,668.96 um
+     - 4.8 um core margin + 25.44 um to the column (30 um, on the site grid) + 1,432.32 um
+       partition + 200 um east strip, on the site grid, + 4.8 um core margin
+     - 1,667.52 um
    * - height
-     - 41.58 um to the column (40 um, on the row grid) + 4 x 1,024.38 um partitions +
+     - 41.58 um to the column (40 um, on the row grid) + 4 x 1,020.60 um partitions +
        4 x 40 um channels + (191.34 + 80 + 191.34) um egress macros, on the row grid +
        20 um north margin + 3.78 um core margin
-     - 4,789.26 um
+     - 4,774.14 um
    * - area
      - width x height
-     - 7,993,084 um², against the goal of 8,000,000 um²
+     - 7,960,968 um², against the goal of 8,000,000 um²
    * - north strip width
      - 784.48 um egress macros + 40 um + 416.64 um completion queue
-     - 1,241.1 of 1,433.76 um above partition 0
+     - 1,241.1 of 1,432.32 um above partition 0
 
 The drain bus from partition 3 to the egress buffer is the longest top wire, about 4.5 mm. The
 egress macros' shared channel is 80 um, since at 40 um and 60 um the two macros' data, address

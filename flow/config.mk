@@ -26,14 +26,17 @@ export ABC_LOAD_FF := 6
 # Floorplan
 export SITE := CoreSite
 export TARGET_UTIL := 0.56
-export GROWTH := 0.32
+# Growth from the synthesized and scan area to the routed cells: 32.6% on the earlier column
+# (part_final_6) and 31.6% on the paired floorplan (part_final_7), where 32% left the routed
+# partition at 55.8%
+export GROWTH := 0.31
 export PART_ASPECT := 1.4
 export WINDOW_MACRO := RM_IHPSG13_1P_512x64_c2_bm_bist
 export QUEUE_MACRO := RM_IHPSG13_1P_256x32_c2_bm_bist
 export MACRO_HALO := 2.4
 # Shared channel of a mirrored pair of window macros: both macros' read data and capture flops,
 # and the write buses with one wire for both pin rows
-export PART_PAIR_CHANNEL := 100
+export PART_PAIR_CHANNEL := 98
 export PART_MIN_CORRIDOR := 40
 export PIN_HOR_LAYER := Metal3
 export PIN_VER_LAYER := Metal4

@@ -1,6 +1,7 @@
 # Clock tree, then setup and hold repair at the slow and fast corners
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/repair.tcl
+source $::env(FLOW_DIR)/scan_enable.tcl
 read_db $build/place.odb
 set block [ord::get_db_block]
 set_corner_rc
@@ -176,6 +177,15 @@ unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 set_case_analysis 0 [get_ports scan_en]
 repair_setup
+
+# The scan-enable tree is built for the capture window, which the fanout and slew repair left
+# 7.6 ns deep in the partition (runs/scan_enable_window.rst). At the top its own flops get at
+# least 1.0 ns: they must not see the change before their phase-40 edge, 0.91 ns after the port.
+if { $level eq "rau_top" } {
+  build_scan_enable_tree -branches {u_part*/scan_en} -own_min_latency 1.0
+} else {
+  build_scan_enable_tree
+}
 detailed_placement
 optimize_mirroring
 check_placement -verbose

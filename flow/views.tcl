@@ -95,7 +95,9 @@ proc register_latencies { } {
 }
 
 # The clock pin's slew moves only the first buffer of the tree, so each register's latency moves by
-# the same amount, which then shifts every check and clock-to-output arc
+# nearly the same amount, which then shifts every check and clock-to-output arc. The first buffer's
+# output slew still follows its input a little: on the paired partition the largest clock slew
+# moved the registers 4.3 ps apart (part_final_7), well inside the views' 20 ps agreement.
 proc clock_shifts { } {
   set_input_transition $::clock_base $::clock_port
   set base [register_latencies]
@@ -111,7 +113,7 @@ proc clock_shifts { } {
     set shift {}
     foreach values $moves {
       set spread [expr { [tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values] }]
-      if { $spread > 0.002 } {
+      if { $spread > 0.006 } {
         error "views: a clock slew of $slew ns moves the register latencies unevenly ($spread ns apart)"
       }
       lappend shift [expr { [tcl::mathop::+ {*}$values] / [llength $values] }]

@@ -95,7 +95,24 @@ The stage runs
      - GRT-0116 again on the same two tie nets
    * - ``part_groute_18``
      - the die-edge obstructions only on the horizontal layers
-     - see below
+     - no overflow after 2 rounds; setup -0.208 ns at the global-route estimate (``rst_n`` into
+       the BIST engine), hold +0.041 ns, 55.6%
+   * - ``part_droute_9``
+     - detailed route, 8 threads, beside other runs (load about 25 on 15 cores)
+     - 0 violations after 14 iterations (17,358, 7,571, 7,765, 1,147, 358 ... 10, 0) in 4,811 s
+   * - ``part_antenna_2``
+     - diodes for 30% under the limit
+     - 32 nets over the ratio after the detailed route, 0 after 2 rounds (1,247 s); the earlier
+       column needed 3 rounds and kept 3
+   * - ``part_eco_5``
+     - two ECO rounds on the extraction
+     - setup -0.532 ns before the first round, -0.036 ns before the second, 0 markers, 0 antenna
+       nets; the first round's script was the one before the shared routing steps, the second
+       the one after (the same databases byte for byte, ``part_eco_steps_1``)
+   * - ``part_final_7``
+     - last ECO (7 changes), fill, extraction
+     - setup +0.197 ns and hold +0.220 ns at the slow corner; 25,711 cells, 473,352 um²,
+       55.84% of the free core
 
 The two tie nets join a tie cell in the lowest row (output at y 5.9 um) to a flop's reset pin in
 the next row. The obstruction that keeps the partition's routing inside the supply grid's extent
@@ -103,5 +120,18 @@ the next row. The obstruction that keeps the partition's routing inside the supp
 horizontal layers alone it still keeps wires out of the margin. A three-round global route on the
 same tree database had no overflow with that change.
 
-What was not checked: detailed routing of this floorplan at the time of writing, and the clock
-skew between the macros' clock pins and their capture flops after routing.
+The routed partition grew 31.6% over its synthesized and scan area, against the 32% that sized
+its outline, and came to 55.84% of its free core, under the 56% of the plan. The outline is now
+sized with 31% (``flow/config.mk``): 1,432.32 x 1,020.60 um, 1,461,826 um², 1.4034:1, with
+channels of 99.72 um and a corridor of 46.80 um, which gives 56.3% with the same cells. That
+outline has only been through the floorplan stage (``trial_g31``); it is not routed yet.
+
+The stamps of the partition's stages up to the global route were rewritten once without running
+them again, after the top's clock-tree procedures went into ``flow/common.tcl``: the partition's
+clock-tree stage run again from the same placement with the new scripts gave the same DEF byte
+for byte (``part_cts_check_1``), and the stages before it only gained procedures that they do
+not call. The ECO stage's stamp was rewritten the same way after the shared routing steps went in
+(``part_eco_steps_1`` showed the same databases byte for byte).
+
+What was not checked: the clock skew between the macros' clock pins and their capture flops
+after routing, beyond the sign-off run's clocks check.
