@@ -1,6 +1,18 @@
 Status of the layouts
 =====================
 
+On 2026-12-27 the partition was rebuilt on the paired floorplan (runs/partition_pairs.rst):
+``part_final_7`` (commit ``c7275c4``), 1,433.76 x 1,024.38 um, routed clean, and its record run
+``part_signoff_9`` is described in the README. It came to 55.84% of its free core, so the outline
+is now sized with 31% growth and has not been routed at that size. The top was rebuilt on that
+partition's abstract through its antenna stage (``top_droute_10``, ``top_antenna_10``); its
+record run is still ``top_signoff_11`` on the earlier partition, described below. The flow gained
+the port registers' own subtree, the capacitance step in every session of the last ECO, the
+TopMetal1 patches in the grid stage, derated partition views with antenna areas, and the
+scan-enable trees (runs/top_clock_tree.rst, runs/eco.rst, runs/top_grid.rst,
+runs/partition_view.rst, runs/scan_enable_window.rst). The rest of this page describes the
+layouts of 2026-12-26.
+
 Both levels are routed to GDS, ``signoff`` has run on both in every mode with each miss in
 signoff/pending, and the project's own checks run and pass on the final layouts. The partition's
 layout is ``part_final_6`` (2026-12-26, commit ``5799b52``), and its record run ``part_signoff_8``

@@ -21,53 +21,58 @@ way.*
 
 ## Targets and measured figures
 
-Each figure names its run, a row of runs/runs.csv, and the commit it ran on. The partition's
-layout figures come from `5799b52` and its sign-off from `2e66a58`. The top's come from
-`08978fc`, and the commits after it change no step of the stages that made these layouts.
+Each figure names its run, a row of runs/runs.csv, and the commit it ran on. The partition on the
+paired floorplan (`part_final_7`) was built at `c7275c4` and signed off at `cadfdeb`. The top's
+layout figures still come from `top_final_11` (`08978fc`), built on the earlier partition
+(`part_final_6`, `5799b52`); the top has been rebuilt on the paired partition's abstract only
+through its antenna stage (`top_antenna_10`). The flow has changed since both layouts (the
+partition's outline and the scan-enable trees, `cadfdeb`), so `make` builds both levels again.
 
 | Target | Goal | Measured | Run (commit) |
 |---|---|---|---|
 | Dead cycles on `rxP_ready` per fragment | at most 4 | 0 | bench `workload` (`a054c35`) |
-| Closing beat to record in the top's first register | at most 8 cycles | 5, measured at the partitions' pins in every bench run on the RTL and the final netlists | `completion_rtl_1`, `completion_gate_1`, runs/completion_latency.rst (`54c151f`) |
+| Closing beat to record in the top's first register | at most 8 cycles | 5 in sign-off's bench (from the ports); 5 on every record when measured at the partitions' pins, in the project's own bench runs on the RTL and the final netlists | `completion_rtl_1`, `completion_gate_1`, runs/completion_latency.rst (`54c151f`) |
 | Partition size | about 16,000 cells | 15,941 logic cells (HOLES = 9) | `part_synth` (`aaa6c07+`, the synthesis inputs of `0612d82`), runs/holes_sizing.rst |
 | Top's own logic | about 12,000 cells | 21,569 logic cells (over the plan) | `top_synth` (`aaa6c07+`, the synthesis inputs of `0612d82`), doc/plan.rst |
-| Partition outline | 1.4:1, 56% | 1,488.96 x 1,020.60 um core (die 1,498.56 x 1,028.16 um), 51.9% after routing | `part_final_6` (`5799b52`) |
-| Top die | about 1,670 x 4,520 um | 1,733.76 x 4,804.38 um (80 um egress channel), 31.5% of the free core | `top_final_11` (`08978fc`) |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks, among them DRC, LVS, routing, antenna, clocks, electrical, slack (setup +0.076 ns, hold +0.051 ns), ir (0.075%, 0.094% judged), power 19.73 mW, bench, coverage, mutants, gatesim, equiv; figures in runs/signoff.csv | `part_signoff_8` (`2e66a58`), on the GDS without time stamps; `part_signoff_7` (`5799b52`) before it |
-| Top timing, extracted | met in every mode | setup +0.012 ns (func and bist slow, egress buffer 1 `A_DOUT[12]` into `mbist_egress1_q[12]`), hold +0.010 ns (func and bist fast, `u_part0/dr_data[32]` into `u_merge`), in every mode at every corner; `eg_tready` +0.290 ns (-0.201 on `top_final_9`) | `top_signoff_11` (`08978fc`) |
-| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN on `top_final_11`: 28 checks pass (DRC, LVS, routing, antenna, grid, parasitics, slack, corners, macros, power 132.62 mW, ir, goals, bench, coverage, mutants, gatesim, equiv, rtl, levels, sdc among them); clocks and electrical open as pending | `top_signoff_11` (`08978fc`, 6,231 s) |
-| Top port registers on clk | within 0.5 ns of the mean | 1.014 ns at the slow corner (55 of 324), 0.598 ns at the typical (10), worst `eg_tdata[19]` | `top_signoff_11` (`08978fc`) |
-| Top electrical | no miss | 1 capacitance miss, 65.01 fF at egress buffer 1's `A_DOUT[2]` (limit 64) | `top_signoff_11` (`08978fc`) |
-| Static IR drop, functional x 1.25 | 1% per level | partition 0.075% (0.094% judged); top 0.764% on VDD and 0.702% on VSS with 132.62 mW (0.955% judged, passes) | `part_signoff_8` (`2e66a58`); `top_signoff_11` (`08978fc`) |
-| Static IR drop, shift | 1% per level | partition 0.020% (9.95 mW); top 0.365% (92.58 mW) | `part_shift_power_7` (`5799b52`); `top_shift_power_11` (`08978fc`) |
-| Strict antenna check of the top's GDS | ratio at most 220 | PASS: 16 markers, worst 202.5, 4 gates over 200 and none over 220 | `own_checks_11` on `top_final_11` (`08978fc`) |
-| Scan chains within 10% of the longest | 10% | 987 to 1,059 flops (7%); all 20 chains shift on the final netlists | `own_checks_11` (`08978fc`) |
-| BIST of all 19 macros on the final netlists | passes, planted bad read reported | passes; the bad read planted in macro 9 is reported | `own_checks_11` (`08978fc`) |
-| Flat timing, both levels in one session | met in every mode | PASS: setup +0.012 ns (func and bist slow, the sign-off path), hold +0.020 ns (shift and capture fast, `rx3_key[54]` into `u_part3`); every net annotated | `flat_timing_9` (`08978fc`) |
-| Partition utilization, channels, clock skew | 56%, 50 um | 51.69%, channels 37.80 to 41.58 um; skew 0.482 ns (partition) and 1.794 ns (top) at the slow corner | `layout_measures_9` (`08978fc`) |
-| Hold buffers | under 10% of cell area | partition 1.447%, top 4.481% | `layout_measures_9` (`08978fc`) |
-| TopMetal2 spacing | 5 um beside wide lines | 0 violations among the top's 45 wide lines (22 um straps) | `own_checks_11` on `top_final_11` (`08978fc`) |
-| Mutants caught (all / control) | 26 of 30 / 14 of 20 | partition 27 / 19; top 26 / 16 | `part_signoff_8` (`2e66a58`); `top_signoff_11` (`08978fc`) |
-| RTL line and branch coverage | 90% | partition 99.4% / 98.7%; whole design 97.47% / 96.37% | `part_signoff_8` (`2e66a58`); `top_signoff_11` (`08978fc`); also in CI |
-| CI | passes | 9 passed, 0 failed on a clean clone | `.ci/run` (`08978fc`, 14.8 min) |
+| Partition outline | 1.4:1, 56%, die at most 1,470,000 um² | die 1,433.76 x 1,024.38 um (1,468,712 um², 1.3996:1), 55.84% after routing, under 56%; the outline is now sized for 56.3% (1,432.32 x 1,020.60 um), not routed yet | `part_final_7` (`c7275c4`), `trial_g31` (`cadfdeb`) |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 checks pass (DRC, LVS, routing, antenna, grid, clocks, electrical, parasitics, ir, power 19.44 mW, goals with the die area, bench, coverage, mutants, gatesim, equiv, rtl, sdc among them); slack open only on the scan-enable window in capture (pending) | `part_signoff_9` (`cadfdeb`) |
+| Partition timing | met in every mode | setup +0.197 ns, hold +0.220 ns at the slow corner (final report); capture misses the scan-enable window by 2.246 ns (1,103 of 12,766 endpoints), since its scan_en tree predates the tree stage's new build | `part_final_7`, `part_signoff_9` |
+| Scan-enable window | timed in capture, met | the flow now builds scan_en's tree for it: partition 1.45 to 2.18 ns (was 7.57), partition 0's pin 1.10 ns from the top's port at the slow corner; not yet in a routed layout | `part_cts_se_1`, `top_cts_se_1` (`cadfdeb`), runs/scan_enable_window.rst |
+| Top die | at most 8,000,000 um² | 1,733.76 x 4,804.38 um on the earlier partition (over); 1,668.96 x 4,789.26 um (7,993,084 um²) on the paired one | `top_final_11` (`08978fc`); `top_groute_10` (`b7d958b`) |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN on `top_final_11`: 28 checks pass; clocks and electrical open as pending | `top_signoff_11` (`08978fc`) |
+| Top port registers on clk | within 0.5 ns of the mean | 1.014 ns on `top_final_11`; with their own subtree -0.158 to +0.117 ns at the tree stage and within 0.351 ns at global route | `top_signoff_11`; `top_groute_10` (`b7d958b`), `top_groute_9` (`a8b31a9`) |
+| Top electrical | no miss | 65.01 fF at egress buffer 1's `A_DOUT[2]` on `top_final_11`; with the capacitance step in every session of the last ECO no pin over its limit (worst 54.6 fF) | `top_signoff_11`; `capfix_2` (`7e0502a`) |
+| Top timing, extracted | met in every mode | setup +0.012 ns, hold +0.010 ns, every mode and corner | `top_signoff_11` (`08978fc`) |
+| Partition views against flat timing | within 20 ps at partition pins | inputs within 16 ps, outputs 28 ps at six weak output buffers at the slow corner (was 0.526 ns) | `view_agreement_2` (`7874756`) |
+| Static IR drop, functional x 1.25 | 1% per level | partition 0.067% judged; top 0.764% / 0.702% (0.955% judged) | `part_signoff_9`; `top_signoff_11` |
+| Strict antenna check of the top's GDS | ratio at most 220 | PASS: 16 markers, worst 202.5 | `own_checks_11` on `top_final_11` (`08978fc`) |
+| Scan chains and BIST on the final netlists | all 20 chains shift; planted bad read reported | PASS against the pin map's tables on `part_final_6` inside `top_final_11` | `scan_shift_map_1`, `bist_gate_map_1` (`2e3ae09`) |
+| Flat timing, both levels | met in every mode | PASS on `part_final_6` inside `top_final_11` before capture timed scan_en; capture now misses the window there (-7.841 ns) | `flat_timing_9` (`08978fc`); `window_flat_1` (`f2598fd`) |
+| Partition utilization | 56% | 55.84% on `part_final_7`; the measure fails below 56% (seen at 51.69%) | `part_final_7`; `layout_measures_util56` (`39be37a`) |
+| Mutants caught (all / control) | 26 of 30 / 14 of 20 | partition 27 / 19; top 26 / 16 | `part_signoff_9`; `top_signoff_11` |
+| RTL line and branch coverage | 90% | partition 99.39% / 98.74%; whole design 97.47% / 96.37% | `part_signoff_9`; `top_signoff_11`; also in CI |
+| `make signoff` from a clean checkout | at most 6 hours | not run; the parallel schedule plans 7 h 55 min | runs/make_signoff.rst |
+| CI | passes | CI_RESULT | CI_RUN |
 
 ## Closed and open
 
-The specification, the RTL of both levels (frozen at `a054c35`) and its self-checking bench with
-mutants and coverage are done, as are the constraints of the four modes and the flow from
-synthesis to GDS. The partition is signed off. At the top, DRC, LVS, setup, hold and the static
-drop pass, flat timing passes across the hierarchy, and the project's own checks pass on the
-final layouts.
+The specification, the RTL of both levels (frozen at `a054c35`) and its bench with mutants and
+coverage are done, as are the constraints of the four modes and the flow from synthesis to GDS.
+The partition on the paired floorplan meets its die-area goal and aspect, routes clean and passes
+sign-off apart from the scan-enable window in capture.
 
-Open, each with its row in signoff/pending:
+Open, with their rows in signoff/pending where sign-off judges them:
 
-- the top's port registers, 1.014 ns from the mean clock arrival at the slow corner,
-- one capacitance miss, 65.01 fF at egress buffer 1's `A_DOUT[2]`, which a trial outside the
-  flow (`capfix_1`) clears,
-- the die areas of both levels, over the outline goals locked in `02211f4`.
+- the scan-enable window in capture at both levels: the flow now builds the trees, but no routed
+  layout has them yet;
+- the partition's utilization, 55.84%: the outline is resized, not yet routed;
+- the top on the paired partition: built through its antenna stage only, so its port registers,
+  capacitance step, TopMetal1 patches and die area are shown at the stages named above, not
+  signed off;
+- the views' agreement with flat timing at six partition outputs (28 ps against 20);
+- `make signoff` from a clean checkout, planned at 7 h 55 min against 6 hours.
 
-`make signoff` has not yet run as one command from a clean checkout. runs/status.rst gives the
-details, the smaller open points and what changed from `top_final_9` to `top_final_11`.
+runs/status.rst gives the details and the smaller open points.
 
 ## Using it
 
