@@ -52,7 +52,7 @@ partition's outline and the scan-enable trees, `cadfdeb`), so `make` builds both
 | Mutants caught (all / control) | 26 of 30 / 14 of 20 | partition 27 / 19; top 26 / 16 | `part_signoff_9`; `top_signoff_11` |
 | RTL line and branch coverage | 90% | partition 99.39% / 98.74%; whole design 97.47% / 96.37% | `part_signoff_9`; `top_signoff_11`; also in CI |
 | `make signoff` from a clean checkout | at most 6 hours | not run; the parallel schedule plans 7 h 55 min | runs/make_signoff.rst |
-| CI | passes | 10 passed, 0 failed on a clean clone with an empty HOME, 15.0 min | `ci_15` (`d3b4b36`; the commits after it change records and documents only) |
+| CI | passes | 10 passed, 0 failed on a clean clone with an empty HOME, 15.0 min | `ci_15` (`3b185da`; the commits after it change records and documents only) |
 
 ## Closed and open
 
