@@ -134,7 +134,8 @@ PICTURE_WIDTH_rau_top := 400
 $(B)/cts.stamp: $(B)/place.odb $(SDC) FORCE
 	@$(STAMP) $(B)/place.odb $(SDC) constraints/environment.sdc flow/cts.tcl flow/scan_enable.tcl flow/repair.tcl flow/common.tcl flow/checks.tcl \
 	  $(if $(filter rau_top,$(LEVEL)),flow/test_clocks.tcl flow/macro_clocks.tcl constraints/rau_top/shift.sdc constraints/rau_top/scan_clocks.sdc \
-	  constraints/rau_top/test_ports.sdc) $(call settings,$(CTS_SETTINGS) $(CTS_SETTINGS_$(LEVEL)))
+	  constraints/rau_top/test_ports.sdc $(PART_VIEWS)/rau_part_fast.lib $(PART_VIEWS)/rau_part_slow.lib) \
+	  $(call settings,$(CTS_SETTINGS) $(CTS_SETTINGS_$(LEVEL)))
 $(B)/cts.odb: $(B)/cts.stamp
 	$(call run_stage,cts,SDC_FILE=$(SDC) CORNERS="slow fast" $(OPENROAD) flow/cts.tcl)
 	$(if $(filter rau_top,$(LEVEL)),$(call run_stage,test_clocks,CORNERS=slow $(OPENROAD) flow/test_clocks.tcl))
@@ -172,7 +173,7 @@ $(B)/antenna.odb: $(B)/antenna.stamp
 # (top_final_4). From the routed database on, the top is timed with the routed partition's views,
 # since the early abstract's clock-to-output hid a hold miss at the partitions' drain (top_final_4).
 ECO_SETTINGS := ECO_REPAIR ECO_SETUP_ARGS ECO_SETUP_MARGIN ECO_MACRO_INPUT_SLEW ECO_FROM ECO_CLOCK_PIN_SLEW \
-  ECO_CLOCK_PIN_REACH ECO_LOAD_BUFFER ECO_SHORT_REACH ANTENNA_ROUNDS SIGNAL_LAYERS PORT_CLOCK_BAND PORT_CLOCK_REACH \
+  ECO_CLOCK_PIN_REACH ECO_LOAD_BUFFER ECO_SHORT_REACH ANTENNA_ROUNDS SIGNAL_LAYERS PORT_CLOCK_BAND \
   PORT_CLOCK_LEAD DONT_USE_CELLS SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT DRT_END_ITERATION FILL_CELLS
 TEST_SDC_rau_top := constraints/rau_top/shift.sdc
 ROUTED_VIEWS_rau_top := PART_VIEWS=build/rau_part/views
