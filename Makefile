@@ -24,7 +24,7 @@ B := build/$(LEVEL)/trial_$(TRIAL)
 endif
 
 .PHONY: synth floorplan scan pdn place cts groute droute antenna eco route_clean eco_last final gds views abstract holes-sizing flow-checks \
-  clean-level signoff ci FORCE
+  clean-level signoff ci handoff FORCE
 synth: $(B)/synth.v
 floorplan: $(B)/floorplan.odb
 scan: $(B)/scan.odb
@@ -326,6 +326,13 @@ clean-level:
 # under make -n too, and then only lists its steps and their stages.
 signoff:
 	+scripts/signoff.sh
+
+# Hand-off views of both levels from their routed databases, and the checks that read them back
+# (scripts/handoff.sh). HANDOFF_PART and HANDOFF_TOP name other level folders; nothing is rebuilt.
+HANDOFF_PART ?= build/rau_part
+HANDOFF_TOP ?= build/rau_top
+handoff:
+	@PART_DIR=$(HANDOFF_PART) TOP_DIR=$(HANDOFF_TOP) scripts/handoff.sh
 
 # CI checks
 ci:
