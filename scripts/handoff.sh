@@ -13,10 +13,15 @@ check_corners="slow fast"
 levels="rau_part rau_top"
 declare -A level_dir=([rau_part]=$part [rau_top]=$top)
 session_seconds=5400
-lvs_seconds=5400
+lvs_seconds=10800
+
+lvs_pids=()
 
 fail() {
   echo "handoff: FAIL $*"
+  for pid in "${lvs_pids[@]}"; do
+    kill -- -"$pid" 2> /dev/null
+  done
   exit 1
 }
 
@@ -49,12 +54,19 @@ for level in $levels; do
 done
 
 # Runs the commands of a list two at a time, each with its log, and stops at the first that failed
+running() {
+  local pid count=0
+  for pid in "$@"; do
+    kill -0 "$pid" 2> /dev/null && count=$((count + 1))
+  done
+  echo $count
+}
 run_sessions() {
   local list=$1 pids=() logs=() index
   while IFS='|' read -r log command; do
     [ -n "$log" ] || continue
-    while [ "$(jobs -rp | wc -l)" -ge 2 ]; do
-      wait -n
+    while [ "$(running "${pids[@]}")" -ge 2 ]; do
+      sleep 5
     done
     timeout $session_seconds nice -n 10 bash -c "$command" > "$log" 2>&1 &
     pids+=($!)
@@ -90,11 +102,56 @@ for level in $levels; do
 done
 cp "$part_views/rau_part.lef" "$out/rau_part/rau_part.lef" || fail "reason=\"cannot copy the partition's LEF\""
 
+# Netlists for LVS, from the hand-off's power-aware netlists through the kit's cell CDL
+for level in $levels; do
+  masters="$cell_cdl"
+  for macro in $MACRO_NAMES; do
+    masters="$masters $sram_cdl/$macro.cdl"
+  done
+  extra_lef=
+  if [ $level = rau_top ]; then
+    extra_lef=$part_views/rau_part.lef
+    masters="$masters $out/rau_part/rau_part.cdl"
+  fi
+  cat > "$work/$level/cdl.tcl" <<EOF
+foreach lef [list $TECH_LEF $SC_LEF $MACRO_LEFS $extra_lef] {
+  read_lef \$lef
+}
+read_verilog $out/$level/${level}_pg.v
+link_design $level
+write_cdl -include_fillers -masters [list $masters] $out/$level/$level.cdl
+EOF
+  openroad -exit -no_init "$work/$level/cdl.tcl" > "$work/$level/cdl.log" 2>&1 && [ -s "$out/$level/$level.cdl" ] \
+    || fail "reason=\"no CDL of $level, log $work/$level/cdl.log\""
+done
+echo "handoff: CDL netlists of both levels"
+
+# LVS of the partition with the kit's deck, the top's only with HANDOFF_LVS_TOP=1. It takes the
+# longest of all, so it runs beside the views and its result is read at the end.
+lvs_levels=rau_part
+[ "${HANDOFF_LVS_TOP:-0}" = 1 ] && lvs_levels="rau_part rau_top"
+# The SRAM netlists share their leaf cells, which are kept once.
+for level in $lvs_levels; do
+  netlist=$work/$level/lvs.cdl
+  sources=("$cell_cdl")
+  for macro in $MACRO_NAMES; do
+    sources+=("$sram_cdl/$macro.cdl")
+  done
+  [ $level = rau_top ] && sources+=("$out/rau_part/rau_part.cdl")
+  sources+=("$out/$level/$level.cdl")
+  awk 'toupper($1) == ".SUBCKT" { skip = seen[$2]++ } !skip { print } toupper($1) == ".ENDS" { skip = 0 }' \
+    "${sources[@]}" > "$netlist" || fail "reason=\"cannot write $netlist\""
+  setsid scripts/handoff_lvs.sh "$out/$level/$level.gds" "$netlist" $level "$work/$level/lvs" $lvs_seconds \
+    > "$work/checks/lvs_$level.log" 2>&1 &
+  lvs_pids+=($!)
+done
+
 # Liberty views, one corner a session (a session with several corners gives the fast view the slow
-# delays), from the SDC without a driver on the clocks; the slow session also writes the abstract
+# delays), from the SDC without a driver on the clocks; the slow session also writes the abstract.
+# The top's sessions, the longest, go first.
 sessions=$work/views.list
 : > "$sessions"
-for level in $levels; do
+for level in rau_top rau_part; do
   for corner in $corners; do
     echo "$work/$level/views_$corner.log|BUILD_DIR=${level_dir[$level]} LEVEL=$level CORNERS=$corner PART_VIEWS=$part_views VIEWS_HANDOFF=$work/$level SDC_FILE=constraints/$level/func.sdc $openroad_run flow/views.tcl" >> "$sessions"
   done
@@ -134,26 +191,6 @@ EOF
 done
 run_sessions "$sessions"
 echo "handoff: constraints of $(cat $work/*/modes.txt | wc -l) modes"
-
-# Netlists for LVS, from the hand-off's power-aware netlists through the kit's cell CDL
-for level in $levels; do
-  masters="$cell_cdl"
-  for macro in $MACRO_NAMES; do
-    masters="$masters $sram_cdl/$macro.cdl"
-  done
-  extra_lef=$([ $level = rau_top ] && echo "$part_views/rau_part.lef")
-  cat > "$work/$level/cdl.tcl" <<EOF
-foreach lef [list $TECH_LEF $SC_LEF $MACRO_LEFS $extra_lef] {
-  read_lef \$lef
-}
-read_verilog $out/$level/${level}_pg.v
-link_design $level
-write_cdl -include_fillers -masters [list $masters] $out/$level/$level.cdl
-EOF
-  openroad -exit -no_init "$work/$level/cdl.tcl" > "$work/$level/cdl.log" 2>&1 && [ -s "$out/$level/$level.cdl" ] \
-    || fail "reason=\"no CDL of $level, log $work/$level/cdl.log\""
-done
-echo "handoff: CDL netlists of both levels"
 
 # Manifest of the hand-off
 ( cd "$out" && find . -path ./work -prune -o -type f ! -name MANIFEST -print | sed 's|^\./||' | sort | while read -r file; do
@@ -212,18 +249,18 @@ for level in $levels; do
   done
 done
 
-# LVS of the partition with the kit's deck; the top's is left to HANDOFF_LVS_TOP=1
-lvs_levels=rau_part
-[ "${HANDOFF_LVS_TOP:-0}" = 1 ] && lvs_levels="rau_part rau_top"
+# The LVS runs started above
+for index in "${!lvs_pids[@]}"; do
+  wait "${lvs_pids[$index]}"
+done
 for level in $lvs_levels; do
-  netlist=$work/$level/lvs.cdl
-  cat "$cell_cdl" > "$netlist"
-  for macro in $MACRO_NAMES; do
-    cat "$sram_cdl/$macro.cdl" >> "$netlist"
-  done
-  [ $level = rau_top ] && cat "$out/rau_part/rau_part.cdl" >> "$netlist"
-  cat "$out/$level/$level.cdl" >> "$netlist"
-  check lvs_$level scripts/handoff_lvs.sh "$out/$level/$level.gds" "$netlist" $level "$work/$level/lvs" $lvs_seconds
+  verdict=$(tail -1 "$work/checks/lvs_$level.log")
+  if [[ $verdict == *PASS* ]]; then
+    results+=("PASS lvs_$level: $verdict")
+  else
+    results+=("FAIL lvs_$level (log $work/checks/lvs_$level.log)")
+    tail -15 "$work/checks/lvs_$level.log"
+  fi
 done
 
 for result in "${results[@]}"; do

@@ -26,14 +26,17 @@ if { $style eq "full" } {
   read_verilog $::env(SLACKS_WRAPPER)
   link_design $::env(SLACKS_TOP)
   read_sdc $ports_sdc
+  # The view carries the derates already, as the chip is told in doc/integration.rst
+  set_timing_derate -cell_delay -early 1.0 [get_cells *]
+  set_timing_derate -cell_delay -late 1.0 [get_cells *]
 } else {
   error "handoff_slacks: unknown style $style"
 }
 
 # The ports-only constraints: the session's own as write_sdc gives them, each delay that counts
 # from a register's clock pin moved onto the clock by that pin's arrival at this corner, and every
-# command on an inner pin, cell or net left out. The derates go too, since the views carry them,
-# and the design's name, since the view sits in a wrapper.
+# command on an inner pin, cell or net left out, and the design's name, since the view sits in a
+# wrapper. The derates stay, for the drivers at the pins.
 # A delay counts from the pin's late arrival for its -max and from its early arrival for its -min,
 # as the timer takes a reference pin.
 proc ports_only { file } {
@@ -45,7 +48,7 @@ proc ports_only { file } {
   set output [list "# Ports-only constraints derived from [file tail $written] at corner $::env(CORNERS)"]
   set moved 0
   foreach line $lines {
-    if { [regexp {^\s*(set_timing_derate|current_design)} $line] } {
+    if { [regexp {^\s*current_design} $line] } {
       continue
     }
     if { [regexp {^(set_(input|output)_delay) (\S+) (.*) -reference_pin \[get_pins \{([^\}]*)\}\] (.*)$} $line \
