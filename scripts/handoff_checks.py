@@ -1,5 +1,5 @@
-"""Read-back of the hand-off: the merged GDS, each abstract LEF against its GDS, and the port
-slacks of each Liberty view against its full netlist."""
+"""Read-back of the hand-off: the merged GDS, each abstract LEF against its GDS, the port slacks
+of each Liberty view against its full netlist, and the LVS comparison with the SRAMs as black boxes."""
 
 import argparse
 import re
@@ -318,6 +318,44 @@ def compare(arguments):
     report("ports", problems, f"worst_ns={worst[0]:+.4f} at=\"{worst[1]}\" limit_ns={arguments.limit}")
 
 
+def lvs(arguments):
+    """The deck's layout and schematic netlists compared again with the kit's macros as black boxes."""
+    run = db.LayoutVsSchematic()
+    run.read(arguments.lvsdb)
+    layout, schematic = run.netlist(), run.reference
+    if layout is None or schematic is None:
+        raise Failure(f"{arguments.lvsdb} holds no layout or no schematic netlist")
+    for netlist in (layout, schematic):
+        netlist.case_sensitive = False
+        for pattern in arguments.blank:
+            netlist.blank_circuit(pattern)
+        netlist.simplify()
+    # The deck's own limits on extracted resistors and capacitors
+    comparer = db.NetlistComparer()
+    comparer.max_resistance = 1e9
+    comparer.min_capacitance = 1e-18
+    cross = db.NetlistCrossReference()
+    comparer.compare(layout, schematic, cross)
+    problems = []
+    top = None
+    for pair in cross.each_circuit_pair():
+        first, second = pair.first(), pair.second()
+        name = (first or second).name
+        if name.lower() == arguments.top.lower():
+            top = pair.status()
+        if pair.status() == db.NetlistCrossReference.Match:
+            continue
+        problems.append(f"circuit {name}: {pair.status()}")
+        for nets in cross.each_net_pair(pair):
+            if nets.status() != db.NetlistCrossReference.Match:
+                problems.append(f"  net layout {nets.first().expanded_name() if nets.first() else '-'},"
+                                f" schematic {nets.second().expanded_name() if nets.second() else '-'}: {nets.status()}")
+    if top is None:
+        problems.append(f"no circuit {arguments.top} in the comparison")
+    report("lvs", problems, f"top={arguments.top} circuits={sum(1 for _ in cross.each_circuit_pair())}"
+           f" black_boxes={','.join(arguments.blank)}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -340,8 +378,12 @@ def main():
     check.add_argument("--full", required=True)
     check.add_argument("--view", required=True)
     check.add_argument("--limit", type=float, default=0.020)
+    versus = commands.add_parser("lvs", help="an LVS run's netlists compared with the macros as black boxes")
+    versus.add_argument("--lvsdb", required=True)
+    versus.add_argument("--top", required=True)
+    versus.add_argument("--blank", action="append", default=[], help="circuits compared by their pins alone")
     arguments = parser.parse_args()
-    commands = {"merged": merged, "lef": lef, "wrapper": wrapper, "ports": compare}
+    commands = {"merged": merged, "lef": lef, "wrapper": wrapper, "ports": compare, "lvs": lvs}
     try:
         commands[arguments.command](arguments)
     except (Failure, OSError, RuntimeError, ValueError) as failure:
