@@ -166,8 +166,9 @@ proc launch_time { path } {
 # Arrival and slew at each output over its load, at the base clock slew. The tool's own tables lump
 # the partition's wire onto the output's driver, read 61 to 102 ps late at the slow corner
 # (part_views_1) and only bound the arrivals, to 5% or 0.12 ns, whichever is more: the top's tdo,
-# launched on the falling edge, reads 1.645 ns against the tool's 1.735 (handoff_1). The timer keeps each net's reduced model from
-# the SDC's load until the parasitics are read again, so they are read for each load.
+# launched on the falling edge, reads 1.645 ns against the tool's 1.735 (top_views_1). The timer
+# keeps each net's reduced model from the SDC's load until the parasitics are read again, so they
+# are read for each load.
 proc output_arcs { ports loads } {
   set found {}
   foreach load $loads {

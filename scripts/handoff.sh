@@ -195,7 +195,7 @@ echo "handoff: constraints of $(cat $work/*/modes.txt | wc -l) modes"
 # Manifest of the hand-off
 ( cd "$out" && find . -path ./work -prune -o -type f ! -name MANIFEST -print | sed 's|^\./||' | sort | while read -r file; do
     printf "%s %12d %s\n" "$(sha256sum "$file" | cut -d' ' -f1)" "$(stat -c %s "$file")" "$file"
-  done ) > "$out/MANIFEST.tmp" && mv "$out/MANIFEST.tmp" "$out/MANIFEST" || fail "reason=\"cannot write the manifest\""
+  done ) > "$work/MANIFEST" && mv "$work/MANIFEST" "$out/MANIFEST" || fail "reason=\"cannot write the manifest\""
 echo "handoff: $(wc -l < "$out/MANIFEST") files in $out/MANIFEST"
 
 # Read-back checks; each writes its log, and its last line says PASS or FAIL

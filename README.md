@@ -89,6 +89,7 @@ that CI runs is `.ci/run`.
 | `make place LEVEL=rau_top` | the same for the top, on the partition's early abstract from its clock-tree database |
 | `make gds LEVEL=rau_part` | on through clock tree, global route, detailed route, antenna repair, timing ECO, routing clean-up, last ECO, fill and extraction to `build/rau_part/final.gds` and the picture runs/rau_part_layout.png |
 | `make views` | the routed partition's LEF and one Liberty view a corner, each corner in a session of its own |
+| `make handoff` | the hand-off views of both levels in `build/handoff` (GDS, LEF, late and early Liberty a corner, netlists, SPEF, one SDC a mode, `MANIFEST`) from the routed databases, then their read-back checks; ends with `handoff: PASS` or `handoff: FAIL` (1 h 36 min on the snapshot, most of it the partition's LVS; doc/integration.rst, runs/handoff.rst) |
 | `make signoff` | both layouts; the partition's `signoff` run (and its shift power variant) beside the own checks that read the layouts; the top's run alone; then its shift variant, flat timing and the layout measures; ends with `signoff: N passed, N failed` |
 | `make holes-sizing` | partition cell counts for HOLES 6, 8, 10 and 12 |
 | `make flow-checks` | runs the flow's stage checks on bad inputs (overlapping macro, cell off the rows, unmatched SDC object, unconstrained endpoints), each of which must stop its stage |
