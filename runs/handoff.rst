@@ -9,10 +9,11 @@ are made and what the read-back checks gave.
 
 The runs below are on the snapshot of ``part_final_7`` and ``top_final_11`` taken on
 2026-12-27. The snapshot's top was built on the older partition (the ``part_final_6`` layout,
-1,498.56 x 1,028.16 um), so both levels were taken from that older partition and the top, and the
-older partition's flow views were written again first, one corner a session, with
-``flow/views.tcl`` and ``constraints/rau_part/func.sdc``. The lead reruns the target on the rebuilt
-layouts.
+1,498.56 x 1,028.16 um), so both levels were taken from that older partition and the top. The
+older partition came without views and without ``final_pg.v``, so its flow views were written
+again first, one corner a session, with ``flow/views.tcl`` and ``constraints/rau_part/func.sdc``,
+and its ``final_pg.v`` with ``write_verilog -include_pwr_gnd`` from its ``final.odb``, as
+``flow/final.tcl`` writes it. The target is to be run again on the rebuilt layouts.
 
 .. list-table:: Runs
    :header-rows: 1
@@ -65,8 +66,8 @@ flow's partition views did not need:
   that, ``bist_fail[1]`` of the partition (a pin of 5.2 fF) read 24 ps late in the port check.
 
 Without the option the flow's views are byte for byte the same as before: all three corners of the
-older partition's views, their LEF and their reports were written with the committed script and
-with this one and compared with ``cmp``.
+older partition's views, their LEF and their reports were written with the script of ``6da2918``
+and with this one and compared with ``cmp``.
 
 The SPEF of each corner is the nominal extraction (``final_typ.spef``) with the corner's scale in
 its ``C_UNIT`` line, which is what the views were written from. The flow's ``final_fast.spef`` holds
@@ -85,9 +86,10 @@ Read-back
    * - Check
      - Result
    * - GDS of the top holds every cell's layout
-     - PASS: 304 cells; 4 ``rau_part``, 18 ``RM_IHPSG13_1P_512x64_c2_bm_bist`` and 1
-       ``RM_IHPSG13_1P_256x32_c2_bm_bist`` placements; the partition inside has exactly the shapes
-       and placements of ``rau_part.gds``
+     - PASS: 304 cells, none empty but the SRAMs' placeholder cells; 4 ``rau_part``, 18
+       ``RM_IHPSG13_1P_512x64_c2_bm_bist`` and 1 ``RM_IHPSG13_1P_256x32_c2_bm_bist`` placements;
+       the partition inside has as many shapes of its own on every layer, and as many placements
+       of every cell, as ``rau_part.gds``
    * - LEF against GDS, partition
      - PASS: 324 pins, 365 pin shapes each on a pin shape of its name and layer, outline
        1,498.56 x 1,028.16 um equal to the die area drawn in the GDS, ``VDD`` and ``VSS``, 6 layers
@@ -98,6 +100,8 @@ Read-back
      - PASS: 696 inputs with a gate area, 243 outputs with a diffusion area
    * - Liberty against the full netlist
      - PASS at both levels and both corners (below)
+   * - LVS of the partition
+     - PASS with the SRAMs as black boxes; the deck alone finds no match (below)
 
 The Liberty check times every port both ways and subtracts. The full side reads the level's
 ``final.odb`` in openroad with the hand-off SPEF of the corner, the func SDC as sign-off reads it
@@ -169,7 +173,8 @@ went to its RF MOS model mapping after extraction, and reported::
 
 The mismatch is inside the kit's SRAM macro. Two of its leaf cells do not match their CDL under
 the deck (``RSC_IHPSG13_CDLYX1_DUMMY``, whose CDL resistor ``lvsres`` is extracted as
-``res_metal1``, and ``RSC_IHPSG13_WLDRVX8``, whose NMOS devices are extracted outside the cell),
+``res_metal1``, and ``RSC_IHPSG13_WLDRVX8``, whose extracted cell holds its two PMOS devices but
+not its NMOS),
 so the deck skips the macro and every circuit above it, ``rau_part`` included. The LVS step
 therefore reads the deck's database again and compares its layout and schematic netlists once
 more with KLayout's netlist comparer, the SRAM macros blanked to black boxes and the deck's
