@@ -264,7 +264,8 @@ $(B)/final.gds: $(B)/final.odb $(GDS_IN_$(LEVEL)) flow/gds.sh
 	@echo "picture runs/$(LEVEL)_layout.png"
 PICTURE_BLOCKS_rau_top := rau_part=build/rau_part/final.def
 
-# Partition views for the top from the routed partition, one corner a session. Every view is a
+# Partition views for the top from the routed partition, one corner a session, the three sessions
+# side by side. Every view is a
 # target, so that make builds them before a top stage that needs any one of them. The abstract's
 # pins then get the antenna areas of the cells on their nets.
 ANTENNA_LEFS := $(SC_LEF) $(MACRO_LEFS)
@@ -275,10 +276,16 @@ build/rau_part/views/rau_part.lef build/rau_part/views/rau_part_fast.lib build/r
 	@for corner in fast typ slow; do \
 	  echo "[rau_part] view $$corner"; \
 	  BUILD_DIR=build/rau_part LEVEL=rau_part CORNERS=$$corner SDC_FILE=constraints/rau_part/func.sdc \
-	    $(OPENROAD) flow/views.tcl > build/rau_part/logs/views_$$corner.log 2>&1 \
-	    || { tail -30 build/rau_part/logs/views_$$corner.log; exit 1; }; \
+	    $(OPENROAD) flow/views.tcl > build/rau_part/logs/views_$$corner.log 2>&1 & \
+	  eval "job_$$corner=$$!"; \
+	done; \
+	failed=0; \
+	for corner in fast typ slow; do \
+	  eval "wait \$$job_$$corner" \
+	    || { tail -30 build/rau_part/logs/views_$$corner.log; echo "[rau_part] view $$corner failed"; failed=1; continue; }; \
 	  grep "^views:" build/rau_part/logs/views_$$corner.log; \
-	done
+	done; \
+	exit $$failed
 	@python3 scripts/lef_antenna.py write --pins build/rau_part/reports/views_pins.tsv \
 	  --bare build/rau_part/views/rau_part_bare.lef --out build/rau_part/views/rau_part.lef $(ANTENNA_LEFS)
 	@python3 scripts/lef_antenna.py check --pins build/rau_part/reports/views_pins.tsv \
@@ -301,9 +308,15 @@ build/rau_part/abstract/rau_part.lef build/rau_part/abstract/rau_part_fast.lib b
 	@for corner in fast slow; do \
 	  echo "[rau_part] abstract $$corner"; \
 	  BUILD_DIR=build/rau_part LEVEL=rau_part CORNERS=$$corner SDC_FILE=constraints/rau_part/func.sdc \
-	    $(OPENROAD) flow/abstract.tcl > build/rau_part/logs/abstract_$$corner.log 2>&1 \
-	    || { tail -30 build/rau_part/logs/abstract_$$corner.log; exit 1; }; \
-	done
+	    $(OPENROAD) flow/abstract.tcl > build/rau_part/logs/abstract_$$corner.log 2>&1 & \
+	  eval "job_$$corner=$$!"; \
+	done; \
+	failed=0; \
+	for corner in fast slow; do \
+	  eval "wait \$$job_$$corner" \
+	    || { tail -30 build/rau_part/logs/abstract_$$corner.log; echo "[rau_part] abstract $$corner failed"; failed=1; }; \
+	done; \
+	exit $$failed
 	@python3 scripts/lef_antenna.py write --pins build/rau_part/reports/abstract_pins.tsv \
 	  --bare build/rau_part/abstract/rau_part_bare.lef --out build/rau_part/abstract/rau_part.lef $(ANTENNA_LEFS)
 	@python3 scripts/lef_antenna.py check --pins build/rau_part/reports/abstract_pins.tsv \

@@ -3,9 +3,9 @@
 #
 # The top is built on the partition's early abstract while the partition routes, since only its
 # ECO stages need the routed partition's views. The partition's sign-off runs while the top
-# finishes. The top's record run goes alone: its DRC takes up to 25 GB in one KLayout process and
-# was killed once beside other heavy jobs (make_signoff_6, top_signoff_9). The own checks that
-# read the top's layout or both record runs come last. runs/make_signoff.rst gives the schedule
+# finishes. The top's record run has only the strict antenna check beside it: one DRC rule group
+# took 25 GB in one KLayout process on a layout with 14,964 markers and was killed beside other
+# heavy jobs (make_signoff_6, top_signoff_9). The own checks that read both record runs come last. runs/make_signoff.rst gives the schedule
 # with each branch's threads and memory.
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -209,15 +209,16 @@ if step part_early "${critical[@]}" make LEVEL=rau_part abstract; then
     layout_status=$?
   fi
 
-  # The top's record run, alone once the partition's sign-off is done: its levels check reads the
-  # partition's record run
+  # The top's record run once the partition's sign-off is done, since its levels check reads the
+  # partition's record run. Only the strict antenna check (one KLayout job, 3 GB) runs beside it.
   join partition_signoff "$signoff_job"
   if [ $layout_status -eq 0 ] || [ $dry_run = 1 ]; then
-    step top_signoff "${critical[@]}" signoff run signoff/rau_top.toml --record -j 2
+    branch antenna_check
+    tail_jobs=("antenna_check:$job")
+    step top_signoff "${critical[@]}" signoff run signoff/rau_top.toml --record -j 3
 
     # Flat timing and the layout measures read both record runs' parasitics and netlists
-    tail_jobs=()
-    for name in antenna_check flat_checks gate_checks top_shift; do
+    for name in flat_checks gate_checks top_shift; do
       branch $name
       tail_jobs+=("$name:$job")
     done
