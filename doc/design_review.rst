@@ -208,7 +208,9 @@ Bench runs are named by their ``+test`` argument (``workload``, ``shift``, ``bis
        ``window_top_1``, ``window_flat_1``, runs/scan_enable_window.rst) misses setup into
        partition 0 by 7.841 ns (slow) and hold into the top's phase-40 flops by 0.079 ns (fast).
        A window moved to phase 0 fails by 10 ns more (``window_phase0_2``). The ``shift`` bench
-       run passed.
+       run passed. With the tree stage's ``scan_en`` tree the rebuilt partition passes capture in
+       its record run (``part_signoff_10``; ``window_part_2``: +1.677 ns setup, +10.522 ns hold);
+       the rebuilt top and flat timing have not run yet.
 
 The first review also checked these and found them sound: the completion queue threshold (223
 records plus 32 at most), the record and drain-order FIFO depths, the generation check on late
@@ -281,8 +283,9 @@ figures are from ``trial_pairs4`` (commit of this section's change, slow corner)
        growth falls below 56%.
      - It did: ``part_final_7`` grew 31.6% and came to 55.84%. The outline is now sized with 31%
        growth (1,432.32 x 1,020.60 um die, 56.3% with the same cells), with channels of 99.72 um.
-     - layout_measures on the routed partition
-     - open: the outline at 31% is not routed yet
+     - the final report and the record run of the routed partition
+     - closed: ``part_final_8`` at the 31% outline grew 31.2% and came to 56.1%
+       (``part_signoff_10``: SIGNOFF PASS)
    * - F3-6
      - medium
      - No halo in the plan, rows up to the pin edges, and table heights that did not add up.

@@ -627,7 +627,8 @@ clock tree, repair and hold buffers, which is what the routed layouts measured: 
 on the earlier column grew 32.6% over its synthesized and scan area, and ``part_final_7`` on the
 paired floorplan below 31.6%. Sized with 32%, ``part_final_7`` came to 55.84% of its free core
 (1,433.76 x 1,024.38 um die), under the 56% that the layout measure asks, so the outline is sized
-with 31%.
+with 31%. Routed at that size, ``part_final_8`` (2026-12-27, ``make_signoff_7``) grew 31.2% and
+came to 56.1%.
 
 .. list-table:: Partition outline (HOLES = 9, commit a054c35 RTL)
    :header-rows: 1

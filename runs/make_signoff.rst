@@ -4,9 +4,9 @@ make signoff as one command
 ``make signoff`` (``scripts/signoff.sh``) builds both levels from the committed sources, runs the
 record run of each level with the partition's and the top's shift-power variants, and runs the
 checks of our own. Its steps are planned below from the stage times in the working build's logs.
-**The full run has not been made yet.** The order was checked with ``make -n signoff`` on an
-empty build folder, with stand-in steps and with the first branch on a real build, but the
-planned times and memory have not been measured as one run.
+**The full run has not finished yet.** ``make_signoff_7`` (below) built the partition to its
+record run and the top through its antenna stage, and was stopped in the top's ECO. The order was
+also checked with ``make -n signoff`` on an empty build folder and with stand-in steps.
 
 The planned run ends after 7 h 55 min, against 10 h 06 min for the same steps in series. That
 misses the goal of six hours by about two hours. The rest must come off the longest path, and the
@@ -245,6 +245,65 @@ Not checked yet
   ``route_threads_1`` suggests does not matter. Its ``groute.odb`` and ``route.guide`` are dated
   2026-12-26 03:34, after its ``droute.odb`` (2026-12-25 16:19), so the stored route may not come
   from them, and a clean run may route the partition differently from the signed-off layout.
+
+make_signoff_7 (2026-12-27, 6da2918)
+------------------------------------
+
+``make_signoff_7`` is the first run of ``make signoff`` that builds both layouts. It started at
+08:06 on 2026-12-27 in the working checkout on commit ``6da2918``. Synthesis of both levels was
+current in ``build/``, and so were the partition's floorplan and scan stages, which an earlier
+``make`` had run on the same inputs (the 31% outline). Every later stage ran. The run was
+stopped at 14:00 during the top's ECO, so the top's record run, the strict antenna check, flat timing, the layout measures, the scan and BIST
+checks and the top's shift variant did not run. The summary is ``build/signoff_logs/summary.txt``
+of that run. The stages' own times are in runs/runs.csv (``part_groute_19`` to ``part_final_8``,
+``top_place_8`` to ``top_antenna_11``).
+
+================  ===========  ========  =====================================================
+Step              Branch       Time (s)  Result
+================  ===========  ========  =====================================================
+part_early        partition    237       ok: pdn 2, place 96, tree 113, both abstract corners
+top_early         beside       5,717     ok: floorplan 36, scan 45, pdn 12, place 226, tree 181,
+                                         test clocks 45, macro clocks 29, global route 228,
+                                         detailed route 2,878, antenna 2,032 (2 rounds)
+part_layout       partition    12,681    ok: global route 3,946, detailed route 2,867, antenna
+                                         897 (2 rounds), ECO 3,843 with its extractions,
+                                         routing clean-up and last ECO 381, final 67, GDS 13,
+                                         three views 390
+tm2_spacing_part  sign-off     2         ok
+part_signoff      sign-off     984       FAILED on purpose: stopped, since its slack check
+                                         failed only on the stale pending row ``rau_part:slack``
+                                         (all 78 timing items passed); the row was removed
+                                         and the record run ``part_signoff_10`` was started by
+                                         hand with the same arguments: SIGNOFF PASS rau_part, 29
+                                         checks, DRC the longest at 1,958 s
+top_layout        top          --        stopped during the top's ECO
+================  ===========  ========  =====================================================
+
+The partition's branch took 3 h 35 min from the start, against the 3 h 53 min planned, although
+its global route took 66 minutes instead of 15. About 45 minutes of that went into one step: the
+second pass's antenna repair inserted 2 diodes and then routed the touched nets again, and
+FastRoute's maze routing ran for the rest of that time inside ``repairAntennas`` (a backtrace of
+the running process showed ``updateDirtyRoutes`` calling ``mazeRouteMSMD``). The trial
+``groute_diode_1`` (diodes only, no jumpers) stalled at the same step, after 18 diodes. The
+detailed route (48 minutes, 8 iterations), the antenna stage (two rounds, 15 minutes) and the ECO
+(64 minutes with one antenna round a session) were all shorter than planned, because the router
+met fewer violations on the 31% outline. The three views took 6.5 minutes. The top's
+early branch ended at 1 h 39 min, well before the partition's.
+
+The memory log read a peak of 11.7 GB for the run's process tree (at 11:57, the partition's
+record run beside the top's ECO) and 11.9 GB in use on the whole machine, against the limit of
+40 GB.
+
+What this gives the plan:
+
+- The longest path to the top's ECO is now 3 h 35 min. With the top's ECO and last stages
+  (1 h 52 min planned), its record run (1 h 44 min at two jobs) and the strict antenna check
+  after it (26 min), the run would end after about 7 h 35 min.
+- The global route's stall is the largest single loss. The second pass repairs antennas on a
+  level that the detailed route's antenna stage repairs anyway, so a single iteration there may
+  avoid it. That change has not been run.
+- The schedule now runs the strict antenna check beside the top's record run, which takes three
+  jobs, and the views' corners side by side (commit ``1e6fb7e``). Neither has run in a full run.
 
 make_signoff_6 (2026-12-26, 2cd464d)
 ------------------------------------

@@ -135,3 +135,43 @@ not call. The ECO stage's stamp was rewritten the same way after the shared rout
 
 What was not checked: the clock skew between the macros' clock pins and their capture flops
 after routing, beyond the sign-off run's clocks check.
+
+The 31% outline, routed
+-----------------------
+
+``make_signoff_7`` (2026-12-27, commit ``6da2918``) built the partition at the 31% outline,
+1,432.32 x 1,020.60 um (1,461,826 um², 1.4034:1), with the scan-enable tree from the tree stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage
+     - Result
+   * - ``part_groute_19``
+     - global route
+     - 0 overflow; setup -0.278 ns and hold -0.031 ns on the estimate; 55.8%
+   * - ``part_droute_10``
+     - detailed route
+     - 0 violations after 8 iterations (18,829 at the first), 2,867 s on 8 threads
+   * - ``part_antenna_3``
+     - antenna rounds
+     - 36 nets, then 2, then 0
+   * - ``part_eco_6``
+     - two ECO rounds
+     - setup -0.194 ns against the 0.35 ns target before the first round; 49 cells added; one
+       antenna round a session; 0 markers
+   * - ``part_final_8``
+     - last ECO, fill, extraction
+     - setup +0.195 ns and hold +0.222 ns at the slow corner; 25,425 cells, 471,748 um², 56.1%
+       of the free core
+   * - ``part_signoff_10``
+     - record run
+     - SIGNOFF PASS rau_part, 29 checks; setup +0.195 ns, hold +0.048 ns over all modes and
+       corners; die area 1,461,826 um² against the goal of 1,470,000
+
+The routed partition grew 31.2% over its synthesized and scan area (471,748 um² against
+359,649 um²), as the outline assumed, and so it meets the plan's 56% and 1.4:1. The scripts'
+own layout measure (``scripts/layout_measures.sh``) reads both levels' record runs and was not
+run on this layout, since the top's record run on it has not run yet; the 56.1% is the final
+stage's report and matches ``part_signoff_10``'s cell area.

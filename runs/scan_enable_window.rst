@@ -582,3 +582,32 @@ other hold misses at the top's tree stage (-1.24 ns at the slow corner, on the s
 same with and without the call, and are left to the later test-hold sessions. The ``pending`` rows
 ``rau_part:slack`` and ``rau_top:slack`` stay until a rebuild with the call. The routed ECO's 7
 markers were not cleared.
+
+On the rebuilt partition
+------------------------
+
+``part_final_8`` (``make_signoff_7``, 2026-12-27, commit ``6da2918``) is the first routed
+partition with the tree stage's ``scan_en`` tree: 598 cells, depth 4, its 3,974 loads at 1.493 to
+2.242 ns at the slow corner and 0.656 to 1.019 ns at the fast corner (the tree stage's report).
+Its record run ``part_signoff_10`` passes slack in every mode, capture included. An OpenSTA query
+of our own on the flow's final parasitics (``window_part_2``) reads the ``scan_en`` paths of the
+partition's ``capture.sdc``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup (ns)
+     - Hold (ns)
+   * - slow
+     - +1.677 at ``u_match.g_key[4].u_key_gate.u_cell/SCE``
+     - +11.320
+   * - fast
+     - +3.460
+     - +10.522
+
+``part_final_7`` missed the same check by 2.246 ns. The row ``rau_part:slack`` is gone from
+signoff/pending. The top rebuilt on this partition builds its own tree at the tree stage
+(``top_cts_11``: 692 cells, own loads at 2.626 to 3.687 ns slow, ``u_part0/scan_en`` at 0.803 to
+0.892 ns), but it has not reached its record run, so ``rau_top:slack`` and flat timing across
+both levels in capture stay open.

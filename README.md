@@ -11,7 +11,7 @@ is doc/plan.rst.
 
 ![routed partition](runs/rau_part_layout.png)
 
-*The routed partition (`part_final_7`, 2026-12-27). The four window macros (grey, outlined)
+*The routed partition (`part_final_8`, 2026-12-27). The four window macros (grey, outlined)
 stand in two mirrored pairs at the east edge, each pair facing one shared channel with a corridor
 between the pairs; the standard cells (green, fillers left out) fill the west band, and the
 signal wires run on Metal2 (blue), Metal3 (orange), Metal4 (red) and Metal5 (purple), with the
@@ -21,12 +21,14 @@ way.*
 
 ## Targets and measured figures
 
-Each figure names its run, a row of runs/runs.csv, and the commit it ran on. The partition on the
-paired floorplan (`part_final_7`) was built at `c7275c4` and signed off at `cadfdeb`. The top's
-layout figures still come from `top_final_11` (`08978fc`), built on the earlier partition
-(`part_final_6`, `5799b52`); the top has been rebuilt on the paired partition's abstract only
-through its antenna stage (`top_antenna_10`). The flow has changed since both layouts (the
-partition's outline and the scan-enable trees, `cadfdeb`), so `make` builds both levels again.
+Each figure names its run, a row of runs/runs.csv, and the commit it ran on. Both levels were
+built again by `make signoff` at `6da2918` (`make_signoff_7`): the partition at the 31% outline
+to its GDS, views and record run, the top on that partition's abstract through its antenna stage.
+The run was stopped in the top's ECO, so the top's figures after its antenna stage still come from
+`top_final_11` (`08978fc`), built on the earlier partition (`part_final_6`). The commits after
+`6da2918` add the hand-off target, run the views' corners side by side and change records,
+documents and pending rows; the partition's views came out byte for byte the same with the merged
+`flow/views.tcl`.
 
 | Target | Goal | Measured | Run (commit) |
 |---|---|---|---|
@@ -34,43 +36,46 @@ partition's outline and the scan-enable trees, `cadfdeb`), so `make` builds both
 | Closing beat to record in the top's first register | at most 8 cycles | 5 in sign-off's bench (from the ports); 5 on every record when measured at the partitions' pins, in the project's own bench runs on the RTL and the final netlists | `completion_rtl_1`, `completion_gate_1`, runs/completion_latency.rst (`54c151f`) |
 | Partition size | about 16,000 cells | 15,941 logic cells (HOLES = 9) | `part_synth` (`aaa6c07+`, the synthesis inputs of `0612d82`), runs/holes_sizing.rst |
 | Top's own logic | about 12,000 cells | 21,569 logic cells (over the plan) | `top_synth` (`aaa6c07+`, the synthesis inputs of `0612d82`), doc/plan.rst |
-| Partition outline | 1.4:1, 56%, die at most 1,470,000 um² | die 1,433.76 x 1,024.38 um (1,468,712 um², 1.3996:1), 55.84% after routing, under 56%; the outline is now sized for 56.3% (1,432.32 x 1,020.60 um), not routed yet | `part_final_7` (`c7275c4`), `trial_g31` (`cadfdeb`) |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 checks pass (DRC, LVS, routing, antenna, grid, clocks, electrical, parasitics, ir, power 19.44 mW, goals with the die area, bench, coverage, mutants, gatesim, equiv, rtl, sdc among them); slack open only on the scan-enable window in capture (pending) | `part_signoff_9` (`cadfdeb`) |
-| Partition timing | met in every mode | setup +0.197 ns, hold +0.220 ns at the slow corner (final report); capture misses the scan-enable window by 2.246 ns (1,103 of 12,766 endpoints), since its scan_en tree predates the tree stage's new build | `part_final_7`, `part_signoff_9` |
-| Scan-enable window | timed in capture, met | the flow now builds scan_en's tree for it: partition 1.45 to 2.18 ns (was 7.57), partition 0's pin 1.10 ns from the top's port at the slow corner; not yet in a routed layout | `part_cts_se_1`, `top_cts_se_1` (`cadfdeb`), runs/scan_enable_window.rst |
-| Top die | at most 8,000,000 um² | 1,733.76 x 4,804.38 um on the earlier partition (over); 1,668.96 x 4,789.26 um (7,993,084 um²) on the paired one | `top_final_11` (`08978fc`); `top_groute_10` (`b7d958b`) |
-| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN on `top_final_11`: 28 checks pass; clocks and electrical open as pending | `top_signoff_11` (`08978fc`) |
-| Top port registers on clk | within 0.5 ns of the mean | 1.014 ns on `top_final_11`; with their own subtree -0.158 to +0.117 ns at the tree stage and within 0.351 ns at global route | `top_signoff_11`; `top_groute_10` (`b7d958b`), `top_groute_9` (`a8b31a9`) |
+| Partition outline | 1.4:1, 56%, die at most 1,470,000 um² | die 1,432.32 x 1,020.60 um (1,461,826 um², 1.4034:1), 56.1% of the free core after routing | `part_final_8` (`6da2918`), `part_signoff_10` (`7b98c14`) |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (DRC, LVS, routing, antenna, grid, clocks, electrical, parasitics, slack in all four modes, ir, power 19.25 mW, goals with the die area, bench, coverage, mutants, gatesim, equiv, rtl, sdc among them) | `part_signoff_10` (`7b98c14`, on `part_final_8`) |
+| Partition timing | met in every mode | setup +0.195 ns, hold +0.048 ns over all modes and corners; capture times `scan_en` and meets it (+1.677 ns setup at the slow corner) | `part_signoff_10`; `window_part_2` |
+| Scan-enable window | timed in capture, met | partition met (`scan_en` tree 1.49 to 2.24 ns at the slow corner, was 7.57); the top's tree is built (`u_part0/scan_en` at 0.80 to 0.89 ns) but the rebuilt top has no record run yet; `top_signoff_11` misses hold by 0.079 ns (pending) | `part_signoff_10`, `window_part_2`; `top_cts_11` (`6da2918`); runs/scan_enable_window.rst |
+| Top die | at most 8,000,000 um² | 1,667.52 x 4,774.14 um (7,960,974 um²) on `part_final_8`, routed through its antenna stage; 1,733.76 x 4,804.38 um on the earlier partition (pending) | `top_antenna_11` (`6da2918`); `top_final_11` (`08978fc`) |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN on `top_final_11` (earlier partition): 28 checks pass; clocks, electrical, goals and slack open as pending; the top on `part_final_8` has not reached its record run | `top_signoff_11` (`08978fc`) |
+| Top port registers on clk | within 0.5 ns of the mean | 1.014 ns on `top_final_11`; with their own subtree -0.173 to +0.080 ns at the tree stage of the rebuilt top | `top_signoff_11`; `top_cts_11` (`6da2918`) |
 | Top electrical | no miss | 65.01 fF at egress buffer 1's `A_DOUT[2]` on `top_final_11`; with the capacitance step in every session of the last ECO no pin over its limit (worst 54.6 fF) | `top_signoff_11`; `capfix_2` (`7e0502a`) |
 | Top timing, extracted | met in every mode | setup +0.012 ns, hold +0.010 ns, every mode and corner | `top_signoff_11` (`08978fc`) |
 | Partition views against flat timing | within 20 ps at partition pins | inputs within 16 ps, outputs 28 ps at six weak output buffers at the slow corner (was 0.526 ns) | `view_agreement_2` (`7874756`) |
-| Static IR drop, functional x 1.25 | 1% per level | partition 0.067% judged; top 0.764% / 0.702% (0.955% judged) | `part_signoff_9`; `top_signoff_11` |
+| Static IR drop, functional x 1.25 | 1% per level | partition 0.062% judged; top 0.764% / 0.702% (0.955% judged) | `part_signoff_10`; `top_signoff_11` |
 | Strict antenna check of the top's GDS | ratio at most 220 | PASS: 16 markers, worst 202.5 | `own_checks_11` on `top_final_11` (`08978fc`) |
 | Scan chains and BIST on the final netlists | all 20 chains shift; planted bad read reported | PASS against the pin map's tables on `part_final_6` inside `top_final_11` | `scan_shift_map_1`, `bist_gate_map_1` (`2e3ae09`) |
 | Flat timing, both levels | met in every mode | PASS on `part_final_6` inside `top_final_11` before capture timed scan_en; capture now misses the window there (-7.841 ns) | `flat_timing_9` (`08978fc`); `window_flat_1` (`f2598fd`) |
-| Partition utilization | 56% | 55.84% on `part_final_7`; the measure fails below 56% (seen at 51.69%) | `part_final_7`; `layout_measures_util56` (`39be37a`) |
-| Mutants caught (all / control) | 26 of 30 / 14 of 20 | partition 27 / 19; top 26 / 16 | `part_signoff_9`; `top_signoff_11` |
-| RTL line and branch coverage | 90% | partition 99.39% / 98.74%; whole design 97.47% / 96.37% | `part_signoff_9`; `top_signoff_11`; also in CI |
-| `make signoff` from a clean checkout | at most 6 hours | not run; the parallel schedule plans 7 h 55 min | runs/make_signoff.rst |
-| CI | passes | 10 passed, 0 failed on a clean clone with an empty HOME, 15.0 min | `ci_15` (`3b185da`; the commits after it change records and documents only) |
+| Partition utilization | 56% | 56.1% on `part_final_8` (final report and the record run's cell area); the own layout measure, which fails below 56% (seen at 51.69%), reads both record runs and has not run on it | `part_final_8`, `part_signoff_10`; `layout_measures_util56` (`39be37a`) |
+| Mutants caught (all / control) | 26 of 30 / 14 of 20 | partition 27 / 19; top 26 / 16 | `part_signoff_10`; `top_signoff_11` |
+| RTL line and branch coverage | 90% | partition 99.39% / 98.74%; whole design 97.47% / 96.37% | `part_signoff_10`; `top_signoff_11`; also in CI |
+| `make signoff` from a clean checkout | at most 6 hours | not finished: the partition to its record run in 3 h 35 min (45 min of it one stalled antenna-repair step in its global route), the top through its antenna stage beside it; stopped in the top's ECO; about 7 h 35 min projected | `make_signoff_7` (`6da2918`), runs/make_signoff.rst |
+| CI | passes | 10 passed, 0 failed on a clean clone with an empty HOME, 20.3 min beside the layout runs | `ci_16` (`7b98c14`; the commits after it change records and documents only) |
+| Hand-off views | built from the signed-off databases and read back | `make handoff` PASS on copies of `part_final_7` and `top_final_11` with its own partition: LEF against GDS, merged GDS, Liberty against the full netlist within 12.1 ps (top) and 2.2 ps (partition) at the slow corner, partition LVS; each read-back seen failing; not yet run on the rebuilt layouts, the top's LVS not run (over 1.5 h) | `handoff_3` (`1721611`), runs/handoff.rst |
 
 ## Closed and open
 
 The specification, the RTL of both levels (frozen at `a054c35`) and its bench with mutants and
-coverage are done, as are the constraints of the four modes and the flow from synthesis to GDS.
-The partition on the paired floorplan meets its die-area goal and aspect, routes clean and passes
-sign-off apart from the scan-enable window in capture.
+coverage are done, as are the constraints of the four modes, the flow from synthesis to GDS and
+views, and the hand-off target. The partition is closed at the specified outline: 1.4:1, 56.1%
+after routing, the die-area goal met, and SIGNOFF PASS on the rebuilt layout with the
+scan-enable window timed in capture (`part_signoff_10`).
 
 Open, with their rows in signoff/pending where sign-off judges them:
 
-- the scan-enable window in capture at both levels: the flow now builds the trees, but no routed
-  layout has them yet;
-- the partition's utilization, 55.84%: the outline is resized, not yet routed;
-- the top on the paired partition: built through its antenna stage only, so its port registers,
-  capacitance step, TopMetal1 patches and die area are shown at the stages named above, not
-  signed off;
-- the views' agreement with flat timing at six partition outputs (28 ps against 20);
-- `make signoff` from a clean checkout, planned at 7 h 55 min against 6 hours.
+- the top on the rebuilt partition: routed through its antenna stage, its ECO not finished, so
+  its port registers, capacitance, die area and capture `scan_en` hold are shown at the stages
+  named above and not signed off; with it flat timing, the layout measures, the scan and BIST
+  simulations, the strict antenna check and the scan and BIST tables of doc/integration.rst on
+  the new layouts;
+- `make signoff` from a clean checkout within six hours (`make_signoff_7` stopped in the top's
+  ECO; about 7 h 35 min projected);
+- `make handoff` on the rebuilt layouts, and the top's LVS read-back;
+- the views' agreement with flat timing at six partition outputs (28 ps against 20).
 
 runs/status.rst gives the details and the smaller open points.
 
@@ -90,7 +95,7 @@ that CI runs is `.ci/run`.
 | `make gds LEVEL=rau_part` | on through clock tree, global route, detailed route, antenna repair, timing ECO, routing clean-up, last ECO, fill and extraction to `build/rau_part/final.gds` and the picture runs/rau_part_layout.png |
 | `make views` | the routed partition's LEF and one Liberty view a corner, each corner in a session of its own |
 | `make handoff` | the hand-off views of both levels in `build/handoff` (GDS, LEF, late and early Liberty a corner, netlists, SPEF, one SDC a mode, `MANIFEST`) from the routed databases, then their read-back checks; ends with `handoff: PASS` or `handoff: FAIL` (1 h 36 min on the snapshot, most of it the partition's LVS; doc/integration.rst, runs/handoff.rst) |
-| `make signoff` | both layouts; the partition's `signoff` run (and its shift power variant) beside the own checks that read the layouts; the top's run alone; then its shift variant, flat timing and the layout measures; ends with `signoff: N passed, N failed` |
+| `make signoff` | both layouts, the top built on the partition's early abstract while the partition routes; the partition's `signoff` run and its shift power variant beside the top's ECO; the top's run with the strict antenna check beside it; then its shift variant, flat timing, the layout measures and the scan and BIST simulations; ends with `signoff: N passed, N failed` |
 | `make holes-sizing` | partition cell counts for HOLES 6, 8, 10 and 12 |
 | `make flow-checks` | runs the flow's stage checks on bad inputs (overlapping macro, cell off the rows, unmatched SDC object, unconstrained endpoints), each of which must stop its stage |
 | `signoff run signoff/rau_top.toml --only design,bench` | the bench through `signoff` |
