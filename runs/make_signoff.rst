@@ -253,7 +253,7 @@ make_signoff_7 (2026-12-27, 6da2918)
 08:06 on 2026-12-27 in the working checkout on commit ``6da2918``. Synthesis of both levels was
 current in ``build/``, and so were the partition's floorplan and scan stages, which an earlier
 ``make`` had run on the same inputs (the 31% outline). Every later stage ran. The run was
-stopped at 14:00 during the top's ECO, so the top's record run, the strict antenna check, flat timing, the layout measures, the scan and BIST
+stopped at 13:31 in the top's last ECO, so the top's record run, the strict antenna check, flat timing, the layout measures, the scan and BIST
 checks and the top's shift variant did not run. The summary is ``build/signoff_logs/summary.txt``
 of that run. The stages' own times are in runs/runs.csv (``part_groute_19`` to ``part_final_8``,
 ``top_place_8`` to ``top_antenna_11``).
@@ -276,7 +276,11 @@ part_signoff      sign-off     984       FAILED on purpose: stopped, since its s
                                          and the record run ``part_signoff_10`` was started by
                                          hand with the same arguments: SIGNOFF PASS rau_part, 29
                                          checks, DRC the longest at 1,958 s
-top_layout        top          --        stopped during the top's ECO
+part_shift_power  sign-off     365       ok: PARTIAL (``--only power,ir``), 10.0 mW
+top_layout        top          --        stopped at 13:31 in the last ECO's func session, after
+                                         extraction and port clocks 76, ECO 4,205 with its
+                                         extractions (two sessions, 0 markers), scan-test hold
+                                         744 (two corners), routing clean-up 17
 ================  ===========  ========  =====================================================
 
 The partition's branch took 3 h 35 min from the start, against the 3 h 53 min planned, although
@@ -296,9 +300,10 @@ record run beside the top's ECO) and 11.9 GB in use on the whole machine, agains
 
 What this gives the plan:
 
-- The longest path to the top's ECO is now 3 h 35 min. With the top's ECO and last stages
-  (1 h 52 min planned), its record run (1 h 44 min at two jobs) and the strict antenna check
-  after it (26 min), the run would end after about 7 h 35 min.
+- The longest path to the top's ECO is now 3 h 35 min. The top's ECO up to its routing
+  clean-up took 84 minutes here; with its last ECO (about 32 minutes in ``top_final_11``), its
+  record run (1 h 44 min at two jobs) and the strict antenna check after it (26 min), the run
+  would end after about 7 h 40 min.
 - The global route's stall is the largest single loss. The second pass repairs antennas on a
   level that the detailed route's antenna stage repairs anyway, so a single iteration there may
   avoid it. That change has not been run.

@@ -9,8 +9,10 @@ trees built at the tree stage. The partition's layout is ``part_final_8``: 1,432
 
 The top was built on that partition's early abstract through its antenna stage
 (``top_antenna_11``: die 1,667.52 x 4,774.14 um, 7,960,974 um², detailed route clean, antenna
-clean after two rounds) and its ECO had started on the routed partition's views when the run was
-stopped. Its record run is still ``top_signoff_11`` on ``top_final_11`` (2026-12-27,
+clean after two rounds). Its ECO then ran on the routed partition's views (``top_eco_9``: 0
+markers, setup -0.032 ns and hold +0.049 ns before the second session, the port registers
++0.021 to +0.252 ns from the mean on the routed extraction), and the run was stopped in its last
+ECO. Its record run is still ``top_signoff_11`` on ``top_final_11`` (2026-12-27,
 ``08978fc``), built on the earlier partition ``part_final_6``, and the rest of this page
 describes that layout where it speaks of the top.
 

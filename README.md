@@ -23,8 +23,8 @@ way.*
 
 Each figure names its run, a row of runs/runs.csv, and the commit it ran on. Both levels were
 built again by `make signoff` at `6da2918` (`make_signoff_7`): the partition at the 31% outline
-to its GDS, views and record run, the top on that partition's abstract through its antenna stage.
-The run was stopped in the top's ECO, so the top's figures after its antenna stage still come from
+to its GDS, views and record run, the top on that partition's abstract through its antenna stage and on its routed views through
+its ECO. The run was stopped in the top's last ECO, so the top's signed-off figures still come from
 `top_final_11` (`08978fc`), built on the earlier partition (`part_final_6`). The commits after
 `6da2918` add the hand-off target, run the views' corners side by side and change records,
 documents and pending rows; the partition's views came out byte for byte the same with the merged
@@ -42,7 +42,7 @@ documents and pending rows; the partition's views came out byte for byte the sam
 | Scan-enable window | timed in capture, met | partition met (`scan_en` tree 1.49 to 2.24 ns at the slow corner, was 7.57); the top's tree is built (`u_part0/scan_en` at 0.80 to 0.89 ns) but the rebuilt top has no record run yet; `top_signoff_11` misses hold by 0.079 ns (pending) | `part_signoff_10`, `window_part_2`; `top_cts_11` (`6da2918`); runs/scan_enable_window.rst |
 | Top die | at most 8,000,000 um² | 1,667.52 x 4,774.14 um (7,960,974 um²) on `part_final_8`, routed through its antenna stage; 1,733.76 x 4,804.38 um on the earlier partition (pending) | `top_antenna_11` (`6da2918`); `top_final_11` (`08978fc`) |
 | Top sign-off | SIGNOFF PASS | SIGNOFF OPEN on `top_final_11` (earlier partition): 28 checks pass; clocks, electrical, goals and slack open as pending; the top on `part_final_8` has not reached its record run | `top_signoff_11` (`08978fc`) |
-| Top port registers on clk | within 0.5 ns of the mean | 1.014 ns on `top_final_11`; with their own subtree -0.173 to +0.080 ns at the tree stage of the rebuilt top | `top_signoff_11`; `top_cts_11` (`6da2918`) |
+| Top port registers on clk | within 0.5 ns of the mean | 1.014 ns on `top_final_11`; with their own subtree -0.173 to +0.080 ns at the tree stage of the rebuilt top and +0.021 to +0.252 ns on its routed extraction at the slow corner, before its last ECO | `top_signoff_11`; `top_cts_11`, `top_eco_9` (`6da2918`) |
 | Top electrical | no miss | 65.01 fF at egress buffer 1's `A_DOUT[2]` on `top_final_11`; with the capacitance step in every session of the last ECO no pin over its limit (worst 54.6 fF) | `top_signoff_11`; `capfix_2` (`7e0502a`) |
 | Top timing, extracted | met in every mode | setup +0.012 ns, hold +0.010 ns, every mode and corner | `top_signoff_11` (`08978fc`) |
 | Partition views against flat timing | within 20 ps at partition pins | inputs within 16 ps, outputs 28 ps at six weak output buffers at the slow corner (was 0.526 ns) | `view_agreement_2` (`7874756`) |
@@ -53,7 +53,7 @@ documents and pending rows; the partition's views came out byte for byte the sam
 | Partition utilization | 56% | 56.1% on `part_final_8` (final report and the record run's cell area); the own layout measure, which fails below 56% (seen at 51.69%), reads both record runs and has not run on it | `part_final_8`, `part_signoff_10`; `layout_measures_util56` (`39be37a`) |
 | Mutants caught (all / control) | 26 of 30 / 14 of 20 | partition 27 / 19; top 26 / 16 | `part_signoff_10`; `top_signoff_11` |
 | RTL line and branch coverage | 90% | partition 99.39% / 98.74%; whole design 97.47% / 96.37% | `part_signoff_10`; `top_signoff_11`; also in CI |
-| `make signoff` from a clean checkout | at most 6 hours | not finished: the partition to its record run in 3 h 35 min (45 min of it one stalled antenna-repair step in its global route), the top through its antenna stage beside it; stopped in the top's ECO; about 7 h 35 min projected | `make_signoff_7` (`6da2918`), runs/make_signoff.rst |
+| `make signoff` from a clean checkout | at most 6 hours | not finished: the partition to its record run in 3 h 35 min (45 min of it one stalled antenna-repair step in its global route), the top through its antenna stage beside it; stopped in the top's last ECO; about 7 h 40 min projected | `make_signoff_7` (`6da2918`), runs/make_signoff.rst |
 | CI | passes | 10 passed, 0 failed on a clean clone with an empty HOME, 20.3 min beside the layout runs | `ci_16` (`7b98c14`; the commits after it change records and documents only) |
 | Hand-off views | built from the signed-off databases and read back | `make handoff` PASS on copies of `part_final_7` and `top_final_11` with its own partition: LEF against GDS, merged GDS, Liberty against the full netlist within 12.1 ps (top) and 2.2 ps (partition) at the slow corner, partition LVS; each read-back seen failing; not yet run on the rebuilt layouts, the top's LVS not run (over 1.5 h) | `handoff_3` (`1721611`), runs/handoff.rst |
 
@@ -67,13 +67,13 @@ scan-enable window timed in capture (`part_signoff_10`).
 
 Open, with their rows in signoff/pending where sign-off judges them:
 
-- the top on the rebuilt partition: routed through its antenna stage, its ECO not finished, so
+- the top on the rebuilt partition: routed through its ECO, its last ECO not finished, so
   its port registers, capacitance, die area and capture `scan_en` hold are shown at the stages
   named above and not signed off; with it flat timing, the layout measures, the scan and BIST
   simulations, the strict antenna check and the scan and BIST tables of doc/integration.rst on
   the new layouts;
 - `make signoff` from a clean checkout within six hours (`make_signoff_7` stopped in the top's
-  ECO; about 7 h 35 min projected);
+  last ECO; about 7 h 40 min projected);
 - `make handoff` on the rebuilt layouts, and the top's LVS read-back;
 - the views' agreement with flat timing at six partition outputs (28 ps against 20).
 
