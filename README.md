@@ -54,7 +54,7 @@ documents and pending rows; the partition's views came out byte for byte the sam
 | Mutants caught (all / control) | 26 of 30 / 14 of 20 | partition 27 / 19; top 26 / 16 | `part_signoff_10`; `top_signoff_11` |
 | RTL line and branch coverage | 90% | partition 99.39% / 98.74%; whole design 97.47% / 96.37% | `part_signoff_10`; `top_signoff_11`; also in CI |
 | `make signoff` from a clean checkout | at most 6 hours | not finished: the partition to its record run in 3 h 35 min (45 min of it one stalled antenna-repair step in its global route), the top through its antenna stage beside it; stopped in the top's last ECO; about 7 h 40 min projected | `make_signoff_7` (`6da2918`), runs/make_signoff.rst |
-| CI | passes | 10 passed, 0 failed on a clean clone with an empty HOME, 20.3 min beside the layout runs | `ci_16` (`7b98c14`; the commits after it change records and documents only) |
+| CI | passes | 10 passed, 0 failed on a clean clone with an empty HOME, 17.3 min | `ci_17` (`25b82d0`; the commit after it adds this row) |
 | Hand-off views | built from the signed-off databases and read back | `make handoff` PASS on copies of `part_final_7` and `top_final_11` with its own partition: LEF against GDS, merged GDS, Liberty against the full netlist within 12.1 ps (top) and 2.2 ps (partition) at the slow corner, partition LVS; each read-back seen failing; not yet run on the rebuilt layouts, the top's LVS not run (over 1.5 h) | `handoff_3` (`1721611`), runs/handoff.rst |
 
 ## Closed and open
