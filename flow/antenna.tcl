@@ -4,6 +4,11 @@ read_db $build/droute.odb
 set_routing_layers -signal $::env(SIGNAL_LAYERS)
 unset_dont_use [get_lib_cells */sg13g2_antennanp]
 
+# The ECO reads the highest-numbered round reports as this stage's last, so those of an earlier
+# run with more rounds must go: in make_signoff_7 a stale antenna_drc_3.rpt made the first ECO
+# route a short that the rerun no longer had and obstruct Metal5 over window macro 1 for it
+file delete {*}[glob -nocomplain $build/reports/antenna_*.rpt]
+
 # Rerouted nets can break the rule again, so the check and repair repeat a few rounds. Diodes
 # for 30% under the limit: at 10% five of the six nets of a second round had been repaired in the
 # first, and their reroute raised the ratio again (read_data[209] from 354 to 468)

@@ -144,7 +144,10 @@ repair_setup
 detailed_placement
 global_connect
 global_route -congestion_iterations 100 -congestion_report_file $build/reports/groute_congestion_eco.rpt
-repair_antennas -iterations 5 -ratio_margin 10
+# One pass of antenna repair on this route: the partition's second pass of make_signoff_7 spent
+# about 45 minutes rerouting around the 2 diodes of its second iteration (groute_speed_1 left 9
+# nets over the ratio after one pass, in 47 s). The antenna stage repairs the detailed route.
+repair_antennas -iterations 1 -ratio_margin 10
 check_antennas -report_file $build/reports/groute_antenna.rpt
 
 estimate_parasitics -global_routing

@@ -246,6 +246,124 @@ Not checked yet
   2026-12-26 03:34, after its ``droute.odb`` (2026-12-25 16:19), so the stored route may not come
   from them, and a clean run may route the partition differently from the signed-off layout.
 
+Where the longest path spends its time (2026-12-27, d05b22a)
+-------------------------------------------------------------
+
+The longest path of ``make_signoff_7`` is the partition's routing and ECO, then the top's ECO
+stages and its record run. We read where the time went from the stages' "took" lines and, inside
+each detailed route, from the router's elapsed time per iteration (its DRT-0267 lines). The trials
+below ran on copies of that run's partition databases with the scripts of ``d05b22a`` and the
+change named, at 4 threads and ``nice -n 10``, beside one other trial and a top build.
+
+Global route
+~~~~~~~~~~~~
+
+``groute_speed_1`` ran the global route stage on the partition's ``cts.odb`` with one iteration
+in the second antenna repair (``-iterations 1``), the rest of ``flow/groute.tcl`` unchanged. Up
+to that repair its log matches ``part_groute_19`` line for line (145 then 41 nets in the first
+repair, 7,416 nets rerouted, 134 nets in the second). The one iteration inserted 124 jumpers and
+64 diodes in 47 s and left 9 nets over the ratio, where ``part_groute_19`` went on to its second
+iteration, inserted 2 diodes and spent about 45 minutes in the reroute after them.
+
+====================================  ==================  ==================
+Global route stage                    ``part_groute_19``  ``groute_speed_1``
+====================================  ==================  ==================
+Time                                  3,946 s             1,284 s
+First global route                    449 s               471 s
+First antenna repair (4 iterations)   --                  175 s
+Timing repair on the estimate         --                  267 s
+Second global route                   --                  296 s
+Second antenna repair                 about 45 min        47 s (1 iteration)
+Overflow                              0                   0
+Nets over the antenna ratio at end    0                   9 (12 pins)
+Cells                                 25,227              25,225
+Setup on the estimate (slow)          -0.278 ns           -0.275 ns
+Hold on the estimate (fast)           -0.031 ns           -0.055 ns
+====================================  ==================  ==================
+
+The log of ``part_groute_19`` times only its first global route. Both hold misses are at window
+macro 2's inputs, which the ECO repairs on extracted parasitics
+(it read -0.031 ns there before its first round in ``part_eco_6``). The 9 nets go to the detailed
+route, whose antenna stage found 36 nets after ``part_groute_19`` with none left in the global
+route. The top runs the same script: its second repair of ``top_groute_11`` needed a second
+iteration for 2 nets, which are now left to its antenna stage, and it never stalled (228 s). The
+change therefore saves about 44 minutes on the longest path and reruns both levels from their
+global route.
+
+The detailed route of the partition on ``groute_speed_1`` (``droute_speed_1``) was stopped in its
+first iteration to free a slot, so its antenna count after the change is not known.
+
+Router iterations in the ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The router's "stubborn tiles" iterations take most of the ECO's routing time at both levels. In
+these logs each one follows a guide-tile iteration that left the marker count unchanged, and few
+of its threads are busy (one in ``eco_speed_1``, 4.2 of 8 on average in the partition's first
+round of ``make_signoff_7``).
+The seconds below are the router's own elapsed times in ``make_signoff_7``.
+
+============================  ========================  =================
+Route                         Stubborn-tile iterations  Other iterations
+============================  ========================  =================
+Partition, detailed route     54                        2,652
+Partition, antenna stage      83                        447
+Partition, first ECO round    1,524                     1,112
+Partition, second ECO round   0                         327
+Top, detailed route           9                         2,677
+Top, antenna stage            351                       1,027
+Top, first ECO round          2,236                     468
+Top, second ECO round         0                         340
+============================  ========================  =================
+
+``eco_speed_1`` ran the partition's first ECO round again from its ``antenna.odb``. In
+``make_signoff_7`` that round had read ``antenna_drc_3.rpt`` and ``antenna_3.rpt``, left in the
+build folder by an earlier antenna stage of three rounds (that run's had two), so it routed
+net8156 again and obstructed Metal5 over window macro 1 for a short that was no longer there. The
+antenna stage now deletes its old round reports first. Without them the round made the same
+repair (49 cells, 392 nets) and stalled all the same: 19 markers after its sixth iteration, all
+Metal5 shorts between signal nets in a band from y 721 to 726 um and x 655 to 930 um, along the
+pin edge of window macro 2 (its top at y 724.3 um), among them ``read_data[142]``,
+``read_data[156]`` and the partition input buffers' net11966 and net11967. Three stubborn-tile
+iterations then took 45 of the route's 61 minutes on one busy thread.
+
+Two ways of leaving the stall to the second ECO round were tried from the same repair, each
+followed by the extraction and the second round with the committed settings:
+
+- ``eco_speed_2``: the first round without its antenna round (its route is ``eco_speed_1``'s).
+  The second round routed the 19 nets over the ratio again with its own 56, in 6 iterations and
+  13 minutes with no stubborn-tile iteration, and then found 15 nets over the ratio, so the
+  antenna round only moved from the first round to the second.
+- ``eco_speed_3``: the first round stopped its route after iteration 6 (``-droute_end_iter 6``),
+  with the 19 markers left, and ran no antenna round: 1,216 s for the round instead of more than
+  4,200 s in ``eco_speed_1``. The second round routed the 26 nets of those markers and antenna misses
+  again with its own 58. Its route met the same band, and two stubborn-tile iterations of 12
+  minutes in all cleared it (25 minutes for the route), after which its antenna rounds found 14
+  nets, then 6.
+
+The antenna rounds of both second rounds, and the timing after them, had not finished when this
+was written.
+
+Neither change is in the flow. ``eco_speed_3`` suggests that routing the band's nets again from
+scratch clears it faster than patching their wires, but it is one run at one level, it added
+antenna rounds, and the top's first round, whose first route stalled at its sixth iteration, was
+not tried. The band itself is the better target: the global route stage leaves the 10 um pin
+edge of each macro out of its Metal5 reduction, and ``flow/eco.tcl`` sets none of that stage's
+layer adjustments before its incremental global route.
+
+What the path gains, and what is left
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the global route change the longest path drops from about 7 h 40 min to about 6 h 56 min.
+The other hour is not yet found in a trial. The stubborn-tile iterations of the two first ECO
+rounds alone hold about 63 minutes of it at 8 threads (25 at the partition, 37 at the top), and
+the top's first round spends another 27 minutes in its antenna round's route for 2 nets. More
+routing threads would not help those iterations, which keep few threads busy.
+
+Not run: the detailed route, antenna stage and ECO of either level after the global route change,
+any stage of the top, and a sign-off of a layout built with it. Every trial ran at 4 threads
+beside other work, so its times are not those of the flow's 8 routing threads.
+
+
 make_signoff_7 (2026-12-27, 6da2918)
 ------------------------------------
 
