@@ -331,30 +331,37 @@ followed by the extraction and the second round with the committed settings:
 
 - ``eco_speed_2``: the first round without its antenna round (its route is ``eco_speed_1``'s).
   The second round routed the 19 nets over the ratio again with its own 56, in 6 iterations and
-  13 minutes with no stubborn-tile iteration, and then found 15 nets over the ratio, so the
-  antenna round only moved from the first round to the second.
+  13 minutes with no stubborn-tile iteration, and then found 15 nets over the ratio.
 - ``eco_speed_3``: the first round stopped its route after iteration 6 (``-droute_end_iter 6``),
   with the 19 markers left, and ran no antenna round: 1,216 s for the round instead of more than
-  4,200 s in ``eco_speed_1``. The second round routed the 26 nets of those markers and antenna misses
-  again with its own 58. Its route met the same band, and two stubborn-tile iterations of 12
-  minutes in all cleared it (25 minutes for the route), after which its antenna rounds found 14
-  nets, then 6.
+  4,200 s in ``eco_speed_1``. The second round routed the 26 nets of those markers and antenna
+  misses again with its own 58. Its route met the same band, and two stubborn-tile iterations of
+  12 minutes in all cleared it (25 minutes for the route), after which its antenna rounds found
+  14 nets, then 6.
 
-The antenna rounds of both second rounds, and the timing after them, had not finished when this
-was written.
+The antenna nets left to the second round did not come out in one round. ``eco_speed_3``'s
+second round needed two (38 minutes) and took 3,897 s in all, so its two rounds took 5,125 s.
+``eco_speed_1``'s first round had run 4,224 s when it was stopped at the start of its antenna
+round, and that antenna round and the second round took 411 and 701 s at 8 threads in
+``make_signoff_7``, so the same pair at 4 threads would take roughly 6,000 s. The extraction
+after ``eco_speed_3``'s second round read setup +0.010 ns and hold +0.027 ns, where
+``make_signoff_7``'s partition read -0.061 and +0.051 ns before its last ECO. ``eco_speed_2``'s
+second round found 15, 8 and 9 nets over the ratio in its first three checks and was still in its
+last round when this was written; in the flow, nets left after the last round stop the routing
+clean-up.
 
 Neither change is in the flow. ``eco_speed_3`` suggests that routing the band's nets again from
-scratch clears it faster than patching their wires, but it is one run at one level, it added
-antenna rounds, and the top's first round, whose first route stalled at its sixth iteration, was
-not tried. The band itself is the better target: the global route stage leaves the 10 um pin
-edge of each macro out of its Metal5 reduction, and ``flow/eco.tcl`` sets none of that stage's
-layer adjustments before its incremental global route.
+scratch clears it faster than patching their wires, though the extra antenna round took back
+much of the gain. It is one run at one level, and the top's first round, whose first route
+stalled at its sixth iteration, was not tried. The band itself is the better target: the global
+route stage leaves the 10 um pin edge of each macro out of its Metal5 reduction, and
+``flow/eco.tcl`` sets none of that stage's layer adjustments before its incremental global route.
 
 What the path gains, and what is left
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-With the global route change the longest path drops from about 7 h 40 min to about 6 h 56 min.
-The other hour is not yet found in a trial. The stubborn-tile iterations of the two first ECO
+With the global route change (commit ``679bfd5``) the longest path drops from about 7 h 40 min
+to about 6 h 56 min. The other hour is not yet found in a trial. The stubborn-tile iterations of the two first ECO
 rounds alone hold about 63 minutes of it at 8 threads (25 at the partition, 37 at the top), and
 the top's first round spends another 27 minutes in its antenna round's route for 2 nets. More
 routing threads would not help those iterations, which keep few threads busy.
@@ -362,7 +369,6 @@ routing threads would not help those iterations, which keep few threads busy.
 Not run: the detailed route, antenna stage and ECO of either level after the global route change,
 any stage of the top, and a sign-off of a layout built with it. Every trial ran at 4 threads
 beside other work, so its times are not those of the flow's 8 routing threads.
-
 
 make_signoff_7 (2026-12-27, 6da2918)
 ------------------------------------
