@@ -346,9 +346,9 @@ round, and that antenna round and the second round took 411 and 701 s at 8 threa
 ``make_signoff_7``, so the same pair at 4 threads would take roughly 6,000 s. The extraction
 after ``eco_speed_3``'s second round read setup +0.010 ns and hold +0.027 ns, where
 ``make_signoff_7``'s partition read -0.061 and +0.051 ns before its last ECO. ``eco_speed_2``'s
-second round found 15, 8 and 9 nets over the ratio in its first three checks and was still in its
-last round when this was written; in the flow, nets left after the last round stop the routing
-clean-up.
+second round found 15, 8 and 9 nets over the ratio in its checks and left 2 after its three
+antenna rounds (3,805 s in all, setup -0.013 ns and hold +0.025 ns on the extraction after it).
+In the flow those 2 nets would have stopped the routing clean-up.
 
 Neither change is in the flow. ``eco_speed_3`` suggests that routing the band's nets again from
 scratch clears it faster than patching their wires, though the extra antenna round took back
