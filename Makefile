@@ -23,7 +23,7 @@ ifneq ($(TRIAL),)
 B := build/$(LEVEL)/trial_$(TRIAL)
 endif
 
-.PHONY: synth floorplan scan pdn place cts groute droute antenna eco route_clean eco_last final gds views abstract holes-sizing flow-checks \
+.PHONY: synth floorplan scan pdn place cts groute droute antenna eco route_clean eco_last final gds views antenna-views abstract holes-sizing flow-checks port-cells \
   clean-level signoff ci handoff FORCE
 synth: $(B)/synth.v
 floorplan: $(B)/floorplan.odb
@@ -40,6 +40,7 @@ eco_last: $(B)/eco_last.odb
 final: $(B)/final.odb
 gds: $(B)/final.gds
 views: build/rau_part/views/rau_part.lef build/rau_part/views/rau_part_slow.lib
+antenna-views: build/rau_part/views_antenna/rau_part_slow.lib
 abstract: build/rau_part/abstract/rau_part.lef build/rau_part/abstract/rau_part_slow.lib
 
 # Sources of each level, as the design files list them; the top reads the partition as a black box
@@ -60,7 +61,7 @@ SCAN_SETTINGS := SCAN_FLOPS SCAN_EXCLUDE_CLOCKS
 PDN_SETTINGS := PART_STRAP_WIDTH PART_STRAP_PITCH PART_STRAP_OFFSET WINDOW_STRAP_PITCH WINDOW_MACRO QUEUE_MACRO
 PDN_SETTINGS_rau_top := TOP_STRAP_WIDTH TOP_MESH_WIDTH TOP_MESH_SPACING TOP_JOIN_PITCH TOP_JOIN_CLEARANCE TOP_JOIN_MIN_LENGTH \
   TOP_JOIN_SPACING TOP_STACK_PAD_WIDTH TOP_WEST_MARGIN
-PLACE_SETTINGS := PAIR_BUFFER SETUP_MARGIN TIMING_DRIVEN PLACE_DENSITY DERATE ROUTING_LAYERS DONT_USE_CELLS PART_CHAINS CTS_ROOT_BUF
+PLACE_SETTINGS := PAIR_BUFFER PORT_BUFFER PORT_CELL_REACH SETUP_MARGIN TIMING_DRIVEN PLACE_DENSITY DERATE ROUTING_LAYERS DONT_USE_CELLS PART_CHAINS CTS_ROOT_BUF
 SIGNAL_LAYERS_rau_part := Metal2-TopMetal1
 SIGNAL_LAYERS_rau_top := Metal2-TopMetal2
 export SIGNAL_LAYERS := $(SIGNAL_LAYERS_$(LEVEL))
@@ -69,7 +70,7 @@ CTS_DELAY_BUFFER_DERATE_rau_part := 1.0
 CTS_DELAY_BUFFER_DERATE_rau_top := 0.0
 export CTS_DELAY_BUFFER_DERATE := $(CTS_DELAY_BUFFER_DERATE_$(LEVEL))
 export PART_VIEWS ?= build/rau_part/abstract
-CTS_SETTINGS := CTS_ROOT_BUF CTS_BUFFERS CTS_DELAY_BUFFER_DERATE CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE SETUP_MARGIN \
+CTS_SETTINGS := PORT_CELL_REACH CTS_ROOT_BUF CTS_BUFFERS CTS_DELAY_BUFFER_DERATE CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE SETUP_MARGIN \
   HOLD_MARGIN HOLD_BUFFER_PERCENT DERATE DONT_USE_CELLS ROUTING_LAYERS
 CTS_SETTINGS_rau_top := MACRO_CLOCK_REACH PORT_CLOCK_SPACING PORT_CLOCK_BAND PORT_CLOCK_LEAD TEST_CLOCK_DELAY_CELL TEST_CLOCK_CELL_DELAY TEST_CLOCK_HOLD_TARGET TEST_CLOCK_WIRE_LENGTH TEST_CLOCK_MAX_CELLS
 GROUTE_SETTINGS := SIGNAL_LAYERS GRT_ADJUSTMENTS GRT_MACRO_ADJUSTMENTS MACRO_OBSTRUCTIONS FILL_CELLS SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT
@@ -142,6 +143,11 @@ $(B)/cts.odb: $(B)/cts.stamp
 	$(if $(filter rau_top,$(LEVEL)),$(call run_stage,macro_clocks,SDC_FILE=$(SDC) CORNERS=slow $(OPENROAD) flow/macro_clocks.tcl))
 	@cat $(@D)/reports/cts_summary.txt
 
+# The stages' port-cell check on another database of the level, such as a routed one
+PORT_ODB ?= $(B)/final.odb
+port-cells:
+	@BUILD_DIR=$(B) SDC_FILE=$(SDC) PORT_ODB=$(PORT_ODB) $(OPENROAD) scripts/port_cells.tcl
+
 # Global route with antenna and timing repair, then fill
 $(B)/groute.stamp: $(B)/cts.odb FORCE
 	@$(STAMP) $(B)/cts.odb $(SDC) constraints/environment.sdc flow/groute.tcl flow/repair.tcl flow/common.tcl \
@@ -172,15 +178,20 @@ $(B)/antenna.odb: $(B)/antenna.stamp
 # corner (flow/test_hold.tcl), after the rounds, whose resizing had left shift hold misses
 # (top_final_4). From the routed database on, the top is timed with the routed partition's views,
 # since the early abstract's clock-to-output hid a hold miss at the partitions' drain (top_final_4).
+# Up to its routing clean-up these are the views of the partition's antenna stage, so that the top's
+# ECO runs beside the partition's own; its last ECO and final stage read the final views, and the
+# last ECO repairs what the partition's ECO moved (runs/make_signoff.rst).
 ECO_SETTINGS := ECO_REPAIR ECO_SETUP_ARGS ECO_SETUP_MARGIN ECO_MACRO_INPUT_SLEW ECO_FROM ECO_CLOCK_PIN_SLEW \
   ECO_CLOCK_PIN_REACH ECO_LOAD_BUFFER ECO_SHORT_REACH ANTENNA_ROUNDS SIGNAL_LAYERS PORT_CLOCK_BAND \
   PORT_CLOCK_LEAD DONT_USE_CELLS SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT DRT_END_ITERATION FILL_CELLS
 TEST_SDC_rau_top := constraints/rau_top/shift.sdc
+ANTENNA_VIEWS := $(foreach corner,fast typ slow,build/rau_part/views_antenna/rau_part_$(corner).lib)
+ECO_VIEWS_rau_top := PART_VIEWS=build/rau_part/views_antenna
+ECO_VIEWS := $(ECO_VIEWS_$(LEVEL))
 ROUTED_VIEWS_rau_top := PART_VIEWS=build/rau_part/views
 ROUTED_VIEWS := $(ROUTED_VIEWS_$(LEVEL))
 ECO_NEEDS_rau_top := flow/test_hold.tcl flow/port_clocks.tcl constraints/rau_top/shift.sdc \
-  constraints/rau_top/scan_clocks.sdc constraints/rau_top/test_ports.sdc \
-  build/rau_part/views/rau_part_fast.lib build/rau_part/views/rau_part_typ.lib build/rau_part/views/rau_part_slow.lib
+  constraints/rau_top/scan_clocks.sdc constraints/rau_top/test_ports.sdc $(ANTENNA_VIEWS)
 # The last ECO round's database: the top's goes on to the test-mode hold sessions
 ECO_LAST_rau_part := eco
 ECO_LAST_rau_top := eco_second
@@ -191,22 +202,22 @@ $(B)/eco.stamp: $(B)/antenna.odb $(ECO_NEEDS_$(LEVEL)) FORCE
 $(B)/eco.odb: $(B)/eco.stamp
 	$(call run_stage,extract,EXTRACT_FROM=antenna $(OPENROAD) flow/extract.tcl)
 	$(if $(filter rau_top,$(LEVEL)),$(call run_stage,port_clocks,SDC_FILE=$(SDC) CORNERS=slow THREADS=$(ROUTE_THREADS) \
-	  $(ROUTED_VIEWS) $(OPENROAD) flow/port_clocks.tcl))
+	  $(ECO_VIEWS) $(OPENROAD) flow/port_clocks.tcl))
 	$(if $(filter rau_top,$(LEVEL)),$(call run_stage,extract_port_clocks,EXTRACT_FROM=port_clocks $(OPENROAD) flow/extract.tcl))
 	$(call run_stage,eco_first,SDC_FILE=$(SDC) CORNERS="slow fast" THREADS=$(ROUTE_THREADS) ECO_SPEF=$(ECO_FROM) \
-	  ECO_TO=eco_first $(ROUTED_VIEWS) $(OPENROAD) flow/eco.tcl)
+	  ECO_TO=eco_first $(ECO_VIEWS) $(OPENROAD) flow/eco.tcl)
 	@grep "eco:" $(@D)/logs/eco_first.log
 	$(call run_stage,extract_second,EXTRACT_FROM=eco_first $(OPENROAD) flow/extract.tcl)
 	$(call run_stage,eco,SDC_FILE=$(SDC) CORNERS="slow fast" THREADS=$(ROUTE_THREADS) ECO_FROM=eco_first \
-	  ECO_SPEF=eco_first ECO_TO=$(ECO_LAST) $(ROUTED_VIEWS) $(OPENROAD) flow/eco.tcl)
+	  ECO_SPEF=eco_first ECO_TO=$(ECO_LAST) $(ECO_VIEWS) $(OPENROAD) flow/eco.tcl)
 	@grep "eco:" $(@D)/logs/eco.log
 	$(if $(TEST_SDC_$(LEVEL)),$(call run_stage,extract_third,EXTRACT_FROM=$(ECO_LAST) $(OPENROAD) flow/extract.tcl))
 	$(if $(TEST_SDC_$(LEVEL)),$(call run_stage,test_hold_slow,TEST_SDC_FILE=$(TEST_SDC_$(LEVEL)) CORNERS=slow \
 	  TEST_HOLD_FROM=$(ECO_LAST) TEST_HOLD_SPEF=$(ECO_LAST) TEST_HOLD_TO=test_hold THREADS=$(ROUTE_THREADS) \
-	  $(ROUTED_VIEWS) $(OPENROAD) flow/test_hold.tcl))
+	  $(ECO_VIEWS) $(OPENROAD) flow/test_hold.tcl))
 	$(if $(TEST_SDC_$(LEVEL)),$(call run_stage,test_hold_fast,TEST_SDC_FILE=$(TEST_SDC_$(LEVEL)) CORNERS=fast \
 	  TEST_HOLD_FROM=test_hold TEST_HOLD_SPEF=$(ECO_LAST) TEST_HOLD_TO=eco THREADS=$(ROUTE_THREADS) \
-	  $(ROUTED_VIEWS) $(OPENROAD) flow/test_hold.tcl))
+	  $(ECO_VIEWS) $(OPENROAD) flow/test_hold.tcl))
 	$(if $(TEST_SDC_$(LEVEL)),@cp $(@D)/reports/test_hold_drc_fast.rpt $(@D)/reports/eco_left_drc.rpt)
 
 # The nets of the markers that the ECO's last route left, routed again (flow/route_clean.tcl)
@@ -264,33 +275,50 @@ $(B)/final.gds: $(B)/final.odb $(GDS_IN_$(LEVEL)) flow/gds.sh
 	@echo "picture runs/$(LEVEL)_layout.png"
 PICTURE_BLOCKS_rau_top := rau_part=build/rau_part/final.def
 
-# Partition views for the top from the routed partition, one corner a session, the three sessions
-# side by side. Every view is a
-# target, so that make builds them before a top stage that needs any one of them. The abstract's
-# pins then get the antenna areas of the cells on their nets.
-ANTENNA_LEFS := $(SC_LEF) $(MACRO_LEFS)
-build/rau_part/views/rau_part.lef build/rau_part/views/rau_part_fast.lib build/rau_part/views/rau_part_typ.lib \
-  build/rau_part/views/rau_part_slow.lib &: build/rau_part/final.odb flow/views.tcl scripts/lef_antenna.py \
-  constraints/rau_part/func.sdc constraints/environment.sdc
-	@mkdir -p build/rau_part/views build/rau_part/logs build/rau_part/reports
+# Partition views for the top from a routed database of the partition, one corner a session, the
+# three sessions side by side
+define part_views
+	@mkdir -p build/rau_part/$(2) build/rau_part/logs build/rau_part/reports
 	@for corner in fast typ slow; do \
-	  echo "[rau_part] view $$corner"; \
-	  BUILD_DIR=build/rau_part LEVEL=rau_part CORNERS=$$corner SDC_FILE=constraints/rau_part/func.sdc \
-	    $(OPENROAD) flow/views.tcl > build/rau_part/logs/views_$$corner.log 2>&1 & \
+	  echo "[rau_part] $(3) $$corner"; \
+	  BUILD_DIR=build/rau_part LEVEL=rau_part CORNERS=$$corner VIEWS_FROM=$(1) SDC_FILE=constraints/rau_part/func.sdc \
+	    $(OPENROAD) flow/views.tcl > build/rau_part/logs/$(2)_$$corner.log 2>&1 & \
 	  eval "job_$$corner=$$!"; \
 	done; \
 	failed=0; \
 	for corner in fast typ slow; do \
 	  eval "wait \$$job_$$corner" \
-	    || { tail -30 build/rau_part/logs/views_$$corner.log; echo "[rau_part] view $$corner failed"; failed=1; continue; }; \
-	  grep "^views:" build/rau_part/logs/views_$$corner.log; \
+	    || { tail -30 build/rau_part/logs/$(2)_$$corner.log; echo "[rau_part] $(3) $$corner failed"; failed=1; continue; }; \
+	  grep "^views:" build/rau_part/logs/$(2)_$$corner.log; \
 	done; \
 	exit $$failed
+endef
+
+# The final views. Every view is a target, so that make builds them before a top stage that needs
+# any one of them. The abstract's pins then get the antenna areas of the cells on their nets.
+ANTENNA_LEFS := $(SC_LEF) $(MACRO_LEFS)
+build/rau_part/views/rau_part.lef build/rau_part/views/rau_part_fast.lib build/rau_part/views/rau_part_typ.lib \
+  build/rau_part/views/rau_part_slow.lib &: build/rau_part/final.odb flow/views.tcl scripts/lef_antenna.py \
+  constraints/rau_part/func.sdc constraints/environment.sdc
+	$(call part_views,final,views,view)
 	@python3 scripts/lef_antenna.py write --pins build/rau_part/reports/views_pins.tsv \
 	  --bare build/rau_part/views/rau_part_bare.lef --out build/rau_part/views/rau_part.lef $(ANTENNA_LEFS)
 	@python3 scripts/lef_antenna.py check --pins build/rau_part/reports/views_pins.tsv \
 	  --lef build/rau_part/views/rau_part.lef --show clk --show "in_key[66]" --show dr_valid $(ANTENNA_LEFS) \
 	  || { rm -f build/rau_part/views/rau_part.lef; exit 1; }
+
+# Timing views of the partition's antenna stage for the top's ECO rounds, from its nominal
+# extraction. The top keeps the early abstract's pins, so no LEF is written from them.
+build/rau_part/views_antenna.stamp: build/rau_part/antenna.odb FORCE
+	@$(STAMP) build/rau_part/antenna.odb flow/extract.tcl flow/views.tcl flow/common.tcl \
+	  constraints/rau_part/func.sdc constraints/environment.sdc
+$(ANTENNA_VIEWS) &: build/rau_part/views_antenna.stamp
+	@mkdir -p build/rau_part/logs
+	@echo "[rau_part] antenna extract"
+	@BUILD_DIR=build/rau_part LEVEL=rau_part EXTRACT_FROM=antenna EXTRACT_CORNERS=typ $(OPENROAD) flow/extract.tcl \
+	  > build/rau_part/logs/extract_antenna_typ.log 2>&1 \
+	  || { tail -30 build/rau_part/logs/extract_antenna_typ.log; echo "[rau_part] antenna extract failed"; exit 1; }
+	$(call part_views,antenna,views_antenna,antenna view)
 
 # Partition abstract for the top, from the database with the clock tree, so that the top can be
 # built while the partition routes; sign-off times the top with the routed partition's views. The
@@ -299,6 +327,8 @@ build/rau_part/views/rau_part.lef build/rau_part/views/rau_part_fast.lib build/r
 ifneq ($(LEVEL),rau_part)
 build/rau_part/cts.odb: FORCE
 	@$(MAKE) --no-print-directory cts LEVEL=rau_part TRIAL= HOLES=
+build/rau_part/antenna.odb: FORCE
+	@$(MAKE) --no-print-directory antenna LEVEL=rau_part TRIAL= HOLES=
 build/rau_part/final.odb build/rau_part/final.gds: FORCE
 	@$(MAKE) --no-print-directory gds LEVEL=rau_part TRIAL= HOLES=
 endif

@@ -153,3 +153,22 @@ proc check_topmetal2_spacing { } {
   }
   puts "TopMetal2 spacing: $count shapes, none closer than 5 um beside a wide line"
 }
+
+# Every data port's cells at its pin stand within PORT_CELL_REACH um of it
+proc check_port_cells { } {
+  set problems {}
+  set ports [data_ports]
+  foreach bterm $ports {
+    foreach inst [pin_cells $bterm] {
+      set distance [pin_distance $bterm $inst]
+      if { $distance > $::env(PORT_CELL_REACH) } {
+        lappend problems [format "%s %s: %s (%s) %.1f um from the pin" [string tolower [$bterm getIoType]] \
+          [$bterm getName] [$inst getName] [[$inst getMaster] getName] $distance]
+      }
+    }
+  }
+  if { [llength $problems] } {
+    fail_check "port cells away from their pins" $problems
+  }
+  puts "port cells: [llength $ports] data ports, each with its cells within $::env(PORT_CELL_REACH) um of the pin"
+}

@@ -214,6 +214,67 @@ proc write_stage_report { stage } {
   close $summary
 }
 
+# Ports that carry data: signal ports with a cell on their net, the clocks' own ports aside
+proc data_ports { } {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set ports {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if { [$bterm getSigType] in {POWER GROUND} || [$bterm getNet] eq "NULL" || [$bterm getName] in $clock_ports } {
+      continue
+    }
+    if { [llength [pin_cells $bterm]] } {
+      lappend ports $bterm
+    }
+  }
+  return $ports
+}
+
+# Cells at a port's pin: the loads of an input's net or the drivers of an output's net, diodes aside
+proc pin_cells { bterm } {
+  set input [expr { [$bterm getIoType] eq "INPUT" }]
+  set cells {}
+  foreach iterm [[$bterm getNet] getITerms] {
+    if { [[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL" } {
+      continue
+    }
+    if { $input ? [$iterm isInputSignal] : [$iterm isOutputSignal] } {
+      lappend cells [$iterm getInst]
+    }
+  }
+  return $cells
+}
+
+# Distance in um from a port's pin to the centre of a cell, along the axes
+proc pin_distance { bterm inst } {
+  lassign [center [[lindex [$bterm getBPins] 0] getBBox]] pin_x pin_y
+  lassign [center [$inst getBBox]] x y
+  return [um [expr { abs($x - $pin_x) + abs($y - $pin_y) }]]
+}
+
+# The cells at the data ports go back beside their pins ahead of a legalization, which otherwise
+# moves them on as the cells around them grow: the clock tree stage took the partition's in_key
+# buffers from 25 to 57 um off their pins (part_final_8)
+proc seat_port_cells { } {
+  set core [[ord::get_db_block] getCoreArea]
+  foreach bterm [data_ports] {
+    lassign [center [[lindex [$bterm getBPins] 0] getBBox]] pin_x pin_y
+    foreach inst [pin_cells $bterm] {
+      if { [$inst getPlacementStatus] ne "PLACED" } {
+        continue
+      }
+      set master [$inst getMaster]
+      set x [expr { min(max($pin_x - [$master getWidth] / 2, [$core xMin]), [$core xMax] - [$master getWidth]) }]
+      set y [expr { min(max($pin_y - [$master getHeight] / 2, [$core yMin]), [$core yMax] - [$master getHeight]) }]
+      $inst setLocation $x $y
+    }
+  }
+}
+
 # The clock buffers of the wrappers carry the scan clocks' definitions, so repair may not remove them
 proc keep_clock_cells { } {
   set cells [get_cells -quiet -filter "ref_name =~ sg13g2_buf_*" *u_cell]

@@ -79,6 +79,10 @@ export TOP_STACK_PAD_WIDTH := 2.0
 # Placement
 # Buffer at each pair channel's west mouth on a net into both pairs of window macros
 export PAIR_BUFFER := sg13g2_buf_4
+# Buffer at a port that placement left without one, and how far the cells at a port may stand
+# from its pin after placement and the clock tree
+export PORT_BUFFER := sg13g2_buf_1
+export PORT_CELL_REACH := 50
 export PLACE_DENSITY := 0.65
 export TIMING_DRIVEN := 1
 export DERATE := 0.05

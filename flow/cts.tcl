@@ -152,6 +152,7 @@ if { $level eq "rau_part" } {
   insert_buffer -buffer_cell $::env(CTS_ROOT_BUF) -net clk -buffer_name clk_pin_buffer \
     -location [list [expr { [um [$pin xMin]] - 10.0 }] [um [$pin yMin]]]
 }
+if { $level eq "rau_part" } { seat_port_cells }
 detailed_placement
 
 # Port budgets follow the built tree, so the constraints are read again
@@ -186,6 +187,7 @@ if { $level eq "rau_top" } {
 } else {
   build_scan_enable_tree
 }
+if { $level eq "rau_part" } { seat_port_cells }
 detailed_placement
 optimize_mirroring
 check_placement -verbose
@@ -198,4 +200,5 @@ if { $level eq "rau_top" } {
   puts "port clocks: repaired, [port_clock_summary $mean $arrivals]"
 }
 write_stage_report cts
+if { $level eq "rau_part" } { check_port_cells }
 write_db $build/cts.odb

@@ -70,6 +70,9 @@ source constraints/environment.sdc
 EOF
 expect unconstrained_sdc place "unconstrained timing" SDC_FILE=$work/unconstrained.sdc
 
+# A reach of 5 um, which the legalized port buffers exceed
+expect port_cells place "port cells away from their pins" PORT_CELL_REACH=5
+
 if [ $failures -ne 0 ]; then
   echo "$failures flow checks did not stop their stage"
   exit 1

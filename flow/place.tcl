@@ -224,6 +224,29 @@ foreach tie {sg13g2_tielo/L_LO sg13g2_tiehi/L_HI} {
 estimate_parasitics -placement
 buffer_ports
 
+# Ports that buffer_ports passed over, at the partition
+#
+# Timing-driven global placement keeps the buffers of its own repair, and buffer_ports leaves a
+# port whose net already ends in buffers. In part_final_8 scan_in[0..2] and rst_n so drove wires of
+# 0.8 to 1.5 mm straight from the pin, which the partition's timing view can only lump onto the
+# top's driver (runs/port_buffers.rst). Each such port gets a buffer at its pin here. The top's
+# ports stay as buffer_ports leaves them: the chip times them on the top's own netlist and
+# parasitics, and its hand-off views agreed with the full netlist (runs/handoff.rst).
+set seat_ports [expr { $level eq "rau_part" }]
+if { $seat_ports } {
+  foreach bterm [data_ports] {
+    set cells [pin_cells $bterm]
+    if { [llength $cells] == 1 && [string match sg13g2_buf_* [[[lindex $cells 0] getMaster] getName]]
+         && [pin_distance $bterm [lindex $cells 0]] <= $::env(PORT_CELL_REACH) } {
+      continue
+    }
+    lassign [center [[lindex [$bterm getBPins] 0] getBBox]] x y
+    insert_buffer -buffer_cell $::env(PORT_BUFFER) -net [get_full_name [get_nets [[$bterm getNet] getName]]] \
+      -location [list [um $x] [um $y]] -buffer_name port_buffer
+    puts "port buffer at [$bterm getName], which had [llength $cells] cells on its net"
+  }
+}
+
 # Repair skips nets held constant, so the test controls are freed while their trees are buffered
 set test_controls [get_ports {scan_en test_mode}]
 unset_case_analysis $test_controls
@@ -236,6 +259,7 @@ foreach blockage [$block getBlockages] {
     odb::dbBlockage_destroy $blockage
   }
 }
+if { $seat_ports } { seat_port_cells }
 detailed_placement
 
 # Setup repair on legal positions, then legalize what it changed; hold waits for the clock tree
@@ -244,9 +268,11 @@ repair_setup
 unset_case_analysis $test_controls
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 $test_controls
+if { $seat_ports } { seat_port_cells }
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+if { $seat_ports } { check_port_cells }
 
 global_connect
 check_supply_connections

@@ -1,6 +1,12 @@
 # Partition views for the top: abstract LEF and one corner's timing model
 source $::env(FLOW_DIR)/common.tcl
-read_db $build/final.odb
+
+# VIEWS_FROM names another routed database of the level, whose views and reports take its name:
+# the top's ECO rounds time the partition with the views of its antenna stage's database, written
+# before the partition's own ECO (runs/make_signoff.rst)
+set from [expr { [info exists ::env(VIEWS_FROM)] ? $::env(VIEWS_FROM) : "final" }]
+set views_name [expr { $from eq "final" ? "views" : "views_$from" }]
+read_db $build/$from.odb
 set corner $::env(CORNERS)
 set design [[ord::get_db_block] getName]
 
@@ -8,19 +14,19 @@ set design [[ord::get_db_block] getName]
 # arcs carry the derates, the late ones in a late library and the early ones in an early library,
 # since one Liberty table serves both sides of the analysis.
 set handoff [expr { [info exists ::env(VIEWS_HANDOFF)] ? $::env(VIEWS_HANDOFF) : "" }]
-set view_dir [expr { $handoff eq "" ? "$build/views" : $handoff }]
+set view_dir [expr { $handoff eq "" ? "$build/$views_name" : $handoff }]
 set report_dir [expr { $handoff eq "" ? "$build/reports" : $handoff }]
 
 # Parasitics as sign-off reads them, the nominal extraction with the corner's capacitance scale in its
 # unit. The flow's own fast SPEF holds 0.79 of the nominal capacitance instead of 0.88, since adjust_rc
 # scales the extraction and not the previous call's result.
-set channel [open $build/final_typ.spef]
+set channel [open $build/${from}_typ.spef]
 set spef [read $channel]
 close $channel
 if { [regsub -line {^\*C_UNIT 1 PF$} $spef "*C_UNIT [dict get $rc_scale $corner] PF" spef] != 1 } {
-  error "views: $build/final_typ.spef has no nominal C_UNIT line"
+  error "views: $build/${from}_typ.spef has no nominal C_UNIT line"
 }
-set scaled $view_dir/final_$corner.spef
+set scaled $view_dir/${from}_$corner.spef
 set channel [open $scaled w]
 puts -nonewline $channel $spef
 close $channel
@@ -57,7 +63,7 @@ set_input_transition $data_base $data_ports
 # The tool's own model at the base slews
 set base $view_dir/${design}_${corner}_base.lib
 write_timing_model -library_name ${design}_$corner -cell_name $design $base
-report_clock_latency > $report_dir/views_latency_$corner.rpt
+report_clock_latency > $report_dir/${views_name}_latency_$corner.rpt
 
 # write_timing_model leaves out the SDC's derates. The input checks are found again from the worst
 # paths with the derates in force, data late against the clock early for setup and the reverse for
@@ -406,7 +412,7 @@ foreach {suffix view_arcs arrival shifts shift_side insertion_scales} $variants 
 file delete $base $scaled
 
 # The view's figures at the base slews beside the tool's
-set channel [open $report_dir/views_checks_$corner.rpt w]
+set channel [open $report_dir/${views_name}_checks_$corner.rpt w]
 puts $channel "# input check edge: tool, underated paths, derated paths (ns; data slew $data_base ns, clock slew $clock_base ns)"
 dict for {pin types} $tool {
   dict for {type edges} $types {
@@ -449,7 +455,7 @@ if { $corner eq "slow" } {
 
   # The cell pins on each port's net, from which scripts/lef_antenna.py gives the abstract's pins their
   # antenna areas
-  set channel [open $report_dir/views_pins.tsv w]
+  set channel [open $report_dir/${views_name}_pins.tsv w]
   foreach bterm [$block getBTerms] {
     set cells {}
     if { [$bterm getSigType] ni {POWER GROUND} && [$bterm getNet] ne "NULL" } {

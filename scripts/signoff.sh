@@ -2,11 +2,13 @@
 # Both levels from the committed sources to sign-off, with the checks of our own
 #
 # The top is built on the partition's early abstract while the partition routes, since only its
-# ECO stages need the routed partition's views. The partition's sign-off runs while the top
+# ECO stages need the routed partition's views. The top's ECO rounds time the partition with the
+# views of its antenna stage, so they run beside the partition's own ECO; the top's last ECO and
+# final stage read the partition's final views. The partition's sign-off runs while the top
 # finishes. The top's record run has only the strict antenna check beside it: one DRC rule group
 # took 25 GB in one KLayout process on a layout with 14,964 markers and was killed beside other
-# heavy jobs (make_signoff_6, top_signoff_9). The own checks that read both record runs come last. runs/make_signoff.rst gives the schedule
-# with each branch's threads and memory.
+# heavy jobs (make_signoff_6, top_signoff_9). The own checks that read both record runs come
+# last. runs/make_signoff.rst gives the schedule with each branch's threads and memory.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -62,13 +64,17 @@ dry_stages() {
       sub(/ .*/, "", call_level)
       next
     }
-    /^for corner in / { corners = $0; sub(/^for corner in /, "", corners); sub(/; do.*/, "", corners); next }
+    /^for corner in / {
+      corners = $0; sub(/^for corner in /, "", corners); sub(/; do.*/, "", corners)
+      # A recipe from a define comes as one line, with the stage and its session on it
+      if (!sub(/^for corner in [^;]*; do /, "")) next
+    }
     /^ *echo "\[rau_[a-z]+\] / {
       stage = $0
       sub(/^[^"]*"/, "", stage)
       sub(/".*/, "", stage)
       sub(/ \$corner$/, " " corners, stage)
-      next
+      if ($0 !~ /(openroad|yosys|flow\/gds\.sh)/) next
     }
     stage != "" && /(openroad|yosys|flow\/gds\.sh)/ {
       threads = "1"
@@ -146,8 +152,8 @@ join() {
 # A sign-off run exits 0 with PASS, with OPEN (every miss stands in signoff/pending) or with PARTIAL.
 critical=(nice -n 5)
 beside=(nice -n 10)
-partition_route() {
-  step part_layout "${critical[@]}" make LEVEL=rau_part gds views
+partition_finish() {
+  step part_finish "${critical[@]}" make LEVEL=rau_part gds views
 }
 top_early() {
   step top_early "${beside[@]}" make LEVEL=rau_top antenna
@@ -177,65 +183,80 @@ top_shift() {
 
 # The partition up to its clock tree and early abstract, which the top's floorplan reads
 [ $dry_run = 1 ] && echo "signoff steps (make -n): a branch runs beside the steps after it until its wait"
-if step part_early "${critical[@]}" make LEVEL=rau_part abstract; then
-  # The partition routes while the top is built up to its antenna stage on the abstract. Both
-  # makes check the partition's stages up to the tree, and find them current.
-  branch partition_route
-  part_job=$job
+all_steps="part_route top_early part_finish top_eco tm2_spacing_part part_signoff part_shift_power top_layout top_signoff
+  antenna_strict flat_timing layout_measures tm2_spacing_top scan_shift bist_gate top_shift_power"
+# Every step after the named one, left out because the named one failed
+skip_after() {
+  local after=$1 failed=$2 name found=0
+  for name in $all_steps; do
+    [ $found = 1 ] && skip "$name" "$failed"
+    [ "$name" = "$after" ] && found=1
+  done
+}
+if ! step part_early "${critical[@]}" make LEVEL=rau_part abstract; then
+  skip part_route part_early
+  skip_after part_route part_early
+else
+  # The partition routes to its antenna stage, and writes timing views from that database, while
+  # the top is built up to its antenna stage on the early abstract. Both makes check the
+  # partition's stages up to the tree, and find them current.
   branch top_early
   top_job=$job
-
-  join part_layout "$part_job"
+  step part_route "${critical[@]}" make LEVEL=rau_part antenna-views
   part_status=$?
-  if [ $part_status -eq 0 ]; then
-    branch partition_signoff
-  else
-    skip tm2_spacing_part part_layout
-    skip part_signoff part_layout
-    skip part_shift_power part_layout
-    job=0
-  fi
-  signoff_job=$job
-
   join top_early "$top_job"
   top_status=$?
-  layout_status=1
-  if [ $part_status -ne 0 ]; then
-    skip top_layout part_layout
-  elif [ $top_status -ne 0 ]; then
-    skip top_layout top_early
+  if [ $part_status -ne 0 ] || [ $top_status -ne 0 ]; then
+    failed_step=top_early
+    [ $part_status -ne 0 ] && failed_step=part_route
+    skip_after top_early $failed_step
   else
-    step top_layout "${critical[@]}" make LEVEL=rau_top gds
-    layout_status=$?
-  fi
+    # The partition's ECO and the top's ECO rounds side by side: the top's rounds time the partition
+    # with the antenna stage's views. The top's make checks the partition's stages up to its
+    # antenna stage, and finds them current.
+    branch partition_finish
+    finish_job=$job
+    step top_eco "${critical[@]}" make LEVEL=rau_top route_clean
+    eco_status=$?
+    join part_finish "$finish_job"
+    finish_status=$?
+    if [ $finish_status -ne 0 ]; then
+      skip_after top_eco part_finish
+    else
+      # The partition's sign-off beside the top's last ECO, which reads the partition's final views
+      branch partition_signoff
+      signoff_job=$job
+      layout_status=1
+      layout_step=top_eco
+      if [ $eco_status -ne 0 ]; then
+        skip top_layout top_eco
+      else
+        layout_step=top_layout
+        step top_layout "${critical[@]}" make LEVEL=rau_top gds
+        layout_status=$?
+      fi
 
-  # The top's record run once the partition's sign-off is done, since its levels check reads the
-  # partition's record run. Only the strict antenna check (one KLayout job, 3 GB) runs beside it.
-  join partition_signoff "$signoff_job"
-  if [ $layout_status -eq 0 ] || [ $dry_run = 1 ]; then
-    branch antenna_check
-    tail_jobs=("antenna_check:$job")
-    step top_signoff "${critical[@]}" signoff run signoff/rau_top.toml --record -j 3
+      # The top's record run once the partition's sign-off is done, since its levels check reads the
+      # partition's record run. Only the strict antenna check (one KLayout job, 3 GB) runs beside it.
+      join partition_signoff "$signoff_job"
+      if [ $layout_status -eq 0 ] || [ $dry_run = 1 ]; then
+        branch antenna_check
+        tail_jobs=("antenna_check:$job")
+        step top_signoff "${critical[@]}" signoff run signoff/rau_top.toml --record -j 3
 
-    # Flat timing and the layout measures read both record runs' parasitics and netlists
-    for name in flat_checks gate_checks top_shift; do
-      branch $name
-      tail_jobs+=("$name:$job")
-    done
-    for entry in "${tail_jobs[@]}"; do
-      join "${entry%:*}" "${entry#*:}"
-    done
-  else
-    for name in top_signoff antenna_strict flat_timing layout_measures tm2_spacing_top scan_shift bist_gate \
-      top_shift_power; do
-      skip $name top_layout
-    done
+        # Flat timing and the layout measures read both record runs' parasitics and netlists
+        for name in flat_checks gate_checks top_shift; do
+          branch $name
+          tail_jobs+=("$name:$job")
+        done
+        for entry in "${tail_jobs[@]}"; do
+          join "${entry%:*}" "${entry#*:}"
+        done
+      else
+        skip_after top_layout $layout_step
+      fi
+    fi
   fi
-else
-  for name in part_layout top_early tm2_spacing_part part_signoff part_shift_power top_layout top_signoff \
-    antenna_strict flat_timing layout_measures tm2_spacing_top scan_shift bist_gate top_shift_power; do
-    skip $name part_early
-  done
 fi
 [ $dry_run = 1 ] && exit 0
 
