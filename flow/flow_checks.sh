@@ -39,7 +39,10 @@ expect() {
 }
 
 # Macros overlap when the channel is negative
-expect macro_overlap floorplan "illegal macro placement" MACRO_CHANNEL=-150
+# (the partition's window pairs, or the top's egress pair, drawn into each other)
+overlap_setting=PART_PAIR_CHANNEL
+[ "$level" = rau_top ] && overlap_setting=TOP_SHARED_CHANNEL
+expect macro_overlap floorplan "illegal macro placement" $overlap_setting=-150
 
 # A cell placed off the rows has no rail under its supply pins
 mkdir -p $work/stray_cell
@@ -71,7 +74,8 @@ EOF
 expect unconstrained_sdc place "unconstrained timing" SDC_FILE=$work/unconstrained.sdc
 
 # A reach of 5 um, which the legalized port buffers exceed
-expect port_cells place "port cells away from their pins" PORT_CELL_REACH=5
+[ "$level" = rau_part ] && expect port_cells place "port cells away from their pins" PORT_CELL_REACH=5 \
+  SDC_FILE=constraints/$level/func.sdc
 
 if [ $failures -ne 0 ]; then
   echo "$failures flow checks did not stop their stage"

@@ -41,6 +41,10 @@ and its ``final_pg.v`` with ``write_verilog -include_pwr_gnd`` from its ``final.
    * - ``handoff_lvs_2``
      - ``1721611``
      - the LVS step on a netlist with two nets swapped
+   * - ``handoff_4``
+     - ``572f063``
+     - ``make handoff`` on ``part_final_8`` inside ``top_final_12`` (the rebuilt layouts); the
+       partition's Liberty read-back failed (below); its LVS was cut off when the machine stopped
 
 How the views are made
 ----------------------
@@ -226,10 +230,27 @@ LVS step on the snapshot's partition GDS, which ``rau_part.gds`` copies.
      - ``circuit rau_part: NoMatch``, ``handoff_lvs: FAIL rau_part elapsed=1:36:16 peak_gb=1.5
        deck="no match" reason="netlists do not match with the SRAMs as black boxes ..."``
 
+The rebuilt layouts (``handoff_4``)
+-----------------------------------
+
+``make handoff`` ran on ``part_final_8`` inside ``top_final_12`` at ``572f063``. It wrote every
+view (GDS, LEF of both levels, late and early Liberty a corner, netlists, SPEF, the SDC of the
+eight mode files, ``MANIFEST`` of 36 files). The top's Liberty read-back passed. The partition's
+failed: ``scan_in[2]`` read +104 ps in hold at the slow corner and -77 ps in setup at the fast
+corner between the view and the full netlist, and ``scan_in[1]`` and ``rst_n`` 25 to 30 ps, against
+the limit of 20 ps. The partition's LVS was still running when the machine stopped, and the run's
+log did not survive. The cause is in the partition's layout, not in the views: those inputs had no
+cell at their pins and drove 0.8 to 1.33 mm of wire straight from the pin, which a timing view can
+only lump onto the top's driver. runs/port_buffers.rst gives the figures and the fix in the
+placement stage (a buffer at every data pin, checked at placement and tree). ``make handoff`` is to
+run again on layouts built with it.
+
 Left open
 ---------
 
 - The LVS of the top was not run (above). ``HANDOFF_LVS_TOP=1`` runs it.
+- The partition's Liberty read-back fails on ``part_final_8`` (``handoff_4``, above) until the
+  partition is built with buffers at its pins.
 - The SRAM macros are black boxes in the LVS comparison, so their insides are left to the kit.
 - ``handoff_3``'s ``MANIFEST`` listed the manifest's own temporary file (``MANIFEST.tmp``, 0 bytes).
   The script now writes that file under ``work/``, and the manifest in ``build/handoff`` was
