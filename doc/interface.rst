@@ -661,8 +661,12 @@ Reset tests
 The specification asks for each reset alone in mid-traffic, an access in the first cycle after
 each reset ends, each reset at its minimum length alone and together, resets from a random start
 state, and a reset in each cycle of a transfer between clocks. The table maps each case to the
-run of ``tb/rau_tb.sv`` that covers it. These runs passed in the bench check of
-``top_signoff_11`` (commit 08978fc) and in CI. A case with no run is listed as a miss.
+run of ``tb/rau_tb.sv`` that covers it. The runs ``resets`` and ``bist`` passed in the bench
+check of ``top_signoff_11`` (commit 08978fc) and in CI. The runs ``resets_bist`` and
+``resets_order`` were added after it and have passed in the bench check through sign-off, but not
+yet in a record run or in CI. A case with no run is listed as a miss. In every run the bench also
+checks that ``ahb_hreadyout`` is high with OKAY during an AHB reset and that ``tdo_en`` is low
+during a TAP reset.
 
 .. list-table::
    :header-rows: 1
@@ -687,8 +691,11 @@ run of ``tb/rau_tb.sv`` that covers it. These runs passed in the bench check of
      - 8 ``tck`` cycles in traffic. IDCODE is read right after it, and the traffic is unaffected.
    * - alone during a BIST run
      - ``rst_n``, ``hresetn``, ``trst_n``
-     - miss
-     - No run resets the block while a march is in progress.
+     - ``resets_bist``
+     - A core reset 20 us into a run must leave the BIST register, STATUS[6] and BIST_STATUS at 0,
+       and with the start level still high no run may start while traffic passes. A second run
+       then sees an AHB reset and a TAP reset. It must still be running after each, the start
+       level must read 0 after the TAP reset, and the run must end with done and no fail bit.
    * - access in the first cycle after it ends
      - ``rst_n``
      - ``resets``, ``bist``
@@ -696,18 +703,25 @@ run of ``tb/rau_tb.sv`` that covers it. These runs passed in the bench check of
        it is served with the ID.
    * - access in the first cycle after it ends
      - ``rst_n``
-     - miss
-     - No stream beat is offered in the first ``clk`` cycle after ``rst_n`` rises.
+     - ``resets_order``
+     - Every port offers the first beat of a one-fragment datagram in the first ``clk`` cycle
+       after ``rst_n`` rises. The unit leaves reset disabled, so ``rxP_ready`` must stay low
+       until CTRL is written, and the datagrams must then leave intact and be counted.
    * - access in the first cycle after it ends
      - ``hresetn``
-     - miss
-     - The first address phase of ``resets`` falls on the fourth rising ``hclk`` edge after
-       ``hresetn`` rises, one edge after the first allowed one.
+     - ``resets_order``, ``resets_bist``
+     - Writes to TICK and TIMEOUT have their address phases on the first two rising ``hclk``
+       edges after ``hresetn`` rises. They must get no wait state and change nothing, and a read
+       on the third edge must be served with wait states. The first read after every other AHB
+       reset alone in these runs is placed on the third edge too.
    * - access in the first cycle after it ends
      - ``trst_n``
-     - partly, ``resets``
-     - TMS steps start on the second rising ``tck`` edge, but the first steps hold TMS at 1, so a
-       TAP that left Test-Logic-Reset one edge late would pass.
+     - ``resets_order``
+     - TMS is 0 on the first three rising ``tck`` edges after ``trst_n`` rises, and a data scan
+       follows that must return IDCODE, so a TAP that left Test-Logic-Reset one edge late would
+       not reach Shift-DR. After a second TAP reset TMS is 0 on the second edge and 1 on the
+       third, and the IR scan that follows must capture 4'b0001, which a TAP that counted the
+       second edge would not.
    * - minimum length, alone
      - ``rst_n``
      - ``resets``, ``bist``
@@ -728,9 +742,14 @@ run of ``tb/rau_tb.sv`` that covers it. These runs passed in the bench check of
        the traffic and the counters are checked after them.
    * - together in another order or overlap
      - all three
-     - miss
-     - Every run asserts the three within one cycle of each other and releases ``hresetn`` and
-       ``trst_n`` before ``rst_n``. Other orders of assertion and release are not run.
+     - ``resets_order``
+     - Three overlaps, each from a random state. In the first the resets are asserted and
+       released in the order ``rst_n``, ``trst_n``, ``hresetn``. In the second ``trst_n`` is
+       asserted first and ``rst_n`` last, and ``hresetn`` is released first and ``rst_n`` last.
+       In the third ``hresetn`` is asserted and released first, and ``rst_n`` lies inside a
+       longer ``trst_n``. After each the first data scan must return IDCODE, and the register
+       script, the traffic and the counters are checked. The other three release orders are not
+       run.
    * - from a random start state
      - all three together
      - ``resets``
@@ -739,8 +758,13 @@ run of ``tb/rau_tb.sv`` that covers it. These runs passed in the bench check of
        from the simulator's fixed seed.
    * - from a random start state
      - each alone
-     - miss
-     - No run applies a single reset from a random state.
+     - ``resets_order``
+     - Each reset alone follows the random state of ``resets``. After ``rst_n`` the register
+       script must read the reset values and the TAP must still be in BYPASS. After ``hresetn``
+       the ID must be read on the third edge, CTRL and the random TIMEOUT must be kept and the
+       TAP must still be in BYPASS. After ``trst_n`` the first data scan must return IDCODE, the
+       start level must be 0 and the refused start must still show. The traffic of the last two
+       must end with every packet and counter expected.
    * - in each cycle of a transfer between clocks
      - ``hresetn``, ``rst_n``
      - ``resets``
@@ -748,13 +772,22 @@ run of ``tb/rau_tb.sv`` that covers it. These runs passed in the bench check of
        hold the old or the new value, and the old one after an ERROR.
    * - in each cycle of a transfer between clocks
      - ``hresetn``, ``rst_n``
-     - miss
-     - An AHB read, whose data returns from ``clk`` to ``hclk``, is not swept.
+     - ``resets_order``
+     - An AHB reset alone starts in every ``hclk`` cycle of an ID read, and a TICK read on the
+       third edge after it must return TICK and not the ID. A core reset alone starts in every
+       ``hclk`` cycle of a TICK read. If the read ends with OKAY it must return the value from
+       before the reset, and TICK must then read its reset value.
    * - in each cycle of a transfer between clocks
      - ``trst_n``, ``rst_n``
-     - miss
-     - The BIST start level (``tck`` to ``clk``) and the BIST status (``clk`` to ``tck``) are not
-       swept.
+     - ``resets_bist``
+     - ``trst_n`` starts in every ``tck`` cycle of the BIST_CTRL scan that raises the start level
+       and in the six cycles after it. A reset before the TAP reaches Update-DR must leave no run,
+       and one that comes 1.5 ``tck`` cycles or more after the TAP left Update-DR must leave a
+       run that goes on, with the level back at 0. ``rst_n`` starts in each of the 21 ``clk``
+       cycles from the start of that scan. No run may be left or start afterwards, and a new run
+       needs the level to fall and rise again. Each reset also starts in every cycle of a
+       BIST_STATUS read. After ``trst_n`` the next read must show done again. A read cut by
+       ``rst_n`` may show running and nothing else, and the reads after it must show 0.
 
 Requests that meet
 ==================

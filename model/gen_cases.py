@@ -15,7 +15,7 @@ OUT_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests"
 # Sizes of the bench memories
 RX_DEPTH = 32768
 EG_DEPTH = 8192
-SEGMENTS = 8
+SEGMENTS = 16
 MAX_WAIT = 4095
 
 # Drain order positions of the datagram that stops the drain in dr1, one in each of two laps of
@@ -812,9 +812,56 @@ def random_case(seed):
     return case
 
 
+# A core reset stops a BIST run, with traffic after it; the sweeps that follow change nothing
+# that a segment counts
+def resets_bist():
+    case = Case("resets_bist", 20)
+    case.new_segment()
+    model = rm.Registers(case.parts)
+    register_section(case, model)
+    mixed_traffic(case, 0, 4, 0.2, max_length=300)
+
+    # After the sweeps
+    case.new_segment()
+    mixed_traffic(case, 0, 4, 0.2, max_length=300)
+    return case
+
+
+# Each reset alone from a random state, a beat in the first cycle after a core reset, and the
+# three resets in other orders. A random state that a core reset cuts leaves only a prefix.
+def resets_order():
+    case = Case("resets_order", 21)
+    mixed_traffic(case, 0, 8, 0.3)
+
+    # After the core reset, then an AHB reset and a TAP reset alone, which lose nothing
+    case.new_segment()
+    model = rm.Registers(case.parts)
+    register_section(case, model)
+    mixed_traffic(case, 0, 6, 0.2)
+    mixed_traffic(case, 1, 8, 0.3)
+    mixed_traffic(case, 2, 8, 0.3)
+
+    # The first beat of a one-fragment datagram waits on every port from the first cycle
+    case.new_segment()
+    for port in range(rm.NUM_PORTS):
+        fragment = case.fragment(case.new_key(), 0, case.payload(21 + 6 * port), 0)
+        case.send(port, fragment, phase=0, hold_beat=0, expect="completed")
+    mixed_traffic(case, 1, 4, 0.2)
+
+    # Random state, then checks after the resets, three times
+    for _ in range(3):
+        case.new_segment()
+        mixed_traffic(case, 0, 8, 0.3)
+        case.new_segment()
+        model = rm.Registers(case.parts)
+        register_section(case, model)
+        mixed_traffic(case, 0, 6, 0.2)
+    return case
+
+
 def main():
     cases = [workload(), shift(), bist(), resets(), errors(), dr1(), dr2(), dr13(),
-             random_case(1), random_case(2)]
+             random_case(1), random_case(2), resets_bist(), resets_order()]
     for case in cases:
         case.write()
 

@@ -7,7 +7,7 @@ module rau_tb;
 
   localparam real HCLK_PERIOD = 10.0;
   localparam real TCK_PERIOD = 10.0;
-  localparam int SEGMENTS = 8;
+  localparam int SEGMENTS = 16;
   localparam int REG_DEPTH = 1024;
   localparam int NO_PHASE = -1;
 
@@ -340,6 +340,31 @@ module rau_tb;
     rst_n_seen = rst_n;
   end
 
+  // A disabled unit takes no beat, so the ports stay not ready while this is set
+  logic ready_low;
+  always @(negedge clk) begin
+    if (ready_low) begin
+      for (int p = 0; p < 4; p++) begin
+        if (rx_ready[p]) begin
+          fail($sformatf("rx%0d_ready high before the unit was enabled", p));
+        end
+      end
+    end
+  end
+
+  // OKAY with no wait state during an AHB reset, and tdo_en low during a TAP reset
+  always @(posedge hclk) begin
+    if (!hresetn && !test_mode && cycle > 4 && (!ahb_hreadyout || ahb_hresp)) begin
+      fail($sformatf("ahb_hreadyout %b ahb_hresp %b during AHB reset", ahb_hreadyout, ahb_hresp));
+    end
+  end
+
+  always @(posedge tck) begin
+    if (!trst_n && cycle > 4 && tdo_en) begin
+      fail("tdo_en high during TAP reset");
+    end
+  end
+
   // Scan clock ring: one-hot, one step per tck, phase 0 after trst_n
   logic [4:0] ring_previous;
   int ring_still;
@@ -600,13 +625,16 @@ module rau_tb;
     jtag_step(1'b0, 1'b0, unused);
   endtask
 
+  // Set while a sweep lets trst_n cut a scan short
+  logic tap_cut;
+
   task automatic jtag_shift(input int length, input logic [63:0] data_in, output logic [63:0] data_out);
     logic bit_out;
     data_out = '0;
     for (int i = 0; i < length; i++) begin
       jtag_step(i == length - 1, data_in[i], bit_out);
       data_out[i] = bit_out;
-      if (!tdo_en) begin
+      if (!tdo_en && !tap_cut) begin
         fail("tdo_en low in a shift state");
       end
     end
@@ -642,7 +670,7 @@ module rau_tb;
   task automatic jtag_instruction(input logic [3:0] code);
     logic [3:0] captured;
     jtag_ir(code, captured);
-    if (captured[1:0] != 2'b01) begin
+    if (captured[1:0] != 2'b01 && !tap_cut) begin
       fail($sformatf("IR capture %b does not end in 01", captured));
     end
   endtask
@@ -1023,11 +1051,24 @@ module rau_tb;
     end
   endtask
 
+  // Random state: enabled, traffic, egress stalls, a refused BIST start, TAP in BYPASS
+  task automatic random_state(input int phase, output logic [31:0] timeout);
+    enable_unit();
+    timeout = 32'd31 + ($urandom % 200);
+    ahb_write(12'h010, timeout);
+    bist_level(1'b1);
+    jtag_instruction(4'b1111);
+    stall_mode = 3;
+    current_phase = phase;
+    clk_cycles(200 + int'($urandom % 1500));
+  endtask
+
   // Resets alone in mid-traffic, at minimum length, together from a random state
   task automatic test_resets();
     logic error;
     logic aborted;
     logic [31:0] value;
+    logic [31:0] timeout;
     logic [63:0] data;
     logic bit_out;
     int waits;
@@ -1098,16 +1139,9 @@ module rau_tb;
 
     reset_sweep();
 
-    // Random state: enabled, traffic, egress stalls, a refused BIST start, TAP in BYPASS
     current_segment = 2;
     current_phase = NO_PHASE;
-    enable_unit();
-    ahb_write(12'h010, 32'd31 + ($urandom % 200));
-    bist_level(1'b1);
-    jtag_instruction(4'b1111);
-    stall_mode = 3;
-    current_phase = 0;
-    clk_cycles(200 + int'($urandom % 1500));
+    random_state(0, timeout);
 
     // All resets together at their minimum lengths
     fork
@@ -1136,6 +1170,536 @@ module rau_tb;
     wait_packets(0, 50000);
     settle(3);
     check_counters(3);
+  endtask
+
+  // TAP reset alone for eight tck cycles. The first edge after trst_n rises samples first_tms.
+  task automatic tap_reset_pulse(input logic first_tms);
+    @(negedge tck);
+    trst_n = 1'b0;
+    repeat (8) @(negedge tck);
+    trst_n = 1'b1;
+    tms = first_tms;
+    tdi = 1'b0;
+  endtask
+
+  // AHB reset alone for eight hclk cycles, released on a falling edge
+  task automatic ahb_reset_pulse();
+    @(negedge hclk);
+    hresetn = 1'b0;
+    hclk_cycles(8);
+    hresetn = 1'b1;
+  endtask
+
+  // A read whose address phase falls on the third rising hclk edge after hresetn rises
+  task automatic ahb_read_first_edge(input logic [11:0] address, output logic [31:0] data);
+    logic error;
+    logic aborted;
+    int waits;
+    hclk_cycles(AHB_RESET_RECOVERY - 1);
+    ahb_access(1'b0, address, 32'd0, 3'd2, 1'b1, error, data, aborted, waits);
+    if (error || aborted || waits == 0) begin
+      fail($sformatf("read at 0x%03h on the first allowed edge: error %0d aborted %0d, %0d waits",
+                     address, error, aborted, waits));
+    end
+  endtask
+
+  task automatic expect_bist_register(input logic [31:0] expected, input string when);
+    logic [31:0] value;
+    ahb_read(12'h014, value);
+    if (value != expected) begin
+      fail($sformatf("BIST register 0x%08h %s, expected 0x%08h", value, when, expected));
+    end
+  endtask
+
+  task automatic expect_bist_status(input logic [21:0] expected, input string when);
+    logic [21:0] status;
+    bist_status(status);
+    if (status != expected) begin
+      fail($sformatf("BIST_STATUS %b %s, expected %b", status, when, expected));
+    end
+  endtask
+
+  task automatic expect_start_level(input logic expected, input string when);
+    logic [63:0] value;
+    jtag_instruction(4'b0100);
+    jtag_dr(1, {63'd0, expected}, value);
+    if (value[0] != expected) begin
+      fail($sformatf("BIST start level %0d %s", value[0], when));
+    end
+  endtask
+
+  // A run that a core reset stops, a run through an AHB reset and a TAP reset, then the start
+  // level and the status read swept against trst_n and rst_n
+  task automatic test_resets_bist();
+    logic [21:0] status;
+    logic [31:0] register;
+    logic [63:0] value;
+    logic started;
+    int count;
+
+    power_on();
+    stall_mode = 1;
+
+    // Core reset alone during a run
+    clk_cycles(40);
+    bist_level(1'b1);
+    clk_cycles(20);
+    expect_bist_register(32'h0400_0000, "after a start");
+    #20000;
+    core_reset(16, 1'b1);
+    read_after_core_reset();
+    run_registers();
+    expect_bist_status(22'd0, "after a core reset during a run");
+
+    // The start level stays high, which must not start a run while traffic passes
+    enable_unit();
+    current_phase = 0;
+    count = 0;
+    while (!all_packets(0)) begin
+      ahb_read(12'h008, register);
+      if (register[6]) begin
+        fail("BIST running after a core reset with the start level high");
+      end
+      clk_cycles(100);
+      count++;
+      if (count > 500) begin
+        fail("traffic after a core reset during a run did not finish");
+        finish_run();
+      end
+    end
+    settle(1);
+    check_counters(1);
+
+    // AHB reset and TAP reset alone during a run, which goes on to a passing end
+    disable_unit();
+    clk_cycles(40);
+    bist_level(1'b0);
+    bist_level(1'b1);
+    clk_cycles(20);
+    expect_bist_register(32'h0400_0000, "after a second start");
+    #30000;
+    ahb_reset_pulse();
+    ahb_read_first_edge(12'h008, register);
+    if (!register[6]) begin
+      fail("BIST run stopped by an AHB reset");
+    end
+    #30000;
+    tap_reset_pulse(1'b1);
+    tap_reset();
+    expect_start_level(1'b0, "after a TAP reset during a run");
+    expect_bist_status(22'b001, "after a TAP reset during a run");
+    expect_bist_register(32'h0400_0000, "after a TAP reset during a run");
+    bist_wait_done(1000);
+
+    // Status read with done set, cut by trst_n in each tck cycle of its scans
+    for (int offset = 0; offset <= 38; offset++) begin
+      tap_cut = 1'b1;
+      fork
+        bist_status(status);
+        begin
+          repeat (offset) @(negedge tck);
+          trst_n = 1'b0;
+          repeat (8) @(negedge tck);
+          trst_n = 1'b1;
+        end
+      join
+      tap_cut = 1'b0;
+      tap_reset();
+      expect_bist_status(22'b010, $sformatf("after a TAP reset in cycle %0d of its read", offset));
+    end
+    expect_bist_register(32'h0100_0000, "after the TAP resets");
+
+    // Status read with running set, cut by rst_n in each clk cycle of its scans
+    for (int offset = 0; offset <= 45; offset++) begin
+      bist_level(1'b0);
+      bist_level(1'b1);
+      expect_bist_status(22'b001, $sformatf("after start %0d", offset));
+      fork
+        bist_status(status);
+        begin
+          clk_cycles(offset);
+          core_reset(16, 1'b0);
+        end
+      join
+      if (status[21:1] != 0) begin
+        fail($sformatf("BIST_STATUS %b from a read cut by a core reset in cycle %0d", status,
+                       offset));
+      end
+      read_after_core_reset();
+      expect_bist_register(32'd0, $sformatf("after a core reset in cycle %0d of a read", offset));
+      expect_bist_status(22'd0, $sformatf("after a core reset in cycle %0d of a read", offset));
+    end
+
+    // Start level cut by trst_n in each tck cycle of its scan and after it. The TAP enters
+    // Update-DR on the fifth edge, so a reset before the sixth leaves the level low, and one
+    // after the eighth lets the core see it high for more than a clk cycle.
+    for (int offset = 0; offset <= 12; offset++) begin
+      bist_level(1'b0);
+      jtag_instruction(4'b0100);
+      tap_cut = 1'b1;
+      fork
+        jtag_dr(1, 64'd1, value);
+        begin
+          repeat (offset) @(negedge tck);
+          trst_n = 1'b0;
+          repeat (8) @(negedge tck);
+          trst_n = 1'b1;
+        end
+      join
+      tap_cut = 1'b0;
+      tap_reset();
+      expect_start_level(1'b0, $sformatf("after a TAP reset in cycle %0d of its scan", offset));
+      ahb_read(12'h014, register);
+      started = register[26];
+      if (register != (started ? 32'h0400_0000 : 32'd0)) begin
+        fail($sformatf("BIST register 0x%08h after a TAP reset in cycle %0d of a start", register,
+                       offset));
+      end else if (offset <= 5 && started) begin
+        fail($sformatf("BIST run from a start scan cut by trst_n in cycle %0d", offset));
+      end else if (offset >= 8 && !started) begin
+        fail($sformatf("no BIST run although trst_n came in cycle %0d after the start", offset));
+      end
+      clk_cycles(200);
+      expect_bist_register(started ? 32'h0400_0000 : 32'd0,
+                           $sformatf("a while after a TAP reset in cycle %0d of a start", offset));
+      expect_bist_status({21'd0, started},
+                         $sformatf("after a TAP reset in cycle %0d of a start", offset));
+      core_reset(16, 1'b0);
+      read_after_core_reset();
+    end
+
+    // Start level cut by rst_n in each clk cycle of its scan and of its crossing. No run may be
+    // left, and a new run needs the level to fall and rise again.
+    for (int offset = 0; offset <= 20; offset++) begin
+      bist_level(1'b0);
+      jtag_instruction(4'b0100);
+      fork
+        jtag_dr(1, 64'd1, value);
+        begin
+          clk_cycles(offset);
+          core_reset(16, 1'b0);
+        end
+      join
+      read_after_core_reset();
+      for (int check = 0; check < 4; check++) begin
+        expect_bist_register(32'd0,
+                             $sformatf("after a core reset in cycle %0d of a start", offset));
+        clk_cycles(100);
+      end
+      expect_bist_status(22'd0, $sformatf("after a core reset in cycle %0d of a start", offset));
+      expect_start_level(1'b1, $sformatf("after a core reset in cycle %0d of a start", offset));
+      bist_level(1'b0);
+      bist_level(1'b1);
+      clk_cycles(20);
+      expect_bist_register(32'h0400_0000,
+                           $sformatf("for a new start after a core reset in cycle %0d", offset));
+      core_reset(16, 1'b0);
+      read_after_core_reset();
+    end
+
+    // Traffic after all of it
+    core_reset(16, 1'b1);
+    read_after_core_reset();
+    enable_unit();
+    current_phase = 0;
+    wait_packets(0, 50000);
+    settle(2);
+    check_counters(2);
+  endtask
+
+  // Writes on the first two hclk edges after an AHB reset are not seen, and a read on the third
+  // is served with wait states
+  task automatic ahb_first_edges();
+    logic error;
+    logic aborted;
+    logic [31:0] value;
+    logic [31:0] tick;
+    logic [31:0] timeout;
+    int waits;
+
+    ahb_read(12'h00C, tick);
+    ahb_read(12'h010, timeout);
+    ahb_reset_pulse();
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = 1'b1;
+    ahb_haddr = 12'h00C;
+    ahb_hsize = 3'd2;
+    @(negedge hclk);
+    if (!ahb_hreadyout || ahb_hresp) begin
+      fail("wait or error for a write on the first edge after an AHB reset");
+    end
+    ahb_hwdata = 32'h0000_0042;
+    ahb_haddr = 12'h010;
+    fork
+      ahb_access(1'b0, 12'h00C, 32'd0, 3'd2, 1'b1, error, value, aborted, waits);
+      begin
+        @(negedge hclk);
+        if (!ahb_hreadyout || ahb_hresp) begin
+          fail("wait or error for a write on the second edge after an AHB reset");
+        end
+      end
+    join
+    if (error || aborted || waits == 0) begin
+      fail($sformatf("read on the third edge after an AHB reset: error %0d aborted %0d, %0d waits",
+                     error, aborted, waits));
+    end else if (value != tick) begin
+      fail($sformatf("TICK 0x%08h after writes on the first two edges, expected 0x%08h", value,
+                     tick));
+    end
+    ahb_read(12'h010, value);
+    if (value != timeout) begin
+      fail($sformatf("TIMEOUT 0x%08h after a write on the second edge, expected 0x%08h", value,
+                     timeout));
+    end
+  endtask
+
+  // Every port offers the first beat of a fragment in the first clk cycle after a core reset.
+  // The unit leaves reset disabled, so the beat must wait for the CTRL write.
+  task automatic beat_after_core_reset();
+    logic [31:0] value;
+    @(negedge clk);
+    rst_n = 1'b0;
+    current_phase = NO_PHASE;
+    current_segment++;
+    clk_cycles(1);
+    current_phase = 0;
+    clk_cycles(14);
+    @(posedge clk);
+    current_phase = 1;
+    @(negedge clk);
+    rst_n = 1'b1;
+    ready_low = 1'b1;
+    @(posedge clk);
+    for (int p = 0; p < 4; p++) begin
+      if (!rx_valid[p]) begin
+        fail($sformatf("port %0d offers no beat in the first cycle after the core reset", p));
+      end
+    end
+    read_after_core_reset();
+    ahb_read(12'h004, value);
+    if (value != 32'd0) begin
+      fail($sformatf("CTRL 0x%08h after a core reset", value));
+    end
+    clk_cycles(50);
+    for (int p = 0; p < 4; p++) begin
+      if (!rx_valid[p] || next_phase[p] != 0) begin
+        fail($sformatf("port %0d no longer offers its first beat", p));
+      end
+    end
+    ready_low = 1'b0;
+    enable_unit();
+  endtask
+
+  // The three resets at their own delays and lengths, each in cycles of its own clock
+  task automatic reset_staggered(input int core_delay, input int core_length, input int ahb_delay,
+                                 input int ahb_length, input int tap_delay, input int tap_length);
+    logic [63:0] data;
+    fork
+      begin
+        clk_cycles(core_delay);
+        core_reset(core_length, 1'b1);
+        $display("%0t rst_n released", $time);
+      end
+      begin
+        hclk_cycles(ahb_delay);
+        hresetn = 1'b0;
+        hclk_cycles(ahb_length);
+        hresetn = 1'b1;
+        $display("%0t hresetn released", $time);
+        hclk_cycles(AHB_RESET_RECOVERY);
+      end
+      begin
+        repeat (tap_delay) @(negedge tck);
+        trst_n = 1'b0;
+        repeat (tap_length) @(negedge tck);
+        trst_n = 1'b1;
+        $display("%0t trst_n released", $time);
+        repeat (AHB_RESET_RECOVERY) @(negedge tck);
+      end
+    join
+
+    // TMS stayed 0, so the TAP waits in Run-Test/Idle and the first data scan reads IDCODE
+    jtag_dr(32, 64'd0, data);
+    if (data[31:0] != 32'h1524_1001) begin
+      fail($sformatf("IDCODE 0x%08h after the resets", data[31:0]));
+    end
+    read_after_core_reset();
+    run_registers();
+    stall_mode = 1;
+    enable_unit();
+    current_phase = 0;
+    wait_packets(0, 50000);
+    settle(current_segment);
+    check_counters(current_segment);
+  endtask
+
+  // A reset in each hclk cycle of a register read, whose data returns from clk to hclk
+  task automatic read_sweep();
+    logic error;
+    logic aborted;
+    logic [31:0] value;
+    int waits;
+    int length;
+    localparam logic [31:0] SWEEP_TICK = 32'h0012_3456;
+
+    ahb_write(12'h00C, SWEEP_TICK);
+    ahb_access(1'b0, 12'h000, 32'd0, 3'd2, 1'b1, error, value, aborted, waits);
+    length = waits + 2;
+
+    // AHB reset alone during a read of ID; the next read must return TICK, not ID
+    for (int offset = 0; offset <= length; offset++) begin
+      fork
+        ahb_access(1'b0, 12'h000, 32'd0, 3'd2, 1'b1, error, value, aborted, waits);
+        begin
+          hclk_cycles(offset);
+          ahb_reset_pulse();
+        end
+      join
+      if (!aborted && (error || value != 32'h5241_0100)) begin
+        fail($sformatf("ID read before an AHB reset in cycle %0d: error %0d data 0x%08h", offset,
+                       error, value));
+      end
+      ahb_read_first_edge(12'h00C, value);
+      if (value != SWEEP_TICK) begin
+        fail($sformatf("TICK read 0x%08h after an AHB reset in cycle %0d of an ID read", value,
+                       offset));
+      end
+      ahb_read(12'h000, value);
+      if (value != 32'h5241_0100) begin
+        fail($sformatf("ID 0x%08h after an AHB reset in cycle %0d of its read", value, offset));
+      end
+    end
+
+    // Core reset alone during a read of TICK; OKAY must bring the value from before the reset
+    for (int offset = 0; offset <= length; offset++) begin
+      fork
+        ahb_access(1'b0, 12'h00C, 32'd0, 3'd2, 1'b1, error, value, aborted, waits);
+        begin
+          hclk_cycles(offset + 1);
+          core_reset(16, 1'b0);
+        end
+      join
+      if (!error && value != SWEEP_TICK) begin
+        fail($sformatf("TICK read 0x%08h with OKAY across a core reset in cycle %0d", value,
+                       offset));
+      end
+      read_after_core_reset();
+      ahb_read(12'h00C, value);
+      if (value != 32'd117188) begin
+        fail($sformatf("TICK 0x%08h after a core reset in cycle %0d of its read", value, offset));
+      end
+      ahb_write(12'h00C, SWEEP_TICK);
+    end
+  endtask
+
+  // Each reset alone from a random state, a beat in the first cycle after a core reset, TMS on
+  // the first allowed edges after a TAP reset, and the three resets in other orders
+  task automatic test_resets_order();
+    logic [31:0] value;
+    logic [31:0] timeout;
+    logic [63:0] data;
+    logic [3:0] captured;
+    logic bit_out;
+
+    power_on();
+    header_junk = 1'b1;
+
+    // Core reset alone from a random state; the TAP stays in BYPASS
+    random_state(0, timeout);
+    core_reset(16, 1'b1);
+    read_after_core_reset();
+    run_registers();
+    jtag_dr(8, 64'hA5, data);
+    if (data[7:0] != 8'h4A) begin
+      fail($sformatf("BYPASS gave %h after a core reset alone", data[7:0]));
+    end
+    stall_mode = 1;
+    enable_unit();
+    current_phase = 0;
+    wait_packets(0, 50000);
+    ahb_first_edges();
+
+    // AHB reset alone from a random state
+    random_state(1, timeout);
+    ahb_reset_pulse();
+    ahb_read_first_edge(12'h000, value);
+    if (value != 32'h5241_0100) begin
+      fail($sformatf("ID 0x%08h on the first allowed edge after an AHB reset", value));
+    end
+    ahb_read(12'h004, value);
+    if (value != 32'd1) begin
+      fail($sformatf("CTRL 0x%08h after an AHB reset alone", value));
+    end
+    ahb_read(12'h010, value);
+    if (value != timeout) begin
+      fail($sformatf("TIMEOUT 0x%08h after an AHB reset alone, expected 0x%08h", value, timeout));
+    end
+    jtag_dr(8, 64'h96, data);
+    if (data[7:0] != 8'h2C) begin
+      fail($sformatf("BYPASS gave %h after an AHB reset alone", data[7:0]));
+    end
+    wait_packets(1, 50000);
+
+    // TAP reset alone from a random state with a refused start. TMS is 0 on the first edge that
+    // counts, so a TAP that left Test-Logic-Reset one edge late would not reach Shift-DR.
+    bist_level(1'b0);
+    random_state(2, timeout);
+    expect_bist_register(32'h0200_0000, "after a start while enabled");
+    tap_reset_pulse(1'b0);
+    jtag_step(1'b0, 1'b0, bit_out);
+    jtag_step(1'b0, 1'b0, bit_out);
+    jtag_dr(32, 64'd0, data);
+    if (data[31:0] != 32'h1524_1001) begin
+      fail($sformatf("IDCODE 0x%08h from TMS 0 on the third edge after a TAP reset", data[31:0]));
+    end
+    expect_bist_register(32'h0200_0000, "after a TAP reset alone");
+    expect_start_level(1'b0, "after a TAP reset alone");
+    wait_packets(2, 50000);
+    stall_mode = 1;
+    settle(1);
+    check_counters(1);
+
+    // TMS 0 on the second edge must not count, or the TAP would be in Capture-DR when the IR
+    // scan starts
+    tap_reset_pulse(1'b1);
+    jtag_step(1'b0, 1'b0, bit_out);
+    jtag_step(1'b1, 1'b0, bit_out);
+    jtag_step(1'b0, 1'b0, bit_out);
+    jtag_ir(4'b1111, captured);
+    if (captured != 4'b0001) begin
+      fail($sformatf("IR capture %b after TMS 0 on the second edge after a TAP reset", captured));
+    end
+    jtag_dr(8, 64'hA5, data);
+    if (data[7:0] != 8'h4A) begin
+      fail($sformatf("BYPASS gave %h after TMS 0 on the second edge after a TAP reset", data[7:0]));
+    end
+
+    // A beat in the first cycle after a core reset
+    beat_after_core_reset();
+    wait_packets(1, 50000);
+    settle(2);
+    check_counters(2);
+
+    // rst_n released first and hresetn last, with staggered assertion
+    current_segment++;
+    current_phase = NO_PHASE;
+    random_state(0, timeout);
+    reset_staggered(0, 16, 6, 20, 3, 16);
+
+    // trst_n first and rst_n last in, hresetn first and rst_n last out
+    current_segment++;
+    current_phase = NO_PHASE;
+    random_state(0, timeout);
+    reset_staggered(15, 24, 2, 8, 0, 30);
+
+    // hresetn first in and out, rst_n inside a longer TAP reset
+    current_segment++;
+    current_phase = NO_PHASE;
+    random_state(0, timeout);
+    reset_staggered(10, 16, 0, 12, 5, 30);
+
+    read_sweep();
   endtask
 
   // Protocol errors, descriptor limits, oversize, no free context and timeouts
@@ -1265,6 +1829,8 @@ module rau_tb;
     header_junk = 1'b0;
     reg_position = 0;
     rst_n_seen = 1'b0;
+    ready_low = 1'b0;
+    tap_cut = 1'b0;
     ring_previous = 5'b00001;
     ring_still = 0;
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -1291,6 +1857,11 @@ module rau_tb;
       "dr13": test_dr13();
       "random1": test_traffic(1);
       "random2": test_traffic(3);
+      // Every task call is inlined into this block when the bench is compiled, so the two
+      // reset runs are forked to give each a function of its own. Inlined here, they made the
+      // bench compile for minutes.
+      "resets_bist": fork test_resets_bist(); join
+      "resets_order": fork test_resets_order(); join
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     completion_summary();

@@ -156,7 +156,10 @@ module rau_tb_egress (
       stalled = 1'b0;
     end
 
-    if (taking) begin
+    // At the falling edge on which a core reset begins, this block may see the new segment
+    // before core_reset has followed rst_n, and so take the beat on offer. The reset clears
+    // eg_tvalid before the next rising edge, so that beat was never transferred.
+    if (taking && !core_reset) begin
       if (beat_count == 0) begin
         start_cycle = held_offer_cycle;
       end
