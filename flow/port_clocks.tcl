@@ -29,3 +29,23 @@ foreach {name arrival} [lsort -stride 2 -index 1 -real -decreasing $arrivals] {
 close $report
 puts "port clocks: [port_clock_summary $mean $arrivals]"
 file copy -force $build/antenna.odb $build/port_clocks.odb
+
+# Reports that go with the database
+# The ECO's first round reads the markers and antenna misses left on the database it starts from.
+# This step changes nothing, so those are the antenna stage's newest round reports, or none.
+foreach {kind left} {antenna_drc left_drc antenna left_antenna} {
+  set last -1
+  foreach file [glob -nocomplain $build/reports/${kind}_*.rpt] {
+    if { [regexp "${kind}_(\\d+)\\.rpt\$" $file -> round] && $round > $last } {
+      set last $round
+    }
+  }
+  set copy $build/reports/port_clocks_$left.rpt
+  file delete $copy
+  if { $last >= 0 } {
+    file copy $build/reports/${kind}_$last.rpt $copy
+  } else {
+    close [open $copy w]
+  }
+  puts "port clocks: [file tail $copy] from [expr { $last >= 0 ? "${kind}_$last.rpt" : "no report" }]"
+}
