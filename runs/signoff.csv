@@ -5,20 +5,20 @@ rau_part,bench_dead_cycles_max,0
 rau_part,bench_shift_cycles,400
 rau_part,bench_sustained_from_ns,3763
 rau_part,bench_sustained_to_ns,109679
-rau_part,cell_area_um2,471748
+rau_part,cell_area_um2,470423
 rau_part,core_area_um2,1.44127e+06
 rau_part,die_area_um2,1.46183e+06
-rau_part,excepted_endpoints,2828
+rau_part,excepted_endpoints,2812
 rau_part,exceptions,9
-rau_part,hold_slack_ns,0.048427
-rau_part,ir_drop_judged_pct,0.0617708
+rau_part,hold_slack_ns,0.053455
+rau_part,ir_drop_judged_pct,0.0967708
 rau_part,max_delays_ns,10
 rau_part,period_ns,8.5333
-rau_part,power_mw,19.2465
-rau_part,setup_slack_ns,0.194886
+rau_part,power_mw,19.2183
+rau_part,setup_slack_ns,0.113444
 rau_part,synth_cells,15945
-rau_part,timed_endpoints,42494
-rau_part,wire_length_um,2.07723e+06
+rau_part,timed_endpoints,42486
+rau_part,wire_length_um,2.07819e+06
 rau_top,bench_completion_latency_max,5
 rau_top,bench_completion_to_egress_max,17
 rau_top,bench_dead_cycles_max,0
