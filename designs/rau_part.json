@@ -73,7 +73,9 @@
       "+test=dr2",
       "+test=dr13",
       "+test=random1",
-      "+test=random2"
+      "+test=random2",
+      "+test=resets_bist",
+      "+test=resets_order"
     ]
   },
   "spec": "doc/plan.rst",
