@@ -663,8 +663,9 @@ each reset ends, each reset at its minimum length alone and together, resets fro
 state, and a reset in each cycle of a transfer between clocks. The table maps each case to the
 run of ``tb/rau_tb.sv`` that covers it. The runs ``resets`` and ``bist`` passed in the bench
 check of ``top_signoff_11`` (commit 08978fc) and in CI. The runs ``resets_bist`` and
-``resets_order`` were added after it and have passed in the bench check through sign-off, but not
-yet in a record run or in CI. A case with no run is listed as a miss. In every run the bench also
+``resets_order`` were added after it. They passed the bench and gate-level checks of sign-off at
+both levels on the final netlists of ``part_final_9`` inside ``top_final_13``
+(``gatesim_resets_top``, ``gatesim_resets_part``), and have not yet been in a record run. A case with no run is listed as a miss. In every run the bench also
 checks that ``ahb_hreadyout`` is high with OKAY during an AHB reset and that ``tdo_en`` is low
 during a TAP reset.
 

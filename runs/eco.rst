@@ -468,3 +468,43 @@ The logs differ only in the ECO's count line, which now reads the nets of the ne
 first (78 on the partition's second round) and then all that were routed again (80). The top's
 port-clock step, its two ECO rounds and its last ECO were not run again, since they did not
 change.
+
+Last ECO of the rebuilt top (top_final_13, 2026-12-27)
+------------------------------------------------------
+
+The top on ``part_final_9`` (``make_signoff_9``, its top steps run by hand after the port-clock
+fix of ``a48f811``) went through its two ECO rounds with no marker (setup +0.011 ns and hold
++0.051 ns on the extraction before the second round). Its last ECO then met func setup in its
+func session, and its fast scan-test session broke it again. The final report reads:
+
+.. code-block:: text
+
+   Startpoint: u_datapath.u_merge.active_port[0]$_DFFE_PN0P_
+   Endpoint: u_datapath.u_egress.beats_held[1]$_DFFE_PN0P_
+        2    0.009    0.087    0.754   11.888 v hold16612/X (sg13g2_dlygate4sd3_1)
+        2    0.009    0.090    0.651   12.647 ^ hold16613/X (sg13g2_dlygate4sd3_1)
+        1    0.005    0.068    0.636   13.530 ^ hold16614/X (sg13g2_dlygate4sd3_1)
+                                       -0.687   slack (VIOLATED)
+
+=====================================  ====================  =========
+Session of the last ECO                Func setup, slow      Cells
+=====================================  ====================  =========
+before the func session                -0.417 ns             32,786
+after the func session (estimate)      +0.205 ns             32,955
+final report, after the test sessions  -0.687 ns             33,170
+=====================================  ====================  =========
+
+The fast scan-test session, with the shift constraints, found 7 endpoints under its hold target,
+the worst ``beats_held[1]/D`` at -0.003 ns, and OpenROAD's hold repair put 8 delay cells in,
+three of them dlygate4sd3 in series on that one path (2.04 ns at the slow corner) to gain 53 ps.
+The func session had listed 1,736 nets under 0.8 ns of func setup slack for the test sessions to
+leave alone. This path had about 1.35 ns, so none of its nets was on the list. The list's rule
+assumes one delay cell of at most 0.7 ns on a path, and the repair placed three.
+
+The fix belongs in the test sessions' hold repair, and it has not been made or run: each path's
+func setup slack must bound the delay that the test session adds on it, not only each net's.
+Two ways that keep to the flow's tools are a func setup check after the last test session that
+takes the shortest cell of the family for each test-session delay cell on a failing path (and
+checks test hold again), or a list of each net's func setup slack that the test session reads to
+keep the longest delay cells off paths with less slack than three of them. The top's record run
+on this layout (``top_signoff_12``) carries the miss.
