@@ -93,3 +93,17 @@ as the kit's notes advise): 732 diodes, 183 inputs of each of the four partition
 14.8 um from where they were put. The gates that the partitions drive are the top's own, whose
 area the top's antenna repair sees; the strict check found no marker there (other_markers=0), so
 they get no diode of this kind.
+
+On the rebuilt top
+------------------
+
+``antenna_strict_7`` (``top_final_13``, 2026-12-27, run beside the top's record run): FAIL, 40
+markers, 8 gates over 200 and 2 over 220, in 1,554 s with a peak of 2.96 GB. The worst, 241.6 on
+Metal4, is one gate inside egress buffer 1 at (426.0, 4,437.7) um, about 40 um below the macro's
+address pins (``A_ADDR[2]``, ``A_ADDR[3]``, ``A_BIST_ADDR[2]`` and ``A_BIST_ADDR[3]`` lie within
+1 um of that x). The macro's LEF gives its pins a gate area, so the top's repair and ``signoff``'s
+antenna check judge those nets and pass them, while this deck's reading adds the Metal4 of the
+net that reaches its driver only through a higher metal. Which of the four nets it is was not
+traced. The other markers read 203.2 at most (4 inside the partitions at x 1,244.3 um, 2 at the
+top on Metal3). A diode at the macro pin of the failing net, by a scripted ECO on the routed top,
+is the fix; it was not made.
