@@ -45,6 +45,10 @@ and its ``final_pg.v`` with ``write_verilog -include_pwr_gnd`` from its ``final.
      - ``572f063``
      - ``make handoff`` on ``part_final_8`` inside ``top_final_12`` (the rebuilt layouts); the
        partition's Liberty read-back failed (below); its LVS was cut off when the machine stopped
+   * - ``handoff_5``
+     - ``ef03081``
+     - ``make handoff`` on ``part_final_9`` inside ``top_final_13``, whose partition has buffers at
+       its pins; every read-back passed (below)
 
 How the views are made
 ----------------------
@@ -245,12 +249,32 @@ only lump onto the top's driver. runs/port_buffers.rst gives the figures and the
 placement stage (a buffer at every data pin, checked at placement and tree). ``make handoff`` is to
 run again on layouts built with it.
 
+The layouts with port buffers (``handoff_5``)
+---------------------------------------------
+
+``make handoff`` ran on ``part_final_9`` inside ``top_final_13`` at ``ef03081``, beside the top's
+record run. It wrote the same 36 files, and the read-backs gave the lines below (the four port
+checks in the order partition slow and fast, then top slow and fast):
+
+.. code-block:: text
+
+   handoff_merged: PASS cells=303 RM_IHPSG13_1P_256x32_c2_bm_bist=1 RM_IHPSG13_1P_512x64_c2_bm_bist=18 rau_part=4
+   handoff_lef: PASS pins=324 supply_pins=2 shapes=360 size=1432.32x1020.6 obstructed=6
+   handoff_lef: PASS pins=959 supply_pins=2 shapes=1069 size=1667.52x4774.14 obstructed=7
+   handoff_ports: PASS worst_ns=-0.0024 at="in_key[22] hold" limit_ns=0.02
+   handoff_ports: PASS worst_ns=-0.0011 at="dr_data[49] setup" limit_ns=0.02
+   handoff_ports: PASS worst_ns=-0.0109 at="rx1_key[43] hold" limit_ns=0.02
+   handoff_ports: PASS worst_ns=-0.0089 at="eg_tdata[12] setup" limit_ns=0.02
+   lef_antenna: PASS pins=959 gate_pins=696 diff_pins=243
+
+The partition's worst port now differs by 2.4 ps between its view and the full netlist, where
+``handoff_4`` read 104 ps at ``scan_in[2]``. The partition's LVS with the kit's deck was still running when this record
+was written, so ``make handoff`` had not printed its verdict.
+
 Left open
 ---------
 
 - The LVS of the top was not run (above). ``HANDOFF_LVS_TOP=1`` runs it.
-- The partition's Liberty read-back fails on ``part_final_8`` (``handoff_4``, above) until the
-  partition is built with buffers at its pins.
 - The SRAM macros are black boxes in the LVS comparison, so their insides are left to the kit.
 - ``handoff_3``'s ``MANIFEST`` listed the manifest's own temporary file (``MANIFEST.tmp``, 0 bytes).
   The script now writes that file under ``work/``, and the manifest in ``build/handoff`` was

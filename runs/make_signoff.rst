@@ -4,13 +4,71 @@ make signoff as one command
 ``make signoff`` (``scripts/signoff.sh``) builds both levels from the committed sources, runs the
 record run of each level with the partition's and the top's shift-power variants, and runs the
 checks of our own. Its steps are planned below from the stage times in the working build's logs.
-**The full run has not finished yet.** ``make_signoff_7`` (below) built the partition to its
-record run and the top through its antenna stage, and was stopped in the top's ECO. The order was
-also checked with ``make -n signoff`` on an empty build folder and with stand-in steps.
+``make_signoff_9`` (below) ran from an empty build folder on commit ``7ef6954``. It built and
+signed off the partition and stopped at the top's first ECO round, on a missing report, after
+2 h 08 min. The top's steps were then run by hand in the script's order, with the fix, on the
+same build. The sections after it plan the schedule and record the earlier runs.
 
-The planned run ends after 7 h 55 min, against 10 h 06 min for the same steps in series. That
-misses the goal of six hours by about two hours. The rest must come off the longest path, and the
-section "Toward six hours" lists where.
+make_signoff_9 from an empty build (2026-12-27, 7ef6954)
+---------------------------------------------------------
+
+``make signoff`` started at 18:00:02 in a checkout of ``7ef6954`` whose ``build/`` was an empty
+folder. The summary (``build/signoff_logs/summary.txt``) gives each step:
+
+=================  ===========  ========  =====  ===========================================================
+Step               Branch       Time (s)  Peak   Result
+=================  ===========  ========  =====  ===========================================================
+part_early         partition    332       0.4    ok: synthesis to tree and the early abstract
+top_early          beside       5,372     3.7    ok: floorplan 43, scan 49, grid 12, place 280, tree 220, test
+                                                 clocks 60, macro clocks 59, global route 240, detailed route
+                                                 2,758, antenna 1,618
+part_route         partition    7,377     2.8    ok: global route 4,084, detailed route 2,569, antenna 523
+                                                 (one round), antenna-stage views
+top_eco            top          93        0.6    FAILED: ``eco.tcl, 204 couldn't open
+                                                 "build/rau_top/reports/port_clocks_left_drc.rpt"``
+part_finish        partition    3,563     3.5    ok: ECO 1,926 and 1,313 (two rounds), routing clean-up 2, last
+                                                 ECO 32 (no change), final 57, GDS 12, views
+part_signoff       sign-off     1,964     9.3    SIGNOFF PASS rau_part, 29 checks (``part_signoff_11``), -j 6
+part_shift_power   sign-off     267       2.2    10.00 mW, drop 0.020%
+=================  ===========  ========  =====  ===========================================================
+
+The run ended with ``signoff: 8 passed, 10 failed, 225 min``. The ten failures are the top's
+steps and the own checks after them, skipped once ``top_eco`` had failed. The memory log read
+9.3 GB for the run's own processes and 12.0 GB in use on the machine, both at 21:31, during the
+partition's record run.
+
+The top's first ECO round reads the marker and antenna reports of the database it starts from.
+At the top that is the port-clock step's, which hands the antenna stage's database on unchanged
+and wrote no reports. The working build had held a copy of ``port_clocks_left_drc.rpt`` from an
+older version of the step, so no run before this one had met the gap. The step now copies the
+antenna stage's newest reports with its database (``a48f811``).
+
+The top's steps were then run by hand in the worktree of the run, with that one file changed:
+``make LEVEL=rau_top route_clean`` from 20:21 to 20:58 (36 min 37 s, beside ``part_finish``),
+then ``make LEVEL=rau_top gds`` once ``part_finish`` had ended, from 21:08:09 to 21:50:46
+(2,557 s: last ECO func session 1,938, test sessions 36 and 425, final 62, GDS 18). The top's
+ECO would have ended before ``part_finish`` had it run in the script, so its last stages would
+have started at the same moment, and the top's record run at 21:50 in either case, 3 h 50 min
+after the start. The top's record run (``top_signoff_12``, with the strict
+antenna check beside it) ran from 21:50:46 to 23:08:23 (4,657 s) and ended 5 h 08 min after the
+start. It ran at ``-j 4``, where the script gives it three jobs, and had ``make handoff`` and a CI
+dry run beside it. The memory log had stopped with the script; ``free`` read 19 to 23 GB in use on
+the machine each time it was read during that run. Flat timing and the
+layout measures took 526 and 41 s after it, the scan and BIST checks 226 and 297 s beside it, and
+the top's shift variant 287 s. Had the command not stopped, its last step on this host would have
+ended about 5 h 20 min after the start with these times. That is an estimate from one run with its
+top steps by hand and its record run at four jobs, not a run of the command.
+
+The partition's global route took 4,084 s here against 1,766 s for the same stage with the same
+repairs (4 iterations, then 49 diodes) in ``make_signoff_8`` on a faster host, where placement
+took 56 s against 127 s here. The stage times above are this host's.
+
+make_signoff_8 (2026-12-27, 7e02195)
+------------------------------------
+
+``make_signoff_8`` started from an empty build folder on a faster host: ``part_early`` 135 s,
+``top_early`` 1,963 s (peak 3.7 GB), and the partition's global route 1,766 s. The machine was
+stopped during the partition's detailed route, and nothing after it ran.
 
 Planned schedule (2026-12-27, on 098096f)
 -----------------------------------------

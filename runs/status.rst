@@ -1,29 +1,34 @@
 Status of the layouts
 =====================
 
-On 2026-12-27 both levels were built again by ``make signoff`` (``make_signoff_7``, commit
-``6da2918``, runs/make_signoff.rst) with the partition at the 31% outline and the scan-enable
-trees built at the tree stage. The partition's layout is ``part_final_8``: 1,432.32 x 1,020.60 um
-(1,461,826 um², 1.4034:1), 56.1% of its free core after routing, setup +0.195 ns and hold
-+0.222 ns in the final report. Its record run ``part_signoff_10`` is SIGNOFF PASS rau_part with 29 checks.
+On 2026-12-27 both levels were built from an empty build folder by ``make signoff``
+(``make_signoff_9``, commit ``7ef6954``, runs/make_signoff.rst). The run built and signed off the
+partition and stopped at the top's first ECO round on a report that no step wrote. After the fix
+(``a48f811``, one file of the port-clock step) the top's steps ran by hand on the same build in
+the script's order.
 
-The top was built on that partition's early abstract through its antenna stage
-(``top_antenna_11``: die 1,667.52 x 4,774.14 um, 7,960,974 um², detailed route clean, antenna
-clean after two rounds). Its ECO then ran on the routed partition's views (``top_eco_9``: 0
-markers, setup -0.032 ns and hold +0.049 ns before the second session, the port registers
-+0.021 to +0.252 ns from the mean on the routed extraction), and the run was stopped in its last
-ECO. Its record run is still ``top_signoff_11`` on ``top_final_11`` (2026-12-27,
-``08978fc``), built on the earlier partition ``part_final_6``, and the rest of this page
-describes that layout where it speaks of the top.
+The partition's layout is ``part_final_9``: 1,432.32 x 1,020.60 um (1,461,826 um², 1.4034:1),
+470,423 um² of cells, 55.9% of its free core (840,863 um²), setup +0.113 ns and hold +0.053 ns
+over all modes and corners. Its record run ``part_signoff_11`` is SIGNOFF PASS rau_part with 29
+checks. Every one of its 320 data ports has its port cells within 50 um of the pin on the final
+database.
 
-The hand-off target (``make handoff``, runs/handoff.rst) was written and checked on copies of
-``part_final_7`` and ``top_final_11`` with ``part_final_6`` (``handoff_3``). It has not run on
-the rebuilt layouts.
+The top's layout is ``top_final_13`` on that partition: 1,667.52 x 4,774.14 um (7,960,974 um²),
+33,170 cells, 560,412 um² of cells. Its record run
+``top_signoff_12`` (``signoff run --record -j 4``, 4,657 s) ended SIGNOFF FAIL rau_top with 27
+checks passing, DRC (0 markers), LVS, routing, antenna, clocks and electrical among them, power
+130.06 mW, hold +0.050 ns. Three checks failed. Slack misses at one endpoint, -0.687 ns in func
+and bist at the slow corner (the pending row below). The ir check stopped because its supply
+points in ``signoff/rau_top.toml`` were still those of the earlier, taller die, and goals stopped
+with it for want of the drop figure. The points now name the taps of ``top_final_13``, and the
+drop was run again alone: ir passes with VDD at 0.729% and VSS at 0.658%
+(0.911% judged against 1%, ``top_ir_13``). The goals check of the record run passed its other three
+items, the die-area goal among them.
 
 Layout pictures
 ---------------
 
-runs/rau_part_layout.png shows ``part_final_8`` and runs/rau_top_layout.png ``top_final_11``.
+runs/rau_part_layout.png shows ``part_final_9`` and runs/rau_top_layout.png ``top_final_13``.
 ``flow/picture.py`` generates both from the final DEF in the GDS stage, with the macros grey and
 outlined, the standard cells green (fillers left out), the signal wires on Metal2 blue, Metal3
 orange, Metal4 red and Metal5 purple, and the supply straps faint. In the partition the four
@@ -31,8 +36,8 @@ window macros stand in two mirrored pairs at the east edge, each pair facing one
 with a corridor between the pairs, and the logic fills the west band. At the top the four
 partitions form the west column, the egress buffer and the completion queue sit in the north
 strip, and the top's logic and the drain buses fill the east strip. The place stage draws
-runs/rau_part_place.png and runs/rau_top_place.png in the same way (``make_signoff_7``), the
-top's with its partitions as outlines, since it is placed on the partition's abstract.
+runs/rau_part_place.png and runs/rau_top_place.png in the same way, the top's with its partitions
+as outlines, since it is placed on the partition's abstract.
 
 Pending rows
 ------------
@@ -41,18 +46,14 @@ Pending rows
    :header-rows: 1
 
    * - Row
-     - Miss on the top's record run ``top_signoff_11``, and the state of the rebuilt top
-   * - ``rau_top:clocks``
-     - port registers up to 1.014 ns from the mean at the slow corner; the rebuilt top gives them
-       their own subtree, -0.173 to +0.080 ns at the tree stage (``top_cts_11``)
-   * - ``rau_top:electrical``
-     - 65.01 fF at egress buffer 1's ``A_DOUT[2]`` against 64; the last ECO now takes a
-       capacitance step with an 8 fF margin in every session (``capfix_2``)
-   * - ``rau_top:goals``
-     - die 8,329,642 um² against 8,000,000; the rebuilt top's die is 7,960,974 um²
+     - Miss
    * - ``rau_top:slack``
-     - capture hold -0.079 ns at the fast corner on ``scan_en``; the rebuilt top builds its
-       ``scan_en`` tree at the tree stage
+     - func and bist setup -0.687 ns at the slow corner into ``u_egress.beats_held[1]``, one
+       endpoint, behind three delay cells that the last ECO's fast scan-test session put on the
+       path for a 3 ps hold miss (runs/eco.rst)
+   * - ``antenna_strict``
+     - the strict antenna deck reads 241.6 (limit 220) at one gate inside egress buffer 1 below its
+       address pins (runs/antenna_strict.rst)
 
 The partition has no pending row.
 
@@ -61,29 +62,35 @@ Closed
 
 The specification and interface documents, the reference model, the RTL of both levels at full
 size and frozen at ``a054c35``, and the self-checking bench with its mutants and coverage in CI
-are done. So are the constraints of the four modes at both levels, the flow from synthesis to
-GDS and views, and the hand-off target. The partition meets its outline (1.4:1, 56%, die area
-goal) and is signed off on the rebuilt layout. Its capture mode times ``scan_en`` for the
-window from phase 40 to the next phase 0 and meets it.
+are done. The reset table of doc/interface.rst has a run for every case, with the two runs
+``resets_bist`` and ``resets_order`` passing the bench and the gate-level check at both levels
+(``gatesim_resets_top``, ``gatesim_resets_part``). The constraints of the four modes at both
+levels, the flow from synthesis to GDS and views, and the hand-off target are done. The partition
+meets its aspect ratio and die-area goal and is signed off on the rebuilt layout, with capture
+timing ``scan_en`` for the window from phase 40 to the next phase 0.
+
+On ``top_final_13`` the top's port registers on ``clk`` (clocks check), its capacitance and slew
+(electrical check) and its die-area goal no longer miss: their pending rows were taken out after
+``top_final_12`` and the record run ``top_signoff_12`` passes the first two.
 
 Open
 ----
 
-- The top on ``part_final_8``: its ECO, last ECO, final stage and record run, and with them the
-  four pending rows, flat timing across both levels, the layout measures, the scan and BIST
-  simulations on the new netlists and the strict antenna check of the new GDS. The scan-chain and
-  BIST tables in doc/integration.rst come from the earlier layouts until then.
-- ``make signoff`` from a clean checkout in six hours. ``make_signoff_7`` built the partition in
-  3 h 35 min, with 45 minutes lost in one antenna repair step of its global route
-  (runs/make_signoff.rst); the whole run has not finished.
+- The top's one setup miss (``rau_top:slack``). The fix is in the last ECO's scan-test sessions,
+  whose do-not-touch floor bounds the delay of one cell a net and not the sum on a path.
+- The strict antenna check of the top's GDS (one gate over 220).
+- The partition's utilization: 55.9% after routing, against the specification's 56%. The same
+  outline gave 56.1% on ``part_final_8``, whose routing added more repair cells. Reaching 56% on
+  this netlist takes a free core about 820 um² smaller (the core two sites narrower) and a new partition
+  layout. Logic added to reach a size is out of scope.
+- ``make signoff`` within six hours as one command. ``make_signoff_9`` reached the top's record
+  run 3 h 50 min after its start on this host, where stages run about 2.3 times slower than on
+  the host of ``make_signoff_8``; the time to its end is in runs/make_signoff.rst.
 - The partition's views against flat timing: inputs within 16 ps, six weak outputs 28 ps at the
-  slow corner against the 20 ps target (``view_agreement_2``). The hand-off views count an output
-  pin's own capacitance, which the flow's views leave out (runs/handoff.rst).
-- The hand-off target on the rebuilt layouts, and the top's LVS read-back, which would take over
-  an hour and a half (the partition's took 1 h 33 min).
-- The last ECO's func session printed a worst slack of -12.042 ns after its first round on
-  ``top_final_11``. It was OpenSTA's worst-slack figure after a batch of edits, which its
-  reports of the same state did not show (runs/eco.rst); the round lines now use the paths.
+  slow corner against the 20 ps target (``view_agreement_2``, on ``part_final_6``); not run on the
+  rebuilt layouts.
+- The top's LVS read-back in the hand-off target, which is not run by default (over 1.5 hours).
+- Release 1.0: ``signoff run --release`` has not run at either level.
 - ``signoff`` does not let the project's ``[limits]`` tighten the locked ``ir_drop_pct``, so the
   functional bar stands as a ``[[goal]]`` (``ir_drop_pct`` times 1.25 at most 1%).
   ``signoff``'s DRC notes that density was not checked.

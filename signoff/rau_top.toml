@@ -157,15 +157,15 @@ from = ["u_control.bist_fail", "u_part*.bist_fail"]
 reason = "the fail bits of the top's and the partitions' engines are sticky once a run has ended, and the TAP captures them only while the synchronized done flag is high"
 
 # Five taps per rail on TopMetal2, VDD three north and two south, VSS two north and three south.
-# Each point lies on the strap of its tap (flow/pdn_top.tcl): the taps lean east, toward the strip
-# that draws most of the top's own current (runs/top_grid.rst, from the grid of top_pdn_8).
+# Each point is the centre of a tap of top_final_13, on its strap (flow/pdn_top.tcl). The taps lean
+# east, toward the strip that draws most of the top's own current (runs/top_grid.rst).
 [power]
 mode = "$power_mode"
 workload = "test=$workload"
-sources.VDD = [["TopMetal2", 318.54, 4780.5], ["TopMetal2", 998.94, 4780.5], ["TopMetal2", 1603.74, 4780.5],
-               ["TopMetal2", 620.94, 5.0], ["TopMetal2", 1528.14, 5.0]]
-sources.VSS = [["TopMetal2", 658.74, 4780.5], ["TopMetal2", 1490.34, 4780.5],
-               ["TopMetal2", 280.74, 5.0], ["TopMetal2", 1036.74, 5.0], ["TopMetal2", 1565.94, 5.0]]
+sources.VDD = [["TopMetal2", 318.54, 4769.14], ["TopMetal2", 998.94, 4769.14], ["TopMetal2", 1528.14, 4769.14],
+               ["TopMetal2", 620.94, 5.0], ["TopMetal2", 1452.54, 5.0]]
+sources.VSS = [["TopMetal2", 583.14, 4769.14], ["TopMetal2", 1490.34, 4769.14],
+               ["TopMetal2", 280.74, 5.0], ["TopMetal2", 961.14, 5.0], ["TopMetal2", 1565.94, 5.0]]
 
 # Functional drop is judged at 1.25 times the workload's power, the shift drop at the shift run's
 [[goal]]

@@ -22,13 +22,13 @@ way.*
 ## Targets and measured figures
 
 Each figure names its run, a row of runs/runs.csv, and the commit it ran on. Both levels were
-built again by `make signoff` at `6da2918` (`make_signoff_7`): the partition at the 31% outline
-to its GDS, views and record run, the top on that partition's abstract through its antenna stage and on its routed views through
-its ECO. The run was stopped in the top's last ECO, so the top's signed-off figures still come from
-`top_final_11` (`08978fc`), built on the earlier partition (`part_final_6`). The commits after
-`6da2918` add the hand-off target, run the views' corners side by side and change records,
-documents and pending rows; the partition's views came out byte for byte the same with the merged
-`flow/views.tcl`.
+built from an empty build folder by `make signoff` at `7ef6954` (`make_signoff_9`): the partition
+to its GDS, views and record run, the top on the partition's early abstract and then on its
+routed views. The top's first ECO round stopped that run on a report that no step wrote; the
+top's steps then ran by hand on the same build with the fixed port-clock step of `a48f811`, so
+the top's layout is `7ef6954` with that one file (`7ef6954+` in runs/runs.csv). The commits
+after `7ef6954` add the bench's two reset runs, the fix, the drop check's supply points at the
+rebuilt top's taps, records and documents.
 
 | Target | Goal | Measured | Run (commit) |
 |---|---|---|---|
@@ -36,46 +36,46 @@ documents and pending rows; the partition's views came out byte for byte the sam
 | Closing beat to record in the top's first register | at most 8 cycles | 5 in sign-off's bench (from the ports); 5 on every record when measured at the partitions' pins, in the project's own bench runs on the RTL and the final netlists | `completion_rtl_1`, `completion_gate_1`, runs/completion_latency.rst (`54c151f`) |
 | Partition size | about 16,000 cells | 15,941 logic cells (HOLES = 9) | `part_synth` (`aaa6c07+`, the synthesis inputs of `0612d82`), runs/holes_sizing.rst |
 | Top's own logic | about 12,000 cells | 21,569 logic cells (over the plan) | `top_synth` (`aaa6c07+`, the synthesis inputs of `0612d82`), doc/plan.rst |
-| Partition outline | 1.4:1, 56%, die at most 1,470,000 um² | die 1,432.32 x 1,020.60 um (1,461,826 um², 1.4034:1), 56.1% of the free core after routing | `part_final_8` (`6da2918`), `part_signoff_10` (`7b98c14`) |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (DRC, LVS, routing, antenna, grid, clocks, electrical, parasitics, slack in all four modes, ir, power 19.25 mW, goals with the die area, bench, coverage, mutants, gatesim, equiv, rtl, sdc among them) | `part_signoff_10` (`7b98c14`, on `part_final_8`) |
-| Partition timing | met in every mode | setup +0.195 ns, hold +0.048 ns over all modes and corners; capture times `scan_en` and meets it (+1.677 ns setup at the slow corner) | `part_signoff_10`; `window_part_2` |
-| Scan-enable window | timed in capture, met | partition met (`scan_en` tree 1.49 to 2.24 ns at the slow corner, was 7.57); the top's tree is built (`u_part0/scan_en` at 0.80 to 0.89 ns) but the rebuilt top has no record run yet; `top_signoff_11` misses hold by 0.079 ns (pending) | `part_signoff_10`, `window_part_2`; `top_cts_11` (`6da2918`); runs/scan_enable_window.rst |
-| Top die | at most 8,000,000 um² | 1,667.52 x 4,774.14 um (7,960,974 um²) on `part_final_8`, routed through its antenna stage; 1,733.76 x 4,804.38 um on the earlier partition (pending) | `top_antenna_11` (`6da2918`); `top_final_11` (`08978fc`) |
-| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN on `top_final_11` (earlier partition): 28 checks pass; clocks, electrical, goals and slack open as pending; the top on `part_final_8` has not reached its record run | `top_signoff_11` (`08978fc`) |
-| Top port registers on clk | within 0.5 ns of the mean | 1.014 ns on `top_final_11`; with their own subtree -0.173 to +0.080 ns at the tree stage of the rebuilt top and +0.021 to +0.252 ns on its routed extraction at the slow corner, before its last ECO | `top_signoff_11`; `top_cts_11`, `top_eco_9` (`6da2918`) |
-| Top electrical | no miss | 65.01 fF at egress buffer 1's `A_DOUT[2]` on `top_final_11`; with the capacitance step in every session of the last ECO no pin over its limit (worst 54.6 fF) | `top_signoff_11`; `capfix_2` (`7e0502a`) |
-| Top timing, extracted | met in every mode | setup +0.012 ns, hold +0.010 ns, every mode and corner | `top_signoff_11` (`08978fc`) |
-| Partition views against flat timing | within 20 ps at partition pins | inputs within 16 ps, outputs 28 ps at six weak output buffers at the slow corner (was 0.526 ns) | `view_agreement_2` (`7874756`) |
-| Static IR drop, functional x 1.25 | 1% per level | partition 0.062% judged; top 0.764% / 0.702% (0.955% judged) | `part_signoff_10`; `top_signoff_11` |
-| Strict antenna check of the top's GDS | ratio at most 220 | PASS: 16 markers, worst 202.5 | `own_checks_11` on `top_final_11` (`08978fc`) |
-| Scan chains and BIST on the final netlists | all 20 chains shift; planted bad read reported | PASS against the pin map's tables on `part_final_6` inside `top_final_11` | `scan_shift_map_1`, `bist_gate_map_1` (`2e3ae09`) |
-| Flat timing, both levels | met in every mode | PASS on `part_final_6` inside `top_final_11` before capture timed scan_en; capture now misses the window there (-7.841 ns) | `flat_timing_9` (`08978fc`); `window_flat_1` (`f2598fd`) |
-| Partition utilization | 56% | 56.1% on `part_final_8` (final report and the record run's cell area); the own layout measure, which fails below 56% (seen at 51.69%), reads both record runs and has not run on it | `part_final_8`, `part_signoff_10`; `layout_measures_util56` (`39be37a`) |
-| Mutants caught (all / control) | 26 of 30 / 14 of 20 | partition 27 / 19; top 26 / 16 | `part_signoff_10`; `top_signoff_11` |
-| RTL line and branch coverage | 90% | partition 99.39% / 98.74%; whole design 97.47% / 96.37% | `part_signoff_10`; `top_signoff_11`; also in CI |
-| `make signoff` from a clean checkout | at most 6 hours | not finished: the partition to its record run in 3 h 35 min (45 min of it one stalled antenna-repair step in its global route), the top through its antenna stage beside it; stopped in the top's last ECO; about 7 h 40 min projected | `make_signoff_7` (`6da2918`), runs/make_signoff.rst |
-| CI | passes | 10 passed, 0 failed on a clean clone with an empty HOME, 17.3 min | `ci_17` (`25b82d0`; the commit after it adds this row) |
-| Hand-off views | built from the signed-off databases and read back | `make handoff` PASS on copies of `part_final_7` and `top_final_11` with its own partition: LEF against GDS, merged GDS, Liberty against the full netlist within 12.1 ps (top) and 2.2 ps (partition) at the slow corner, partition LVS; each read-back seen failing; not yet run on the rebuilt layouts, the top's LVS not run (over 1.5 h) | `handoff_3` (`1721611`), runs/handoff.rst |
+| Partition outline | 1.4:1, 56%, die at most 1,470,000 um² | die 1,432.32 x 1,020.60 um (1,461,826 um², 1.4034:1); 55.9% of the free core after routing (470,423 of 840,863 um²), under 56% | `part_final_9`, `part_signoff_11` (`7ef6954`); the own layout measure reads 55.78% and fails (pending), `layout_measures_10` (`0bcbf24`) |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (DRC, LVS, routing, antenna, grid, clocks, electrical, parasitics, slack in all four modes, ir, power 19.22 mW, goals with the die area, bench, coverage, mutants, gatesim, equiv, rtl, sdc among them) | `part_signoff_11` (`7ef6954`) |
+| Partition timing | met in every mode | setup +0.113 ns, hold +0.053 ns over all modes and corners, capture with `scan_en` timed as data | `part_signoff_11` |
+| Top die | at most 8,000,000 um² | 1,667.52 x 4,774.14 um (7,960,974 um²); the die-area goal passes | `top_signoff_12` (`7ef6954+`) |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL rau_top: 27 checks pass (DRC, LVS, routing, antenna, grid, clocks, electrical, parasitics, corners, power 130.06 mW, bench, coverage, mutants, gatesim, equiv, rtl, crossings, sdc, constrained, exceptions, macros, levels among them); slack fails at one endpoint (pending), ir and goals stopped on supply points of the earlier die, since corrected (`top_ir_13`: ir passes, 0.911% judged) | `top_signoff_12` (`7ef6954+`) |
+| Top timing, extracted | met in every mode | setup -0.687 ns at one endpoint in func and bist at the slow corner (pending: three scan-test hold cells on one func path, runs/eco.rst); every other mode and corner met; hold +0.050 ns | `top_signoff_12` |
+| Top port registers on clk | within 0.5 ns of the mean | clocks check passes (38 of 38 items); -0.197 to +0.113 ns from the mean on the routed extraction at the slow corner before the ECO | `top_signoff_12`; `top_eco_10` |
+| Top electrical | no miss | electrical check passes (37 of 37 items) | `top_signoff_12` |
+| Partition views against flat timing | within 20 ps at partition pins | inputs within 16 ps, outputs 28 ps at six weak output buffers at the slow corner; not run on the rebuilt layouts | `view_agreement_2` (`7874756`) |
+| Static IR drop, functional x 1.25 | 1% per level | partition 0.097% judged; top VDD 0.729%, VSS 0.658% (0.911% judged) at the taps of the rebuilt die (`top_ir_13`) | `part_signoff_11`; `top_signoff_12` |
+| Strict antenna check of the top's GDS | ratio at most 220 | FAIL: 40 markers, worst 241.6 at one gate inside egress buffer 1 (pending) | `antenna_strict_7` on `top_final_13` |
+| Scan chains and BIST on the final netlists | all 20 chains shift; planted bad read reported | PASS against the pin map's tables traced on `part_final_9` inside `top_final_13` | `scan_shift_map_2`, `bist_gate_map_2` (`ef03081`) |
+| Flat timing, both levels | met in every mode | FAIL: setup -0.687 ns func and bist at the slow corner, the top's one miss (pending); hold +0.050 ns | `flat_timing_10` (`0bcbf24`) on `part_final_9` inside `top_final_13` |
+| Mutants caught (all / control) | 26 of 30 / 14 of 20 | partition 27 / 19; top 26 / 16 | `part_signoff_11`; `top_signoff_12` |
+| RTL line and branch coverage | 90% | partition 99.39% / 98.74%; whole design 97.47% / 96.37% (with the two new reset runs 97.63% / 96.57%, `bench_resets_1`) | `part_signoff_11`; `top_signoff_12`; also in CI |
+| Reset tests of the specification | a run for each case | every case of the table in doc/interface.rst has a run; `resets_bist` and `resets_order` pass the bench and gatesim at both levels (24 of 24 gate-level items each) | `gatesim_resets_top` (`72a1c4f`), `gatesim_resets_part` (`ef03081`) |
+| `make signoff` from a clean checkout | at most 6 hours | not shown: `make_signoff_9` ran from an empty build, signed off the partition 3 h 41 min after its start and stopped at the top's first ECO round on a report no step wrote (fixed in `a48f811`); with the top's steps run by hand in the script's order the top's record run ended 5 h 08 min after the start, and flat timing with the layout measures took 9.5 min more | `make_signoff_9` (`7ef6954`), runs/make_signoff.rst |
+| CI | passes | 10 passed, 0 failed on a clean clone with an empty HOME, 19.8 min beside the top's record run | `ci_20` (`a307cea`; the commits after it change records and documents) |
+| Hand-off views | built from the signed-off databases and read back | every read-back passes on the rebuilt layouts: merged GDS, LEF against GDS at both levels, Liberty against the full netlist within 2.4 ps (partition) and 10.9 ps (top) at the slow and fast corners, antenna values in the top's LEF; the partition's LVS was still running when these figures were written; the top's LVS not run (`HANDOFF_LVS_TOP=1`) | `handoff_5` (`ef03081`), runs/handoff.rst |
 
 ## Closed and open
 
 The specification, the RTL of both levels (frozen at `a054c35`) and its bench with mutants and
 coverage are done, as are the constraints of the four modes, the flow from synthesis to GDS and
-views, and the hand-off target. The partition is closed at the specified outline: 1.4:1, 56.1%
-after routing, the die-area goal met, and SIGNOFF PASS on the rebuilt layout with the
-scan-enable window timed in capture (`part_signoff_10`).
+views, and the hand-off target. Every reset case of the specification has a bench run. The
+partition is signed off on the rebuilt layout (`part_signoff_11`), at 1.4:1 and within its
+die-area goal, with the scan-enable window timed in capture. On the rebuilt top the port
+registers, the capacitance limits and the die area now pass.
 
 Open, with their rows in signoff/pending where sign-off judges them:
 
-- the top on the rebuilt partition: routed through its ECO, its last ECO not finished, so
-  its port registers, capacitance, die area and capture `scan_en` hold are shown at the stages
-  named above and not signed off; with it flat timing, the layout measures, the scan and BIST
-  simulations, the strict antenna check and the scan and BIST tables of doc/integration.rst on
-  the new layouts;
-- `make signoff` from a clean checkout within six hours (`make_signoff_7` stopped in the top's
-  last ECO; about 7 h 40 min projected);
-- `make handoff` on the rebuilt layouts, and the top's LVS read-back;
-- the views' agreement with flat timing at six partition outputs (28 ps against 20).
+- the top's one setup miss, -0.687 ns into `u_egress.beats_held[1]` (`rau_top:slack`), made by
+  the last ECO's scan-test hold repair; the fix belongs in that stage and has not been made;
+- the strict antenna check of the top's GDS, one gate at 241.6 against 220 (`antenna_strict`);
+- the partition's utilization, 55.9% against the specification's 56%, which needs a slightly
+  narrower core and a new partition layout;
+- `make signoff` as one command within six hours on this host (runs/make_signoff.rst);
+- release 1.0: no `signoff run --release` yet, since the top is not signed off;
+- the views' agreement with flat timing at six partition outputs (28 ps against 20, on the
+  earlier layouts), and the top's LVS read-back in `make handoff`, which is not run by default.
 
 runs/status.rst gives the details and the smaller open points.
 
@@ -89,13 +89,13 @@ that CI runs is `.ci/run`.
 | Command | What it does |
 |---|---|
 | `.ci/run` | installs what the checks need and runs `make ci` |
-| `make ci` | lock, bench, coverage and mutants, the X check, the partition's flow through placement, early sign-off of both levels and the floorplan check; ends with `ci: N passed, N failed` (about 16 minutes on 15 cores) |
+| `make ci` | lock, bench, coverage and mutants, the X check, the partition's flow through placement, early sign-off of both levels and the floorplan check; ends with `ci: N passed, N failed` (17.3 min on an idle 15-core host in `ci_17`, 19.8 min beside a record run in `ci_20`) |
 | `make place LEVEL=rau_part` | synthesis, floorplan, scan, power grid and placement of the partition |
 | `make place LEVEL=rau_top` | the same for the top, on the partition's early abstract from its clock-tree database |
 | `make gds LEVEL=rau_part` | on through clock tree, global route, detailed route, antenna repair, timing ECO, routing clean-up, last ECO, fill and extraction to `build/rau_part/final.gds` and the picture runs/rau_part_layout.png |
 | `make views` | the routed partition's LEF and one Liberty view a corner, each corner in a session of its own |
 | `make handoff` | the hand-off views of both levels in `build/handoff` (GDS, LEF, late and early Liberty a corner, netlists, SPEF, one SDC a mode, `MANIFEST`) from the routed databases, then their read-back checks; ends with `handoff: PASS` or `handoff: FAIL` (1 h 36 min on the snapshot, most of it the partition's LVS; doc/integration.rst, runs/handoff.rst) |
-| `make signoff` | both layouts, the top built on the partition's early abstract while the partition routes; the partition's `signoff` run and its shift power variant beside the top's ECO; the top's run with the strict antenna check beside it; then its shift variant, flat timing, the layout measures and the scan and BIST simulations; ends with `signoff: N passed, N failed` |
+| `make signoff` | both layouts, the top built on the partition's early abstract while the partition routes; the top's ECO rounds beside the partition's ECO; the partition's `signoff` run and its shift power variant beside the top's last ECO; the top's run with the strict antenna check beside it; then its shift variant, flat timing, the layout measures and the scan and BIST simulations; ends with `signoff: N passed, N failed` |
 | `make holes-sizing` | partition cell counts for HOLES 6, 8, 10 and 12 |
 | `make flow-checks` | runs the flow's stage checks on bad inputs (overlapping macro, cell off the rows, unmatched SDC object, unconstrained endpoints), each of which must stop its stage |
 | `signoff run signoff/rau_top.toml --only design,bench` | the bench through `signoff` |
