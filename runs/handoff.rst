@@ -268,8 +268,12 @@ checks in the order partition slow and fast, then top slow and fast):
    lef_antenna: PASS pins=959 gate_pins=696 diff_pins=243
 
 The partition's worst port now differs by 2.4 ps between its view and the full netlist, where
-``handoff_4`` read 104 ps at ``scan_in[2]``. The partition's LVS with the kit's deck was still running when this record
-was written, so ``make handoff`` had not printed its verdict.
+``handoff_4`` read 104 ps at ``scan_in[2]``. The partition's LVS gave, as in ``handoff_3``, no match from the
+kit's deck and a match with the SRAMs as black boxes, and the target ended with its verdict after
+99 minutes::
+
+    handoff_lvs: PASS rau_part elapsed=1:37:05 peak_gb=1.6 deck="no match"
+    handoff: PASS checks=9 out=build/handoff
 
 Left open
 ---------
