@@ -53,7 +53,7 @@ rebuilt top's taps, records and documents.
 | RTL line and branch coverage | 90% | partition 99.39% / 98.74%; whole design 97.47% / 96.37% (with the two new reset runs 97.63% / 96.57%, `bench_resets_1`) | `part_signoff_11`; `top_signoff_12`; also in CI |
 | Reset tests of the specification | a run for each case | every case of the table in doc/interface.rst has a run; `resets_bist` and `resets_order` pass the bench and gatesim at both levels (24 of 24 gate-level items each) | `gatesim_resets_top` (`72a1c4f`), `gatesim_resets_part` (`ef03081`) |
 | `make signoff` from a clean checkout | at most 6 hours | not shown: `make_signoff_9` ran from an empty build, signed off the partition 3 h 41 min after its start and stopped at the top's first ECO round on a report no step wrote (fixed in `a48f811`); with the top's steps run by hand in the script's order the top's record run ended 5 h 08 min after the start, and flat timing with the layout measures took 9.5 min more | `make_signoff_9` (`7ef6954`), runs/make_signoff.rst |
-| CI | passes | 10 passed, 0 failed on a clean clone with an empty HOME, 19.8 min beside the top's record run | `ci_20` (`a307cea`; the commits after it change records and documents) |
+| CI | passes | 10 passed, 0 failed on a clean clone with an empty HOME, 19.7 min with the 12-run bench | `ci_21` (`545373e`; the commits after it change records, README and documents) |
 | Hand-off views | built from the signed-off databases and read back | every read-back passes on the rebuilt layouts: merged GDS, LEF against GDS at both levels, Liberty against the full netlist within 2.4 ps (partition) and 10.9 ps (top) at the slow and fast corners, antenna values in the top's LEF; the partition's LVS matches with the SRAMs as black boxes (1 h 37 min); `handoff: PASS checks=9` in 99 min; the top's LVS not run (`HANDOFF_LVS_TOP=1`) | `handoff_5` (`ef03081`), runs/handoff.rst |
 
 ## Closed and open
@@ -89,7 +89,7 @@ that CI runs is `.ci/run`.
 | Command | What it does |
 |---|---|
 | `.ci/run` | installs what the checks need and runs `make ci` |
-| `make ci` | lock, bench, coverage and mutants, the X check, the partition's flow through placement, early sign-off of both levels and the floorplan check; ends with `ci: N passed, N failed` (17.3 min on an idle 15-core host in `ci_17`, 19.8 min beside a record run in `ci_20`) |
+| `make ci` | lock, bench, coverage and mutants, the X check, the partition's flow through placement, early sign-off of both levels and the floorplan check; ends with `ci: N passed, N failed` (17.3 min on an idle 15-core host in `ci_17`, 19.7 min with the 12-run bench in `ci_21`) |
 | `make place LEVEL=rau_part` | synthesis, floorplan, scan, power grid and placement of the partition |
 | `make place LEVEL=rau_top` | the same for the top, on the partition's early abstract from its clock-tree database |
 | `make gds LEVEL=rau_part` | on through clock tree, global route, detailed route, antenna repair, timing ECO, routing clean-up, last ECO, fill and extraction to `build/rau_part/final.gds` and the picture runs/rau_part_layout.png |
