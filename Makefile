@@ -232,7 +232,7 @@ $(B)/route_clean.odb: $(B)/route_clean.stamp
 # extraction still misses in func, and at the top the partitions' input hold in the scan test,
 # one corner a session, each on the extraction after the session before
 ECO_LAST_SETTINGS := ECO_LAST_SETUP_TARGET ECO_LAST_STAGE_DELAY ECO_LAST_ROUNDS ECO_LAST_BUFFER ECO_LAST_MACRO_CAP_MARGIN \
-  ECO_LAST_PART_HOLD ECO_LAST_PART_SETUP ECO_LAST_DELAY_CELL ECO_LAST_CAPTURE_REACH ECO_LAST_TEST_SETUP_FLOOR ECO_LOAD_BUFFER ECO_CLOCK_PIN_SLEW ECO_CLOCK_PIN_REACH \
+  ECO_LAST_PART_HOLD ECO_LAST_PART_SETUP ECO_LAST_DELAY_CELL ECO_LAST_CAPTURE_REACH ECO_LAST_TEST_SETUP_FLOOR ECO_LAST_DIODE_PINS ECO_LOAD_BUFFER ECO_CLOCK_PIN_SLEW ECO_CLOCK_PIN_REACH \
   HOLD_MARGIN HOLD_BUFFER_PERCENT SIGNAL_LAYERS DRT_END_ITERATION ANTENNA_ROUNDS FILL_CELLS DONT_USE_CELLS
 ECO_LAST_NEEDS_rau_top := constraints/rau_top/shift.sdc constraints/rau_top/scan_clocks.sdc \
   constraints/rau_top/test_ports.sdc \
@@ -256,7 +256,20 @@ $(B)/eco_last.odb: $(B)/eco_last.stamp
 	$(if $(TEST_SDC_$(LEVEL)),$(call run_stage,extract_hold,EXTRACT_FROM=eco_last_hold $(OPENROAD) flow/extract.tcl))
 	$(if $(TEST_SDC_$(LEVEL)),$(call run_stage,eco_last_test_fast,SDC_FILE=$(TEST_SDC_$(LEVEL)) CORNERS=fast \
 	  THREADS=$(ROUTE_THREADS) ECO_LAST_MODE=test ECO_LAST_FROM=eco_last_hold ECO_LAST_SPEF=eco_last_hold \
-	  ECO_LAST_CRITICAL=eco_last_func ECO_LAST_TO=eco_last $(ROUTED_VIEWS) $(OPENROAD) flow/eco_last.tcl))
+	  ECO_LAST_CRITICAL=eco_last_func ECO_LAST_TO=eco_last_test $(ROUTED_VIEWS) $(OPENROAD) flow/eco_last.tcl))
+	$(if $(TEST_SDC_$(LEVEL)),$(call run_stage,extract_test,EXTRACT_FROM=eco_last_test $(OPENROAD) flow/extract.tcl))
+	$(if $(TEST_SDC_$(LEVEL)),$(call run_stage,eco_last_guard,SDC_FILE=$(SDC) CORNERS="slow fast" THREADS=$(ROUTE_THREADS) \
+	  ECO_LAST_MODE=guard ECO_LAST_FROM=eco_last_test ECO_LAST_SPEF=eco_last_test ECO_LAST_ADDED="eco_last_hold eco_last_test" \
+	  ECO_LAST_TO=eco_last_guard $(ROUTED_VIEWS) $(OPENROAD) flow/eco_last.tcl))
+	$(if $(TEST_SDC_$(LEVEL)),@grep "eco last:" $(@D)/logs/eco_last_guard.log)
+	$(if $(TEST_SDC_$(LEVEL)),$(call run_stage,extract_guard,EXTRACT_FROM=eco_last_guard $(OPENROAD) flow/extract.tcl))
+	$(if $(TEST_SDC_$(LEVEL)),$(call run_stage,eco_last_retest_slow,SDC_FILE=$(TEST_SDC_$(LEVEL)) CORNERS=slow \
+	  THREADS=$(ROUTE_THREADS) ECO_LAST_MODE=retest ECO_LAST_FROM=eco_last_guard ECO_LAST_SPEF=eco_last_guard \
+	  ECO_LAST_BUDGET=eco_last_guard ECO_LAST_TO=eco_last_retest $(ROUTED_VIEWS) $(OPENROAD) flow/eco_last.tcl))
+	$(if $(TEST_SDC_$(LEVEL)),$(call run_stage,extract_retest,EXTRACT_FROM=eco_last_retest $(OPENROAD) flow/extract.tcl))
+	$(if $(TEST_SDC_$(LEVEL)),$(call run_stage,eco_last_retest_fast,SDC_FILE=$(TEST_SDC_$(LEVEL)) CORNERS=fast \
+	  THREADS=$(ROUTE_THREADS) ECO_LAST_MODE=retest ECO_LAST_FROM=eco_last_retest ECO_LAST_SPEF=eco_last_retest \
+	  ECO_LAST_BUDGET=eco_last_guard ECO_LAST_TO=eco_last $(ROUTED_VIEWS) $(OPENROAD) flow/eco_last.tcl))
 
 # Metal fill, netlist, DEF, parasitics and timing on them
 $(B)/final.stamp: $(B)/eco_last.odb FORCE

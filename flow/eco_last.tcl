@@ -47,6 +47,32 @@
 #   of func setup slack leaves ECO_LAST_SETUP_TARGET. The marks are cleared before the database
 #   is written.
 #
+# ECO_LAST_MODE guard, after the test sessions, with the func constraints at the slow and fast
+# corners (top only):
+# - The test sessions see no func setup, and the do-not-touch list of the func session bounds one
+#   cell a net, not the sum on a path: the fast scan-test session of top_final_13 put three
+#   dlygate4sd3 cells (2.04 ns at the slow corner) in series on a path into
+#   u_egress.beats_held[1]/D for a 3 ps hold miss, and func setup there fell from about +1.35 to
+#   -0.687 ns (top_signoff_12). On each path under ECO_LAST_SETUP_TARGET of func setup slack, the
+#   delay cells that the test sessions added (their names in ECO_LAST_ADDED_added.txt), longest
+#   first, step down the family (dlygate4sd3, sd2, sd1, then out, their loads back on the input
+#   net) until the path's endpoint reaches the target.
+# - Func hold is then repaired as in the func session, and the session writes each register
+#   data pin's and partition input's func setup slack to ECO_LAST_TO_budget.txt.
+#
+# ECO_LAST_MODE retest, one corner a session, with the shift constraints (top only):
+# - First, the capacitance step.
+# - A register or macro data pin under HOLD_MARGIN of hold slack, or a partition input under
+#   ECO_LAST_PART_HOLD, gets the delay cell ECO_LAST_DELAY_CELL beside it, where the guard's list
+#   (ECO_LAST_BUDGET_budget.txt) gives it at least ECO_LAST_TEST_SETUP_FLOOR of func setup slack;
+#   the cell then takes that floor off the pin's entry, so that a second cell needs twice the
+#   floor. A hold miss that stays, and one at an output port, stops the session.
+#
+# The listed macro pins (ECO_LAST_DIODE_PINS, func session) each get an sg13g2_antennanp beside
+# them, just outside the macro, before the capacitance step: the strict antenna check read 241.6
+# on Metal4 (limit 220) at a gate inside egress buffer 1 below three of its address pins, on nets
+# that reach their driver only through Metal5 (antenna_strict_7, runs/antenna_strict.rst).
+#
 # The capacitance step: an output over its capacitance limit gets its next stronger twin, or
 # without one a buffer ECO_LOAD_BUFFER beside the pin, as in the ECO rounds. A macro output, which
 # only a buffer can relieve, is held ECO_LAST_MACRO_CAP_MARGIN under its limit. A session's route
@@ -58,8 +84,11 @@ source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/eco_route.tcl
 set name $::env(ECO_LAST_TO)
 set mode $::env(ECO_LAST_MODE)
-if { $mode eq "test" && [llength $corners] != 1 } {
-  error "eco last: one corner a test session, not $corners"
+if { $mode ni {func test guard retest} } {
+  error "eco last: no mode $mode"
+}
+if { $mode in {test retest} && [llength $corners] != 1 } {
+  error "eco last: one corner a $mode session, not $corners"
 }
 read_db $build/$::env(ECO_LAST_FROM).odb
 set block [ord::get_db_block]
@@ -504,6 +533,218 @@ proc fix_capacitance { } {
   puts "eco last: $fixed outputs over their capacitance limit or a macro's margin"
 }
 
+# A diode beside each listed macro pin, just outside the macro's edge nearest to the pin
+proc add_pin_diodes { pins } {
+  global changes block
+  set master [[ord::get_db] findMaster sg13g2_antennanp]
+  set index 0
+  foreach entry $pins {
+    set slash [string last / $entry]
+    set inst [$block findInst [string range $entry 0 [expr { $slash - 1 }]]]
+    if { $slash < 1 || $inst eq "NULL" } {
+      error "eco last: no instance for the diode pin $entry"
+    }
+    set iterm [$inst findITerm [string range $entry [expr { $slash + 1 }] end]]
+    if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" || ![$iterm isInputSignal] } {
+      error "eco last: $entry is no connected input pin"
+    }
+    set box [$inst getBBox]
+    set pin [$iterm getBBox]
+    set x [expr { ([$pin xMin] + [$pin xMax]) / 2 }]
+    set y [expr { ([$pin yMin] + [$pin yMax]) / 2 }]
+    set gaps [list [expr { $x - [$box xMin] }] [expr { [$box xMax] - $x }] [expr { $y - [$box yMin] }] [expr { [$box yMax] - $y }]]
+    switch [lsearch -exact $gaps [tcl::mathfunc::min {*}$gaps]] {
+      0 { set x [expr { [$box xMin] - [dbu 3.0] }] }
+      1 { set x [expr { [$box xMax] + [dbu 1.0] }] }
+      2 { set y [expr { [$box yMin] - [dbu 5.0] }] }
+      3 { set y [expr { [$box yMax] + [dbu 1.0] }] }
+    }
+    set diode [odb::dbInst_create $block $master "eco_last_diode_$index"]
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect [$iterm getNet]
+    lappend changes "diode $entry [[$iterm getNet] getName]"
+    puts "eco last: diode eco_last_diode_$index on [[$iterm getNet] getName] beside $entry"
+    incr index
+  }
+  global_connect
+}
+
+# The timing pin or port of a report's endpoint name
+proc endpoint_object { text } {
+  if { [string first / $text] < 0 } {
+    set port [get_ports -quiet $text]
+    if { $port eq "" } {
+      error "eco last: no port $text of the report"
+    }
+    return $port
+  }
+  return [report_pin $text]
+}
+
+# The paths under a setup target, worst corner each: a list of the endpoint's name, its slack and
+# the cells of its data path (instance name, cell, stage delay)
+proc setup_paths { target } {
+  tee -quiet -variable report [list report_checks -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max $target -fields {fanout cap} -digits 4]
+  set paths {}
+  set in_data 0
+  set cells {}
+  set last ""
+  foreach line [split $report "\n"] {
+    if { [regexp {^Startpoint: } $line] } {
+      set in_data 0
+      set cells {}
+      set last ""
+      continue
+    }
+    if { [string match "*clock network delay*" $line] || [string match "*input external delay*" $line] } {
+      set in_data 1
+      continue
+    }
+    if { [string match "*data arrival time*" $line] } {
+      set in_data 0
+      set endpoint $last
+      continue
+    }
+    if { [regexp {^\s*([-0-9.]+)\s+slack} $line -> slack] } {
+      if { $endpoint eq "" } {
+        error "eco last: a path of the setup report without its endpoint pin"
+      }
+      lappend paths [list $endpoint $slack $cells]
+      set endpoint ""
+      continue
+    }
+    if { !$in_data } {
+      continue
+    }
+    if { [regexp {^\s+(\d+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+[\^v]\s+(\S+)\s+\((\S+)\)} $line \
+            -> fanout cap delay time pin_name cell] } {
+      set slash [string last / $pin_name]
+      if { $slash > 0 } {
+        lappend cells [list [string range $pin_name 0 [expr { $slash - 1 }]] $cell $delay]
+      }
+      set last $pin_name
+    } elseif { [regexp {^\s+([-0-9.]+)\s+([-0-9.]+)\s+[\^v]\s+(\S+)\s+\((\S+)\)} $line -> delay time pin_name cell] } {
+      set last $pin_name
+    }
+  }
+  return $paths
+}
+
+# Takes a delay cell out: its loads go back on its input net, which is returned
+proc remove_delay { inst } {
+  set in ""
+  set out ""
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set out [$iterm getNet]
+    } elseif { [$iterm isInputSignal] } {
+      set in [$iterm getNet]
+    }
+  }
+  if { $in in {"" NULL} || $out in {"" NULL} } {
+    error "eco last: delay cell [$inst getName] without its nets"
+  }
+  set loads {}
+  foreach iterm [$out getITerms] {
+    if { [$iterm getInst] ne $inst } {
+      lappend loads $iterm
+    }
+  }
+  if { [llength [$out getBTerms]] } {
+    error "eco last: delay cell [$inst getName] drives a port"
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $in
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out
+  return $in
+}
+
+# The guard: the test sessions' delay cells on paths under the func setup target step down the
+# family, longest first, until the path's endpoint reaches the target
+proc guard_paths { added } {
+  global changes extra block
+  set target $::env(ECO_LAST_SETUP_TARGET)
+  for { set round 1 } { $round <= $::env(ECO_LAST_ROUNDS) } { incr round } {
+    set paths [setup_paths $target]
+    set count 0
+    set bare 0
+    foreach path $paths {
+      lassign $path endpoint slack cells
+      set delays {}
+      foreach entry $cells {
+        lassign $entry inst_name cell delay
+        if { [dict exists $added $inst_name] && $cell in $::delay_family } {
+          lappend delays [list $inst_name $delay]
+        }
+      }
+      if { [llength $delays] == 0 } {
+        incr bare
+        continue
+      }
+      set object [endpoint_object $endpoint]
+      set now [get_property $object slack_max]
+      foreach entry [lsort -real -decreasing -index 1 $delays] {
+        set inst_name [lindex $entry 0]
+        while { $now ne "INF" && $now < $target } {
+          set inst [$block findInst $inst_name]
+          if { $inst eq "NULL" } {
+            break
+          }
+          set master [[$inst getMaster] getName]
+          set index [lsearch -exact $::delay_family $master]
+          if { $index > 0 } {
+            set shorter [lindex $::delay_family [expr { $index - 1 }]]
+            replace_cell [get_cells [string map {[ \\[ ] \\]} $inst_name]] $shorter
+            lappend changes "guard shorten $inst_name $master $shorter $endpoint"
+          } else {
+            set in [remove_delay $inst]
+            dict set extra [$in getName] $in
+            lappend changes "guard remove $inst_name $master $endpoint"
+          }
+          incr count
+          set now [get_property $object slack_max]
+        }
+      }
+      puts [format "eco last: guard %s from %.3f to %.3f ns" $endpoint $slack $now]
+    }
+    set worst [lindex [find_timing_paths -path_delay max -sort_by_slack] 0]
+    puts [format "eco last: guard round %d, %d paths under the target, %d without test-session delay cells, %d changes, worst slack %.3f ns" \
+      $round [llength $paths] $bare $count [get_property $worst slack]]
+    if { $count == 0 } {
+      break
+    }
+  }
+}
+
+# Data pins whose hold a delay cell can mend: registers' and macros' data inputs, and the
+# partitions' inputs other than clocks
+proc hold_pins { } {
+  set pins [all_registers -data_pins]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { ![[$inst getMaster] isBlock] } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL" } {
+        set pin [db_pin $iterm]
+        if { [llength [get_property $pin clocks]] == 0 } {
+          lappend pins $pin
+        }
+      }
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+proc partition_pin { pin } {
+  return [expr { [get_property [get_cells -of_objects $pin] ref_name] eq "rau_part" }]
+}
+
 set before [cell_states]
 set extra [dict create]
 set changes {}
@@ -511,6 +752,9 @@ remove_fillers
 global_route -start_incremental
 
 if { $mode eq "func" } {
+  if { [info exists ::env(ECO_LAST_DIODE_PINS)] && [llength $::env(ECO_LAST_DIODE_PINS)] } {
+    add_pin_diodes $::env(ECO_LAST_DIODE_PINS)
+  }
   # Capacitance first, since its buffers slow the paths after them
   fix_capacitance
   set buffered {}
@@ -580,6 +824,93 @@ if { $mode eq "func" } {
   close $report
   puts [format "eco last: %d nets under %.2f ns of func setup slack listed" [llength $critical] \
     $::env(ECO_LAST_TEST_SETUP_FLOOR)]
+} elseif { $mode eq "guard" } {
+  fix_capacitance
+  set added [dict create]
+  foreach session $::env(ECO_LAST_ADDED) {
+    set list_file $build/${session}_added.txt
+    if { ![file exists $list_file] } {
+      error "eco last: no list of the cells that $session added, $list_file"
+    }
+    set report [open $list_file]
+    foreach inst_name [split [string trim [read $report]] "\n"] {
+      if { $inst_name ne "" } {
+        dict set added $inst_name 1
+      }
+    }
+    close $report
+  }
+  puts "eco last: [dict size $added] cells from the test sessions"
+  guard_paths $added
+  unset_case_analysis [get_ports scan_en]
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) \
+    -skip_buffer_removal
+  set_case_analysis 0 [get_ports scan_en]
+  set lines {}
+  foreach pin [hold_pins] {
+    lappend lines "[get_full_name $pin] [get_property $pin slack_max]"
+  }
+  set report [open $build/${name}_budget.txt w]
+  puts $report [join $lines "\n"]
+  close $report
+  puts "eco last: func setup slack of [llength $lines] data pins listed"
+} elseif { $mode eq "retest" } {
+  fix_capacitance
+  set list_file $build/$::env(ECO_LAST_BUDGET)_budget.txt
+  if { ![file exists $list_file] } {
+    error "eco last: no list of func setup slack, $list_file"
+  }
+  set budget [dict create]
+  set report [open $list_file]
+  foreach line [split [string trim [read $report]] "\n"] {
+    if { [llength $line] != 2 } {
+      error "eco last: unreadable line of $list_file: $line"
+    }
+    dict set budget {*}$line
+  }
+  close $report
+  set floor $::env(ECO_LAST_TEST_SETUP_FLOOR)
+  set pins [hold_pins]
+  for { set round 1 } { $round <= 2 } { incr round } {
+    set count 0
+    set refused 0
+    foreach pin $pins {
+      set slack [get_property $pin slack_min]
+      set limit [expr { [partition_pin $pin] ? $::env(ECO_LAST_PART_HOLD) : $::env(HOLD_MARGIN) }]
+      if { $slack eq "INF" || $slack eq "" || $slack >= $limit } {
+        continue
+      }
+      set pin_name [get_full_name $pin]
+      set setup [expr { [dict exists $budget $pin_name] ? [dict get $budget $pin_name] : "" }]
+      if { $setup eq "" || ($setup ne "INF" && $setup < $floor) } {
+        puts [format "eco last: retest %s left at %.3f ns of hold, func setup %s" $pin_name $slack $setup]
+        incr refused
+        continue
+      }
+      set box [[sta::sta_to_db_pin $pin] getBBox]
+      insert_buffer -buffer_cell $::env(ECO_LAST_DELAY_CELL) -load_pins $pin \
+        -location [list [um [$box xMin]] [um [$box yMin]]] -buffer_name hold_eco_retest
+      if { $setup ne "INF" } {
+        dict set budget $pin_name [expr { $setup - $floor }]
+      }
+      lappend changes "retest delay $pin_name [format %.3f $slack]"
+      incr count
+    }
+    puts "eco last: retest hold round $round, $count delay cells, $refused pins without func setup slack for one"
+    if { $count == 0 } {
+      break
+    }
+  }
+  set misses {}
+  foreach pin [concat $pins [all_outputs]] {
+    set slack [get_property $pin slack_min]
+    if { $slack ne "INF" && $slack ne "" && $slack < 0 } {
+      lappend misses "[get_full_name $pin] [format %.3f $slack]"
+    }
+  }
+  if { [llength $misses] } {
+    error "eco last: [llength $misses] hold misses left after the retest: [lrange $misses 0 9]"
+  }
 } else {
   fix_capacitance
   delay_partition_inputs ""
@@ -607,6 +938,18 @@ if { $mode eq "func" } {
   foreach net $marked {
     $net setDoNotTouch 0
   }
+  # The cells that this session added, for the guard
+  set names {}
+  foreach inst [$block getInsts] {
+    if { ![dict exists $before [$inst getName]] && ![[$inst getMaster] isFiller]
+         && ![string match sg13g2_fill* [[$inst getMaster] getName]] } {
+      lappend names [$inst getName]
+    }
+  }
+  set report [open $build/${name}_added.txt w]
+  puts $report [join $names "\n"]
+  close $report
+  puts "eco last: [llength $names] cells added"
 }
 set report [open $build/reports/${name}_changes.txt w]
 puts $report [join $changes "\n"]
