@@ -183,7 +183,7 @@ top_shift() {
 
 # The partition up to its clock tree and early abstract, which the top's floorplan reads
 [ $dry_run = 1 ] && echo "signoff steps (make -n): a branch runs beside the steps after it until its wait"
-all_steps="part_route top_early part_finish top_eco tm2_spacing_part part_signoff part_shift_power top_layout top_signoff
+all_steps="part_route top_early part_finish top_eco tm2_spacing_part part_signoff part_shift_power top_layout supply_points top_signoff
   antenna_strict flat_timing layout_measures tm2_spacing_top scan_shift bist_gate top_shift_power"
 # Every step after the named one, left out because the named one failed
 skip_after() {
@@ -239,6 +239,13 @@ else
       # The top's record run once the partition's sign-off is done, since its levels check reads the
       # partition's record run. Only the strict antenna check (one KLayout job, 3 GB) runs beside it.
       join partition_signoff "$signoff_job"
+      # The drop check's supply points follow the final layout's taps (scripts/layout_map.py)
+      if [ $layout_status -eq 0 ] || [ $dry_run = 1 ]; then
+        step supply_points python3 scripts/layout_map.py sources --def build/rau_top/final.def \
+          --toml signoff/rau_top.toml
+        layout_status=$?
+        layout_step=supply_points
+      fi
       if [ $layout_status -eq 0 ] || [ $dry_run = 1 ]; then
         branch antenna_check
         tail_jobs=("antenna_check:$job")
@@ -253,7 +260,11 @@ else
           join "${entry%:*}" "${entry#*:}"
         done
       else
-        skip_after top_layout $layout_step
+        if [ $layout_step = supply_points ]; then
+          skip_after supply_points supply_points
+        else
+          skip_after top_layout $layout_step
+        fi
       fi
     fi
   fi
