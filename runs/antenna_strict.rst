@@ -107,3 +107,28 @@ net that reaches its driver only through a higher metal. Which of the four nets 
 traced. The other markers read 203.2 at most (4 inside the partitions at x 1,244.3 um, 2 at the
 top on Metal3). A diode at the macro pin of the failing net, by a scripted ECO on the routed top,
 is the fix; it was not made.
+
+Diodes at the address pins of egress buffer 1
+---------------------------------------------
+
+The last ECO's func session of ``top_final_14`` put an ``sg13g2_antennanp`` beside each of the
+three address pins under the worst marker (``A_ADDR[2]``, ``A_ADDR[3]`` and ``A_BIST_ADDR[3]`` of
+``u_datapath.u_egress.u_buffer1.u_macro``, listed in ``ECO_LAST_DIODE_PINS``). ``antenna_strict_8``
+on that GDS (2026-12-28, beside the top's record run) read exactly what ``antenna_strict_7`` read:
+FAIL, 40 markers, 8 gates over 200 and 2 over 220, worst 241.6 at the same gate (Metal2 64.4,
+Metal3 136.6, Metal4 39.6 times the gate area of 0.073 um²).
+
+The routed database shows why the diodes changed nothing. The macro's pins are on Metal2 only.
+The net of ``A_ADDR[2]`` leaves the pin on Metal2, climbs through Metal3 and 5.9 um of Metal4 to
+Metal5, and only on Metal5 reaches its driver (``hold14793``, 5 um away) and the new diode
+(placed 14 um east of the pin, where the row had room): both join the pin through Metal5, so the
+strict deck counts the pin's Metal2 to Metal4 without a diffusion, as before. The Metal2 and
+Metal3 that it counts, about 201.9 times the gate area, lie mostly inside the macro, between the
+pin and the gate 39 um below it, so any Metal4 on the pin's side of the join takes the gate over
+220. Which of the macro's pins leads to that gate was not traced; the three diodes stay in the
+layout and do no harm.
+
+A diode helps only where it joins the pin on Metal2 or Metal3, next to the pin, before the route
+climbs. That needs the diode on the row just outside the pin and a route that keeps to Metal3
+there, which the ECO cannot ask of the router; it was not tried. The row ``antenna_strict``
+stays pending with these figures.

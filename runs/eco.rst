@@ -508,3 +508,49 @@ takes the shortest cell of the family for each test-session delay cell on a fail
 checks test hold again), or a list of each net's func setup slack that the test session reads to
 keep the longest delay cells off paths with less slack than three of them. The top's record run
 on this layout (``top_signoff_12``) carries the miss.
+
+The func guard after the scan-test sessions (top_final_14, 2026-12-28)
+---------------------------------------------------------------------
+
+``flow/eco_last.tcl`` now has two more kinds of session at the top, run by ``make gds`` after the
+two scan-test sessions, each on the extraction of the session before:
+
+* ``guard``, with the func constraints at the slow and fast corners. The test sessions write the
+  names of the cells they add (``eco_last_hold_added.txt``, ``eco_last_test_added.txt``). On each
+  path under the ECO's setup target (0.1 ns) the guard takes those of its delay cells, longest
+  first, one step down the family at a time (dlygate4sd3, sd2, sd1, then out, with the loads
+  back on the input net) until the path's endpoint reaches the target. It then repairs func hold
+  as the func session does and writes each data pin's func setup slack
+  (``eco_last_guard_budget.txt``).
+* ``retest``, with the shift constraints, one corner a session (slow, then fast). A register or
+  macro data pin under the hold margin, or a partition input under 0.15 ns, gets one
+  dlygate4sd1 beside it only where the guard's list leaves it 0.8 ns of func setup slack (the
+  test sessions' floor); the entry then loses those 0.8 ns. A hold miss that stays, or one at an
+  output port, stops the session with an error.
+
+On copies of ``top_final_13``'s databases (the scan-test session's result read again), the guard
+took ``beats_held[1]/D`` from -0.687 to +0.215 ns with 4 changes, and the fast retest put one
+delay cell on ``beats_held[2]/D`` (hold 0.028 ns). The same sessions then ran in ``make LEVEL=rau_top
+gds`` on the routed top (``top_gds_14``, commit ``bf7264a``), beside a partition trial at 56%
+(runs/status.rst), which slowed the func session:
+
+=========================  ========  ==============================================================
+Session                    Time      Result
+=========================  ========  ==============================================================
+func (slow, fast)          4,073 s   3 diodes, 10 macro outputs held 8 fF under their limit, setup
+                                     rounds of 143 and 2 changes to +0.205 ns (estimate), 145 delay
+                                     cells at partition inputs; 0 markers after 3 antenna rounds
+test, slow                 35 s      no change
+test, fast                 826 s     194 delay cells at partition inputs and the hold repair's
+                                     cells, 203 cells added
+guard (slow, fast)         440 s     ``beats_held[1]/D`` from -0.633 to +0.228 ns: hold16612 sd3 to
+                                     sd2 to sd1 and out, hold16613 sd3 to sd2; func hold met
+retest, slow               40 s      no hold miss
+retest, fast               422 s     one dlygate4sd1 on ``beats_held[2]/D`` (0.021 ns of hold)
+final                      67 s      setup +0.201 ns, hold +0.223 ns (final report), 33,180 cells
+=========================  ========  ==============================================================
+
+The fast scan-test session put the same three dlygate4sd3 cells on the path again, since its
+inputs were the same; the guard is what takes them back, so the test sessions' hold repair still
+spends cells that the guard then removes. Letting the test sessions read the budget directly
+(a do-not-touch list by path rather than by net) would save that, and is not done.
