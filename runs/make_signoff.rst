@@ -593,3 +593,20 @@ checks side by side (a sample every 30 s).
 - ``layout_measures_7``: PASS (partition 51.69%, channels 41.58 um, hold cells 1.447% and
   4.484%, skew 0.482 ns and 1.803 ns at the slow corner).
 - Not run on ``top_final_8``: the top's shift-power variant.
+
+Changes to the schedule after ``make_signoff_9``
+------------------------------------------------
+
+- The top's last ECO (``make LEVEL=rau_top gds``) has three more sessions and three extractions
+  after its scan-test sessions: the func guard and the slow and fast retests (runs/eco.rst). On
+  ``top_final_14`` they took 440, 40 and 422 s, with 20 to 30 s for each extraction, beside a
+  partition trial; the whole gds step took 6,017 s there against 2,557 s in ``make_signoff_9``,
+  most of it the func session (4,073 s against 1,938 s) on a loaded machine.
+- A step ``supply_points`` before the top's record run writes the drop check's supply points of
+  ``signoff/rau_top.toml`` from the final DEF's taps (``scripts/layout_map.py sources``, seconds).
+  Where the layout's taps moved, it rewrites the block and says so, and the file is committed
+  with the layout.
+- The top's record run at ``-j 3`` took 5,942 s on ``top_final_14`` (``top_signoff_13``), its
+  mutants check the last to end; ``make_signoff_9``'s estimate used the 4,657 s of a ``-j 4`` run.
+
+``make signoff`` has not run as one command since these changes.
