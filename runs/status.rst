@@ -5,30 +5,33 @@ On 2026-12-27 both levels were built from an empty build folder by ``make signof
 (``make_signoff_9``, commit ``7ef6954``, runs/make_signoff.rst). The run built and signed off the
 partition and stopped at the top's first ECO round on a report that no step wrote. After the fix
 (``a48f811``, one file of the port-clock step) the top's steps ran by hand on the same build in
-the script's order.
+the script's order, giving ``top_final_13``. On 2026-12-28 the top's last ECO was run again from
+that build's cleaned routing with the func guard and the retests (``make LEVEL=rau_top gds`` at
+``8e5c87c``, runs/eco.rst), giving ``top_final_14``.
 
 The partition's layout is ``part_final_9``: 1,432.32 x 1,020.60 um (1,461,826 um², 1.4034:1),
 470,423 um² of cells, 55.9% of its free core (840,863 um²), setup +0.113 ns and hold +0.053 ns
 over all modes and corners. Its record run ``part_signoff_11`` is SIGNOFF PASS rau_part with 29
 checks. Every one of its 320 data ports has its port cells within 50 um of the pin on the final
-database.
+database. Its last ECO was not run again after ``flow/eco_last.tcl`` changed: the partition's
+path through that script is unchanged (the new sessions and the diodes are the top's only), so
+its outputs were marked current by hand; a clean build runs it again.
 
-The top's layout is ``top_final_13`` on that partition: 1,667.52 x 4,774.14 um (7,960,974 um²),
-33,170 cells, 560,412 um² of cells. Its record run
-``top_signoff_12`` (``signoff run --record -j 4``, 4,657 s) ended SIGNOFF FAIL rau_top with 27
-checks passing, DRC (0 markers), LVS, routing, antenna, clocks and electrical among them, power
-130.06 mW, hold +0.050 ns. Three checks failed. Slack misses at one endpoint, -0.687 ns in func
-and bist at the slow corner (the pending row below). The ir check stopped because its supply
-points in ``signoff/rau_top.toml`` were still those of the earlier, taller die, and goals stopped
-with it for want of the drop figure. The points now name the taps of ``top_final_13``, and the
-drop was run again alone: ir passes with VDD at 0.729% and VSS at 0.658%
-(0.911% judged against 1%, ``top_ir_13``). The goals check of the record run passed its other three
-items, the die-area goal among them.
+The top's layout is ``top_final_14`` on that partition: 1,667.52 x 4,774.14 um (7,960,974 um²),
+33,180 cells, 560,474 um² of cells. Its record run ``top_signoff_13`` (``signoff run --record
+-j 3``, 5,942 s) is SIGNOFF PASS rau_top with 30 checks: DRC (0 markers), LVS, routing, antenna,
+clocks (38 of 38), electrical (37 of 37), slack in all four modes (setup +0.201 ns in func and
+bist at the slow corner, hold +0.050 ns in capture at the fast corner), ir (VDD 0.729%, 0.911%
+judged), power 130.06 mW, goals with the die area, bench with its 12 runs, coverage 97.63% and
+96.56%, mutants 26 of 30 and 16 of 20, gatesim, equiv, rtl, crossings and levels among them.
+Flat timing over both levels passes (``flat_timing_11``: setup +0.113 ns inside partition 0, hold
++0.050 ns). Scan shift, BIST and TopMetal2 spacing pass on it (``gate_checks_3``), and its shift
+power is 91.01 mW with 0.356% of drop (``top_shift_power_13``).
 
 Layout pictures
 ---------------
 
-runs/rau_part_layout.png shows ``part_final_9`` and runs/rau_top_layout.png ``top_final_13``.
+runs/rau_part_layout.png shows ``part_final_9`` and runs/rau_top_layout.png ``top_final_14``.
 ``flow/picture.py`` generates both from the final DEF in the GDS stage, with the macros grey and
 outlined, the standard cells green (fillers left out), the signal wires on Metal2 blue, Metal3
 orange, Metal4 red and Metal5 purple, and the supply straps faint. In the partition the four
@@ -47,15 +50,15 @@ Pending rows
 
    * - Row
      - Miss
-   * - ``rau_top:slack``
-     - func and bist setup -0.687 ns at the slow corner into ``u_egress.beats_held[1]``, one
-       endpoint, behind three delay cells that the last ECO's fast scan-test session put on the
-       path for a 3 ps hold miss (runs/eco.rst)
    * - ``antenna_strict``
      - the strict antenna deck reads 241.6 (limit 220) at one gate inside egress buffer 1 below its
-       address pins (runs/antenna_strict.rst)
+       address pins, on ``top_final_14`` as on ``top_final_13``; the three diodes of the last ECO
+       joined their nets through Metal5 and changed nothing (runs/antenna_strict.rst)
+   * - ``layout_measures``
+     - the partition's utilization, 55.78% by the measure's count against 56%
+       (``layout_measures_11``)
 
-The partition has no pending row.
+Neither level has a pending row of ``signoff``'s own checks: both record runs pass.
 
 Closed
 ------
@@ -69,28 +72,39 @@ levels, the flow from synthesis to GDS and views, and the hand-off target are do
 meets its aspect ratio and die-area goal and is signed off on the rebuilt layout, with capture
 timing ``scan_en`` for the window from phase 40 to the next phase 0.
 
-On ``top_final_13`` the top's port registers on ``clk`` (clocks check), its capacitance and slew
-(electrical check) and its die-area goal no longer miss: their pending rows were taken out after
-``top_final_12`` and the record run ``top_signoff_12`` passes the first two.
+The top is signed off on ``top_final_14`` (``top_signoff_13``): its one setup miss of
+``top_final_13`` (-0.687 ns into ``u_egress.beats_held[1]``, made by the last ECO's scan-test hold
+repair) is closed by the func guard after the scan-test sessions, and its pending row is out.
+Flat timing over both levels passes on it. The drop check's supply points are now written from
+the final layout's taps, as a step of ``make signoff``.
 
 Open
 ----
 
-- The top's one setup miss (``rau_top:slack``). The fix is in the last ECO's scan-test sessions,
-  whose do-not-touch floor bounds the delay of one cell a net and not the sum on a path.
-- The strict antenna check of the top's GDS (one gate over 220).
-- The partition's utilization: 55.9% after routing, against the specification's 56%. The same
-  outline gave 56.1% on ``part_final_8``, whose routing added more repair cells. Reaching 56% on
-  this netlist takes a free core about 820 um² smaller (the core two sites narrower) and a new partition
-  layout. Logic added to reach a size is out of scope.
-- ``make signoff`` within six hours as one command. ``make_signoff_9`` reached the top's record
-  run 3 h 50 min after its start on this host, where stages run about 2.3 times slower than on
-  the host of ``make_signoff_8``; the time to its end is in runs/make_signoff.rst.
-- The partition's views against flat timing: inputs within 16 ps, six weak outputs 28 ps at the
-  slow corner against the 20 ps target (``view_agreement_2``, on ``part_final_6``); not run on the
-  rebuilt layouts.
-- The top's LVS read-back in the hand-off target, which is not run by default (over 1.5 hours).
-- Release 1.0: ``signoff run --release`` has not run at either level.
+- The strict antenna check of the top's GDS (one gate at 241.6 against 220). A diode would have
+  to join the pin's net on Metal2 or Metal3 right at the macro's pin, before the route climbs to
+  Metal5; the ECO's diodes were routed through Metal5.
+- The partition's utilization: 55.9% after routing (55.78% by the layout measure), against the
+  specification's 56%. A trial outline for 56.4% (runs/partition_56.rst, branch ``p56``) routed
+  globally with no overflow but left the hole-update loop at -0.554 ns, where ``part_final_9``'s
+  global route stage had met it, and was not routed further. Its two flow fixes (port cells held
+  on free sites through legalization; timing repair ahead of the antenna repair at global route,
+  which avoids an OpenROAD crash when the repair leaves rebuffer chains) are on that branch only.
+- ``make signoff`` within six hours as one command: ``make_signoff_9`` reached the top's record
+  run 3 h 50 min after its start on this host; it has not run since the last ECO grew by three
+  sessions (runs/make_signoff.rst).
+- Release 1.0: it needs ``make signoff`` passing every step on the final commit and both levels
+  under ``--release`` with nothing pending; neither is met.
+- The partition's views against flat timing, on the rebuilt layouts (``view_agreement_3``):
+  inputs within 11.5 ps, but outputs up to 145 ps apart in setup at ``u_part1/bist_fail[0]`` (the
+  views pessimistic) and 34 ps in hold at ``u_part2/cq_ctx[0]`` at the slow corner (the views
+  optimistic, the direction that can hide a miss), against the 20 ps target. Flat timing, which
+  passes, is the reference for the signed-off top; the views' output arcs were not looked into.
+- The hand-off views were built and read back on ``top_final_13`` (``handoff_5``), not on
+  ``top_final_14``, whose last ECO changed about 300 cells; the top's LVS read-back in the
+  hand-off target is not run by default (over 1.5 hours).
+- ``signoff run --release`` passes at the partition on ``part_final_9`` (``part_release_1``,
+  30 checks); it has not run at the top.
 - ``signoff`` does not let the project's ``[limits]`` tighten the locked ``ir_drop_pct``, so the
   functional bar stands as a ``[[goal]]`` (``ir_drop_pct`` times 1.25 at most 1%).
   ``signoff``'s DRC notes that density was not checked.
