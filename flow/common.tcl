@@ -275,6 +275,28 @@ proc seat_port_cells { } {
   }
 }
 
+# A diode beside a pin of an instance: an sg13g2_antennanp just outside the instance's edge
+# nearest to the pin, joined to the pin's net, placed for the legalizer to find it a site
+proc diode_beside { iterm name } {
+  set block [ord::get_db_block]
+  set box [[$iterm getInst] getBBox]
+  set pin [$iterm getBBox]
+  set x [expr { ([$pin xMin] + [$pin xMax]) / 2 }]
+  set y [expr { ([$pin yMin] + [$pin yMax]) / 2 }]
+  set gaps [list [expr { $x - [$box xMin] }] [expr { [$box xMax] - $x }] [expr { $y - [$box yMin] }] [expr { [$box yMax] - $y }]]
+  switch [lsearch -exact $gaps [tcl::mathfunc::min {*}$gaps]] {
+    0 { set x [expr { [$box xMin] - [dbu 3.0] }] }
+    1 { set x [expr { [$box xMax] + [dbu 1.0] }] }
+    2 { set y [expr { [$box yMin] - [dbu 5.0] }] }
+    3 { set y [expr { [$box yMax] + [dbu 1.0] }] }
+  }
+  set diode [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_antennanp] $name]
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+  [$diode findITerm A] connect [$iterm getNet]
+  return $diode
+}
+
 # The clock buffers of the wrappers carry the scan clocks' definitions, so repair may not remove them
 proc keep_clock_cells { } {
   set cells [get_cells -quiet -filter "ref_name =~ sg13g2_buf_*" *u_cell]

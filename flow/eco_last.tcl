@@ -257,20 +257,10 @@ proc move_delay_to_scan { inst } {
       -location [list [um [$box xMin]] [um [$box yMin]]] -buffer_name hold_eco_last
     lappend nets [$iterm getNet]
   }
-  set loads {}
-  foreach iterm [$out getITerms] {
-    if { [$iterm getInst] ne $inst } {
-      lappend loads $iterm
-    }
-  }
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $in
-  }
+  set loads [expr { [llength [$out getITerms]] - 1 }]
   set inst_name [$inst getName]
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $out
-  puts "eco last: delay cell $inst_name ($master) moved to [llength $scan] scan-data pins; [llength $loads] loads back on [$in getName]"
+  remove_delay $inst
+  puts "eco last: delay cell $inst_name ($master) moved to [llength $scan] scan-data pins; $loads loads back on [$in getName]"
   return $nets
 }
 
@@ -536,7 +526,6 @@ proc fix_capacitance { } {
 # A diode beside each listed macro pin, just outside the macro's edge nearest to the pin
 proc add_pin_diodes { pins } {
   global changes block
-  set master [[ord::get_db] findMaster sg13g2_antennanp]
   set index 0
   foreach entry $pins {
     set slash [string last / $entry]
@@ -548,21 +537,7 @@ proc add_pin_diodes { pins } {
     if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" || ![$iterm isInputSignal] } {
       error "eco last: $entry is no connected input pin"
     }
-    set box [$inst getBBox]
-    set pin [$iterm getBBox]
-    set x [expr { ([$pin xMin] + [$pin xMax]) / 2 }]
-    set y [expr { ([$pin yMin] + [$pin yMax]) / 2 }]
-    set gaps [list [expr { $x - [$box xMin] }] [expr { [$box xMax] - $x }] [expr { $y - [$box yMin] }] [expr { [$box yMax] - $y }]]
-    switch [lsearch -exact $gaps [tcl::mathfunc::min {*}$gaps]] {
-      0 { set x [expr { [$box xMin] - [dbu 3.0] }] }
-      1 { set x [expr { [$box xMax] + [dbu 1.0] }] }
-      2 { set y [expr { [$box yMin] - [dbu 5.0] }] }
-      3 { set y [expr { [$box yMax] + [dbu 1.0] }] }
-    }
-    set diode [odb::dbInst_create $block $master "eco_last_diode_$index"]
-    $diode setLocation $x $y
-    $diode setPlacementStatus PLACED
-    [$diode findITerm A] connect [$iterm getNet]
+    diode_beside $iterm "eco_last_diode_$index"
     lappend changes "diode $entry [[$iterm getNet] getName]"
     puts "eco last: diode eco_last_diode_$index on [[$iterm getNet] getName] beside $entry"
     incr index

@@ -87,33 +87,18 @@ if { $level eq "rau_part" } {
 # their east edge (runs/runs.csv, own_checks_5). Each partition input gets a diode beside its pin,
 # outside the partition, before the global route; the legalizer finds it a site.
 if { $level eq "rau_top" } {
-  set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
   set diodes 0
   foreach inst [$block getInsts] {
     if { [[$inst getMaster] getName] ne "rau_part" } {
       continue
     }
-    set box [$inst getBBox]
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if { ![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
         continue
       }
-      set pin [$iterm getBBox]
-      set x [expr { ([$pin xMin] + [$pin xMax]) / 2 }]
-      set y [expr { ([$pin yMin] + [$pin yMax]) / 2 }]
       # Just outside the partition edge nearest to the pin
-      set gaps [list [expr { $x - [$box xMin] }] [expr { [$box xMax] - $x }] [expr { $y - [$box yMin] }] [expr { [$box yMax] - $y }]]
-      switch [lsearch -exact $gaps [tcl::mathfunc::min {*}$gaps]] {
-        0 { set x [expr { [$box xMin] - [dbu 3.0] }] }
-        1 { set x [expr { [$box xMax] + [dbu 1.0] }] }
-        2 { set y [expr { [$box yMin] - [dbu 5.0] }] }
-        3 { set y [expr { [$box yMax] + [dbu 1.0] }] }
-      }
-      set diode [odb::dbInst_create $block $diode_master "partition_diode_$diodes"]
-      $diode setLocation $x $y
-      $diode setPlacementStatus PLACED
-      [$diode findITerm A] connect $net
+      diode_beside $iterm "partition_diode_$diodes"
       incr diodes
     }
   }
