@@ -227,11 +227,8 @@ proc scan_loads_below { net depth } {
   return $found
 }
 
-# A delay cell on a slow path that serves scan-data pins below it moves to those pins: each gets
-# a delay cell of the same kind beside it, and the cell on the path goes, its loads back on its
-# input net. Returns the nets to route again.
-proc move_delay_to_scan { inst } {
-  set block [ord::get_db_block]
+# The input and output nets of a one-input cell, or "" where a pin has none
+proc cell_nets { inst } {
   set in ""
   set out ""
   foreach iterm [$inst getITerms] {
@@ -241,6 +238,15 @@ proc move_delay_to_scan { inst } {
       set in [$iterm getNet]
     }
   }
+  return [list $in $out]
+}
+
+# A delay cell on a slow path that serves scan-data pins below it moves to those pins: each gets
+# a delay cell of the same kind beside it, and the cell on the path goes, its loads back on its
+# input net. Returns the nets to route again.
+proc move_delay_to_scan { inst } {
+  set block [ord::get_db_block]
+  lassign [cell_nets $inst] in out
   if { $in in {"" NULL} || $out in {"" NULL} } {
     return {}
   }
@@ -609,15 +615,7 @@ proc setup_paths { target } {
 
 # Takes a delay cell out: its loads go back on its input net, which is returned
 proc remove_delay { inst } {
-  set in ""
-  set out ""
-  foreach iterm [$inst getITerms] {
-    if { [$iterm isOutputSignal] } {
-      set out [$iterm getNet]
-    } elseif { [$iterm isInputSignal] } {
-      set in [$iterm getNet]
-    }
-  }
+  lassign [cell_nets $inst] in out
   if { $in in {"" NULL} || $out in {"" NULL} } {
     error "eco last: delay cell [$inst getName] without its nets"
   }
