@@ -68,18 +68,36 @@ their tracks, against 51.7% and 51.4% for ``part_final_9``). Setup repair at thi
    antenna ratio, 477,646 um² of cells, in 2,825 s (``part_groute_p56_3``).
 
 Every failing path starts at ``u_holes.fresh``, the hole-update loop, and ends at
-``ev_alloc_gen``, ``ev_alloc`` or ``u_context.context_sum``. Since the tree stage had the loop
-met with the same margin as ``part_final_9``, the difference lies in how the global route's
-estimate and the repair treat it, not in the outline's area; the repair's path through its
-moves differs between the two runs from its first pass. The trial was stopped there, since the
-flow's rule is to start detailed routing only with timing nearly met.
+``ev_alloc_gen``, ``ev_alloc`` or ``u_context.context_sum``. The trial was stopped there, since
+the flow's rule is to start detailed routing only with timing nearly met.
+
+The cause is where global placement put the units, read from both tree-stage databases (the
+middle 80% of each unit's cells; partition coordinates in um):
+
+=============  ==============================  ==============================
+Unit           ``part_final_9``                trial
+=============  ==============================  ==============================
+``u_holes``    x 47 to 365, y 389 to 881       x 85 to 535, y 68 to 382
+``u_context``  x 325 to 508, y 624 to 885      x 192 to 375, y 786 to 953
+``u_match``    x 70 to 495, y 91 to 367        x 50 to 522, y 439 to 673
+``u_drain``    x 396 to 598, y 325 to 983      x 165 to 559, y 507 to 960
+=============  ==============================  ==============================
+
+On the narrower core the placer laid the units out in another order: the hole tracker went to
+the south edge and the context table to the north, with the matcher between them, where
+``part_final_9`` has the hole tracker and the context table side by side. ``u_holes.fresh`` and
+``ev_alloc_gen`` stand about 650 um apart along the axes (216, 329 and 349, 850) against about
+250 um (301, 662 and 480, 733). At the tree stage the placement estimate still met the loop
+(+0.066 ns); the global route's wires on those long nets did not. The loop's slack depends on
+the two units being neighbours, which nothing in the flow asks for.
 
 What the next attempt needs
 ---------------------------
 
-- A reason for the hole loop's 0.6 ns more at this stage: its nets' routed lengths against
-  ``part_final_9``'s, read from both global routes, and whether the loop's cells sit further
-  apart on the narrower core.
+- A placement that keeps the hole tracker and the context table together, whatever the core's
+  width: for example a soft region or a guide for ``u_context`` beside ``u_holes`` (fences made
+  the placer diverge before, runs/part_route_fence.rst), or net weights on the loop's nets, judged
+  at the tree stage by the two units' spread and at global route by the loop's slack.
 - The fix of step 3 (repairs before the antenna repair) runs on the branch only; on main the
   crash of step 1 would happen again wherever the repair leaves chains at this stage.
 - A top on this partition: its early stages ran on the trial's abstract up to detailed routing

@@ -87,7 +87,8 @@ Open
 - The partition's utilization: 55.9% after routing (55.78% by the layout measure), against the
   specification's 56%. A trial outline for 56.4% (runs/partition_56.rst, branch ``p56``) routed
   globally with no overflow but left the hole-update loop at -0.554 ns, where ``part_final_9``'s
-  global route stage had met it, and was not routed further. Its two flow fixes (port cells held
+  global route stage had met it, and was not routed further: on the narrower core the placer put
+  the hole tracker and the context table at opposite ends of the west band. Its two flow fixes (port cells held
   on free sites through legalization; timing repair ahead of the antenna repair at global route,
   which avoids an OpenROAD crash when the repair leaves rebuffer chains) are on that branch only.
 - ``make signoff`` within six hours as one command: ``make_signoff_9`` reached the top's record
