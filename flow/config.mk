@@ -206,7 +206,9 @@ export ECO_LAST_TEST_SETUP_FLOOR := 0.8
 # antenna check read 241.6 on Metal4 at a gate inside egress buffer 1 between these three address
 # pins, which it does not tell apart (antenna_strict_7 on top_final_13, runs/antenna_strict.rst).
 # They did not change that reading (antenna_strict_8 on top_final_14): the router joined them, like
-# the drivers, through Metal5, above the pins' Metal2 to Metal4.
+# the drivers, through Metal5, above the pins' Metal2 to Metal4, and the gate proved to be on
+# A_BIST_ADDR[4] (traced in the macro's layout, runs/antenna_strict.rst). The list stays as the
+# signed-off layout was built.
 ECO_LAST_DIODE_PINS_rau_top := u_datapath.u_egress.u_buffer1.u_macro/A_ADDR[2] \
   u_datapath.u_egress.u_buffer1.u_macro/A_ADDR[3] u_datapath.u_egress.u_buffer1.u_macro/A_BIST_ADDR[3]
 export ECO_LAST_DIODE_PINS = $(ECO_LAST_DIODE_PINS_$(LEVEL))

@@ -125,8 +125,17 @@ Metal5, and only on Metal5 reaches its driver (``hold14793``, 5 um away) and the
 strict deck counts the pin's Metal2 to Metal4 without a diffusion, as before. The Metal2 and
 Metal3 that it counts, about 201.9 times the gate area, lie mostly inside the macro, between the
 pin and the gate 39 um below it, so any Metal4 on the pin's side of the join takes the gate over
-220. Which of the macro's pins leads to that gate was not traced; the three diodes stay in the
-layout and do no harm.
+220. The three diodes stay in the layout and do no harm.
+
+The gate was then traced in the kit's own layout of the macro (``RM_IHPSG13_1P_512x64_c2_bm_bist``,
+KLayout's netlist extraction on GatPoly, Cont, Metal1 to Metal4 and their vias, probing the poly
+at the marker's centre in the macro's coordinates, 395.81, 39.17 um, after undoing the macro's MX
+placement): both gates over 220 (y 4,436.4 and 4,438.4 um) are on the net of ``A_BIST_ADDR[4]``,
+whose pin lies 2.45 um east of them at x 428.5 um, with 12.0 um² of Metal2 inside the macro. Its
+top net (``net9792``, driven by ``place9792``, an sg13g2_buf_8, and shared with egress buffer 0's
+``A_BIST_ADDR[4]``) got no diode: the three listed pins were the wrong ones. The next layout's
+last ECO should list ``A_BIST_ADDR[4]`` of egress buffer 1, and its diode must still join on Metal2
+or Metal3.
 
 A diode helps only where it joins the pin on Metal2 or Metal3, next to the pin, before the route
 climbs. That needs the diode on the row just outside the pin and a route that keeps to Metal3

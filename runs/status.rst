@@ -81,9 +81,10 @@ the final layout's taps, as a step of ``make signoff``.
 Open
 ----
 
-- The strict antenna check of the top's GDS (one gate at 241.6 against 220). A diode would have
-  to join the pin's net on Metal2 or Metal3 right at the macro's pin, before the route climbs to
-  Metal5; the ECO's diodes were routed through Metal5.
+- The strict antenna check of the top's GDS (two gates at 241.6 against 220, both on egress
+  buffer 1's ``A_BIST_ADDR[4]``, traced in the macro's layout). The ECO's diodes went to three
+  neighbouring pins and were routed through Metal5; a diode on ``A_BIST_ADDR[4]`` would have to
+  join its net on Metal2 or Metal3 at the pin, before the route climbs.
 - The partition's utilization: 55.9% after routing (55.78% by the layout measure), against the
   specification's 56%. A trial outline for 56.4% (runs/partition_56.rst, branch ``p56``) routed
   globally with no overflow but left the hole-update loop at -0.554 ns, where ``part_final_9``'s
