@@ -29,7 +29,7 @@ top's steps then ran by hand on the same build with the fixed port-clock step of
 top's last ECO then ran again from that build's cleaned routing at `8e5c87c`, with a func guard
 after its scan-test sessions, giving `top_final_14`, which is signed off (`top_signoff_13` at
 `bf7264a`). The figures below are from the commits they name; the commits after `02e5570`
-change documents only.
+change records and documents only.
 
 | Target | Goal | Measured | Run (commit) |
 |---|---|---|---|
@@ -54,7 +54,7 @@ change documents only.
 | RTL line and branch coverage | 90% | partition 99.39% / 98.74%; whole design with the 12-run bench 97.63% / 96.56% | `part_signoff_11`; `top_signoff_13`; also in CI |
 | Reset tests of the specification | a run for each case | every case of the table in doc/interface.rst has a run; `resets_bist` and `resets_order` pass the bench and gatesim at both levels (24 of 24 gate-level items each), and the top's record run with them | `gatesim_resets_top` (`72a1c4f`), `gatesim_resets_part` (`ef03081`), `top_signoff_13` |
 | `make signoff` from a clean checkout | at most 6 hours | not shown: `make_signoff_9` ran from an empty build, signed off the partition 3 h 41 min after its start and stopped at the top's first ECO round on a report no step wrote (fixed in `a48f811`); with the top's steps run by hand in the script's order the top's record run ended 5 h 08 min after the start, and flat timing with the layout measures took 9.5 min more | `make_signoff_9` (`7ef6954`), runs/make_signoff.rst |
-| CI | passes | 10 passed, 0 failed on a clean clone with an empty HOME, 19.7 min with the 12-run bench | `ci_21` (`545373e`; the commits after it change records, README and documents) |
+| CI | passes | 10 passed, 0 failed on a clean clone with an empty HOME, 17.8 min with the 12-run bench | `ci_22` (`fbf2005`; the commits after it change records, README, comments and the pending list) |
 | Hand-off views | built from the signed-off databases and read back | not rebuilt on `top_final_14`; on `part_final_9` inside `top_final_13` every read-back passes: merged GDS, LEF against GDS at both levels, Liberty against the full netlist within 2.4 ps (partition) and 10.9 ps (top) at the slow and fast corners, antenna values in the top's LEF; the partition's LVS matches with the SRAMs as black boxes (1 h 37 min); `handoff: PASS checks=9` in 99 min; the top's LVS not run (`HANDOFF_LVS_TOP=1`) | `handoff_5` (`ef03081`), runs/handoff.rst |
 
 ## Closed and open
@@ -95,7 +95,7 @@ that CI runs is `.ci/run`.
 | Command | What it does |
 |---|---|
 | `.ci/run` | installs what the checks need and runs `make ci` |
-| `make ci` | lock, bench, coverage and mutants, the X check, the partition's flow through placement, early sign-off of both levels and the floorplan check; ends with `ci: N passed, N failed` (17.3 min on an idle 15-core host in `ci_17`, 19.7 min with the 12-run bench in `ci_21`) |
+| `make ci` | lock, bench, coverage and mutants, the X check, the partition's flow through placement, early sign-off of both levels and the floorplan check; ends with `ci: N passed, N failed` (17.8 min with the 12-run bench in `ci_22`) |
 | `make place LEVEL=rau_part` | synthesis, floorplan, scan, power grid and placement of the partition |
 | `make place LEVEL=rau_top` | the same for the top, on the partition's early abstract from its clock-tree database |
 | `make gds LEVEL=rau_part` | on through clock tree, global route, detailed route, antenna repair, timing ECO, routing clean-up, last ECO, fill and extraction to `build/rau_part/final.gds` and the picture runs/rau_part_layout.png |
