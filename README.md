@@ -28,8 +28,11 @@ routed views. The top's first ECO round stopped that run on a report that no ste
 top's steps then ran by hand on the same build with the fixed port-clock step of `a48f811`. The
 top's last ECO then ran again from that build's cleaned routing at `8e5c87c`, with a func guard
 after its scan-test sessions, giving `top_final_14`, which is signed off (`top_signoff_13` at
-`bf7264a`). The figures below are from the commits they name; the commits after `02e5570`
-change records and documents only.
+`bf7264a`). The figures below are from the commits they name. After
+them, `d0c4af7` and `25348b4` merge repeated code of `flow/groute.tcl`, `flow/eco_last.tcl` and
+`flow/common.tcl` without changing what the stages compute (the shared diode placement was
+checked on `top_final_14`'s database, the rest not run); they change those stages' stamps, so a
+rebuild runs them again. The other commits after `02e5570` change records and documents only.
 
 | Target | Goal | Measured | Run (commit) |
 |---|---|---|---|
