@@ -9,6 +9,10 @@ the script's order, giving ``top_final_13``. On 2026-12-28 the top's last ECO wa
 that build's cleaned routing with the func guard and the retests (``make LEVEL=rau_top gds`` at
 ``8e5c87c``, runs/eco.rst), giving ``top_final_14``.
 
+After ``top_final_14``, commits ``d0c4af7`` and ``25348b4`` merged repeated code of the global
+route and last ECO stages (one diode placement, one reading of a cell's nets) without changing
+what they compute; only the shared diode placement was checked, on ``top_final_14``'s database.
+
 The partition's layout is ``part_final_9``: 1,432.32 x 1,020.60 um (1,461,826 um², 1.4034:1),
 470,423 um² of cells, 55.9% of its free core (840,863 um²), setup +0.113 ns and hold +0.053 ns
 over all modes and corners. Its record run ``part_signoff_11`` is SIGNOFF PASS rau_part with 29
