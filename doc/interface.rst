@@ -665,7 +665,8 @@ run of ``tb/rau_tb.sv`` that covers it. The runs ``resets`` and ``bist`` passed 
 check of ``top_signoff_11`` (commit 08978fc) and in CI. The runs ``resets_bist`` and
 ``resets_order`` were added after it. They passed the bench and gate-level checks of sign-off at
 both levels on the final netlists of ``part_final_9`` inside ``top_final_13``
-(``gatesim_resets_top``, ``gatesim_resets_part``), and have not yet been in a record run. A case with no run is listed as a miss. In every run the bench also
+(``gatesim_resets_top``, ``gatesim_resets_part``), and the bench and gate-level checks of the
+top's record run ``top_signoff_13`` on ``top_final_14``, which ran all twelve runs. A case with no run is listed as a miss. In every run the bench also
 checks that ``ahb_hreadyout`` is high with OKAY during an AHB reset and that ``tdo_en`` is low
 during a TAP reset.
 
