@@ -106,6 +106,10 @@ Open
   views pessimistic) and 34 ps in hold at ``u_part2/cq_ctx[0]`` at the slow corner (the views
   optimistic, the direction that can hide a miss), against the 20 ps target. Flat timing, which
   passes, is the reference for the signed-off top; the views' output arcs were not looked into.
+- doc/integration.rst now takes its figures from ``top_final_14`` and ``top_signoff_13`` (the
+  generated tables written again by ``scripts/pin_map.sh``: only their source lines changed). Its
+  port budget tables were compared with ``constraints/rau_top/functional_ports.sdc`` and
+  ``test_ports.sdc`` and agree; its design-review items were not read again against this layout.
 - The hand-off views were built and read back on ``top_final_13`` (``handoff_5``), not on
   ``top_final_14``, whose last ECO changed about 300 cells; the top's LVS read-back in the
   hand-off target is not run by default (over 1.5 hours).
