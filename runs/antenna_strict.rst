@@ -141,3 +141,15 @@ A diode helps only where it joins the pin on Metal2 or Metal3, next to the pin, 
 climbs. That needs the diode on the row just outside the pin and a route that keeps to Metal3
 there, which the ECO cannot ask of the router; it was not tried. The row ``antenna_strict``
 stays pending with these figures.
+
+A trial on a copy of the routed top (``antenna_diode_trial_1``, 2026-12-28) put one diode by
+``diode_beside`` on egress buffer 1's ``A_BIST_ADDR[4]`` in ``build/rau_top/eco_last.odb`` and routed
+it with the ECO's own steps (0 markers, 0 antenna nets, about 17 minutes). The legalizer found a
+site 24 um above the pin, and the router joined the diode through a vertical Metal4 wire from
+the pin's Metal3 stub: pin on Metal2, Metal3 to x 428.64, Metal4 up to the diode's row, and down
+to its Metal1. By the strict deck's counting a layer counts nothing once a diffusion has joined
+through the layers up to it, so this gate would keep its Metal2 and Metal3 (201.9 times its area,
+over 200 but within the 220 that may stand) and lose the Metal4 (39.6). This was read from the
+routed wires and not checked with the deck: no GDS was written from the trial, and the signed-off
+layout does not have the diode.
+
