@@ -40,7 +40,7 @@ rebuild runs them again. The other commits after `02e5570` change records and do
 | Closing beat to record in the top's first register | at most 8 cycles | 5 in sign-off's bench (from the ports); 5 on every record when measured at the partitions' pins, in the project's own bench runs on the RTL and the final netlists | `completion_rtl_1`, `completion_gate_1`, runs/completion_latency.rst (`54c151f`) |
 | Partition size | about 16,000 cells | 15,941 logic cells (HOLES = 9) | `part_synth` (`aaa6c07+`, the synthesis inputs of `0612d82`), runs/holes_sizing.rst |
 | Top's own logic | about 12,000 cells | 21,569 logic cells (over the plan) | `top_synth` (`aaa6c07+`, the synthesis inputs of `0612d82`), doc/plan.rst |
-| Partition outline | 1.4:1, 56%, die at most 1,470,000 um² | die 1,432.32 x 1,020.60 um (1,461,826 um², 1.4034:1); 55.9% of the free core after routing (470,423 of 840,863 um²), under 56% | `part_final_9`, `part_signoff_11` (`7ef6954`); the own layout measure reads 55.78% and fails (pending), `layout_measures_10` (`0bcbf24`) |
+| Partition outline | 1.4:1, 56%, die at most 1,470,000 um² | die 1,432.32 x 1,020.60 um (1,461,826 um², 1.4034:1); 55.9% of the free core after routing (470,423 of 840,863 um²), under 56% | `part_final_9`, `part_signoff_11` (`7ef6954`); the own layout measure reads 55.78% and fails (pending), `layout_measures_11` (`44fadd4`) |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (DRC, LVS, routing, antenna, grid, clocks, electrical, parasitics, slack in all four modes, ir, power 19.22 mW, goals with the die area, bench, coverage, mutants, gatesim, equiv, rtl, sdc among them) | `part_signoff_11` (`7ef6954`) |
 | Partition timing | met in every mode | setup +0.113 ns, hold +0.053 ns over all modes and corners, capture with `scan_en` timed as data | `part_signoff_11` |
 | Top die | at most 8,000,000 um² | 1,667.52 x 4,774.14 um (7,960,974 um²); the die-area goal passes | `top_signoff_13` on `top_final_14` |
@@ -69,7 +69,7 @@ levels are signed off: the partition on `part_final_9` (`part_signoff_11`), at 1
 its die-area goal, with the scan-enable window timed in capture; the top on `top_final_14`
 (`top_signoff_13`), with flat timing over both levels passing (`flat_timing_11`).
 
-Open, with their rows in signoff/pending:
+Open (the first two with their rows in signoff/pending):
 
 - the strict antenna check of the top's GDS, two gates at 241.6 against 220 on egress buffer
   1's `A_BIST_ADDR[4]` (`antenna_strict`); a diode must join that net on Metal2 or Metal3 at the
@@ -84,7 +84,8 @@ Open, with their rows in signoff/pending:
   `bist_fail[0]` and 34 ps of hold at `cq_ctx[0]`, against 20 ps, `view_agreement_3`), the
   hand-off views on `top_final_14`, and the top's LVS read-back in `make handoff`, which is not
   run by default;
-- `signoff run --release` passes at the partition (`part_release_1`); it has not run at the top.
+- the release bars: `signoff run --release` passes at the partition (`part_release_1`) and has
+  not run at the top.
 
 runs/status.rst gives the details and the smaller open points.
 
