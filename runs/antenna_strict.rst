@@ -149,7 +149,11 @@ site 24 um above the pin, and the router joined the diode through a vertical Met
 the pin's Metal3 stub: pin on Metal2, Metal3 to x 428.64, Metal4 up to the diode's row, and down
 to its Metal1. By the strict deck's counting a layer counts nothing once a diffusion has joined
 through the layers up to it, so this gate would keep its Metal2 and Metal3 (201.9 times its area,
-over 200 but within the 220 that may stand) and lose the Metal4 (39.6). This was read from the
-routed wires and not checked with the deck: no GDS was written from the trial, and the signed-off
-layout does not have the diode.
+over 200 but within the 220 that may stand) and lose the Metal4 (39.6). The deck then confirmed it: the trial database
+was taken through the final and GDS stages in a scratch folder (``flow/final.tcl`` and
+``flow/gds.sh`` with the flow's settings), and ``antenna_strict_9`` on that GDS passed: 30
+markers, 6 gates over 200 and none over 220, worst 203.2 (the two Metal3 readings at x 880.9 um
+that were there before), in about 24 minutes. The signed-off layout ``top_final_14`` does not have
+this diode; ``ECO_LAST_DIODE_PINS`` now lists ``A_BIST_ADDR[4]`` alone, so the next build of the top
+carries it.
 

@@ -87,8 +87,10 @@ Open
 
 - The strict antenna check of the top's GDS (two gates at 241.6 against 220, both on egress
   buffer 1's ``A_BIST_ADDR[4]``, traced in the macro's layout). The ECO's diodes went to three
-  neighbouring pins and were routed through Metal5; a diode on ``A_BIST_ADDR[4]`` would have to
-  join its net on Metal2 or Metal3 at the pin, before the route climbs.
+  neighbouring pins and were routed through Metal5. A trial diode on ``A_BIST_ADDR[4]``, routed
+  on a copy of the layout, joined through Metal4, and the check passed on its GDS (worst 203.2,
+  ``antenna_strict_9``); ``ECO_LAST_DIODE_PINS`` now lists that pin alone, and the row stays
+  until a signed-off layout carries the diode.
 - The partition's utilization: 55.9% after routing (55.78% by the layout measure), against the
   specification's 56%. A trial outline for 56.4% (runs/partition_56.rst, branch ``p56``) routed
   globally with no overflow but left the hole-update loop at -0.554 ns, where ``part_final_9``'s

@@ -50,7 +50,7 @@ rebuild runs them again. The other commits after `02e5570` change records and do
 | Top electrical | no miss | electrical check passes (37 of 37 items) | `top_signoff_13` |
 | Partition views against flat timing | within 20 ps at partition pins | FAIL on the rebuilt layouts: inputs within 11.5 ps; outputs up to 145 ps at `u_part1/bist_fail[0]` (setup, slow, the views pessimistic) and 34 ps at `u_part2/cq_ctx[0]` (hold, slow, the views optimistic); within 13.3 ps at the fast corner | `view_agreement_3` (`02e5570`) on `part_final_9` inside `top_final_14` |
 | Static IR drop, functional x 1.25 | 1% per level | partition 0.097% judged; top VDD 0.729% (0.911% judged), at supply points written from the final DEF's taps | `part_signoff_11`; `top_signoff_13` |
-| Strict antenna check of the top's GDS | ratio at most 220 | FAIL: 40 markers, worst 241.6 at two gates inside egress buffer 1 on its `A_BIST_ADDR[4]` (pending; traced in the macro's layout); the last ECO's three diodes went to neighbouring pins and joined through Metal5 (runs/antenna_strict.rst) | `antenna_strict_8` on `top_final_14` |
+| Strict antenna check of the top's GDS | ratio at most 220 | FAIL: 40 markers, worst 241.6 at two gates inside egress buffer 1 on its `A_BIST_ADDR[4]` (pending; traced in the macro's layout); the last ECO's three diodes went to neighbouring pins and joined through Metal5; a trial diode on `A_BIST_ADDR[4]` on a copy of the layout passes (worst 203.2, `antenna_strict_9`), and the flow now lists that pin (runs/antenna_strict.rst) | `antenna_strict_8` on `top_final_14` |
 | Scan chains and BIST on the final netlists | all 20 chains shift; planted bad read reported | PASS against the pin map's tables | `gate_checks_3` (`44fadd4`) on `top_final_14` |
 | Flat timing, both levels | met in every mode | PASS: setup +0.113 ns (func, slow, inside partition 0), hold +0.050 ns (shift, fast) | `flat_timing_11` (`44fadd4`) on `part_final_9` inside `top_final_14` |
 | Mutants caught (all / control) | 26 of 30 / 14 of 20 | partition 27 / 19; top 26 / 16 | `part_signoff_11`; `top_signoff_13` |
@@ -72,8 +72,9 @@ its die-area goal, with the scan-enable window timed in capture; the top on `top
 Open (the first two with their rows in signoff/pending):
 
 - the strict antenna check of the top's GDS, two gates at 241.6 against 220 on egress buffer
-  1's `A_BIST_ADDR[4]` (`antenna_strict`); a diode must join that net on Metal2 or Metal3 at the
-  pin, and the ECO's diodes went to neighbouring pins through Metal5;
+  1's `A_BIST_ADDR[4]` (`antenna_strict`); the ECO's diodes went to neighbouring pins. A trial
+  diode on that pin passes the check on a copy of the layout (`antenna_strict_9`), and the last
+  ECO now lists it, so the next top layout carries it;
 - the partition's utilization, 55.9% (55.78% by the layout measure) against the specification's
   56% (`layout_measures`); a trial outline for 56.4% routed globally with no overflow but missed
   setup on the hole-update loop by 0.554 ns and was not routed further (runs/partition_56.rst);
