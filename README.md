@@ -32,7 +32,9 @@ after its scan-test sessions, giving `top_final_14`, which is signed off (`top_s
 them, `d0c4af7` and `25348b4` merge repeated code of `flow/groute.tcl`, `flow/eco_last.tcl` and
 `flow/common.tcl` without changing what the stages compute (the shared diode placement was
 checked on `top_final_14`'s database, the rest not run); they change those stages' stamps, so a
-rebuild runs them again. The other commits after `02e5570` change records and documents only.
+rebuild runs them again. `bd26c40` changes the last ECO's diode list to egress buffer 1's
+`A_BIST_ADDR[4]` (tried on a copy, `antenna_strict_9`), so the next top layout differs from
+`top_final_14` there. The other commits after `02e5570` change records and documents only.
 
 | Target | Goal | Measured | Run (commit) |
 |---|---|---|---|
