@@ -118,9 +118,15 @@ $(B)/pdn.odb: $(B)/pdn.stamp
 
 # Placement with scan stitching, timed with the functional constraints
 SDC := constraints/$(LEVEL)/func.sdc
+# Each mode's SDC with every file that it sources, read from its source lines (flow/sdc_files.py);
+# every stamp and view rule that reads a mode hashes all of them
+sdc_files = $(shell python3 flow/sdc_files.py $(1))
+SDC_FILES := $(call sdc_files,$(SDC))
+PART_SDC_FILES := $(call sdc_files,constraints/rau_part/func.sdc)
+TOP_SHIFT_SDC_FILES := $(call sdc_files,constraints/rau_top/shift.sdc)
 PLACE_NEEDS_rau_top := $(PART_VIEWS)/rau_part_slow.lib
 $(B)/place.stamp: $(B)/pdn.odb $(SDC) $(PLACE_NEEDS_$(LEVEL)) FORCE
-	@$(STAMP) $(B)/pdn.odb $(SDC) $(PLACE_NEEDS_$(LEVEL)) flow/place.tcl flow/stitch.tcl flow/repair.tcl flow/common.tcl flow/checks.tcl \
+	@$(STAMP) $(B)/pdn.odb $(SDC_FILES) $(PLACE_NEEDS_$(LEVEL)) flow/place.tcl flow/stitch.tcl flow/repair.tcl flow/common.tcl flow/checks.tcl \
 	  $(call settings,$(PLACE_SETTINGS))
 $(B)/place.odb: $(B)/place.stamp
 	$(call run_stage,place,SDC_FILE=$(SDC) $(OPENROAD) flow/place.tcl)
@@ -133,9 +139,9 @@ PICTURE_WIDTH_rau_top := 400
 
 # Clock tree and repair at both corners
 $(B)/cts.stamp: $(B)/place.odb $(SDC) FORCE
-	@$(STAMP) $(B)/place.odb $(SDC) constraints/environment.sdc flow/cts.tcl flow/scan_enable.tcl flow/repair.tcl flow/common.tcl flow/checks.tcl \
-	  $(if $(filter rau_top,$(LEVEL)),flow/test_clocks.tcl flow/macro_clocks.tcl constraints/rau_top/shift.sdc constraints/rau_top/scan_clocks.sdc \
-	  constraints/rau_top/test_ports.sdc $(PART_VIEWS)/rau_part_fast.lib $(PART_VIEWS)/rau_part_slow.lib) \
+	@$(STAMP) $(B)/place.odb $(SDC_FILES) flow/cts.tcl flow/scan_enable.tcl flow/repair.tcl flow/common.tcl flow/checks.tcl \
+	  $(if $(filter rau_top,$(LEVEL)),flow/test_clocks.tcl flow/macro_clocks.tcl $(TOP_SHIFT_SDC_FILES) \
+	  $(PART_VIEWS)/rau_part_fast.lib $(PART_VIEWS)/rau_part_slow.lib) \
 	  $(call settings,$(CTS_SETTINGS) $(CTS_SETTINGS_$(LEVEL)))
 $(B)/cts.odb: $(B)/cts.stamp
 	$(call run_stage,cts,SDC_FILE=$(SDC) CORNERS="slow fast" $(OPENROAD) flow/cts.tcl)
@@ -150,7 +156,7 @@ port-cells:
 
 # Global route with antenna and timing repair, then fill
 $(B)/groute.stamp: $(B)/cts.odb FORCE
-	@$(STAMP) $(B)/cts.odb $(SDC) constraints/environment.sdc flow/groute.tcl flow/repair.tcl flow/common.tcl \
+	@$(STAMP) $(B)/cts.odb $(SDC_FILES) flow/groute.tcl flow/repair.tcl flow/common.tcl \
 	  $(call settings,$(GROUTE_SETTINGS))
 $(B)/groute.odb: $(B)/groute.stamp
 	$(call run_stage,groute,SDC_FILE=$(SDC) CORNERS="slow fast" $(OPENROAD) flow/groute.tcl)
@@ -190,14 +196,13 @@ ECO_VIEWS_rau_top := PART_VIEWS=build/rau_part/views_antenna
 ECO_VIEWS := $(ECO_VIEWS_$(LEVEL))
 ROUTED_VIEWS_rau_top := PART_VIEWS=build/rau_part/views
 ROUTED_VIEWS := $(ROUTED_VIEWS_$(LEVEL))
-ECO_NEEDS_rau_top := flow/test_hold.tcl flow/port_clocks.tcl constraints/rau_top/shift.sdc \
-  constraints/rau_top/scan_clocks.sdc constraints/rau_top/test_ports.sdc $(ANTENNA_VIEWS)
+ECO_NEEDS_rau_top := flow/test_hold.tcl flow/port_clocks.tcl $(TOP_SHIFT_SDC_FILES) $(ANTENNA_VIEWS)
 # The last ECO round's database: the top's goes on to the test-mode hold sessions
 ECO_LAST_rau_part := eco
 ECO_LAST_rau_top := eco_second
 ECO_LAST := $(ECO_LAST_$(LEVEL))
 $(B)/eco.stamp: $(B)/antenna.odb $(ECO_NEEDS_$(LEVEL)) FORCE
-	@$(STAMP) $(B)/antenna.odb $(SDC) constraints/environment.sdc flow/extract.tcl flow/eco.tcl flow/eco_route.tcl \
+	@$(STAMP) $(B)/antenna.odb $(SDC_FILES) flow/extract.tcl flow/eco.tcl flow/eco_route.tcl \
 	  flow/repair.tcl flow/common.tcl $(ECO_NEEDS_$(LEVEL)) $(call settings,$(ECO_SETTINGS))
 $(B)/eco.odb: $(B)/eco.stamp
 	$(call run_stage,extract,EXTRACT_FROM=antenna $(OPENROAD) flow/extract.tcl)
@@ -234,14 +239,13 @@ $(B)/route_clean.odb: $(B)/route_clean.stamp
 ECO_LAST_SETTINGS := ECO_LAST_SETUP_TARGET ECO_LAST_STAGE_DELAY ECO_LAST_ROUNDS ECO_LAST_BUFFER ECO_LAST_MACRO_CAP_MARGIN \
   ECO_LAST_PART_HOLD ECO_LAST_PART_SETUP ECO_LAST_DELAY_CELL ECO_LAST_CAPTURE_REACH ECO_LAST_TEST_SETUP_FLOOR ECO_LAST_DIODE_PINS ECO_LOAD_BUFFER ECO_CLOCK_PIN_SLEW ECO_CLOCK_PIN_REACH \
   HOLD_MARGIN HOLD_BUFFER_PERCENT SIGNAL_LAYERS DRT_END_ITERATION ANTENNA_ROUNDS FILL_CELLS DONT_USE_CELLS
-ECO_LAST_NEEDS_rau_top := constraints/rau_top/shift.sdc constraints/rau_top/scan_clocks.sdc \
-  constraints/rau_top/test_ports.sdc \
+ECO_LAST_NEEDS_rau_top := $(TOP_SHIFT_SDC_FILES) \
   build/rau_part/views/rau_part_fast.lib build/rau_part/views/rau_part_typ.lib build/rau_part/views/rau_part_slow.lib
 ECO_LAST_FUNC_TO_rau_part := eco_last
 ECO_LAST_FUNC_TO_rau_top := eco_last_func
 ECO_LAST_FUNC_TO := $(ECO_LAST_FUNC_TO_$(LEVEL))
 $(B)/eco_last.stamp: $(B)/route_clean.odb $(ECO_LAST_NEEDS_$(LEVEL)) FORCE
-	@$(STAMP) $(B)/route_clean.odb $(SDC) constraints/environment.sdc flow/extract.tcl flow/eco_last.tcl \
+	@$(STAMP) $(B)/route_clean.odb $(SDC_FILES) flow/extract.tcl flow/eco_last.tcl \
 	  flow/eco_route.tcl flow/common.tcl $(ECO_LAST_NEEDS_$(LEVEL)) $(call settings,$(ECO_LAST_SETTINGS))
 $(B)/eco_last.odb: $(B)/eco_last.stamp
 	$(call run_stage,extract_clean,EXTRACT_FROM=route_clean $(OPENROAD) flow/extract.tcl)
@@ -273,7 +277,7 @@ $(B)/eco_last.odb: $(B)/eco_last.stamp
 
 # Metal fill, netlist, DEF, parasitics and timing on them
 $(B)/final.stamp: $(B)/eco_last.odb FORCE
-	@$(STAMP) $(B)/eco_last.odb $(SDC) flow/final.tcl flow/common.tcl -- "TOP_JOIN_MIN_LENGTH=$(TOP_JOIN_MIN_LENGTH)"
+	@$(STAMP) $(B)/eco_last.odb $(SDC_FILES) flow/final.tcl flow/common.tcl -- "TOP_JOIN_MIN_LENGTH=$(TOP_JOIN_MIN_LENGTH)"
 $(B)/final.odb: $(B)/final.stamp
 	$(call run_stage,final,SDC_FILE=$(SDC) $(ROUTED_VIEWS) $(OPENROAD) flow/final.tcl)
 	@cat $(@D)/reports/final_summary.txt
@@ -312,7 +316,7 @@ endef
 ANTENNA_LEFS := $(SC_LEF) $(MACRO_LEFS)
 build/rau_part/views/rau_part.lef build/rau_part/views/rau_part_fast.lib build/rau_part/views/rau_part_typ.lib \
   build/rau_part/views/rau_part_slow.lib &: build/rau_part/final.odb flow/views.tcl scripts/lef_antenna.py \
-  constraints/rau_part/func.sdc constraints/environment.sdc
+  $(PART_SDC_FILES)
 	$(call part_views,final,views,view)
 	@python3 scripts/lef_antenna.py write --pins build/rau_part/reports/views_pins.tsv \
 	  --bare build/rau_part/views/rau_part_bare.lef --out build/rau_part/views/rau_part.lef $(ANTENNA_LEFS)
@@ -324,7 +328,7 @@ build/rau_part/views/rau_part.lef build/rau_part/views/rau_part_fast.lib build/r
 # extraction. The top keeps the early abstract's pins, so no LEF is written from them.
 build/rau_part/views_antenna.stamp: build/rau_part/antenna.odb FORCE
 	@$(STAMP) build/rau_part/antenna.odb flow/extract.tcl flow/views.tcl flow/common.tcl \
-	  constraints/rau_part/func.sdc constraints/environment.sdc
+	  $(PART_SDC_FILES)
 $(ANTENNA_VIEWS) &: build/rau_part/views_antenna.stamp
 	@mkdir -p build/rau_part/logs
 	@echo "[rau_part] antenna extract"
@@ -346,7 +350,7 @@ build/rau_part/final.odb build/rau_part/final.gds: FORCE
 	@$(MAKE) --no-print-directory gds LEVEL=rau_part TRIAL= HOLES=
 endif
 build/rau_part/abstract/rau_part.lef build/rau_part/abstract/rau_part_fast.lib build/rau_part/abstract/rau_part_slow.lib &: \
-  build/rau_part/cts.odb flow/abstract.tcl scripts/lef_antenna.py constraints/rau_part/func.sdc constraints/environment.sdc
+  build/rau_part/cts.odb flow/abstract.tcl scripts/lef_antenna.py $(PART_SDC_FILES)
 	@mkdir -p build/rau_part/abstract build/rau_part/logs build/rau_part/reports
 	@for corner in fast slow; do \
 	  echo "[rau_part] abstract $$corner"; \

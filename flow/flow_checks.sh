@@ -77,6 +77,20 @@ expect unconstrained_sdc place "unconstrained timing" SDC_FILE=$work/unconstrain
 [ "$level" = rau_part ] && expect port_cells place "port cells away from their pins" PORT_CELL_REACH=5 \
   SDC_FILE=constraints/$level/func.sdc
 
+# A stamp over an SDC whose source line the file list cannot follow: the stamp stops
+mkdir -p $work/sdc_source
+printf 'source [file join [file dirname [info script]] no_such_ports.sdc]\n' > $work/sdc_source/func.sdc
+if flow/stamp.sh $work/sdc_source/place.stamp $(python3 flow/sdc_files.py $work/sdc_source/func.sdc) \
+  > $work/sdc_source.log 2>&1; then
+  echo "FAIL sdc_source: the stamp passed"
+  failures=$((failures + 1))
+elif grep -q "missing input unreadable-sdc-source" $work/sdc_source.log; then
+  echo "ok   sdc_source: $(grep -m1 "missing input" $work/sdc_source.log)"
+else
+  echo "FAIL sdc_source: the stamp stopped for another reason, see $work/sdc_source.log"
+  failures=$((failures + 1))
+fi
+
 if [ $failures -ne 0 ]; then
   echo "$failures flow checks did not stop their stage"
   exit 1
