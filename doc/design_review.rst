@@ -204,13 +204,9 @@ Bench runs are named by their ``+test`` argument (``workload``, ``shift``, ``bis
        times it from ``scan_clk_out4``.
      - Capture timing of ``scan_en`` into all five domains (both levels and flat), and bench run
        ``shift`` with ``scan_en`` moved only after the phase-40 edge.
-     - failed: capture timing on 2026-12-27 at commit f2598fd (``window_part_1``,
-       ``window_top_1``, ``window_flat_1``, runs/scan_enable_window.rst) misses setup into
-       partition 0 by 7.841 ns (slow) and hold into the top's phase-40 flops by 0.079 ns (fast).
-       A window moved to phase 0 fails by 10 ns more (``window_phase0_2``). The ``shift`` bench
-       run passed. With the tree stage's ``scan_en`` tree the rebuilt partition passes capture in
-       its record run (``part_signoff_10``; ``window_part_2``: +1.677 ns setup, +10.522 ns hold);
-       the rebuilt top and flat timing have not run yet.
+     - passed: capture timing at the slow and fast corners in the record runs
+       ``part_signoff_11`` and ``top_signoff_13`` and in flat timing (``flat_timing_11``), and the
+       ``shift`` bench run.
 
 The first review also checked these and found them sound: the completion queue threshold (223
 records plus 32 at most), the record and drain-order FIFO depths, the generation check on late

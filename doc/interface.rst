@@ -365,7 +365,8 @@ A beat is transferred when ``rxP_valid`` and ``rxP_ready`` are both high at a ri
 ``clk``. A fragment is the beats up to and including the one with ``rxP_last``. The key, offset,
 length and MF are read on its first beat only. ``rxP_keep`` must be 4'b1111 on every beat but the
 last, and 4'b0001, 4'b0011, 4'b0111 or 4'b1111 on the last. The source may hold ``rxP_valid`` low
-between beats.
+between beats. While ``rxP_ready`` is low the source may lower ``rxP_valid`` or change the beat,
+since only the values at a transfer count.
 
 In traffic that needs no drop and no back-pressure from a full partition, ``rxP_ready`` is low for
 at most four cycles per fragment, and 8-byte fragments (two beats) back to back, in any order, are
@@ -392,7 +393,8 @@ those of the fragment's port.
      - none
    * - oversize, or its key is in the reject table
      - ``oversize``
-     - an active context with its key is retired, the key enters the reject table
+     - an active context with its key is retired, and an oversize key that is not yet in the reject
+       table enters it (an entry that the key already has keeps its age)
      - none
    * - duplicate of a complete datagram
      - ``duplicate``
@@ -415,7 +417,9 @@ those of the fragment's port.
      - the context is retired
      - none
 
-A context that expires while active is retired and counted ``timeout``, with no record.
+A context that expires while active is retired and counted ``timeout``, with no record. When its
+context times out before its last beat, the rest of the fragment is dropped and its length check
+is not counted.
 
 Egress stream
 =============
@@ -544,9 +548,13 @@ listed read 0 and ignore writes. All registers are in the core domain and are re
      - oversize fragments and fragments matching the reject table
 
 The counters are 32 bits and wrap. The enable in effect (STATUS[5]) is CTRL[0] except during a
-BIST run, when it is 0. A TICK or TIMEOUT write applies at once, to running age counters too, so a
-context whose age is already at the new TIMEOUT expires. The BIST fail bits are in the order given
-in the plan.
+BIST run, when it is 0. A fragment whose first beat comes at most (TIMEOUT - 1) x TICK + 5 clk
+cycles after the first beat that allocated a context finds it active, and one that comes
+TIMEOUT x TICK + 5 cycles or more after finds it timed out. Each lower context of the same port
+that expires at the same time delays the expiry by one cycle. A TICK or TIMEOUT write applies at
+once, to running age counters too, so a context whose age is at or above the new TIMEOUT expires
+at once, and such a reject entry is freed at the next tick. Ages stop at 255 ticks. The BIST fail
+bits are in the order given in the plan.
 
 AHB-Lite behaviour
 ==================
@@ -639,8 +647,8 @@ stable.
 
 To be idle, the block must have had CTRL[0] at 0 in effect for at least 16 ``clk`` cycles, every
 partition idle and the datapath idle (STATUS[4:0] all ones). During a run ``rxP_ready`` and
-``eg_tvalid`` stay low. The start level is 0 after ``trst_n``, and neither a TAP reset nor a core
-reset starts a run.
+``eg_tvalid`` stay low. The start level is 0 in Test-Logic-Reset, reached by ``trst_n`` or by
+``tms``, and neither a TAP reset nor a core reset starts a run.
 
 Resets at the ports
 ===================

@@ -352,7 +352,8 @@ first beat by the first rule that applies:
 3. Oversize. ``last`` is beyond 255. The fragment is counted ``oversize`` and its key is entered
    in the reject table, replacing the older entry when both are in use. A matching active context
    is retired and a miss allocates nothing. A later fragment whose key matches a reject entry is
-   dropped and counted ``oversize``, and it does not restart the entry's age. An entry ages on
+   dropped and counted ``oversize``, and it does not restart the entry's age. An oversize fragment
+   whose key is already in the table leaves that entry and its age unchanged. An entry ages on
    ``cfg_tick`` and is freed when its age reaches ``cfg_timeout`` ticks. With ``cfg_timeout`` = 0
    entries never age out.
 4. The key matches a complete or draining context. The fragment is dropped and counted
@@ -391,7 +392,8 @@ equal its length, ``in_keep`` must be 4'b1111 on every beat but the last, and th
 context as ``malformed``, and no record is sent even when it was the closing fragment. A fragment
 that fails while it was already dropped is counted only once, as what it was dropped for. An
 accepted fragment that then fails its length check is counted both ``accepted`` and
-``malformed``.
+``malformed``. When its context times out before its last beat, the rest of the fragment is
+dropped and its length check is not counted.
 
 The datagram is complete when its MF-clear fragment has been seen, no hole is left, and the
 closing fragment's last beat has passed the length check. The datagram length in bytes is
@@ -430,7 +432,9 @@ Completion collector
 Merge
    Takes the partition at the head of the drain order, sends it ``dr_start``, packs the two key
    words alone into one 128-bit word and pairs the payload words after them, and writes the egress
-   buffer. It starts no drain while the completion queue holds 224 or more records, which leaves
+   buffer. The next drain starts in the cycle in which the last word of the current one arrives,
+   and its first key word reaches the packer five cycles later (the ``dr_start`` flop, three
+   cycles in the partition and the drain pin register), so four idle cycles separate two drains. It starts no drain while the completion queue holds 224 or more records, which leaves
    room for the 32 contexts that can complete meanwhile. The packer never stalls. Instead of a
    separate skid FIFO, ``dr_ready`` falls when the egress buffer holds 504 of its 512 entries,
    and the remaining room takes the at most seven words still on their way (four from the
@@ -933,7 +937,9 @@ If the block is not idle the start is refused, and the refused flag stays set un
 start. Otherwise the run starts. The partitions' enable is held off in hardware from the check
 until the run has ended and the top's pointers are cleared, and a CTRL write during the run takes
 effect only after it. The merge starts no drain, the egress reader stops and ``eg_tvalid`` stays
-low. At the end a ``bist_clear`` pulse clears every top FIFO pointer and done is set. A start
+low. At the end a ``bist_clear`` pulse clears every top FIFO pointer and done is set. A run
+leaves the reject tables, the counters and the CTRL, TICK and TIMEOUT registers as they were, and
+reject entries go on ageing with the tick. A start
 clears done, and a run that starts clears the fail bits, which are then sticky until the next
 run.
 
@@ -998,15 +1004,18 @@ reports ``dead_cycles_max`` (goal at most 4) and ``completion_latency_max`` (goa
 Known limits
 ============
 
-* Sustained egress is 64 bits per cycle (7.5 Gb/s), set by the two single-port egress macros.
-  Four ports at line rate can offer about 9.6 Gb/s of fragment payload, so sustained
-  all-fragment traffic above 7.5 Gb/s fills the window buffers and then drops new datagrams,
-  which are counted.
+* The egress takes 6 + ceil(L/8) core cycles per datagram of L bytes (its drain words and four
+  cycles between drains), so it reaches 64 bits per cycle only near 2 KB. For example, 16-byte
+  datagrams leave at one per 8 cycles and 64-byte ones at one per 14. Faster traffic fills the
+  contexts, and new datagrams are then dropped and counted ``no_context``.
 * A context holds at most 2 KB of payload. Larger datagrams are retired as oversize.
 * ``HOLES`` bounds the number of gaps that a datagram may have at once. An order that leaves more
   gaps retires the datagram as a descriptor overflow, which is counted. Eight-byte fragments at
   units 1, 3, 5 and so on overflow after ``HOLES`` - 1 of them.
 * A datagram whose key is reused while the earlier one waits for drain is dropped as a duplicate.
-* A context times out between TIMEOUT - 1 and TIMEOUT tick periods after its allocation.
+* A fragment whose first beat comes at most (TIMEOUT - 1) x TICK + 5 clk cycles after the first
+  beat that allocated a context finds it active, and one that comes TIMEOUT x TICK + 5 cycles or
+  more after finds it timed out. Each lower context of the same port that expires at the same
+  time delays the expiry by one cycle.
 * The BIST checkerboard is logical, not physical.
 * The counters wrap at 2^32 and are cleared only by the core reset.
