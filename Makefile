@@ -237,19 +237,22 @@ $(B)/route_clean.odb: $(B)/route_clean.stamp
 # extraction still misses in func, and at the top the partitions' input hold in the scan test,
 # one corner a session, each on the extraction after the session before
 ECO_LAST_SETTINGS := ECO_LAST_SETUP_TARGET ECO_LAST_STAGE_DELAY ECO_LAST_ROUNDS ECO_LAST_BUFFER ECO_LAST_MACRO_CAP_MARGIN \
-  ECO_LAST_PART_HOLD ECO_LAST_PART_SETUP ECO_LAST_DELAY_CELL ECO_LAST_CAPTURE_REACH ECO_LAST_TEST_SETUP_FLOOR ECO_LAST_DIODE_PINS ECO_LOAD_BUFFER ECO_CLOCK_PIN_SLEW ECO_CLOCK_PIN_REACH \
+  ECO_LAST_PART_HOLD ECO_LAST_PART_SETUP ECO_LAST_DELAY_CELL ECO_LAST_CAPTURE_REACH ECO_LAST_TEST_SETUP_FLOOR ECO_LOAD_BUFFER ECO_CLOCK_PIN_SLEW ECO_CLOCK_PIN_REACH \
   HOLD_MARGIN HOLD_BUFFER_PERCENT SIGNAL_LAYERS DRT_END_ITERATION ANTENNA_ROUNDS FILL_CELLS DONT_USE_CELLS
 ECO_LAST_NEEDS_rau_top := $(TOP_SHIFT_SDC_FILES) \
   build/rau_part/views/rau_part_fast.lib build/rau_part/views/rau_part_typ.lib build/rau_part/views/rau_part_slow.lib
+# Macro pins that get a diode in the func session, one instance/pin a line
+ECO_LAST_DIODES := flow/diode_pins_$(LEVEL).txt
 ECO_LAST_FUNC_TO_rau_part := eco_last
 ECO_LAST_FUNC_TO_rau_top := eco_last_func
 ECO_LAST_FUNC_TO := $(ECO_LAST_FUNC_TO_$(LEVEL))
 $(B)/eco_last.stamp: $(B)/route_clean.odb $(ECO_LAST_NEEDS_$(LEVEL)) FORCE
 	@$(STAMP) $(B)/route_clean.odb $(SDC_FILES) flow/extract.tcl flow/eco_last.tcl \
-	  flow/eco_route.tcl flow/common.tcl $(ECO_LAST_NEEDS_$(LEVEL)) $(call settings,$(ECO_LAST_SETTINGS))
+	  flow/eco_route.tcl flow/common.tcl $(ECO_LAST_DIODES) $(ECO_LAST_NEEDS_$(LEVEL)) $(call settings,$(ECO_LAST_SETTINGS))
 $(B)/eco_last.odb: $(B)/eco_last.stamp
 	$(call run_stage,extract_clean,EXTRACT_FROM=route_clean $(OPENROAD) flow/extract.tcl)
 	$(call run_stage,eco_last_func,SDC_FILE=$(SDC) CORNERS="slow fast" THREADS=$(ROUTE_THREADS) ECO_LAST_MODE=func \
+	  ECO_LAST_DIODES=$(ECO_LAST_DIODES) \
 	  ECO_LAST_FROM=route_clean ECO_LAST_SPEF=route_clean ECO_LAST_TO=$(ECO_LAST_FUNC_TO) $(ROUTED_VIEWS) \
 	  $(OPENROAD) flow/eco_last.tcl)
 	@grep "eco last:" $(@D)/logs/eco_last_func.log

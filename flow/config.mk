@@ -202,11 +202,3 @@ export ECO_LAST_CAPTURE_REACH := 400
 # The last ECO's test-mode hold repair leaves alone the nets under this much func setup slack: the
 # ECO's target plus the longest delay cell at the slow corner (flow/eco_last.tcl)
 export ECO_LAST_TEST_SETUP_FLOOR := 0.8
-# Macro pins that get a diode in the last ECO's func session (flow/eco_last.tcl): the strict
-# antenna check read 241.6 on Metal4 (limit 220) at two gates inside egress buffer 1, which the
-# macro's own layout puts on A_BIST_ADDR[4] (antenna_strict_8 on top_final_14, whose last ECO had
-# three neighbouring pins here instead). A trial diode on this pin, routed by the ECO's steps on
-# a copy of top_final_14, joined through Metal4 and the check passed on that GDS, worst 203.2
-# (antenna_strict_9, runs/antenna_strict.rst).
-ECO_LAST_DIODE_PINS_rau_top := u_datapath.u_egress.u_buffer1.u_macro/A_BIST_ADDR[4]
-export ECO_LAST_DIODE_PINS = $(ECO_LAST_DIODE_PINS_$(LEVEL))

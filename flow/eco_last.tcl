@@ -68,10 +68,12 @@
 #   the cell then takes that floor off the pin's entry, so that a second cell needs twice the
 #   floor. A hold miss that stays, and one at an output port, stops the session.
 #
-# The listed macro pins (ECO_LAST_DIODE_PINS, func session) each get an sg13g2_antennanp beside
-# them, just outside the macro, before the capacitance step: the strict antenna check read 241.6
-# on Metal4 (limit 220) at a gate inside egress buffer 1 below three of its address pins, on nets
-# that reach their driver only through Metal5 (antenna_strict_7, runs/antenna_strict.rst).
+# The listed macro pins (ECO_LAST_DIODES, func session) each get an sg13g2_antennanp on the
+# free site nearest to the pin, before the capacitance step. The strict antenna check read 241.6
+# (limit 200) at a gate inside egress buffer 1 on A_BIST_ADDR[4], whose net reaches its driver
+# only through Metal5 (antenna_strict_8). A diode that the legalizer took 24 um from the pin was
+# joined through Metal4, which left the gate's Metal2 and Metal3 at 201.9 (antenna_strict_9), so
+# the diode must stand where the route reaches it on Metal2 or Metal3 (runs/antenna_strict.rst).
 #
 # The capacitance step: an output over its capacitance limit gets its next stronger twin, or
 # without one a buffer ECO_LOAD_BUFFER beside the pin, as in the ECO rounds. A macro output, which
@@ -529,7 +531,60 @@ proc fix_capacitance { } {
   puts "eco last: $fixed outputs over their capacitance limit or a macro's margin"
 }
 
-# A diode beside each listed macro pin, just outside the macro's edge nearest to the pin
+# The free site nearest to a pin for a cell of the given width, from the gaps between the cells
+# of each row within reach
+proc nearest_free_site { pin_x pin_y width reach } {
+  global block
+  set cells {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if { [$box xMax] > $pin_x - $reach && [$box xMin] < $pin_x + $reach
+         && [$box yMax] > $pin_y - $reach && [$box yMin] < $pin_y + $reach } {
+      lappend cells [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set best {}
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if { [$row_box yMax] < $pin_y - $reach || [$row_box yMin] > $pin_y + $reach } {
+      continue
+    }
+    set site [[$row getSite] getWidth]
+    set used {}
+    foreach cell $cells {
+      lassign $cell x0 y0 x1 y1
+      if { $y1 > [$row_box yMin] && $y0 < [$row_box yMax] } {
+        lappend used [list $x0 $x1]
+      }
+    }
+    lappend used [list [$row_box xMax] [$row_box xMax]]
+    set start [$row_box xMin]
+    foreach span [lsort -integer -index 0 $used] {
+      lassign $span x0 x1
+      if { $x0 - $start >= $width } {
+        # The site in this gap nearest to the pin
+        set x [expr { min(max($pin_x - $width / 2, $start), $x0 - $width) }]
+        set x [expr { [$row_box xMin] + (($x - [$row_box xMin]) / $site) * $site }]
+        if { $x < $start } {
+          incr x $site
+        }
+        if { $x + $width <= $x0 } {
+          set distance [expr { abs($x + $width / 2 - $pin_x) + abs(([$row_box yMin] + [$row_box yMax]) / 2 - $pin_y) }]
+          if { $best eq "" || $distance < [lindex $best 0] } {
+            set best [list $distance $x [$row_box yMin] [$row getOrient]]
+          }
+        }
+      }
+      set start [expr { max($start, $x1) }]
+    }
+  }
+  if { $best eq "" } {
+    error "eco last: no free site within [um $reach] um of ([um $pin_x], [um $pin_y])"
+  }
+  return [lrange $best 1 end]
+}
+
+# A diode on the free site nearest to each listed macro pin
 proc add_pin_diodes { pins } {
   global changes block
   set index 0
@@ -543,9 +598,17 @@ proc add_pin_diodes { pins } {
     if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" || ![$iterm isInputSignal] } {
       error "eco last: $entry is no connected input pin"
     }
-    diode_beside $iterm "eco_last_diode_$index"
+    set master [[ord::get_db] findMaster sg13g2_antennanp]
+    lassign [center [$iterm getBBox]] pin_x pin_y
+    lassign [nearest_free_site $pin_x $pin_y [$master getWidth] [dbu 40]] x y orient
+    set diode [odb::dbInst_create $block $master "eco_last_diode_$index"]
+    $diode setOrient $orient
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect [$iterm getNet]
     lappend changes "diode $entry [[$iterm getNet] getName]"
-    puts "eco last: diode eco_last_diode_$index on [[$iterm getNet] getName] beside $entry"
+    puts [format "eco last: diode eco_last_diode_%d on %s at (%.2f, %.2f), %.2f um from %s" $index \
+      [[$iterm getNet] getName] [um $x] [um $y] [um [expr { abs($x - $pin_x) + abs($y - $pin_y) }]] $entry]
     incr index
   }
   global_connect
@@ -725,8 +788,16 @@ remove_fillers
 global_route -start_incremental
 
 if { $mode eq "func" } {
-  if { [info exists ::env(ECO_LAST_DIODE_PINS)] && [llength $::env(ECO_LAST_DIODE_PINS)] } {
-    add_pin_diodes $::env(ECO_LAST_DIODE_PINS)
+  set pins {}
+  set list [open $::env(ECO_LAST_DIODES)]
+  foreach line [split [read $list] "\n"] {
+    if { [string trim $line] ne "" && ![string match #* [string trim $line]] } {
+      lappend pins [string trim $line]
+    }
+  }
+  close $list
+  if { [llength $pins] } {
+    add_pin_diodes $pins
   }
   # Capacitance first, since its buffers slow the paths after them
   fix_capacitance

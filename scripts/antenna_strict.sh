@@ -7,7 +7,6 @@ cd "$(dirname "$0")/.."
 decks=${PDK_ROOT:-}/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 python=${PYTHON_EXE:-python3}
 limit=200
-allowed=220
 
 give_up() {
   echo "$1"
@@ -68,10 +67,11 @@ def sample(path, wire_length, driver_on_metal1):
 folder = sys.argv[1]
 sample(f"{folder}/antenna_m3_driver.gds", 200.0, False)
 sample(f"{folder}/antenna_m1_driver.gds", 200.0, True)
-sample(f"{folder}/antenna_marginal.gds", 135.0, False)
+sample(f"{folder}/antenna_below_limit.gds", 123.0, False)
+sample(f"{folder}/antenna_above_limit.gds", 130.0, False)
 EOF
   status=0
-  for sample in antenna_m3_driver:1 antenna_m1_driver:0 antenna_marginal:0; do
+  for sample in antenna_m3_driver:1 antenna_m1_driver:0 antenna_below_limit:0 antenna_above_limit:1; do
     echo "=== ${sample%:*}.gds"
     scripts/antenna_strict.sh "$folder/${sample%:*}.gds" antenna_sample
     result=$?
@@ -128,13 +128,14 @@ grep -E '^elapsed' "$out/antenna.log"
 [ "$result" -eq 0 ] || give_up "klayout exited with $result, see $out/antenna.log"
 [ -s "$out/antenna.lyrdb" ] || give_up "no report $out/antenna.lyrdb"
 
-# Markers: cumulative metal ratios may stand up to the allowed ratio, any other marker fails
-"$python" - "$out/antenna.lyrdb" "$limit" "$allowed" <<'EOF'
+# Markers: a gate whose cumulative metal ratio is over the deck's limit fails, and so does any
+# marker of another rule
+"$python" - "$out/antenna.lyrdb" "$limit" <<'EOF'
 import re
 import sys
 import xml.etree.ElementTree as tree
 
-path, limit, allowed = sys.argv[1], float(sys.argv[2]), float(sys.argv[3])
+path, limit = sys.argv[1], float(sys.argv[2])
 ratio_tags = {
     "Metal1": "m1_ratio",
     "Metal2": "sum_m1_m2",
@@ -183,14 +184,13 @@ except Exception as error:
 
 worst = max((ratio for ratio, _ in gates.values()), default=0.0)
 above_limit = sum(1 for ratio, _ in gates.values() if ratio > limit)
-above_allowed = sum(1 for ratio, _ in gates.values() if ratio > allowed)
 for (cell, shape), (ratio, category) in sorted(gates.items(), key=lambda entry: -entry[1][0])[:20]:
     print(f"  {ratio:9.1f} {category} {cell} {shape}")
 for category, count in sorted(others.items()):
     print(f"  {count} markers {category}")
 
-verdict = "FAIL" if above_allowed or others else "PASS"
+verdict = "FAIL" if above_limit or others else "PASS"
 print(f"antenna_strict: {verdict} markers={markers} worst_ratio={worst:.1f} "
-      f"gates_above_{limit:g}={above_limit} gates_above_{allowed:g}={above_allowed} other_markers={sum(others.values())}")
+      f"gates_above_{limit:g}={above_limit} other_markers={sum(others.values())}")
 sys.exit(1 if verdict == "FAIL" else 0)
 EOF

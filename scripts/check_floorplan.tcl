@@ -299,8 +299,10 @@ if { $level eq "rau_part" } {
       if { [$partition getOrient] ne "R0" } {
         miss "partition [$partition getName] is [$partition getOrient], the plan asks R0"
       }
+      # The floorplan rounds the margin up to the next site
       set margin [um [expr { [[$partition getBBox] xMin] - [$die xMin] }]]
-      if { abs($margin - [setting TOP_WEST_MARGIN]) > 1.0 } {
+      set site_width [um [[[lindex [$block getRows] 0] getSite] getWidth]]
+      if { $margin < [setting TOP_WEST_MARGIN] || $margin >= [setting TOP_WEST_MARGIN] + $site_width } {
         miss [format "partition %s stands %.2f um from the west edge, the plan asks %s um" [$partition getName] $margin [setting TOP_WEST_MARGIN]]
       }
     }
