@@ -241,7 +241,7 @@ ECO_LAST_SETTINGS := ECO_LAST_SETUP_TARGET ECO_LAST_STAGE_DELAY ECO_LAST_ROUNDS 
   HOLD_MARGIN HOLD_BUFFER_PERCENT SIGNAL_LAYERS DRT_END_ITERATION ANTENNA_ROUNDS FILL_CELLS DONT_USE_CELLS
 ECO_LAST_NEEDS_rau_top := $(TOP_SHIFT_SDC_FILES) \
   build/rau_part/views/rau_part_fast.lib build/rau_part/views/rau_part_typ.lib build/rau_part/views/rau_part_slow.lib
-# Macro pins that get a diode in the func session, one instance/pin a line
+# Pins that get a diode in the func session, one instance/pin a line
 ECO_LAST_DIODES := flow/diode_pins_$(LEVEL).txt
 ECO_LAST_FUNC_TO_rau_part := eco_last
 ECO_LAST_FUNC_TO_rau_top := eco_last_func
