@@ -557,8 +557,9 @@ proc nearest_free_site { pin_x pin_y width reach } {
         lappend used [list $x0 $x1]
       }
     }
-    lappend used [list [$row_box xMax] [$row_box xMax]]
-    set start [$row_box xMin]
+    set high [expr { min([$row_box xMax], $pin_x + $reach) }]
+    lappend used [list $high $high]
+    set start [expr { max([$row_box xMin], $pin_x - $reach) }]
     foreach span [lsort -integer -index 0 $used] {
       lassign $span x0 x1
       if { $x0 - $start >= $width } {
