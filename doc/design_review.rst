@@ -205,7 +205,7 @@ Bench runs are named by their ``+test`` argument (``workload``, ``shift``, ``bis
      - Capture timing of ``scan_en`` into all five domains (both levels and flat), and bench run
        ``shift`` with ``scan_en`` moved only after the phase-40 edge.
      - passed: capture timing at the slow and fast corners in the record runs
-       ``part_signoff_11`` and ``top_signoff_13`` and in flat timing (``flat_timing_11``), and the
+       ``part_signoff_12`` and ``top_signoff_14`` and in flat timing (``flat_timing_12``), and the
        ``shift`` bench run.
 
 The first review also checked these and found them sound: the completion queue threshold (223

@@ -7,7 +7,7 @@ the partition's wire only through a higher metal, so the gate is unprotected whi
 metals are etched, yet the kit's deck judges the whole net at the diode limit of 20,000. Our
 check ``scripts/antenna_strict.sh`` runs a stricter copy of the deck on a GDS, by default
 ``build/rau_top/final.gds``, and prints one line such as
-``antenna_strict: FAIL markers=6 worst_ratio=312.7 gates_above_200=1 gates_above_220=1 other_markers=0``.
+``antenna_strict: FAIL markers=6 worst_ratio=312.7 gates_above_200=1 other_markers=0``.
 
 The strict deck
 ---------------
@@ -29,9 +29,9 @@ the copy and the changed lines against the kit's deck (four). It fails when any 
 
 The deck runs in deep mode with ``-rd threads=4`` (the deck reads the ``threads`` variable)
 under a time limit of 90 minutes, which ``ANTENNA_TIME_LIMIT`` can change. The script then
-parses the report. A gate may stand with a cumulative metal ratio up to 220 against the limit of
-200. Any marker of another rule (Ant.a, Ant.c, Ant.d, Ant.g to Ant.i) fails the check without an
-allowance. A gate over the limit appears once for each metal from the one where it crosses up to
+parses the report. A gate with a cumulative metal ratio over the deck's limit of 200 fails the
+check, and so does any marker of another rule (Ant.a, Ant.c, Ant.d, Ant.g to Ant.i). A gate over
+the limit appears once for each metal from the one where it crosses up to
 TopMetal2, so ``markers`` counts report items and the ``gates_above`` figures count gates, each
 at its worst ratio. The check also fails when the report is missing or unreadable, lacks the
 deck's last rule Ant.i, or holds a marker without its ratio.
@@ -39,7 +39,7 @@ deck's last rule Ant.i, or holds a marker without its ratio.
 Results
 -------
 
-``scripts/antenna_strict.sh --samples`` writes three nets into ``build/checks/gds/`` and checks each
+``scripts/antenna_strict.sh --samples`` writes four nets into ``build/checks/gds/`` and checks each
 one. Each has a gate of 0.13 um2 with a Metal2 wire and one driver diffusion of 1 um2.
 
 ======================  ==============================  ==========  =======================
@@ -49,16 +49,18 @@ sample                  net                             kit deck    strict check
                         joined through Metal3 only
 ``antenna_m1_driver``   200 um of Metal2, driver on     no marker   PASS, no marker
                         the gate's Metal1
-``antenna_marginal``    135 um of Metal2, driver        no marker   PASS, worst ratio 212.7
+``antenna_below_limit`` 123 um of Metal2, driver        no marker   PASS, no marker
+                        joined through Metal3 only                  (about 194)
+``antenna_above_limit`` 130 um of Metal2, driver        no marker   FAIL, worst ratio 205.0
                         joined through Metal3 only
 ======================  ==============================  ==========  =======================
 
 On the bad sample the script printed::
 
     312.7 Ant.b_Metal2 antenna_sample polygon: (0.935,0;0.935,1;1.065,1;1.065,0)
-    antenna_strict: FAIL markers=6 worst_ratio=312.7 gates_above_200=1 gates_above_220=1 other_markers=0
+    antenna_strict: FAIL markers=6 worst_ratio=312.7 gates_above_200=1 other_markers=0
 
-The kit's deck, run unchanged on the same three files, reported no marker on any of them.
+The kit's deck, run unchanged on the first three files, reported no marker on any of them.
 
 The check also failed as it should on a missing GDS, on an unreadable GDS (KLayout exited with
 1), on a missing kit, on a time limit of 2 s, and on a copy of the kit's deck whose diode line
@@ -74,8 +76,7 @@ Not done
 --------
 
 The check has not run on ``build/rau_top/final.gds``, which does not exist yet, so its run
-time and memory on the routed top are not known. The allowance of 220 applies to metal ratios
-only. The strict reading may flag nets inside the partition too, wherever a wire reaches its
+time and memory on the routed top are not known. The strict reading may flag nets inside the partition too, wherever a wire reaches its
 driver only through a higher metal, and each such marker has to be judged when the first report
 exists.
 
@@ -157,3 +158,59 @@ that were there before), in about 24 minutes. The signed-off layout ``top_final_
 this diode; ``ECO_LAST_DIODE_PINS`` now lists ``A_BIST_ADDR[4]`` alone, so the next build of the top
 carries it.
 
+
+At the deck's limit
+-------------------
+
+The check let a gate stand up to a ratio of 220 against the deck's 200, with no physical reason
+written for it, and ``antenna_strict_9`` passed with 6 gates over 200. It now judges every gate
+at 200 (``7074ecb``). The samples were changed with it: 123 um of Metal2 (about 194) passes with
+no marker and 130 um fails at 205.0 (``antenna_samples_2``), where the old sample of 135 um (212.7)
+had passed under the allowance.
+
+The build of ``make_signoff_10`` was then read at its antenna stage, before the last ECO, with
+the scratch GDS files written from the stage databases by ``flow/gds.sh``:
+
+=====================  =========================================  ====================================
+Run                    GDS                                        Result at 200
+=====================  =========================================  ====================================
+``antenna_strict_12``  partition antenna stage alone              PASS, no marker (873 s)
+``antenna_strict_11``  top antenna stage, partitions empty        FAIL, 185 gates; the top's loads of
+                                                                  partition outputs, whose drivers are
+                                                                  missing here, so not a reading of
+                                                                  the layout
+``antenna_strict_13``  top antenna stage with the partition's     FAIL, 2 gates at 203.1 on Metal3
+                       antenna-stage GDS merged
+=====================  =========================================  ====================================
+
+``antenna_strict_13`` is the present layout before the repair. Both gates are the input of
+``hold14541`` (``sg13g2_dlygate4sd3_1``, net ``net9321``, at 880.9, 4,462.4 um), a hold delay cell
+whose net reaches its driver only through Metal4. No gate of egress buffer 1 is over 200 in this
+routing. The allowance of 220 would have passed this layout.
+
+The last ECO's diode now goes on the free site nearest to its pin, found from the gaps between
+the placed cells of each row within 40 um, where ``diode_beside`` put it at the macro's edge and
+left the rest to the legalizer (24 um away in ``antenna_diode_trial_1``). On a copy of the top's
+antenna stage (``diode_trial_2``) the diode for egress buffer 1's ``A_BIST_ADDR[4]`` stood 17.5 um
+from the pin, and the route joined it below Metal4: Metal2 from the pin, Metal3 to x 441.12, then
+Via2 and Via1 down to the diode. The pin list is now a file a level (``flow/diode_pins_rau_top.txt``,
+hashed by the last ECO's stamp) and holds that pin and ``hold14541/A``. The last ECO of
+``make_signoff_10`` put the two diodes 17.49 and 6.61 um from their pins.
+
+The cleaned routing before the last ECO, with the partition's final GDS merged
+(``antenna_strict_14``), read 8 gates over 200: 241.6 at egress buffer 1's ``A_BIST_ADDR[4]`` (the
+ECO rounds had rerouted ``net9792`` since the antenna stage), 203.1 at ``hold14541/A`` and 203.2 at
+``A_DIN[47]`` of window macros 2 and 3 inside the partition. On ``top_final_15``, whose last ECO
+carries the two diodes, the check in ``make_signoff_10`` (``antenna_strict_16``) reads:
+
+    antenna_strict: FAIL markers=20 worst_ratio=203.2 gates_above_200=4 other_markers=0
+
+The four entries are the two polygons of each ``A_DIN[47]`` gate; the top's two gates are under
+the limit. The partition's GDS alone fails the same way (``antenna_strict_15``). ``net133`` runs
+from ``pair_buffer133`` (x 639 um) along the shared channel to both macros and reaches its driver
+only through Metal4. The partition's list (``flow/diode_pins_rau_part.txt``) now names both pins.
+A trial on a copy of the partition's cleaned routing (``diode_trial_3``) put the diodes 9.9 and
+13.7 um from the pins and joined both on Metal2, with 0 markers. The site search was also kept
+inside its window (``38b4e28``); the top's two diodes take the same sites with it. The partition
+was not rebuilt with these diodes, so the row ``antenna_strict`` stays with the 203.2 of
+``top_final_15``.

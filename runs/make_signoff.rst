@@ -9,6 +9,42 @@ signed off the partition and stopped at the top's first ECO round, on a missing 
 2 h 08 min. The top's steps were then run by hand in the script's order, with the fix, on the
 same build. The sections after it plan the schedule and record the earlier runs.
 
+make_signoff_10 from an empty build (2026-12-28, 1ca9a28)
+---------------------------------------------------------
+
+``make signoff`` started at 18:38:43 with ``build/`` empty and ended at 00:44:16 (365 min):
+``signoff: 17 passed, 2 failed``. The steps read the committed files as they stood when each
+began. Commits ``7074ecb``, ``929cfe6`` and ``2bf1ad6`` (strict check at 200, diode placement, the
+top's diode list) landed before the top's last ECO started; no file that a partition stage hashes
+changed during the run, since the top's make calls the partition's make again before its GDS.
+
+=================  ========  =====  ===========================================================
+Step               Time (s)  Peak   Result
+=================  ========  =====  ===========================================================
+part_early         352       0.5    ok
+top_early          5,597     3.7    ok: detailed route 3,083, antenna 1,632
+part_route         7,910     2.9    ok: global route 4,179
+top_eco            2,399     3.3    ok
+part_finish        3,911     3.5    ok: last ECO with no change
+part_signoff       2,047     9.1    SIGNOFF PASS rau_part, 29 checks (``part_signoff_12``)
+part_shift_power   367       2.3    10.00 mW
+top_layout         3,080     3.5    ok: last ECO with its two diodes (``top_final_15``)
+antenna_strict     1,638     2.9    FAIL: 203.2 at two partition gates (``antenna_strict_16``)
+top_signoff        5,898     23.3   SIGNOFF PASS rau_top, 30 checks (``top_signoff_14``)
+flat_timing        721       2.9    PASS (``flat_timing_12``)
+layout_measures    60        0.9    FAIL: utilization 55.78% (``layout_measures_12``)
+scan_shift         284       3.3    PASS
+bist_gate          329       3.5    PASS
+top_shift_power    389       1.4    91.01 mW
+=================  ========  =====  ===========================================================
+
+The own peak was 25.6 GB (limit 40). Scratch checks and trials ran beside it at nice 10, and the
+machine's load went over its 15 cores for about an hour during the partition's ECO.
+
+From ``1ca9a28`` every stamp and view rule hashes each SDC with the files it sources, listed by
+``flow/sdc_files.py`` from their source lines. A change to a sourced file, such as a port budget in
+``functional_ports.sdc``, now reruns placement and every stage after it (``stamp_sources_1``).
+
 make_signoff_9 from an empty build (2026-12-27, 7ef6954)
 ---------------------------------------------------------
 

@@ -25,17 +25,17 @@ rau_top,bench_dead_cycles_max,0
 rau_top,bench_shift_cycles,400
 rau_top,bench_sustained_from_ns,3763
 rau_top,bench_sustained_to_ns,109679
-rau_top,cell_area_um2,560474
+rau_top,cell_area_um2,560376
 rau_top,core_area_um2,7.90261e+06
 rau_top,die_area_um2,7.96097e+06
 rau_top,excepted_endpoints,9424
 rau_top,exceptions,29
-rau_top,hold_slack_ns,0.05031
+rau_top,hold_slack_ns,0.050285
 rau_top,ir_drop_judged_pct,0.910729
 rau_top,max_delays_ns,38.5333
 rau_top,period_ns,8.5333
-rau_top,power_mw,130.057
-rau_top,setup_slack_ns,0.201328
+rau_top,power_mw,130.049
+rau_top,setup_slack_ns,0.202649
 rau_top,synth_cells,21578
 rau_top,timed_endpoints,52488
-rau_top,wire_length_um,2.58793e+06
+rau_top,wire_length_um,2.58833e+06

@@ -1,41 +1,30 @@
 Status of the layouts
 =====================
 
-On 2026-12-27 both levels were built from an empty build folder by ``make signoff``
-(``make_signoff_9``, commit ``7ef6954``, runs/make_signoff.rst). The run built and signed off the
-partition and stopped at the top's first ECO round on a report that no step wrote. After the fix
-(``a48f811``, one file of the port-clock step) the top's steps ran by hand on the same build in
-the script's order, giving ``top_final_13``. On 2026-12-28 the top's last ECO was run again from
-that build's cleaned routing with the func guard and the retests (``make LEVEL=rau_top gds`` at
-``8e5c87c``, runs/eco.rst), giving ``top_final_14``.
+On 2026-12-28 both levels were built from an empty build folder by ``make signoff``
+(``make_signoff_10``, commit ``1ca9a28``, runs/make_signoff.rst) in 6 h 05 min. The top's last
+ECO ran with the diode placement and pin list of ``2bf1ad6``, committed before that stage began.
+The run ended with 17 steps passed and 2 failed (the strict antenna check and the layout
+measures).
 
-After ``top_final_14``, commits ``d0c4af7`` and ``25348b4`` merged repeated code of the global
-route and last ECO stages (one diode placement, one reading of a cell's nets) without changing
-what they compute; only the shared diode placement was checked, on ``top_final_14``'s database.
+The partition's layout is ``part_final_10``, the same as ``part_final_9``: 1,432.32 x 1,020.60 um
+(1,461,826 um², 1.4034:1), 470,423 um² of cells, 55.9% of its free core, setup +0.113 ns and hold
++0.053 ns over all modes and corners. Its record run ``part_signoff_12`` is SIGNOFF PASS rau_part
+with 29 checks (power 19.22 mW, drop 0.097% judged).
 
-The partition's layout is ``part_final_9``: 1,432.32 x 1,020.60 um (1,461,826 um², 1.4034:1),
-470,423 um² of cells, 55.9% of its free core (840,863 um²), setup +0.113 ns and hold +0.053 ns
-over all modes and corners. Its record run ``part_signoff_11`` is SIGNOFF PASS rau_part with 29
-checks. Every one of its 320 data ports has its port cells within 50 um of the pin on the final
-database. Its last ECO was not run again after ``flow/eco_last.tcl`` changed: the partition's
-path through that script is unchanged (the new sessions and the diodes are the top's only), so
-its outputs were marked current by hand; a clean build runs it again.
-
-The top's layout is ``top_final_14`` on that partition: 1,667.52 x 4,774.14 um (7,960,974 um²),
-33,180 cells, 560,474 um² of cells. Its record run ``top_signoff_13`` (``signoff run --record
--j 3``, 5,942 s) is SIGNOFF PASS rau_top with 30 checks: DRC (0 markers), LVS, routing, antenna,
-clocks (38 of 38), electrical (37 of 37), slack in all four modes (setup +0.201 ns in func and
-bist at the slow corner, hold +0.050 ns in capture at the fast corner), ir (VDD 0.729%, 0.911%
-judged), power 130.06 mW, goals with the die area, bench with its 12 runs, coverage 97.63% and
-96.56%, mutants 26 of 30 and 16 of 20, gatesim, equiv, rtl, crossings and levels among them.
-Flat timing over both levels passes (``flat_timing_11``: setup +0.113 ns inside partition 0, hold
-+0.050 ns). Scan shift, BIST and TopMetal2 spacing pass on it (``gate_checks_3``), and its shift
-power is 91.01 mW with 0.356% of drop (``top_shift_power_13``).
+The top's layout is ``top_final_15`` on that partition: 1,667.52 x 4,774.14 um (7,960,974 um²),
+33,164 cells, 560,376 um² of cells, with the last ECO's diodes at egress buffer 1's
+``A_BIST_ADDR[4]`` and ``hold14541/A``. Its record run ``top_signoff_14`` (``-j 3``, 5,898 s) is
+SIGNOFF PASS rau_top with 30 checks: slack in all four modes (setup +0.203 ns, hold +0.050 ns),
+clocks 38 of 38, electrical 37 of 37, DRC, LVS, ir (0.911% judged), power 130.05 mW, goals with
+the die area, bench, coverage, mutants and gatesim among them. Flat timing passes
+(``flat_timing_12``: setup +0.113 ns, hold +0.050 ns), and so do scan shift, BIST and TopMetal2
+spacing (``gate_checks_4``); the shift power is 91.01 mW.
 
 Layout pictures
 ---------------
 
-runs/rau_part_layout.png shows ``part_final_9`` and runs/rau_top_layout.png ``top_final_14``.
+runs/rau_part_layout.png shows ``part_final_10`` and runs/rau_top_layout.png ``top_final_15``.
 ``flow/picture.py`` generates both from the final DEF in the GDS stage, with the macros grey and
 outlined, the standard cells green (fillers left out), the signal wires on Metal2 blue, Metal3
 orange, Metal4 red and Metal5 purple, and the supply straps faint. In the partition the four
@@ -55,12 +44,12 @@ Pending rows
    * - Row
      - Miss
    * - ``antenna_strict``
-     - the strict antenna deck reads 241.6 (limit 220) at one gate inside egress buffer 1 below its
-       address pins, on ``top_final_14`` as on ``top_final_13``; the three diodes of the last ECO
-       joined their nets through Metal5 and changed nothing (runs/antenna_strict.rst)
+     - the strict antenna check reads 203.2 (limit 200) at the ``A_DIN[47]`` gates of window
+       macros 2 and 3 inside the partition, on ``top_final_15`` (``antenna_strict_16``); their
+       diodes are in the partition's list for the next build (runs/antenna_strict.rst)
    * - ``layout_measures``
      - the partition's utilization, 55.78% by the measure's count against 56%
-       (``layout_measures_11``)
+       (``layout_measures_12``)
 
 Neither level has a pending row of ``signoff``'s own checks: both record runs pass.
 
@@ -76,7 +65,7 @@ levels, the flow from synthesis to GDS and views, and the hand-off target are do
 meets its aspect ratio and die-area goal and is signed off on the rebuilt layout, with capture
 timing ``scan_en`` for the window from phase 40 to the next phase 0.
 
-The top is signed off on ``top_final_14`` (``top_signoff_13``): its one setup miss of
+The top is signed off on ``top_final_15`` (``top_signoff_14``). The setup miss of
 ``top_final_13`` (-0.687 ns into ``u_egress.beats_held[1]``, made by the last ECO's scan-test hold
 repair) is closed by the func guard after the scan-test sessions, and its pending row is out.
 Flat timing over both levels passes on it. The drop check's supply points are now written from
@@ -85,12 +74,9 @@ the final layout's taps, as a step of ``make signoff``.
 Open
 ----
 
-- The strict antenna check of the top's GDS (two gates at 241.6 against 220, both on egress
-  buffer 1's ``A_BIST_ADDR[4]``, traced in the macro's layout). The ECO's diodes went to three
-  neighbouring pins and were routed through Metal5. A trial diode on ``A_BIST_ADDR[4]``, routed
-  on a copy of the layout, joined through Metal4, and the check passed on its GDS (worst 203.2,
-  ``antenna_strict_9``); ``ECO_LAST_DIODE_PINS`` now lists that pin alone, and the row stays
-  until a signed-off layout carries the diode.
+- The strict antenna check at the deck's limit of 200: the partition's two ``A_DIN[47]`` gates at
+  203.2 on ``top_final_15``. ``flow/diode_pins_rau_part.txt`` names both pins since ``38b4e28``;
+  a route trial joins both diodes on Metal2 (``diode_trial_3``), and no build has used the list.
 - The partition's utilization: 55.9% after routing (55.78% by the layout measure), against the
   specification's 56%. A trial outline for 56.4% (runs/partition_56.rst, branch ``p56``) routed
   globally with no overflow but left the hole-update loop at -0.554 ns, where ``part_final_9``'s
@@ -98,9 +84,7 @@ Open
   the hole tracker and the context table at opposite ends of the west band. Its two flow fixes (port cells held
   on free sites through legalization; timing repair ahead of the antenna repair at global route,
   which avoids an OpenROAD crash when the repair leaves rebuffer chains) are on that branch only.
-- ``make signoff`` within six hours as one command: ``make_signoff_9`` reached the top's record
-  run 3 h 50 min after its start on this host; it has not run since the last ECO grew by three
-  sessions (runs/make_signoff.rst).
+- ``make signoff`` within six hours as one command: ``make_signoff_10`` took 6 h 05 min.
 - Release 1.0: it needs ``make signoff`` passing every step on the final commit and both levels
   under ``--release`` with nothing pending; neither is met.
 - The partition's views against flat timing, on the rebuilt layouts (``view_agreement_3``):
