@@ -244,6 +244,7 @@ for level in $levels; do
       SLACKS_WRAPPER=$work/$level/wrapper.v SLACKS_TOP=${level}_view SLACKS_PORTS_SDC=$work/$level/ports_$corner.sdc \
       SLACKS_REPORT=$work/$level/slacks_view_$corner.txt timeout $session_seconds sta -no_init -no_splash -exit scripts/handoff_slacks.tcl \
       > "$work/checks/slacks_${level}_view_$corner.log" 2>&1
+    # The bar is view_agreement.sh's: 20 ps of the flow's repair margin of 0.05 ns or more
     check liberty_${level}_$corner $PYTHON_EXE scripts/handoff_checks.py ports --full "$work/$level/slacks_full_$corner.txt" \
       --view "$work/$level/slacks_view_$corner.txt" --limit 0.020
   done

@@ -8,6 +8,11 @@ flat=
 out=build/checks/sta/view_agreement
 modes="func"
 corners="slow fast"
+# The bar: the flow repairs setup and hold at both levels with a margin of 0.05 ns or more
+# (SETUP_MARGIN, HOLD_MARGIN and ECO_SETUP_MARGIN in flow/config.mk), so a view whose slack at a
+# partition pin is off by at most 20 ps still leaves 30 ps of that margin for the other differences
+# between the flow's timing and sign-off's, and no pin that the flow closed misses in sign-off
+# through the view alone.
 limit=0.020
 jobs=2
 top_db=build/rau_top/final.odb
