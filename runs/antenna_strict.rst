@@ -211,6 +211,28 @@ from ``pair_buffer133`` (x 639 um) along the shared channel to both macros and r
 only through Metal4. The partition's list (``flow/diode_pins_rau_part.txt``) now names both pins.
 A trial on a copy of the partition's cleaned routing (``diode_trial_3``) put the diodes 9.9 and
 13.7 um from the pins and joined both on Metal2, with 0 markers. The site search was also kept
-inside its window (``38b4e28``); the top's two diodes take the same sites with it. The partition
-was not rebuilt with these diodes, so the row ``antenna_strict`` stays with the 203.2 of
-``top_final_15``.
+inside its window (``38b4e28``); the top's two diodes take the same sites with it.
+
+Built with the partition's diodes (``make_signoff_11``)
+-------------------------------------------------------
+
+``make signoff`` on the kept build at ``4793890`` (2026-12-29) reran the partition from its last
+ECO, whose stamp the new pin list changed, and the top from its last ECO. The partition's last
+ECO put ``eco_last_diode_0`` at (1,243.20, 737.10) um, 13.65 um from ``A_DIN[47]`` of window
+macro 2, and ``eco_last_diode_1`` at (1,241.76, 816.48) um, 9.87 um from that of window macro 3,
+and routed ``net133`` with 0 markers and no net over the antenna ratio (``part_final_11``). The
+top's last ECO put its two diodes on the same sites as in ``top_final_15`` (``top_final_16``).
+
+=====================  =========================================  ====================================
+Run                    GDS                                        Result at 200
+=====================  =========================================  ====================================
+``antenna_strict_17``  ``part_final_11`` alone                    PASS, no marker (521 s)
+``antenna_strict_18``  ``top_final_16`` with ``part_final_11``    PASS, no marker (1,424 s)
+=====================  =========================================  ====================================
+
+``antenna_strict_18`` ran as a step of ``make_signoff_11`` and printed::
+
+    antenna_strict: PASS markers=0 worst_ratio=0.0 gates_above_200=0 other_markers=0
+
+No gate of either level is over the deck's limit of 200 without the diode credit, and the row
+``antenna_strict`` is out of signoff/pending.

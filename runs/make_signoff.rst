@@ -9,6 +9,39 @@ signed off the partition and stopped at the top's first ECO round, on a missing 
 2 h 08 min. The top's steps were then run by hand in the script's order, with the fix, on the
 same build. The sections after it plan the schedule and record the earlier runs.
 
+make_signoff_11 on the kept build (2026-12-29, 4793890)
+-------------------------------------------------------
+
+``make signoff`` started at 03:50:39 on the build of ``make_signoff_10`` and ended at 06:22:25
+(151 min): ``signoff: 18 passed, 1 failed``. The stamps found every stage before the last ECO
+current at both levels; the partition's last ECO ran again since its diode list
+(``flow/diode_pins_rau_part.txt``) and ``flow/eco_last.tcl`` had changed at ``38b4e28``, and with
+it every later stage of both levels. No file hashed by a stage changed during the run.
+
+=================  ========  =====  ===========================================================
+Step               Time (s)  Peak   Result
+=================  ========  =====  ===========================================================
+part_early         2         0.0    ok: current
+part_route         2         --     ok: current
+top_early          4         --     ok: current
+top_eco            7         0.0    ok: current
+part_finish        605       2.7    ok: last ECO with the two ``A_DIN[47]`` diodes (``part_final_11``)
+part_signoff       1,768     9.0    SIGNOFF PASS rau_part, 29 checks (``part_signoff_13``)
+part_shift_power   286       2.1    10.00 mW
+top_layout         2,596     3.5    ok: last ECO with its two diodes (``top_final_16``)
+antenna_strict     1,424     2.8    PASS, no marker (``antenna_strict_18``)
+top_signoff        5,167     22.8   SIGNOFF PASS rau_top, 30 checks (``top_signoff_15``)
+flat_timing        674       2.8    PASS (``flat_timing_13``)
+layout_measures    58        0.8    FAIL: utilization 55.78% (``layout_measures_13``)
+scan_shift         284       3.4    PASS
+bist_gate          340       3.4    PASS
+top_shift_power    396       1.4    91.01 mW
+=================  ========  =====  ===========================================================
+
+The own peak was 24.7 GB (limit 40). A strict antenna check of the partition's GDS alone
+(``antenna_strict_17``, 521 s) ran beside the partition's record run. This run does not show the
+time from an empty build; ``make_signoff_10`` below does.
+
 make_signoff_10 from an empty build (2026-12-28, 1ca9a28)
 ---------------------------------------------------------
 

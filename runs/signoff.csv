@@ -5,7 +5,7 @@ rau_part,bench_dead_cycles_max,0
 rau_part,bench_shift_cycles,400
 rau_part,bench_sustained_from_ns,3763
 rau_part,bench_sustained_to_ns,109679
-rau_part,cell_area_um2,470423
+rau_part,cell_area_um2,470434
 rau_part,core_area_um2,1.44127e+06
 rau_part,die_area_um2,1.46183e+06
 rau_part,excepted_endpoints,2812

@@ -2,29 +2,32 @@ Status of the layouts
 =====================
 
 On 2026-12-28 both levels were built from an empty build folder by ``make signoff``
-(``make_signoff_10``, commit ``1ca9a28``, runs/make_signoff.rst) in 6 h 05 min. The top's last
-ECO ran with the diode placement and pin list of ``2bf1ad6``, committed before that stage began.
-The run ended with 17 steps passed and 2 failed (the strict antenna check and the layout
-measures).
+(``make_signoff_10``, commit ``1ca9a28``, runs/make_signoff.rst) in 6 h 05 min. On 2026-12-29
+``make signoff`` ran again on that build at ``4793890`` (``make_signoff_11``, 151 min): the stamps
+kept every stage before the last ECO, and the partition's last ECO and everything after it at both
+levels ran again with the partition's two antenna diodes. It ended with 18 steps passed and 1
+failed (the layout measures).
 
-The partition's layout is ``part_final_10``, the same as ``part_final_9``: 1,432.32 x 1,020.60 um
-(1,461,826 um², 1.4034:1), 470,423 um² of cells, 55.9% of its free core, setup +0.113 ns and hold
-+0.053 ns over all modes and corners. Its record run ``part_signoff_12`` is SIGNOFF PASS rau_part
-with 29 checks (power 19.22 mW, drop 0.097% judged).
+The partition's layout is ``part_final_11``, ``part_final_9``'s with two diodes on ``net133``
+beside the ``A_DIN[47]`` pins of window macros 2 and 3: 1,432.32 x 1,020.60 um (1,461,826 um²,
+1.4034:1), 470,434 um² of cells, 55.9% of its free core, setup +0.113 ns and hold +0.053 ns over
+all modes and corners. Its record run ``part_signoff_13`` is SIGNOFF PASS rau_part with 29 checks
+(power 19.22 mW, drop 0.097% judged).
 
-The top's layout is ``top_final_15`` on that partition: 1,667.52 x 4,774.14 um (7,960,974 um²),
+The top's layout is ``top_final_16`` on that partition: 1,667.52 x 4,774.14 um (7,960,974 um²),
 33,164 cells, 560,376 um² of cells, with the last ECO's diodes at egress buffer 1's
-``A_BIST_ADDR[4]`` and ``hold14541/A``. Its record run ``top_signoff_14`` (``-j 3``, 5,898 s) is
+``A_BIST_ADDR[4]`` and ``hold14541/A``. Its record run ``top_signoff_15`` (``-j 3``, 5,167 s) is
 SIGNOFF PASS rau_top with 30 checks: slack in all four modes (setup +0.203 ns, hold +0.050 ns),
 clocks 38 of 38, electrical 37 of 37, DRC, LVS, ir (0.911% judged), power 130.05 mW, goals with
-the die area, bench, coverage, mutants and gatesim among them. Flat timing passes
-(``flat_timing_12``: setup +0.113 ns, hold +0.050 ns), and so do scan shift, BIST and TopMetal2
-spacing (``gate_checks_4``); the shift power is 91.01 mW.
+the die area, bench, coverage, mutants and gatesim among them. The strict antenna check at the
+deck's limit of 200 passes with no marker (``antenna_strict_18``). Flat timing passes
+(``flat_timing_13``: setup +0.113 ns, hold +0.050 ns), and so do scan shift, BIST and TopMetal2
+spacing (``gate_checks_5``); the shift power is 91.01 mW.
 
 Layout pictures
 ---------------
 
-runs/rau_part_layout.png shows ``part_final_10`` and runs/rau_top_layout.png ``top_final_15``.
+runs/rau_part_layout.png shows ``part_final_11`` and runs/rau_top_layout.png ``top_final_16``.
 ``flow/picture.py`` generates both from the final DEF in the GDS stage, with the macros grey and
 outlined, the standard cells green (fillers left out), the signal wires on Metal2 blue, Metal3
 orange, Metal4 red and Metal5 purple, and the supply straps faint. In the partition the four
@@ -43,13 +46,9 @@ Pending rows
 
    * - Row
      - Miss
-   * - ``antenna_strict``
-     - the strict antenna check reads 203.2 (limit 200) at the ``A_DIN[47]`` gates of window
-       macros 2 and 3 inside the partition, on ``top_final_15`` (``antenna_strict_16``); their
-       diodes are in the partition's list for the next build (runs/antenna_strict.rst)
    * - ``layout_measures``
      - the partition's utilization, 55.78% by the measure's count against 56%
-       (``layout_measures_12``)
+       (``layout_measures_13``)
 
 Neither level has a pending row of ``signoff``'s own checks: both record runs pass.
 
@@ -65,18 +64,18 @@ levels, the flow from synthesis to GDS and views, and the hand-off target are do
 meets its aspect ratio and die-area goal and is signed off on the rebuilt layout, with capture
 timing ``scan_en`` for the window from phase 40 to the next phase 0.
 
-The top is signed off on ``top_final_15`` (``top_signoff_14``). The setup miss of
+The top is signed off on ``top_final_16`` (``top_signoff_15``). The setup miss of
 ``top_final_13`` (-0.687 ns into ``u_egress.beats_held[1]``, made by the last ECO's scan-test hold
 repair) is closed by the func guard after the scan-test sessions, and its pending row is out.
-Flat timing over both levels passes on it. The drop check's supply points are now written from
+Flat timing over both levels passes on it. The strict antenna check judges every gate at the
+deck's limit of 200 and passes on the top's GDS with the partition's merged: the last ECO puts a
+diode on the free site nearest to each pin of its level's list, and the route joins it below
+Metal4 (runs/antenna_strict.rst). The drop check's supply points are now written from
 the final layout's taps, as a step of ``make signoff``.
 
 Open
 ----
 
-- The strict antenna check at the deck's limit of 200: the partition's two ``A_DIN[47]`` gates at
-  203.2 on ``top_final_15``. ``flow/diode_pins_rau_part.txt`` names both pins since ``38b4e28``;
-  a route trial joins both diodes on Metal2 (``diode_trial_3``), and no build has used the list.
 - The partition's utilization: 55.9% after routing (55.78% by the layout measure), against the
   specification's 56%. A trial outline for 56.4% (runs/partition_56.rst, branch ``p56``) routed
   globally with no overflow but left the hole-update loop at -0.554 ns, where ``part_final_9``'s
