@@ -236,3 +236,9 @@ Run                    GDS                                        Result at 200
 
 No gate of either level is over the deck's limit of 200 without the diode credit, and the row
 ``antenna_strict`` is out of signoff/pending.
+
+The scratch script of ``diode_trial_3`` is kept as ``scripts/trials/diode_trial.tcl``, outside the
+build and CI; it reads the diode procedures from ``flow/eco_last.tcl`` and runs at ``38b4e28`` and
+later. On a copy of the partition's cleaned routing (``diode_trial_4``, 22 min) it put both
+diodes on the sites that ``part_final_11`` has and routed ``net133`` with 0 markers; without
+``TRIAL_PINS`` it stops with an error.

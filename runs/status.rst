@@ -86,10 +86,12 @@ Open
 - ``make signoff`` within six hours as one command: ``make_signoff_10`` took 6 h 05 min.
 - Release 1.0: it needs ``make signoff`` passing every step on the final commit and both levels
   under ``--release`` with nothing pending; neither is met.
-- The partition's views against flat timing, on the rebuilt layouts (``view_agreement_3``):
+- The partition's views against flat timing, on ``part_final_11`` inside ``top_final_16``
+  (``view_agreement_4``, the same figures as ``view_agreement_3`` on ``top_final_14``):
   inputs within 11.5 ps, but outputs up to 145 ps apart in setup at ``u_part1/bist_fail[0]`` (the
   views pessimistic) and 34 ps in hold at ``u_part2/cq_ctx[0]`` at the slow corner (the views
-  optimistic, the direction that can hide a miss), against the 20 ps target. Flat timing, which
+  optimistic, the direction that can hide a miss), against the 20 ps target (20 ps of the flow's
+  repair margin of 0.05 ns or more, scripts/view_agreement.sh). Flat timing, which
   passes, is the reference for the signed-off top; the views' output arcs were not looked into.
 - doc/integration.rst now takes its figures from ``top_final_14`` and ``top_signoff_13`` (the
   generated tables written again by ``scripts/pin_map.sh``: only their source lines changed). Its

@@ -43,7 +43,7 @@ layout measures. The commits after `4793890` change comments, records and docume
 | Top timing, extracted | met in every mode | setup +0.203 ns, hold +0.050 ns | `top_signoff_15` |
 | Top port registers on clk | within 0.5 ns of the mean | clocks check passes (38 of 38 items) | `top_signoff_15` |
 | Top electrical | no miss | electrical check passes (37 of 37 items) | `top_signoff_15` |
-| Partition views against flat timing | within 20 ps at partition pins | FAIL on the rebuilt layouts: inputs within 11.5 ps; outputs up to 145 ps at `u_part1/bist_fail[0]` (setup, slow, the views pessimistic) and 34 ps at `u_part2/cq_ctx[0]` (hold, slow, the views optimistic); within 13.3 ps at the fast corner | `view_agreement_3` (`02e5570`) on `part_final_9` inside `top_final_14` |
+| Partition views against flat timing | within 20 ps at partition pins (20 ps of the flow's repair margin of 0.05 ns or more, scripts/view_agreement.sh) | FAIL: inputs within 11.5 ps; outputs up to 145 ps at `u_part1/bist_fail[0]` (setup, slow, the views pessimistic) and 34 ps at `u_part2/cq_ctx[0]` (hold, slow, the views optimistic); within 13.3 ps at the fast corner; the same figures as on `top_final_14` | `view_agreement_4` (`40c8b82`) on `part_final_11` inside `top_final_16` |
 | Static IR drop, functional x 1.25 | 1% per level | partition 0.097% judged; top 0.911% judged, at supply points written from the final DEF's taps | `part_signoff_13`; `top_signoff_15` |
 | Strict antenna check of the top's GDS | ratio at most 200, the deck's limit | PASS, no marker, on the top's GDS with the partition's merged; the last ECO's diodes at egress buffer 1's `A_BIST_ADDR[4]` and `hold14541/A` (top) and at the two `A_DIN[47]` pins on `net133` (partition) join their nets below Metal4; the partition's GDS alone passes too (`antenna_strict_17`) (runs/antenna_strict.rst) | `antenna_strict_18` on `top_final_16` (`4793890`) |
 | Scan chains and BIST on the final netlists | all 20 chains shift; planted bad read reported | PASS against the pin map's tables | `gate_checks_5` on `top_final_16` |
@@ -52,7 +52,7 @@ layout measures. The commits after `4793890` change comments, records and docume
 | RTL line and branch coverage | 90% | coverage check passes at both levels (97.63% / 96.56% for the whole design in `top_signoff_13`) | `part_signoff_13`; `top_signoff_15`; also in CI |
 | Reset tests of the specification | a run for each case | every case of the table in doc/interface.rst has a run; `resets_bist` and `resets_order` pass the bench and gatesim at both levels (24 of 24 gate-level items each), and the top's record run with them | `gatesim_resets_top` (`72a1c4f`), `gatesim_resets_part` (`ef03081`), `top_signoff_13` |
 | `make signoff` from a clean checkout | at most 6 hours | 6 h 05 min from an empty build (18:38 to 00:44), 17 steps passed, 2 failed (strict antenna, layout measures); on the kept build after the partition's diode change, 151 min, 18 passed, 1 failed (layout measures) | `make_signoff_10` (`1ca9a28`), `make_signoff_11` (`4793890`), runs/make_signoff.rst |
-| CI | passes | 10 passed, 0 failed on a clean clone with an empty HOME, 19.4 min | `ci_24` (`02a5714`; the commit after it adds this row) |
+| CI | passes | 10 passed, 0 failed on a clean clone with an empty HOME, 17.5 min | `ci_25` (`bd557c5`; the commits after it change records, documents and a trial script outside CI) |
 | Hand-off views | built from the signed-off databases and read back | not rebuilt on `top_final_14`; on `part_final_9` inside `top_final_13` every read-back passes: merged GDS, LEF against GDS at both levels, Liberty against the full netlist within 2.4 ps (partition) and 10.9 ps (top) at the slow and fast corners, antenna values in the top's LEF; the partition's LVS matches with the SRAMs as black boxes (1 h 37 min); `handoff: PASS checks=9` in 99 min; the top's LVS not run (`HANDOFF_LVS_TOP=1`) | `handoff_5` (`ef03081`), runs/handoff.rst |
 
 ## Closed and open
@@ -73,8 +73,8 @@ Open (the first with its row in signoff/pending):
 - `make signoff` within six hours: 6 h 05 min in `make_signoff_10`;
 - release 1.0: not declared, with rows pending; `signoff run --release` has not run on these
   layouts;
-- the views' agreement with flat timing at the partition's outputs (`view_agreement_3`, not run
-  again), the hand-off views (last built on `top_final_13`), the top's LVS read-back, and
+- the views' agreement with flat timing at the partition's outputs (`view_agreement_4`), the
+  hand-off views (last built on `top_final_13`), the top's LVS read-back, and
   doc/integration.rst's figures, which come from `top_final_14` and `top_signoff_13`.
 
 runs/status.rst gives the details and the smaller open points.
