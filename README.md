@@ -100,6 +100,7 @@ that CI runs is `.ci/run`.
 | `make flow-checks` | runs the flow's stage checks on bad inputs (overlapping macro, cell off the rows, unmatched SDC object, unconstrained endpoints), each of which must stop its stage |
 | `signoff run signoff/rau_top.toml --only design,bench` | the bench through `signoff` |
 | `python3 model/gen_cases.py` | regenerates tests/cases from the reference model |
+| `scripts/trials/diode_trial.tcl` | outside the build and CI: the last ECO's diode step and route on a copy of a routed database, for the pins it is given (usage in its header; runs at `38b4e28` and later, `diode_trial_4` at `40c8b82`, runs/antenna_strict.rst) |
 
 The locked files, the limits of both levels among them, are copies of the lock folder that
 `signoff lock` compares with. When the lock changes, its files are copied in from the
@@ -117,5 +118,5 @@ project's own pending list alone.
 | constraints/ | SDC for func, shift, capture and bist at both levels |
 | flow/, Makefile | Yosys and OpenROAD scripts, one per stage, and the picture generator |
 | signoff/ | sign-off configurations, the locked limits and the pending list |
-| scripts/ | the project's own checks and the CI steps |
+| scripts/ | the project's own checks and the CI steps; trials/ holds trial scripts outside the build and CI |
 | runs/ | run table, run records, the status of the layouts and the layout pictures |
