@@ -49,6 +49,10 @@ and its ``final_pg.v`` with ``write_verilog -include_pwr_gnd`` from its ``final.
      - ``ef03081``
      - ``make handoff`` on ``part_final_9`` inside ``top_final_13``, whose partition has buffers at
        its pins; every read-back passed (below)
+   * - ``handoff_6``
+     - ``40c8b82``
+     - ``make handoff`` on the signed-off ``part_final_11`` inside ``top_final_16``; every
+       read-back passed (below)
 
 How the views are made
 ----------------------
@@ -273,6 +277,21 @@ kit's deck and a match with the SRAMs as black boxes, and the target ended with 
 99 minutes::
 
     handoff_lvs: PASS rau_part elapsed=1:37:05 peak_gb=1.6 deck="no match"
+    handoff: PASS checks=9 out=build/handoff
+
+The signed-off layouts (``handoff_6``)
+--------------------------------------
+
+``make handoff`` ran on ``part_final_11`` inside ``top_final_16`` (2026-12-29, 06:31 to 07:51,
+80 min, beside other work). Every read-back passed: the merged GDS (304 cells, 18
+``RM_IHPSG13_1P_512x64_c2_bm_bist``, one ``RM_IHPSG13_1P_256x32_c2_bm_bist``, four ``rau_part``),
+the antenna values of the top's LEF (696 gate and 243 diffusion pins), both LEFs against their
+GDS, and the Liberty views against the full netlists at the slow and fast corners, worst
+2.4 ps at the partition (``in_key[22]`` hold, slow) and 10.9 ps at the top (``rx1_key[23]`` hold,
+slow). The partition's LVS gave no match from the kit's deck and a match with the SRAMs as black
+boxes::
+
+    handoff_lvs: PASS rau_part elapsed=1:22:11 peak_gb=1.5 deck="no match"
     handoff: PASS checks=9 out=build/handoff
 
 Left open

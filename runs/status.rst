@@ -97,9 +97,9 @@ Open
   generated tables written again by ``scripts/pin_map.sh``: only their source lines changed). Its
   port budget tables were compared with ``constraints/rau_top/functional_ports.sdc`` and
   ``test_ports.sdc`` and agree; its design-review items were not read again against this layout.
-- The hand-off views were built and read back on ``top_final_13`` (``handoff_5``), not on
-  ``top_final_14``, whose last ECO changed about 300 cells; the top's LVS read-back in the
-  hand-off target is not run by default (over 1.5 hours).
+- The hand-off views were built and read back on ``part_final_11`` inside ``top_final_16``
+  (``handoff_6``, PASS); the top's LVS read-back in the hand-off target is not run by default
+  (over 1.5 hours) and has not run.
 - ``signoff run --release`` passes at the partition on ``part_final_9`` (``part_release_1``,
   30 checks); it has not run at the top.
 - ``signoff`` does not let the project's ``[limits]`` tighten the locked ``ir_drop_pct``, so the

@@ -53,7 +53,7 @@ layout measures. The commits after `4793890` change comments, records and docume
 | Reset tests of the specification | a run for each case | every case of the table in doc/interface.rst has a run; `resets_bist` and `resets_order` pass the bench and gatesim at both levels (24 of 24 gate-level items each), and the top's record run with them | `gatesim_resets_top` (`72a1c4f`), `gatesim_resets_part` (`ef03081`), `top_signoff_13` |
 | `make signoff` from a clean checkout | at most 6 hours | 6 h 05 min from an empty build (18:38 to 00:44), 17 steps passed, 2 failed (strict antenna, layout measures); on the kept build after the partition's diode change, 151 min, 18 passed, 1 failed (layout measures) | `make_signoff_10` (`1ca9a28`), `make_signoff_11` (`4793890`), runs/make_signoff.rst |
 | CI | passes | 10 passed, 0 failed on a clean clone with an empty HOME, 17.5 min | `ci_25` (`bd557c5`; the commits after it change records, documents and a trial script outside CI) |
-| Hand-off views | built from the signed-off databases and read back | not rebuilt on `top_final_14`; on `part_final_9` inside `top_final_13` every read-back passes: merged GDS, LEF against GDS at both levels, Liberty against the full netlist within 2.4 ps (partition) and 10.9 ps (top) at the slow and fast corners, antenna values in the top's LEF; the partition's LVS matches with the SRAMs as black boxes (1 h 37 min); `handoff: PASS checks=9` in 99 min; the top's LVS not run (`HANDOFF_LVS_TOP=1`) | `handoff_5` (`ef03081`), runs/handoff.rst |
+| Hand-off views | built from the signed-off databases and read back | on `part_final_11` inside `top_final_16` every read-back passes: merged GDS, LEF against GDS at both levels, Liberty against the full netlist within 2.4 ps (partition) and 10.9 ps (top) at the slow and fast corners (bar 20 ps, as for the view agreement), antenna values in the top's LEF; the partition's LVS matches with the SRAMs as black boxes (1 h 22 min); `handoff: PASS checks=9` in 80 min; the top's LVS not run (`HANDOFF_LVS_TOP=1`) | `handoff_6` (`40c8b82`), runs/handoff.rst |
 
 ## Closed and open
 
@@ -74,7 +74,7 @@ Open (the first with its row in signoff/pending):
 - release 1.0: not declared, with rows pending; `signoff run --release` has not run on these
   layouts;
 - the views' agreement with flat timing at the partition's outputs (`view_agreement_4`), the
-  hand-off views (last built on `top_final_13`), the top's LVS read-back, and
+  top's LVS read-back in the hand-off target (not run), and
   doc/integration.rst's figures, which come from `top_final_14` and `top_signoff_13`.
 
 runs/status.rst gives the details and the smaller open points.
