@@ -27,7 +27,8 @@ this host, runs/make_signoff.rst). `make signoff` then ran again on that build a
 (`make_signoff_11`, 151 min): the stamps kept every stage before the last ECO, and the partition's
 last ECO, with the diodes of its two `A_DIN[47]` pins, and every later stage of both levels ran
 again. It gave `part_final_11` and `top_final_16` and ended with 18 steps passed and 1 failed, the
-layout measures. The commits after `4793890` change comments, records and documents only.
+layout measures. The commits after `4793890` change comments, records and documents, and add a
+trial script outside the build and CI (`scripts/trials/diode_trial.tcl`).
 
 | Target | Goal | Measured | Run (commit) |
 |---|---|---|---|
