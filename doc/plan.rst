@@ -1005,9 +1005,12 @@ Known limits
 ============
 
 * The egress takes 6 + ceil(L/8) core cycles per datagram of L bytes (its drain words and four
-  cycles between drains), so it reaches 64 bits per cycle only near 2 KB. For example, 16-byte
-  datagrams leave at one per 8 cycles and 64-byte ones at one per 14. Faster traffic fills the
-  contexts, and new datagrams are then dropped and counted ``no_context``.
+  cycles between drains), and one cycle more for each word that its partition writes into the
+  window macro that holds the datagram while the drain still has words of it to read, since
+  writes have priority over drain reads on a macro. So it reaches 64 bits per cycle only near
+  2 KB. For example, 16-byte datagrams leave at one per 8 cycles and 64-byte ones at one per 14
+  when no such write falls in their drain. Faster traffic fills the contexts, and new datagrams
+  are then dropped and counted ``no_context``.
 * A context holds at most 2 KB of payload. Larger datagrams are retired as oversize.
 * ``HOLES`` bounds the number of gaps that a datagram may have at once. An order that leaves more
   gaps retires the datagram as a descriptor overflow, which is counted. Eight-byte fragments at
