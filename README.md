@@ -53,7 +53,7 @@ trial script outside the build and CI (`scripts/trials/diode_trial.tcl`).
 | RTL line and branch coverage | 90% | coverage check passes at both levels (97.63% / 96.56% for the whole design in `top_signoff_13`) | `part_signoff_13`; `top_signoff_15`; also in CI |
 | Reset tests of the specification | a run for each case | every case of the table in doc/interface.rst has a run; `resets_bist` and `resets_order` pass the bench and gatesim at both levels (24 of 24 gate-level items each), and the top's record run with them | `gatesim_resets_top` (`72a1c4f`), `gatesim_resets_part` (`ef03081`), `top_signoff_13` |
 | `make signoff` from a clean checkout | at most 6 hours | 6 h 05 min from an empty build (18:38 to 00:44), 17 steps passed, 2 failed (strict antenna, layout measures); on the kept build after the partition's diode change, 151 min, 18 passed, 1 failed (layout measures) | `make_signoff_10` (`1ca9a28`), `make_signoff_11` (`4793890`), runs/make_signoff.rst |
-| CI | passes | 10 passed, 0 failed on a clean clone with an empty HOME, 17.5 min | `ci_25` (`bd557c5`; the commits after it change records, documents and a trial script outside CI) |
+| CI | passes | 10 passed, 0 failed on a clean clone with an empty HOME, 18.2 min | `ci_27` (`5eaa2fc`; the commit after it adds only records) |
 | Hand-off views | built from the signed-off databases and read back | on `part_final_11` inside `top_final_16` every read-back passes: merged GDS, LEF against GDS at both levels, Liberty against the full netlist within 2.4 ps (partition) and 10.9 ps (top) at the slow and fast corners (bar 20 ps, as for the view agreement), antenna values in the top's LEF; the partition's LVS matches with the SRAMs as black boxes (1 h 22 min); `handoff: PASS checks=9` in 80 min; the top's LVS not run (`HANDOFF_LVS_TOP=1`) | `handoff_6` (`40c8b82`), runs/handoff.rst |
 
 ## Closed and open
